@@ -1,0 +1,189 @@
+.. ===========================================================================
+.. specification.rst : Moissanite-ACQ datasheet
+.. ===========================================================================
+
+=================================
+Moissanite-ACQ specification
+=================================
+
+Moissanite-ACQ is the frequency-domain acquisition engine of an L1/L5 GNSS
+receiver, together with the source-synchronous capture of both front-end
+lanes. It is built on IHP SG13G2 for 116.622 MHz at the slow corner
+(1.08 V, 125 C) as the top level ``acq_top``, which holds four copies of the
+hardened partition ``acq_subband``. Ports, packets, settings and resets are
+specified in the interface document.
+
+1 Operation
+===========
+
+The west lanes deliver one complex 4-bit sample per forwarded-clock period
+(38.874 MS/s, fs below). Every sample read from a lane's crossing FIFO
+leaves on the east tracking port four core_clk cycles later.
+
+A dwell searches one code over a list of Doppler hypotheses. The samples of
+the selected lane pass a carrier NCO and a polyphase analysis bank that
+splits the band into four subbands, each decimated by 4. Subband s is
+centred at s fs/4 and goes to partition s. A partition captures 512
+subband samples (2,048 input samples), transforms them and keeps the block
+spectrum S beside the loaded code spectrum C. For each hypothesis d and each
+fine-delay phase p it forms a twiddled product, transforms it back and
+sends the 512 results to the top. The top's stitch unit combines the four
+subbands into full-resolution lags n = 4m + p, and the accumulator keeps
+the squared magnitude of each of the 2,048 lags. After the last block of a
+hypothesis the peak finder reports the four strongest lags at least W
+apart.
+
+2 Clocks and modes
+==================
+
+The clocks are given in the following table.
+
+=========  ===========  ===================================================
+Clock      Period (ns)  Domain
+=========  ===========  ===================================================
+core_clk   8.5747       all logic but lane capture and FIFO write sides
+l1_fclk    25.7241      L1 capture flops and FIFO write side, both edges
+l5_fclk    25.7241      L5 capture flops and FIFO write side, both edges
+scan_clk   40.0         every flop in mode shift
+=========  ===========  ===================================================
+
+In mode func, scan_mode and scan_en are 0. In mode shift both are 1 and a
+clock mux at each of the three roots selects scan_clk.
+
+3 Throughput
+============
+
+The butterfly rate is set by the partition parameter ``BFLY_CYCLES``, the
+core cycles per radix-2 butterfly (2 for half rate, the baseline). One
+512-point transform takes 9 x 256 x BFLY_CYCLES cycles plus a pipeline
+drain at each stage. The bench reports the figures in the following table.
+
+====================  ==================================================  ========
+Figure                Meaning                                             Target
+====================  ==================================================  ========
+hyp_cycles            mean cycles between hypothesis starts, K = 1        22,000
+block_cycles          capture and forward transform of one block          ..
+hyp_interval_cycles   cycles between hypothesis starts, K > 1             3 K N
+====================  ==================================================  ========
+
+4 Arithmetic
+============
+
+The reference model computes every step below exactly as given. floor()
+is rounding toward minus infinity, rnd(x, k) is floor((x + 2^(k-1)) / 2^k)
+for k > 0 and x for k = 0, and satB(x) limits x to the B-bit two's
+complement range. Complex values are written with their real part first.
+
+4.1 Carrier NCO
+---------------
+
+The phase is a 32-bit accumulator, cleared at START. Each sample of the
+selected lane, x = (xi, xq), is rotated by the phase before the step, and
+the phase then advances by NCO_FREQ modulo 2^32. With i the phase's top
+6 bits,
+
+    c = floor(63 cos(2 pi i / 64) + 0.5), s = floor(63 sin(2 pi i / 64) + 0.5)
+
+    w = (xi c + xq s, xq c - xi s)
+
+Both parts of w are 11-bit values.
+
+4.2 Analysis bank
+-----------------
+
+The prototype filter has 32 taps h[0..31]:
+
+    0, -1, -1, -1, 1, 4, 6, 4, -5, -15, -21, -12, 16, 58, 100, 127,
+    127, 100, 58, 16, -12, -21, -15, -5, 4, 6, 4, 1, -1, -1, -1, 0
+
+(a Hamming-windowed sinc with its cut-off at fs/8, scaled to a peak of
+127). For a block that starts at input sample j_b, subband sample m of
+subband s is
+
+    X_s[m] = sum over n = 0..31 of h[n] w[j_b + 4m + 3 - n] (-j)^((s (3 - n)) mod 4)
+
+    x_s[m] = (sat12(rnd(Re X_s[m], 8)), sat12(rnd(Im X_s[m], 8)))
+
+where w[j] is the NCO output for dwell sample j. The decimation and the
+phase of the 4-point DFT thus restart on each block's first sample, for
+any N. The filter's group delay is 15.5 input samples.
+
+4.3 Radix-2 transform
+---------------------
+
+Both transforms are 512-point decimation-in-frequency transforms, in place
+in one bank, on 16-bit parts. The twiddle table holds
+
+    Tc[i] = floor(16384 cos(2 pi i / 2048) + 0.5), Ts[i] = floor(16384 sin(2 pi i / 2048) + 0.5)
+
+Stage q (q = 0 to 8) has a span of h = 256 / 2^q. Each butterfly takes the
+words at a and b = a + h, where a = 2hg + t for group g and t = 0 to h - 1,
+and uses the twiddle index i = 4 t 2^q. With sc = 1 when bit q of the
+transform's scale setting is set, else 0,
+
+    A' = sat16(rnd(A + B, sc))
+
+    D = A - B,  W = (Tc[i], -Ts[i]) forward,  W = (Tc[i], Ts[i]) inverse
+
+    B' = sat16(rnd(D W, 14 + sc))   (on each part of the full complex product)
+
+Input word k is at address k. The output for bin (or result) k is at
+address bitrev9(k).
+
+4.4 Block spectrum
+------------------
+
+Capture stores x_s[m] in word m, each part sign-extended to 16 bits. The
+forward transform with FWD_SCALE gives S[k], which is stored at word k of
+the partition's spectrum memory, bits 31:0, beside C[k] in bits 63:32.
+
+4.5 Product
+-----------
+
+For hypothesis d and phase p, with k' = k for k < 256 and k - 512 otherwise,
+
+    u = S[(k + d) mod 512] conj(C[k])
+
+    v = (sat16(rnd(Re u, PROD_SHIFT)), sat16(rnd(Im u, PROD_SHIFT)))
+
+    P_p[k] = sat16(rnd(v T, 14)),  T = (Tc[e], Ts[e]),  e = (k' p) mod 2048
+
+The inverse transform of P_p with INV_SCALE gives y_(s,p)[m]. Bins moved
+past the subband's edge by d wrap inside the subband; the loss at the
+largest offset, |d| = 64, is 20 log10(448/512) = 1.2 dB for a signal whose
+power is spread evenly over the subband.
+
+4.6 Stitch, magnitude and peaks
+-------------------------------
+
+    z[4m + p] = sum over s of j^(s p) y_(s,p)[m]   (18-bit parts)
+
+    a[n] = sat32(floor((Re z[n]^2 + Im z[n]^2) / 2^MAG_SHIFT))
+
+With K = 1, or for the first block of a hypothesis, the accumulator holds
+a[n]. For each later block it holds sat32(acc[n] + a[n]), unsigned.
+
+The peak finder picks four peaks in turn. Each is the lag of largest value
+among the lags not yet excluded, the lowest lag winning a tie, and then
+excludes every lag whose circular distance from it is less than max(W, 1).
+The distance of lags n1 and n2 is min(|n1 - n2|, 2048 - |n1 - n2|). A peak
+found with every lag excluded reports lag 0 and magnitude 0. Lag n is
+reported as n for n < 1,024 and as n - 2,048 otherwise.
+
+4.7 Code spectrum
+-----------------
+
+The code spectrum to load is taken from the replica r[i] of the 2,048 code
+samples that start at the code epoch, at the lane rate. With the signed
+full-band bin K = ((512 s + k' + 1024) mod 2048) - 1024,
+
+    C_s[k] = G sum over i = 0..2047 of r[i] exp(-j 2 pi K (i + 15.5 - 3) / 2048)
+
+rounded to 16-bit parts, with the gain G chosen by the host. The term
+15.5 - 3 = 12.5 removes the delay of the analysis bank, so lag n is the
+number of input samples by which the code epoch follows the block's first
+sample. A code epoch that precedes the block start by n samples is
+reported as lag -n. The correlation covers only the overlap of the block
+and the loaded segment, so the loss at lag n is 20 log10((2048 - |n|) /
+2048), 6 dB at |n| = 1,024. A delay outside -1,024 to 1,023 is reported at
+a wrong lag and must be searched with another code segment.
