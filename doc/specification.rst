@@ -77,9 +77,9 @@ complement range. Complex values are written with their real part first.
 4.1 Carrier NCO
 ---------------
 
-The phase is a 32-bit accumulator, cleared at START. Each sample of the
-selected lane, x = (xi, xq), is rotated by the phase before the step, and
-the phase then advances by NCO_FREQ modulo 2^32. With i the phase's top
+The phase is a 32-bit accumulator, 0 at dwell sample j = 0. Each sample of
+the selected lane, x = (xi, xq), is rotated by the phase before the step,
+and the phase then advances by NCO_FREQ modulo 2^32. With i the phase's top
 6 bits,
 
     c = floor(63 cos(2 pi i / 64) + 0.5), s = floor(63 sin(2 pi i / 64) + 0.5)
@@ -158,10 +158,10 @@ power is spread evenly over the subband.
 
     z[4m + p] = sum over s of j^(s p) y_(s,p)[m]   (18-bit parts)
 
-    a[n] = sat32(floor((Re z[n]^2 + Im z[n]^2) / 2^MAG_SHIFT))
+    a[n] = min(floor((Re z[n]^2 + Im z[n]^2) / 2^MAG_SHIFT), 2^31 - 1)
 
 With K = 1, or for the first block of a hypothesis, the accumulator holds
-a[n]. For each later block it holds sat32(acc[n] + a[n]), unsigned.
+a[n]. For each later block it holds min(acc[n] + a[n], 2^32 - 1).
 
 The peak finder picks four peaks in turn. Each is the lag of largest value
 among the lags not yet excluded, the lowest lag winning a tie, and then
@@ -177,13 +177,60 @@ The code spectrum to load is taken from the replica r[i] of the 2,048 code
 samples that start at the code epoch, at the lane rate. With the signed
 full-band bin K = ((512 s + k' + 1024) mod 2048) - 1024,
 
-    C_s[k] = G sum over i = 0..2047 of r[i] exp(-j 2 pi K (i + 15.5 - 3) / 2048)
+    C_s[k] = G sum over i = 0..2047 of r[i] exp(-j 2 pi (K i + 12.5 k') / 2048)
 
-rounded to 16-bit parts, with the gain G chosen by the host. The term
-15.5 - 3 = 12.5 removes the delay of the analysis bank, so lag n is the
-number of input samples by which the code epoch follows the block's first
-sample. A code epoch that precedes the block start by n samples is
-reported as lag -n. The correlation covers only the overlap of the block
-and the loaded segment, so the loss at lag n is 20 log10((2048 - |n|) /
-2048), 6 dB at |n| = 1,024. A delay outside -1,024 to 1,023 is reported at
-a wrong lag and must be searched with another code segment.
+rounded with floor(x + 0.5) to 16-bit parts, with the gain G chosen by the
+host. The analysis bank shifts each subband to zero frequency before it
+filters, so its delay of 15.5 - 3 = 12.5 input samples turns bin k of
+subband s by the subband's own signed bin k', not by K. The second term
+removes that delay, so lag n is the number of input samples by which the
+code epoch follows the block's first sample. A code epoch that precedes the
+block start by n samples is reported as lag -n.
+
+The correlation covers only the overlap of the block and the loaded
+segment, so the loss at lag n is 20 log10((2048 - |n|) / 2048), 6 dB at
+|n| = 1,024. A delay outside -1,024 to 1,023 is reported at a wrong lag and
+must be searched with another code segment. The 32-tap filter halves the
+gain at a subband edge and folds part of each neighbour's band, so the
+magnitude of a noise-free code lies within about 2% of an ideal 2,048-point
+correlation (0.989 to 1.001 in the cases of the reference model).
+
+4.8 Model conventions
+---------------------
+
+The NCO phase is 0 at dwell sample j = 0 and advances once for each dwell
+sample; samples read between START and j = 0 do not move it. The squared
+magnitude saturates at 2^31 - 1 and the accumulator at 2^32 - 1. On equal
+values the lowest lag index n (0 to 2,047) wins.
+
+5 Memories
+==========
+
+The block uses the kit's SRAM macros in the following table, 16 in all.
+Every read port is captured in a flop beside the macro with no logic before
+it, because the clock-to-output time (6.4 to 6.9 ns at the slow corner)
+leaves under 2 ns of the period.
+
+======================================  =====  ========================  ==========================
+Macro                                   Level  Count                     Use
+======================================  =====  ========================  ==========================
+RM_IHPSG13_1P_512x64_c2_bm_bist         part.  1 in each partition       S in 31:0, C in 63:32
+RM_IHPSG13_2P_512x32_c2_bm_bist         part.  2 in each partition       transform banks
+RM_IHPSG13_1P_512x32_c2_bm_bist         top    4                         lag accumulators
+======================================  =====  ========================  ==========================
+
+The accumulator bank of lag n = 4m + p is m mod 4, at address
+4 floor(m / 4) + p, so that a lag stream of one word per cycle meets each
+bank once in four cycles and its read-modify-write fits.
+
+6 Resets and scan
+=================
+
+Each clock domain has its own active-low reset, asserted asynchronously
+and released through a two-flop synchronizer on its own clock. Each side of
+a crossing FIFO has its own synchronizer. The partition reset is a core_clk
+register of the top. In mode shift, scan_mode holds every reset inactive
+and the clock muxes select scan_clk. Every flop is a scan flop. The
+partition has 4 chains and the top 8, each of the top's chains passing
+through two partition chains and one top segment, with a lockup latch where
+a chain changes clock domain.
