@@ -349,17 +349,27 @@ scan_out          out  4      scan chain outputs
 
 The partition settings are FWD_SCALE at address 0, INV_SCALE at 1 and
 PROD_SHIFT at 2. A block is 512 samples with sb_valid high; sb_first marks
-m = 0, and starts the capture at bin 0 whatever came before. Once all 512
-are written the partition transforms the block and stores its spectrum,
-and ctl_block_ready rises. The top sends samples only while ctl_busy is low.
+m = 0. Once all 512 are written the partition transforms the block and
+stores its spectrum, and ctl_block_ready rises.
 
-A hypothesis command is taken when ctl_valid and ctl_ready are high, and
-needs ctl_block_ready. The partition holds one command besides the one
-that runs. For each phase p = 0 to 3 in turn it sends the 512 results
-y_(s,p)[m], m = 0 to 511 in order, in 512 consecutive cycles with lag_valid
-high. The four partitions receive the same commands in the same cycles
-and send their results in the same cycles.
+A command is taken in a cycle in which ctl_valid and ctl_ready are both
+high at the partition's pins. A hypothesis command needs
+ctl_block_ready; one that arrives without a stored block is dropped. The
+partition holds up to three hypothesis commands besides the one that runs,
+so ctl_ready stays high while one is held, and a sender that acts on a
+ctl_ready seen a few cycles late loses no command. Values 2 and 3 of ctl_op
+are taken and ignored. For each phase p = 0 to 3 in turn the partition
+sends the 512 results y_(s,p)[m], m = 0 to 511 in order, in 512 consecutive
+cycles with lag_valid high. The four partitions receive the same commands
+in the same cycles and send their results in the same cycles.
 
-An abort is taken at any time. It ends the running work and the queued
-command, clears ctl_block_ready, and stops lag_valid within 4 cycles. Code
-words are written only while ctl_busy is low.
+An abort acts in every cycle in which it is offered, whatever ctl_ready
+shows. It ends the running work and the queued commands, clears
+ctl_block_ready, and stops lag_valid within 4 cycles.
+
+A block starts only while ctl_busy is low. Once started, its remaining
+samples are taken and ctl_busy stays high until the spectrum is stored.
+Samples that arrive while work runs are ignored. Code words that arrive
+while the product or the spectrum copy uses the memory wait, with
+cfg_ready low, and are not lost. Settings at partition addresses other
+than 0 to 2 are ignored.
