@@ -1,0 +1,90 @@
+{
+  "top": "acq_subband",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_1p_512x64.sv",
+    "rtl/common/sram_2p_512x32.sv",
+    "rtl/subband/acq_subband.sv",
+    "rtl/subband/sb_butterfly.sv",
+    "rtl/subband/sb_capture.sv",
+    "rtl/subband/sb_complex_multiply.sv",
+    "rtl/subband/sb_config.sv",
+    "rtl/subband/sb_control.sv",
+    "rtl/subband/sb_lag_out.sv",
+    "rtl/subband/sb_product.sv",
+    "rtl/subband/sb_twiddle_rom.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.5747,
+      "target_ns": 8.5747
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "acq_tb",
+    "files": [
+      "rtl/common/clock_mux.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/sram_1p_512x32.sv",
+      "rtl/common/sync_2ff.sv",
+      "rtl/top/accumulator.sv",
+      "rtl/top/acq_top.sv",
+      "rtl/top/analysis_bank.sv",
+      "rtl/top/carrier_nco.sv",
+      "rtl/top/clock_reset.sv",
+      "rtl/top/cmd_decoder.sv",
+      "rtl/top/dwell_status.sv",
+      "rtl/top/lane_capture.sv",
+      "rtl/top/lane_fifo.sv",
+      "rtl/top/partition_relay.sv",
+      "rtl/top/peak_finder.sv",
+      "rtl/top/report_link.sv",
+      "rtl/top/sequencer.sv",
+      "rtl/top/stitch.sv",
+      "rtl/top/track_path.sv",
+      "rtl/top/track_relay.sv",
+      "tb/acq_tb_pkg.sv",
+      "tb/lane_agent.sv",
+      "tb/report_sink.sv",
+      "tb/acq_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_subband0",
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=accumulate",
+      "+test=cases",
+      "+test=tracking",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=packets",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/acq_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/acq_subband/config.mk",
+    "sdc": [
+      "constraints/acq_subband/flow.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

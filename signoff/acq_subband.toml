@@ -1,0 +1,73 @@
+# ===========================================================================
+# acq_subband.toml : sign-off configuration of the subband partition
+# ===========================================================================
+
+# The feed points are written by scripts/power_sources.py from the layout's
+# DEF, at the crossings of the TopMetal1 straps with the chip's TopMetal2.
+include = ["signoff/acq_subband.limits.toml", "signoff/acq_subband.power.toml"]
+design  = "designs/acq_subband.json"
+
+[files]
+synth = "build/synth/acq_subband/acq_subband.v"
+def   = "build/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.def"
+gds   = "build/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_subband/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_subband/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# Every port is registered at the pins, and the top reaches them from relay
+# registers in its band over about 1 mm of wire, so each side gets about
+# half the core_clk period.
+[[timing.port]]
+name      = ["core_rst_n", "sb_*", "cfg_*", "ctl_*", "lag_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift the top drives and samples every port within 10 ns of scan_clk.
+[[timing.port]]
+name      = ["core_rst_n", "sb_*", "cfg_*", "ctl_*", "lag_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name   = ["core_clk", "scan_mode", "scan_en", "scan_in*"]
+driver = "sg13g2_buf_4"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_en", "scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"

@@ -1,0 +1,111 @@
+# ===========================================================================
+# acq_top.toml : sign-off configuration of the top level
+# ===========================================================================
+
+include = "signoff/acq_top.limits.toml"
+design  = "designs/acq_top.json"
+
+[files]
+synth = "build/synth/acq_top/acq_top.v"
+def   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def"
+gds   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/acq_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/acq_top/shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# In function the scan ports are timed like the east ports.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+# In shift the tester drives and strobes the functional ports within 10 ns
+# of scan_clk, as it does the chains, and holds the resets high.
+[[timing.port]]
+name      = ["core_rst_n", "l1_rst_n", "l5_rst_n", "l1_data*", "l5_data*", "trk_*", "cmd_*", "rpt_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name   = ["core_clk", "scan_clk", "l1_fclk", "l5_fclk", "core_rst_n", "l1_rst_n", "l5_rst_n", "scan_mode", "scan_en", "scan_in*"]
+driver = "sg13g2_buf_4"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "acq_subband"
+lef  = "build/views/acq_subband.lef"
+gds  = "build/views/acq_subband.gds"
+lib  = { slow = "build/views/acq_subband_slow.lib", typical = "build/views/acq_subband_typ.lib", fast = "build/views/acq_subband_fast.lib" }
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_en", "scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*.write_gray"]
+reason = "lane FIFO write pointer in Gray code, two flops in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*.storage*"]
+reason = "lane FIFO words, read only once the synchronized pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["l1_rst_n", "l5_rst_n"]
+to     = ["*.u_lane_reset_sync.stage1*"]
+modes  = ["func"]
+reason = "a lane reset reaches the FIFO read side through a two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "l1_rst_n", "l5_rst_n"]
+modes  = ["func"]
+reason = "outside pins, asserted asynchronously and released by a reset synchronizer in each domain"
