@@ -1,0 +1,260 @@
+# ===========================================================================
+# Makefile : synthesis, layout, checks and sign-off of Moissanite-ACQ
+# ===========================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD        := build
+SIGNOFF_HOME := /opt/signoff
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF     := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+sram_slow     = $(KIT_REF)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+
+# packages first, then the modules in name order
+rtl_files = $(sort $(wildcard rtl/$(1)/*_pkg.sv)) \
+            $(filter-out %_pkg.sv,$(sort $(wildcard rtl/$(1)/*.sv)))
+
+# partition
+acq_subband_SOURCES   = $(call rtl_files,common) $(call rtl_files,subband)
+acq_subband_MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+acq_subband_LIBS      = $(STDCELL_SLOW) $(foreach macro,$(acq_subband_MACROS),$(call sram_slow,$(macro)))
+acq_subband_SDC       = $(firstword $(wildcard constraints/acq_subband/flow.sdc) constraints/acq_subband/func.sdc)
+acq_subband_RESETS   := core_rst_n
+acq_subband_CLOCKS   := core_clk
+acq_subband_BLACKBOX :=
+acq_subband_ESTIMATE := 15000
+
+# top
+# The partition is a black box. Once its slow timing view has been built,
+# the top is timed against it.
+SUBBAND_VIEW_LIB ?= $(BUILD)/views/acq_subband_slow.lib
+
+acq_top_SOURCES   = $(call rtl_files,common) $(call rtl_files,subband) $(call rtl_files,top)
+acq_top_MACROS   := RM_IHPSG13_1P_512x32_c2_bm_bist
+acq_top_LIBS      = $(STDCELL_SLOW) $(wildcard $(SUBBAND_VIEW_LIB)) \
+                    $(foreach macro,$(acq_top_MACROS),$(call sram_slow,$(macro)))
+acq_top_SDC       = $(firstword $(wildcard constraints/acq_top/flow.sdc) constraints/acq_top/func.sdc)
+acq_top_RESETS   := core_rst_n l1_rst_n l5_rst_n
+acq_top_CLOCKS   := core_clk l1_fclk l5_fclk
+acq_top_BLACKBOX := acq_subband
+acq_top_ESTIMATE := 14000
+
+# ---------------------------------------------------------------------------
+# Synthesis settings
+# ---------------------------------------------------------------------------
+
+SYNTH_THREADS    := 4
+SYNTH_EFFORT     := medium
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+
+# Pads, scan flops, delay cells and latches are left to the layout flow,
+# lgcp_1 has no test enable, and sighold and dfrbp_2 are barred as in the
+# kit's own flow.
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 \
+                  sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*
+
+# ---------------------------------------------------------------------------
+# Equivalence settings
+# ---------------------------------------------------------------------------
+
+EQUIV_THREADS := 4
+EQUIV_BUDGET  := 900
+SCAN_OUTPUTS  := scan_out
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# stamp FILES,SETTINGS: the target holds a hash of the files' content and
+# the settings, and is rewritten only when that hash changes, so a stage
+# behind it reruns on a change of content, not of dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Tools and layout
+# ---------------------------------------------------------------------------
+
+include $(sort $(wildcard tools/*.mk))
+-include flow/layout.mk
+
+# layout names, unless flow/layout.mk gives its own
+PLACE_SUBBAND       ?= place-subband
+VIEWS_SUBBAND       ?= views-subband
+CHECK_FLOORPLAN     ?= check-floorplan
+LAYOUT_SUBBAND      ?= layout-subband views-subband
+LAYOUT_TOP          ?= layout-top
+SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top
+SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
+SUBBAND_PLACED_DEF  ?= $(BUILD)/flow/acq_subband/placed.def
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_SETTINGS = $(SYNTH_VERSION) $(SYNTH_EFFORT) $(SYNTH_CLOCK_GATE) $(SYNTH_DONT_USE)
+
+$(BUILD)/synth/%/inputs.sha: FORCE
+	$(call stamp,$($*_SOURCES) $($*_SDC) $($*_LIBS) $(TECH_LEF) $(SYNTH_FILES),$(SYNTH_SETTINGS) $($*_BLACKBOX) $($*_RESETS))
+
+$(BUILD)/synth/acq_subband/acq_subband.v: $(BUILD)/synth/acq_subband/inputs.sha
+	$(call synthesize,acq_subband)
+
+$(BUILD)/synth/acq_top/acq_top.v: $(BUILD)/synth/acq_top/inputs.sha
+	$(call synthesize,acq_top)
+
+.PHONY: synth synth-subband synth-top cells
+synth: synth-subband synth-top
+synth-subband: $(BUILD)/synth/acq_subband/acq_subband.v
+synth-top: $(BUILD)/synth/acq_top/acq_top.v
+
+cells: synth
+	@python3 scripts/cell_count.py \
+	    --level acq_subband $(BUILD)/synth/acq_subband/acq_subband.v $(acq_subband_ESTIMATE) \
+	    --level acq_top $(BUILD)/synth/acq_top/acq_top.v $(acq_top_ESTIMATE) \
+	    --parameter rtl/subband/acq_subband.sv BFLY_CYCLES \
+	    --liberty $(STDCELL_SLOW) \
+	              $(foreach macro,$(acq_subband_MACROS) $(acq_top_MACROS),$(call sram_slow,$(macro))) \
+	    | tee $(BUILD)/synth/cells.txt
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+
+# The synthesized netlist keeps its scan ports, tied as in the RTL. The
+# placed netlist has stitched chains, so its scan outputs are taken off
+# both designs.
+EQUIV_SETTINGS = $(EQUIV_VERSION) $(EQUIV_BUDGET) $(acq_subband_CLOCKS)
+EQUIV_SUBBAND  = $(BUILD)/eq/acq_subband
+
+$(EQUIV_SUBBAND)/synth/inputs.sha: $(BUILD)/synth/acq_subband/acq_subband.v FORCE
+	$(call stamp,$< $(acq_subband_SOURCES) $(EQUIV_FILES),$(EQUIV_SETTINGS))
+
+$(EQUIV_SUBBAND)/synth/passed: $(EQUIV_SUBBAND)/synth/inputs.sha
+	@rm -rf $(@D)/in
+	$(call write_reference,acq_subband,$(@D)/in/ref.v,)
+	@cp $(BUILD)/synth/acq_subband/acq_subband.v $(@D)/in/net.v
+	@cp -r $(BUILD)/synth/acq_subband/hints $(@D)/in/hints
+	$(call prove_equal,acq_subband,$(@D))
+	@touch $@
+
+$(EQUIV_SUBBAND)/place/inputs.sha: $(BUILD)/synth/acq_subband/acq_subband.v FORCE
+	$(call stamp,$< $(acq_subband_SOURCES) $(SUBBAND_PLACED_ODB) $(EQUIV_FILES),$(EQUIV_SETTINGS) $(SCAN_OUTPUTS))
+
+$(EQUIV_SUBBAND)/place/passed: $(EQUIV_SUBBAND)/place/inputs.sha
+	@rm -rf $(@D)/in
+	$(call write_reference,acq_subband,$(@D)/in/ref.v,$(SCAN_OUTPUTS))
+	$(call write_placed_netlist,$(SUBBAND_PLACED_ODB),$(@D)/in/net.v,$(SCAN_OUTPUTS))
+	@cp -r $(BUILD)/synth/acq_subband/hints $(@D)/in/hints
+	$(call prove_equal,acq_subband,$(@D))
+	@touch $@
+
+.PHONY: eq-subband eq-subband-placed
+eq-subband: $(EQUIV_SUBBAND)/synth/passed
+eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
+
+# ---------------------------------------------------------------------------
+# Sign-off runs
+# ---------------------------------------------------------------------------
+
+.PHONY: bench early-subband early-top signoff-subband signoff-top
+bench:
+	signoff run signoff/acq_top.toml --only lock,design,bench
+
+early-subband:
+	signoff run signoff/acq_subband.toml --early $(SUBBAND_PLACED_DEF)
+
+early-top: synth-top
+	signoff run signoff/acq_top.toml --early $(BUILD)/synth/acq_top/acq_top.v
+
+signoff-subband:
+	signoff run signoff/acq_subband.toml
+
+signoff-top:
+	signoff run signoff/acq_top.toml
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+# run_steps NAME,TARGETS: each target runs even when an earlier one failed,
+# and the last line counts them. A target that needs a failed one fails too.
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	    echo "=== $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=FAILED; \
+	    fi; \
+	    echo "=== $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
+# The top is timed against the views of the placed partition.
+CI_STEPS = bench eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
+           $(VIEWS_SUBBAND) early-top $(CHECK_FLOORPLAN)
+
+.PHONY: ci
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
+
+# ---------------------------------------------------------------------------
+# Full sign-off from a clean checkout
+# ---------------------------------------------------------------------------
+
+# Both levels are built to GDS first. The partition is then signed off
+# ahead of the top, because the top's check of its levels reads that run.
+SIGNOFF_STEPS = signoff-subband signoff-top $(SIGNOFF_SCRIPTS)
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth-subband
+	$(MAKE) $(LAYOUT_SUBBAND)
+	$(MAKE) synth-top
+	$(MAKE) $(LAYOUT_TOP)
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+# ---------------------------------------------------------------------------
+# Models and test cases
+# ---------------------------------------------------------------------------
+
+MURPHI_MODELS := $(wildcard model/murphi/*.m)
+
+.PHONY: model cases
+model:
+	@test -n "$(MURPHI_MODELS)" || { echo "model: no Murphi model under model/murphi"; exit 1; }
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
+	@mkdir -p $(BUILD)/model
+	@for model in $(MURPHI_MODELS); do \
+	    name=$$(basename $$model .m); \
+	    echo "model $$name"; \
+	    rumur --output $(BUILD)/model/$$name.c $$model || exit 1; \
+	    cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread || exit 1; \
+	    timeout 300 $(BUILD)/model/$$name || exit 1; \
+	done
+
+cases:
+	python3 model/make_cases.py
