@@ -64,9 +64,9 @@
       "+test=cases",
       "+test=tracking",
       "+test=lane_reset",
-      "+test=core_reset",
-      "+test=packets",
-      "+test=backpressure"
+      "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=packets +seed=3",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
