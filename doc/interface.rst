@@ -67,9 +67,9 @@ cadence stops only when
 
 * a scheduled read finds the FIFO empty (underflow); reading starts again
   when the fill reaches 4,
-* a scheduled read sees a fill of 7 or more (overflow); the read side then
-  reads in every cycle, discarding the samples, until the fill is 4, and
-  goes on in every third cycle,
+* a scheduled read sees a fill of 7 or more (overflow); that read and the
+  reads in every following cycle are discarded while the fill is above 4,
+  and the read at fill 4 is kept and restarts the cadence,
 * the lane or the core is reset.
 
 With core_clk locked to three times the lane rate, the fill stays within
@@ -81,14 +81,17 @@ lane's slip count (section 5, register STATUS).
 
 A sample read in core_clk cycle t appears on trk_lN_sample with
 trk_lN_valid high in cycle t + 4, exactly. The stamp counter is a 16-bit
-count of core_clk cycles that wraps, starts at 0 after the core reset and
-increments in every cycle. In every cycle, trk_stamp shows the counter
+count of core_clk cycles that wraps and increments in every cycle.
+Counting the cycle in which core_rst_n rises as cycle 0, the counter is 0
+in cycle 2. In every cycle, trk_stamp shows the counter
 value of four cycles earlier, so a valid sample's stamp is the counter in
 its read cycle. Both lanes share trk_stamp. Both lanes may be read in the
 same cycle, and then both valids are high together with one stamp.
 
 Samples that the overflow drain discards never appear on the port.
-trk_lN_valid is low while the lane or the core is in reset.
+trk_lN_valid is low while the lane or the core is in reset. Reads made in
+the last 3 cycles before a lane reset reaches the read side do not appear
+on the tracking port, although they may reach the acquisition path.
 
 3 Command link
 ==============
@@ -149,7 +152,9 @@ payload words than its header gives loses the framing of the packets that
 follow, until a header of length 0 arrives at the expected place.
 
 STOP and STATUS are accepted at any time. A STOP outside a dwell has no
-effect other than its dwell-end report.
+effect other than its dwell-end report, which gives 0 hypotheses and
+leaves bit 0 of STATUS unchanged. A SET to the read-only address 0x0C is
+an ARGUMENT error.
 
 3.3 Ordering
 ------------
@@ -176,9 +181,13 @@ error report while a report is sent  reports are whole packets and never interle
 error reports with the queue full    cmd_ready stays low until the queue has room
 ===================================  ========================================================
 
-cmd_ready is low during every reset and for the 4 cycles after the core
-reset ends. It may also be low during a code load while the partition takes
-the words, and while the error queue (4 reports) is full.
+cmd_ready is low during every reset and, counting the cycle in which
+core_rst_n rises as cycle 0, in cycles 0 to 4. A word offered in cycle 5
+is taken at the rising edge that ends it. cmd_ready may also be low for a
+cycle when a word with 0x10 or 0x20 in bits 31:24 arrives while the
+partitions are busy, because the decoder decides one word ahead whether a
+code or setting word may follow, and while the error queue (4 reports) is
+full or about to fill.
 
 4 Report link
 =============
@@ -277,8 +286,10 @@ filter's history holds samples of the dwell only. With DWELL_K = 1 the one
 block serves every hypothesis. With DWELL_K = K > 1 every block b of the
 dwell (b = hK + i for block i of hypothesis h) starts at
 j = 32 + q_b N, where q_0 = 0 and q_b is the least integer above q_(b-1)
-at which the partitions are ready to capture. With N of at least 12,288
-no period is skipped and q_b = b.
+for which the block start lies more than 8 samples ahead when the
+partitions are ready to capture. With N of at least 12,288 no period is
+skipped and q_b = b. With K > 1, N must not be 0, since no later block
+could then be placed and the dwell would wait for a STOP.
 
 The throughput figures of the specification (section 3) hold for a dwell
 whose lane delivers one sample in every three core_clk cycles.
@@ -307,9 +318,10 @@ The least length covers 4 cycles of a running lane clock, which 12
 core_clk cycles exceed. A lane clock that is stopped keeps its FIFO's
 write side in reset, and the FIFO empty, until it runs again.
 
-After core_rst_n rises, cmd_ready may rise in the fifth cycle, and a word
-offered then is taken. The first sample after a lane reset is read once
-the fill reaches 4 again. No port accepts a transfer while the logic
+The first cycle in which a command word can be taken after the core
+reset is given in section 3.3. The first sample after a lane or core reset
+is read once the fill reaches 4 again; it is the third sample driven after
+the lane's write side is released. No port accepts a transfer while the logic
 behind it is in reset.
 
 In mode shift (scan_mode = 1) every reset is held inactive.
