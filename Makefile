@@ -95,6 +95,7 @@ FORCE:
 
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
+include tests/sim/checks.mk
 
 # layout names, unless flow/layout.mk gives its own
 PLACE_SUBBAND       ?= place-subband
@@ -102,7 +103,8 @@ VIEWS_SUBBAND       ?= views-subband
 CHECK_FLOORPLAN     ?= check-floorplan
 LAYOUT_SUBBAND      ?= layout-subband views-subband
 LAYOUT_TOP          ?= layout-top
-SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top
+SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top xcheck-final \
+                       track-latency-final scan-flush-subband scan-flush-top
 SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
 SUBBAND_PLACED_DEF  ?= $(BUILD)/flow/acq_subband/placed.def
 

@@ -1,0 +1,110 @@
+# ===========================================================================
+# checks.mk : four-state, tracking latency and scan shift checks
+# ===========================================================================
+
+CHECKS_BUILD   := $(BUILD)/ownchecks
+CHECKS_REPORTS := $(BUILD)/reports
+
+# ---------------------------------------------------------------------------
+# Design files
+# ---------------------------------------------------------------------------
+
+SIM_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+# NETLIST empty: the RTL of acq_top. Otherwise the netlist files, for the
+# top its own and the partition's.
+NETLIST ?=
+DESIGN_FILES = $(SIM_MODELS) $(if $(strip $(NETLIST)),$(NETLIST),$(acq_top_SOURCES))
+
+# write_list FILE,FILES: one file a line
+define write_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' $(2) > $(1)
+endef
+
+# ---------------------------------------------------------------------------
+# Four-state reset check
+# ---------------------------------------------------------------------------
+
+XCHECK_ARGS ?=
+
+.PHONY: xcheck
+xcheck:
+	$(call write_list,$(CHECKS_BUILD)/xcheck/files.f,$(DESIGN_FILES) tests/sim/xcheck_tb.sv)
+	@mkdir -p $(CHECKS_REPORTS)
+	@echo "four-state reset check of $(if $(strip $(NETLIST)),$(NETLIST),the RTL)"
+	@$(call sim_four_state,$(CHECKS_BUILD)/xcheck/files.f,xcheck_tb,1) $(XCHECK_ARGS) \
+	    > $(CHECKS_BUILD)/xcheck/run.log 2>&1; \
+	status=$$?; \
+	sed -n '/^output /,/XCHECK/p' $(CHECKS_BUILD)/xcheck/run.log | tee $(CHECKS_REPORTS)/xcheck.txt; \
+	grep -E '^X |ERROR' $(CHECKS_BUILD)/xcheck/run.log || true; \
+	test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_REPORTS)/xcheck.txt
+
+# ---------------------------------------------------------------------------
+# Tracking latency at several lane clock phases
+# ---------------------------------------------------------------------------
+
+TRACK_ARGS ?=
+
+# The read probe names RTL signals, so it runs on the RTL alone.
+TRACK_PROBE = $(if $(strip $(NETLIST)),,tests/sim/read_probe.sv)
+
+.PHONY: track-latency
+track-latency:
+	$(call write_list,$(CHECKS_BUILD)/track/files.f,$(DESIGN_FILES) $(TRACK_PROBE) tests/sim/track_latency_tb.sv)
+	@mkdir -p $(CHECKS_REPORTS)
+	@python3 scripts/track_latency.py \
+	    --command "$(call sim_four_state,$(CHECKS_BUILD)/track/files.f,track_latency_tb,1)" \
+	    --work $(CHECKS_BUILD)/track \
+	    --report $(CHECKS_REPORTS)/track_latency.txt \
+	    $(if $(strip $(NETLIST)),--netlist) $(TRACK_ARGS)
+
+# ---------------------------------------------------------------------------
+# Scan shift flush of a stitched netlist
+# ---------------------------------------------------------------------------
+
+LEVEL      ?= acq_subband
+SCAN_ARGS  ?=
+level_netlist = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base/6_final.v
+
+# The top's netlist needs the partition's beside it.
+SCAN_NETLIST_acq_subband = $(call level_netlist,acq_subband)
+SCAN_NETLIST_acq_top     = $(call level_netlist,acq_top) $(call level_netlist,acq_subband)
+SCAN_NETLIST             = $(or $(strip $(NETLIST)),$(SCAN_NETLIST_$(LEVEL)))
+SCAN_WORK                = $(CHECKS_BUILD)/scan/$(LEVEL)
+
+.PHONY: scan-flush
+scan-flush:
+	$(call write_list,$(SCAN_WORK)/files.f,$(SIM_MODELS) $(SCAN_NETLIST) $(SCAN_WORK)/scan_dut.sv tests/sim/scan_flush_tb.sv)
+	@python3 scripts/scan_flush.py \
+	    --command "$(call sim_four_state,$(SCAN_WORK)/files.f,scan_flush_tb,1)" \
+	    --level $(LEVEL) \
+	    --netlist $(SCAN_NETLIST) \
+	    --wrapper $(SCAN_WORK)/scan_dut.sv \
+	    --report $(CHECKS_REPORTS)/scan_flush_$(LEVEL).txt \
+	    $(SCAN_ARGS)
+
+# ---------------------------------------------------------------------------
+# The same checks on the final netlists, for make signoff
+# ---------------------------------------------------------------------------
+
+FINAL_NETLISTS = $(call level_netlist,acq_top) $(call level_netlist,acq_subband)
+
+.PHONY: xcheck-final track-latency-final scan-flush-subband scan-flush-top
+xcheck-final:
+	$(MAKE) xcheck NETLIST="$(FINAL_NETLISTS)"
+
+track-latency-final:
+	$(MAKE) track-latency NETLIST="$(FINAL_NETLISTS)"
+
+scan-flush-subband:
+	$(MAKE) scan-flush LEVEL=acq_subband
+
+scan-flush-top:
+	$(MAKE) scan-flush LEVEL=acq_top
