@@ -1,12 +1,10 @@
 # ===========================================================================
-# sim.mk : simulator commands for poppy and Verilator
+# sim.mk : four-state simulator commands for poppy
 # ===========================================================================
 
-SIM_TOOL       := poppy
-SIM_VERSION    := $(shell $(SIM_TOOL) --version 2>/dev/null)
-SIM_VERILATOR  := verilator
-
-SIM_THREADS    ?= 1
+SIM_TOOL    := poppy
+SIM_VERSION := $(shell $(SIM_TOOL) --version 2>/dev/null)
+SIM_THREADS ?= 1
 
 # sim_four_state FILELIST,TOP,SEED: compile and run from X in four states
 # Specify blocks are off in every run. The RTL and the netlists run without
@@ -14,9 +12,3 @@ SIM_THREADS    ?= 1
 sim_four_state = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify \
     --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
     -f $(1) --top $(2) --seed $(3)
-
-# sim_two_state FILELIST,TOP,FOLDER: build a Verilator binary FOLDER/bench
-# from kit models that need FUNCTIONAL and an empty UNIT_DELAY
-sim_two_state = $(SIM_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1ps --x-initial unique --x-assign unique \
-    -DFUNCTIONAL -DUNIT_DELAY= --top-module $(2) --Mdir $(3) -o bench -f $(1)
