@@ -1,0 +1,76 @@
+# ===========================================================================
+# config.mk : layout settings of the subband partition
+# ===========================================================================
+
+PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SUBBAND_SRAMS   = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME          = acq_subband
+export DESIGN_NICKNAME      = acq_subband
+export PLATFORM             = ihp-sg13g2
+export FLOW_SCRIPTS         = $(PROJECT_ROOT)/flow/scripts
+export VERILOG_FILES        = $(PROJECT_ROOT)/build/synth/acq_subband/acq_subband.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/acq_subband/flow.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+export CORNERS                = slow fast
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export DIE_WIDTH              = 892.2
+export FLOORPLAN_UTILIZATION  = 52
+export SUBBAND_BAND_SHARE     = 0.45
+export MACRO_PLACE_HALO       = 10 10
+export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/subband_floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS         = $(FLOW_SCRIPTS)/subband_pins.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/subband_macros.tcl
+export TAPCELL_TCL            = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL                = $(FLOW_SCRIPTS)/subband_pdn.tcl
+export MAKE_TRACKS            = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/routing_layers.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.64
+export SCAN_CHAINS            = 4
+export SCAN_NO_CHAIN_END      = *stage1*
+export SRAM_CAPTURE_DEPTH     = 34
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/sram_capture.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ---------------------------------------------------------------------------
+# Routing and finish
+# ---------------------------------------------------------------------------
+
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,81 @@
+# ===========================================================================
+# config.mk : layout settings of the top level
+# ===========================================================================
+
+PROJECT_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM        = RM_IHPSG13_1P_512x32_c2_bm_bist
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/views
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+
+export DESIGN_NAME          = acq_top
+export DESIGN_NICKNAME      = acq_top
+export PLATFORM             = ihp-sg13g2
+export FLOW_SCRIPTS         = $(PROJECT_ROOT)/flow/scripts
+export VERILOG_FILES        = $(PROJECT_ROOT)/build/synth/acq_top/acq_top.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/acq_top/flow.sdc
+export PARTITION_CELL       = acq_subband
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(PARTITION_VIEWS)/acq_subband.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(PARTITION_VIEWS)/acq_subband.gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_subband_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/acq_subband_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+export CORNERS                = slow fast
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION  = 50
+export PARTITION_CHANNEL      = 15
+export STITCH_GAP             = 120
+export MACRO_PLACE_HALO       = 10 10
+export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS         = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
+export TAPCELL_TCL            = $(FLOW_SCRIPTS)/rows.tcl
+export PDN_TCL                = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL           = $(FLOW_SCRIPTS)/top_partition_power.tcl
+export MAKE_TRACKS            = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/routing_layers.tcl
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = TopMetal1
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export SCAN_CHAINS            = 8
+export SCAN_NO_CHAIN_END      = *stage1*
+export SRAM_CAPTURE_DEPTH     = 34
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/sram_capture.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ---------------------------------------------------------------------------
+# Routing and finish
+# ---------------------------------------------------------------------------
+
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_antennas.tcl

@@ -1,0 +1,220 @@
+# ===========================================================================
+# layout.mk : layout flow targets of both levels
+# ===========================================================================
+
+LAYOUT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+ifeq ($(filter %/tools/pnr.mk tools/pnr.mk,$(MAKEFILE_LIST)),)
+include $(LAYOUT_ROOT)/tools/pnr.mk
+endif
+
+FLOW_HOME    ?= /opt/orfs/flow
+NUM_CORES    ?= 4
+LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
+LAYOUT_VIEWS ?= $(LAYOUT_ROOT)/build/views
+LAYOUT_NETLIST_acq_subband ?= $(LAYOUT_ROOT)/build/synth/acq_subband/acq_subband.v
+LAYOUT_NETLIST_acq_top     ?= $(LAYOUT_ROOT)/build/synth/acq_top/acq_top.v
+LAYOUT_SDC_acq_subband     ?= $(LAYOUT_ROOT)/constraints/acq_subband/flow.sdc
+LAYOUT_SDC_acq_top         ?= $(LAYOUT_ROOT)/constraints/acq_top/flow.sdc
+
+# names the root Makefile reads
+PLACE_SUBBAND      := place-subband
+CHECK_FLOORPLAN    := check-floorplan-subband
+SUBBAND_PLACED_ODB  = $(call layout_results,acq_subband)/3_place.odb
+SUBBAND_PLACED_DEF  = $(call layout_results,acq_subband)/3_place.def
+
+# work folder and results of one level
+layout_work    = $(LAYOUT_BUILD)/$(1)
+layout_results = $(call layout_work,$(1))/results/ihp-sg13g2/$(1)/base
+
+# The stock flow runs with our netlist in place of its own synthesis.
+# The netlist and SDC are copied in only when they change, and make is
+# told not to rebuild them (-o), so each call resumes at the first stage
+# whose inputs are newer than its database.
+layout_make = $(MAKE) -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk \
+    WORK_HOME=$(call layout_work,$(1)) \
+    SDC_FILE=$(LAYOUT_SDC_$(1)) FLOW_SDC=$(LAYOUT_SDC_$(1)) \
+    CTS_ARGS="$(PNR_CTS_ARGS_$(1))" \
+    PARTITION_VIEWS=$(LAYOUT_VIEWS) \
+    NUM_CORES=$(NUM_CORES) \
+    -o $(call layout_results,$(1))/1_2_yosys.v \
+    -o $(call layout_results,$(1))/1_2_yosys.sdc
+
+# Stages whose hook scripts changed are removed, so that the flow
+# restarts there. Each entry is a stage database and its scripts.
+layout_hooks_acq_subband = \
+    2_1_floorplan:subband_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,subband_pins.tcl,tracks.tcl,routing_layers.tcl,timing.tcl \
+    2_2_floorplan_macro:subband_macros.tcl \
+    2_3_floorplan_tapcell:rows.tcl \
+    3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
+    4_1_cts:cts_repair.tcl
+layout_hooks_acq_top = \
+    2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,routing_layers.tcl,timing.tcl \
+    2_2_floorplan_macro:top_macros.tcl,top_regions.tcl \
+    2_3_floorplan_tapcell:rows.tcl \
+    2_4_floorplan_pdn:top_partition_power.tcl \
+    3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
+    4_1_cts:cts_repair.tcl \
+    5_1_grt:top_antennas.tcl
+
+define layout_stale
+	@for entry in $(layout_hooks_$(1)); do \
+	    stage=$${entry%%:*}; odb=$(call layout_results,$(1))/$$stage.odb; \
+	    for script in $$(echo $${entry#*:} | tr , ' '); do \
+	        if [ -f $$odb ] && [ $(LAYOUT_ROOT)/flow/scripts/$$script -nt $$odb ]; then \
+	            echo "layout: $$script changed, $(1) restarts at $$stage"; rm -f $$odb; \
+	        fi; \
+	    done; \
+	done
+	@if [ -f $(call layout_results,$(1))/2_1_floorplan.odb ] && \
+	    [ $(LAYOUT_ROOT)/flow/$(1)/config.mk -nt $(call layout_results,$(1))/2_1_floorplan.odb ]; then \
+	    echo "layout: settings of $(1) changed, restarting at the floorplan"; \
+	    rm -f $(call layout_results,$(1))/2_1_floorplan.odb; \
+	fi
+endef
+
+# netlist and SDC into the flow
+$(call layout_results,acq_subband)/1_2_yosys.v: $(LAYOUT_NETLIST_acq_subband)
+$(call layout_results,acq_top)/1_2_yosys.v: $(LAYOUT_NETLIST_acq_top)
+$(call layout_results,acq_subband)/1_2_yosys.sdc: $(LAYOUT_SDC_acq_subband)
+$(call layout_results,acq_top)/1_2_yosys.sdc: $(LAYOUT_SDC_acq_top)
+$(foreach level,acq_subband acq_top,$(call layout_results,$(level))/1_2_yosys.v $(call layout_results,$(level))/1_2_yosys.sdc):
+	mkdir -p $(dir $@)
+	cp $< $@
+	rm -f $(dir $@)1_synth.odb
+
+.PHONY: floorplan-subband place-subband floorplan-top place-top
+floorplan-subband: $(call layout_results,acq_subband)/1_2_yosys.v $(call layout_results,acq_subband)/1_2_yosys.sdc
+	$(call layout_stale,acq_subband)
+	$(call layout_make,acq_subband) floorplan
+
+place-subband: $(call layout_results,acq_subband)/1_2_yosys.v $(call layout_results,acq_subband)/1_2_yosys.sdc
+	$(call layout_stale,acq_subband)
+	$(call layout_make,acq_subband) place
+	$(call layout_export,acq_subband,3_place)
+
+floorplan-top: $(call layout_results,acq_top)/1_2_yosys.v $(call layout_results,acq_top)/1_2_yosys.sdc \
+               $(LAYOUT_VIEWS)/acq_subband.lef
+	$(call layout_stale,acq_top)
+	$(call layout_make,acq_top) floorplan
+
+place-top: $(call layout_results,acq_top)/1_2_yosys.v $(call layout_results,acq_top)/1_2_yosys.sdc \
+           $(LAYOUT_VIEWS)/acq_subband.lef
+	$(call layout_stale,acq_top)
+	$(call layout_make,acq_top) place
+	$(call layout_export,acq_top,3_place)
+
+# ---------------------------------------------------------------------------
+# Placed design as DEF, and its floorplan check
+# ---------------------------------------------------------------------------
+
+LAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+              $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+LAYOUT_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+LAYOUT_LEFS_acq_subband = $(LAYOUT_LEFS) \
+    $(LAYOUT_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+    $(LAYOUT_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+LAYOUT_LEFS_acq_top = $(LAYOUT_LEFS) \
+    $(LAYOUT_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+    $(LAYOUT_VIEWS)/acq_subband.lef
+LAYOUT_SETTINGS_acq_subband ?= $(LAYOUT_ROOT)/flow/acq_subband/config.mk
+LAYOUT_SETTINGS_acq_top     ?= $(LAYOUT_ROOT)/flow/acq_top/config.mk
+
+# layout_export LEVEL,STAGE: the stage's database as DEF, if newer
+define layout_export
+	@odb=$(call layout_results,$(1))/$(2).odb; def=$(call layout_results,$(1))/$(2).def; \
+	if [ $$odb -nt $$def ]; then \
+	    EXPORT_ODB=$$odb EXPORT_DEF=$$def $(OPENROAD_EXE) -exit -no_init $(LAYOUT_ROOT)/flow/scripts/export_def.tcl > /dev/null && \
+	    echo "layout: wrote $$def"; \
+	fi
+endef
+
+define layout_check
+	CHECK_LEVEL=$(1) CHECK_DEF=$(call layout_results,$(1))/3_place.def \
+	CHECK_LEFS="$(LAYOUT_LEFS_$(1))" CHECK_SETTINGS=$(LAYOUT_SETTINGS_$(1)) \
+	    openroad -exit -no_init $(LAYOUT_ROOT)/scripts/check_floorplan.tcl
+endef
+
+.PHONY: check-floorplan-subband check-floorplan-top
+check-floorplan-subband:
+	$(call layout_export,acq_subband,3_place)
+	$(call layout_check,acq_subband)
+
+check-floorplan-top:
+	$(call layout_export,acq_top,3_place)
+	$(call layout_check,acq_top)
+
+# ---------------------------------------------------------------------------
+# Partition views for the top, one corner a session
+# ---------------------------------------------------------------------------
+
+LAYOUT_VIEW_SOURCE ?= 3_place
+
+# the top needs the partition's views; build them if they are missing
+$(LAYOUT_VIEWS)/acq_subband.lef:
+	$(MAKE) -f $(LAYOUT_ROOT)/flow/layout.mk views-subband
+
+.PHONY: views-subband
+views-subband: place-subband
+	for corner in slow fast; do \
+	    $(call layout_make,acq_subband) run CORNERS=$$corner \
+	        RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	        VIEW_SOURCE=$(LAYOUT_VIEW_SOURCE) VIEW_DIR=$(LAYOUT_VIEWS) || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
+# Timing of a saved stage
+# ---------------------------------------------------------------------------
+
+LAYOUT_REPORT_STAGE ?= 3_place
+
+.PHONY: timing-subband timing-top
+timing-subband timing-top: timing-%:
+	$(call layout_make,$(if $(filter subband,$*),acq_subband,acq_top)) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/timing_report.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(LAYOUT_REPORT_STAGE) REPORT_STAGE=$(LAYOUT_REPORT_STAGE)
+
+# global route of the placed design, for its overflow
+.PHONY: route-estimate-subband route-estimate-top
+route-estimate-subband route-estimate-top: route-estimate-%:
+	$(call layout_make,$(if $(filter subband,$*),acq_subband,acq_top)) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_estimate.tcl RUN_LOG_NAME_STEM=route_estimate
+
+# the worst late paths by register, with their causes
+LAYOUT_SLACK_MAX ?= 1.0
+
+.PHONY: paths-subband paths-top
+paths-subband paths-top: paths-%:
+	$(call layout_make,$(if $(filter subband,$*),acq_subband,acq_top)) run \
+	    RUN_SCRIPT=$(abspath $(PNR_PATHS_SCRIPT)) RUN_LOG_NAME_STEM=paths_$(LAYOUT_REPORT_STAGE) \
+	    REPORT_STAGE=$(LAYOUT_REPORT_STAGE) REPORT_SLACK_MAX=$(LAYOUT_SLACK_MAX)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and GDS (run on request)
+# ---------------------------------------------------------------------------
+
+.PHONY: layout-subband layout-top
+layout-subband: place-subband
+	$(call layout_make,acq_subband) finish
+	$(call layout_export,acq_subband,6_final)
+
+layout-top: place-top
+	$(call layout_make,acq_top) finish
+	$(call layout_export,acq_top,6_final)
+
+# ---------------------------------------------------------------------------
+# Pictures of the placed levels
+# ---------------------------------------------------------------------------
+
+LAYOUT_PICTURE_STAGE ?= 3_place
+
+.PHONY: pictures
+pictures:
+	for level in acq_subband acq_top; do \
+	    PICTURE_LEFS="$$(if [ $$level = acq_top ]; then echo "$(LAYOUT_LEFS_acq_top)"; else echo "$(LAYOUT_LEFS_acq_subband)"; fi)" \
+	    PICTURE_DEF=$(LAYOUT_BUILD)/$$level/results/ihp-sg13g2/$$level/base/$(LAYOUT_PICTURE_STAGE).def \
+	    PICTURE_FILE=$(LAYOUT_BUILD)/$$level.png PICTURE_RESOLUTION=$$(if [ $$level = acq_top ]; then echo 4.0; else echo 1.0; fi) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(LAYOUT_ROOT)/flow/scripts/picture.tcl > /dev/null || exit 1; \
+	    echo "layout: wrote $(LAYOUT_BUILD)/$$level.png"; \
+	done

@@ -1,0 +1,6 @@
+# ===========================================================================
+# rows.tcl : rows cut around macros with their keep-out
+# ===========================================================================
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14

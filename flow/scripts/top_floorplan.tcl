@@ -1,0 +1,69 @@
+# ===========================================================================
+# top_floorplan.tcl : top outline from partitions and band area
+# ===========================================================================
+
+source $::env(FLOW_SCRIPTS)/scan_cells.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+
+# partitions, SRAMs and cell area with every flop as its scan twin
+set cell_area 0.0
+set sram_area 0.0
+set sram_height 0.0
+set parts 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twin [$master getName]]]
+    }
+    set width  [expr {[$master getWidth] / $dbu}]
+    set height [expr {[$master getHeight] / $dbu}]
+    if {[$master getName] eq $::env(PARTITION_CELL)} {
+        incr parts
+        set part_width  $width
+        set part_height $height
+    } elseif {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $width * $height}]
+        set sram_height [expr {max($sram_height, $height)}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+if {$parts == 0} {
+    error "top_floorplan: no instance of $::env(PARTITION_CELL)"
+}
+
+# The partitions stand in a row from the die's west edge, with the
+# channel between them, so that each origin is a whole number of strap
+# pitches (907.2 um is twelve). The core holds them, reaches the north
+# edge and ends on the 0.48 um site grid from the die origin.
+set site       0.48
+set row        3.78
+set channel    $::env(PARTITION_CHANNEL)
+set margin_y   3.78
+set row_width  [expr {$parts * $part_width + ($parts - 1) * $channel}]
+set die_width  [expr {ceil($row_width / $site - 1e-6) * $site}]
+set core_width $die_width
+
+# Band height from the top's utilization of the core less partitions
+# and SRAMs, channels included. The floor is the SRAM height plus 40 um.
+set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set part_area [expr {$parts * $part_width * $part_height}]
+set needed [expr {($cell_area / $utilization + $part_area + $sram_area) / $core_width - $part_height}]
+set floor  [expr {$sram_height + 40.0}]
+set band   [expr {ceil(max($needed, $floor) / $row) * $row}]
+set die_height [expr {$margin_y + $band + $part_height}]
+
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "0 %.2f %.2f %.2f" $margin_y $core_width $die_height]
+
+set free [expr {$core_width * ($die_height - $margin_y) - $part_area - $sram_area}]
+puts [format "floorplan: cells %.0f um2 (scan twins), partitions %d x %.1f x %.1f um, SRAMs %.0f um2" \
+    $cell_area $parts $part_width $part_height $sram_area]
+puts [format "floorplan: die %.2f x %.2f um, ratio %.2f, band %.2f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $band]
+puts [format "floorplan: utilization %.1f%% of %.0f um2 outside partitions and SRAMs%s" \
+    [expr {100 * $cell_area / $free}] $free \
+    [expr {$needed < $floor ? ", band height set by the SRAMs" : ""}]]
