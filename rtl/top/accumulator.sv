@@ -65,17 +65,22 @@ module accumulator (
     end
 
     // =======================================================================
-    // Pipeline clock gate
+    // Stage clock gates
     // =======================================================================
 
-    logic pipeline_clk;
+    logic [4:0] stage_enable;
+    logic [4:0] stage_clk;
 
-    clock_gate u_pipeline_gate (
-        .clk         (clk),
-        .enable      (in_valid | valid1 | valid2 | valid3 | valid4),
-        .test_enable (test_enable),
-        .gated_clk   (pipeline_clk)
-    );
+    assign stage_enable = {valid4, valid3, valid2, valid1, in_valid};
+
+    for (genvar n = 0; n < 5; n++) begin : g_stage_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (stage_enable[n]),
+            .test_enable (test_enable),
+            .gated_clk   (stage_clk[n])
+        );
+    end
 
     // =======================================================================
     // Stage 1: partial squares
@@ -118,20 +123,18 @@ module accumulator (
     assign real_low_square  = real_low * real_low;
     assign imag_low_square  = imag_low * imag_low;
 
-    always_ff @(posedge pipeline_clk) begin
-        if (in_valid) begin
-            high_square_real1 <= real_high_square;
-            high_square_imag1 <= imag_high_square;
-            cross_real1       <= real_cross;
-            cross_imag1       <= imag_cross;
-            low_square_real1  <= real_low_square;
-            low_square_imag1  <= imag_low_square;
-            last1             <= in_last;
-            add1              <= in_add;
-            final1            <= in_final;
-            phase1            <= in_phase;
-            index1            <= in_index;
-        end
+    always_ff @(posedge stage_clk[0]) begin
+        high_square_real1 <= real_high_square;
+        high_square_imag1 <= imag_high_square;
+        cross_real1       <= real_cross;
+        cross_imag1       <= imag_cross;
+        low_square_real1  <= real_low_square;
+        low_square_imag1  <= imag_low_square;
+        last1             <= in_last;
+        add1              <= in_add;
+        final1            <= in_final;
+        phase1            <= in_phase;
+        index1            <= in_index;
     end
 
     // =======================================================================
@@ -146,20 +149,18 @@ module accumulator (
     logic [1:0]  bank2;
     logic [8:0]  address2;
 
-    always_ff @(posedge pipeline_clk) begin
-        if (valid1) begin
-            real_square2 <= {1'b0, high_square_real1, 18'd0}
-                          + {{7{cross_real1[18]}}, cross_real1, 10'd0}
-                          + {18'd0, low_square_real1};
-            imag_square2 <= {1'b0, high_square_imag1, 18'd0}
-                          + {{7{cross_imag1[18]}}, cross_imag1, 10'd0}
-                          + {18'd0, low_square_imag1};
-            last2        <= last1;
-            add2         <= add1;
-            final2       <= final1;
-            bank2        <= index1[1:0];
-            address2     <= {index1[8:2], phase1};
-        end
+    always_ff @(posedge stage_clk[1]) begin
+        real_square2 <= {1'b0, high_square_real1, 18'd0}
+                      + {{7{cross_real1[18]}}, cross_real1, 10'd0}
+                      + {18'd0, low_square_real1};
+        imag_square2 <= {1'b0, high_square_imag1, 18'd0}
+                      + {{7{cross_imag1[18]}}, cross_imag1, 10'd0}
+                      + {18'd0, low_square_imag1};
+        last2        <= last1;
+        add2         <= add1;
+        final2       <= final1;
+        bank2        <= index1[1:0];
+        address2     <= {index1[8:2], phase1};
     end
 
     // =======================================================================
@@ -173,15 +174,13 @@ module accumulator (
     logic [1:0]  bank3;
     logic [8:0]  address3;
 
-    always_ff @(posedge pipeline_clk) begin
-        if (valid2) begin
-            sum3     <= real_square2 + imag_square2;
-            last3    <= last2;
-            add3     <= add2;
-            final3   <= final2;
-            bank3    <= bank2;
-            address3 <= address2;
-        end
+    always_ff @(posedge stage_clk[2]) begin
+        sum3     <= real_square2 + imag_square2;
+        last3    <= last2;
+        add3     <= add2;
+        final3   <= final2;
+        bank3    <= bank2;
+        address3 <= address2;
     end
 
     // =======================================================================
@@ -198,15 +197,13 @@ module accumulator (
 
     assign shifted3 = sum3 >> mag_shift;
 
-    always_ff @(posedge pipeline_clk) begin
-        if (valid3) begin
-            magnitude4 <= (|shifted3[35:32]) ? 32'hFFFF_FFFF : shifted3[31:0];
-            last4      <= last3;
-            add4       <= add3;
-            final4     <= final3;
-            bank4      <= bank3;
-            address4   <= address3;
-        end
+    always_ff @(posedge stage_clk[3]) begin
+        magnitude4 <= (|shifted3[35:31]) ? 32'h7FFF_FFFF : shifted3[31:0];
+        last4      <= last3;
+        add4       <= add3;
+        final4     <= final3;
+        bank4      <= bank3;
+        address4   <= address3;
     end
 
     // =======================================================================
@@ -224,20 +221,18 @@ module accumulator (
     assign stored4 = read_data[bank4];
     assign total4  = {1'b0, stored4} + {1'b0, magnitude4};
 
-    always_ff @(posedge pipeline_clk) begin
-        if (valid4) begin
-            if (!add4) begin
-                value5 <= magnitude4;
-            end else if (total4[32]) begin
-                value5 <= 32'hFFFF_FFFF;
-            end else begin
-                value5 <= total4[31:0];
-            end
-            last5    <= last4;
-            final5   <= final4;
-            bank5    <= bank4;
-            address5 <= address4;
+    always_ff @(posedge stage_clk[4]) begin
+        if (!add4) begin
+            value5 <= magnitude4;
+        end else if (total4[32]) begin
+            value5 <= 32'hFFFF_FFFF;
+        end else begin
+            value5 <= total4[31:0];
         end
+        last5    <= last4;
+        final5   <= final4;
+        bank5    <= bank4;
+        address5 <= address4;
     end
 
     assign block_written = valid5 & last5;

@@ -140,6 +140,7 @@ module acq_top (
     logic signed [10:0] wiped_re;
     logic signed [10:0] wiped_im;
     logic               dwell_start;
+    logic               front_start;
     logic               dwell_stop;
     logic               capture_request;
     logic [31:0]        capture_index;
@@ -172,7 +173,7 @@ module acq_top (
     carrier_nco u_carrier_nco (
         .clk          (clk),
         .rst_n        (rst_n),
-        .dwell_start  (dwell_start),
+        .dwell_start  (front_start),
         .dwell_stop   (dwell_stop),
         .nco_freq     (nco_freq),
         .sample_valid (band_valid),
@@ -185,7 +186,8 @@ module acq_top (
     analysis_bank u_analysis_bank (
         .clk             (clk),
         .rst_n           (rst_n),
-        .dwell_start     (dwell_start),
+        .test_enable     (scan_en),
+        .dwell_start     (front_start),
         .dwell_stop      (dwell_stop),
         .wiped_valid     (wiped_valid),
         .wiped_re        (wiped_re),
@@ -259,6 +261,7 @@ module acq_top (
         .cfg_ready         (relay_cfg_ready),
         .ctl_busy          (relay_ctl_busy),
         .dwell_start       (dwell_start),
+        .front_start       (front_start),
         .dwell_abort       (dwell_abort),
         .dwell_active      (dwell_active),
         .finish_request    (finish_request),
@@ -377,22 +380,23 @@ module acq_top (
     logic [3:0][31:0]   result_magnitude;
 
     stitch u_stitch (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .enable     (lag_enable),
-        .clear      (dwell_start | dwell_abort),
-        .add_mode   (accumulate_add),
-        .final_mode (accumulate_final),
-        .lag_valid  (relay_lag_valid),
-        .lag_data   (relay_lag_data),
-        .out_valid  (stitch_valid),
-        .out_last   (stitch_last),
-        .out_add    (stitch_add),
-        .out_final  (stitch_final),
-        .out_phase  (stitch_phase),
-        .out_index  (stitch_index),
-        .out_real   (stitch_real),
-        .out_imag   (stitch_imag)
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (scan_en),
+        .enable      (lag_enable),
+        .clear       (dwell_start | dwell_abort),
+        .add_mode    (accumulate_add),
+        .final_mode  (accumulate_final),
+        .lag_valid   (relay_lag_valid),
+        .lag_data    (relay_lag_data),
+        .out_valid   (stitch_valid),
+        .out_last    (stitch_last),
+        .out_add     (stitch_add),
+        .out_final   (stitch_final),
+        .out_phase   (stitch_phase),
+        .out_index   (stitch_index),
+        .out_real    (stitch_real),
+        .out_imag    (stitch_imag)
     );
 
     accumulator u_accumulator (

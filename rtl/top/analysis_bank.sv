@@ -5,6 +5,7 @@
 module analysis_bank (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_enable,
     input  logic               dwell_start,
     input  logic               dwell_stop,
     input  logic               wiped_valid,
@@ -66,16 +67,16 @@ module analysis_bank (
         endcase
     endfunction
 
-    // rnd(value, 8) limited to 12 bits
-    function automatic logic [11:0] round_saturate(input logic signed [23:0] value);
+    // rnd(value, 8) limited to 12 bits, with the rounding half already added
+    function automatic logic [11:0] shift_saturate(input logic signed [23:0] value);
         logic signed [23:0] rounded;
-        rounded = (value + 24'sd128) >>> 8;
+        rounded = value >>> 8;
         if (rounded > 24'sd2047) begin
-            round_saturate = 12'h7ff;
+            shift_saturate = 12'h7ff;
         end else if (rounded < -24'sd2048) begin
-            round_saturate = 12'h800;
+            shift_saturate = 12'h800;
         end else begin
-            round_saturate = rounded[11:0];
+            shift_saturate = rounded[11:0];
         end
     endfunction
 
@@ -124,14 +125,21 @@ module analysis_bank (
     logic signed [10:0] history_im [TAPS];
     logic [2:0]         tap_limit;
 
-    always_ff @(posedge clk) begin
-        if (take) begin
-            history_re[0] <= wiped_re;
-            history_im[0] <= wiped_im;
-            for (int n = 1; n < TAPS; n++) begin
-                history_re[n] <= history_re[n - 1];
-                history_im[n] <= history_im[n - 1];
-            end
+    logic history_clk;
+
+    clock_gate u_history_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (test_enable),
+        .gated_clk   (history_clk)
+    );
+
+    always_ff @(posedge history_clk) begin
+        history_re[0] <= wiped_re;
+        history_im[0] <= wiped_im;
+        for (int n = 1; n < TAPS; n++) begin
+            history_re[n] <= history_re[n - 1];
+            history_im[n] <= history_im[n - 1];
         end
     end
 
@@ -185,10 +193,17 @@ module analysis_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (capture_request) begin
-            block_start <= capture_index;
-        end
+    logic block_start_clk;
+
+    clock_gate u_block_start_gate (
+        .clk         (clk),
+        .enable      (capture_request),
+        .test_enable (test_enable),
+        .gated_clk   (block_start_clk)
+    );
+
+    always_ff @(posedge block_start_clk) begin
+        block_start <= capture_index;
     end
 
     // -----------------------------------------------------------------------
@@ -266,15 +281,22 @@ module analysis_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (mult_valid) begin
-            product_part   <= mult_part;
-            product_branch <= mult_branch;
-            product_first  <= mult_first;
-            product_final  <= mult_final;
-            for (int k = 0; k < BRANCH_TAPS; k++) begin
-                product[k] <= operand[k] * coefficient[k];
-            end
+    logic product_clk;
+
+    clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (mult_valid),
+        .test_enable (test_enable),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        product_part   <= mult_part;
+        product_branch <= mult_branch;
+        product_first  <= mult_first;
+        product_final  <= mult_final;
+        for (int k = 0; k < BRANCH_TAPS; k++) begin
+            product[k] <= operand[k] * coefficient[k];
         end
     end
 
@@ -295,15 +317,22 @@ module analysis_bank (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (product_valid) begin
-            partial_part   <= product_part;
-            partial_branch <= product_branch;
-            partial_first  <= product_first;
-            partial_final  <= product_final;
-            partial_low    <= 21'(product[0]) + 21'(product[1]) + 21'(product[2]) + 21'(product[3]);
-            partial_high   <= 21'(product[4]) + 21'(product[5]) + 21'(product[6]) + 21'(product[7]);
-        end
+    logic partial_clk;
+
+    clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (product_valid),
+        .test_enable (test_enable),
+        .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+        partial_part   <= product_part;
+        partial_branch <= product_branch;
+        partial_first  <= product_first;
+        partial_final  <= product_final;
+        partial_low    <= 21'(product[0]) + 21'(product[1]) + 21'(product[2]) + 21'(product[3]);
+        partial_high   <= 21'(product[4]) + 21'(product[5]) + 21'(product[6]) + 21'(product[7]);
     end
 
     // branch results v_r
@@ -316,13 +345,37 @@ module analysis_bank (
 
     assign branch_sum = 22'(partial_low) + 22'(partial_high);
 
-    always_ff @(posedge clk) begin
-        if (partial_valid && !partial_part) begin
-            branch_re[partial_branch] <= branch_sum;
+    for (genvar r = 0; r < 4; r++) begin : g_branch
+        logic real_clk;
+        logic imag_clk;
+
+        clock_gate u_real_gate (
+            .clk         (clk),
+            .enable      (partial_valid && !partial_part && (partial_branch == 2'(r))),
+            .test_enable (test_enable),
+            .gated_clk   (real_clk)
+        );
+
+        clock_gate u_imag_gate (
+            .clk         (clk),
+            .enable      (partial_valid && partial_part && (partial_branch == 2'(r))),
+            .test_enable (test_enable),
+            .gated_clk   (imag_clk)
+        );
+
+        logic signed [21:0] real_value;
+        logic signed [21:0] imag_value;
+
+        always_ff @(posedge real_clk) begin
+            real_value <= branch_sum;
         end
-        if (partial_valid && partial_part) begin
-            branch_im[partial_branch] <= branch_sum;
+
+        always_ff @(posedge imag_clk) begin
+            imag_value <= branch_sum;
         end
+
+        assign branch_re[r] = real_value;
+        assign branch_im[r] = imag_value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -344,32 +397,47 @@ module analysis_bank (
     // Four-point DFT
     // -----------------------------------------------------------------------
 
+    // The even sums, with the rounding half, are registered as soon as
+    // branches 0 and 2 are in. Branch 3 is written at least three cycles
+    // after branch 2, so they are ready when the DFT stage reads them.
+    localparam logic signed [23:0] HALF = 24'sd128;
+
     logic signed [23:0] even_re;
     logic signed [23:0] even_im;
-    logic signed [23:0] odd_re;
-    logic signed [23:0] odd_im;
     logic signed [23:0] even_diff_re;
     logic signed [23:0] even_diff_im;
+    logic signed [23:0] odd_re;
+    logic signed [23:0] odd_im;
     logic signed [23:0] odd_diff_re;
     logic signed [23:0] odd_diff_im;
 
-    assign even_re      = 24'(branch_re[0]) + 24'(branch_re[2]);
-    assign even_im      = 24'(branch_im[0]) + 24'(branch_im[2]);
-    assign odd_re       = 24'(branch_re[1]) + 24'(branch_re[3]);
-    assign odd_im       = 24'(branch_im[1]) + 24'(branch_im[3]);
-    assign even_diff_re = 24'(branch_re[0]) - 24'(branch_re[2]);
-    assign even_diff_im = 24'(branch_im[0]) - 24'(branch_im[2]);
-    assign odd_diff_re  = 24'(branch_re[1]) - 24'(branch_re[3]);
-    assign odd_diff_im  = 24'(branch_im[1]) - 24'(branch_im[3]);
+    always_ff @(posedge clk) begin
+        even_re      <= 24'(branch_re[0]) + 24'(branch_re[2]) + HALF;
+        even_im      <= 24'(branch_im[0]) + 24'(branch_im[2]) + HALF;
+        even_diff_re <= 24'(branch_re[0]) - 24'(branch_re[2]) + HALF;
+        even_diff_im <= 24'(branch_im[0]) - 24'(branch_im[2]) + HALF;
+    end
+
+    assign odd_re      = 24'(branch_re[1]) + 24'(branch_re[3]);
+    assign odd_im      = 24'(branch_im[1]) + 24'(branch_im[3]);
+    assign odd_diff_re = 24'(branch_re[1]) - 24'(branch_re[3]);
+    assign odd_diff_im = 24'(branch_im[1]) - 24'(branch_im[3]);
+
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (dft_valid),
+        .test_enable (test_enable),
+        .gated_clk   (output_clk)
+    );
 
     // subband s takes branch r with the factor (-j)^(s r)
-    always_ff @(posedge clk) begin
-        if (dft_valid) begin
-            sb_data0 <= {round_saturate(even_re + odd_re), round_saturate(even_im + odd_im)};
-            sb_data1 <= {round_saturate(even_diff_re + odd_diff_im), round_saturate(even_diff_im - odd_diff_re)};
-            sb_data2 <= {round_saturate(even_re - odd_re), round_saturate(even_im - odd_im)};
-            sb_data3 <= {round_saturate(even_diff_re - odd_diff_im), round_saturate(even_diff_im + odd_diff_re)};
-        end
+    always_ff @(posedge output_clk) begin
+        sb_data0 <= {shift_saturate(even_re + odd_re), shift_saturate(even_im + odd_im)};
+        sb_data1 <= {shift_saturate(even_diff_re + odd_diff_im), shift_saturate(even_diff_im - odd_diff_re)};
+        sb_data2 <= {shift_saturate(even_re - odd_re), shift_saturate(even_im - odd_im)};
+        sb_data3 <= {shift_saturate(even_diff_re - odd_diff_im), shift_saturate(even_diff_im + odd_diff_re)};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -15,11 +15,12 @@ module carrier_nco (
     output logic signed [10:0] wiped_im
 );
 
-    // Samples arrive here two cycles after their FIFO read, and the first
-    // dwell sample is read at least seven cycles after dwell_start. A sample
-    // is taken once the hold count, loaded in the dwell_start cycle, has run
-    // down to zero.
-    localparam logic [3:0] START_HOLD = 4'd8;
+    // Samples arrive here two cycles after their FIFO read. The start comes
+    // through one register, so it falls one cycle after the decoder's
+    // dwell_start and the first dwell sample is read at least six cycles
+    // after it. A sample is taken once the hold count, loaded in the start
+    // cycle, has run down to zero.
+    localparam logic [3:0] START_HOLD = 4'd7;
 
     // round(63 sin(2 pi i / 64)), cosine at i + 16
     function automatic logic signed [6:0] sine_table(input logic [5:0] index);
@@ -123,7 +124,20 @@ module carrier_nco (
     // Phase
     // -----------------------------------------------------------------------
 
+    // The step is added in two halves in the cycle before a take, with both
+    // carries of the upper half ready. This relies on takes being at least
+    // two cycles apart, which the read cadence of every third cycle ensures.
+    // The sine table below is read a cycle ahead in the same way.
     logic [31:0] phase;
+    logic [16:0] sum_low;
+    logic [15:0] sum_high;
+    logic [15:0] sum_high_carry;
+
+    always_ff @(posedge clk) begin
+        sum_low        <= {1'b0, phase[15:0]} + {1'b0, nco_freq[15:0]};
+        sum_high       <= phase[31:16] + nco_freq[31:16];
+        sum_high_carry <= phase[31:16] + nco_freq[31:16] + 16'd1;
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -131,7 +145,8 @@ module carrier_nco (
         end else if (dwell_start) begin
             phase <= '0;
         end else if (take) begin
-            phase <= phase + nco_freq;
+            phase[15:0]  <= sum_low[15:0];
+            phase[31:16] <= sum_low[16] ? sum_high_carry : sum_high;
         end
     end
 
@@ -146,10 +161,13 @@ module carrier_nco (
     logic signed [10:0] rotated_re;
     logic signed [10:0] rotated_im;
 
+    always_ff @(posedge clk) begin
+        cosine <= sine_table(phase[31:26] + 6'd16);
+        sine   <= sine_table(phase[31:26]);
+    end
+
     assign sample_re  = sample[7:4];
     assign sample_im  = sample[3:0];
-    assign cosine     = sine_table(phase[31:26] + 6'd16);
-    assign sine       = sine_table(phase[31:26]);
     assign rotated_re = sample_re * cosine + sample_im * sine;
     assign rotated_im = sample_im * cosine - sample_re * sine;
 

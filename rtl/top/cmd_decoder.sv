@@ -29,6 +29,7 @@ module cmd_decoder (
     input  logic [3:0]  ctl_busy,
 
     output logic        dwell_start,
+    output logic        front_start,
     output logic        dwell_abort,
     output logic        dwell_active,
     input  logic        finish_request,
@@ -102,11 +103,18 @@ module cmd_decoder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (word_taken) begin
-            word       <= cmd_data;
-            word_start <= (cmd_data[31:24] == TYPE_START) & (cmd_data[15:0] == 16'd0);
-        end
+    logic word_clk;
+
+    clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_taken),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        word       <= cmd_data;
+        word_start <= (cmd_data[31:24] == TYPE_START) & (cmd_data[15:0] == 16'd0);
     end
 
     // =======================================================================
@@ -185,6 +193,17 @@ module cmd_decoder (
     // A STOP in the same cycle wins, so the dwell ends exactly once.
     assign finish_accept = finish_request & dwell_active & ~stop_taken;
 
+    // The front end takes the start one cycle late from its own flop,
+    // because the decoded start is too late to cross the die. The NCO's hold
+    // count is one shorter to match.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front_start <= 1'b0;
+        end else begin
+            front_start <= dwell_start;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dwell_active <= 1'b0;
@@ -242,10 +261,18 @@ module cmd_decoder (
     // Settings registers
     // =======================================================================
 
-    logic setting_write;
-    logic settings_clk;
+    logic       setting_write;
+    logic       settings_clk;
+    logic [4:0] wide_write;
+    logic [4:0] wide_clk;
 
     assign setting_write = payload_taken & (payload_kind == PAYLOAD_SETTING);
+    assign wide_write    = {5{setting_write}}
+                         & {setting_address == ADDRESS_PEAK_WINDOW,
+                            setting_address == ADDRESS_HYP_COUNT,
+                            setting_address == ADDRESS_SPACING,
+                            setting_address == ADDRESS_DWELL_K,
+                            setting_address == ADDRESS_NCO_FREQ};
 
     clock_gate u_settings_gate (
         .clk         (clk),
@@ -254,30 +281,71 @@ module cmd_decoder (
         .gated_clk   (settings_clk)
     );
 
+    for (genvar n = 0; n < 5; n++) begin : g_wide_gate
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (wide_write[n]),
+            .test_enable (test_enable),
+            .gated_clk   (wide_clk[n])
+        );
+    end
+
+    // narrow settings
     always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             band_select <= 1'b0;
-            nco_freq    <= 32'd0;
-            dwell_k     <= 8'd1;
-            spacing     <= 24'd38874;
             hyp_first   <= 7'd0;
             hyp_step    <= 7'd1;
-            hyp_count   <= 8'd1;
-            peak_window <= 10'd8;
             mag_shift   <= 5'd4;
         end else if (setting_write) begin
             case (setting_address)
-                ADDRESS_BAND:        band_select <= word[0];
-                ADDRESS_NCO_FREQ:    nco_freq    <= word;
-                ADDRESS_DWELL_K:     dwell_k     <= word[7:0];
-                ADDRESS_SPACING:     spacing     <= word[23:0];
-                ADDRESS_HYP_FIRST:   hyp_first   <= word[6:0];
-                ADDRESS_HYP_STEP:    hyp_step    <= word[6:0];
-                ADDRESS_HYP_COUNT:   hyp_count   <= word[7:0];
-                ADDRESS_PEAK_WINDOW: peak_window <= word[9:0];
-                ADDRESS_MAG_SHIFT:   mag_shift   <= word[4:0];
-                default:             ;
+                ADDRESS_BAND:      band_select <= word[0];
+                ADDRESS_HYP_FIRST: hyp_first   <= word[6:0];
+                ADDRESS_HYP_STEP:  hyp_step    <= word[6:0];
+                ADDRESS_MAG_SHIFT: mag_shift   <= word[4:0];
+                default:           ;
             endcase
+        end
+    end
+
+    // wide settings
+    always_ff @(posedge wide_clk[0] or negedge rst_n) begin
+        if (!rst_n) begin
+            nco_freq <= 32'd0;
+        end else begin
+            nco_freq <= word;
+        end
+    end
+
+    always_ff @(posedge wide_clk[1] or negedge rst_n) begin
+        if (!rst_n) begin
+            dwell_k <= 8'd1;
+        end else begin
+            dwell_k <= word[7:0];
+        end
+    end
+
+    always_ff @(posedge wide_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
+            spacing <= 24'd38874;
+        end else begin
+            spacing <= word[23:0];
+        end
+    end
+
+    always_ff @(posedge wide_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
+            hyp_count <= 8'd1;
+        end else begin
+            hyp_count <= word[7:0];
+        end
+    end
+
+    always_ff @(posedge wide_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_window <= 10'd8;
+        end else begin
+            peak_window <= word[9:0];
         end
     end
 
@@ -315,7 +383,16 @@ module cmd_decoder (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic cfg_clk;
+
+    clock_gate u_cfg_gate (
+        .clk         (clk),
+        .enable      (code_write | scale_write),
+        .test_enable (test_enable),
+        .gated_clk   (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
         if (code_write) begin
             cfg_kind <= 1'b0;
             cfg_addr <= code_address;
@@ -393,12 +470,29 @@ module cmd_decoder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (push) begin
-            slot_kind[write_pointer]     <= push_kind;
-            slot_argument[write_pointer] <= push_argument;
-            slot_word[write_pointer]     <= push_word;
+    for (genvar n = 0; n < 4; n++) begin : g_slot
+        logic slot_clk;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push & (write_pointer == 2'(n))),
+            .test_enable (test_enable),
+            .gated_clk   (slot_clk)
+        );
+
+        logic [1:0]  kind;
+        logic [7:0]  argument;
+        logic [31:0] value;
+
+        always_ff @(posedge slot_clk) begin
+            kind     <= push_kind;
+            argument <= push_argument;
+            value    <= push_word;
         end
+
+        assign slot_kind[n]     = kind;
+        assign slot_argument[n] = argument;
+        assign slot_word[n]     = value;
     end
 
     assign queue_valid       = queue_count != 3'd0;
