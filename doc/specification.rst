@@ -234,3 +234,109 @@ and the clock muxes select scan_clk. Every flop is a scan flop. The
 partition has 4 chains and the top 8, each of the top's chains passing
 through two partition chains and one top segment, with a lockup latch where
 a chain changes clock domain.
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is 892.2 um wide, so that a partition and its 15 um channel
+span 907.2 um, twelve pitches of the 75.6 um TopMetal1 grid. The two
+transform banks (685.5 x 219.8 um) face each other across the butterfly
+band near the north edge, the upper one at R0 and the lower one at MX, so
+that the pins of both face the band. The 512x64 SRAM (784.5 x 191.3 um)
+sits below them at R0 with its pins facing the south region, which holds
+capture, product, lag output and the pin registers. This leaves about
+54 um on either side of the 512x64 for the nets between the band and the
+south region. No macro is rotated, because their supply pins run upright
+on Metal4 and are reached by Metal5 straps.
+
+The height follows from the measured area. The three macros take
+451,400 um2, and the cells take 227,760 um2 after the scan flops are
+swapped in. At 52% utilization of the core less the macros this gives a
+height of 1,013.04 um, a whole number of 3.78 um rows. The partition's
+ports sit at the middle of its south edge.
+
+The sizes measured in placement run subband_place_4 are given in the
+following table.
+
+==============================  ======================
+Figure                          Value
+==============================  ======================
+Outline                         892.20 x 1,013.04 um
+Butterfly band                  162.0 um
+South region                    189.0 um
+Channels beside the 512x64      53.8 and 54.0 um
+Utilization, floorplan          51.7%
+Utilization, placed             54.4%
+==============================  ======================
+
+7.2 Top
+-------
+
+The four partitions stand in a row along the north edge, P0 to P3 from
+west to east, at R0, with their origins at x = 0, 907.2, 1,814.4 and
+2,721.6 um. A band along the south edge holds all top logic. The lane
+capture and FIFOs sit within 150 um of the west edge beside the lane pins,
+and the tracking and report registers within 100 um of the east edge. The
+four accumulator SRAMs stand in two pairs at the band's centre along the
+south edge at MX, so that their pins face north. Each partition's relay
+registers sit in a strip below its ports, and the two tracking relays in
+the strips of P1 and P2, at about one third and two thirds of the width.
+
+The band is 306.2 um tall, set by the top's cells at 50% of the core less
+the partitions and SRAMs, above its floor of the SRAM height plus 40 um
+(231.3 um). The die is 3,613.92 x 1,323.00 um. Its aspect ratio of 2.73 is
+set by the row of four partitions at 52%. A ratio of 2 would need
+partitions 1,807 um tall, at about 30% utilization, so the requirement of
+about twice as wide as tall is not met and is listed as open.
+
+8 Power and layers
+==================
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on
+TopMetal1. The top routes up to TopMetal1; TopMetal2 belongs to the chip.
+Both levels use Metal1 followpins and vertical TopMetal1 straps 2.2 um
+wide at a 75.6 um pitch, VSS centred at 18.9 um and VDD at 56.7 um from
+each level's origin, so that every partition's straps lie on the top's.
+Metal5 straps cross the SRAMs' Metal4 supply pins.
+
+Each level is fed at the crossings of its TopMetal1 straps with the chip's
+horizontal TopMetal2 straps, taken at a 75.6 um pitch (VDD at
+(k + 1/2) 75.6 um and VSS at (k + 1) 75.6 um from the level's origin).
+The static drop limit of 3% per rail is shared as 2.0% inside a partition
+and 1.0% at the top.
+
+9 Timing budgets
+================
+
+The budgets at the slow corner are derived in the following table. The
+core_clk period of 8.5747 ns less 0.25 ns of setup uncertainty leaves
+8.32 ns, and the 5% late derate brings the logic of one stage to about
+7.9 ns.
+
+==========================  ===============================================================
+Interface                   Budget
+==========================  ===============================================================
+command and report inputs   4.1 ns outside, from the mean register clock; 4.2 ns inside
+command and report outputs  4.1 ns outside; 4.2 ns for clock to output and wire
+tracking outputs            3.7 ns outside; 4.6 ns for clock to output and wire
+partition ports             4.3 ns outside each way, registered at the pins
+lane data                   valid 3.0 ns either side of each edge: input delay 9.862 ns
+                            (max) and 3.0 ns (min) against each edge at the pin
+crossings                   set_max_delay 8.5 ns, clock latency ignored, hold cut
+==========================  ===============================================================
+
+For the lanes, half a period of 12.862 ns less the 9.862 ns input delay
+and 0.5 ns of uncertainty leaves 2.5 ns for the data-to-clock skew and the
+capture flop's setup time. With a forwarded-clock insertion of 1.5 ns and
+data and clock within 0.8 ns of each other at the capture flops, the data
+path's own delay must be about 1.5 ns, so the capture flops sit at the
+pins and their data inputs get matched delay. The FIFO write side shares
+the lane clock tree, so it is kept small and next to the capture flops.
+
+core_clk has at most 0.6 ns of skew and 5.1 ns of insertion over the top
+and all four partitions together. The partition's tree is aimed at about
+2.0 ns, and the top's tree is balanced to the latency given by the
+partition's timing views.
