@@ -178,8 +178,10 @@ eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
 # ---------------------------------------------------------------------------
 
 .PHONY: bench early-subband early-top signoff-subband signoff-top
+# Mutants join the bench from the first landing whose bench passes.
 bench:
-	signoff run signoff/acq_top.toml --only lock,design,bench
+	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j 4 \
+	    --out $(BUILD)/signoff/acq_top.function
 
 early-subband:
 	signoff run signoff/acq_subband.toml --early $(SUBBAND_PLACED_DEF)
