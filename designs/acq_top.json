@@ -87,12 +87,14 @@
       "+test=workload",
       "+test=review",
       "+test=accumulate",
+      "+test=peaks",
       "+test=cases",
       "+test=tracking",
       "+test=lane_reset",
       "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=packets +seed=3",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=queue +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -218,7 +218,8 @@ never used by d, whose range is -64 to 63.
 --------------------
 
 When a dwell ends, the block sends the header 0x8D in bits 31:24, the
-number of hypotheses run (modulo 256) in 23:16, and length 1, followed by
+number of hypotheses whose peak scan completed (modulo 256; a hypothesis
+cut short by STOP is not counted) in 23:16, and length 1, followed by
 one status word (section 5, register STATUS) sampled at the end. A dwell
 ended by STOP has bit 0 of that word set.
 

@@ -161,7 +161,8 @@ power is spread evenly over the subband.
     a[n] = min(floor((Re z[n]^2 + Im z[n]^2) / 2^MAG_SHIFT), 2^31 - 1)
 
 With K = 1, or for the first block of a hypothesis, the accumulator holds
-a[n]. For each later block it holds min(acc[n] + a[n], 2^32 - 1).
+a[n]. For each later block it holds min(acc[n] + a[n], 2^32 - 1), a limit
+that K = 2 cannot reach (2 (2^31 - 1) = 2^32 - 2) and K = 3 can.
 
 The peak finder picks four peaks in turn. Each is the lag of largest value
 among the lags not yet excluded, the lowest lag winning a tie, and then

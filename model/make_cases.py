@@ -234,6 +234,11 @@ CASE_LIST = [
          [(6.0, 0.5, -300, 0)], dict(hypotheses(0, 1), MAG_SHIFT=3), {"doppler": 0, "lag": -300}, band=1),
     case("nco_offset", "NCO removes 2 of 3 Doppler bins", 2048,
          [(6.0, 0.9, 64, 3)], dict(hypotheses(0, 3), NCO_FREQ=2 * BIN_STEP, MAG_SHIFT=2), {"doppler": 1, "lag": 64}),
+    case("peak_ties", "saturated peak, lowest tied lag written late", 2048,
+         [(6.0, 0.7, 150, 0)], dict(hypotheses(0, 1), FWD_SCALE=0x0AA, INV_SCALE=0x0F0, PROD_SHIFT=8, MAG_SHIFT=0),
+         {"doppler": 0, "lag": 142, "tied": True}),
+    case("hyp_queue", "twelve K = 1 hypotheses back to back", 2048,
+         [(6.0, 0.4, 300, 5)], dict(hypotheses(-20, 12, 5), PEAK_WINDOW=12), {"doppler": 5, "lag": 300}),
 ]
 
 
@@ -279,11 +284,21 @@ def generate(entry):
     words, details = model.run_dwell(lane, entry["period"], entry["align"], settings,
                                      code_real, code_imag, counts, keep=True)
     limited = sum(counts.values())
-    if entry["noise"] == 0 and limited:
+    expect = entry["expect"]
+    if entry["noise"] == 0 and limited and not expect.get("tied"):
         raise SystemExit("%s: %d saturated values in a noise-free case" % (name, limited))
 
+    # The lags reach the peak finder by phase, n mod 4 first, so a tie case
+    # needs a tied lag that arrives ahead of the lowest one.
+    tied = []
+    if expect.get("tied"):
+        total = details[0]["total"]
+        tied = [int(n) for n in np.nonzero(total == total.max())[0]]
+        arrival = min(tied, key=lambda n: (n % 4, n // 4))
+        if len(tied) < 2 or arrival == min(tied):
+            raise SystemExit("%s: the lowest of lags %s arrives first" % (name, tied))
+
     # expected result
-    expect = entry["expect"]
     best = max(details, key=lambda item: item["peaks"][0][1])
     strongest, value = best["peaks"][0]
     if best["doppler"] != expect["doppler"] or strongest != expect["lag"]:
@@ -300,6 +315,7 @@ def generate(entry):
         "lag": strongest,
         "value": value,
         "peaks": best["peaks"],
+        "tied": tied,
         "details": details,
         "limited": limited,
         "analysis_limited": analysis_limited,
@@ -400,6 +416,14 @@ def write_readme(results):
         if result["entry"]["noise"] > 0:
             noisy_rows.append([result["name"], "%.1f" % result["entry"]["noise"], "%d" % result["limited"]])
 
+    tie_rows = []
+    for result in results:
+        if result["tied"]:
+            arrival = min(result["tied"], key=lambda n: (n % 4, n // 4))
+            tie_rows.append([result["name"], "%d" % result["value"],
+                             ", ".join("%d" % lag for lag in result["tied"]), "%d" % arrival,
+                             ", ".join("%d" % lag for lag, _ in result["peaks"])])
+
     total = sum(result["cycles"] for result in results)
     header = ".. " + "=" * 75
     text = "\n".join([
@@ -455,7 +479,8 @@ def write_readme(results):
         "",
         "A few cases fix some scale settings to vary the shifts. The others are",
         "the least shifts at which no stage saturates, with the first stages of",
-        "each transform halving. No value saturates in a noise-free case. The",
+        "each transform halving. No value saturates in a noise-free case other",
+        "than peak_ties (section 7). The",
         "estimate is 31,000 cycles for a K = 1 dwell plus 19,500 for each further",
         "hypothesis, and 3 N (K H - 1) + 31,000 cycles for a dwell of H",
         "hypotheses with K > 1. The code load, the settings and the wait for",
@@ -513,6 +538,18 @@ def write_readme(results):
         "next table gives the number of saturated values in the dwell.",
         "",
         table(["Case", "Noise", "Saturated"], noisy_rows),
+        "",
+        "7 Ties",
+        "======",
+        "",
+        "The peak_ties case has no scaling in the magnitude, so the lags",
+        "around the correlation peak saturate at 2^31 - 1 and tie. The lags",
+        "leave the stitch by phase (n mod 4) and then by m, so a tied lag in",
+        "phase 0 reaches the peak finder before the lowest tied lag, which must",
+        "still win. The next table gives the tied lags, the first of them to",
+        "arrive and the four reported lags.",
+        "",
+        table(["Case", "Magnitude", "Tied lags", "First to arrive", "Reported"], tie_rows),
         "",
     ])
     with open(os.path.join(CASES, "README.rst"), "w") as handle:

@@ -456,6 +456,7 @@ module acq_tb;
 
     int unsigned report_cycles [$];
     int unsigned start_cycle = 0;
+    logic [31:0] end_status  = 32'h0;
     int          slot        = 0;
 
     function automatic bit file_exists(string name);
@@ -665,6 +666,7 @@ module acq_tb;
             for (int w = 0; w <= int'(packet.length); w++) begin
                 word = expected[index];
                 if (p == int'(params[6]) && w == 1) begin
+                    end_status = packet.word[w];
                     if (packet.word[w][2:0] !== word[2:0]) begin
                         $display("bench %s word %0d: status %h, expected bits 2:0 of %h", name, index, packet.word[w], word);
                         mismatches = mismatches + 1;
@@ -866,41 +868,97 @@ module acq_tb;
         run_case(name, 1'b1);
     endtask
 
-    task automatic test_accumulate();
-        int unsigned window;
-        run_case("dr2_k2", 1'b1);
-        single_block_check("dr2_k2", 2);
-        run_case("dr2_k4", 1'b1);
-        single_block_check("dr2_k4", 4);
+    // With every lag tied, each peak is the lowest lag not yet excluded,
+    // and a peak with every lag excluded reads lag 0 and magnitude 0.
+    function automatic void tied_peaks(int unsigned window, logic [31:0] level);
+        bit          excluded [0:2047];
+        int unsigned least;
+        int unsigned distance;
+        int          found;
+        least = window == 0 ? 1 : window;
+        foreach (excluded[n]) begin
+            excluded[n] = 1'b0;
+        end
+        for (int k = 0; k < 4; k++) begin
+            found = -1;
+            for (int n = 0; n < 2048 && found < 0; n++) begin
+                if (!excluded[n]) begin
+                    found = n;
+                end
+            end
+            if (found < 0) begin
+                expected[2 + 2 * k] = 32'd0;
+                expected[3 + 2 * k] = 32'd0;
+            end else begin
+                expected[2 + 2 * k] = found < 1024 ? found : found - 2048;
+                expected[3 + 2 * k] = level;
+                for (int n = 0; n < 2048; n++) begin
+                    distance = n > found ? n - found : found - n;
+                    if (2048 - distance < distance) begin
+                        distance = 2048 - distance;
+                    end
+                    if (distance < least) begin
+                        excluded[n] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
 
-        // A full-scale constant input without any scaling saturates the
-        // forward transform and every lag's magnitude, so the peak finder
-        // must report lags 0, W, 2W and 3W at 2^31 - 1.
+    // A full-scale constant input without any scaling saturates the forward
+    // transform and every lag's magnitude at 2^31 - 1, which the reference
+    // model confirms, and K blocks add up to at most 2^32 - 1.
+    task automatic saturated_dwell(int blocks, int unsigned window, bit load_code);
+        longint level;
         load_case("dr2_k2");
         if (params[5] == 0) begin
             u_l1.fill_pattern(8'h88, int'(params[0]));
         end else begin
             u_l5.fill_pattern(8'h88, int'(params[0]));
         end
-        configure_case(1'b0);
-        send_set(ADDR_DWELL_K, 32'd1);
+        configure_case(load_code);
+        send_set(ADDR_DWELL_K, 32'(blocks));
+        send_set(ADDR_PEAK_WINDOW, 32'(window));
         send_set(ADDR_FWD_SCALE, 32'd0);
         send_set(ADDR_INV_SCALE, 32'd0);
         send_set(ADDR_PROD_SHIFT, 32'd0);
         send_set(ADDR_MAG_SHIFT, 32'd0);
-        window = case_setting(ADDR_PEAK_WINDOW, 32'd8) & 32'h3ff;
+        level = longint'(blocks) * 64'h7fff_ffff;
+        if (level > 64'hffff_ffff) begin
+            level = 64'hffff_ffff;
+        end
         expected[0] = header(REPORT_PEAK, 8'd0, 16'd9);
         expected[1] = 32'd0;
-        for (int k = 0; k < 4; k++) begin
-            expected[2 + 2 * k] = k * window;
-            expected[3 + 2 * k] = 32'h7fff_ffff;
-        end
+        tied_peaks(window, level[31:0]);
         expected[10] = header(REPORT_DWELL_END, 8'd1, 16'd1);
         expected[11] = 32'd0;
         params[3] = 12;
         params[6] = 1;
         start_aligned(int'(params[5]));
-        check_dwell("saturation");
+        check_dwell($sformatf("saturation, K = %0d, W = %0d", blocks, window));
+    endtask
+
+    task automatic test_accumulate();
+        run_case("dr2_k2", 1'b1);
+        single_block_check("dr2_k2", 2);
+        run_case("dr2_k4", 1'b1);
+        single_block_check("dr2_k4", 4);
+        saturated_dwell(1, case_setting(ADDR_PEAK_WINDOW, 32'd8) & 32'h3ff, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Peak ties
+    // ------------------------------------------------------------------------
+
+    // The tied lags of peak_ties reach the peak finder out of lag order. The
+    // saturated dwells tie every lag, with exclusions that wrap past lag
+    // 2047 and, at W = 700, leave nothing for the last two peaks.
+    task automatic test_peaks();
+        run_case("peak_ties", 1'b1);
+        saturated_dwell(1, 0, 1'b1);
+        saturated_dwell(1, 512, 1'b0);
+        saturated_dwell(2, 700, 1'b0);
+        saturated_dwell(3, 8, 1'b0);
     endtask
 
     task automatic test_cases();
@@ -1009,6 +1067,49 @@ module acq_tb;
     // Lane resets
     // ------------------------------------------------------------------------
 
+    // Stop a lane clock until its FIFO underflows once.
+    task automatic slip_lane(int lane);
+        if (lane == 0) begin
+            u_l1.hold_cadence();
+            u_l1.stop_clock();
+            wait_cycles(40);
+            u_l1.resume_cadence();
+            u_l1.start_clock(lane_phase(0.7));
+        end else begin
+            u_l5.hold_cadence();
+            u_l5.stop_clock();
+            wait_cycles(40);
+            u_l5.resume_cadence();
+            u_l5.start_clock(lane_phase(0.7));
+        end
+    endtask
+
+    // Only a slip of the selected lane sets bit 2 of the dwell-end status.
+    // A slip of the selected lane after its block was captured leaves the
+    // peaks unchanged, so every report word is still checked.
+    task automatic slip_in_dwell(string name, int lane, int unsigned delay, bit load_code);
+        logic [31:0] previous;
+        int          band;
+        int          field;
+        load_case(name);
+        band = int'(params[5]);
+        configure_case(load_code);
+        get_status(previous);
+        start_aligned(band);
+        fork
+            begin
+                wait_cycles(delay);
+                slip_lane(lane);
+            end
+        join_none
+        expected[10 * int'(params[6]) + 1] = lane == band ? 32'h4 : 32'h0;
+        check_dwell($sformatf("%s with a slip of L%0d", name, lane == 0 ? 1 : 5));
+        field = lane == 0 ? 4 : 12;
+        if (end_status[field +: 8] != previous[field +: 8] + 8'd1) begin
+            fail($sformatf("slip count went from %0d to %0d in the dwell", previous[field +: 8], end_status[field +: 8]));
+        end
+    endtask
+
     task automatic test_lane_reset();
         logic [31:0] status;
         int unsigned count;
@@ -1048,6 +1149,16 @@ module acq_tb;
             end
         end
 
+        // core and L1 resets in each cycle of a lane period, in traffic
+        for (int core = 0; core < 2; core++) begin
+            for (int position = 0; position < 3; position++) begin
+                wait_locked(0, 20);
+                wait_cadence(0, position);
+                pulse_reset(core != 0, core == 0, 1'b0, 12, cycle_offset(0.2));
+                wait_locked(0, 20);
+            end
+        end
+
         // resets of the other lane during a code load, a dwell and pending reports
         load_case(short_case);
         band = int'(params[5]);
@@ -1076,6 +1187,79 @@ module acq_tb;
         end
 
         run_case(short_case, 1'b0);
+
+        // slips of either lane during a dwell on each lane
+        slip_in_dwell(short_case, 1, 3000, 1'b0);
+        slip_in_dwell(short_case, 0, 12000, 1'b0);
+        slip_in_dwell("dr1_delay_402", 0, 3000, 1'b1);
+        slip_in_dwell("dr1_delay_402", 1, 12000, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Hypothesis queue
+    // ------------------------------------------------------------------------
+
+    // Twelve K = 1 hypotheses keep the partitions' command queues busy. A
+    // command lost or doubled in one partition moves its Doppler offsets
+    // against the others and changes the stitched lags.
+    function automatic int peak_mismatches(packet_t packet, int hypothesis);
+        int count;
+        count = 0;
+        for (int w = 0; w <= 9; w++) begin
+            if (packet.word[w] !== expected[10 * hypothesis + w]) begin
+                count = count + 1;
+            end
+        end
+        return count;
+    endfunction
+
+    task automatic test_queue();
+        packet_t packet;
+        int      peaks;
+        int      mismatches;
+        string   name;
+        name = "hyp_queue";
+        run_case(name, 1'b1);
+
+        // STOP with hypotheses queued, then a new dwell
+        configure_case(1'b0);
+        start_aligned(int'(params[5]));
+        peaks = 0;
+        mismatches = 0;
+        for (int p = 0; p < 3; p++) begin
+            get_dwell_packet(packet, dwell_timeout(p == 0));
+            mismatches = mismatches + peak_mismatches(packet, peaks);
+            peaks = peaks + 1;
+        end
+        send_command(TYPE_STOP);
+        do begin
+            get_dwell_packet(packet, 30000);
+            if (packet.word[0][31:24] === REPORT_PEAK) begin
+                mismatches = mismatches + peak_mismatches(packet, peaks);
+                peaks = peaks + 1;
+            end
+        end while (packet.word[0][31:24] === REPORT_PEAK && peaks < 12);
+        if (mismatches != 0) begin
+            fail($sformatf("%0d words differ in the peak reports around STOP", mismatches));
+        end
+        if (packet.word[0][31:24] !== REPORT_DWELL_END || packet.word[1][STATUS_STOPPED] !== 1'b1 || packet.word[0][23:16] < peaks || packet.word[0][23:16] > 12) begin
+            fail($sformatf("dwell-end report %h %h after %0d peak reports and STOP", packet.word[0], packet.word[1], peaks));
+        end
+        note($sformatf("STOP after %0d peak reports: %h %h", peaks, packet.word[0], packet.word[1]));
+
+        // STOP during the capture
+        start_aligned(int'(params[5]));
+        wait_cycles(3000);
+        send_command(TYPE_STOP);
+        get_dwell_packet(packet, 30000);
+        if (packet.word[0][31:24] !== REPORT_DWELL_END || packet.word[1][STATUS_STOPPED] !== 1'b1) begin
+            fail($sformatf("report %h %h after STOP during the capture", packet.word[0], packet.word[1]));
+        end
+
+        // random back-pressure moves every hypothesis start
+        u_report.set_mode(READY_RANDOM);
+        run_case(name, 1'b0);
+        u_report.set_mode(READY_ALWAYS);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1395,6 +1579,8 @@ module acq_tb;
             "case":         test_case();
             "review":       test_review();
             "accumulate":   test_accumulate();
+            "peaks":        test_peaks();
+            "queue":        test_queue();
             "cases":        test_cases();
             "tracking":     test_tracking();
             "lane_reset":   test_lane_reset();

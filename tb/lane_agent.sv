@@ -24,6 +24,10 @@ module lane_agent #(
     localparam int REACH   = 64;
     localparam int FRESH   = 4;
 
+    // The first sample after a release is the third one written after it,
+    // which reaches the port no earlier than this many cycles later.
+    localparam int FIRST_GAP = 8;
+
     // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
@@ -235,9 +239,21 @@ module lane_agent #(
     endfunction
 
     // release of the last active reset
+    int unsigned release_cycle = 0;
+    bit          first_pending = 1'b0;
+
     always @(posedge core_rst_n or posedge lane_rst_n) begin
         if (core_rst_n === 1'b1 && lane_rst_n === 1'b1) begin
             release_index = next_rising_index;
+            release_cycle = cycle;
+            first_pending = 1'b1;
+        end
+    end
+
+    // valid falls with the reset, not at the next edge
+    always @(negedge core_clk) begin
+        if (checking && (core_rst_n !== 1'b1 || lane_rst_n !== 1'b1) && trk_valid !== 1'b0) begin
+            fail($sformatf("trk_l%0d_valid is %b at a falling clock edge during reset", LANE, trk_valid));
         end
     end
 
@@ -304,6 +320,12 @@ module lane_agent #(
             end
             if (trk_valid === 1'b1) begin
                 valid_total = valid_total + 1;
+            end
+            if (trk_valid === 1'b1 && first_pending) begin
+                first_pending = 1'b0;
+                if (checking && cycle - release_cycle < FIRST_GAP) begin
+                    fail($sformatf("trk_l%0d_valid %0d cycles after the reset release", LANE, cycle - release_cycle));
+                end
             end
             if (trk_valid === 1'b1 && ignoring) begin
                 last_valid = cycle;
