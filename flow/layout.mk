@@ -9,7 +9,7 @@ include $(LAYOUT_ROOT)/tools/pnr.mk
 endif
 
 FLOW_HOME    ?= /opt/orfs/flow
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 LAYOUT_BUILD ?= $(LAYOUT_ROOT)/build/flow
 LAYOUT_VIEWS ?= $(LAYOUT_ROOT)/build/views
 LAYOUT_NETLIST_acq_subband ?= $(LAYOUT_ROOT)/build/synth/acq_subband/acq_subband.v
@@ -48,14 +48,15 @@ layout_hooks_acq_subband = \
     2_2_floorplan_macro:subband_macros.tcl \
     2_3_floorplan_tapcell:rows.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
-    4_1_cts:cts_repair.tcl
+    4_1_cts:cts_repair.tcl \
+    5_1_grt:route_antennas.tcl
 layout_hooks_acq_top = \
-    2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,routing_layers.tcl,timing.tcl \
+    2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,top_routing_layers.tcl,timing.tcl \
     2_2_floorplan_macro:top_macros.tcl,top_regions.tcl \
     2_3_floorplan_tapcell:rows.tcl \
     2_4_floorplan_pdn:top_partition_power.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
-    4_1_cts:cts_repair.tcl \
+    4_1_cts:top_cts.tcl,cts_repair.tcl \
     5_1_grt:top_antennas.tcl
 
 define layout_stale
@@ -149,19 +150,26 @@ check-floorplan-top:
 # Partition views for the top, one corner a session
 # ---------------------------------------------------------------------------
 
-LAYOUT_VIEW_SOURCE ?= 3_place
+# The views come from the routed partition, each corner in a session of
+# its own, so that no corner's clock-to-output leaks into another's view.
+LAYOUT_VIEW_SOURCE  ?= 6_final
+LAYOUT_VIEW_SDC     ?= $(LAYOUT_ROOT)/constraints/acq_subband/views.sdc
+LAYOUT_VIEW_CORNERS ?= slow typ fast
 
 # the top needs the partition's views; build them if they are missing
 $(LAYOUT_VIEWS)/acq_subband.lef:
 	$(MAKE) -f $(LAYOUT_ROOT)/flow/layout.mk views-subband
 
 .PHONY: views-subband
-views-subband: place-subband
-	for corner in slow fast; do \
+views-subband: layout-subband
+	for corner in $(LAYOUT_VIEW_CORNERS); do \
 	    $(call layout_make,acq_subband) run CORNERS=$$corner \
 	        RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        VIEW_SOURCE=$(LAYOUT_VIEW_SOURCE) VIEW_DIR=$(LAYOUT_VIEWS) || exit 1; \
+	        VIEW_SOURCE=$(LAYOUT_VIEW_SOURCE) VIEW_SDC=$(LAYOUT_VIEW_SDC) VIEW_DIR=$(LAYOUT_VIEWS) || exit 1; \
 	done
+	cp $(call layout_results,acq_subband)/$(LAYOUT_VIEW_SOURCE).gds $(LAYOUT_VIEWS)/acq_subband.gds
+	cp $(call layout_results,acq_subband)/$(LAYOUT_VIEW_SOURCE).v $(LAYOUT_VIEWS)/acq_subband.v
+	cp $(call layout_results,acq_subband)/$(LAYOUT_VIEW_SOURCE).def $(LAYOUT_VIEWS)/acq_subband.def
 
 # ---------------------------------------------------------------------------
 # Timing of a saved stage
@@ -174,6 +182,23 @@ timing-subband timing-top: timing-%:
 	$(call layout_make,$(if $(filter subband,$*),acq_subband,acq_top)) run \
 	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/timing_report.tcl \
 	    RUN_LOG_NAME_STEM=timing_$(LAYOUT_REPORT_STAGE) REPORT_STAGE=$(LAYOUT_REPORT_STAGE)
+
+# register and SRAM clock arrivals of a stage after the tree
+LAYOUT_CLOCK_STAGE ?= 4_1_cts
+LAYOUT_CLOCK_SDC   ?= 4_cts.sdc
+
+.PHONY: clocks-subband clocks-top
+clocks-subband clocks-top: clocks-%:
+	$(call layout_make,$(if $(filter subband,$*),acq_subband,acq_top)) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clocks_$(LAYOUT_CLOCK_STAGE) \
+	    REPORT_STAGE=$(LAYOUT_CLOCK_STAGE) REPORT_SDC=$(LAYOUT_CLOCK_SDC)
+
+# clock arrivals at the top's registers, partitions, SRAMs and lanes
+.PHONY: clock-arrivals-top
+clock-arrivals-top:
+	$(call layout_make,acq_top) run \
+	    RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/top_clocks.tcl \
+	    RUN_LOG_NAME_STEM=clocks_$(LAYOUT_REPORT_STAGE) REPORT_STAGE=$(LAYOUT_REPORT_STAGE)
 
 # global route of the placed design, for its overflow
 .PHONY: route-estimate-subband route-estimate-top
@@ -194,14 +219,22 @@ paths-subband paths-top: paths-%:
 # Clock tree, routing and GDS (run on request)
 # ---------------------------------------------------------------------------
 
+# LAYOUT_STAGE stops the partition at an earlier stage (cts, grt, route).
+LAYOUT_STAGE ?= finish
+
 .PHONY: layout-subband layout-top
 layout-subband: place-subband
-	$(call layout_make,acq_subband) finish
-	$(call layout_export,acq_subband,6_final)
+	$(call layout_make,acq_subband) $(LAYOUT_STAGE)
+	$(if $(filter finish,$(LAYOUT_STAGE)),$(call layout_export,acq_subband,6_final))
 
 layout-top: place-top
 	$(call layout_make,acq_top) finish
 	$(call layout_export,acq_top,6_final)
+
+# the top up to one stage of the stock flow: cts, grt or route
+.PHONY: cts-top grt-top route-top
+cts-top grt-top route-top: %-top: place-top
+	$(call layout_make,acq_top) $*
 
 # ---------------------------------------------------------------------------
 # Pictures of the placed levels

@@ -17,7 +17,11 @@ reads the ideal clock and is not repaired yet. Overflow is the global
 router's excess over the derated capacity of the layers (tracks, gcell
 edges), taken from a trial global route of the placed design. DRC is
 counted only after detailed routing. Area is the placed cell area
-without macros.
+without macros. From the clock tree on, clocks are propagated, and hold
+is read after a repair that keeps a margin of 0.1 ns. Global routing is
+timed on the router's own estimates, the routed stage on the flow's
+extraction, and the sign-off row on sign-off's own extraction at each
+corner.
 
 =====================  ==========  ======  =====  ======  ==========  ===  ==========
 Run                    Stage       WNS     TNS    Hold    Overflow    DRC  Area (um2)
@@ -31,10 +35,30 @@ top_place_preview_2    placement   +0.604  0      -0.132  539 / 436   ..   ..
 top_place_1            placement   +0.279  0      -0.093  468 / 375   ..   ..
 top_place_2            placement   +0.418  0      -0.147  404 / 311   ..   ..
 top_place_3            placement   +0.550  0      +0.002  776 / 609   ..   ..
+subband_route_1        global      +0.044  0      +0.100  345 / 193   ..   ..
+subband_route_2        clock tree  +0.794  0      +0.100  ..          ..   253,245
+subband_route_2        global      +0.601  0      +0.100  1 / 1       ..   254,107
+subband_route_2        routed      +0.82   0      +0.08   ..          0    254,139
+subband_route_2        sign-off    +0.571  0      +0.071  ..          0    254,140
+top_place_4            placement   -1.950  -13.7  -0.063  ..          ..   ..
+top_route_1            global      -0.081  -0.1   +0.100  10742/4612  ..   ..
+top_route_2            global      ..      ..     ..      2889/1556   ..   ..
+top_route_3            global      +0.390  0      +0.102  6 / 6       ..   ..
+top_route_4            routed      +0.327  0      +0.023  1 / 1       0    435,325
+top_route_5            global      -0.106  -6.0   +0.100  770 / 511   ..   ..
+top_route_6            global      +0.403  0      +0.100  51 / 43     ..   ..
+top_route_7            global      +0.468  0      +0.100  89 / 85     ..   ..
+top_route_8            placement   +0.106  0      -0.091  ..          ..   412,379
+top_route_8            global      +0.568  0      +0.100  100 / 84    ..   430,827
+top_route_8            routed      +0.550  0      +0.086  ..          0    430,833
+top_route_8            sign-off    +0.189  0      +0.060  ..          0    430,833
 =====================  ==========  ======  =====  ======  ==========  ===  ==========
 
 Each run has a record of its name in this folder. The two preview runs
 of the top share ``top_place_preview.rst``, and top_place_2 and
-top_place_3 are recorded with top_place_1 and subband_place_4. The preview runs used a
+top_place_3 are recorded with top_place_1 and subband_place_4, and
+top_place_4 and top_route_2 to top_route_7 with top_route_1. The global
+route of top_route_2 and top_route_5 stopped on its overflow, and the
+sign-off row of top_route_8 comes from runs of single checks. The preview runs used a
 top netlist synthesized in a build folder of their own, before the top's
 netlist was delivered.

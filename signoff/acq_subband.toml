@@ -62,9 +62,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The bench is the top's, whose RTL holds the analysis bank's 512x32. The
+# partition's layout has none, but the bench needs the macro's model.
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
+
+# The partition's resets come from registers of the top, which holds them
+# inactive in shift, and it has no clock mux, so scan_mode is read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "a port of the interface, unread because the top holds the partition's reset in shift"
 
 [[inserted]]
 hold   = { scan_en = 0, scan_mode = 0 }

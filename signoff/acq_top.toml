@@ -2,7 +2,9 @@
 # acq_top.toml : sign-off configuration of the top level
 # ===========================================================================
 
-include = "signoff/acq_top.limits.toml"
+# The feed points are written by scripts/power_sources.py from the layout's
+# DEF, so they follow the straps whenever the floorplan changes.
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.power.toml"]
 design  = "designs/acq_top.json"
 
 [files]
@@ -72,8 +74,11 @@ lib  = { slow = "build/views/acq_subband_slow.lib", typical = "build/views/acq_s
 # Scan
 # ---------------------------------------------------------------------------
 
+# The stitch also joins each partition's scan inputs, which synthesis left
+# tied, to the top's chains. With scan_en low the partition ignores them,
+# so they are held in the comparison as the synthesized netlist ties them.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0, scan_mode = 0, "acq_subband/scan_in*" = 0 }
 ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"

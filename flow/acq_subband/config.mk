@@ -65,6 +65,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # ---------------------------------------------------------------------------
 
 export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.1
@@ -73,4 +74,18 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Routing and finish
 # ---------------------------------------------------------------------------
 
+# Metal2 and Metal3 are derated less than at the top. The shared figures
+# (0.65 and 0.50) left 345 tracks over the derated capacity, nearly all on
+# Metal2 beside the 512x64, while Metal4 and Metal5 stayed a third full.
+export ROUTE_ADJUST_Metal2    = 0.55
+export ROUTE_ADJUST_Metal3    = 0.45
+
+# The hook repairs antennas with a ratio margin, in place of the stock
+# repair, which is switched off by the empty iteration count.
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export ANTENNA_RATIO_MARGIN         = 30
+
+# Decap cells break the kit's rule M1.b, so the rows are filled with
+# filler cells alone.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -38,7 +38,11 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
 
 export FLOORPLAN_UTILIZATION  = 50
 export PARTITION_CHANNEL      = 15
-export STITCH_GAP             = 120
+
+# The SRAM pairs stand below P0 and P3, so that the band's whole height
+# is left at the middle, where the partitions' buses meet. Pairs 120 um
+# apart overflowed global routing above them.
+export STITCH_GAP             = 1000
 export MACRO_PLACE_HALO       = 10 10
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -49,7 +53,9 @@ export TAPCELL_TCL            = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL                = $(FLOW_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL           = $(FLOW_SCRIPTS)/top_partition_power.tcl
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/tracks.tcl
-export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/routing_layers.tcl
+export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/top_routing_layers.tcl
+export TOP_METAL3_ADJUSTMENT  = 0.30
+export TOP_METAL5_ADJUSTMENT  = 0.05
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 
@@ -70,7 +76,12 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
+export SRAM_CLOCK_LEAD        = 0.05
+export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
+export PARTITION_CLOCK_STEP   = 0.06
+export SCAN_PORT_BUFFER       = sg13g2_buf_2
+export SCAN_STEP_DELAY        = sg13g2_dlygate4sd3_1
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------------------

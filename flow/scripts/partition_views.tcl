@@ -5,17 +5,22 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The views are timed without the driving cells of the SDC, which would
-# enter every arc of the model.
-set stage  $::env(VIEW_SOURCE)
-set input  [open $::env(RESULTS_DIR)/$stage.sdc]
-set output [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
-foreach line [split [read $input] "\n"] {
-    if {![string match set_driving_cell* [string trim $line]]} {
-        puts $output $line
+# enter every arc of the model. VIEW_SDC, where given, replaces the
+# stage's SDC with one written for the views.
+set stage $::env(VIEW_SOURCE)
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+    file copy -force $::env(VIEW_SDC) $::env(RESULTS_DIR)/${stage}_views.sdc
+} else {
+    set input  [open $::env(RESULTS_DIR)/$stage.sdc]
+    set output [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+    foreach line [split [read $input] "\n"] {
+        if {![string match set_driving_cell* [string trim $line]]} {
+            puts $output $line
+        }
     }
+    close $input
+    close $output
 }
-close $input
-close $output
 
 load_design $stage.odb ${stage}_views.sdc
 

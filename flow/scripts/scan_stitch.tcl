@@ -89,6 +89,43 @@ proc scan_order {cells} {
     return $order
 }
 
+# Whether a flop has a functional reset: its RESET_B is driven, through
+# buffers, by something other than a tie cell.
+proc scan_has_reset {inst} {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL"} {
+        return 0
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return 0
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match *tie* $cell]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $cell]} {
+            return 1
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # the net on a pin, made if the pin is open
 proc scan_pin_net {iterm name} {
     set net [$iterm getNet]
@@ -202,17 +239,59 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set segment $chain [concat $cells [scan_order $slice]]
 }
 
-# A chain must not end on the first stage of a synchronizer.
+# A chain must not end on the first stage of a synchronizer. It ends on
+# a flop with a reset, so that scan_out is known after reset in function.
+proc scan_end_ok {inst no_end} {
+    expr {![string match $no_end [$inst getName]] && [scan_has_reset $inst]}
+}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set cells [dict get $segment $chain]
     set last [expr {[llength $cells] - 1}]
-    while {$last > 0 && [string match $no_end [[lindex $cells $last] getName]]} {
+    while {$last > 0 && ![scan_end_ok [lindex $cells $last] $no_end]} {
         incr last -1
     }
-    if {$last < [llength $cells] - 1} {
+    if {$last < [llength $cells] - 1 && [scan_end_ok [lindex $cells $last] $no_end]} {
         set cells [concat [lrange $cells 0 [expr {$last - 1}]] [lrange $cells $last+1 end] [list [lindex $cells $last]]]
         dict set segment $chain $cells
     }
+}
+
+# A chain of flops without reset takes the nearest flop with a reset from
+# another chain, never that chain's last.
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set cells [dict get $segment $chain]
+    if {[scan_end_ok [lindex $cells end] $no_end]} {
+        continue
+    }
+    lassign [[lindex $cells end] getLocation] x y
+    set best ""
+    set best_distance -1
+    for {set donor 0} {$donor < $chains} {incr donor} {
+        if {$donor == $chain} {
+            continue
+        }
+        set others [dict get $segment $donor]
+        foreach inst [lrange $others 0 end-1] {
+            if {![scan_end_ok $inst $no_end]} {
+                continue
+            }
+            lassign [$inst getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best [list $donor $inst]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        puts "scan_stitch: chain $chain ends on a flop without reset"
+        continue
+    }
+    lassign $best donor inst
+    set others [dict get $segment $donor]
+    set index [lsearch -exact $others $inst]
+    dict set segment $donor [lreplace $others $index $index]
+    dict set segment $chain [concat $cells [list $inst]]
 }
 
 # ---------------------------------------------------------------------------

@@ -36,8 +36,8 @@ foreach part $parts {
     set x [expr {$x + $part_width + $::env(PARTITION_CHANNEL)}]
 }
 
-# Two pairs either side of the stitch, at the band's centre below the
-# channel between P1 and P2, with their pins facing north.
+# Two pairs STITCH_GAP apart about the die's centre, with their pins
+# facing north.
 set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / $dbu}]
 set centre [expr {([$die xMin] + [$die xMax]) / (2 * $dbu)}]
 set stitch $::env(STITCH_GAP)

@@ -1,0 +1,220 @@
+# ===========================================================================
+# top_cts.tcl : SRAM and partition clock pins set against the top tree
+# ===========================================================================
+
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# latest arrival at the slow corner, rising edge
+proc top_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# driver pin of a net in the database, or NULL
+proc top_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The tree gives each SRAM a leaf of its own, which can come later than
+# the flops that capture its read data. Such a pin moves up the tree,
+# one buffer or two inverters at a time, until it leads every capture
+# flop by SRAM_CLOCK_LEAD.
+set lead $::env(SRAM_CLOCK_LEAD)
+set srams {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend srams $inst
+    }
+}
+set moved 0
+foreach inst $srams {
+    set clock_pin [$inst findITerm A_CLK]
+    set capture {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach sink [$net getITerms] {
+            if {[[$sink getMTerm] getName] eq "D" && [[[$sink getInst] getMaster] isSequential]} {
+                lappend capture [top_arrival [[$sink getInst] getName]/CLK]
+            }
+        }
+    }
+    if {[llength $capture] == 0} {
+        continue
+    }
+    set goal [expr {[tcl::mathfunc::min {*}$capture] - $lead}]
+    set name [$inst getName]
+
+    for {set step 0} {$step < 4 && [top_arrival $name/A_CLK] > $goal} {incr step} {
+        set net [$clock_pin getNet]
+        set driver [top_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [[$driver getInst] getMaster]
+        set input NULL
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        set target [$input getNet]
+        if {[string match sg13g2_inv_* [$cell getName]]} {
+            set upper [top_driver $target]
+            if {$upper eq "NULL" || ![string match sg13g2_inv_* [[[$upper getInst] getMaster] getName]]} {
+                break
+            }
+            foreach iterm [[$upper getInst] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set target [$iterm getNet]
+                }
+            }
+        } elseif {![string match sg13g2_buf_* [$cell getName]]} {
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $target
+        if {[llength [$net getITerms]] == 1} {
+            set leaf [$driver getInst]
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+        }
+        estimate_parasitics -placement
+        incr moved
+    }
+    puts [format "top clocks: %s pin %.3f ns, capture from %.3f ns" \
+        $name [top_arrival $name/A_CLK] [tcl::mathfunc::min {*}$capture]]
+}
+puts "top clocks: $moved SRAM clock pin moves"
+
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# The tree aims each partition's pin at the top's registers less the
+# latest insertion of the view. Buffers on the pin bring the middle of
+# the view's insertion to the middle of the top's registers.
+set view ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *$::env(PARTITION_CELL)_slow.lib $lib]} {
+        set view $lib
+    }
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+set insertion {}
+foreach kind {min max} {
+    regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)" $text -> value
+    lappend insertion $value
+}
+set inside [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
+    if {[string match sg13g2_*lgcp* $cell]} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        if {[get_property $clock name] eq "core_clk"} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+}
+set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} {
+        continue
+    }
+    set name [$inst getName]
+    for {set step 0} {$step < 4} {incr step} {
+        set late [expr {$middle - [top_arrival $name/core_clk] - $inside}]
+        if {$late < $::env(PARTITION_CLOCK_STEP)} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_BUFFER) \
+            -load_pins [get_pins $name/core_clk] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "top clocks: %s pin %.3f ns, registers at %.3f ns, view %.3f to %.3f ns" \
+        $name [top_arrival $name/core_clk] $middle {*}$insertion]
+}
+puts "top clocks: $added partition clock buffers"
+
+# ---------------------------------------------------------------------------
+# Scan ports and chain steps between trees
+# ---------------------------------------------------------------------------
+
+# The chains are stitched after the ports were buffered, so a scan input
+# can reach a flop straight from its pin. Each such port gets a buffer.
+set port_buffers 0
+foreach port [get_ports -quiet scan_in*] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} {
+        continue
+    }
+    set direct 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {[get_property [get_property $load liberty_port] name] in {D SCD}} {
+            set direct 1
+        }
+    }
+    if {$direct} {
+        set name [string map {[ _ ] {}} [get_full_name $port]]
+        set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net $net \
+            -buffer_name ${name}_buffer -net_name ${name}_buffered]
+        incr port_buffers
+    }
+}
+
+# A chain that leaves a lane tree for a partition's chain has no lockup
+# latch there. In shift both trees carry scan_clk, and the lane tree is
+# the earlier by the partition's insertion, so a delay cell guards hold.
+set step_delays 0
+foreach pin [get_pins -quiet u_subband*/scan_in*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set clock_pin [get_pins -quiet [get_full_name [get_property $driver instance]]/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set names {}
+        foreach clock [get_property $clock_pin clocks] {
+            lappend names [get_property $clock name]
+        }
+        if {[llength $names] > 0 && "core_clk" ni $names} {
+            set name [string map {[ _ ] {} / _} [get_full_name $pin]]
+            set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_STEP_DELAY) -load_pins $pin \
+                -buffer_name ${name}_delay -net_name ${name}_delay]
+            incr step_delays
+        }
+    }
+}
+puts "top clocks: $port_buffers scan port buffers, $step_delays delay cells where a chain leaves a lane tree"
+estimate_parasitics -placement
+detailed_placement
+
+source $::env(FLOW_SCRIPTS)/cts_repair.tcl
