@@ -360,8 +360,10 @@ scan_in           in   4      scan chain inputs
 scan_out          out  4      scan chain outputs
 ================  ===  =====  ===========================================================
 
-The partition settings are FWD_SCALE at address 0, INV_SCALE at 1 and
-PROD_SHIFT at 2. A block is 512 samples with sb_valid high; sb_first marks
+The partition's scan_mode is read by nothing inside it, because the top
+holds the partition reset inactive in mode shift; it is kept so that the
+partition's ports match its abstract. The partition settings are FWD_SCALE
+at address 0, INV_SCALE at 1 and PROD_SHIFT at 2. A block is 512 samples with sb_valid high; sb_first marks
 m = 0. Once all 512 are written the partition transforms the block and
 stores its spectrum, and ctl_block_ready rises.
 
