@@ -56,7 +56,7 @@ The findings are listed in the following table.
        were one peak four times.
      - medium
      - Greedy search with an exclusion window W (specification 4.6).
-     - case dr4_two_peaks in run ``review``
+     - case dr4_two_peaks in run ``cases``
    * - DR-5
      - FIFO clears through a synchronizer in the other domain left stale
        samples with a stopped lane clock, and a lane reset raced the Gray
@@ -71,44 +71,47 @@ The findings are listed in the following table.
      - medium
      - None: the limit is a ceiling. The planned sizes are tracked by the
        project's own cell count against BFLY_CYCLES.
-     - ``make cells`` after the first synthesis
+     - ``make cells``: 13,812 and 18,375 cells at RTL freeze
    * - DR-7
      - Partitions 840 um wide with 30 um channels missed the top's straps
        by 38 to 40 um.
      - medium
      - A partition and its channel span 907.2 um, twelve strap pitches.
-     - floorplan check (strap alignment)
+     - floorplan check (strap alignment) and the grid check of
+       run top_route_8
    * - DR-8
      - 840 um partitions left 27.8 um beside the 512x64 SRAM for about 100
        nets.
      - medium
      - Partition width 892.2 um, 54 um each side.
-     - partition global route, side-channel overflow
+     - partition global route (subband_route_1 overflowed beside
+       the 512x64; subband_route_2 cleared it)
    * - DR-9
      - The outline left a 120 um strip and wide channels, so top
        utilization was 24%.
      - medium
      - No strip, band height from area at 50%, channels 15 um.
-     - floorplan check (utilization, aspect ratio)
+     - floorplan check: 51.7% and 49.2% at the floorplan, ratio
+       2.76
    * - PR-1
      - With N = 38,874 (not a multiple of 4) a free-running bank shifts
        the second block by 2 samples or multiplies subband s by (-1)^s.
      - high
      - Decimation and DFT phase restart on each block's first sample
        (specification 4.2).
-     - cases n_mod4_0 to n_mod4_3 in run ``accumulate``
+     - cases n_mod4_0 to n_mod4_3 in run ``cases``
    * - PR-2
      - In a K > 1 dwell each hypothesis started after the previous scan,
        so later hypotheses searched other code delays.
      - high
      - Every block of the dwell starts at a whole multiple of N after the
        first; late blocks skip whole periods (interface 6).
-     - case cross_hyp in run ``accumulate``
+     - case cross_hyp in run ``cases``
    * - PR-3
      - S[(k - d)] searches the opposite Doppler sign.
      - high
      - The product uses S[(k + d) mod 512] (specification 4.5).
-     - case doppler_pos in run ``review``
+     - case doppler_pos in run ``cases``
    * - PR-4
      - A lane reset cleared the FIFO read side asynchronously while
        core_clk logic sampled it.
@@ -122,7 +125,8 @@ The findings are listed in the following table.
        samples by a core cycle, 8.57 ns of inter-band bias.
      - high
      - Reads start at fill 4 and follow every third cycle (interface 2.1).
-     - run ``tracking`` (jitter on both lane clocks)
+     - run ``tracking`` (jitter on both lane clocks) and
+       ``make track-latency``
    * - PR-6
      - Lags 1,024 to 2,047 were read as positive delays, and lags 2,047 and
        0 counted as far apart.
@@ -130,4 +134,4 @@ The findings are listed in the following table.
      - Lags from 1,024 are reported as n - 2,048; W is circular; the loaded
        segment and the loss against delay are stated (specification 4.6,
        4.7).
-     - case negative_lag in run ``review``
+     - case negative_lag in run ``cases``
