@@ -36,7 +36,9 @@ The findings are listed in the following table.
      - high
      - T_p uses the signed bin k' (specification 4.5); subband s is
        centred at s fs/4.
-     - cases dr1_delay_0, _1, _2, _3, _402 in run ``review``
+     - cases dr1_delay_0, _1, _2, _3, _402 in run ``review``; the
+       magnitude is held within 2% of an ideal correlation, not within
+       rounding, because of the analysis filter (specification 4.7)
    * - DR-2
      - With K = 2 the second block was captured outside the 2,048-lag
        window of the fixed code segment, so accumulation added noise.
