@@ -96,6 +96,7 @@ FORCE:
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 include tests/sim/checks.mk
+include scripts/timing.mk
 
 # layout names, unless flow/layout.mk gives its own
 PLACE_SUBBAND       ?= place-subband
@@ -104,7 +105,8 @@ CHECK_FLOORPLAN     ?= check-floorplan
 LAYOUT_SUBBAND      ?= layout-subband views-subband
 LAYOUT_TOP          ?= layout-top
 SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top xcheck-final \
-                       track-latency-final scan-flush-subband scan-flush-top
+                       track-latency-final scan-flush-subband scan-flush-top \
+                       flat-timing clock-skew lane-skew clock-slew
 SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
 SUBBAND_PLACED_DEF  ?= $(BUILD)/flow/acq_subband/placed.def
 

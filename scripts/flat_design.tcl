@@ -1,0 +1,66 @@
+# ===========================================================================
+# flat_design.tcl : both levels read flat at one corner
+# ===========================================================================
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+
+# ---------------------------------------------------------------------------
+# Parasitics against their layouts
+# ---------------------------------------------------------------------------
+
+# Parasitics older than their routed layout belong to an earlier route, so
+# the session stops instead of timing a mixture.
+foreach {layout parasitics} [list $::env(FLAT_TOP_DEF) $::env(FLAT_TOP_SPEF) \
+                                  $::env(FLAT_BLOCK_DEF) $::env(FLAT_BLOCK_SPEF)] {
+    foreach file [list $layout $parasitics] {
+        if {![file exists $file]} {
+            puts "FAIL inputs: $file is missing"
+            exit 1
+        }
+    }
+    if {[file mtime $layout] > [file mtime $parasitics]} {
+        puts "FAIL inputs: $parasitics is older than $layout"
+        exit 1
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Libraries and netlists
+# ---------------------------------------------------------------------------
+
+foreach library $::env(FLAT_LIBERTY) {
+    read_liberty $library
+}
+
+foreach netlist $::env(FLAT_NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+    read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+}
+
+# every driven net annotated
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
+    puts $annotation
+    puts "FAIL inputs: nets without parasitics at the $corner corner"
+    exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The port budgets of the SDC count from the mean register clock arrival,
+# which exists only once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]

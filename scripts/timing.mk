@@ -1,0 +1,116 @@
+# ===========================================================================
+# timing.mk : flat timing, clock skew and lane skew targets
+# ===========================================================================
+
+TIMING_WORK    := $(BUILD)/timing
+TIMING_REPORTS := $(BUILD)/reports
+TIMING_THREADS ?= 4
+
+# OpenSTA, unless the tools name another timer
+FLAT_STA ?= sta -exit -no_init -threads $(TIMING_THREADS)
+
+# ---------------------------------------------------------------------------
+# Routed levels
+# ---------------------------------------------------------------------------
+
+# Netlists and parasitics come from the sign-off runs, whose netlist is
+# written from the same database that the parasitics are extracted from.
+FLAT_TOP_RUN         ?= $(BUILD)/signoff/acq_top
+FLAT_BLOCK_RUN       ?= $(BUILD)/signoff/acq_subband
+FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BLOCK_NETLIST   ?= $(FLAT_BLOCK_RUN)/layout/final.v
+FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_RUN)/parasitics
+FLAT_BLOCK_PARASITICS ?= $(FLAT_BLOCK_RUN)/parasitics
+FLAT_TOP_DEF         ?= $(BUILD)/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def
+FLAT_BLOCK_DEF       ?= $(BUILD)/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.def
+FLAT_BLOCK_INSTANCES ?= u_subband0 u_subband1 u_subband2 u_subband3
+
+# ---------------------------------------------------------------------------
+# Corners and modes
+# ---------------------------------------------------------------------------
+
+TIMING_CORNERS ?= slow fast
+TIMING_MODES   ?= func shift
+
+FLAT_EXTRACTION_slow := slow_1p08V_125C
+FLAT_EXTRACTION_fast := fast_1p32V_m40C
+
+# The cell views are the layout flow's copy of the kit library, which the
+# layout and sign-off read; the kit's own release is one revision newer and
+# reads about 0.36 ns slower on the analysis bank's worst path. The kit
+# characterizes its SRAMs at -55 C only, beside cells at -40 C.
+FLAT_CELL_VIEWS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_CELLS_slow ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_CELLS_fast ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib
+FLAT_SRAM_slow  := slow_1p08V_125C
+FLAT_SRAM_fast  := fast_1p32V_m55C
+FLAT_MACROS     := $(sort $(acq_subband_MACROS) $(acq_top_MACROS))
+
+flat_liberty = $(FLAT_CELLS_$(1)) \
+    $(foreach macro,$(FLAT_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(FLAT_SRAM_$(1)).lib)
+
+FLAT_SDC_func  ?= constraints/acq_top/func.sdc
+FLAT_SDC_shift ?= constraints/acq_top/shift.sdc
+
+# ---------------------------------------------------------------------------
+# Targets
+# ---------------------------------------------------------------------------
+
+CLOCK_SKEW_LIMIT      ?= 0.6
+CLOCK_INSERTION_LIMIT ?= 5.1
+LANE_SKEW_LIMIT       ?= 0.8
+LANE_INSERTION_LIMIT  ?= 1.5
+FLAT_PATH_COUNT       ?= 10
+
+# ---------------------------------------------------------------------------
+# Sessions
+# ---------------------------------------------------------------------------
+
+flat_environment = FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+    FLAT_LIBERTY="$(call flat_liberty,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)) \
+    FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_TOP=acq_top \
+    FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
+    FLAT_BLOCK_SPEF=$(FLAT_BLOCK_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
+    FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BLOCK_DEF=$(FLAT_BLOCK_DEF) \
+    FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
+    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+    LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT) \
+    FLAT_REPORT=$(TIMING_WORK)/$(1).sections FLAT_SUMMARY=$(TIMING_WORK)/$(1).rows
+
+# flat_step SCRIPT,MODE,CORNER: one session with its log. A failed session
+# is noted, and the next one still runs.
+define flat_step
+	@echo "$(1): $(2) mode, $(3) corner"
+	@$(call flat_environment,$(1),$(2),$(3)) $(FLAT_STA) scripts/$(1).tcl \
+	    > $(TIMING_WORK)/$(1)_$(2)_$(3).log 2>&1 || \
+	    { grep -E '^(FAIL|Error)' $(TIMING_WORK)/$(1)_$(2)_$(3).log || tail -5 $(TIMING_WORK)/$(1)_$(2)_$(3).log; \
+	      touch $(TIMING_WORK)/$(1).failed; }
+
+endef
+
+# flat_run SCRIPT,MODES: every mode at every corner, then the report, whose
+# first block is the table of all sessions
+define flat_run
+	@mkdir -p $(TIMING_WORK) $(TIMING_REPORTS)
+	@rm -f $(TIMING_WORK)/$(1).sections $(TIMING_WORK)/$(1).rows $(TIMING_WORK)/$(1).failed
+	$(foreach mode,$(2),$(foreach corner,$(TIMING_CORNERS),$(call flat_step,$(1),$(mode),$(corner))))
+	@cat $(TIMING_WORK)/$(1).rows $(TIMING_WORK)/$(1).sections > $(TIMING_REPORTS)/$(1).txt 2>/dev/null; \
+	cat $(TIMING_WORK)/$(1).rows 2>/dev/null; \
+	if [ -e $(TIMING_WORK)/$(1).failed ]; then \
+	    echo "$(1): FAIL, see $(TIMING_REPORTS)/$(1).txt"; exit 1; \
+	fi; \
+	echo "$(1): PASS, see $(TIMING_REPORTS)/$(1).txt"
+endef
+
+.PHONY: flat-timing clock-skew lane-skew clock-slew
+flat-timing:
+	$(call flat_run,flat_timing,$(TIMING_MODES))
+
+clock-skew:
+	$(call flat_run,clock_skew,func)
+
+lane-skew:
+	$(call flat_run,lane_skew,func)
+
+clock-slew:
+	$(call flat_run,clock_slew,$(TIMING_MODES))
