@@ -58,7 +58,6 @@ Each run has a record of its name in this folder. The two preview runs
 of the top share ``top_place_preview.rst``, and top_place_2 and
 top_place_3 are recorded with top_place_1 and subband_place_4, and
 top_place_4 and top_route_2 to top_route_7 with top_route_1. The global
-route of top_route_2 and top_route_5 stopped on its overflow, and the
-sign-off row of top_route_8 comes from runs of single checks. The preview runs used a
+route of top_route_2 and top_route_5 stopped on its overflow. The preview runs used a
 top netlist synthesized in a build folder of their own, before the top's
 netlist was delivered.

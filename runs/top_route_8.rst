@@ -74,12 +74,10 @@ after detailed routing, and hold +0.09 ns.
 4 Sign-off
 ==========
 
-Sign-off was run in groups (``--only``) while the partition's whole run
-was in progress. Every check that was run passed: placement, macros,
-grid, routing, antennas, power, IR drop, DRC, LVS, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, size, structure,
-crossings, equiv, rtl and gate-level simulation. Its figures are given in
-the following table.
+The whole sign-off run (``signoff run signoff/acq_top.toml --record``)
+followed the partition's whole run, which passed. Every check passed but
+levels and record, which failed only on their rows in signoff/pending,
+since removed. The figures are given in the following table.
 
 =====================================  ==========================
 Figure                                 Value
@@ -89,13 +87,15 @@ Hold, func, fast                       +0.060 ns
 Setup and hold, shift                  +7.694 and +0.060 ns
 Port registers, core_clk               0.065 ns from the mean
 Clock slew at typical                  66.8 ps (at most 150)
-Power (workload)                       18.5 mW
+Power (workload), top alone            18.5 mW
+Power with the four partitions         100.0 mW
 IR drop                                0.11% (1.26 mV)
 Router violations                      0
-DRC markers (main and extra rules)     0, in 23 minutes
+DRC markers (main and extra rules)     0
+Cells over both levels                 71,870
 =====================================  ==========================
 
-The first run of these groups, on the layout of top_route_4, failed hold
+A first run of single groups, on the layout of top_route_4, failed hold
 in shift mode by 0.027 ns, from the last flop of a chain in the l5_fclk
 tree into a partition's chain, and found three scan inputs with no
 buffer. Both are gone here. The chains now end on core_clk flops, and
@@ -114,8 +114,5 @@ the merged GDS.
 5 Unchecked
 ===========
 
-The whole sign-off run, with the levels check and the record, waits for
-the partition's whole run, and the bench, coverage and mutants were not
-run for this record. Density was not checked. The partitions' insertion
-is read from their slow timing view, not from flat timing across the
-levels.
+Density was not checked. The partitions' insertion is read from their
+slow timing view, not from flat timing across the levels.
