@@ -280,18 +280,28 @@ The four partitions stand in a row along the north edge, P0 to P3 from
 west to east, at R0, with their origins at x = 0, 907.2, 1,814.4 and
 2,721.6 um. A band along the south edge holds all top logic. The lane
 capture and FIFOs sit within 150 um of the west edge beside the lane pins,
-and the tracking and report registers within 100 um of the east edge. The
-four accumulator SRAMs stand in two pairs at the band's centre along the
-south edge at MX, so that their pins face north. Each partition's relay
-registers sit in a strip below its ports, and the two tracking relays in
-the strips of P1 and P2, at about one third and two thirds of the width.
+and the tracking and report registers within 100 um of the east edge.
+Each partition's relay registers sit in a strip below its ports, and the
+two tracking relays in the strips of P1 and P2, at about one third and two
+thirds of the width.
 
-The band is 306.2 um tall, set by the top's cells at 50% of the core less
+The four accumulator SRAMs stand along the south edge at MX, so that their
+pins face north, in two pairs 1,000 um apart (x = 453.7 to 1,307.0 um and
+2,307.0 to 3,160.2 um), with the stitch, analysis bank, sequencer and
+accumulator logic between and around them. The plan put both pairs
+together at the band's centre, but the routed partitions' abstracts block
+Metal2 to Metal5, so all east-west traffic runs in the band, and with the
+pairs together the band's centre overflowed by 10,742 tracks at 50%
+utilization. Pairs 1,000 um apart routed with 100 tracks over the derated
+capacity, all within the free tracks.
+
+The band is 294.8 um tall, set by the top's cells at 50% of the core less
 the partitions and SRAMs, above its floor of the SRAM height plus 40 um
-(231.3 um). The die is 3,613.92 x 1,323.00 um. Its aspect ratio of 2.73 is
+(231.3 um). The die is 3,613.92 x 1,311.66 um. Its aspect ratio of 2.76 is
 set by the row of four partitions at 52%. A ratio of 2 would need
-partitions 1,807 um tall, at about 30% utilization, so the requirement of
-about twice as wide as tall is not met and is listed as open.
+partitions about 1,800 um tall, at about 30% utilization, so the
+requirement of about twice as wide as tall is not met and is listed as
+open.
 
 8 Power and layers
 ==================
