@@ -1,0 +1,25 @@
+.. ===========================================================================
+.. README.rst : report excerpts of the routed block
+.. ===========================================================================
+
+==========================
+Report excerpts
+==========================
+
+The files in this folder are copies of reports written by the project's
+own checks on the routed layouts of runs subband_route_2 and top_route_8,
+with the parasitics of their sign-off runs. They are regenerated into
+build/reports/ by the make targets in the following table.
+
+======================  ====================  ===================================================
+File                    Target                Contents
+======================  ====================  ===================================================
+lane_skew.txt           make lane-skew        data and clock arrival at each lane capture flop,
+                                              slow and fast corners (the first customer result)
+track_latency.txt       make track-latency    tracking latency and stamps at 8 phases of each
+                        -final                lane clock, with and without jitter, on the final
+                                              netlists (the second customer result)
+clock_skew.txt          make clock-skew       core_clk skew and insertion over all levels
+flat_timing.txt         make flat-timing      flat timing of the top and four partitions, first
+                                              40 lines
+======================  ====================  ===================================================
