@@ -189,7 +189,13 @@ early-subband:
 	signoff run signoff/acq_subband.toml --early $(SUBBAND_PLACED_DEF)
 
 early-top: synth-top
-	signoff run signoff/acq_top.toml --early $(BUILD)/synth/acq_top/acq_top.v
+	signoff run signoff/acq_top.toml --early $(BUILD)/synth/acq_top/acq_top.v \
+	    $(if $(EARLY_TOP_VIEWS),-D views=$(EARLY_TOP_VIEWS))
+
+# CI does not route the partition, so the top's early run reads views of
+# the placed partition.
+early-top-ci:
+	$(MAKE) early-top EARLY_TOP_VIEWS=build/views_placed
 
 signoff-subband:
 	signoff run signoff/acq_subband.toml
@@ -221,7 +227,7 @@ endef
 
 # The top is timed against the views of the placed partition.
 CI_STEPS = bench eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
-           $(VIEWS_SUBBAND) early-top $(CHECK_FLOORPLAN)
+           views-subband-placed early-top-ci $(CHECK_FLOORPLAN)
 
 .PHONY: ci
 ci:

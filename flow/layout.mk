@@ -223,6 +223,18 @@ paths-subband paths-top: paths-%:
 LAYOUT_STAGE ?= finish
 
 .PHONY: layout-subband layout-top
+# Views of the placed partition, for the top's early checks in CI, which
+# does not route the partition.
+LAYOUT_PLACED_VIEWS ?= $(LAYOUT_ROOT)/build/views_placed
+
+views-subband-placed: place-subband
+	mkdir -p $(LAYOUT_PLACED_VIEWS)
+	for corner in $(LAYOUT_VIEW_CORNERS); do \
+	    $(call layout_make,acq_subband) run CORNERS=$$corner \
+	        RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/partition_views.tcl RUN_LOG_NAME_STEM=views_placed_$$corner \
+	        VIEW_SOURCE=3_place VIEW_SDC=$(LAYOUT_VIEW_SDC) VIEW_DIR=$(LAYOUT_PLACED_VIEWS) || exit 1; \
+	done
+
 layout-subband: place-subband
 	$(call layout_make,acq_subband) $(LAYOUT_STAGE)
 	$(if $(filter finish,$(LAYOUT_STAGE)),$(call layout_export,acq_subband,6_final))

@@ -7,6 +7,11 @@
 include = ["signoff/acq_top.limits.toml", "signoff/acq_top.power.toml"]
 design  = "designs/acq_top.json"
 
+# The partition's views come from its routed layout; CI points this at
+# views written from the placed partition (-D views=...).
+[vars]
+views = "build/views"
+
 [files]
 synth = "build/synth/acq_top/acq_top.v"
 def   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def"
@@ -66,9 +71,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "acq_subband"
-lef  = "build/views/acq_subband.lef"
-gds  = "build/views/acq_subband.gds"
-lib  = { slow = "build/views/acq_subband_slow.lib", typical = "build/views/acq_subband_typ.lib", fast = "build/views/acq_subband_fast.lib" }
+lef  = "$views/acq_subband.lef"
+gds  = "$views/acq_subband.gds"
+lib  = { slow = "$views/acq_subband_slow.lib", typical = "$views/acq_subband_typ.lib", fast = "$views/acq_subband_fast.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan
