@@ -253,20 +253,9 @@ signoff:
 # Models and test cases
 # ---------------------------------------------------------------------------
 
-MURPHI_MODELS := $(wildcard model/murphi/*.m)
-
 .PHONY: model cases
 model:
-	@test -n "$(MURPHI_MODELS)" || { echo "model: no Murphi model under model/murphi"; exit 1; }
-	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install rumur)"; exit 1; }
-	@mkdir -p $(BUILD)/model
-	@for model in $(MURPHI_MODELS); do \
-	    name=$$(basename $$model .m); \
-	    echo "model $$name"; \
-	    rumur --output $(BUILD)/model/$$name.c $$model || exit 1; \
-	    cc -O2 -mcx16 -o $(BUILD)/model/$$name $(BUILD)/model/$$name.c -lpthread || exit 1; \
-	    timeout 300 $(BUILD)/model/$$name || exit 1; \
-	done
+	python3 model/acq_model.py --selftest
 
 cases:
 	python3 model/make_cases.py
