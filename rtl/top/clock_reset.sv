@@ -47,12 +47,18 @@ module clock_reset (
     );
 
     // partition reset, one cycle after the top's release
+    logic subband_rst_q;
+
     always_ff @(posedge core_clk_root or negedge core_rst_n_sync) begin
         if (!core_rst_n_sync) begin
-            subband_rst_n <= 1'b0;
+            subband_rst_q <= 1'b0;
         end else begin
-            subband_rst_n <= 1'b1;
+            subband_rst_q <= 1'b1;
         end
     end
+
+    // This register sits in a scan chain, so shift must not see its
+    // shifted bits as a partition reset.
+    assign subband_rst_n = subband_rst_q | scan_mode;
 
 endmodule

@@ -8,7 +8,7 @@ module scan_flush_tb;
 
     localparam int CHAINS = `SCAN_CHAINS;
 
-    logic              clock = 1'b0;
+    logic              clock = 1'b1;
     logic              enable = 1'b1;
     logic [CHAINS-1:0] chain_in = '0;
     logic [CHAINS-1:0] chain_out;
@@ -21,8 +21,13 @@ module scan_flush_tb;
     );
 
     // scan_clk at 25 MHz, first rising edge at 40 ns
+    // The clock starts high and falls at 20 ns, so that the first shift
+    // cycle holds a falling edge too. Otherwise a chain that opens with
+    // falling-edge flops fills one cycle later than it shifts.
     initial begin
-        #40.0;
+        #20.0;
+        clock = 1'b0;
+        #20.0;
         forever begin
             clock = 1'b1;
             #20.0;
