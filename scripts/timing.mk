@@ -114,3 +114,14 @@ lane-skew:
 
 clock-slew:
 	$(call flat_run,clock_slew,$(TIMING_MODES))
+
+# ---------------------------------------------------------------------------
+# Proof behind the scan-pin false paths of the constraints
+# ---------------------------------------------------------------------------
+
+SCAN_PROOF_NETLISTS ?= $(LAYOUT_BUILD)/acq_top/results/ihp-sg13g2/acq_top/base/6_final.v \
+                       $(LAYOUT_BUILD)/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.v
+
+.PHONY: scan-enable-proof
+scan-enable-proof:
+	python3 scripts/scan_enable_proof.py --top acq_top $(SCAN_PROOF_NETLISTS)

@@ -88,6 +88,18 @@ ports  = ["scan_en", "scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
 
+# ---------------------------------------------------------------------------
+# Pin timing
+# ---------------------------------------------------------------------------
+
+# The lane capture flops sit at the west pins on the forwarded clocks' own
+# short trees (about 0.6 ns), so that data and clock meet within 0.8 ns.
+# In mode shift the same trees carry scan_clk, and these flops then read
+# about 1.4 ns ahead of the mean of the core tree.
+[[timing.offset]]
+name   = ["u_l1_capture.*", "u_l5_capture.*"]
+reason = "lane capture flops on the forwarded clocks' short trees for pin timing"
+
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]

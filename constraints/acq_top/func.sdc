@@ -114,7 +114,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 # In function every flop loads its D input, so the chain steps carry
 # nothing. Bound them like a crossing, because the steps between clock
 # trees join unrelated clocks, and leave their hold out. Before the chains
-# are stitched no scan flop exists.
+# are stitched no scan flop exists. scripts/scan_enable_proof.py proves
+# on the final netlists that every scan flop's select follows scan_en.
 set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == SCD"]
 if {[llength $scan_data_pins]} {
     set_max_delay 8.5 -ignore_clock_latency -to $scan_data_pins

@@ -63,7 +63,8 @@ set_output_delay {*}$scan_outside -min 0.0  $functional_outputs
 # In shift every flop loads its scan input, so its D input carries nothing.
 # Cut those paths, because the lane FIFO crossings would else be timed
 # between clock trees of very different latency. Before the chains are
-# stitched no scan flop exists.
+# stitched no scan flop exists. scripts/scan_enable_proof.py proves on
+# the final netlists that every scan flop's select follows scan_en.
 set functional_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == D"]
 if {[llength $functional_data_pins]} {
     set_false_path -to $functional_data_pins
