@@ -34,7 +34,7 @@ the top reads.
 2 Placement and pins
 ====================
 
-The block is a rectangle of 3,613.92 x 1,311.66 um. The west edge carries
+The block is a rectangle of 3,613.92 x 1,307.88 um. The west edge carries
 both lanes (forwarded clock, reset and data of each), and the east edge
 the tracking port and both links. Clocks, the core reset and the test
 ports are on the south edge. The north edge has no pins.

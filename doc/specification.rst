@@ -297,7 +297,7 @@ capacity, all within the free tracks.
 
 The band is 294.8 um tall, set by the top's cells at 50% of the core less
 the partitions and SRAMs, above its floor of the SRAM height plus 40 um
-(231.3 um). The die is 3,613.92 x 1,311.66 um. Its aspect ratio of 2.76 is
+(231.3 um). The die is 3,613.92 x 1,307.88 um. Its aspect ratio of 2.76 is
 set by the row of four partitions at 52%. A ratio of 2 would need
 partitions about 1,800 um tall, at about 30% utilization, so the
 requirement of about twice as wide as tall is not met and is listed as
