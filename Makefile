@@ -239,7 +239,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = signoff-subband signoff-top $(SIGNOFF_SCRIPTS)
+SIGNOFF_STEPS = signoff-subband signoff-top views-top $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
 signoff:

@@ -13,20 +13,20 @@ ports and their behaviour are specified in the interface document.
 1 Hand-off views
 ================
 
-``make signoff`` builds every view from a clean checkout. The views are
-listed in the following table, with the folder of the build in which they
-appear.
+``make signoff`` builds every view from a clean checkout, and ``make
+views-top`` writes them again from the routed top after its sign-off run.
+The views are listed in the following table.
 
-=====================  =========================================  =====================================
-View                   File                                       Made by
-=====================  =========================================  =====================================
-GDS                    build/flow/acq_top/.../6_final.gds         layout flow, with the partition merged
-abstract               build/views/acq_top.lef                    layout flow, from the routed top
-timing model           build/views/acq_top_{slow,typ,fast}.lib    one corner per session
-netlist                build/flow/acq_top/.../6_final.v           layout flow
-parasitics             build/signoff/acq_top/parasitics/*.spef    sign-off extraction
-constraints            constraints/acq_top/func.sdc, shift.sdc    committed
-=====================  =========================================  =====================================
+======================  ===========================================  ======================================
+View                    File in build/handoff/                       Made by
+======================  ===========================================  ======================================
+GDS                     acq_top.gds                                  layout flow, with the partition merged
+abstract                acq_top.lef                                  layout flow, from the routed top
+timing model            acq_top_slow.lib, _typ.lib, _fast.lib        one corner per session
+netlist                 acq_top.v                                    layout flow
+parasitics              acq_top_CORNER.spef                          sign-off extraction
+constraints             acq_top.func.sdc, acq_top.shift.sdc          committed in constraints/acq_top/
+======================  ===========================================  ======================================
 
 The partition ``acq_subband`` has the same set under build/views/, which
 the top reads.
