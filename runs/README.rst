@@ -52,7 +52,7 @@ top_route_8            placement   +0.106  0      -0.091  ..          ..   412,3
 top_route_8            global      +0.568  0      +0.100  100 / 84    ..   430,827
 top_route_8            routed      +0.550  0      +0.086  ..          0    430,833
 top_route_8            sign-off    +0.189  0      +0.060  ..          0    430,833
-top_route_9            routed      +0.45   0      ..      ..          0    435,177
+top_route_9            routed      +0.45   0      ..      130 / 116   0    435,177
 top_route_9            sign-off    +0.044  0      +0.063  ..          0    435,177
 =====================  ==========  ======  =====  ======  ==========  ===  ==========
 
