@@ -7,7 +7,7 @@ Report excerpts
 ==========================
 
 The files in this folder are copies of reports written by the project's
-own checks on the routed layouts of runs subband_route_2 and top_route_8,
+own checks on the routed layouts of runs subband_route_2 and top_route_9,
 with the parasitics of their sign-off runs. They are regenerated into
 build/reports/ by the make targets in the following table.
 
@@ -22,4 +22,6 @@ track_latency.txt       make track-latency    tracking latency and stamps at 8 p
 clock_skew.txt          make clock-skew       core_clk skew and insertion over all levels
 flat_timing.txt         make flat-timing      flat timing of the top and four partitions, first
                                               40 lines
+scan_flush_*.txt        make scan-flush-...   chain lengths and pattern results of each level
+signoff_*.txt           signoff run           verdict lines of the last whole sign-off runs
 ======================  ====================  ===================================================

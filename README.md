@@ -19,13 +19,13 @@ LAYOUT_PICTURE_STAGE=6_final`.
 
 ## Status
 
-The partition `acq_subband` passes its whole sign-off run (SIGNOFF PASS).
-The top `acq_top` passed every check of its whole sign-off run on the
-layout of run top_route_9 except `levels`, which asked for the partition's
-run again because the partition's bench reads the changed top RTL. The
-verdicts of the last whole runs are given in section "Sign-off runs"
-below; until the top's run shows SIGNOFF PASS, **the design is not signed
-off**. The open items stand in `signoff/pending`.
+Both levels pass their whole sign-off runs: `acq_subband` and `acq_top`
+each end in SIGNOFF PASS on the layouts of runs subband_route_2 and
+top_route_9 (figures below from commit 2a697a4 and those runs). The
+project's own checks pass as well, but one target of the requirements is
+missed: the outline is 2.76 times as wide as tall against about twice, so
+the block is **not signed off against every target**. That item stands in
+`signoff/pending` with its cause.
 
 The RTL is frozen at commit 2a697a4. The one change after the first
 freeze (f8dc5c7) holds the partition reset inactive in mode shift, which
@@ -75,12 +75,12 @@ binding part, data and clock within 0.8 ns, is met.
 ## Sign-off runs
 
 The last whole runs of the sign-off command are given in the following
-table.
+table. Their verdict lines are in `runs/reports/`.
 
-| Level | Layout | Verdict | Folder |
-|---|---|---|---|
-| acq_subband | subband_route_2 | SIGNOFF PASS | build/signoff/acq_subband |
-| acq_top | top_route_9 | see below | build/signoff/acq_top |
+| Level | Layout | Verdict |
+|---|---|---|
+| acq_subband | subband_route_2 | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults |
+| acq_top | top_route_9 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
 
 ## Using the repository
 
