@@ -22,3 +22,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0                 # 25 MHz shift, on the core_clk port
 uncertainty_ns = [0.05, 0.25]
+
+# outline: 52% starting utilization, from the cell area at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 935000

@@ -101,3 +101,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_hyp_cycles"
 max = 22000
+
+# outline: partitions at 52% and the top at 50% starting utilization, from the cell areas at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4880000
