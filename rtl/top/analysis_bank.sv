@@ -220,8 +220,6 @@ module analysis_bank (
     logic               mult_first;
     logic               mult_final;
     logic [2:0]         mult_limit;
-    logic signed [10:0] operand [BRANCH_TAPS];
-    logic signed [7:0]  coefficient [BRANCH_TAPS];
 
     // multiply control
     always_ff @(posedge clk or negedge rst_n) begin
@@ -251,17 +249,65 @@ module analysis_bank (
         end
     end
 
-    // tap k of branch r holds h[4k + 3 - r]
+    // tap selection
+    logic signed [10:0] operand_next [BRANCH_TAPS];
+
     always_comb begin
         for (int k = 0; k < BRANCH_TAPS; k++) begin
-            coefficient[k] = prototype_tap({3'(k), ~mult_branch});
             if (3'(k) > mult_limit) begin
-                operand[k] = '0;
+                operand_next[k] = '0;
             end else if (mult_part) begin
-                operand[k] = history_im[4 * k];
+                operand_next[k] = history_im[4 * k];
             end else begin
-                operand[k] = history_re[4 * k];
+                operand_next[k] = history_re[4 * k];
             end
+        end
+    end
+
+    // operands
+    // The tap selection is registered ahead of the multipliers, so that the
+    // history mux and the multiply each take a cycle of their own.
+    logic               operand_valid;
+    logic               operand_part;
+    logic [1:0]         operand_branch;
+    logic               operand_first;
+    logic               operand_final;
+    logic signed [10:0] operand [BRANCH_TAPS];
+    logic signed [7:0]  coefficient [BRANCH_TAPS];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_valid <= 1'b0;
+        end else begin
+            operand_valid <= mult_valid && !abandon;
+        end
+    end
+
+    logic operand_clk;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (mult_valid),
+        .test_enable (test_enable),
+        .gated_clk   (operand_clk)
+    );
+
+    always_ff @(posedge operand_clk) begin
+        operand_part   <= mult_part;
+        operand_branch <= mult_branch;
+        operand_first  <= mult_first;
+        operand_final  <= mult_final;
+        for (int k = 0; k < BRANCH_TAPS; k++) begin
+            operand[k] <= operand_next[k];
+        end
+    end
+
+    // Tap k of branch r holds h[4k + 3 - r]. The coefficients are decoded
+    // from the registered branch and not registered themselves, because
+    // synthesis then keeps constant multipliers instead of general ones.
+    always_comb begin
+        for (int k = 0; k < BRANCH_TAPS; k++) begin
+            coefficient[k] = prototype_tap({3'(k), ~operand_branch});
         end
     end
 
@@ -277,7 +323,7 @@ module analysis_bank (
         if (!rst_n) begin
             product_valid <= 1'b0;
         end else begin
-            product_valid <= mult_valid && !abandon;
+            product_valid <= operand_valid && !abandon;
         end
     end
 
@@ -285,16 +331,16 @@ module analysis_bank (
 
     clock_gate u_product_gate (
         .clk         (clk),
-        .enable      (mult_valid),
+        .enable      (operand_valid),
         .test_enable (test_enable),
         .gated_clk   (product_clk)
     );
 
     always_ff @(posedge product_clk) begin
-        product_part   <= mult_part;
-        product_branch <= mult_branch;
-        product_first  <= mult_first;
-        product_final  <= mult_final;
+        product_part   <= operand_part;
+        product_branch <= operand_branch;
+        product_first  <= operand_first;
+        product_final  <= operand_final;
         for (int k = 0; k < BRANCH_TAPS; k++) begin
             product[k] <= operand[k] * coefficient[k];
         end
