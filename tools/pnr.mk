@@ -11,5 +11,11 @@ PNR_PATHS_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))hooks/failing_paths.tcl
 # Tree options of the router's own: CTS_ARGS replaces the flow's tree
 # settings, so the cluster size is repeated. The partition's tree holds
 # skew to half of the 0.6 ns that the top and partitions share.
-PNR_CTS_ARGS_acq_subband := -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3 -repair_clock_nets
+# The partition's tree takes no buffer distance: with one of 100 um the
+# router strung 22 to 30 levels from the port, for 2.6 to 3.1 ns of
+# insertion, against 8 levels and 1.1 to 1.5 ns without.
+PNR_CTS_ARGS_acq_subband := -sink_clustering_size 8 -max_skew 0.3
 PNR_CTS_ARGS_acq_top     := -sink_clustering_size 8 -max_skew 0.3
+
+# The ECO stage repairs the routed design with the router's own rounds.
+export PNR_ROUTED_REPAIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))hooks/routed_repair.tcl)
