@@ -41,15 +41,15 @@ layout_make = $(MAKE) -f $(FLOW_HOME)/Makefile \
     -o $(call layout_results,$(1))/1_2_yosys.v \
     -o $(call layout_results,$(1))/1_2_yosys.sdc
 
-# Stages whose hook scripts changed are removed, so that the flow
-# restarts there. Each entry is a stage database and its scripts.
+# Each entry is a stage database and the scripts it runs.
 layout_hooks_acq_subband = \
     2_1_floorplan:subband_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,subband_pins.tcl,tracks.tcl,routing_layers.tcl,timing.tcl \
     2_2_floorplan_macro:subband_macros.tcl \
     2_3_floorplan_tapcell:rows.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     4_1_cts:cts_repair.tcl \
-    5_1_grt:route_antennas.tcl
+    5_1_grt:route_antennas.tcl \
+    6_1_fill:eco.tcl,corner_rules.py
 layout_hooks_acq_top = \
     2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,top_routing_layers.tcl,timing.tcl \
     2_2_floorplan_macro:top_macros.tcl,top_regions.tcl \
@@ -57,22 +57,32 @@ layout_hooks_acq_top = \
     2_4_floorplan_pdn:top_partition_power.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     4_1_cts:top_cts.tcl,cts_repair.tcl \
-    5_1_grt:top_antennas.tcl
+    5_1_grt:top_antennas.tcl \
+    6_1_fill:eco.tcl,corner_rules.py
 
+# A stage restarts when the content of its scripts changes, the tree
+# when its options do, and the floorplan when the settings do. The ECO
+# margins count for the ECO stage alone, so that changing them does not
+# redo the layout.
 define layout_stale
-	@for entry in $(layout_hooks_$(1)); do \
-	    stage=$${entry%%:*}; odb=$(call layout_results,$(1))/$$stage.odb; \
-	    for script in $$(echo $${entry#*:} | tr , ' '); do \
-	        if [ -f $$odb ] && [ $(LAYOUT_ROOT)/flow/scripts/$$script -nt $$odb ]; then \
-	            echo "layout: $$script changed, $(1) restarts at $$stage"; rm -f $$odb; \
-	        fi; \
-	    done; \
+	@results=$(call layout_results,$(1)); settings=$(LAYOUT_ROOT)/flow/$(1)/config.mk; \
+	mkdir -p $$results; \
+	for entry in $(layout_hooks_$(1)); do \
+	    stage=$${entry%%:*}; \
+	    sum=$$( { for script in $$(echo $${entry#*:} | tr , ' '); do \
+	                  sha256sum < $(LAYOUT_ROOT)/flow/scripts/$$script; \
+	              done; \
+	              case $$stage in \
+	                  2_1_floorplan) grep -v '^export ECO_' $$settings ;; \
+	                  4_1_cts)       echo '$(PNR_CTS_ARGS_$(1))' ;; \
+	                  6_1_fill)      grep '^export ECO_' $$settings ;; \
+	              esac; } | sha256sum | cut -d' ' -f1 ); \
+	    if [ -f $$results/$$stage.odb ] && [ "$$(cat $$results/$$stage.inputs 2>/dev/null)" != "$$sum" ]; then \
+	        echo "layout: inputs of $$stage changed, $(1) restarts there"; \
+	        rm -f $$results/$$stage.odb; \
+	    fi; \
+	    echo $$sum > $$results/$$stage.inputs; \
 	done
-	@if [ -f $(call layout_results,$(1))/2_1_floorplan.odb ] && \
-	    [ $(LAYOUT_ROOT)/flow/$(1)/config.mk -nt $(call layout_results,$(1))/2_1_floorplan.odb ]; then \
-	    echo "layout: settings of $(1) changed, restarting at the floorplan"; \
-	    rm -f $(call layout_results,$(1))/2_1_floorplan.odb; \
-	fi
 endef
 
 # netlist and SDC into the flow

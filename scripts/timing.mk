@@ -35,11 +35,10 @@ TIMING_MODES   ?= func shift
 FLAT_EXTRACTION_slow := slow_1p08V_125C
 FLAT_EXTRACTION_fast := fast_1p32V_m40C
 
-# The cell views are the layout flow's copy of the kit library, which the
-# layout and sign-off read; the kit's own release is one revision newer and
-# reads about 0.36 ns slower on the analysis bank's worst path. The kit
-# characterizes its SRAMs at -55 C only, beside cells at -40 C.
-FLAT_CELL_VIEWS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The cell views are the kit's own release, which synthesis, the layout
+# flow and sign-off read. The kit characterizes its SRAMs at -55 C only,
+# beside cells at -40 C.
+FLAT_CELL_VIEWS ?= $(KIT_REF)/sg13g2_stdcell/lib
 FLAT_CELLS_slow ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
 FLAT_CELLS_fast ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib
 FLAT_SRAM_slow  := slow_1p08V_125C

@@ -13,6 +13,27 @@ def   = "build/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.def"
 gds   = "build/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------------
+
+# The kit's own cell library release, which synthesis and the layout flow
+# read too, in place of the flow platform's older copy.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 

@@ -89,6 +89,15 @@ set_input_delay  {*}$core_outside -min 0.0 $scan_inputs
 set_output_delay {*}$core_outside -max 4.3 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 
+# In function sign-off bounds every scan data pin to one period without
+# clock latency, which from the scan inputs is tighter than the clock.
+# The flow repairs those paths against the same bound, and times the
+# chain steps between registers in full for shift.
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == SCD"]
+if {[llength $scan_data_pins]} {
+    set_max_delay 8.5 -ignore_clock_latency -from [get_ports scan_in*] -to $scan_data_pins
+}
+
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------

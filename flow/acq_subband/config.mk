@@ -23,6 +23,13 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SUBBAND_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
+# The kit's own cell library release, which synthesis and sign-off read,
+# in place of the platform's older copy
+KIT_CELLS                   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES       = $(KIT_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES       = $(KIT_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES        = $(KIT_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+
 # ---------------------------------------------------------------------------
 # Timing
 # ---------------------------------------------------------------------------
@@ -34,9 +41,11 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
 # Floorplan
 # ---------------------------------------------------------------------------
 
-export DIE_WIDTH              = 892.2
+export DIE_WIDTH              = 816.6
 export FLOORPLAN_UTILIZATION  = 52
-export SUBBAND_BAND_SHARE     = 0.45
+export SUBBAND_SPECTRUM_STRIP = 44
+export SUBBAND_BAND_SHARE     = 0.75
+export SUBBAND_CHANNEL_DENSITY = 30
 export MACRO_PLACE_HALO       = 10 10
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/subband_floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -89,3 +98,12 @@ export ANTENNA_RATIO_MARGIN         = 30
 # Decap cells break the kit's rule M1.b, so the rows are filled with
 # filler cells alone.
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# The last repair runs on the routed design in the fill stage's place.
+export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
+export ECO_SETUP_MARGIN       = 0.10
+export ECO_HOLD_MARGIN        = 0.05

@@ -23,7 +23,14 @@ export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(TOP_SRAM).lef $(PARTITION_VIEWS)
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(TOP_SRAM).gds $(PARTITION_VIEWS)/acq_subband.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib $(PARTITION_VIEWS)/acq_subband_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib $(PARTITION_VIEWS)/acq_subband_fast.lib
-export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(TOP_SRAM)_typ_1p20V_25C.lib $(PARTITION_VIEWS)/acq_subband_typ.lib
+
+# The kit's own cell library release, which synthesis and sign-off read,
+# in place of the platform's older copy
+KIT_CELLS                   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+export SLOW_LIB_FILES       = $(KIT_CELLS)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES       = $(KIT_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES        = $(KIT_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 
 # ---------------------------------------------------------------------------
 # Timing
@@ -90,3 +97,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_antennas.tcl
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+
+# The last repair runs on the routed design in the fill stage's place.
+export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
+export ECO_SETUP_MARGIN       = 0.10
+export ECO_HOLD_MARGIN        = 0.05

@@ -1,5 +1,5 @@
 # ===========================================================================
-# subband_macros.tcl : SRAM column of the partition
+# subband_macros.tcl : SRAM stack of the partition
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -33,39 +33,42 @@ set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / $dbu}]
 set spec_width  [expr {[[$spectrum getMaster] getWidth] / $dbu}]
 set spec_height [expr {[[$spectrum getMaster] getHeight] / $dbu}]
 
-# The banks face each other across the butterfly band, which takes
-# SUBBAND_BAND_SHARE of the height left beside the column. Rows between
-# the lower bank and the 512x64 would only be halo, so the two sit one
-# halo pair apart.
+# The 512x64 spans the core at the north edge, pins facing south, so no
+# net has to pass beside it. Its pins run along its whole lower edge, and
+# the strip below it carries their nets out to the channels beside the
+# banks. The banks face each other across the butterfly band, which takes
+# SUBBAND_BAND_SHARE of the height left below the strip.
 set centre [expr {($core_lx + $core_ux) / 2}]
-set gap    [expr {2 * $halo_y}]
-set spare  [expr {$core_uy - $core_ly - 2 * $bank_height - $spec_height - $gap}]
+set strip  $::env(SUBBAND_SPECTRUM_STRIP)
+set spec_x [expr {$core_lx + round(($centre - $spec_width / 2 - $core_lx) / $site) * $site}]
+set bank_x [expr {$core_lx + round(($centre - $bank_width / 2 - $core_lx) / $site) * $site}]
+set spec_y [expr {$core_ly + floor(($core_uy - $spec_height - $core_ly) / $row) * $row}]
+set upper_y [expr {$core_ly + floor(($spec_y - $strip - $bank_height - $core_ly) / $row) * $row}]
+set spare  [expr {$upper_y - $core_ly - $bank_height}]
 set band   [expr {round($::env(SUBBAND_BAND_SHARE) * $spare / $row) * $row}]
+set lower_y [expr {$upper_y - $band - $bank_height}]
 
-set bank_x  [expr {$core_lx + round(($centre - $bank_width / 2 - $core_lx) / $site) * $site}]
-set spec_x  [expr {$core_lx + round(($centre - $spec_width / 2 - $core_lx) / $site) * $site}]
-set upper_y [expr {$core_ly + floor(($core_uy - $bank_height - $core_ly) / $row) * $row}]
-set lower_y [expr {$core_ly + floor(($upper_y - $band - $bank_height - $core_ly) / $row) * $row}]
-set spec_y  [expr {$core_ly + floor(($lower_y - $gap - $spec_height - $core_ly) / $row) * $row}]
-
+place_macro -macro_name [$spectrum getName] -location [list $spec_x $spec_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank_x $upper_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank_x $lower_y] -orientation MX -exact
-place_macro -macro_name [$spectrum getName] -location [list $spec_x $spec_y] -orientation R0 -exact
 
 foreach inst [concat $banks [list $spectrum]] {
     $inst setPlacementStatus FIRM
 }
 
-# The channels beside the 512x64 carry the nets between the band and the
-# south region. Cells there are held to half density to leave them room.
+# The channels beside the banks carry the 512x64's nets and those between
+# the band and the south region. Cells there are held to a share of the
+# density to leave them room.
 set dbu_x0 [expr {round($core_lx * $dbu)}]
 set dbu_x1 [expr {round($core_ux * $dbu)}]
-set spec_box [$spectrum getBBox]
-foreach {x0 x1} [list $dbu_x0 [$spec_box xMin] [$spec_box xMax] $dbu_x1] {
-    set blockage [odb::dbBlockage_create $block $x0 [$spec_box yMin] $x1 [$spec_box yMax]]
-    $blockage setMaxDensity 50
+set channel_y0 [expr {round($lower_y * $dbu)}]
+set channel_y1 [expr {round($spec_y * $dbu)}]
+set bank_box [[lindex $banks 0] getBBox]
+foreach {x0 x1} [list $dbu_x0 [$bank_box xMin] [$bank_box xMax] $dbu_x1] {
+    set blockage [odb::dbBlockage_create $block $x0 $channel_y0 $x1 $channel_y1]
+    $blockage setMaxDensity $::env(SUBBAND_CHANNEL_DENSITY)
 }
 
-puts [format "macros: band %.2f um, south region %.2f um, side channels %.2f and %.2f um" \
-    [expr {$upper_y - $lower_y - $bank_height}] [expr {$spec_y - $core_ly}] \
-    [expr {$spec_x - $core_lx}] [expr {$core_ux - $spec_x - $spec_width}]]
+puts [format "macros: strip %.2f um, band %.2f um, south region %.2f um, channels beside the banks %.2f and %.2f um" \
+    [expr {$spec_y - $upper_y - $bank_height}] [expr {$upper_y - $lower_y - $bank_height}] \
+    [expr {$lower_y - $core_ly}] [expr {$bank_x - $core_lx}] [expr {$core_ux - $bank_x - $bank_width}]]

@@ -1,0 +1,94 @@
+# ===========================================================================
+# eco.tcl : last repair of the routed database
+# ===========================================================================
+
+# The stage takes the place of density fill, which the kit's rules do not
+# need here, so it starts from the routed design that the stage has just
+# copied and writes the database that the final report, GDS and sign-off
+# read.
+source $::env(PNR_ROUTED_REPAIR)
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+# Extraction rules with the slow corner's wire capacitance, so that the
+# repair sees setup as sign-off reads it. Hold is judged on the same
+# wires at the fast corner, where they are slower than sign-off's, and is
+# repaired with its own margin.
+set rules $::env(OBJECTS_DIR)/eco_slow.rules
+exec python3 $::env(FLOW_SCRIPTS)/corner_rules.py $::env(RCX_RULES) 1.12 $rules
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+proc eco_figures {} {
+    list \
+        setup   [format %.3f [sta::worst_slack -max -corner slow]] \
+        tns     [format %.3f [sta::total_negative_slack -max]] \
+        hold    [format %.3f [sta::worst_slack -min -corner fast]] \
+        slew    [sta::max_slew_violation_count] \
+        cap     [sta::max_capacitance_violation_count] \
+        fanout  [sta::max_fanout_violation_count] \
+        antenna [check_antennas]
+}
+
+# logic cells by name, without fillers, which the repair lays anew
+proc eco_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isFiller]} {
+            dict set cells [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $cells
+}
+
+# before
+eco_extract $rules
+set before [eco_figures]
+set cells_before [eco_cells]
+
+set needed [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin ||
+                  [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] + [dict get $before antenna] > 0}]
+if {$needed} {
+    remove_fillers
+    eco_repair $rules $setup_margin $hold_margin
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    eco_extract $rules
+}
+
+# after
+set after [eco_figures]
+set cells_after [eco_cells]
+set added 0
+set resized 0
+set removed 0
+dict for {name master} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    } elseif {[dict get $cells_before $name] ne $master} {
+        incr resized
+    }
+}
+dict for {name master} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    }
+}
+
+set record [open $::env(REPORTS_DIR)/6_eco.txt w]
+puts $record [format "ECO stage of %s, margins setup %.3f ns, hold %.3f ns" $::env(DESIGN_NAME) $setup_margin $hold_margin]
+puts $record [format "%-8s %10s %10s" figure before after]
+foreach key {setup tns hold slew cap fanout antenna} {
+    puts $record [format "%-8s %10s %10s" $key [dict get $before $key] [dict get $after $key]]
+}
+puts $record [format "repair %s: %d cells added, %d resized, %d removed" \
+    [expr {$needed ? "run" : "not needed"}] $added $resized $removed]
+close $record
+puts "eco: [join [split [exec cat $::env(REPORTS_DIR)/6_eco.txt] \n] {; }]"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
