@@ -13,15 +13,34 @@ read_sdc $::env(FLOW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
-# Extraction rules with the slow corner's wire capacitance, so that the
-# repair sees setup as sign-off reads it. Hold is judged on the same
-# wires at the fast corner, where they are slower than sign-off's, and is
-# repaired with its own margin.
+# The router's extraction read the partition's setup 125 ps below
+# sign-off's, so the figures that decide are taken from OpenROAD's
+# extraction of the written DEF, with the wire capacitance of each
+# corner scaled as sign-off scales it. They agree with sign-off within
+# a few ps. The repair itself extracts with the router, on rules whose
+# capacitance is that of the slow corner.
 set rules $::env(OBJECTS_DIR)/eco_slow.rules
 exec python3 $::env(FLOW_SCRIPTS)/corner_rules.py $::env(RCX_RULES) 1.12 $rules
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+proc eco_parasitics {name} {
+    set def  $::env(OBJECTS_DIR)/$name.def
+    set spef $::env(OBJECTS_DIR)/$name.spef
+    write_def $def
+    exec env ECO_DEF=$def ECO_SPEF=$spef ECO_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+        openroad -exit -no_init $::env(FLOW_SCRIPTS)/eco_extract.tcl > $::env(OBJECTS_DIR)/$name.log
+    set nominal [open $spef]
+    set text [read $nominal]
+    close $nominal
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set copy [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
+        puts -nonewline $copy [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $copy
+        read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
+    }
+}
 
 proc eco_figures {} {
     list \
@@ -46,7 +65,7 @@ proc eco_cells {} {
 }
 
 # before
-eco_extract $rules
+eco_parasitics eco_before
 set before [eco_figures]
 set cells_before [eco_cells]
 
@@ -58,8 +77,8 @@ if {$needed} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement
-    eco_extract $rules
 }
+eco_parasitics eco_after
 
 # after
 set after [eco_figures]
