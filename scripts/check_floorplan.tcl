@@ -155,8 +155,9 @@ if {$utilization < $low || $utilization > $high} {
 } else {
     pass utilization [format "%.1f%% of the core beside the macros" $utilization]
 }
-puts [format "     die %.2f x %.2f um, ratio %.2f" [expr {[$die dx] / $dbu}] \
-    [expr {[$die dy] / $dbu}] [expr {double([$die dx]) / [$die dy]}]]
+puts [format "     die %.2f x %.2f um, %.0f um2, ratio %.2f" [expr {[$die dx] / $dbu}] \
+    [expr {[$die dy] / $dbu}] [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}] \
+    [expr {double([$die dx]) / [$die dy]}]]
 
 # ---------------------------------------------------------------------------
 # Macros: inside the die, apart, keep-outs clear
@@ -227,11 +228,11 @@ if {$level eq "acq_subband"} {
             "upper bank at R0"           [expr {[$upper getOrient] eq "R0"}] \
             "lower bank at MX"           [expr {[$lower getOrient] eq "MX"}] \
             "512x64 at R0"               [expr {[$spectrum getOrient] eq "R0"}] \
-            "512x64 below the banks"     [expr {[[$spectrum getBBox] yMax] <= [[$lower getBBox] yMin]}] \
-            "banks at the north edge"    [expr {$core_y1 - [[$upper getBBox] yMax] < 4 * $dbu}]]
-        set side_west [expr {([[$spectrum getBBox] xMin] - [$die xMin]) / $dbu}]
-        set side_east [expr {([$die xMax] - [[$spectrum getBBox] xMax]) / $dbu}]
-        lappend rules "54 um beside the 512x64" [expr {min($side_west, $side_east) >= 53.5}]
+            "512x64 above the banks"     [expr {[[$spectrum getBBox] yMin] >= [[$upper getBBox] yMax]}] \
+            "512x64 at the north edge"   [expr {$core_y1 - [[$spectrum getBBox] yMax] < 4 * $dbu}]]
+        set side_west [expr {([[$upper getBBox] xMin] - $core_x0) / $dbu}]
+        set side_east [expr {($core_x1 - [[$upper getBBox] xMax]) / $dbu}]
+        lappend rules "53 um beyond the halos beside the banks" [expr {min($side_west, $side_east) - $halo_x >= 52.5}]
         foreach {rule ok} $rules {
             if {$ok} {
                 pass orientation $rule
@@ -239,7 +240,7 @@ if {$level eq "acq_subband"} {
                 fail orientation $rule
             }
         }
-        puts [format "     channels beside the 512x64: %.2f and %.2f um" $side_west $side_east]
+        puts [format "     channels beside the banks: %.2f and %.2f um" $side_west $side_east]
     }
 } else {
     set parts [by_cell $macros acq_subband]
@@ -274,6 +275,59 @@ if {$level eq "acq_subband"} {
         }
         set previous $part
     }
+
+    # Every other gap between macros that face each other with no macro
+    # between them. The SRAMs of a pair stand a channel apart, and the
+    # other gaps bound the band, where the top's logic stands.
+    foreach inst $macros {
+        set box [$inst getBBox]
+        foreach other $macros {
+            set next [$other getBBox]
+            if {$other eq $inst} {
+                continue
+            }
+            set overlap_y [expr {min([$box yMax], [$next yMax]) - max([$box yMin], [$next yMin])}]
+            set overlap_x [expr {min([$box xMax], [$next xMax]) - max([$box xMin], [$next xMin])}]
+            if {$overlap_y > 0 && [$next xMin] >= [$box xMax]} {
+                set gap [expr {[$next xMin] - [$box xMax]}]
+                set side x
+            } elseif {$overlap_x > 0 && [$next yMin] >= [$box yMax]} {
+                set gap [expr {[$next yMin] - [$box yMax]}]
+                set side y
+            } else {
+                continue
+            }
+            set between 0
+            foreach third $macros {
+                set mid [$third getBBox]
+                if {$third eq $inst || $third eq $other} {
+                    continue
+                }
+                if {$side eq "x" && [$mid xMin] >= [$box xMax] && [$mid xMax] <= [$next xMin] &&
+                    [$mid yMax] > max([$box yMin], [$next yMin]) && [$mid yMin] < min([$box yMax], [$next yMax])} {
+                    set between 1
+                }
+                if {$side eq "y" && [$mid yMin] >= [$box yMax] && [$mid yMax] <= [$next yMin] &&
+                    [$mid xMax] > max([$box xMin], [$next xMin]) && [$mid xMin] < min([$box xMax], [$next xMax])} {
+                    set between 1
+                }
+            }
+            if {$between} {
+                continue
+            }
+            set same [expr {[[$inst getMaster] getName] eq [[$other getMaster] getName]}]
+            if {$same && [[$inst getMaster] getName] eq "acq_subband"} {
+                continue
+            }
+            set text [format "%.2f um in %s between %s and %s" [expr {$gap / $dbu}] $side [$inst getName] [$other getName]]
+            if {$same && $gap / $dbu <= 40.0} {
+                pass channels $text
+            } else {
+                puts "     band: $text"
+            }
+        }
+    }
+
     foreach sram $srams {
         if {[$sram getOrient] ne "MX"} {
             fail orientation "[$sram getName] is not at MX"
