@@ -180,9 +180,10 @@ eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
 # ---------------------------------------------------------------------------
 
 .PHONY: bench early-subband early-top signoff-subband signoff-top
-# Mutants join the bench from the first landing whose bench passes.
+# Coverage and mutants join the bench once it passes, so that CI fails on
+# either.
 bench:
-	signoff run signoff/acq_top.toml --only lock,design,bench,mutants -j 4 \
+	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j 4 \
 	    --out $(BUILD)/signoff/acq_top.function
 
 early-subband:
@@ -239,7 +240,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = signoff-subband signoff-top views-top $(SIGNOFF_SCRIPTS)
+SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
 signoff:

@@ -124,3 +124,14 @@ SCAN_PROOF_NETLISTS ?= $(LAYOUT_BUILD)/acq_top/results/ihp-sg13g2/acq_top/base/6
 .PHONY: scan-enable-proof
 scan-enable-proof:
 	python3 scripts/scan_enable_proof.py --top acq_top $(SCAN_PROOF_NETLISTS)
+
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+
+# The feed points follow the straps of each routed level, and are written
+# into the committed sign-off files ahead of each level's run.
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py $(FLAT_BLOCK_DEF) acq_subband signoff/acq_subband.power.toml
+	python3 scripts/power_sources.py $(FLAT_TOP_DEF) acq_top signoff/acq_top.power.toml
