@@ -11,7 +11,8 @@ requirements and the plan. Each finding below has a failing case worked
 through the plan, its severity, the fix taken into the specification, and
 the test or run that covers it. Rows DR-1 to DR-9 come from the first
 review. Rows PR-1 to PR-6 come from a second reading of the plan and the
-requirements, in which nothing was run. Test names are runs of the
+requirements, in which nothing was run. Rows FR-1 to FR-4 come from the
+review of the floorplan revision that followed the first full pass. Test names are runs of the
 testbench (``+test=NAME``) and cases of the reference model
 (``tests/cases/NAME``).
 
@@ -73,28 +74,32 @@ The findings are listed in the following table.
      - medium
      - None: the limit is a ceiling. The planned sizes are tracked by the
        project's own cell count against BFLY_CYCLES.
-     - ``make cells``: 13,812 and 18,375 cells at RTL freeze
+     - ``make cells``: 13,812 and 18,012 cells at commit 28a4e76
    * - DR-7
      - Partitions 840 um wide with 30 um channels missed the top's straps
        by 38 to 40 um.
      - medium
-     - A partition and its channel span 907.2 um, twelve strap pitches.
+     - A partition and its channel span a whole number of strap pitches:
+       907.2 um (twelve) in the first pass, 831.6 um (eleven) since FR-1.
      - floorplan check (strap alignment) and the grid check of
-       run top_route_8
+       runs top_route_8 and top_route_10
    * - DR-8
      - 840 um partitions left 27.8 um beside the 512x64 SRAM for about 100
        nets.
      - medium
-     - Partition width 892.2 um, 54 um each side.
+     - Partition width 892.2 um, 54 um each side. Since FR-1 the 512x64
+       spans the core at the north edge, and the nets pass beside the
+       banks in channels of 63 um.
      - partition global route (subband_route_1 overflowed beside
-       the 512x64; subband_route_2 cleared it)
+       the 512x64; subband_route_2 cleared it; subband_place_5 with
+       43 tracks over)
    * - DR-9
      - The outline left a 120 um strip and wide channels, so top
        utilization was 24%.
      - medium
      - No strip, band height from area at 50%, channels 15 um.
      - floorplan check: 51.7% and 49.2% at the floorplan, ratio
-       2.76
+       2.76 in the first pass; 52.0% and 49.9%, ratio 2.32 since FR-1
    * - PR-1
      - With N = 38,874 (not a multiple of 4) a free-running bank shifts
        the second block by 2 samples or multiplies subband s by (-1)^s.
@@ -137,3 +142,38 @@ The findings are listed in the following table.
        segment and the loss against delay are stated (specification 4.6,
        4.7).
      - case negative_lag in run ``cases``
+   * - FR-1
+     - Two rows of two partitions around a central band leave the top's
+       region of about 342 um between the rows, a channel between
+       instances 8.5 times the 40 um limit.
+     - high
+     - The row of four is kept with channels of 15 um, and the
+       partitions are narrowed to 816.6 um, the narrowest row at 52%
+       and 50% (specification 7.1): 3,311.52 x 1,425.06 um, ratio 2.32.
+     - ``make check-floorplan-top`` on run top_route_10: every gap
+       between facing instances, the ratio and the top's utilization;
+       ``make check-floorplan-subband`` for the partition's; the ratio
+       stands in the README's target table
+   * - FR-2
+     - In the two-row draft P1's and P3's ports lay 800 to 1,580 um from
+       the stitch, up to 1,750 um of wire.
+     - high
+     - No longer applies: in the row each partition's ports sit at the
+       middle of its south edge, with relay registers in the band.
+     - sign-off timing of the stitch inputs on run top_route_10; a lag
+       of one subband arriving a cycle apart from the others changes
+       every stitched lag, which every case of the bench compares word
+       for word (the bench has no separate check of the arrival cycle)
+   * - FR-3
+     - Lane data matched to the 1.5 ns insertion ceiling would arrive
+       0.84 to 0.87 ns after the built lane clocks (0.63 to 0.66 ns).
+     - medium
+     - 1.5 ns is a ceiling on insertion; each lane's data is matched to
+       its clock as built, within 0.8 ns at both corners.
+     - ``make lane-skew`` on the routed top at both corners
+   * - FR-4
+     - The two-row draft put every top pin on the band's ends, while 21
+       test and clock pins stay on the south edge.
+     - medium
+     - No longer applies: with the row the band keeps the south edge.
+     - ``make check-floorplan-top``: every port on its interface's side

@@ -239,69 +239,101 @@ a chain changes clock domain.
 7 Floorplan
 ===========
 
-7.1 Partition
+7.1 Outline
+-----------
+
+The outline must be about twice as wide as tall, with 52% starting
+utilization in the partition, 50% at the top and channels of at most
+40 um between instances. The four partitions stand in a row along the
+north edge, and a band along the south edge holds all top logic. Within a
+row the ratio falls only as the partitions narrow, and the 512x64 SRAM
+(784.5 um wide) sets the least width: with its halos of 10 um and the
+core margins it needs 809.3 um, and the next width at which a partition
+and its 15 um channel span a whole number of 75.6 um strap pitches is
+816.6 um (eleven pitches, 831.6 um). The height of the partition then
+follows from its area at 52%, and the band's from the top's area at 50%.
+
+Two rows of two partitions around a central band would reach a ratio of
+about 2.1, but the top's region of about 340 um between the rows would be
+a channel between instances far beyond 40 um, so that arrangement is not
+used. The row of four at 816.6 um is therefore the narrowest outline that
+meets the utilizations and the channel limit, with a ratio of 2.32. The
+first pass, with partitions 892.2 um wide, gave 2.76.
+
+7.2 Partition
 -------------
 
-The partition is 892.2 um wide, so that a partition and its 15 um channel
-span 907.2 um, twelve pitches of the 75.6 um TopMetal1 grid. The two
-transform banks (685.5 x 219.8 um) face each other across the butterfly
-band near the north edge, the upper one at R0 and the lower one at MX, so
-that the pins of both face the band. The 512x64 SRAM (784.5 x 191.3 um)
-sits below them at R0 with its pins facing the south region, which holds
-capture, product, lag output and the pin registers. This leaves about
-54 um on either side of the 512x64 for the nets between the band and the
-south region. No macro is rotated, because their supply pins run upright
-on Metal4 and are reached by Metal5 straps.
+The partition is 816.6 um wide. The 512x64 spans the core at the north
+edge at R0 with its pins facing south, so that no net has to pass beside
+it. The strip below it (44.8 um) holds its read flops and carries its
+nets out to the channels beside the banks. The two transform banks
+(685.5 x 219.8 um) stand below the strip and face each other across the
+butterfly band, the upper one at R0 and the lower one at MX, with about
+63 um on either side (53 um beyond the halos) for the nets that pass
+them. The band takes 75% of the height below the upper bank and holds the
+butterfly and the product units. The south region holds capture, lag
+output, configuration and the pin registers, beside the ports at the
+middle of the south edge. No macro is rotated, because their supply pins
+run upright on Metal4 and are reached by Metal5 straps.
+
+With a band of 45%, as in the first pass, the placer split the product's
+and butterfly's multipliers between the band and the south region, and
+global routing overflowed by 2,514 tracks in the channels beside the
+lower bank (run subband_place_5). With the band at 75% it overflowed by
+43.
 
 The height follows from the measured area. The three macros take
 451,400 um2, and the cells take 227,760 um2 after the scan flops are
-swapped in. At 52% utilization of the core less the macros this gives a
-height of 1,013.04 um, a whole number of 3.78 um rows. The partition's
-ports sit at the middle of its south edge.
-
-The sizes measured in placement run subband_place_4 are given in the
-following table.
+swapped in. At 52% of the core less the macros this gives a height of
+1,103.76 um, a whole number of 3.78 um rows. The sizes measured in run
+subband_place_5 are given in the following table.
 
 ==============================  ======================
 Figure                          Value
 ==============================  ======================
-Outline                         892.20 x 1,013.04 um
-Butterfly band                  162.0 um
-South region                    189.0 um
-Channels beside the 512x64      53.8 and 54.0 um
-Utilization, floorplan          51.7%
-Utilization, placed             54.4%
+Outline                         816.60 x 1,103.76 um
+Strip below the 512x64          44.8 um
+Butterfly band                  313.7 um
+South region                    105.3 um
+Channels beside the banks       62.9 and 63.3 um
+Utilization, floorplan          52.0%
+Utilization, placed             55.5%
 ==============================  ======================
 
-7.2 Top
+7.3 Top
 -------
 
 The four partitions stand in a row along the north edge, P0 to P3 from
-west to east, at R0, with their origins at x = 0, 907.2, 1,814.4 and
-2,721.6 um. A band along the south edge holds all top logic. The lane
-capture and FIFOs sit within 150 um of the west edge beside the lane pins,
-and the tracking and report registers within 100 um of the east edge.
-Each partition's relay registers sit in a strip below its ports, and the
-two tracking relays in the strips of P1 and P2, at about one third and two
-thirds of the width.
+west to east, at R0, with their origins at x = 0, 831.6, 1,663.2 and
+2,494.8 um and channels of 15 um. The lane capture and FIFOs sit at the
+west end of the band beside the lane pins, and the tracking and report
+registers at its east end. Each partition's relay registers sit below its
+ports, so that the four partitions' buses arrive in the same cycle.
 
 The four accumulator SRAMs stand along the south edge at MX, so that their
-pins face north, in two pairs 1,000 um apart (x = 453.7 to 1,307.0 um and
-2,307.0 to 3,160.2 um), with the stitch, analysis bank, sequencer and
+pins face north, in two pairs 1,000 um apart (x = 302.5 to 1,155.8 um and
+2,155.6 to 3,009.0 um), with the stitch, analysis bank, sequencer and
 accumulator logic between and around them. The plan put both pairs
 together at the band's centre, but the routed partitions' abstracts block
 Metal2 to Metal5, so all east-west traffic runs in the band, and with the
-pairs together the band's centre overflowed by 10,742 tracks at 50%
-utilization. Pairs 1,000 um apart routed with 100 tracks over the derated
-capacity, all within the free tracks.
+pairs together the band's centre overflowed by 10,742 tracks in the first
+pass. The SRAMs of a pair stand 20.2 um apart.
 
-The band is 294.8 um tall, set by the top's cells at 50% of the core less
-the partitions and SRAMs, above its floor of the SRAM height plus 40 um
-(231.3 um). The die is 3,613.92 x 1,307.88 um. Its aspect ratio of 2.76 is
-set by the row of four partitions at 52%. A ratio of 2 would need
-partitions about 1,800 um tall, at about 30% utilization, so the
-requirement of about twice as wide as tall is not met and is listed as
-open.
+The band is 317.5 um tall, set by the top's cells (390,750 um2 with scan
+flops) at 50% of the core less the partitions and SRAMs. The sizes
+measured in run top_route_10 are given in the following table.
+
+==============================  ======================
+Figure                          Value
+==============================  ======================
+Die                             3,311.52 x 1,425.06 um
+Die area                        4,719,115 um2
+Aspect ratio                    2.32
+Band                            317.5 um
+Channels between partitions     15.0 um
+Utilization, floorplan          49.9%
+Utilization, placed             52.9%
+==============================  ======================
 
 8 Power and layers
 ==================
