@@ -354,6 +354,14 @@ and 1.0% at the top.
 9 Timing budgets
 ================
 
+Every step times the cells with the kit's own library release 0.1.4
+(``sg13g2_stdcell`` at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C)
+and the SRAMs with the kit's views (the fast one at -55 C): synthesis, the
+layout flow's repairs at both corners, the partition's timing views, the
+project's own timing scripts, the hand-off models and sign-off. Wire
+capacitance is taken 12% above nominal at the slow corner and 12% below
+it at the fast one.
+
 The budgets at the slow corner are derived in the following table. The
 core_clk period of 8.5747 ns less 0.25 ns of setup uncertainty leaves
 8.32 ns, and the 5% late derate brings the logic of one stage to about
@@ -373,11 +381,12 @@ crossings                   set_max_delay 8.5 ns, clock latency ignored, hold cu
 
 For the lanes, half a period of 12.862 ns less the 9.862 ns input delay
 and 0.5 ns of uncertainty leaves 2.5 ns for the data-to-clock skew and the
-capture flop's setup time. With a forwarded-clock insertion of 1.5 ns and
-data and clock within 0.8 ns of each other at the capture flops, the data
-path's own delay must be about 1.5 ns, so the capture flops sit at the
-pins and their data inputs get matched delay. The FIFO write side shares
-the lane clock tree, so it is kept small and next to the capture flops.
+capture flop's setup time. The forwarded-clock insertion of 1.5 ns is a
+ceiling. Each lane's data must reach its capture flops within 0.8 ns of
+that lane's clock as built, at both corners, so the capture flops sit at
+the pins on short lane trees and the data path is matched to the built
+tree, not to the ceiling. The FIFO write side shares the lane clock tree,
+so it is kept small and next to the capture flops.
 
 core_clk has at most 0.6 ns of skew and 5.1 ns of insertion over the top
 and all four partitions together. The partition's tree is aimed at about
