@@ -96,6 +96,7 @@ FORCE:
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 include tests/sim/checks.mk
+include tests/handoff/checks.mk
 include scripts/timing.mk
 
 # layout names, unless flow/layout.mk gives its own
@@ -240,7 +241,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top $(SIGNOFF_SCRIPTS)
+SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top handoff-check $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
 signoff:

@@ -54,7 +54,22 @@ top_route_8            routed      +0.550  0      +0.086  ..          0    430,8
 top_route_8            sign-off    +0.189  0      +0.060  ..          0    430,833
 top_route_9            routed      +0.45   0      ..      130 / 116   0    435,177
 top_route_9            sign-off    +0.044  0      +0.063  ..          0    435,177
+subband_place_5        placement   +0.99   0      ..      2514/1031   ..   ..
+subband_place_5        placement   +0.99   0      ..      43 / ..     ..   242,832
+subband_route_3        global      +0.068  0      +0.100  91 / 68     ..   258,231
+subband_route_3        ECO         +0.501  0      +0.065  ..          0    258,252
+subband_route_3        sign-off    +0.502  0      +0.064  ..          0    258,250
+top_route_10           global      ..      ..     ..      13 / 13     ..   ..
+top_route_10           ECO         +0.220  0      +0.094  ..          0    ..
 =====================  ==========  ======  =====  ======  ==========  ===  ==========
+
+From subband_place_5 on, every run reads the kit's cell library release
+0.1.4, and the partition is 816.6 um wide. The first row of
+subband_place_5 is its placement with the band at 45% of the height, the
+second with 75%. The ECO rows are the routed design as the ECO stage
+reads it, on OpenROAD's extraction with each corner's capacitance, and
+against the flow's constraints, which at the top are stricter than
+sign-off's in function.
 
 Each run has a record of its name in this folder. The two preview runs
 of the top share ``top_place_preview.rst``, and top_place_2 and

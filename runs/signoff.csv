@@ -14,19 +14,19 @@ acq_subband,setup_slack_ns,0.50165
 acq_subband,synth_cells,13812
 acq_subband,timed_endpoints,8512
 acq_subband,wire_length_um,1.02109e+06
-acq_top,bench_block_cycles,14579
+acq_top,bench_block_cycles,14580
 acq_top,bench_hyp_cycles,18724
 acq_top,bench_hyp_interval_cycles,73728
-acq_top,cell_area_um2,435177
-acq_top,core_area_um2,1.01089e+06
-acq_top,die_area_um2,4.72657e+06
-acq_top,excepted_endpoints,12079
+acq_top,cell_area_um2,444902
+acq_top,core_area_um2,1.01392e+06
+acq_top,die_area_um2,4.71911e+06
+acq_top,excepted_endpoints,12361
 acq_top,exceptions,13
-acq_top,hold_slack_ns,0.062677
+acq_top,hold_slack_ns,0.061175
 acq_top,max_delays_ns,8.5
 acq_top,period_ns,8.5747
-acq_top,power_mw,100.291
-acq_top,setup_slack_ns,0.044245
-acq_top,synth_cells,18340
-acq_top,timed_endpoints,13874
-acq_top,wire_length_um,1.91997e+06
+acq_top,power_mw,100.02
+acq_top,setup_slack_ns,0.606372
+acq_top,synth_cells,18012
+acq_top,timed_endpoints,14159
+acq_top,wire_length_um,1.78133e+06
