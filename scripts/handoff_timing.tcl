@@ -1,0 +1,152 @@
+# ===========================================================================
+# handoff_timing.tcl : port slacks of the hand-off views
+# ===========================================================================
+
+set slacks [open $::env(HANDOFF_SLACKS) w]
+
+# ---------------------------------------------------------------------------
+# Libraries and netlist
+# ---------------------------------------------------------------------------
+
+foreach library $::env(HANDOFF_LIBERTY) {
+    read_liberty $library
+}
+
+# The timing model is read as chip integration reads it, as one instance
+# in a netlist whose ports carry the block's names.
+set top $::env(HANDOFF_TOP)
+if {[info exists ::env(HANDOFF_MODEL_PORTS)] && $::env(HANDOFF_MODEL_PORTS) ne ""} {
+    set declarations {}
+    set input [open $::env(HANDOFF_MODEL_PORTS)]
+    set inside 0
+    while {[gets $input line] >= 0} {
+        if {[regexp "^\\s*module\\s+$top\\M" $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*(input|output|inout)\s+(\[[0-9]+:[0-9]+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} \
+                                  $line -> direction range port]} {
+            lappend declarations $direction [string trim $range] $port
+        } elseif {$inside && [regexp {^\s*endmodule} $line]} {
+            break
+        }
+    }
+    close $input
+    if {![llength $declarations]} {
+        puts "FAIL inputs: no ports of $top in $::env(HANDOFF_MODEL_PORTS)"
+        exit 1
+    }
+
+    set wrapper [file rootname $::env(HANDOFF_SLACKS)].wrapper.v
+    set output [open $wrapper w]
+    puts $output "module ${top}_model ([join [lmap {direction range port} $declarations { set port }] {, }]);"
+    foreach {direction range port} $declarations {
+        puts $output "  $direction $range $port;"
+    }
+    set connections [lmap {direction range port} $declarations { string cat ".$port" "($port)" }]
+    puts $output "  $top u_block ([join $connections {, }]);"
+    puts $output "endmodule"
+    close $output
+
+    read_verilog $wrapper
+    link_design ${top}_model
+} else {
+    foreach netlist $::env(HANDOFF_NETLISTS) {
+        read_verilog $netlist
+    }
+    link_design $top
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# An input port that drives nothing has no wire to extract (the
+# partition's scan_mode), so it is not counted as unannotated.
+if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
+    read_spef $::env(HANDOFF_SPEF)
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> count names partial]} {
+        puts "FAIL parasitics: cannot read the annotation report"
+        exit 1
+    }
+    set unannotated {}
+    foreach name $names {
+        set port [get_ports -quiet $name]
+        if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+            continue
+        }
+        lappend unannotated $name
+    }
+    if {[llength $unannotated] || $partial > 0} {
+        puts $annotation
+        puts "FAIL parasitics: [file tail $::env(HANDOFF_SPEF)] leaves [llength $unannotated] drivers without parasitics\
+              and $partial partly: [lrange $unannotated 0 9]"
+        exit 1
+    }
+}
+
+# a netlist and its parasitics alone
+if {$::env(HANDOFF_SDC) eq ""} {
+    puts "parasitics: [file tail $::env(HANDOFF_SPEF)] annotates every driven net of $top"
+    close $slacks
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# A hand-off SDC stands alone: it sources nothing and names no file.
+set input [open $::env(HANDOFF_SDC)]
+set text [read $input]
+close $input
+foreach line [split $text "\n"] {
+    set code [string trim [lindex [split $line "#"] 0]]
+    if {[regexp {^(source|read_sdc|include)\M} $code] || [regexp {(^|[\s\{\[\"])(/|~|\$::env)} $code]} {
+        puts "FAIL constraints: [file tail $::env(HANDOFF_SDC)] does not stand alone: [string trim $line]"
+        exit 1
+    }
+}
+
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Slacks
+# ---------------------------------------------------------------------------
+
+proc ns {value} {
+    format %.4f $value
+}
+
+# every endpoint with the start of its worst path
+foreach side {max min} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set startpoint [get_full_name [get_property $path startpoint]]
+        puts $slacks "end $side $endpoint $startpoint [ns $slack]"
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    puts $slacks "worst $side [ns $worst]"
+}
+
+# the worst path from each input and to each output
+foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    if {$direction ni {input output}} {
+        continue
+    }
+    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach side {max min} {
+        set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1]
+        if {[llength $paths]} {
+            puts $slacks "port $side [get_full_name $port] [ns [get_property [lindex $paths 0] slack]]"
+        }
+    }
+}
+
+close $slacks
+puts "wrote $::env(HANDOFF_SLACKS)"
