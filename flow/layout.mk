@@ -49,7 +49,7 @@ layout_hooks_acq_subband = \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     4_1_cts:cts_repair.tcl \
     5_1_grt:route_antennas.tcl \
-    6_1_fill:eco.tcl,corner_rules.py
+    6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 layout_hooks_acq_top = \
     2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,top_routing_layers.tcl,timing.tcl \
     2_2_floorplan_macro:top_macros.tcl,top_regions.tcl \
@@ -58,7 +58,7 @@ layout_hooks_acq_top = \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     4_1_cts:top_cts.tcl,cts_repair.tcl \
     5_1_grt:top_antennas.tcl \
-    6_1_fill:eco.tcl,corner_rules.py
+    6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 
 # A stage restarts when the content of its scripts changes, the tree
 # when its options do, and the floorplan when the settings do. The ECO

@@ -107,3 +107,5 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2
 export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN       = 0.10
 export ECO_HOLD_MARGIN        = 0.05
+export ECO_MODES              = func shift
+export ECO_CONSTRAINTS        = $(PROJECT_ROOT)/constraints/acq_subband

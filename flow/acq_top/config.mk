@@ -106,3 +106,5 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/top_antennas.tcl
 export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN       = 0.10
 export ECO_HOLD_MARGIN        = 0.05
+export ECO_MODES              = func shift
+export ECO_CONSTRAINTS        = $(PROJECT_ROOT)/constraints/acq_top

@@ -107,7 +107,18 @@ foreach key {setup tns hold slew cap fanout antenna} {
 }
 puts $record [format "repair %s: %d cells added, %d resized, %d removed" \
     [expr {$needed ? "run" : "not needed"}] $added $resized $removed]
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# The flow's constraints leave scan_en free and are stricter than
+# sign-off's in function, so the result is also timed against each of
+# sign-off's modes, in a session of its own.
+puts $record "against sign-off's constraints, setup at slow and hold at fast:"
+foreach mode $::env(ECO_MODES) {
+    set figures [exec env ECO_ODB=$::env(RESULTS_DIR)/6_1_fill.odb ECO_MODE=$mode \
+        ECO_SDC=$::env(ECO_CONSTRAINTS)/$mode.sdc \
+        ECO_SPEF_SLOW=$::env(OBJECTS_DIR)/eco_after_slow.spef ECO_SPEF_FAST=$::env(OBJECTS_DIR)/eco_after_fast.spef \
+        $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/eco_timing.tcl 2>@1]
+    puts $record [lindex [regexp -all -inline -line {^mode .*$} $figures] end]
+}
 close $record
 puts "eco: [join [split [exec cat $::env(REPORTS_DIR)/6_eco.txt] \n] {; }]"
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
