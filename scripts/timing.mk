@@ -51,6 +51,14 @@ flat_liberty = $(FLAT_CELLS_$(1)) \
 FLAT_SDC_func  ?= constraints/acq_top/func.sdc
 FLAT_SDC_shift ?= constraints/acq_top/shift.sdc
 
+# The project's constraints place the port delays against the mean clock
+# arrival of every register they see, which read flat takes in the
+# partitions' registers too and moves the ports' budgets by up to 0.2 ns.
+# Flat timing therefore reads the hand-off constraints, whose port delays
+# are the numbers measured at the routed top, as sign-off placed them.
+FLAT_HANDOFF ?= $(BUILD)/handoff
+flat_sdc = $(if $(filter flat_timing,$(1)),$(FLAT_HANDOFF)/acq_top.$(2).$(3).sdc,$(FLAT_SDC_$(2)))
+
 # ---------------------------------------------------------------------------
 # Targets
 # ---------------------------------------------------------------------------
@@ -66,7 +74,7 @@ FLAT_PATH_COUNT       ?= 10
 # ---------------------------------------------------------------------------
 
 flat_environment = FLAT_MODE=$(2) FLAT_CORNER=$(3) \
-    FLAT_LIBERTY="$(call flat_liberty,$(3))" FLAT_SDC=$(FLAT_SDC_$(2)) \
+    FLAT_LIBERTY="$(call flat_liberty,$(3))" FLAT_SDC=$(call flat_sdc,$(1),$(2),$(3)) \
     FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_TOP=acq_top \
     FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
     FLAT_BLOCK_SPEF=$(FLAT_BLOCK_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
