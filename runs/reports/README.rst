@@ -7,7 +7,7 @@ Report excerpts
 ==========================
 
 The files in this folder are copies of reports written by the project's
-own checks on the routed layouts of runs subband_route_2 and top_route_9,
+own checks on the routed layouts of runs subband_route_3 and top_route_10,
 with the parasitics of their sign-off runs. They are regenerated into
 build/reports/ by the make targets in the following table.
 
@@ -24,4 +24,6 @@ flat_timing.txt         make flat-timing      flat timing of the top and four pa
                                               40 lines
 scan_flush_*.txt        make scan-flush-...   chain lengths and pattern results of each level
 signoff_*.txt           signoff run           verdict lines of the last whole sign-off runs
+eco.txt                 make layout-...       the ECO stage's record of each level, before and
+                                              after, and against sign-off's modes
 ======================  ====================  ===================================================
