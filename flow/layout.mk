@@ -269,7 +269,7 @@ pictures:
 	for level in acq_subband acq_top; do \
 	    PICTURE_LEFS="$$(if [ $$level = acq_top ]; then echo "$(LAYOUT_LEFS_acq_top)"; else echo "$(LAYOUT_LEFS_acq_subband)"; fi)" \
 	    PICTURE_DEF=$(LAYOUT_BUILD)/$$level/results/ihp-sg13g2/$$level/base/$(LAYOUT_PICTURE_STAGE).def \
-	    PICTURE_FILE=$(LAYOUT_BUILD)/$$level.png PICTURE_RESOLUTION=$$(if [ $$level = acq_top ]; then echo 4.0; else echo 1.0; fi) \
+	    PICTURE_FILE=$(LAYOUT_BUILD)/$$level.png PICTURE_RESOLUTION=$$(if [ $$level = acq_top ]; then echo 4.0; else echo 1.6; fi) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(LAYOUT_ROOT)/flow/scripts/picture.tcl > /dev/null || exit 1; \
 	    echo "layout: wrote $(LAYOUT_BUILD)/$$level.png"; \
 	done
