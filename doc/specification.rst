@@ -389,6 +389,8 @@ tree, not to the ceiling. The FIFO write side shares the lane clock tree,
 so it is kept small and next to the capture flops.
 
 core_clk has at most 0.6 ns of skew and 5.1 ns of insertion over the top
-and all four partitions together. The partition's tree is aimed at about
-2.0 ns, and the top's tree is balanced to the latency given by the
-partition's timing views.
+and all four partitions together. The plan aimed the partition's tree at
+about 2.0 ns. The built tree has 8 levels and brings the partition's
+registers to 1.25 to 1.55 ns from its clock pin (run subband_route_3),
+and the top's tree is balanced to the latency given by the partition's
+timing views.

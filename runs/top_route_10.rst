@@ -25,14 +25,18 @@ side, and 8 chains of 512 or 513 flops with 2 lockup latches.
 2 Clock tree
 ============
 
-The partition's views give 1.013 to 1.438 ns from the partition's clock
-pin to its registers. The top's tree brings the four partition pins to
+At the tree, on the flow's estimates, the partition's views give 1.013 to
+1.438 ns from the partition's clock pin to its registers. The top's tree brings the four partition pins to
 1.07 to 1.15 ns, so that the partitions' registers and the top's meet at
 about 2.34 ns, and each accumulator SRAM's clock pin leads its capture
 flops by at least 0.14 ns::
 
     top clocks: u_subband0 pin 1.082 ns, registers at 2.341 ns, view 1.013 to 1.438 ns
     top clocks: u_accumulator.g_bank\[0\].u_bank.u_macro pin 2.128 ns, capture from 2.310 ns
+
+On sign-off's parasitics the SRAM clock pins lead their capture flops by
+at least 0.099 ns at the slow corner and 0.059 ns at the fast one
+(make clock-skew).
 
 3 Routing and ECO
 =================
