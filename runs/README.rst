@@ -61,6 +61,7 @@ subband_route_3        ECO         +0.501  0      +0.065  ..          0    258,2
 subband_route_3        sign-off    +0.502  0      +0.064  ..          0    258,250
 top_route_10           global      ..      ..     ..      13 / 13     ..   ..
 top_route_10           ECO         +0.220  0      +0.094  ..          0    ..
+top_route_10           sign-off    +0.606  0      +0.061  ..          0    444,900
 =====================  ==========  ======  =====  ======  ==========  ===  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
