@@ -788,7 +788,7 @@ module acq_tb;
             $display("FIGURE hyp_cycles %0d", mean);
             $display("FIGURE block_cycles %0d", report_cycles[0] - start_cycle - mean);
             if (mean > 22000) begin
-                note($sformatf("hyp_cycles %0d is above the target of 22000", mean));
+                fail($sformatf("hyp_cycles %0d is above the target of 22000", mean));
             end
         end
 
@@ -1338,6 +1338,18 @@ module acq_tb;
         expect_quiet(2000, "core reset with reports pending");
 
         run_case(short_case, 1'b0);
+
+        // The configuration bus keeps the last scale word through the core
+        // reset. FWD_SCALE of peak_ties is at its reset value and is not
+        // sent again, so the word left on the bus must not be written.
+        load_case("peak_ties");
+        configure_case(1'b1);
+        send_set(ADDR_FWD_SCALE, 32'h003);
+        wait_commands();
+        first_access_after_reset(1'b1, 1'b0, 1'b0, 12, cycle_offset(0.7));
+        send_changed_settings();
+        start_aligned(int'(params[5]));
+        check_dwell("peak_ties after a core reset");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1494,17 +1506,100 @@ module acq_tb;
                 end
                 wait_cycles(10000);
                 u_report.set_mode(READY_STRETCH);
-                wait_cycles(120000);
+                wait_cycles(30000);
                 u_report.set_mode(READY_RANDOM);
+                note("rpt_ready random");
             end
         join_none
         check_dwell(multi_case);
+        disable fork;
         note($sformatf("rpt_ready was low for up to %0d cycles", u_report.longest_low));
         word = header(TYPE_SET, ADDR_PEAK_WINDOW, 16'd1);
         for (int k = 0; k < 4; k++) begin
             expect_error(ERROR_BUSY, word, "SET during back-pressure");
         end
         u_report.set_mode(READY_ALWAYS);
+        gap_percent = 0;
+
+        held_reports();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Held peak reports
+    // ------------------------------------------------------------------------
+
+    task automatic wait_offered(output int unsigned offered);
+        int unsigned waited;
+        waited = 0;
+        do begin
+            @(posedge core_clk);
+            waited = waited + 1;
+        end while (rpt_valid !== 1'b1 && waited < 60000);
+        if (rpt_valid !== 1'b1) begin
+            fail("no peak report offered within 60000 cycles");
+        end
+        offered = cycle;
+    endtask
+
+    task automatic take_offered(int unsigned hold, output packet_t packet);
+        wait_cycles(hold);
+        u_report.set_mode(READY_ALWAYS);
+        get_dwell_packet(packet, 100);
+        u_report.set_mode(READY_HELD);
+    endtask
+
+    // The peak report of hypothesis h - 1 holds back the command of h + 1.
+    // Report 2 is held so that this command arrives about 500 cycles before
+    // the last inverse transform of h ends, and the read-out of that
+    // transform then waits for the whole product of h + 1. The offer of
+    // report 3 gives the end of that transform. Reports 3 to 5 are held so
+    // that their commands arrive one cycle before, in and after the cycle
+    // in which the last transform of their own hypothesis ends.
+    localparam int unsigned HOLD_MARGIN    = 2600;
+    localparam int unsigned PRODUCT_CYCLES = 1040;
+
+    task automatic held_reports();
+        packet_t     packet;
+        int unsigned offered [0:8];
+        int unsigned hold [0:7];
+        int unsigned period;
+        int unsigned boundary;
+        int          mismatches;
+        load_case("hyp_queue");
+        configure_case(1'b1);
+        send_set(ADDR_HYP_COUNT, 32'd8);
+        u_report.set_mode(READY_HELD);
+        start_aligned(int'(params[5]));
+        mismatches = 0;
+        period     = 0;
+        boundary   = 0;
+        for (int p = 0; p < 8; p++) begin
+            wait_offered(offered[p]);
+            hold[p] = 0;
+            if (p == 1) begin
+                period = offered[1] - offered[0];
+            end else if (p == 2) begin
+                hold[p] = period - HOLD_MARGIN;
+            end else if (p == 3) begin
+                boundary = period - (offered[3] - offered[2] - hold[2]) + PRODUCT_CYCLES;
+            end
+            if (p >= 3 && p <= 5) begin
+                hold[p] = boundary + p - 4;
+            end
+            take_offered(hold[p], packet);
+            mismatches = mismatches + peak_mismatches(packet, p);
+        end
+        u_report.set_mode(READY_ALWAYS);
+        get_dwell_packet(packet, 30000);
+        if (packet.word[0] !== header(REPORT_DWELL_END, 8'd8, 16'd1) || packet.word[1][2:0] !== 3'b000) begin
+            fail($sformatf("dwell-end report %h %h after held peak reports", packet.word[0], packet.word[1]));
+        end
+        if (mismatches != 0) begin
+            fail($sformatf("%0d words differ in the held peak reports", mismatches));
+        end
+        for (int p = 2; p <= 5; p++) begin
+            note($sformatf("peak report %0d held %0d cycles, report %0d offered %0d cycles after its release", p, hold[p], p + 1, offered[p + 1] - offered[p] - hold[p]));
+        end
     endtask
 
     // ========================================================================
