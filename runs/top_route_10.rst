@@ -60,3 +60,49 @@ shift  +7.734     +0.076
 The flow's constraints are the stricter of the two in function, because
 they leave scan_en free and time the chain steps inside each tree at the
 full clock.
+
+4 Flow against sign-off
+=======================
+
+In the first pass the flow's routed timing read +0.82 ns at the partition
+(sign-off +0.571 ns) and +0.45 ns at the top (sign-off +0.044 ns). On the
+routed top of top_route_9 three causes were found, each by timing the
+same layout with one input changed:
+
+- The platform's parasitics script sets every cut layer to a tenth of
+  the technology LEF's resistance (Via1 2 ohm against 20), and
+  extraction takes the cuts from those layers. The routed nets then had a
+  quarter of sign-off's resistance.
+- Sign-off scales the wire capacitance of its one extraction by 1.12 at
+  the slow corner and 0.88 at the fast one. The flow read nominal
+  capacitance at both; on the top's worst register path this alone was
+  0.27 ns.
+- The flow's constraints did not carry sign-off's bound on the paths from
+  the scan inputs to the scan data pins in function, which was the top's
+  worst sign-off path (+0.044 ns), so the flow never repaired it.
+
+The router's own extraction with the cuts mended still read the
+partition's setup 0.125 ns below sign-off, so the ECO stage takes its
+figures from OpenROAD's extraction with each corner's capacitance scaled.
+The figures after the fix are given in the following table, from the
+clean build of the release (ECO stage, ``runs/reports/eco.txt``) against
+the whole sign-off runs of the same layouts.
+
+===========  =====  ===========  ===========  ==========
+Level        Mode   Figure       Flow (ns)    Sign-off
+===========  =====  ===========  ===========  ==========
+acq_subband  func   setup, slow  +0.501       +0.502
+acq_subband  func   hold, fast   +0.065       +0.064
+acq_subband  shift  setup, slow  +26.765      +26.769
+acq_subband  shift  hold, fast   +0.065       +0.064
+acq_top      func   setup, slow  +0.611       +0.606
+acq_top      func   hold, fast   +0.091       +0.094
+acq_top      shift  setup, slow  +7.734       +7.728
+acq_top      shift  hold, fast   +0.076       +0.061
+===========  =====  ===========  ===========  ==========
+
+Every figure agrees within 15 ps. The largest difference, hold in shift at
+the top, lies on a path from a scan input (scan_in[5] at sign-off), whose
+input delay counts from a reference register that the constraints choose
+over every corner loaded in the session. The flow's session loads two
+corners, and sign-off's one.
