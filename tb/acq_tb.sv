@@ -1554,7 +1554,12 @@ module acq_tb;
     // transform then waits for the whole product of h + 1. The offer of
     // report 3 gives the end of that transform. Reports 3 to 5 are held so
     // that their commands arrive one cycle before, in and after the cycle
-    // in which the last transform of their own hypothesis ends.
+    // in which the last transform of their own hypothesis ends. The run
+    // fails unless the intervals after reports 3 to 5 start like the one
+    // after report 2 and then turn about a product shorter, because
+    // otherwise no command met the end of its transform. Only the first
+    // short interval counts, since it moves every later transform.
+    // +held_offset=N moves the three holds by N cycles.
     localparam int unsigned HOLD_MARGIN    = 2600;
     localparam int unsigned PRODUCT_CYCLES = 1040;
 
@@ -1564,7 +1569,17 @@ module acq_tb;
         int unsigned hold [0:7];
         int unsigned period;
         int unsigned boundary;
+        int          offset;
+        int          interval [2:5];
+        int          crossings;
+        int          shortening;
         int          mismatches;
+        if (!$value$plusargs("held_offset=%d", offset)) begin
+            offset = 0;
+        end
+        if (offset != 0) begin
+            note($sformatf("holds of peak reports 3 to 5 moved by %0d cycles", offset));
+        end
         load_case("hyp_queue");
         configure_case(1'b1);
         send_set(ADDR_HYP_COUNT, 32'd8);
@@ -1584,7 +1599,7 @@ module acq_tb;
                 boundary = period - (offered[3] - offered[2] - hold[2]) + PRODUCT_CYCLES;
             end
             if (p >= 3 && p <= 5) begin
-                hold[p] = boundary + p - 4;
+                hold[p] = unsigned'(int'(boundary) + p - 4 + offset);
             end
             take_offered(hold[p], packet);
             mismatches = mismatches + peak_mismatches(packet, p);
@@ -1598,7 +1613,25 @@ module acq_tb;
             fail($sformatf("%0d words differ in the held peak reports", mismatches));
         end
         for (int p = 2; p <= 5; p++) begin
-            note($sformatf("peak report %0d held %0d cycles, report %0d offered %0d cycles after its release", p, hold[p], p + 1, offered[p + 1] - offered[p] - hold[p]));
+            interval[p] = int'(offered[p + 1] - offered[p] - hold[p]);
+            note($sformatf("peak report %0d held %0d cycles, report %0d offered %0d cycles after its release", p, hold[p], p + 1, interval[p]));
+        end
+
+        // commands at the end of the transform
+        crossings = 0;
+        for (int p = 3; p <= 5; p++) begin
+            shortening = interval[2] - interval[p];
+            if (shortening > -int'(PRODUCT_CYCLES / 4) && shortening < int'(PRODUCT_CYCLES / 4)) begin
+                continue;
+            end
+            if (p > 3 && shortening > int'(3 * PRODUCT_CYCLES / 4) && shortening < int'(5 * PRODUCT_CYCLES / 4)) begin
+                crossings = crossings + 1;
+            end
+            break;
+        end
+        note($sformatf("held commands crossing the end of the transform: %0d", crossings));
+        if (crossings == 0) begin
+            fail($sformatf("no held report met the end of the transform, intervals after reports 3 to 5 are %0d, %0d and %0d", interval[3], interval[4], interval[5]));
         end
     endtask
 
