@@ -46,13 +46,14 @@ layout_hooks_acq_subband = \
     2_1_floorplan:subband_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,subband_pins.tcl,tracks.tcl,routing_layers.tcl,timing.tcl \
     2_2_floorplan_macro:subband_macros.tcl \
     2_3_floorplan_tapcell:rows.tcl \
+    2_4_floorplan_pdn:subband_pdn.tcl,subband_corridor.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     4_1_cts:cts_repair.tcl \
-    5_1_grt:route_antennas.tcl \
+    5_1_grt:subband_port_diodes.tcl,route_antennas.tcl \
     6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 layout_hooks_acq_top = \
     2_1_floorplan:top_floorplan.tcl,scan_swap.tcl,scan_cells.tcl,top_pins.tcl,tracks.tcl,top_routing_layers.tcl,timing.tcl \
-    2_2_floorplan_macro:top_macros.tcl,top_regions.tcl \
+    2_2_floorplan_macro:top_macros.tcl,top_regions.tcl,top_channels.tcl \
     2_3_floorplan_tapcell:rows.tcl \
     2_4_floorplan_pdn:top_partition_power.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \

@@ -15,10 +15,12 @@ set targets {
         utilization {51 70}
         top_layer   Metal5
         chains      4
-        sides       {south_middle {sb_* cfg_* ctl_* lag_* scan_* core_clk core_rst_n}}
+        sides       {south_corridor {sb_* cfg_* ctl_* lag_* scan_* core_clk core_rst_n}}
     }
     acq_top {
         utilization {49 70}
+        ratio       {1.8 2.2}
+        corridor_use 75
         top_layer   TopMetal1
         chains      8
         sides       {west {l1_* l5_*} east {trk_* cmd_* rpt_*}
@@ -221,18 +223,23 @@ if {$level eq "acq_subband"} {
     if {[llength $banks] != 2 || [llength $spectrum] != 1} {
         fail macros "expected two 2P banks and one 512x64"
     } else {
-        set banks [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $banks]
-        lassign $banks upper lower
+        set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks]
+        lassign $banks west east
         set spectrum [lindex $spectrum 0]
+        set spec_box [$spectrum getBBox]
+        set port_x 0
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] > 0} {
+                set port_x [expr {max($port_x, [[[lindex [$bterm getBPins] 0] getBBox] xMax])}]
+            }
+        }
         set rules [list \
-            "upper bank at R0"           [expr {[$upper getOrient] eq "R0"}] \
-            "lower bank at MX"           [expr {[$lower getOrient] eq "MX"}] \
-            "512x64 at R0"               [expr {[$spectrum getOrient] eq "R0"}] \
-            "512x64 above the banks"     [expr {[[$spectrum getBBox] yMin] >= [[$upper getBBox] yMax]}] \
-            "512x64 at the north edge"   [expr {$core_y1 - [[$spectrum getBBox] yMax] < 4 * $dbu}]]
-        set side_west [expr {([[$upper getBBox] xMin] - $core_x0) / $dbu}]
-        set side_east [expr {($core_x1 - [[$upper getBBox] xMax]) / $dbu}]
-        lappend rules "53 um beyond the halos beside the banks" [expr {min($side_west, $side_east) - $halo_x >= 52.5}]
+            "banks at R0"                          [expr {[$west getOrient] eq "R0" && [$east getOrient] eq "R0"}] \
+            "banks on the north edge"              [expr {$core_y1 - [[$west getBBox] yMax] < 4 * $dbu && $core_y1 - [[$east getBBox] yMax] < 4 * $dbu}] \
+            "banks side by side"                   [expr {[[$west getBBox] xMax] <= [[$east getBBox] xMin]}] \
+            "512x64 at MX"                         [expr {[$spectrum getOrient] eq "MX"}] \
+            "512x64 on the south edge"             [expr {[$spec_box yMin] - $core_y0 < 4 * $dbu}] \
+            "512x64 east of the ports"             [expr {[$spec_box xMin] > $port_x}]]
         foreach {rule ok} $rules {
             if {$ok} {
                 pass orientation $rule
@@ -240,7 +247,8 @@ if {$level eq "acq_subband"} {
                 fail orientation $rule
             }
         }
-        puts [format "     channels beside the banks: %.2f and %.2f um" $side_west $side_east]
+        puts [format "     strip between the banks and the 512x64 %.2f um, ports' region %.2f um wide" \
+            [expr {([[$west getBBox] yMin] - [$spec_box yMax]) / $dbu}] [expr {([$spec_box xMin] - $core_x0) / $dbu}]]
     }
 } else {
     set parts [by_cell $macros acq_subband]
@@ -248,32 +256,134 @@ if {$level eq "acq_subband"} {
     if {[llength $parts] != 4 || [llength $srams] != 4} {
         fail macros "expected four partitions and four 512x32 SRAMs"
     }
-    set parts [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $parts]
-    set previous ""
+    # P0 and P1 west to east in the south row, P2 and P3 north of them
+    set parts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $parts]
+    set band_high [$die yMax]
     foreach part $parts {
+        set band_high [expr {min($band_high, [[$part getBBox] yMin])}]
+    }
+    foreach part $parts index {0 1 2 3} {
         set box [$part getBBox]
         set origin [expr {[$box xMin] / $dbu}]
         set residue [expr {fmod($origin + 1e-6, $strap_pitch)}]
+        set row [expr {$index / 2}]
+        set column [expr {$index % 2}]
         if {[$part getOrient] ne "R0"} {
             fail orientation "[$part getName] is not at R0"
         }
-        if {[$box yMax] != [$die yMax]} {
+        if {$row == 1 && [$box yMax] != [$die yMax]} {
             fail orientation "[$part getName] is not on the north edge"
+        }
+        if {$row == 0 && [$box yMin] != $band_high} {
+            fail orientation "[$part getName] is not in the south row"
+        }
+        set partner [lindex $parts [expr {$index ^ 2}]]
+        if {[[$partner getBBox] xMin] != [$box xMin]} {
+            fail orientation "[$part getName] and [$partner getName] do not share a column"
         }
         if {$residue > 0.005 && $strap_pitch - $residue > 0.005} {
             fail straps [format "[$part getName] origin x %.3f um is %.3f um off a multiple of %.1f um" $origin $residue $strap_pitch]
         } else {
             pass straps [format "[$part getName] origin x %.3f um on the strap pitch" $origin]
         }
-        if {$previous ne ""} {
-            set channel [expr {([$box xMin] - [[$previous getBBox] xMax]) / $dbu}]
-            if {$channel > 40.0} {
-                fail channels [format "%.2f um between [$previous getName] and [$part getName]" $channel]
-            } else {
-                pass channels [format "%.2f um between [$previous getName] and [$part getName]" $channel]
+    }
+    foreach {a b side} {0 1 x 2 3 x 0 2 y 1 3 y} {
+        set first  [[lindex $parts $a] getBBox]
+        set second [[lindex $parts $b] getBBox]
+        set channel [expr {($side eq "x" ? [$second xMin] - [$first xMax] : [$second yMin] - [$first yMax]) / $dbu}]
+        set text [format "%.2f um in %s between %s and %s" $channel $side [[lindex $parts $a] getName] [[lindex $parts $b] getName]]
+        if {$channel < 0 || $channel > 40.0} {
+            fail channels $text
+        } else {
+            pass channels $text
+        }
+    }
+
+    # outline
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    lassign [dict get $target ratio] ratio_low ratio_high
+    if {$ratio < $ratio_low || $ratio > $ratio_high} {
+        fail ratio [format "die %.2f wide to tall, outside %.1f to %.1f" $ratio $ratio_low $ratio_high]
+    } else {
+        pass ratio [format "die %.2f wide to tall" $ratio]
+    }
+    set sram_area 0.0
+    foreach sram $srams {
+        set sram_area [expr {$sram_area + [[$sram getBBox] getDX] * [[$sram getBBox] getDY] / ($dbu * $dbu)}]
+    }
+    set band_area [expr {($core_x1 - $core_x0) * ($band_high - $core_y0) / ($dbu * $dbu) - $sram_area}]
+    puts [format "     band %.2f um from the core's south edge to the south row, %.1f%% of the band less SRAMs in cells" \
+        [expr {($band_high - $core_y0) / $dbu}] [expr {100 * $cell_area / $band_area}]]
+
+    # Corridor over each south-row partition: the top's TopMetal1 tracks
+    # left free by the partition's obstructions, against the ports of
+    # the partition north of it.
+    set tech [ord::get_db_tech]
+    set top_metal [$tech findLayer TopMetal1]
+    set grid [$block findTrackGrid $top_metal]
+    if {$grid eq "NULL" || [$grid getNumGridPatternsX] == 0} {
+        fail corridor "the layout has no TopMetal1 tracks"
+        set track_offset 0.0
+        set track_pitch 1e9
+    } else {
+        lassign [$grid getGridPatternX 0] track_offset track_count track_pitch
+        set track_offset [expr {$track_offset / $dbu}]
+        set track_pitch [expr {$track_pitch / $dbu}]
+    }
+    set half_width [expr {[$top_metal getWidth] / (2.0 * $dbu)}]
+    set master [[lindex $parts 0] getMaster]
+    set blocked {}
+    foreach obstruction [$master getObstructions] {
+        if {[$obstruction getTechLayer] eq $top_metal} {
+            lappend blocked [list [expr {[$obstruction xMin] / $dbu}] [expr {[$obstruction xMax] / $dbu}]]
+        }
+    }
+    if {[llength $blocked] == 0} {
+        fail corridor "the partition's abstract has no TopMetal1 obstruction"
+    }
+    set wires 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr wires
+        }
+    }
+    foreach index {0 1} {
+        set part [lindex $parts $index]
+        set origin [expr {[[$part getBBox] xMin] / $dbu}]
+        set width [expr {[$master getWidth] / $dbu}]
+        set free 0
+        set first ""
+        set last ""
+        for {set x $track_offset} {$x < $origin + $width} {set x [expr {$x + $track_pitch}]} {
+            set local [expr {$x - $origin}]
+            if {$local - $half_width < 0} {
+                continue
+            }
+            set open 1
+            foreach span $blocked {
+                lassign $span x0 x1
+                if {$local + $half_width > $x0 && $local - $half_width < $x1} {
+                    set open 0
+                    break
+                }
+            }
+            if {$open} {
+                incr free
+                if {$first eq ""} {
+                    set first $local
+                }
+                set last $local
             }
         }
-        set previous $part
+        set use [expr {$free > 0 ? 100.0 * $wires / $free : 1e9}]
+        set text [format "over %s, %d free TopMetal1 tracks from x %.1f to %.1f um for %d wires of %s, %.0f%% use" \
+            [$part getName] $free [expr {$first eq "" ? 0 : $first}] [expr {$last eq "" ? 0 : $last}] $wires \
+            [[lindex $parts [expr {$index + 2}]] getName] $use]
+        if {$use > [dict get $target corridor_use]} {
+            fail corridor $text
+        } else {
+            pass corridor $text
+        }
     }
 
     # Every other gap between macros that face each other with no macro
@@ -359,8 +469,12 @@ proc pin_side {bterm} {
             set nearest $distance
         }
     }
-    if {$best eq "south" && abs($x - ([$die xMin] + [$die xMax]) / 2) < [$die dx] / 6} {
-        return [list south south_middle]
+    global config dbu
+    if {$best eq "south" && [dict exists $config SUBBAND_CORRIDOR]} {
+        lassign [dict get $config SUBBAND_CORRIDOR] corridor_x0 corridor_x1
+        if {$x / $dbu > $corridor_x0 && $x / $dbu < $corridor_x1} {
+            return [list south south_corridor]
+        }
     }
     return [list $best]
 }

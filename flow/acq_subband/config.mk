@@ -41,11 +41,13 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
 # Floorplan
 # ---------------------------------------------------------------------------
 
-export DIE_WIDTH              = 816.6
+export DIE_WIDTH              = 1497.0
 export FLOORPLAN_UTILIZATION  = 52
-export SUBBAND_SPECTRUM_STRIP = 44
-export SUBBAND_BAND_SHARE     = 0.75
-export SUBBAND_CHANNEL_DENSITY = 30
+
+# The top's TopMetal1 wires to the north row pass over this region, in
+# the partition's own x. The ports sit under it, and no signal of the
+# partition uses Metal5 there.
+export SUBBAND_CORRIDOR       = 0.0 756.0
 export MACRO_PLACE_HALO       = 10 10
 export PRE_FLOORPLAN_TCL      = $(FLOW_SCRIPTS)/subband_floorplan.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -53,6 +55,7 @@ export IO_CONSTRAINTS         = $(FLOW_SCRIPTS)/subband_pins.tcl
 export MACRO_PLACEMENT_TCL    = $(FLOW_SCRIPTS)/subband_macros.tcl
 export TAPCELL_TCL            = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL                = $(FLOW_SCRIPTS)/subband_pdn.tcl
+export POST_PDN_TCL           = $(FLOW_SCRIPTS)/subband_corridor.tcl
 export MAKE_TRACKS            = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/routing_layers.tcl
 export MIN_ROUTING_LAYER      = Metal2
@@ -88,9 +91,11 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Metal2 beside the 512x64, while Metal4 and Metal5 stayed a third full.
 export ROUTE_ADJUST_Metal2    = 0.55
 export ROUTE_ADJUST_Metal3    = 0.45
+export SUBBAND_CORRIDOR_METAL3 = 0.15
 
 # The hook repairs antennas with a ratio margin, in place of the stock
 # repair, which is switched off by the empty iteration count.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/subband_port_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/route_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export ANTENNA_RATIO_MARGIN         = 30
@@ -108,4 +113,6 @@ export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN       = 0.10
 export ECO_HOLD_MARGIN        = 0.05
 export ECO_MODES              = func shift
+# The stock flow hides FILL_CELLS from the fill stage
+export ECO_FILL_CELLS         = $(FILL_CELLS)
 export ECO_CONSTRAINTS        = $(PROJECT_ROOT)/constraints/acq_subband

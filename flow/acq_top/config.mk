@@ -45,6 +45,10 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/timing.tcl
 
 export FLOORPLAN_UTILIZATION  = 50
 export PARTITION_CHANNEL      = 15
+export PARTITION_ROW_CHANNEL  = 15.12
+
+# the partition's corridor, over which the top reaches the north row
+export SUBBAND_CORRIDOR      := $(shell sed -n 's/^export SUBBAND_CORRIDOR *= *//p' $(PROJECT_ROOT)/flow/acq_subband/config.mk)
 
 # The SRAM pairs stand below P0 and P3, so that the band's whole height
 # is left at the middle, where the partitions' buses meet. Pairs 120 um
@@ -63,6 +67,7 @@ export MAKE_TRACKS            = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL          = $(FLOW_SCRIPTS)/top_routing_layers.tcl
 export TOP_METAL3_ADJUSTMENT  = 0.30
 export TOP_METAL5_ADJUSTMENT  = 0.05
+export TOP_METAL6_ADJUSTMENT  = 0.0
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = TopMetal1
 
@@ -89,6 +94,8 @@ export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
 export PARTITION_CLOCK_STEP   = 0.06
 export SCAN_PORT_BUFFER       = sg13g2_buf_2
 export SCAN_STEP_DELAY        = sg13g2_dlygate4sd3_1
+export SCAN_CLOCK_BUFFER      = sg13g2_buf_8
+export SCAN_CLOCK_REACH       = 400
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------------------
@@ -107,4 +114,6 @@ export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN       = 0.10
 export ECO_HOLD_MARGIN        = 0.05
 export ECO_MODES              = func shift
+# The stock flow hides FILL_CELLS from the fill stage
+export ECO_FILL_CELLS         = $(FILL_CELLS)
 export ECO_CONSTRAINTS        = $(PROJECT_ROOT)/constraints/acq_top

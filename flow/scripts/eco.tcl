@@ -74,7 +74,7 @@ set needed [expr {[dict get $before setup] < $setup_margin || [dict get $before 
 if {$needed} {
     remove_fillers
     eco_repair $rules $setup_margin $hold_margin
-    filler_placement $::env(FILL_CELLS)
+    filler_placement $::env(ECO_FILL_CELLS)
     global_connect
     check_placement
 }

@@ -11,7 +11,7 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 # cell area with every flop counted as its scan twin
 set cell_area  0.0
 set macro_area 0.0
-set column     0.0
+set heights    [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[dict exists $scan_twin [$master getName]]} {
@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
     set area [expr {[$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-        set column [expr {$column + [$master getHeight] / $dbu}]
+        dict set heights [$master getName] [expr {[$master getHeight] / $dbu}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -36,11 +36,16 @@ set margin_y    3.78
 set core_width  [expr {floor(($die_width - 2 * $margin_x) / $site) * $site}]
 
 # Core height from the target utilization of the area beside the macros.
-# The floor keeps a band and a south region of 60 um around the column.
+# The banks stand along the north edge and the 512x64 along the south,
+# so the floor is one of each with a strip of 60 um between them.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set column 0.0
+foreach height [dict values $heights] {
+    set column [expr {$column + $height}]
+}
 set needed [expr {($cell_area / $utilization + $macro_area) / $core_width}]
-set floor  [expr {$column + 2 * $halo_y + 2 * 60.0}]
+set floor  [expr {$column + 2 * $halo_y + 60.0}]
 set core_height [expr {ceil(max($needed, $floor) / $row) * $row}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 

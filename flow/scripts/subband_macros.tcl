@@ -1,5 +1,5 @@
 # ===========================================================================
-# subband_macros.tcl : SRAM stack of the partition
+# subband_macros.tcl : banks north, 512x64 south, facing the strip
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -11,7 +11,6 @@ set core_ux [expr {[$core xMax] / $dbu}]
 set core_uy [expr {[$core yMax] / $dbu}]
 set site 0.48
 set row  3.78
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 
 # macros by cell
 set banks    {}
@@ -31,44 +30,23 @@ set spectrum [lindex $spectrum 0]
 set bank_width  [expr {[[[lindex $banks 0] getMaster] getWidth] / $dbu}]
 set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / $dbu}]
 set spec_width  [expr {[[$spectrum getMaster] getWidth] / $dbu}]
-set spec_height [expr {[[$spectrum getMaster] getHeight] / $dbu}]
 
-# The 512x64 spans the core at the north edge, pins facing south, so no
-# net has to pass beside it. Its pins run along its whole lower edge, and
-# the strip below it carries their nets out to the channels beside the
-# banks. The banks face each other across the butterfly band, which takes
-# SUBBAND_BAND_SHARE of the height left below the strip.
-set centre [expr {($core_lx + $core_ux) / 2}]
-set strip  $::env(SUBBAND_SPECTRUM_STRIP)
-set spec_x [expr {$core_lx + round(($centre - $spec_width / 2 - $core_lx) / $site) * $site}]
-set bank_x [expr {$core_lx + round(($centre - $bank_width / 2 - $core_lx) / $site) * $site}]
-set spec_y [expr {$core_ly + floor(($core_uy - $spec_height - $core_ly) / $row) * $row}]
-set upper_y [expr {$core_ly + floor(($spec_y - $strip - $bank_height - $core_ly) / $row) * $row}]
-set spare  [expr {$upper_y - $core_ly - $bank_height}]
-set band   [expr {round($::env(SUBBAND_BAND_SHARE) * $spare / $row) * $row}]
-set lower_y [expr {$upper_y - $band - $bank_height}]
+# Banks at the west and east ends of the north edge, pins facing south.
+# The 512x64 stands at the east end of the south edge at MX, so its pins
+# face north too, and the ports' region lies west of it.
+set bank_y  [expr {$core_ly + floor(($core_uy - $bank_height - $core_ly) / $row) * $row}]
+set east_x  [expr {$core_lx + floor(($core_ux - $bank_width - $core_lx) / $site) * $site}]
+set spec_x  [expr {$core_lx + floor(($core_ux - $spec_width - $core_lx) / $site) * $site}]
 
-place_macro -macro_name [$spectrum getName] -location [list $spec_x $spec_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $banks 0] getName] -location [list $bank_x $upper_y] -orientation R0 -exact
-place_macro -macro_name [[lindex $banks 1] getName] -location [list $bank_x $lower_y] -orientation MX -exact
+place_macro -macro_name [[lindex $banks 0] getName] -location [list $core_lx $bank_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $banks 1] getName] -location [list $east_x $bank_y] -orientation R0 -exact
+place_macro -macro_name [$spectrum getName] -location [list $spec_x $core_ly] -orientation MX -exact
 
 foreach inst [concat $banks [list $spectrum]] {
     $inst setPlacementStatus FIRM
 }
 
-# The channels beside the banks carry the 512x64's nets and those between
-# the band and the south region. Cells there are held to a share of the
-# density to leave them room.
-set dbu_x0 [expr {round($core_lx * $dbu)}]
-set dbu_x1 [expr {round($core_ux * $dbu)}]
-set channel_y0 [expr {round($lower_y * $dbu)}]
-set channel_y1 [expr {round($spec_y * $dbu)}]
-set bank_box [[lindex $banks 0] getBBox]
-foreach {x0 x1} [list $dbu_x0 [$bank_box xMin] [$bank_box xMax] $dbu_x1] {
-    set blockage [odb::dbBlockage_create $block $x0 $channel_y0 $x1 $channel_y1]
-    $blockage setMaxDensity $::env(SUBBAND_CHANNEL_DENSITY)
-}
-
-puts [format "macros: strip %.2f um, band %.2f um, south region %.2f um, channels beside the banks %.2f and %.2f um" \
-    [expr {$spec_y - $upper_y - $bank_height}] [expr {$upper_y - $lower_y - $bank_height}] \
-    [expr {$lower_y - $core_ly}] [expr {$bank_x - $core_lx}] [expr {$core_ux - $bank_x - $bank_width}]]
+set spec_box [$spectrum getBBox]
+puts [format "macros: strip %.2f um under the banks, ports' region %.2f um wide, %.2f um between the banks" \
+    [expr {$bank_y - [$spec_box yMax] / $dbu}] [expr {$spec_x - $core_lx}] \
+    [expr {$east_x - $core_lx - $bank_width}]]

@@ -214,6 +214,76 @@ foreach pin [get_pins -quiet u_subband*/scan_in*] {
     }
 }
 puts "top clocks: $port_buffers scan port buffers, $step_delays delay cells where a chain leaves a lane tree"
+
+# ---------------------------------------------------------------------------
+# Scan clock to the clock muxes
+# ---------------------------------------------------------------------------
+
+# scan_clk is no clock of the flow's constraints, so no tree reaches the
+# muxes, and the port drove all three over the band's width. A buffer at
+# the port, one beside each group of muxes and repeaters between them
+# hold the shift tree to the clock-path slew limit.
+set scan_port [get_ports scan_clk]
+set scan_net  [get_nets -of_objects $scan_port]
+set groups [dict create]
+foreach pin [get_pins -of_objects $scan_net -filter "direction == input"] {
+    set inst [get_property $pin instance]
+    set odb_inst [$block findInst [get_full_name $inst]]
+    set x [[$odb_inst getBBox] xMin]
+    set y [[$odb_inst getBBox] yMin]
+    set key [expr {round($x / (500.0 * [$block getDbUnitsPerMicron]))}]
+    dict lappend groups $key [list $pin $x $y]
+}
+set dbu [$block getDbUnitsPerMicron]
+set muxes {}
+foreach inst [$block getInsts] {
+    if {[string match u_clock_reset.*_clock_mux.u_cell [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend muxes $inst
+    }
+}
+set port_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set port_x [expr {[$port_box xMin] / double($dbu)}]
+set port_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 2.0}]
+set scan_buffers 0
+set scan_chain {}
+dict for {key members} $groups {
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        lassign $member pin x y
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x / double($dbu)}]
+        set sum_y [expr {$sum_y + $y / double($dbu)}]
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set buffer [insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins $pins -location [list $x $y] \
+        -buffer_name scan_clock_$key -net_name scan_clock_$key]
+    lappend scan_chain $buffer
+    incr scan_buffers
+    set steps [expr {int(ceil((abs($x - $port_x) + abs($y - $port_y)) / $::env(SCAN_CLOCK_REACH))) - 1}]
+    for {set step $steps} {$step >= 1} {incr step -1} {
+        set fraction [expr {double($step) / ($steps + 1)}]
+        set input [get_pins [get_full_name $buffer]/A]
+        set buffer [insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins $input \
+            -location [list [expr {$port_x + $fraction * ($x - $port_x)}] [expr {$port_y + $fraction * ($y - $port_y)}]] \
+            -buffer_name scan_clock_${key}_$step -net_name scan_clock_${key}_$step]
+        lappend scan_chain $buffer
+        incr scan_buffers
+    }
+}
+set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -net $scan_net -location [list $port_x $port_y] \
+    -buffer_name scan_clock_port -net_name scan_clock_port]
+incr scan_buffers
+foreach buffer $scan_chain {
+    set_dont_touch $buffer
+}
+foreach inst $muxes {
+    $inst setDoNotTouch 1
+}
+puts "top clocks: $scan_buffers buffers on scan_clk"
 estimate_parasitics -placement
 detailed_placement
 

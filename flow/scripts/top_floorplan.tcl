@@ -35,35 +35,40 @@ if {$parts == 0} {
     error "top_floorplan: no instance of $::env(PARTITION_CELL)"
 }
 
-# The partitions stand in a row from the die's west edge, with the
-# channel between them, so that each origin is a whole number of strap
-# pitches (907.2 um is twelve). The core holds them, reaches the north
-# edge and ends on the 0.48 um site grid from the die origin.
-set site       0.48
-set row        3.78
-set channel    $::env(PARTITION_CHANNEL)
-set margin_y   3.78
-set row_width  [expr {$parts * $part_width + ($parts - 1) * $channel}]
-set die_width  [expr {ceil($row_width / $site - 1e-6) * $site}]
-set core_width $die_width
+# The partitions stand in two rows of two, north of the band, each
+# column a whole number of strap pitches wide with its channel. The
+# core spans the die's width and reaches the north edge, on the 0.48 um
+# site grid from the die origin.
+if {$parts != 4} {
+    error "top_floorplan: expected four instances of $::env(PARTITION_CELL), found $parts"
+}
+set site        0.48
+set row         3.78
+set channel     $::env(PARTITION_CHANNEL)
+set row_channel $::env(PARTITION_ROW_CHANNEL)
+set margin_y    3.78
+set die_width   [expr {ceil((2 * $part_width + $channel) / $site - 1e-6) * $site}]
+set core_width  $die_width
 
-# Band height from the top's utilization of the core less partitions
-# and SRAMs, channels included. The floor is the SRAM height plus 40 um.
+# The top's region is the core less its four partitions, channels
+# included, and is held to the utilization with the SRAMs taken out.
+# The band's floor is the SRAM height plus 40 um.
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set part_area [expr {$parts * $part_width * $part_height}]
-set needed [expr {($cell_area / $utilization + $part_area + $sram_area) / $core_width - $part_height}]
-set floor  [expr {$sram_height + 40.0}]
-set band   [expr {ceil(max($needed, $floor) / $row) * $row}]
-set die_height [expr {$margin_y + $band + $part_height}]
+set part_area   [expr {$parts * $part_width * $part_height}]
+set core_height [expr {($cell_area / $utilization + $sram_area + $part_area) / $core_width}]
+set needed      [expr {$core_height - 2 * $part_height - $row_channel}]
+set floor       [expr {$sram_height + 40.0}]
+set band        [expr {ceil(max($needed, $floor) / $row) * $row}]
+set die_height  [expr {$margin_y + $band + 2 * $part_height + $row_channel}]
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "0 %.2f %.2f %.2f" $margin_y $core_width $die_height]
 
-set free [expr {$core_width * ($die_height - $margin_y) - $part_area - $sram_area}]
+set region [expr {$core_width * ($die_height - $margin_y) - $part_area}]
 puts [format "floorplan: cells %.0f um2 (scan twins), partitions %d x %.1f x %.1f um, SRAMs %.0f um2" \
     $cell_area $parts $part_width $part_height $sram_area]
-puts [format "floorplan: die %.2f x %.2f um, ratio %.2f, band %.2f um" \
-    $die_width $die_height [expr {$die_width / $die_height}] $band]
-puts [format "floorplan: utilization %.1f%% of %.0f um2 outside partitions and SRAMs%s" \
-    [expr {100 * $cell_area / $free}] $free \
+puts [format "floorplan: die %.2f x %.2f um, %.0f um2, ratio %.2f, band %.2f um" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $band]
+puts [format "floorplan: utilization %.1f%% of the top's region less SRAMs, %.0f um2%s" \
+    [expr {100 * $cell_area / ($region - $sram_area)}] [expr {$region - $sram_area}] \
     [expr {$needed < $floor ? ", band height set by the SRAMs" : ""}]]

@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_macros.tcl : partitions along the north edge, SRAMs along the south
+# top_macros.tcl : partitions in two rows, SRAMs along the south edge
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -26,14 +26,15 @@ set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
 set parts [lsort -command $by_name $parts]
 set srams [lsort -command $by_name $srams]
 
-# P0 to P3 west to east, each origin a multiple of the strap pitch
+# P0 and P1 form the south row from west to east, P2 and P3 stand north
+# of them. Each column's origin is a multiple of the strap pitch.
 set part_width  [expr {[[[lindex $parts 0] getMaster] getWidth] / $dbu}]
 set part_height [expr {[[[lindex $parts 0] getMaster] getHeight] / $dbu}]
-set part_y [expr {[$die yMax] / $dbu - $part_height}]
-set x 0.0
-foreach part $parts {
-    place_macro -macro_name [$part getName] -location [list $x $part_y] -orientation R0 -exact
-    set x [expr {$x + $part_width + $::env(PARTITION_CHANNEL)}]
+set north_y [expr {[$die yMax] / $dbu - $part_height}]
+set south_y [expr {$north_y - $::env(PARTITION_ROW_CHANNEL) - $part_height}]
+set column_x [list 0.0 [expr {$part_width + $::env(PARTITION_CHANNEL)}]]
+foreach part $parts x [concat $column_x $column_x] y [list $south_y $south_y $north_y $north_y] {
+    place_macro -macro_name [$part getName] -location [list $x $y] -orientation R0 -exact
 }
 
 # Two pairs STITCH_GAP apart about the die's centre, with their pins
@@ -56,5 +57,5 @@ foreach sram $srams position $positions {
 foreach inst [concat $parts $srams] {
     $inst setPlacementStatus FIRM
 }
-puts [format "macros: partitions at y %.2f um, SRAM pairs from %.2f to %.2f um" \
-    $part_y [lindex $positions 0] [expr {[lindex $positions end] + $sram_width}]]
+puts [format "macros: partition rows at y %.2f and %.2f um, SRAM pairs from %.2f to %.2f um" \
+    $south_y $north_y [lindex $positions 0] [expr {[lindex $positions end] + $sram_width}]]

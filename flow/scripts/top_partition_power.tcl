@@ -10,14 +10,25 @@ set dbu   [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
 set layer [$tech findLayer TopMetal1]
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-set reach [expr {round(($halo_y + 2.0) * $dbu)}]
 
-set pieces 0
+# A north-row partition's pieces cross the row channel and end inside
+# the partition south of it, whose straps stand on the same lines.
+set parts {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} {
-        continue
+    if {[[$inst getMaster] getName] eq $::env(PARTITION_CELL)} {
+        lappend parts $inst
     }
+}
+set pieces 0
+foreach inst $parts {
     set edge [[$inst getBBox] yMin]
+    set reach [expr {round(($halo_y + 2.0) * $dbu)}]
+    foreach other $parts {
+        set below [$other getBBox]
+        if {[$below xMin] == [[$inst getBBox] xMin] && [$below yMax] <= $edge && $edge - [$below yMax] < 50 * $dbu} {
+            set reach [expr {$edge - [$below yMax] + 2 * $dbu}]
+        }
+    }
     set transform [$inst getTransform]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

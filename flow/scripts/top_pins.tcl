@@ -19,11 +19,13 @@ set gap 5.04
 
 # band between the core's south edge and the partitions
 set band_low  [expr {[$core yMin] / $dbu}]
-set band_high $band_low
+# The pins are placed ahead of the partitions, so the band's top is
+# taken from the two rows and their channel.
+set band_high [expr {[$die yMax] / $dbu}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::env(PARTITION_CELL)} {
-        set band_high [expr {[[$inst getBBox] yMin] / $dbu}]
-        break
+        set part_height [expr {[[$inst getMaster] getHeight] / $dbu}]
+        set band_high [expr {[$die yMax] / $dbu - 2 * $part_height - $::env(PARTITION_ROW_CHANNEL)}]
     }
 }
 

@@ -17,32 +17,38 @@ foreach inst [$block getInsts] {
 }
 set parts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $parts]
 set band_low  [expr {[$core yMin] / double($dbu)}]
-set band_high [expr {[[[lindex $parts 0] getBBox] yMin] / double($dbu)}]
+set band_high [expr {[$die yMax] / double($dbu)}]
+foreach part $parts {
+    set band_high [expr {min($band_high, [[$part getBBox] yMin] / double($dbu))}]
+}
 
 # The lanes and their FIFOs sit at the west end by the lane pins and the
 # port registers at the east end. Each region also keeps every other
 # cell out, so they are drawn only as large as their cells need.
 set units [list \
-    lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.*} \
-               0 150 $band_low $band_high \
+    lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.* u_clock_reset.u_l1_clock_mux.* u_clock_reset.u_l5_clock_mux.*} \
+               0 150 $band_low [expr {$band_high - 100}] \
     east_port  {u_track_path.u_port.* u_report_link.*} \
-               [expr {$width - 100}] $width $band_low $band_high]
+               [expr {$width - 100}] $width $band_low $band_high \
+    track_west {u_track_path.u_relay_west.*} \
+               [expr {$width / 3 - 40}] [expr {$width / 3 + 40}] [expr {$band_high - 160}] [expr {$band_high - 100}] \
+    track_east {u_track_path.u_relay_east.*} \
+               [expr {2 * $width / 3 - 40}] [expr {2 * $width / 3 + 40}] [expr {$band_high - 160}] [expr {$band_high - 100}]]
 
-# Each partition's relay registers stand in the band below its ports.
-# The tracking relays join the strips of P1 and P2, which lie at about
-# a third and two thirds of the width. The names hold escaped brackets,
-# which the pattern must match as they stand.
-set track_relays {1 u_track_path.u_relay_west.* 2 u_track_path.u_relay_east.*}
+# Each partition's relay registers stand in the band below its column's
+# ports, the south row's at the band's north edge and the north row's
+# just below them. The names hold escaped brackets, which the pattern
+# must match as they stand.
+lassign $::env(SUBBAND_CORRIDOR) corridor_x0 corridor_x1
 set index 0
 foreach part $parts {
     set box [$part getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
-    set patterns [list "[string map {\\ \\\\ [ \\[ ] \\]} "g_relay\\\[$index\\\]."]*"]
-    if {[dict exists $track_relays $index]} {
-        lappend patterns [dict get $track_relays $index]
-    }
-    lappend units relay_$index $patterns \
-        [expr {$middle - 220}] [expr {$middle + 220}] [expr {$band_high - 70}] $band_high
+    set x0 [expr {[$box xMin] / double($dbu) + $corridor_x0}]
+    set x1 [expr {[$box xMin] / double($dbu) + $corridor_x1 - 50}]
+    set pattern "[string map {\\ \\\\ [ \\[ ] \\]} "g_relay\\\[$index\\\]."]*"
+    set north [expr {[$box yMin] / double($dbu) > $band_high + 1}]
+    set y1 [expr {$band_high - 40 * $north}]
+    lappend units relay_$index [list $pattern] $x0 $x1 [expr {$y1 - 40}] $y1
     incr index
 }
 
@@ -73,3 +79,14 @@ foreach {name patterns x0 x1 y0 y1} $units {
     puts [format "regions: %-10s %5d cells in x %7.1f to %7.1f um, y %6.1f to %6.1f um" \
         $name [llength $members] $x0 $x1 $y0 $y1]
 }
+# Clock muxes whole
+# The tree builder cloned each lane clock mux three times to meet the
+# clock-path slew limit, which left the lane clock ports driving four
+# cells with no buffer between. Its buffers below the mux serve instead.
+foreach inst [$block getInsts] {
+    if {[string match u_clock_reset.*_clock_mux.u_cell [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+source $::env(FLOW_SCRIPTS)/top_channels.tcl

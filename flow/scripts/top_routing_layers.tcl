@@ -12,4 +12,8 @@ set_global_routing_layer_adjustment Metal2    0.65
 set_global_routing_layer_adjustment Metal3    $::env(TOP_METAL3_ADJUSTMENT)
 set_global_routing_layer_adjustment Metal4    0.15
 set_global_routing_layer_adjustment Metal5    $::env(TOP_METAL5_ADJUSTMENT)
-set_global_routing_layer_adjustment TopMetal1 0.15
+
+# TopMetal1 carries the north row's buses over the south row in straight
+# runs on their own tracks, and a derate would leave fewer tracks than
+# wires in parts of the corridor.
+set_global_routing_layer_adjustment TopMetal1 $::env(TOP_METAL6_ADJUSTMENT)
