@@ -21,6 +21,12 @@ set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks core_clk]
 
 # ---------------------------------------------------------------------------
+# Clock-tree transition
+# ---------------------------------------------------------------------------
+
+set_max_transition -clock_path 0.30 [all_clocks]
+
+# ---------------------------------------------------------------------------
 # Variation, drivers and loads
 # ---------------------------------------------------------------------------
 

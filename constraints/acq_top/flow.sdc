@@ -32,6 +32,14 @@ set_clock_uncertainty -setup 0.5  [get_clocks {l1_fclk l5_fclk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {l1_fclk l5_fclk}]
 
 # ---------------------------------------------------------------------------
+# Clock-tree transition
+# ---------------------------------------------------------------------------
+
+# These constraints define no scan_clk, so the branch from its port to
+# the three clock muxes is held to the limit in shift sign-off alone.
+set_max_transition -clock_path 0.30 [all_clocks]
+
+# ---------------------------------------------------------------------------
 # Variation, drivers and loads
 # ---------------------------------------------------------------------------
 

@@ -31,6 +31,12 @@ set_clock_uncertainty -setup 0.5  [get_clocks {l1_fclk l5_fclk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {l1_fclk l5_fclk}]
 
 # ---------------------------------------------------------------------------
+# Clock-tree transition
+# ---------------------------------------------------------------------------
+
+set_max_transition -clock_path 0.30 [all_clocks]
+
+# ---------------------------------------------------------------------------
 # Variation, drivers and loads
 # ---------------------------------------------------------------------------
 
