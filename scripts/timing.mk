@@ -1,5 +1,5 @@
 # ===========================================================================
-# timing.mk : flat timing, clock skew and lane skew targets
+# timing.mk : flat timing, skew and corridor coupling targets
 # ===========================================================================
 
 TIMING_WORK    := $(BUILD)/timing
@@ -29,10 +29,12 @@ FLAT_BLOCK_INSTANCES ?= u_subband0 u_subband1 u_subband2 u_subband3
 # Corners and modes
 # ---------------------------------------------------------------------------
 
-TIMING_CORNERS ?= slow fast
-TIMING_MODES   ?= func shift
+TIMING_CORNERS     ?= slow fast
+TIMING_MODES       ?= func shift
+CLOCK_SLEW_CORNERS ?= slow typ fast
 
 FLAT_EXTRACTION_slow := slow_1p08V_125C
+FLAT_EXTRACTION_typ  := typ_1p20V_25C
 FLAT_EXTRACTION_fast := fast_1p32V_m40C
 
 # The cell views are the kit's own release, which synthesis, the layout
@@ -40,8 +42,10 @@ FLAT_EXTRACTION_fast := fast_1p32V_m40C
 # beside cells at -40 C.
 FLAT_CELL_VIEWS ?= $(KIT_REF)/sg13g2_stdcell/lib
 FLAT_CELLS_slow ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_CELLS_typ  ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_typ_1p20V_25C.lib
 FLAT_CELLS_fast ?= $(FLAT_CELL_VIEWS)/sg13g2_stdcell_fast_1p32V_m40C.lib
 FLAT_SRAM_slow  := slow_1p08V_125C
+FLAT_SRAM_typ   := typ_1p20V_25C
 FLAT_SRAM_fast  := fast_1p32V_m55C
 FLAT_MACROS     := $(sort $(acq_subband_MACROS) $(acq_top_MACROS))
 
@@ -84,25 +88,29 @@ flat_environment = FLAT_MODE=$(2) FLAT_CORNER=$(3) \
     LANE_SKEW_LIMIT=$(LANE_SKEW_LIMIT) LANE_INSERTION_LIMIT=$(LANE_INSERTION_LIMIT) \
     FLAT_REPORT=$(TIMING_WORK)/$(1).sections FLAT_SUMMARY=$(TIMING_WORK)/$(1).rows
 
-# flat_step SCRIPT,MODE,CORNER: one session with its log. A failed session
-# is noted, and the next one still runs.
+# flat_step SCRIPT,MODE,CORNER[,ENVIRONMENT,TIMER]: one session with its
+# log. A failed session is noted, and the next one still runs.
 define flat_step
 	@echo "$(1): $(2) mode, $(3) corner"
-	@$(call flat_environment,$(1),$(2),$(3)) $(FLAT_STA) scripts/$(1).tcl \
+	@$(call $(or $(4),flat_environment),$(1),$(2),$(3)) $(or $(5),$(FLAT_STA)) scripts/$(1).tcl \
 	    > $(TIMING_WORK)/$(1)_$(2)_$(3).log 2>&1 || \
 	    { grep -E '^(FAIL|Error)' $(TIMING_WORK)/$(1)_$(2)_$(3).log || tail -5 $(TIMING_WORK)/$(1)_$(2)_$(3).log; \
 	      touch $(TIMING_WORK)/$(1).failed; }
 
 endef
 
-# flat_run SCRIPT,MODES: every mode at every corner, then the report, whose
-# first block is the table of all sessions
+# flat_run SCRIPT,MODES[,CORNERS,ENVIRONMENT,TIMER]: every mode at every
+# corner, then the report, whose first block is the table of all sessions.
+# A run that leaves no table has measured nothing, and fails.
 define flat_run
 	@mkdir -p $(TIMING_WORK) $(TIMING_REPORTS)
 	@rm -f $(TIMING_WORK)/$(1).sections $(TIMING_WORK)/$(1).rows $(TIMING_WORK)/$(1).failed
-	$(foreach mode,$(2),$(foreach corner,$(TIMING_CORNERS),$(call flat_step,$(1),$(mode),$(corner))))
+	$(foreach mode,$(2),$(foreach corner,$(or $(3),$(TIMING_CORNERS)),$(call flat_step,$(1),$(mode),$(corner),$(4),$(5))))
 	@cat $(TIMING_WORK)/$(1).rows $(TIMING_WORK)/$(1).sections > $(TIMING_REPORTS)/$(1).txt 2>/dev/null; \
 	cat $(TIMING_WORK)/$(1).rows 2>/dev/null; \
+	if [ ! -s $(TIMING_WORK)/$(1).rows ]; then \
+	    echo "$(1): FAIL, no session wrote a result"; exit 1; \
+	fi; \
 	if [ -e $(TIMING_WORK)/$(1).failed ]; then \
 	    echo "$(1): FAIL, see $(TIMING_REPORTS)/$(1).txt"; exit 1; \
 	fi; \
@@ -120,7 +128,39 @@ lane-skew:
 	$(call flat_run,lane_skew,func)
 
 clock-slew:
-	$(call flat_run,clock_slew,$(TIMING_MODES))
+	$(call flat_run,clock_slew,$(TIMING_MODES),$(CLOCK_SLEW_CORNERS))
+
+# ---------------------------------------------------------------------------
+# Coupling under the corridor
+# ---------------------------------------------------------------------------
+
+# The top's wires in the corridor over the south row are in neither
+# level's extraction. The routed partition is timed alone from its
+# sign-off run, with their bound added to the nets below them.
+CORRIDOR_DEF         ?= $(FLAT_BLOCK_RUN)/layout/final.def
+CORRIDOR_PARASITICS  ?= $(FLAT_BLOCK_PARASITICS)
+CORRIDOR_LEFS        ?= $(LAYOUT_LEFS_acq_subband)
+CORRIDOR_SDC_func    ?= constraints/acq_subband/func.sdc
+CORRIDOR_SDC_shift   ?= constraints/acq_subband/shift.sdc
+CORRIDOR_SETTINGS    ?= flow/acq_subband/config.mk
+CORRIDOR_TIMER       ?= openroad -exit -no_init -threads $(TIMING_THREADS)
+
+# corridor edges in the partition's coordinates (um), from its settings
+SUBBAND_CORRIDOR ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' $(CORRIDOR_SETTINGS))
+
+corridor_liberty = $(FLAT_CELLS_$(1)) \
+    $(foreach macro,$(acq_subband_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(FLAT_SRAM_$(1)).lib)
+
+corridor_environment = CORRIDOR_MODE=$(2) CORRIDOR_CORNER=$(3) \
+    CORRIDOR_DEF=$(CORRIDOR_DEF) CORRIDOR_SPEF=$(CORRIDOR_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
+    CORRIDOR_LEFS="$(CORRIDOR_LEFS)" CORRIDOR_LIBERTY="$(call corridor_liberty,$(3))" \
+    CORRIDOR_SDC=$(CORRIDOR_SDC_$(2)) SUBBAND_CORRIDOR="$(strip $(SUBBAND_CORRIDOR))" \
+    CORRIDOR_WORK=$(TIMING_WORK) \
+    CORRIDOR_REPORT=$(TIMING_WORK)/$(1).sections CORRIDOR_SUMMARY=$(TIMING_WORK)/$(1).rows
+
+.PHONY: corridor-coupling
+corridor-coupling:
+	$(call flat_run,corridor_coupling,$(TIMING_MODES),$(TIMING_CORNERS),corridor_environment,$(CORRIDOR_TIMER))
 
 # ---------------------------------------------------------------------------
 # Proof behind the scan-pin false paths of the constraints

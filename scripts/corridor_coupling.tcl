@@ -1,0 +1,635 @@
+# ===========================================================================
+# corridor_coupling.tcl : partition timing with the corridor coupling bound
+# ===========================================================================
+
+set mode   $::env(CORRIDOR_MODE)
+set corner $::env(CORRIDOR_CORNER)
+
+proc stop {message} {
+    puts "FAIL $message"
+    exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+set layout     $::env(CORRIDOR_DEF)
+set parasitics $::env(CORRIDOR_SPEF)
+foreach file [concat $::env(CORRIDOR_LEFS) $::env(CORRIDOR_LIBERTY) $layout $parasitics $::env(CORRIDOR_SDC)] {
+    if {![file exists $file]} {
+        stop "inputs: $file is missing"
+    }
+}
+if {[file mtime $layout] > [file mtime $parasitics]} {
+    stop "inputs: $parasitics is older than $layout"
+}
+
+# corridor in the partition's own coordinates, um
+set range [string trim $::env(SUBBAND_CORRIDOR)]
+if {![regexp {^([0-9]+(?:\.[0-9]+)?)\s+([0-9]+(?:\.[0-9]+)?)$} $range -> corridor_west corridor_east]
+    || $corridor_east <= $corridor_west} {
+    stop "inputs: SUBBAND_CORRIDOR is '$range', not a west and an east edge in um"
+}
+
+# ---------------------------------------------------------------------------
+# Layer stack
+# ---------------------------------------------------------------------------
+
+# Conductor thickness and the oxide from its top to the next conductor up,
+# in um, from the kit's cross-section, from Metal5 down. Every oxide above
+# Metal1 has a relative permittivity of 4.1 (fF/um below).
+set stack {
+    Metal5 0.49 0.85
+    Metal4 0.49 0.54
+    Metal3 0.49 0.54
+    Metal2 0.49 0.54
+    Metal1 0.42 0.54
+}
+set permittivity [expr {8.854e-3 * 4.1}]
+
+# The top's wires stand at every track of the corridor, and each switches
+# against the partition's net.
+set top_width     1.64
+set top_thickness 2.0
+set top_pitch     3.28
+set miller        2.0
+
+# oxide between each layer's top and the bottom of TopMetal1
+set gaps [dict create]
+set height 0.0
+foreach {layer thickness oxide} $stack {
+    set height [expr {$height + $oxide}]
+    dict set gaps $layer [list $height $thickness]
+    set height [expr {$height + $thickness}]
+}
+
+# Fringe of one conductor edge onto a plane, per um of edge: half the
+# sidewall term of Sakurai and Tamaru's line-over-plane formula.
+proc fringe {thickness gap} {
+    expr {1.40 * pow($thickness / $gap, 0.222)}
+}
+
+# top wires that an extent of the given size can lie under
+proc wires_over {extent} {
+    global top_width top_pitch
+    expr {int(floor(($extent + $top_width) / $top_pitch)) + 1}
+}
+
+# Parallel run under one top wire, fF per um: the plate over the top
+# wire's full width and the fringe of both its edges.
+proc single_parallel {layer} {
+    global gaps permittivity top_width top_thickness
+    lassign [dict get $gaps $layer] gap
+    expr {$permittivity * (1.15 * $top_width / $gap + 2 * [fringe $top_thickness $gap])}
+}
+
+# Crossing under one top wire, fF: the plate over the overlap, the top
+# wire's edges over the partition wire's width and the partition wire's
+# edges over the top wire's width.
+proc single_crossing {layer width} {
+    global gaps permittivity top_width top_thickness
+    lassign [dict get $gaps $layer] gap thickness
+    expr {$permittivity * (1.15 * $top_width * $width / $gap
+                           + 2 * $width * [fringe $top_thickness $gap]
+                           + 2 * $top_width * [fringe $thickness $gap])}
+}
+
+# With a wire at every track, a partition wire narrower than the space
+# between them lies under one at most, and that wire's figure already holds
+# all of its fringe. A crossing also takes the neighbours' facing edges,
+# and the partition wire's edges over the whole pitch.
+proc parallel_bound {layer width} {
+    expr {[wires_over $width] * [single_parallel $layer]}
+}
+
+proc crossing_bound {layer width} {
+    global gaps permittivity top_width top_thickness top_pitch
+    lassign [dict get $gaps $layer] gap thickness
+    expr {$permittivity * (1.15 * $top_width * $width / $gap
+                           + 4 * $width * [fringe $top_thickness $gap]
+                           + 2 * $top_pitch * [fringe $thickness $gap])}
+}
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+foreach lef $::env(CORRIDOR_LEFS) {
+    read_lef $lef
+}
+read_def $layout
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_width  [expr {([$die xMax] - [$die xMin]) / double($units)}]
+set die_height [expr {([$die yMax] - [$die yMin]) / double($units)}]
+if {$corridor_east > $die_width} {
+    stop "inputs: the corridor's east edge ($corridor_east um) lies beyond the $die_width um die of [$block getName]"
+}
+set west [expr {[$die xMin] + round($corridor_west * $units)}]
+set east [expr {[$die xMin] + round($corridor_east * $units)}]
+
+# ---------------------------------------------------------------------------
+# Wires under the corridor
+# ---------------------------------------------------------------------------
+
+# Names are compared without their escapes, which DEF and SPEF place
+# differently.
+proc plain {name} {
+    string map {\\ {}} $name
+}
+
+# Every wire segment that reaches into the corridor counts in full along
+# the top's wires, and by the top wires it can pass under across them.
+# Vias are left out, since each segment already runs half its width past
+# them. The bound of a segment goes to the net's pin nearest to it, so that
+# it loads the driver and the wire much as the segment does.
+set added  [dict create]
+set kinds  [dict create]
+set layers [dict create]
+foreach {layer thickness oxide} $stack {
+    dict set layers $layer {0.0 0 0.0}
+}
+
+proc add_rectangle {net pins layer x_low y_low x_high y_high} {
+    global west east units gaps layers miller share
+    set low  [expr {max($x_low, $west)}]
+    set high [expr {min($x_high, $east)}]
+    if {$high <= $low} {
+        return
+    }
+    if {![dict exists $gaps $layer]} {
+        stop "layout: [$net getName] has wire on $layer under the corridor"
+    }
+
+    set across [expr {($x_high - $x_low) / double($units)}]
+    set along  [expr {($y_high - $y_low) / double($units)}]
+    lassign [dict get $layers $layer] length crossings total
+    if {$along >= $across} {
+        set bound [expr {$along * [parallel_bound $layer $across]}]
+        set length [expr {$length + $along}]
+    } else {
+        set wires [wires_over [expr {($high - $low) / double($units)}]]
+        set bound [expr {$wires * [crossing_bound $layer $along]}]
+        incr crossings $wires
+    }
+    set bound [expr {$miller * $bound}]
+    dict set layers $layer [list $length $crossings [expr {$total + $bound}]]
+
+    set x [expr {($low + $high) / 2}]
+    set y [expr {($y_low + $y_high) / 2}]
+    set nearest ""
+    foreach {pin pin_x pin_y} $pins {
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$nearest eq "" || $distance < $closest} {
+            set nearest $pin
+            set closest $distance
+        }
+    }
+    dict set share $nearest [expr {([dict exists $share $nearest] ? [dict get $share $nearest] : 0.0) + $bound}]
+}
+
+# The path walk passes over the patches that a wire carries for its
+# minimum area, and the database gives their boxes to no portable command,
+# so they are read from the text of the DEF.
+set patches [dict create]
+set file [open $layout]
+set section ""
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(NETS|END NETS)\M} $line -> section]} {
+        continue
+    }
+    if {$section ne "NETS"} {
+        continue
+    }
+    regexp {^\s*-\s+(\S+)} $line -> current
+    if {[regexp {(?:ROUTED|NEW)\s+(\S+)(?:\s+(?:TAPER|TAPERRULE\s+\S+|STYLE\s+\d+))*\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+(?:MASK\s+\d+\s+)?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+            $line -> layer x y left bottom right top]} {
+        dict lappend patches $current \
+            [list $layer [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+    }
+}
+close $file
+if {$section ne "END NETS"} {
+    stop "layout: no NETS section read from $layout"
+}
+
+set paths   [odb::dbWirePathItr]
+set path    [odb::dbWirePath]
+set step    [odb::dbWirePathShape]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] valid x y
+        if {!$valid} {
+            set box [$iterm getBBox]
+            lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+        }
+        lappend pins [plain [[$iterm getInst] getName]]:[[$iterm getMTerm] getName] $x $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend pins [plain [$bterm getName]] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $pins] == 0} {
+        stop "layout: [$net getName] has wire but no pin"
+    }
+
+    set share [dict create]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+            set shape [$step cget -shape]
+            if {![$shape isVia]} {
+                add_rectangle $net $pins [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+            }
+        }
+    }
+
+    # every patch of the wire's encoding must be one read from the text
+    set name [$net getName]
+    set listed [expr {[dict exists $patches $name] ? [dict get $patches $name] : {}}]
+    set encoded 0
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        incr encoded [expr {$opcode == $odb::dbWireDecoder_RECT}]
+    }
+    if {$encoded != [llength $listed]} {
+        stop "layout: $name has $encoded patches, of which [llength $listed] were read from $layout"
+    }
+    foreach patch $listed {
+        add_rectangle $net $pins {*}$patch
+    }
+
+    if {[dict size $share] > 0} {
+        dict set added [plain [$net getName]] $share
+        dict set kinds [plain [$net getName]] [string tolower [$net getSigType]]
+    }
+}
+if {[dict size $added] == 0} {
+    stop "layout: no net of [$block getName] has wire between x = $corridor_west and $corridor_east um"
+}
+
+# ---------------------------------------------------------------------------
+# Libraries, parasitics and constraints
+# ---------------------------------------------------------------------------
+
+foreach library $::env(CORRIDOR_LIBERTY) {
+    read_liberty $library
+}
+read_spef $parasitics
+
+# Every driven net must have parasitics. A driver without a wire (an
+# input that reaches no cell) has none to have.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
+    || [llength $names] != $count} {
+    stop "parasitics: the annotation report of $parasitics could not be read"
+}
+set unannotated {}
+foreach name $names {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+        set term [$block findITerm $name]
+    }
+    set routed [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+    if {$routed eq "NULL" || [$routed getWire] ne "NULL"} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] > 0} {
+    stop "parasitics: [llength $unannotated] routed drivers without parasitics at the $corner corner ([lrange $unannotated 0 4])"
+}
+
+# The port budgets of the SDC count from the mean register clock arrival,
+# which exists only once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(CORRIDOR_SDC)
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Timing without the bound
+# ---------------------------------------------------------------------------
+
+proc figures {} {
+    dict create setup [worst_slack -max] setup_tns [total_negative_slack -max] \
+        hold [worst_slack -min] hold_tns [total_negative_slack -min]
+}
+
+# clock arrival of every register and SRAM clock pin, late and early
+proc clock_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        foreach side {max min} {
+            set times {}
+            foreach edge {rise fall} {
+                set time [get_property $pin arrival_${side}_$edge]
+                if {$time ne "" && abs($time) < 1e6} {
+                    lappend times $time
+                }
+            }
+            if {[llength $times] > 0} {
+                dict set arrivals [get_full_name $pin],$side [tcl::mathfunc::$side {*}$times]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# slack, capture clock pin and endpoint of the worst path to every endpoint
+proc endpoint_checks {delay} {
+    global mode corner
+    set checks {}
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1] {
+        set clock_path [$end target_clk_path]
+        set clock_pin [expr {$clock_path eq "NULL" || $clock_path eq "" ? "" : [get_full_name [$clock_path pin]]}]
+        lappend checks [get_property $end slack] $clock_pin [get_full_name [$end pin]]
+    }
+    if {[llength $checks] == 0} {
+        stop "timing: no $delay path at the $corner corner in $mode mode"
+    }
+    return $checks
+}
+
+proc wire_load {net} {
+    with_output_to_variable text { report_net -digits 6 [get_nets $net] }
+    if {![regexp {Wire capacitance: ([-0-9.e]+)(?:-([-0-9.e]+))?} $text -> low high]} {
+        stop "load: no wire capacitance reported for $net"
+    }
+    expr {$high eq "" ? $low : max($low, $high)}
+}
+
+set without [figures]
+set arrivals_without [clock_arrivals]
+set hold_checks [endpoint_checks min]
+
+# ---------------------------------------------------------------------------
+# Parasitics with the bound
+# ---------------------------------------------------------------------------
+
+# A load set on a net takes the place of its parasitics, so the bound goes
+# into a copy of the parasitics instead, as capacitance to ground at the
+# pins. The copy keeps the file's unit, whose scale makes the corner.
+set file [open $parasitics]
+set spef [read $file]
+close $file
+if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(FF|PF)\s*$} $spef -> scale unit]} {
+    stop "parasitics: no capacitance unit in $parasitics"
+}
+if {![regexp -line {^\*DELIMITER\s+(\S)\s*$} $spef -> delimiter]} {
+    stop "parasitics: no delimiter in $parasitics"
+}
+set per_unit [expr {$unit eq "PF" ? 1000.0 : 1.0}]
+
+set names [dict create]
+if {![regexp {\n\*NAME_MAP\s*\n(.*?)\n\s*\n} $spef -> map]} {
+    stop "parasitics: no name map in $parasitics"
+}
+foreach {line index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} $map] {
+    dict set names *$index [plain $name]
+}
+
+# pin node of the parasitics as the layout names it
+proc node_name {node} {
+    global names delimiter
+    set split [string last $delimiter $node]
+    set head [expr {$split < 0 ? $node : [string range $node 0 $split-1]}]
+    set head [expr {[dict exists $names $head] ? [dict get $names $head] : [plain $head]}]
+    expr {$split < 0 ? $head : "$head:[string range $node $split+1 end]"}
+}
+
+set patched  [file join $::env(CORRIDOR_WORK) acq_subband.$mode.$corner.spef]
+set output   [open $patched w]
+set position 0
+set found    0
+foreach span [regexp -all -inline -indices -line {^\*D_NET\s.*$} $spef] {
+    lassign $span start
+    set finish [string first "\n*END" $spef $start]
+    if {$finish < 0} {
+        stop "parasitics: a net of $parasitics has no *END"
+    }
+    set finish [expr {$finish + 5}]
+    set record [string range $spef $start $finish-1]
+    puts -nonewline $output [string range $spef $position $start-1]
+    set position $finish
+
+    if {![regexp {^\*D_NET\s+(\S+)\s+([0-9.eE+-]+)} $record -> reference total]} {
+        stop "parasitics: unreadable net header '[lindex [split $record \n] 0]'"
+    }
+    set net [expr {[dict exists $names $reference] ? [dict get $names $reference] : [plain $reference]}]
+    if {![dict exists $added $net]} {
+        puts -nonewline $output $record
+        continue
+    }
+    incr found
+
+    set nodes [dict create]
+    foreach {line node} [regexp -all -inline -line {^\*[IP]\s+(\S+)\s} $record] {
+        dict set nodes [node_name $node] $node
+    }
+    set cap_end [string first "\n*RES" $record]
+    if {$cap_end < 0} {
+        set cap_end [string first "\n*END" $record]
+    }
+    set count [regexp -all -line {^\d+\s} [string range $record 0 $cap_end]]
+    set lines ""
+    set sum 0.0
+    dict for {pin bound} [dict get $added $net] {
+        if {![dict exists $nodes $pin]} {
+            stop "parasitics: $net has no node for its pin $pin"
+        }
+        set value [expr {$bound / $per_unit}]
+        append lines "\n[incr count] [dict get $nodes $pin] $value"
+        set sum [expr {$sum + $value}]
+    }
+    set record [string cat [string range $record 0 $cap_end-1] $lines [string range $record $cap_end end]]
+    regsub {^(\*D_NET\s+\S+\s+)\S+} $record "\\1[expr {$total + $sum}]" record
+    puts -nonewline $output $record
+}
+puts -nonewline $output [string range $spef $position end]
+close $output
+unset spef
+if {$found != [dict size $added]} {
+    stop "parasitics: $parasitics holds $found of the [dict size $added] nets under the corridor"
+}
+
+# added capacitance of each net at this corner, fF
+set totals [dict create]
+dict for {net share} $added {
+    dict set totals $net [expr {$scale * [tcl::mathop::+ {*}[dict values $share]]}]
+}
+set largest [lindex [lsort -stride 2 -index 1 -real -decreasing $totals] 0]
+
+# The net with the largest bound is measured before and after, to see that
+# the timer adds the bound to its parasitics exactly once.
+set load_before [wire_load $largest]
+read_spef $patched
+set load_after [wire_load $largest]
+set expected [expr {[dict get $totals $largest] / 1000.0}]
+if {abs($load_after - $load_before - $expected) > 1e-5 + 1e-3 * $expected} {
+    stop "load: $largest went from $load_before to $load_after pF, not by its bound of $expected pF"
+}
+
+# ---------------------------------------------------------------------------
+# Timing with the bound
+# ---------------------------------------------------------------------------
+
+set with [figures]
+set arrivals_with [clock_arrivals]
+
+# A clock net under the corridor can see the top's wires switch against
+# the launching edge and with the capturing one a cycle later, so each
+# check loses its own capture clock's rise: the early arrival's for setup
+# and the late one's for hold. Hold is met with the top's wires switching
+# along with the partition's nets (Miller factor 0), which leaves the
+# parasitics of the data path and the launch clock as they are.
+set rises [dict create max {} min {}]
+set clock_rise [dict create max 0.0 min 0.0]
+dict for {key time} $arrivals_with {
+    if {![dict exists $arrivals_without $key]} {
+        continue
+    }
+    lassign [split $key ,] pin side
+    set rise [expr {$time - [dict get $arrivals_without $key]}]
+    dict set rises $side $pin $rise
+    if {$rise > [dict get $clock_rise $side]} {
+        dict set clock_rise $side $rise
+    }
+}
+
+# A check whose capture clock is no register pin takes the largest rise.
+proc bound_of {checks side} {
+    global rises clock_rise
+    set worst ""
+    foreach {slack pin endpoint} $checks {
+        set rise [dict get $clock_rise $side]
+        if {[dict exists $rises $side $pin]} {
+            set rise [dict get $rises $side $pin]
+        }
+        set bound [expr {$slack - $rise}]
+        if {$worst eq "" || $bound < [lindex $worst 0]} {
+            set worst [list $bound $endpoint $rise]
+        }
+    }
+    return $worst
+}
+
+lassign [bound_of [endpoint_checks max] min] setup_bound setup_endpoint setup_rise
+lassign [bound_of $hold_checks max] hold_bound hold_endpoint hold_rise
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+set report [open $::env(CORRIDOR_REPORT) a]
+set fresh  [expr {![file exists $::env(CORRIDOR_SUMMARY)]}]
+set summary [open $::env(CORRIDOR_SUMMARY) a]
+
+# derivation and one row a session under a common heading
+if {$fresh} {
+    puts $summary "Coupling bound per layer at nominal capacitance and before the Miller factor of $miller,"
+    puts $summary "for a partition wire 0.20 um wide under top wires $top_width um wide at a $top_pitch um pitch"
+    puts $summary ""
+    puts $summary [format "%-7s %7s  %14s %12s  %14s %12s %12s" "" gap "one top wire" "" "every track" "" ""]
+    puts $summary [format "%-7s %7s  %14s %12s  %14s %12s %12s" layer (um) "along (fF/um)" "across (fF)" \
+        "along (fF/um)" "across (fF)" "(fF/um)"]
+    foreach {layer thickness oxide} $stack {
+        puts $summary [format "%-7s %7.2f  %14.4f %12.4f  %14.4f %12.4f %12.4f" $layer [lindex [dict get $gaps $layer] 0] \
+            [single_parallel $layer] [single_crossing $layer 0.20] \
+            [parallel_bound $layer 0.20] [crossing_bound $layer 0.20] [expr {[crossing_bound $layer 0.20] / $top_pitch}]]
+    }
+    puts $summary ""
+    puts $summary "Partition timing with the bound under x = $corridor_west to $corridor_east um (ns, fF)"
+    puts $summary ""
+    puts $summary [format "%-6s %-5s %6s %8s  %8s %8s %8s %8s  %8s %8s %8s" mode corner nets largest \
+        "setup" "setup" "clock" "setup" "hold" "hold" "hold"]
+    puts $summary [format "%-6s %-5s %6s %8s  %8s %8s %8s %8s  %8s %8s %8s" "" "" "" "added" \
+        without with rise bound without with bound]
+}
+
+set clocks [llength [lsearch -all [dict values $kinds] clock]]
+set row [format "%-6s %-5s %6d %8.1f  %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" $mode $corner \
+    [dict size $added] [dict get $totals $largest] \
+    [dict get $without setup] [dict get $with setup] $setup_rise $setup_bound \
+    [dict get $without hold] [dict get $with hold] $hold_bound]
+puts $summary $row
+
+puts $report [string repeat - 75]
+puts $report "$mode mode, $corner corner"
+puts $report [string repeat - 75]
+puts $report ""
+foreach file [concat $::env(CORRIDOR_LEFS) $layout $::env(CORRIDOR_LIBERTY) $parasitics $::env(CORRIDOR_SDC)] {
+    puts $report "read $file"
+}
+puts $report "wrote $patched"
+puts $report ""
+puts $report [format "Corridor x = %.2f to %.2f um of [$block getName] (die %.2f x %.2f um), %d top tracks at %.2f um." \
+    $corridor_west $corridor_east $die_width $die_height \
+    [expr {int(($corridor_east - $corridor_west) / $top_pitch)}] $top_pitch]
+puts $report [format "Nets under it: %d, of which %d clock nets. Capacitance at this corner is %.2f times nominal." \
+    [dict size $added] $clocks $scale]
+puts $report ""
+puts $report "Wire under the corridor by layer:"
+puts $report [format "%-7s %12s %10s %14s" layer "along (um)" crossings "added (fF)"]
+foreach {layer thickness oxide} $stack {
+    lassign [dict get $layers $layer] length crossings total
+    puts $report [format "%-7s %12.1f %10d %14.1f" $layer $length $crossings [expr {$scale * $total}]]
+}
+puts $report ""
+puts $report "Largest added capacitance:"
+puts $report [format "%-40s %-6s %12s" net kind "added (fF)"]
+foreach {net total} [lrange [lsort -stride 2 -index 1 -real -decreasing $totals] 0 19] {
+    puts $report [format "%-40s %-6s %12.1f" $net [dict get $kinds $net] $total]
+}
+puts $report ""
+puts $report [format "Load of %s: %.4f pF of wire before, %.4f pF after, %.4f pF added." \
+    $largest $load_before $load_after $expected]
+puts $report ""
+puts $report [format "Largest capture clock rise: %.3f ns early, %.3f ns late." \
+    [dict get $clock_rise min] [dict get $clock_rise max]]
+puts $report ""
+puts $report "The bound is each endpoint's worst slack less the rise of its own capture clock."
+puts $report [format "%-16s %9s %9s %9s %9s  %s" check without with "clock" bound endpoint]
+puts $report [format "%-16s %9.3f %9.3f %9.3f %9.3f  %s" "setup WNS (ns)" [dict get $without setup] [dict get $with setup] \
+    $setup_rise $setup_bound $setup_endpoint]
+puts $report [format "%-16s %9.3f %9.3f" "setup TNS (ns)" [dict get $without setup_tns] [dict get $with setup_tns]]
+puts $report [format "%-16s %9.3f %9.3f %9.3f %9.3f  %s" "hold WNS (ns)" [dict get $without hold] [dict get $with hold] \
+    $hold_rise $hold_bound $hold_endpoint]
+puts $report [format "%-16s %9.3f %9.3f" "hold TNS (ns)" [dict get $without hold_tns] [dict get $with hold_tns]]
+puts $report ""
+with_output_to_variable worst { report_checks -path_delay max -digits 3 -fields {slew cap fanout} }
+puts $report "Worst setup path with the bound:"
+puts $report [string trimright $worst]
+puts $report ""
+close $report
+close $summary
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+set failures 0
+if {$setup_bound < 0.0} {
+    puts [format "FAIL setup: %s mode, %s corner, %.3f ns with the corridor bound" $mode $corner $setup_bound]
+    incr failures
+}
+if {$hold_bound < 0.0} {
+    puts [format "FAIL hold: %s mode, %s corner, %.3f ns with the corridor bound" $mode $corner $hold_bound]
+    incr failures
+}
+if {$failures > 0} {
+    exit 1
+}
+puts [format "corridor coupling: %s mode, %s corner, setup %.3f ns and hold %.3f ns with the bound" \
+    $mode $corner $setup_bound $hold_bound]
