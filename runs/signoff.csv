@@ -2,18 +2,18 @@ name,figure,value
 acq_subband,bench_block_cycles,14580
 acq_subband,bench_hyp_cycles,18724
 acq_subband,bench_hyp_interval_cycles,73728
-acq_subband,cell_area_um2,258253
-acq_subband,core_area_um2,724083
-acq_subband,die_area_um2,901330
+acq_subband,cell_area_um2,252356
+acq_subband,core_area_um2,890987
+acq_subband,die_area_um2,905386
 acq_subband,excepted_endpoints,0
 acq_subband,exceptions,4
-acq_subband,hold_slack_ns,0.064395
+acq_subband,hold_slack_ns,0.08431
 acq_subband,period_ns,8.5747
-acq_subband,power_mw,20.4357
-acq_subband,setup_slack_ns,0.50165
+acq_subband,power_mw,19.5225
+acq_subband,setup_slack_ns,0.841852
 acq_subband,synth_cells,13812
 acq_subband,timed_endpoints,8512
-acq_subband,wire_length_um,1.02109e+06
+acq_subband,wire_length_um,777604
 acq_top,bench_block_cycles,14580
 acq_top,bench_hyp_cycles,18724
 acq_top,bench_hyp_interval_cycles,73728
