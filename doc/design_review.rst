@@ -12,9 +12,11 @@ through the plan, its severity, the fix taken into the specification, and
 the test or run that covers it. Rows DR-1 to DR-9 come from the first
 review. Rows PR-1 to PR-6 come from a second reading of the plan and the
 requirements, in which nothing was run. Rows FR-1 to FR-4 come from the
-review of the floorplan revision that followed the first full pass. Test names are runs of the
-testbench (``+test=NAME``) and cases of the reference model
-(``tests/cases/NAME``).
+review of the floorplan revision that followed the first full pass. Rows
+FR-5 to FR-9 come from the review of the third arrangement, two rows of
+two partitions with the band along the south edge, which replaced the
+row of FR-1. Test names are runs of the testbench (``+test=NAME``) and
+cases of the reference model (``tests/cases/NAME``).
 
 1 Findings
 ==========
@@ -177,3 +179,71 @@ The findings are listed in the following table.
      - medium
      - No longer applies: with the row the band keeps the south edge.
      - ``make check-floorplan-top``: every port on its interface's side
+   * - FR-5
+     - The band was sized from release 1.0's band alone (1,064,126 um2),
+       which leaves out its 49,669 um2 of channels, and then counted the
+       new channels inside it. The 333 um band would run the top at 53.3%
+       against 50%.
+     - medium
+     - The top's region is the core less its four partitions, channels
+       included, and the floorplan script holds it to 50% with the SRAMs
+       taken out (specification 7.1).
+     - ``make check-floorplan-top`` and ``make check-floorplan-subband``
+       on the two-row floorplan: ratio 1.91, band 347.76 um, utilization
+       49.4% at the top and 51.8% in the partition at the floorplan
+       (52.4% and 54.9% placed)
+   * - FR-6
+     - TopMetal1 needs 1.64 um width and 1.64 um space, not the 2.28 um
+       track grid that the plan counted. With two straps per pitch a
+       1,497 um partition holds about 370 wires, and the column over P0
+       that lines up with P2's ports about 173, against 130 ports.
+     - high
+     - The top's TopMetal1 tracks are at 3.28 um. The partition's ports
+       are spread under the free tracks of a corridor of ten pitches,
+       sized for at most 75% use, so that each wire drops straight onto
+       its pin (specification 7.2 and 7.3).
+     - global route of the top, run top_place_3 (1,570 tracks over on
+       TopMetal1 with a 0.15 derate, 498 on Metal2 and 159 on Metal4 up
+       the column channels) and run top_place_4 (4 tracks after both
+       fixes); ``make check-floorplan-top``: 186 and 187 free tracks over
+       P0 and P1 for 128 wires each, 69% and 68% use
+   * - FR-7
+     - The kit's TopMetal1 density rule and the platform's fill would put
+       tiles in the gaps between the partition's straps, in the
+       corridor's tracks, and an abstract that blocked only the straps
+       would hide them until the merged DRC.
+     - medium
+     - No TopMetal1 fill is placed in the corridor. The partition's
+       abstract blocks TopMetal1 outside the corridor and at its straps
+       with their spacing, and is written from the final layout. The
+       TopMetal1 density of the merged layout is left to the chip's fill
+       (integration notes, section 1).
+     - sign-off drc of acq_top on the merged layout, not finished when
+       this was written; the integration notes list the unfilled corridor
+   * - FR-8
+     - The top's corridor wires (up to 130, switching every cycle) couple
+       to the south row's wires below, which neither level's extraction
+       sees. Flat timing reads the same two extractions, so it can't
+       cover the coupling.
+     - medium
+     - No partition signal uses Metal5 under the corridor. The added
+       capacitance on the partition's nets under it is bounded and
+       covered in the partition's timing as a stated margin. Flat timing
+       is not claimed to cover it.
+     - ``make corridor-coupling``: partition timing with the coupling
+       bound on the south row's nets under the corridor: up to 219.8 fF
+       on one net at the slow corner, setup +0.839 ns without it and
+       -1.791 ns with it (func mode), so the bound is not covered and the
+       item is open
+   * - FR-9
+     - The fallback with corridors along the die's west and east edges
+       still led every north-row wire along the 15 um row channel, about
+       62 tracks on Metal3 and Metal5 against 130 wires per north-row
+       partition.
+     - medium
+     - Fallback dropped. If the corridor can't be routed or signed off,
+       release 1.0's row (2.32) stands as the best figure, with the
+       three arrangements and their causes in the pending list.
+     - run records of the two-row layout (subband_place_6 to
+       subband_place_8, top_route_11, top_place_3 and top_place_4), and
+       the outline's row of the pending list if it misses

@@ -244,96 +244,206 @@ a chain changes clock domain.
 
 The outline must be about twice as wide as tall, with 52% starting
 utilization in the partition, 50% at the top and channels of at most
-40 um between instances. The four partitions stand in a row along the
-north edge, and a band along the south edge holds all top logic. Within a
-row the ratio falls only as the partitions narrow, and the 512x64 SRAM
-(784.5 um wide) sets the least width: with its halos of 10 um and the
-core margins it needs 809.3 um, and the next width at which a partition
-and its 15 um channel span a whole number of 75.6 um strap pitches is
-816.6 um (eleven pitches, 831.6 um). The height of the partition then
-follows from its area at 52%, and the band's from the top's area at 50%.
+40 um between instances. The four partitions stand in two rows of two,
+and a band along the south edge holds all top logic.
 
-Two rows of two partitions around a central band would reach a ratio of
-about 2.1, but the top's region of about 340 um between the rows would be
-a channel between instances far beyond 40 um, so that arrangement is not
-used. The row of four at 816.6 um is therefore the narrowest outline that
-meets the utilizations and the channel limit, with a ratio of 2.32. The
-first pass, with partitions 892.2 um wide, gave 2.76.
+The die area A is fixed by the two utilizations, because the partitions'
+height follows from their cells at 52% and the band's from the top's
+cells at 50%. For a die of width W the ratio is therefore W^2 / A, and
+only the width can be chosen. In a row of four, W is at least four
+partitions and their three channels. The 512x64 SRAM at R0 (784.48 um
+wide) needs 809.3 um with its halos of 10 um and the core margins, and
+the next width at which a partition and its 15 um channel span a whole
+number of 75.6 um strap pitches is 816.6 um (eleven pitches). That row
+gave a ratio of 2.32 in release 1.0 (run top_route_10), and the first
+pass, with partitions 892.2 um wide, gave 2.76. A ratio of 2 would need a
+row about 3,072 um wide, or partitions about 757 um wide.
+
+A rotated 512x64 does not give such a row, although its abstract allows
+R90. At 52% a partition of width w has an area of about 901,330 um2 and a
+height of 901,330 / w, so a partition 757 um wide is 1,190.7 um tall.
+Standing upright, the 512x64 is 191.34 um wide and 784.48 um tall, with
+all 348 of its signal pins on that long edge. A 2P bank (685.49 x
+219.77 um) does not fit beside it, because the two macros alone are
+876.8 um wide. Both banks stacked above it need 2 x 219.77 + 784.48 =
+1,224.0 um, or 1,264.0 um with the halos between the three macros, which
+is 73 um more than the partition's height. With all three macros upright
+(630.9 um together) 126.1 um of the width is left, and about 101 um after
+the core margins and the halos beside the logic, for the logic that their
+1,100 signal pins face. A row of four therefore cannot be narrower than
+816.6 um.
+
+In two rows, W is two partitions and one channel, and the partition's
+width is free above the 809.3 um that the 512x64 needs. A partition and
+its column channel must span a whole number of strap pitches. Nineteen
+pitches give a ratio of about 1.72, twenty give 1.91 and twenty-one about
+2.11, and twenty is the nearest to 2. The partition is therefore
+1,497.00 um wide, so that with the 15.00 um column channel it spans
+1,512 um and every partition's TopMetal1 straps lie on the top's. The row
+channel is 15.12 um, a whole number of 0.42 um tracks. The partition's
+height follows from its area at 52% (section 7.2). The band's height
+follows from the top's region, which is the core less its four partitions,
+channels included, held to 50% with the SRAMs taken out (plan review, row
+FR-5), and is rounded up to whole rows.
+
+The band lies along the south edge, below the south row, so no region of
+the top lies between two instances and every channel is within 40 um.
+The south row's ports face the band. The north row's ports face the row
+channel, and the top reaches them on TopMetal1 over the south row, in a
+corridor above the south row's port region (sections 7.2 and 7.3).
+
+The outlines of the three arrangements are compared in the following
+table.
+
+================  ===============  ======================  =====  ===============
+Arrangement       Partition width  Die                     Ratio  Source
+================  ===============  ======================  =====  ===============
+row, first pass   892.2 um         3,613.92 x 1,311.66 um  2.76   run top_route_8
+row, release 1.0  816.6 um         3,311.52 x 1,425.06 um  2.32   run top_route_10
+two rows of two   1,497.0 um       3,009.12 x 1,576.26 um  1.91   floorplan check
+================  ===============  ======================  =====  ===============
 
 7.2 Partition
 -------------
 
-The partition is 816.6 um wide. The 512x64 spans the core at the north
-edge at R0 with its pins facing south, so that no net has to pass beside
-it. The strip below it (44.8 um) holds its read flops and carries its
-nets out to the channels beside the banks. The two transform banks
-(685.5 x 219.8 um) stand below the strip and face each other across the
-butterfly band, the upper one at R0 and the lower one at MX, with about
-63 um on either side (53 um beyond the halos) for the nets that pass
-them. The band takes 75% of the height below the upper bank and holds the
-butterfly and the product units. The south region holds capture, lag
-output, configuration and the pin registers, beside the ports at the
-middle of the south edge. No macro is rotated, because their supply pins
-run upright on Metal4 and are reached by Metal5 straps.
+The two transform banks (685.49 x 219.77 um) stand side by side along the
+north edge at R0 with their pins facing south, 120.4 um apart. The 512x64
+stands at the east end of the south edge at MX, so that its pins face
+north, and the strip between it and the banks is 182.9 um tall. The strip
+holds the butterfly engine and the product unit, which the pins of all
+three macros face. The ports' region west of the 512x64 is 707.0 um wide
+and holds capture, lag output, configuration and the pin registers. No
+macro is rotated, because their supply pins run upright on Metal4 and are
+reached by Metal5 straps.
 
-With a band of 45%, as in the first pass, the placer split the product's
-and butterfly's multipliers between the band and the south region, and
-global routing overflowed by 2,514 tracks in the channels beside the
-lower bank (run subband_place_5). With the band at 75% it overflowed by
-43.
+The 128 signal ports are on Metal2 on the south edge, in interface groups
+from west to east (``sb_``, ``cfg_``, core_clk and core_rst_n, ``ctl_``,
+``lag_`` and ``scan_``). They are spread evenly over the free TopMetal1
+tracks of the top between x = 4.0 and 694.8 um, with one track left
+between groups, so that each wire of the top drops straight onto its pin.
+In the partition's own x the top's tracks lie at 1.64 um + n x 3.28 um,
+and a track is free when a 1.64 um wire on it keeps 1.64 um from the
+2.2 um straps at 18.9 um and 56.7 um + n x 75.6 um. The range holds 171
+free tracks for the 128 ports. It ends 15 um short of the 512x64, whose
+halo and pins would trap a port beneath it.
+
+The corridor runs from x = 0 to 756.0 um (ten strap pitches) over the
+whole height. The top's wires over it couple to the partition's wires
+below, and neither level's extraction sees that coupling (plan review,
+row FR-8). An obstruction therefore keeps every signal of the partition
+off Metal5 under the corridor, and the router's final layout has no Metal5
+signal wire west of x = 756.48 um. The Metal5 straps over the SRAM supply
+pins stay.
+
+Metal3 then carries every horizontal net under the corridor. The first
+placement overflowed global routing by 1,295 tracks, nearly all on Metal3
+at the corridor's east edge beside the 512x64 (run subband_place_6).
+Holding the cells there to 35% density made it worse, with 2,385 tracks
+(run subband_place_7). Metal3 is therefore derated as on a stack without
+Metal5, to 0.15 in the corridor and 0.45 elsewhere, which left 3 tracks
+(run subband_place_8).
+
+A diode (sg13g2_antennanp) stands beside every input port. The north
+row's inputs broke the Metal4 antenna rule, with a ratio of 208 against
+200 on sb_data[18] of P2 and P3 (run top_route_11), and the partition's
+own route already took about 190 of that ratio. The diode protects the
+net whatever wire the top adds, and the abstract gives the pin its
+diffusion area.
+
+The abstract blocks TopMetal1 everywhere outside the corridor and, inside
+it, at the 20 straps widened by the 1.64 um spacing. It is written from
+the final layout. No TopMetal1 fill is placed in the corridor, as the
+integration notes state in section 1.
 
 The height follows from the measured area. The three macros take
-451,400 um2, and the cells take 227,760 um2 after the scan flops are
+451,403 um2, and the cells take 227,762 um2 after the scan flops are
 swapped in. At 52% of the core less the macros this gives a height of
-1,103.76 um, a whole number of 3.78 um rows. The sizes measured in run
-subband_place_5 are given in the following table.
+604.80 um with the core margins, rounded up to whole 3.78 um rows. The
+partition's figures are given in the following table.
 
-==============================  ======================
-Figure                          Value
-==============================  ======================
-Outline                         816.60 x 1,103.76 um
-Strip below the 512x64          44.8 um
-Butterfly band                  313.7 um
-South region                    105.3 um
-Channels beside the banks       62.9 and 63.3 um
-Utilization, floorplan          52.0%
-Utilization, placed             55.5%
-==============================  ======================
+==================================  ==============================
+Figure                              Value
+==================================  ==============================
+Outline                             1,497.00 x 604.80 um
+Die area                            905,386 um2 (goal 935,000 um2)
+Cells, with scan flops              227,762 um2
+Macros                              451,403 um2
+Gap between the banks               120.4 um
+Strip under the banks               182.9 um
+Ports' region                       707.0 um wide
+Corridor                            x = 0 to 756.0 um
+Signal ports                        128 on 171 free tracks
+Input ports with a diode            87
+Utilization, floorplan              51.8%
+Utilization, placed                 54.9%
+Global route overflow               3 tracks (run subband_place_8)
+==================================  ==============================
 
 7.3 Top
 -------
 
-The four partitions stand in a row along the north edge, P0 to P3 from
-west to east, at R0, with their origins at x = 0, 831.6, 1,663.2 and
-2,494.8 um and channels of 15 um. The lane capture and FIFOs sit at the
-west end of the band beside the lane pins, and the tracking and report
-registers at its east end. Each partition's relay registers sit below its
-ports, so that the four partitions' buses arrive in the same cycle.
+The partitions stand in two columns at x = 0 and 1,512 um, all at R0.
+P0 and P1 form the south row from west to east at y = 351.54 um, and P2
+and P3 stand north of them at y = 971.46 um. The column channel is
+15.00 um and the row channel 15.12 um. The band between the core's south
+edge and the south row is 347.76 um tall.
 
-The four accumulator SRAMs stand along the south edge at MX, so that their
-pins face north, in two pairs 1,000 um apart (x = 302.5 to 1,155.8 um and
-2,155.6 to 3,009.0 um), with the stitch, analysis bank, sequencer and
-accumulator logic between and around them. The plan put both pairs
-together at the band's centre, but the routed partitions' abstracts block
-Metal2 to Metal5, so all east-west traffic runs in the band, and with the
-pairs together the band's centre overflowed by 10,742 tracks in the first
-pass. The SRAMs of a pair stand 20.2 um apart.
+The four accumulator SRAMs stand along the south edge at MX, so that
+their pins face north, in two pairs 1,000 um apart as in release 1.0
+(x = 151.2 to 1,004.6 um and 2,004.5 to 2,857.9 um). The SRAMs of a pair
+stand 20.2 um apart. The plan put both pairs together at the band's
+centre, which overflowed global routing by 10,742 tracks in the first
+pass (run top_route_1).
 
-The band is 317.5 um tall, set by the top's cells (390,750 um2 with scan
-flops) at 50% of the core less the partitions and SRAMs. The sizes
-measured in run top_route_10 are given in the following table.
+The lane capture, the FIFOs and the lane clock muxes sit at the west end
+of the band (x = 0 to 150 um) beside the lane pins, and the tracking and
+report port registers at its east end (x = 2,909 to 3,009 um). The
+tracking path's relay registers sit near a third and two thirds of the
+width. Each partition's relay registers stand in the band below its
+column's ports, the south row's at the band's top edge and the north
+row's 40 um below them, so that the buses of all four partitions pass the
+same single relay stage. The stitch, analysis bank, sequencer and
+accumulator logic fill the rest of the band.
 
-==============================  ======================
-Figure                          Value
-==============================  ======================
-Die                             3,311.52 x 1,425.06 um
-Die area                        4,719,115 um2
-Aspect ratio                    2.32
-Band                            317.5 um
-Channels between partitions     15.0 um
-Utilization, floorplan          49.9%
-Utilization, placed             52.9%
-==============================  ======================
+The north row's buses climb to TopMetal1 in the band, cross the south row
+in its corridor and drop onto their pins through via stacks in the row
+channel. core_clk reaches the north row the same way. The top's TopMetal1
+tracks lie at a pitch of 3.28 um, the layer's least width and space of
+1.64 um each. TopMetal1 is not derated in global routing, because a derate
+of 0.15 left fewer tracks than wires in parts of the corridor, with 1,570
+tracks of overflow on TopMetal1 (run top_place_3). Metal2 to Metal5 are
+kept off the partitions' edge margins and off the column channels above
+the band, because the router led some of the north row's buses up them
+past their capacity, with 498 tracks of overflow on Metal2 and 159 on
+Metal4 in the same run. After both changes global routing left 4 tracks of
+overflow (run top_place_4).
+
+The floorplan check measures the corridor's use from the partition's
+abstract, as the free TopMetal1 tracks over each south-row partition
+against the 128 wires to the partition north of it. It finds 186 free
+tracks over P0 and 187 over P1, a use of 69% and 68% against a limit of
+75%.
+
+The top's figures are given in the following table.
+
+==================================  ==================================
+Figure                              Value
+==================================  ==================================
+Die                                 3,009.12 x 1,576.26 um
+Die area                            4,743,155 um2 (goal 4,880,000 um2)
+Aspect ratio                        1.91
+Band                                347.76 um
+Partition columns (x)               0 and 1,512.00 um
+Partition rows (y)                  351.54 and 971.46 um
+Column channel                      15.00 um
+Row channel                         15.12 um
+Cells, with scan flops              390,749 um2
+SRAMs                               318,880 um2
+Corridor use over P0 and P1         69% and 68% (limit 75%)
+Utilization, floorplan              49.4%
+Utilization, placed                 52.4%
+Global route overflow               4 tracks (run top_place_4)
+==================================  ==================================
 
 8 Power and layers
 ==================
@@ -394,3 +504,53 @@ about 2.0 ns. The built tree has 8 levels and brings the partition's
 registers to 1.25 to 1.55 ns from its clock pin (run subband_route_3),
 and the top's tree is balanced to the latency given by the partition's
 timing views.
+
+9.1 Clock-tree transition
+-------------------------
+
+Every pin of the clock trees, from the clock port through buffers,
+inverters, clock gates and muxes to the register and SRAM clock pins, must
+have a transition of at most 0.30 ns at every corner in both modes. The
+constraints of both levels set this limit on every clock, and the layout
+flow builds and repairs the trees against it at the slow corner.
+
+The limit is derived from the figures of the kit's views in the following
+table.
+
+==============================================  ====================================
+Figure                                          Value
+==============================================  ====================================
+input transition range of the cell tables       0.0186 to 2.5074 ns
+max_transition of every cell pin                2.5074 ns
+delay table points below 0.5 ns                 0.0186, 0.0966, 0.174 and 0.329 ns
+clock transition points of the flops' checks    0.0186, 0.516, 1.263 and 2.5074 ns
+max_transition of the SRAM clock pins           0.595 ns (slow), 0.476 ns (typical)
+                                                and 0.38 ns (fast)
+==============================================  ====================================
+
+The cells' own limit is the end of their tables, so it bounds nothing. At
+0.30 ns every arc of a tree is read below the fourth point of its delay
+table, where the points lie at most 0.16 ns apart, and every setup, hold
+and removal check of a flop within its first interval. The limit is 21%
+under the SRAM clock pins' limit at the fast corner, the tightest of any
+clock pin, and about 1.5 times the worst transition of the top's core_clk
+tree as built.
+
+The worst transition of each tree on the layout of release 1.0 is given in
+the following table, in ns, against the limit.
+
+=========  =====  ===========  =====  =======  =====  =====
+Clock      Mode   Level        Slow   Typical  Fast   Limit
+=========  =====  ===========  =====  =======  =====  =====
+core_clk   func   acq_top      0.205  0.139    0.129  0.30
+core_clk   func   acq_subband  0.430  0.263    0.161  0.30
+l1_fclk    func   acq_top      0.082  0.054    0.038  0.30
+l5_fclk    func   acq_top      0.091  0.061    0.042  0.30
+scan_clk   shift  acq_top      0.701  0.411    0.238  0.30
+scan_clk   shift  acq_subband  0.430  0.263    0.161  0.30
+=========  =====  ===========  =====  =======  =====  =====
+
+Release 1.0 misses the limit in two places. In each partition one clock
+gate drives the root buffer of its branch from about 0.3 mm away. At the
+top, scan_clk runs from its input buffer to the three clock muxes without
+a tree, because the layout's constraints define no scan_clk.
