@@ -20,6 +20,36 @@ LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
 
 ## Status
 
+### Work in progress: two rows of two (release 1.1, not released)
+
+The main branch now holds the two-row layout of specification 7: four
+1,497 um partitions in two rows of two, the band along the south edge,
+and the north row reached over the south row through a TopMetal1
+corridor above each south partition's ports. This layout is not signed
+off yet, and release 1.0 (below) stays the released block. Its state at
+commit ce9042c and the commits after it:
+
+| Item | Figure | Run | Result |
+|---|---|---|---|
+| Outline | 3,009.12 x 1,576.26 um, ratio 1.91, 4,743,155 um2 | floorplan check of the placed top | met, not signed off |
+| Partition | 1,497.00 x 604.80 um, 905,386 um2 | trial sign-off of acq_subband | every check passed but record, whose figures were then recorded |
+| Partition setup, hold | +0.842 ns, +0.084 ns | same | met |
+| Top setup, hold | +0.505 ns, +0.070 ns | `signoff --only slack,electrical` of acq_top | met |
+| Flat timing | setup +0.504 ns; hold +0.013 ns in shift at the fast corner | `make flat-timing` on the trial runs, read with release 1.0's hand-off constraints | met, thin in shift |
+| core_clk skew, insertion | 0.282 ns, 2.443 ns | `make clock-skew` | met |
+| Clock-tree slew | worst 0.283 ns against the new 0.30 ns limit | `make clock-slew` | met |
+| Lane data against lane clock | worst lead 0.693 ns against 0.8 ns | `make lane-skew` | met |
+| Corridor use | 69% over P0, 68% over P1 (limit 75%) | floorplan check | met |
+| Coupling under the corridor | setup +0.839 ns without the bound, -1.791 ns with it | `make corridor-coupling` | not met |
+| Top's whole sign-off | running at the end of the session | so_top_full1 | open |
+
+Not yet done for release 1.1: the top's whole sign-off, the hand-off
+set, tracking latency and scan flush on the new layout, the clean build
+and the release runs, the run records of the two-row runs, both layout
+pictures and report excerpts. The pending list names the open items.
+
+### Release 1.0
+
 Release 1.0 of the block is commit 89a285c. A clean build (`make
 signoff` from a fresh clone with an empty build folder, at commit
 9043f1e) ended with both levels in SIGNOFF PASS, the hand-off views
