@@ -71,6 +71,103 @@ left to the chip's fill, so the corridor reaches the chip unfilled. Fill
 that the chip adds among the corridor's wires adds capacitance that the
 block's extraction does not contain.
 
+1.1 Coupling under the corridor
+-------------------------------
+
+The top's TopMetal1 wires in the corridor run over the south row's own
+wires, and the capacitance between them is in neither level's
+extraction. The partition is extracted without the top's wires above it,
+and the top without the partition's wires below. Flat timing reads the
+same two extractions, so it does not cover this coupling. The
+partition's timing covers it instead, with a bound on the added
+capacitance as a stated margin. No extraction of the merged layout was
+made.
+
+The bound is derived from the kit's layer stack. The top's wires are
+taken at every track of the corridor (1.64 um wide and 2.0 um thick at a
+3.28 um pitch), all switching against the partition's net, which doubles
+the capacitance (Miller factor 2). The oxide has a relative permittivity
+of 4.1, and the layers between the two wires are taken to shield
+nothing. A partition wire along the top's wires takes, per um, the plate
+over the full width of the top wire above it and the fringe of both of
+that wire's edges. A partition wire across them takes, at each top wire
+that it passes under, the plate over the overlap, the fringe of the edges
+of that wire and of its two neighbours over the partition wire's width,
+and the fringe of the partition wire's own edges over the whole pitch.
+The fringe of one edge is half the sidewall term of Sakurai and Tamaru's
+formula for a line over a plane, 1.40 (t/h)^0.222 times the permittivity
+per um of edge, with t the thickness of the edge and h the gap. The gap
+is the oxide between the top of the partition's layer and the bottom of
+TopMetal1, from the kit's cross-section, in which each of Metal2 to
+Metal5 is 0.49 um thick, with 0.54 um of oxide from one to the next and
+0.85 um from Metal5 to TopMetal1.
+
+The bounds for a partition wire 0.20 um wide and 0.49 um thick are given
+in the following table, at nominal capacitance and before the Miller
+factor. Metal5 carries no signal of the partition under the corridor,
+and its row serves the check alone.
+
+======  ====  ========  ========  ===========  ===========  ===========
+Layer   Gap   One wire  One wire  Every track  Every track  Every track
+        (um)  along     across    along        across       across
+              (fF/um)   (fF)      (fF/um)      (fF a wire)  (fF/um)
+======  ====  ========  ========  ===========  ===========  ===========
+Metal5  0.85  0.2035    0.1882    0.2035       0.3603       0.1098
+Metal4  1.88  0.1395    0.1516    0.1395       0.2959       0.0902
+Metal3  2.91  0.1171    0.1357    0.1171       0.2666       0.0813
+Metal2  3.94  0.1048    0.1259    0.1048       0.2483       0.0757
+======  ====  ========  ========  ===========  ===========  ===========
+
+A partition wire narrower than the 1.64 um space between the top's wires
+lies under one of them at most, and that wire's figure already holds all
+of its fringe, so the bound along is the same for one wire and for every
+track. With the Miller factor, a Metal4 wire under the corridor takes
+0.279 fF/um, and a Metal3 or Metal2 wire 0.533 or 0.497 fF at each top
+wire that it crosses (0.163 and 0.151 fF/um). For one top wire along, the
+bound is 2.2 to 2.5 times what the kit's extraction rules give an
+isolated TopMetal1 wire over a whole plane of the same layer (0.0824,
+0.0577, 0.0505 and 0.0465 fF/um over Metal5 to Metal2).
+
+The check (``make corridor-coupling``) reads the partition's final DEF
+and its sign-off parasitics at each corner. Every signal and clock net
+with wire between the corridor's edges (SUBBAND_CORRIDOR of the
+partition's layout settings) takes the bound of each of its segments
+there, in full along the top's wires and by the top wires that it can
+pass under across them, as the segment itself runs. Patches for minimum
+area are counted, and vias are left out because each segment already
+runs half its width past them. The bound is scaled as the extraction
+scales its corner (1.12 times nominal at the slow corner, 0.88 at the
+fast one) and added in a copy of the parasitics, as capacitance to
+ground at the net's pin nearest to each segment. A load set on the net
+is not used, because the timer then drops the net's parasitics. The wire
+capacitance of the net with the largest bound is measured before and
+after, and the check fails unless it has risen by exactly that bound.
+
+A clock net under the corridor can see the top's wires switch against
+the launching edge and with the capturing edge a cycle later, so each
+check also loses the rise of its own capture clock. The setup bound is
+the setup slack with the bound on every net, less the rise of the early
+capture clock. Added capacitance only slows a path, and hold is least
+when the top's wires switch along with the partition's nets (Miller
+factor 0), which leaves the data path and the launch clock as extracted.
+The hold bound is therefore the hold slack without the bound, less the
+rise of the late capture clock. The check fails when either bound is
+below zero in any mode or corner, when no net lies under the corridor,
+or when an input is missing or cannot be read.
+
+The figures of the two-row layout's trial sign-off of the partition are
+given in the following table, with the capacitance at the corner of each
+row. The bound is not covered, so this item is open.
+
+=====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
+Mode   Corner  Nets    Largest added (fF)  Setup without (ns)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold with (ns)  Hold bound (ns)
+=====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
+func   slow    11,832  219.8               +0.839              -1.791           -2.273            +0.297             +0.264          -0.165
+func   fast    11,832  172.7               +3.033              +2.723           +2.591            +0.084             +0.078          -0.064
+shift  slow    11,832  219.8               +27.269             +26.379          +25.998           +0.297             +0.264          -0.165
+shift  fast    11,832  172.7               +28.758             +28.448          +28.316           +0.085             +0.078          -0.064
+=====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
+
 2 Pins
 ======
 
@@ -504,6 +601,9 @@ The following figures rest on estimates or leave something out:
   only, not the data.
 * Density rules were not run on top_route_10 or subband_route_3, and DRC
   does not look inside the kit's SRAMs.
+* The coupling between the corridor's wires and the south row is a bound
+  from the layer stack (section 1.1), not an extraction of the merged
+  layout.
 * The two-row layout has not been signed off. Its DRC on the merged
   layout had not finished when this was written, and its TopMetal1 density is not checked in the block,
   because the corridor is left to the chip's fill.

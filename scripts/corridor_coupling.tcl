@@ -38,7 +38,7 @@ if {![regexp {^([0-9]+(?:\.[0-9]+)?)\s+([0-9]+(?:\.[0-9]+)?)$} $range -> corrido
 
 # Conductor thickness and the oxide from its top to the next conductor up,
 # in um, from the kit's cross-section, from Metal5 down. Every oxide above
-# Metal1 has a relative permittivity of 4.1 (fF/um below).
+# Metal1 has a relative permittivity of 4.1, and capacitance is in fF.
 set stack {
     Metal5 0.49 0.85
     Metal4 0.49 0.54
@@ -233,7 +233,8 @@ foreach net [$block getNets] {
         lassign [$iterm getAvgXY] valid x y
         if {!$valid} {
             set box [$iterm getBBox]
-            lassign [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] x y
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         lappend pins [plain [[$iterm getInst] getName]]:[[$iterm getMTerm] getName] $x $y
     }
@@ -362,9 +363,13 @@ proc endpoint_checks {delay} {
     return $checks
 }
 
+# The report is caught directly, because with_output_to_variable runs its
+# body outside the caller's variables.
 proc wire_load {net} {
-    with_output_to_variable text { report_net -digits 6 [get_nets $net] }
-    if {![regexp {Wire capacitance: ([-0-9.e]+)(?:-([-0-9.e]+))?} $text -> low high]} {
+    sta::redirect_string_begin
+    catch {report_net -digits 6 $net}
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?} $text -> low high]} {
         stop "load: no wire capacitance reported for $net"
     }
     expr {$high eq "" ? $low : max($low, $high)}
@@ -392,12 +397,19 @@ if {![regexp -line {^\*DELIMITER\s+(\S)\s*$} $spef -> delimiter]} {
 }
 set per_unit [expr {$unit eq "PF" ? 1000.0 : 1.0}]
 
+# name map, up to the first line of another kind
 set names [dict create]
-if {![regexp {\n\*NAME_MAP\s*\n(.*?)\n\s*\n} $spef -> map]} {
+set map_start [string first "\n*NAME_MAP" $spef]
+set map_end   [string first "\n*D_NET" $spef $map_start]
+if {$map_start < 0 || $map_end < 0} {
     stop "parasitics: no name map in $parasitics"
 }
-foreach {line index name} [regexp -all -inline -line {^\*(\d+)\s+(\S+)\s*$} $map] {
-    dict set names *$index [plain $name]
+foreach line [lrange [split [string range $spef $map_start+1 $map_end] \n] 1 end] {
+    if {[regexp {^\*(\d+)\s+(\S+)\s*$} $line -> index name]} {
+        dict set names *$index [plain $name]
+    } elseif {[string trim $line] ne ""} {
+        break
+    }
 }
 
 # pin node of the parasitics as the layout names it

@@ -40,7 +40,7 @@ commit ce9042c and the commits after it:
 | Clock-tree slew | worst 0.283 ns against the new 0.30 ns limit | `make clock-slew` | met |
 | Lane data against lane clock | worst lead 0.693 ns against 0.8 ns | `make lane-skew` | met |
 | Corridor use | 69% over P0, 68% over P1 (limit 75%) | floorplan check | met |
-| Coupling under the corridor | setup +0.839 ns without the bound, -1.791 ns with it | `make corridor-coupling` | not met |
+| Coupling under the corridor | setup +0.839 ns without the bound, -2.273 ns with it and the clock's rise; hold bound -0.165 ns | `make corridor-coupling` | not met |
 | Top's whole sign-off | running at the end of the session | so_top_full1 | open |
 
 Not yet done for release 1.1: the top's whole sign-off, the hand-off
