@@ -162,6 +162,35 @@ puts [format "     die %.2f x %.2f um, %.0f um2, ratio %.2f" [expr {[$die dx] / 
     [expr {double([$die dx]) / [$die dy]}]]
 
 # ---------------------------------------------------------------------------
+# Placement regions apart
+# ---------------------------------------------------------------------------
+
+# A cell inside two regions is illegal for the one it does not belong to,
+# so no two regions may overlap (touching edges are allowed).
+set boxes {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set overlaps {}
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+        lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
+        if {$name_a ne $name_b && $ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+            lappend overlaps [format "%s and %s (%.2f x %.2f um)" $name_a $name_b \
+                [expr {(min($ax1, $bx1) - max($ax0, $bx0)) / $dbu}] [expr {(min($ay1, $by1) - max($ay0, $by0)) / $dbu}]]
+        }
+    }
+}
+if {[llength $overlaps] > 0} {
+    fail regions "[llength $overlaps] pairs of placement regions overlap: [join $overlaps {; }]"
+} else {
+    pass regions "[llength $boxes] placement region boxes, no two overlap"
+}
+
+# ---------------------------------------------------------------------------
 # Macros: inside the die, apart, keep-outs clear
 # ---------------------------------------------------------------------------
 

@@ -24,16 +24,19 @@ foreach part $parts {
 
 # The lanes and their FIFOs sit at the west end by the lane pins and the
 # port registers at the east end. Each region also keeps every other
-# cell out, so they are drawn only as large as their cells need.
+# cell out, so they are drawn only as large as their cells need. The
+# tracking relays stand between the capture strips under the
+# accumulator's SRAMs and the relays of the north row, since a cell
+# inside two regions breaks the legality check.
 set units [list \
     lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.* u_clock_reset.u_l1_clock_mux.* u_clock_reset.u_l5_clock_mux.*} \
                0 150 $band_low [expr {$band_high - 100}] \
     east_port  {u_track_path.u_port.* u_report_link.*} \
                [expr {$width - 100}] $width $band_low $band_high \
     track_west {u_track_path.u_relay_west.*} \
-               [expr {$width / 3 - 40}] [expr {$width / 3 + 40}] [expr {$band_high - 160}] [expr {$band_high - 100}] \
+               [expr {$width / 3 - 40}] [expr {$width / 3 + 40}] [expr {$band_high - 120}] [expr {$band_high - 80}] \
     track_east {u_track_path.u_relay_east.*} \
-               [expr {2 * $width / 3 - 40}] [expr {2 * $width / 3 + 40}] [expr {$band_high - 160}] [expr {$band_high - 100}]]
+               [expr {2 * $width / 3 - 40}] [expr {2 * $width / 3 + 40}] [expr {$band_high - 120}] [expr {$band_high - 80}]]
 
 # Each partition's relay registers stand in the band below its column's
 # ports, the south row's at the band's north edge and the north row's
