@@ -5,6 +5,10 @@
 set mode   $::env(CORRIDOR_MODE)
 set corner $::env(CORRIDOR_CORNER)
 
+# extracted capacitance in place of the bound, per south-row instance
+set extracted [expr {[info exists ::env(CORRIDOR_ADDED)] ? $::env(CORRIDOR_ADDED) : ""}]
+set instance  [expr {$extracted eq "" ? "" : $::env(CORRIDOR_INSTANCE)}]
+
 proc stop {message} {
     puts "FAIL $message"
     exit 1
@@ -16,7 +20,7 @@ proc stop {message} {
 
 set layout     $::env(CORRIDOR_DEF)
 set parasitics $::env(CORRIDOR_SPEF)
-foreach file [concat $::env(CORRIDOR_LEFS) $::env(CORRIDOR_LIBERTY) $layout $parasitics $::env(CORRIDOR_SDC)] {
+foreach file [concat $::env(CORRIDOR_LEFS) $::env(CORRIDOR_LIBERTY) $layout $parasitics $::env(CORRIDOR_SDC) $extracted] {
     if {![file exists $file]} {
         stop "inputs: $file is missing"
     }
@@ -283,6 +287,86 @@ if {[dict size $added] == 0} {
 }
 
 # ---------------------------------------------------------------------------
+# Extracted capacitance
+# ---------------------------------------------------------------------------
+
+# Each net's extracted capacitance, times the Miller factor, is shared
+# over its pins as the bound is. A net with no bound under the corridor
+# takes it at its driver.
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [plain [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return [plain [$bterm getName]]
+        }
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+        stop "layout: [$net getName] has extracted capacitance but no pin"
+    }
+    return [plain [[$iterm getInst] getName]]:[[$iterm getMTerm] getName]
+}
+
+if {$extracted ne ""} {
+    set bounds [dict create]
+    dict for {net share} $added {
+        dict set bounds $net [tcl::mathop::+ {*}[dict values $share]]
+    }
+    set plain_nets [dict create]
+    foreach net [$block getNets] {
+        dict set plain_nets [plain [$net getName]] $net
+    }
+
+    set extraction [dict create]
+    set coupled    0
+    set over_bound {}
+    set unbounded  0
+    set file [open $extracted]
+    while {[gets $file line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.eE+-]+)\s+([0-9.eE+-]+)\s*$} $line -> net coupling increase]} {
+            stop "extraction: unreadable line '$line' in $extracted"
+        }
+        if {![dict exists $plain_nets $net]} {
+            stop "extraction: $net of $extracted is no net of [$block getName]"
+        }
+        incr coupled [expr {$coupling > 0.0}]
+        set figure [expr {$miller * $increase}]
+        if {$figure <= 0.0} {
+            continue
+        }
+        if {[dict exists $bounds $net]} {
+            set bound [dict get $bounds $net]
+            set share [dict create]
+            dict for {pin part} [dict get $added $net] {
+                dict set share $pin [expr {$figure * $part / $bound}]
+            }
+            if {$figure > $bound} {
+                lappend over_bound [list $net $figure $bound [expr {$figure - $bound}]]
+            }
+        } else {
+            set share [dict create [driver_pin [dict get $plain_nets $net]] $figure]
+            dict set kinds $net [string tolower [[dict get $plain_nets $net] getSigType]]
+            lappend over_bound [list $net $figure 0.0 $figure]
+            incr unbounded
+        }
+        dict set extraction $net $share
+    }
+    close $file
+    if {[dict size $extraction] == 0} {
+        stop "extraction: $extracted adds no capacitance to any net of [$block getName]"
+    }
+    set over_bound [lsort -real -decreasing -index 3 $over_bound]
+    set added $extraction
+}
+
+# ---------------------------------------------------------------------------
 # Libraries, parasitics and constraints
 # ---------------------------------------------------------------------------
 
@@ -421,7 +505,7 @@ proc node_name {node} {
     expr {$split < 0 ? $head : "$head:[string range $node $split+1 end]"}
 }
 
-set patched  [file join $::env(CORRIDOR_WORK) acq_subband.$mode.$corner.spef]
+set patched  [file join $::env(CORRIDOR_WORK) [join [concat acq_subband $instance $mode $corner spef] .]]
 set output   [open $patched w]
 set position 0
 set found    0
@@ -549,7 +633,15 @@ set fresh  [expr {![file exists $::env(CORRIDOR_SUMMARY)]}]
 set summary [open $::env(CORRIDOR_SUMMARY) a]
 
 # derivation and one row a session under a common heading
-if {$fresh} {
+if {$fresh && $extracted ne ""} {
+    puts $summary "Partition timing with the capacitance extracted under each south-row instance,"
+    puts $summary "times a Miller factor of $miller, against the bound at each net (ns, fF)"
+    puts $summary ""
+    puts $summary [format "%-6s %-5s %-12s %6s %8s %6s  %8s %8s %8s %8s  %8s %8s %8s" mode corner instance nets largest over \
+        "setup" "setup" "clock" "setup" "hold" "hold" "hold"]
+    puts $summary [format "%-6s %-5s %-12s %6s %8s %6s  %8s %8s %8s %8s  %8s %8s %8s" "" "" "" "" "added" bound \
+        without with rise bound without with bound]
+} elseif {$fresh} {
     puts $summary "Coupling bound per layer at nominal capacitance and before the Miller factor of $miller,"
     puts $summary "for a partition wire 0.20 um wide under top wires $top_width um wide at a $top_pitch um pitch"
     puts $summary ""
@@ -571,17 +663,24 @@ if {$fresh} {
 }
 
 set clocks [llength [lsearch -all [dict values $kinds] clock]]
-set row [format "%-6s %-5s %6d %8.1f  %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" $mode $corner \
-    [dict size $added] [dict get $totals $largest] \
-    [dict get $without setup] [dict get $with setup] $setup_rise $setup_bound \
-    [dict get $without hold] [dict get $with hold] $hold_bound]
+if {$extracted ne ""} {
+    set row [format "%-6s %-5s %-12s %6d %8.2f %6d  %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" $mode $corner $instance \
+        [dict size $added] [dict get $totals $largest] [llength $over_bound] \
+        [dict get $without setup] [dict get $with setup] $setup_rise $setup_bound \
+        [dict get $without hold] [dict get $with hold] $hold_bound]
+} else {
+    set row [format "%-6s %-5s %6d %8.1f  %8.3f %8.3f %8.3f %8.3f  %8.3f %8.3f %8.3f" $mode $corner \
+        [dict size $added] [dict get $totals $largest] \
+        [dict get $without setup] [dict get $with setup] $setup_rise $setup_bound \
+        [dict get $without hold] [dict get $with hold] $hold_bound]
+}
 puts $summary $row
 
 puts $report [string repeat - 75]
-puts $report "$mode mode, $corner corner"
+puts $report [expr {$extracted eq "" ? "$mode mode, $corner corner" : "$mode mode, $corner corner, extracted under $instance"}]
 puts $report [string repeat - 75]
 puts $report ""
-foreach file [concat $::env(CORRIDOR_LEFS) $layout $::env(CORRIDOR_LIBERTY) $parasitics $::env(CORRIDOR_SDC)] {
+foreach file [concat $::env(CORRIDOR_LEFS) $layout $::env(CORRIDOR_LIBERTY) $parasitics $::env(CORRIDOR_SDC) $extracted] {
     puts $report "read $file"
 }
 puts $report "wrote $patched"
@@ -592,17 +691,39 @@ puts $report [format "Corridor x = %.2f to %.2f um of [$block getName] (die %.2f
 puts $report [format "Nets under it: %d, of which %d clock nets. Capacitance at this corner is %.2f times nominal." \
     [dict size $added] $clocks $scale]
 puts $report ""
-puts $report "Wire under the corridor by layer:"
-puts $report [format "%-7s %12s %10s %14s" layer "along (um)" crossings "added (fF)"]
+if {$extracted ne ""} {
+    set extracted_total [tcl::mathop::+ {*}[dict values $totals]]
+    puts $report [format "Extraction under %s: %d nets couple to the top's nets, %d nets gain capacitance, %.1f fF in all at this corner with the Miller factor, largest %.2f fF (%s)." \
+        $instance $coupled [dict size $added] $extracted_total [dict get $totals $largest] $largest]
+    puts $report [format "Nets above the bound: %d (%d of them with no wire under the corridor)." [llength $over_bound] $unbounded]
+    if {[llength $over_bound] > 0} {
+        puts $report [format "%-40s %12s %12s" net "added (fF)" "bound (fF)"]
+        foreach entry [lrange $over_bound 0 9] {
+            lassign $entry net figure bound excess
+            puts $report [format "%-40s %12.2f %12.2f" $net [expr {$scale * $figure}] [expr {$scale * $bound}]]
+        }
+    }
+    puts $report ""
+}
+puts $report [expr {$extracted eq "" ? "Wire under the corridor by layer:" : "Wire under the corridor by layer, with the bound that is not used here:"}]
+puts $report [format "%-7s %12s %10s %14s" layer "along (um)" crossings [expr {$extracted eq "" ? "added (fF)" : "bound (fF)"}]]
 foreach {layer thickness oxide} $stack {
     lassign [dict get $layers $layer] length crossings total
     puts $report [format "%-7s %12.1f %10d %14.1f" $layer $length $crossings [expr {$scale * $total}]]
 }
 puts $report ""
 puts $report "Largest added capacitance:"
-puts $report [format "%-40s %-6s %12s" net kind "added (fF)"]
-foreach {net total} [lrange [lsort -stride 2 -index 1 -real -decreasing $totals] 0 19] {
-    puts $report [format "%-40s %-6s %12.1f" $net [dict get $kinds $net] $total]
+if {$extracted ne ""} {
+    puts $report [format "%-40s %-6s %12s %12s" net kind "added (fF)" "bound (fF)"]
+    foreach {net total} [lrange [lsort -stride 2 -index 1 -real -decreasing $totals] 0 19] {
+        set bound [expr {[dict exists $bounds $net] ? $scale * [dict get $bounds $net] : 0.0}]
+        puts $report [format "%-40s %-6s %12.2f %12.2f" $net [dict get $kinds $net] $total $bound]
+    }
+} else {
+    puts $report [format "%-40s %-6s %12s" net kind "added (fF)"]
+    foreach {net total} [lrange [lsort -stride 2 -index 1 -real -decreasing $totals] 0 19] {
+        puts $report [format "%-40s %-6s %12.1f" $net [dict get $kinds $net] $total]
+    }
 }
 puts $report ""
 puts $report [format "Load of %s: %.4f pF of wire before, %.4f pF after, %.4f pF added." \
@@ -621,7 +742,7 @@ puts $report [format "%-16s %9.3f %9.3f %9.3f %9.3f  %s" "hold WNS (ns)" [dict g
 puts $report [format "%-16s %9.3f %9.3f" "hold TNS (ns)" [dict get $without hold_tns] [dict get $with hold_tns]]
 puts $report ""
 with_output_to_variable worst { report_checks -path_delay max -digits 3 -fields {slew cap fanout} }
-puts $report "Worst setup path with the bound:"
+puts $report [expr {$extracted eq "" ? "Worst setup path with the bound:" : "Worst setup path with the extracted capacitance:"}]
 puts $report [string trimright $worst]
 puts $report ""
 close $report
@@ -631,17 +752,18 @@ close $summary
 # Verdict
 # ---------------------------------------------------------------------------
 
+set source [expr {$extracted eq "" ? "the corridor bound" : "the capacitance extracted under $instance"}]
 set failures 0
 if {$setup_bound < 0.0} {
-    puts [format "FAIL setup: %s mode, %s corner, %.3f ns with the corridor bound" $mode $corner $setup_bound]
+    puts [format "FAIL setup: %s mode, %s corner, %.3f ns with %s" $mode $corner $setup_bound $source]
     incr failures
 }
 if {$hold_bound < 0.0} {
-    puts [format "FAIL hold: %s mode, %s corner, %.3f ns with the corridor bound" $mode $corner $hold_bound]
+    puts [format "FAIL hold: %s mode, %s corner, %.3f ns with %s" $mode $corner $hold_bound $source]
     incr failures
 }
 if {$failures > 0} {
     exit 1
 }
-puts [format "corridor coupling: %s mode, %s corner, setup %.3f ns and hold %.3f ns with the bound" \
-    $mode $corner $setup_bound $hold_bound]
+puts [format "corridor coupling: %s mode, %s corner, setup %.3f ns and hold %.3f ns with %s" \
+    $mode $corner $setup_bound $hold_bound [expr {$extracted eq "" ? "the bound" : $source}]]

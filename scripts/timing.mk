@@ -183,3 +183,64 @@ scan-enable-proof:
 power-sources:
 	python3 scripts/power_sources.py $(FLAT_BLOCK_DEF) acq_subband signoff/acq_subband.power.toml
 	python3 scripts/power_sources.py $(FLAT_TOP_DEF) acq_top signoff/acq_top.power.toml
+
+# ---------------------------------------------------------------------------
+# Extraction under the corridor
+# ---------------------------------------------------------------------------
+
+# The partition is extracted with the top's TopMetal1 wires copied over it
+# from each south-row instance, and timed with what they add in place of
+# the bound. The partition alone is extracted too, against sign-off.
+CORRIDOR_TOP_DEF         ?= $(FLAT_TOP_RUN)/layout/final.def
+CORRIDOR_TOP_LEFS        ?= $(LAYOUT_LEFS_acq_top)
+CORRIDOR_PLATFORM        ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CORRIDOR_RCX_RULES       ?= $(CORRIDOR_PLATFORM)/rcx_patterns.rules
+CORRIDOR_EXTRACTOR       ?= openroad -exit -no_init -threads $(TIMING_THREADS)
+CORRIDOR_AGREEMENT       ?= 0.03
+CORRIDOR_EXTRACTION_WORK ?= $(TIMING_WORK)/corridor_extraction
+
+corridor_extraction_environment = CORRIDOR_WORK=$(CORRIDOR_EXTRACTION_WORK) \
+    CORRIDOR_DEF=$(CORRIDOR_DEF) CORRIDOR_LEFS="$(CORRIDOR_LEFS)" \
+    CORRIDOR_TOP_DEF=$(CORRIDOR_TOP_DEF) CORRIDOR_TOP_LEFS="$(CORRIDOR_TOP_LEFS)" \
+    CORRIDOR_RCX_RULES=$(CORRIDOR_RCX_RULES) CORRIDOR_EXTRACTOR="$(CORRIDOR_EXTRACTOR)" \
+    CORRIDOR_SIGNOFF_SPEF=$(CORRIDOR_PARASITICS)/$(FLAT_EXTRACTION_typ).spef \
+    CORRIDOR_AGREEMENT=$(CORRIDOR_AGREEMENT) \
+    CORRIDOR_EXTRACTION_REPORT=$(TIMING_WORK)/corridor_extraction.extraction
+
+# corridor_extraction_step MODE,CORNER: one session for each instance that
+# the extraction found in the south row
+define corridor_extraction_step
+	@for instance in $$(cat $(CORRIDOR_EXTRACTION_WORK)/south_row.txt); do \
+	    log=$(TIMING_WORK)/corridor_extraction_$${instance}_$(1)_$(2).log; \
+	    echo "corridor_extraction: $$instance, $(1) mode, $(2) corner"; \
+	    $(call corridor_environment,corridor_extraction,$(1),$(2)) \
+	        CORRIDOR_ADDED=$(CORRIDOR_EXTRACTION_WORK)/coupling_$$instance.txt CORRIDOR_INSTANCE=$$instance \
+	        $(CORRIDOR_TIMER) scripts/corridor_coupling.tcl > $$log 2>&1 || \
+	        { grep -E '^(FAIL|Error)' $$log || tail -5 $$log; touch $(TIMING_WORK)/corridor_extraction.failed; }; \
+	done
+
+endef
+
+.PHONY: corridor-extraction
+corridor-extraction:
+	@mkdir -p $(TIMING_WORK) $(TIMING_REPORTS) $(CORRIDOR_EXTRACTION_WORK)
+	@rm -f $(TIMING_WORK)/corridor_extraction.sections $(TIMING_WORK)/corridor_extraction.rows \
+	    $(TIMING_WORK)/corridor_extraction.failed $(TIMING_WORK)/corridor_extraction.extraction \
+	    $(CORRIDOR_EXTRACTION_WORK)/south_row.txt
+	@echo "corridor_extraction: partition alone and under each south-row instance"
+	@$(corridor_extraction_environment) $(CORRIDOR_EXTRACTOR) scripts/corridor_extraction.tcl \
+	    > $(TIMING_WORK)/corridor_extraction.log 2>&1 || \
+	    { grep -E '^(FAIL|Error)' $(TIMING_WORK)/corridor_extraction.log || tail -5 $(TIMING_WORK)/corridor_extraction.log; \
+	      echo "corridor_extraction: FAIL, the extraction did not finish"; exit 1; }
+	@cat $(TIMING_WORK)/corridor_extraction.extraction
+	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(call corridor_extraction_step,$(mode),$(corner))))
+	@cat $(TIMING_WORK)/corridor_extraction.rows $(TIMING_WORK)/corridor_extraction.extraction \
+	    $(TIMING_WORK)/corridor_extraction.sections > $(TIMING_REPORTS)/corridor_extraction.txt 2>/dev/null; \
+	cat $(TIMING_WORK)/corridor_extraction.rows 2>/dev/null; \
+	if [ ! -s $(TIMING_WORK)/corridor_extraction.rows ]; then \
+	    echo "corridor_extraction: FAIL, no session wrote a result"; exit 1; \
+	fi; \
+	if [ -e $(TIMING_WORK)/corridor_extraction.failed ]; then \
+	    echo "corridor_extraction: FAIL, see $(TIMING_REPORTS)/corridor_extraction.txt"; exit 1; \
+	fi; \
+	echo "corridor_extraction: PASS, see $(TIMING_REPORTS)/corridor_extraction.txt"
