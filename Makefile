@@ -107,7 +107,8 @@ LAYOUT_SUBBAND      ?= layout-subband views-subband
 LAYOUT_TOP          ?= layout-top
 SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top xcheck-final \
                        track-latency-final scan-flush-subband scan-flush-top \
-                       flat-timing clock-skew lane-skew clock-slew scan-enable-proof
+                       flat-timing clock-skew lane-skew clock-slew scan-enable-proof \
+                       corridor-coupling
 SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
 SUBBAND_PLACED_DEF  ?= $(BUILD)/flow/acq_subband/placed.def
 
