@@ -96,6 +96,7 @@ export SCAN_PORT_BUFFER       = sg13g2_buf_2
 export SCAN_STEP_DELAY        = sg13g2_dlygate4sd3_1
 export SCAN_CLOCK_BUFFER      = sg13g2_buf_8
 export SCAN_CLOCK_REACH       = 400
+export CLOCK_SLEW_TARGET      = 0.25
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------------------

@@ -285,6 +285,71 @@ foreach inst $muxes {
 }
 puts "top clocks: $scan_buffers buffers on scan_clk"
 estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Clock-path slew
+# ---------------------------------------------------------------------------
+
+# The tree builder leaves single-drive buffers on long nets, and an SRAM
+# pin moved up the tree loads one of them further, which broke the 0.30 ns
+# clock-path limit after routing. Each clock net whose loads exceed
+# CLOCK_SLEW_TARGET on the placement's estimates gets a stronger driver,
+# or a buffer beside a driver that can't be sized, such as a clock mux.
+proc top_pin_slew {pin} {
+    set worst 0.0
+    foreach edge {rise fall} {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_$edge])}]
+    }
+    return $worst
+}
+
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized 0
+set slew_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [top_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [top_pin_slew [[$iterm getInst] getName]/[[$iterm getMTerm] getName]])}]
+            }
+        }
+        if {$worst <= $::env(CLOCK_SLEW_TARGET)} {
+            continue
+        }
+        set inst [$driver getInst]
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $sizes] - 1 && ![$inst isDoNotTouch]} {
+            replace_cell $inst [lindex $sizes $index+1]
+            incr resized
+        } elseif {![string match *_slew_buffer* [$net getName]]} {
+            set box [$inst getBBox]
+            set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+            set buffer [insert_buffer -buffer_cell [lindex $sizes end] -load_pins $loads \
+                -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+                -buffer_name [$inst getName]_slew_buffer -net_name [$inst getName]_slew_buffer]
+            [$block findNet [$inst getName]_slew_buffer] setSigType CLOCK
+            incr slew_buffers
+        } else {
+            continue
+        }
+        incr changed
+    }
+    estimate_parasitics -placement
+    if {$changed == 0} {
+        break
+    }
+}
+puts "top clocks: $resized clock buffers resized and $slew_buffers added for the clock-path slew"
+
 detailed_placement
 
 source $::env(FLOW_SCRIPTS)/cts_repair.tcl
