@@ -22,15 +22,17 @@ foreach part $parts {
     set band_high [expr {min($band_high, [[$part getBBox] yMin] / double($dbu))}]
 }
 
-# The lanes and their FIFOs sit at the west end by the lane pins and the
-# port registers at the east end. Each region also keeps every other
+# The lanes and their FIFOs sit at the west end by the lane pins, low
+# enough that the lane trees stay short (their data must reach the
+# capture flops within 0.8 ns of the clock), and the port registers at
+# the east end. Each region also keeps every other
 # cell out, so they are drawn only as large as their cells need. The
 # tracking relays stand between the capture strips under the
 # accumulator's SRAMs and the relays of the north row, since a cell
 # inside two regions breaks the legality check.
 set units [list \
     lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.* u_clock_reset.u_l1_clock_mux.* u_clock_reset.u_l5_clock_mux.*} \
-               0 150 $band_low [expr {$band_high - 100}] \
+               0 150 $band_low [expr {$band_low + 130}] \
     east_port  {u_track_path.u_port.* u_report_link.*} \
                [expr {$width - 100}] $width $band_low $band_high \
     track_west {u_track_path.u_relay_west.*} \
