@@ -336,8 +336,8 @@ signal wire west of x = 756.48 um. The Metal5 straps over the SRAM supply
 pins stay.
 
 Metal3 then carries every horizontal net under the corridor. The first
-placement overflowed global routing by 1,295 tracks, nearly all on Metal3
-at the corridor's east edge beside the 512x64 (run subband_place_6).
+placement overflowed global routing by 1,295 tracks, 1,206 of them on
+Metal3 (run subband_place_6).
 Holding the cells there to 35% density made it worse, with 2,385 tracks
 (run subband_place_7). Metal3 is therefore derated as on a stack without
 Metal5, to 0.15 in the corridor and 0.45 elsewhere, which left 3 tracks
@@ -411,12 +411,12 @@ channel. core_clk reaches the north row the same way. The top's TopMetal1
 tracks lie at a pitch of 3.28 um, the layer's least width and space of
 1.64 um each. TopMetal1 is not derated in global routing, because a derate
 of 0.15 left fewer tracks than wires in parts of the corridor, with 1,570
-tracks of overflow on TopMetal1 (run top_place_3). Metal2 to Metal5 are
+tracks of overflow on TopMetal1 (run top_place_6). Metal2 to Metal5 are
 kept off the partitions' edge margins and off the column channels above
 the band, because the router led some of the north row's buses up them
 past their capacity, with 498 tracks of overflow on Metal2 and 159 on
-Metal4 in the same run. After both changes global routing left 4 tracks of
-overflow (run top_place_4).
+Metal4 once TopMetal1 was no longer derated (run top_place_7). After both
+changes global routing left 4 tracks of overflow (run top_place_8).
 
 The floorplan check measures the corridor's use from the partition's
 abstract, as the free TopMetal1 tracks over each south-row partition
@@ -442,7 +442,7 @@ SRAMs                               318,880 um2
 Corridor use over P0 and P1         69% and 68% (limit 75%)
 Utilization, floorplan              49.4%
 Utilization, placed                 52.4%
-Global route overflow               4 tracks (run top_place_4)
+Global route overflow               4 tracks (run top_place_8)
 ==================================  ==================================
 
 8 Power and layers
