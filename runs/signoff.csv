@@ -17,16 +17,16 @@ acq_subband,wire_length_um,777604
 acq_top,bench_block_cycles,14580
 acq_top,bench_hyp_cycles,18724
 acq_top,bench_hyp_interval_cycles,73728
-acq_top,cell_area_um2,436933
+acq_top,cell_area_um2,437724
 acq_top,core_area_um2,1.01233e+06
 acq_top,die_area_um2,4.74316e+06
-acq_top,excepted_endpoints,12363
+acq_top,excepted_endpoints,12361
 acq_top,exceptions,13
-acq_top,hold_slack_ns,0.057216
+acq_top,hold_slack_ns,0.089626
 acq_top,max_delays_ns,8.5
 acq_top,period_ns,8.5747
-acq_top,power_mw,95.3657
-acq_top,setup_slack_ns,0.865991
+acq_top,power_mw,95.2816
+acq_top,setup_slack_ns,0.592716
 acq_top,synth_cells,18012
-acq_top,timed_endpoints,14160
-acq_top,wire_length_um,1.92901e+06
+acq_top,timed_endpoints,14159
+acq_top,wire_length_um,1.85649e+06
