@@ -260,3 +260,30 @@ pin-table:
 	$(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/pin_table.py $(LAYOUT_HANDOFF)/acq_top.lef --macro acq_top \
 	    > $(HANDOFF_WORK)/pin_table.rst
 	@echo "pin-table: wrote $(HANDOFF_WORK)/pin_table.rst"
+
+# ---------------------------------------------------------------------------
+# Kit DRC of the merged layout
+# ---------------------------------------------------------------------------
+
+# Sign-off checks the top with its partitions as black boxes, so the
+# top's wires over the corridor and their drops onto the north row's pins
+# are checked here against the partitions' own layout, on the hand-off
+# GDS, with the kit's deck. Density is left to the chip's fill.
+HANDOFF_DRC        ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+HANDOFF_DRC_TABLES ?= metaln vian topvia1 topmetal1
+HANDOFF_DRC_GDS    ?= $(LAYOUT_HANDOFF)/acq_top.gds
+HANDOFF_DRC_WORK   ?= $(HANDOFF_WORK)/drc
+
+.PHONY: merged-drc
+merged-drc:
+	@rm -rf $(HANDOFF_DRC_WORK)
+	@mkdir -p $(HANDOFF_DRC_WORK)
+	@test -s $(HANDOFF_DRC_GDS) || { echo "merged-drc: FAIL, $(HANDOFF_DRC_GDS) is missing"; exit 1; }
+	@cd $(HANDOFF_DRC_WORK) && $(HANDOFF_PYTHON) $(HANDOFF_DRC) --path=$(HANDOFF_DRC_GDS) --topcell=acq_top \
+	    $(foreach table,$(HANDOFF_DRC_TABLES),--table=$(table)) --no_feol --no_density --run_dir=$(HANDOFF_DRC_WORK) \
+	    > $(HANDOFF_DRC_WORK)/drc.log 2>&1; status=$$?; \
+	grep -h "Violated rules" $(HANDOFF_DRC_WORK)/*.log | head -3; \
+	if [ $$status -ne 0 ] || ! grep -q "No DRC violations" $(HANDOFF_DRC_WORK)/drc.log; then \
+	    echo "merged-drc: FAIL, see $(HANDOFF_DRC_WORK)"; exit 1; \
+	fi; \
+	echo "merged-drc: PASS, tables $(HANDOFF_DRC_TABLES) of the kit's deck on $(HANDOFF_DRC_GDS)"
