@@ -191,7 +191,7 @@ The findings are listed in the following table.
      - ``make check-floorplan-top`` and ``make check-floorplan-subband``
        on the two-row floorplan: ratio 1.91, band 347.76 um, utilization
        49.4% at the top and 51.8% in the partition at the floorplan
-       (52.4% and 54.9% placed)
+       (52.3% and 54.9% placed, runs top_route_17 and subband_route_4)
    * - FR-6
      - TopMetal1 needs 1.64 um width and 1.64 um space, not the 2.28 um
        track grid that the plan counted. With two straps per pitch a
@@ -202,11 +202,11 @@ The findings are listed in the following table.
        are spread under the free tracks of a corridor of ten pitches,
        sized for at most 75% use, so that each wire drops straight onto
        its pin (specification 7.2 and 7.3).
-     - global route of the top, run top_place_3 (1,570 tracks over on
-       TopMetal1 with a 0.15 derate, 498 on Metal2 and 159 on Metal4 up
-       the column channels) and run top_place_4 (4 tracks after both
-       fixes); ``make check-floorplan-top``: 186 and 187 free tracks over
-       P0 and P1 for 128 wires each, 69% and 68% use
+     - global route of the top, runs top_place_6 (1,570 tracks over on
+       TopMetal1 with a 0.15 derate), top_place_7 (498 on Metal2 and 159
+       on Metal4 up the column channels) and top_place_8 (4 tracks after
+       both fixes); ``make check-floorplan-top``: 186 and 187 free tracks
+       over P0 and P1 for 128 wires each, 69% and 68% use
    * - FR-7
      - The kit's TopMetal1 density rule and the platform's fill would put
        tiles in the gaps between the partition's straps, in the
@@ -218,8 +218,10 @@ The findings are listed in the following table.
        with their spacing, and is written from the final layout. The
        TopMetal1 density of the merged layout is left to the chip's fill
        (integration notes, section 1).
-     - sign-off drc of acq_top on the merged layout, not finished when
-       this was written; the integration notes list the unfilled corridor
+     - ``make merged-drc``: the kit's Metal2 to TopMetal1 rules on the
+       merged hand-off layout, partitions included, with no violation
+       (sign-off's drc of acq_top takes the partitions as black boxes);
+       the integration notes give the corridor's TopMetal1 density
    * - FR-8
      - The top's corridor wires (up to 130, switching every cycle) couple
        to the south row's wires below, which neither level's extraction
@@ -227,14 +229,19 @@ The findings are listed in the following table.
        cover the coupling.
      - medium
      - No partition signal uses Metal5 under the corridor. The added
-       capacitance on the partition's nets under it is bounded and
-       covered in the partition's timing as a stated margin. Flat timing
-       is not claimed to cover it.
-     - ``make corridor-coupling``: partition timing with the coupling
-       bound on the south row's nets under the corridor: up to 219.8 fF
-       on one net at the slow corner, setup +0.839 ns without it and
-       -1.791 ns with it (func mode), so the bound is not covered and the
-       item is open
+       capacitance on the partition's nets under it is bounded and timed
+       in the partition, and the partition is also extracted with the
+       top's wires over it. Flat timing is not claimed to cover it. The
+       item is open, because the bound is not covered.
+     - ``make corridor-coupling``: the bound (every track, nothing
+       shielding, Miller factor 2) adds up to 219.8 fF to one net and
+       takes the setup from +0.839 ns to -1.791 ns, -2.273 ns with the
+       capture clock's rise, and hold to -0.165 ns, so it fails;
+       ``make corridor-extraction``: the kit's extraction rules with the
+       top's wires copied over P0 and P1 add at most 2.1 fF (Miller
+       factor 2) and leave setup at +0.833 ns, but those rules hold no
+       capacitance between TopMetal1 and the partition's wires, so the
+       figure is a lower estimate and does not cover the item
    * - FR-9
      - The fallback with corridors along the die's west and east edges
        still led every north-row wire along the 15 um row channel, about
@@ -245,5 +252,6 @@ The findings are listed in the following table.
        release 1.0's row (2.32) stands as the best figure, with the
        three arrangements and their causes in the pending list.
      - run records of the two-row layout (subband_place_6 to
-       subband_place_8, top_route_11, top_place_3 and top_place_4), and
-       the outline's row of the pending list if it misses
+       subband_place_8, subband_route_4, top_place_5 to top_place_8,
+       top_route_11 to top_route_17), and both levels' sign-off of the
+       two-row layout in the release build

@@ -23,46 +23,78 @@ timed on the router's own estimates, the routed stage on the flow's
 extraction, and the sign-off row on sign-off's own extraction at each
 corner.
 
-=====================  ==========  ======  =====  ======  ==========  ===  ==========
-Run                    Stage       WNS     TNS    Hold    Overflow    DRC  Area (um2)
-=====================  ==========  ======  =====  ======  ==========  ===  ==========
-subband_place_1        placement   +0.802  0      -0.646  579 / 279   ..   231,216
-subband_place_2        placement   +0.659  0      -0.619  681 / 307   ..   230,855
-subband_place_3        placement   +1.054  0      -0.609  477 / 214   ..   240,723
-subband_place_4        placement   +0.911  0      -0.617  57 / 57     ..   239,464
-top_place_preview_1    placement   +0.204  0      -0.383  ..          ..   ..
-top_place_preview_2    placement   +0.604  0      -0.132  539 / 436   ..   ..
-top_place_1            placement   +0.279  0      -0.093  468 / 375   ..   ..
-top_place_2            placement   +0.418  0      -0.147  404 / 311   ..   ..
-top_place_3            placement   +0.550  0      +0.002  776 / 609   ..   ..
-subband_route_1        global      +0.044  0      +0.100  345 / 193   ..   ..
-subband_route_2        clock tree  +0.794  0      +0.100  ..          ..   253,245
-subband_route_2        global      +0.601  0      +0.100  1 / 1       ..   254,107
-subband_route_2        routed      +0.82   0      +0.08   ..          0    254,139
-subband_route_2        sign-off    +0.571  0      +0.071  ..          0    254,140
-top_place_4            placement   -1.950  -13.7  -0.063  ..          ..   ..
-top_route_1            global      -0.081  -0.1   +0.100  10742/4612  ..   ..
-top_route_2            global      ..      ..     ..      2889/1556   ..   ..
-top_route_3            global      +0.390  0      +0.102  6 / 6       ..   ..
-top_route_4            routed      +0.327  0      +0.023  1 / 1       0    435,325
-top_route_5            global      -0.106  -6.0   +0.100  770 / 511   ..   ..
-top_route_6            global      +0.403  0      +0.100  51 / 43     ..   ..
-top_route_7            global      +0.468  0      +0.100  89 / 85     ..   ..
-top_route_8            placement   +0.106  0      -0.091  ..          ..   412,379
-top_route_8            global      +0.568  0      +0.100  100 / 84    ..   430,827
-top_route_8            routed      +0.550  0      +0.086  ..          0    430,833
-top_route_8            sign-off    +0.189  0      +0.060  ..          0    430,833
-top_route_9            routed      +0.45   0      ..      130 / 116   0    435,177
-top_route_9            sign-off    +0.044  0      +0.063  ..          0    435,177
-subband_place_5        placement   +0.99   0      ..      2514/1031   ..   ..
-subband_place_5        placement   +0.99   0      ..      43 / ..     ..   242,832
-subband_route_3        global      +0.068  0      +0.100  91 / 68     ..   258,231
-subband_route_3        ECO         +0.501  0      +0.065  ..          0    258,252
-subband_route_3        sign-off    +0.502  0      +0.064  ..          0    258,250
-top_route_10           global      ..      ..     ..      13 / 13     ..   ..
-top_route_10           ECO         +0.220  0      +0.094  ..          0    ..
-top_route_10           sign-off    +0.606  0      +0.061  ..          0    444,900
-=====================  ==========  ======  =====  ======  ==========  ===  ==========
+=====================  ==========  ======  ======  ======  ==========  ===  ==========
+Run                    Stage       WNS     TNS     Hold    Overflow    DRC  Area (um2)
+=====================  ==========  ======  ======  ======  ==========  ===  ==========
+subband_place_1        placement   +0.802  0       -0.646  579 / 279   ..   231,216
+subband_place_2        placement   +0.659  0       -0.619  681 / 307   ..   230,855
+subband_place_3        placement   +1.054  0       -0.609  477 / 214   ..   240,723
+subband_place_4        placement   +0.911  0       -0.617  57 / 57     ..   239,464
+top_place_preview_1    placement   +0.204  0       -0.383  ..          ..   ..
+top_place_preview_2    placement   +0.604  0       -0.132  539 / 436   ..   ..
+top_place_1            placement   +0.279  0       -0.093  468 / 375   ..   ..
+top_place_2            placement   +0.418  0       -0.147  404 / 311   ..   ..
+top_place_3            placement   +0.550  0       +0.002  776 / 609   ..   ..
+subband_route_1        global      +0.044  0       +0.100  345 / 193   ..   ..
+subband_route_2        clock tree  +0.794  0       +0.100  ..          ..   253,245
+subband_route_2        global      +0.601  0       +0.100  1 / 1       ..   254,107
+subband_route_2        routed      +0.82   0       +0.08   ..          0    254,139
+subband_route_2        sign-off    +0.571  0       +0.071  ..          0    254,140
+top_place_4            placement   -1.950  -13.7   -0.063  ..          ..   ..
+top_route_1            global      -0.081  -0.1    +0.100  10742/4612  ..   ..
+top_route_2            global      ..      ..      ..      2889/1556   ..   ..
+top_route_3            global      +0.390  0       +0.102  6 / 6       ..   ..
+top_route_4            routed      +0.327  0       +0.023  1 / 1       0    435,325
+top_route_5            global      -0.106  -6.0    +0.100  770 / 511   ..   ..
+top_route_6            global      +0.403  0       +0.100  51 / 43     ..   ..
+top_route_7            global      +0.468  0       +0.100  89 / 85     ..   ..
+top_route_8            placement   +0.106  0       -0.091  ..          ..   412,379
+top_route_8            global      +0.568  0       +0.100  100 / 84    ..   430,827
+top_route_8            routed      +0.550  0       +0.086  ..          0    430,833
+top_route_8            sign-off    +0.189  0       +0.060  ..          0    430,833
+top_route_9            routed      +0.45   0       ..      130 / 116   0    435,177
+top_route_9            sign-off    +0.044  0       +0.063  ..          0    435,177
+subband_place_5        placement   +0.99   0       ..      2514/1031   ..   ..
+subband_place_5        placement   +0.99   0       ..      43 / ..     ..   242,832
+subband_route_3        global      +0.068  0       +0.100  91 / 68     ..   258,231
+subband_route_3        ECO         +0.501  0       +0.065  ..          0    258,252
+subband_route_3        sign-off    +0.502  0       +0.064  ..          0    258,250
+top_route_10           global      ..      ..      ..      13 / 13     ..   ..
+top_route_10           ECO         +0.220  0       +0.094  ..          0    ..
+top_route_10           sign-off    +0.606  0       +0.061  ..          0    444,900
+subband_place_6        placement   +0.804  0       ..      1295 / 747  ..   239,998
+subband_place_7        placement   +0.306  0       ..      2385/1095   ..   240,185
+subband_place_8        placement   +0.804  0       ..      4257/1645   ..   239,998
+subband_place_8        placement   +0.804  0       ..      3 / 3       ..   239,998
+subband_route_4        ECO         +0.977  0       +0.043  ..          0    253,470
+subband_route_4        global      +0.383  0       +0.101  9 / 7       ..   252,356
+subband_route_4        ECO         +0.839  0       +0.076  ..          0    252,356
+subband_route_4        sign-off    +0.842  0       +0.084  ..          0    252,356
+top_place_5            placement   -0.001  -0.001  ..      9524 / ..   ..   414,779
+top_place_6            placement   +0.405  0       ..      2001/1896   ..   414,442
+top_place_7            placement   +0.467  0       ..      662 / 469   ..   414,456
+top_place_8            placement   +0.414  0       ..      4 / 4       ..   414,420
+top_route_11           global      ..      ..      ..      27 / 26     ..   ..
+top_route_11           ECO         +0.432  0       +0.100  ..          0    440,123
+top_route_12           global      ..      ..      ..      19 / 17     ..   ..
+top_route_12           ECO         +0.151  0       +0.089  ..          0    433,861
+top_route_12           sign-off    +0.475  0       +0.050  ..          ..   ..
+top_route_13           global      ..      ..      ..      34 / 34     ..   ..
+top_route_13           ECO         +0.633  0       +0.082  ..          0    443,218
+top_route_13           sign-off    +0.630  0       +0.035  ..          ..   ..
+top_route_14           global      ..      ..      ..      16 / 16     ..   ..
+top_route_14           ECO         +0.343  0       +0.070  ..          0    433,397
+top_route_14           sign-off    +0.505  0       +0.070  ..          ..   ..
+top_route_15           global      ..      ..      ..      12 / 10     ..   ..
+top_route_15           ECO         +0.539  0       +0.060  ..          0    436,935
+top_route_15           sign-off    +0.866  0       +0.057  ..          0    436,933
+top_route_16           global      ..      ..      ..      24 / ..     ..   ..
+top_route_16           ECO         +0.613  0       +0.068  ..          0    ..
+top_route_16           sign-off    +0.661  0       +0.068  ..          ..   ..
+top_route_17           global      ..      ..      ..      250 / ..    ..   ..
+top_route_17           ECO         +0.610  0       +0.090  ..          0    ..
+top_route_17           sign-off    +0.593  0       +0.090  ..          0    437,724
+=====================  ==========  ======  ======  ======  ==========  ===  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
 0.1.4, and the partition is 816.6 um wide. The first row of
@@ -72,10 +104,26 @@ reads it, on OpenROAD's extraction with each corner's capacitance, and
 against the flow's constraints, which at the top are stricter than
 sign-off's in function.
 
+From subband_place_6 on, the partitions stand in two rows of two. The
+partition is 1,497 um wide and the die 3,009.12 x 1,576.26 um
+(specification, section 7). The first row of subband_place_8 is a trial
+route of the same placement, whose Metal3 setting its log does not
+record. The first ECO row of subband_route_4 is its first route, before
+the diodes at the partition's inputs. The sign-off rows of top_route_12
+to top_route_14 come from runs of sign-off's slack and electrical groups
+alone, and those of top_route_16 and top_route_17 from runs of six of
+its groups (placement, antenna, parasitics, electrical, slack, routing).
+Placement slacks of these runs are the placer's last timing-driven
+figures.
+
 Each run has a record of its name in this folder. The two preview runs
 of the top share ``top_place_preview.rst``, and top_place_2 and
 top_place_3 are recorded with top_place_1 and subband_place_4, and
 top_place_4 and top_route_2 to top_route_7 with top_route_1. The global
-route of top_route_2 and top_route_5 stopped on its overflow. The preview runs used a
-top netlist synthesized in a build folder of their own, before the top's
-netlist was delivered.
+route of top_route_2 and top_route_5 stopped on its overflow. The preview
+runs used a top netlist synthesized in a build folder of their own,
+before the top's netlist was delivered. Further,
+subband_place_7 and subband_place_8 are recorded with subband_place_6,
+top_place_6 to top_place_8 with top_place_5, and top_route_13 and
+top_route_14 with top_route_12. The whole sign-off of top_route_14 is
+recorded with top_route_15, and top_route_17 with top_route_16.
