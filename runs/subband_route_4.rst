@@ -93,10 +93,10 @@ function and +27.268 ns and +0.085 ns in shift, within 3 ps of sign-off.
 5 Unchecked
 ===========
 
-No whole sign-off of the partition was run in this session after the
-figures were recorded, and the top's sign-off failed on that
-(top_route_15). The release build of the same commit range rebuilt this
-layout and signed it off (SIGNOFF PASS, 30 passed). Sign-off did not
+No whole sign-off of the partition was run after the figures were
+recorded, and the top's sign-off of top_route_15 failed on that. The
+release build rebuilt this layout and signed it off (SIGNOFF PASS, 30
+passed). Sign-off did not
 check metal density.
 
 The flow's static analysis of the final grid read a worst drop of
