@@ -14,13 +14,14 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-The outline, the corridor and the floorplan figures of sections 1, 3.1
-and 3.2 are those of the current layout, with the partitions in two rows
-of two, which has not been signed off yet. The other figures that come
-from a layout were measured on the final layouts of release 1.0, which
-stood the partitions in one row, run top_route_10 of the top and run
-subband_route_3 of the partition, which both end in SIGNOFF PASS. They
-will be replaced by those of the two-row layout once it is signed off.
+The figures of these notes come from the release build of release 1.1,
+a clean build of commit 238b654 with the partitions in two rows of two.
+Its partition is the layout of run subband_route_4, and its top was
+synthesized and laid out again with the settings of run top_route_17.
+Both levels end in SIGNOFF PASS there. Every step of ``make signoff``
+passes except the corridor coupling check of section 1.1, which fails,
+and that item stays open. ``make corridor-extraction`` and ``make
+merged-drc``, which that build did not run, were run on it afterwards.
 Each section names the run that its figures come from.
 
 1 Block
@@ -33,24 +34,21 @@ in columns at x = 0 and 1,512 um. P0 and P1 form the south row at
 y = 351.54 um, and P2 and P3 stand north of them at y = 971.46 um. The
 channels are 15.00 um between the columns and 15.12 um between the rows.
 A band 347.76 um tall along the south edge holds the top's logic and its
-four SRAMs. The use of each layer and the share of the block that the
-abstract blocks on it are given in the following table.
+four SRAMs. These positions and channels are those that the floorplan
+check reads in the release build. The use of each layer is
+given in the following table.
 
-===========  ==========================================================  =======
-Layer        Use                                                         Blocked
-===========  ==========================================================  =======
-Metal1       followpins, cell pins, partition signals                    ..
-Metal2       signals of both levels, south pins                          ..
-Metal3       signals of both levels, east and west pins                  ..
-Metal4       signals of both levels, SRAM supply pins                    ..
-Metal5       signals of both levels, straps over the SRAM pins           ..
-TopMetal1    supply straps of both levels, top signals, north row buses  ..
-TopMetal2    free for the chip, no shape of the block                    0
-===========  ==========================================================  =======
-
-The blocked share is the union of the abstract's blockage rectangles on
-the layer over the die area, read from the hand-off abstract of the
-two-row layout, once it is signed off.
+===========  ==========================================================
+Layer        Use
+===========  ==========================================================
+Metal1       followpins, cell pins, partition signals
+Metal2       signals of both levels, south pins
+Metal3       signals of both levels, east and west pins
+Metal4       signals of both levels, SRAM supply pins
+Metal5       signals of both levels, straps over the SRAM pins
+TopMetal1    supply straps of both levels, top signals, north row buses
+TopMetal2    free for the chip, no shape of the block
+===========  ==========================================================
 
 The north row's ports face the row channel, not the band. The top
 reaches them on TopMetal1 over the south row, through a corridor above
@@ -58,18 +56,23 @@ the port region of each south-row partition, from x = 0 to 756.0 um over
 P0 and from x = 1,512.0 to 2,268.0 um over P1. The north row's buses
 climb to TopMetal1 in the band, cross the south row in the corridor and
 drop onto their pins through via stacks in the row channel. core_clk
-reaches the north row the same way. The floorplan check finds 186 free
-TopMetal1 tracks over P0 and 187 over P1 for the 128 wires of each
-north-row partition, a use of 69% and 68% against a limit of 75%.
+reaches the north row the same way. The floorplan check of the release build
+finds 186 free TopMetal1 tracks over P0 and 187 over P1 for the 128 wires
+of each north-row partition, a use of 69% and 68% against a limit of 75%.
 
 The partition's abstract blocks TopMetal1 everywhere outside the corridor
 and, inside it, at the partition's straps widened by the layer's spacing
 of 1.64 um. It is written from the partition's final layout. No signal
 of the partition uses Metal5 under the corridor. No TopMetal1 fill is
 placed in the corridor, and the TopMetal1 density of the merged layout is
-left to the chip's fill, so the corridor reaches the chip unfilled. Fill
-that the chip adds among the corridor's wires adds capacitance that the
-block's extraction does not contain.
+left to the chip's fill, so the corridor reaches the chip unfilled. In
+the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
+corridor over P0 and 33.2% over P1, with the partition's straps
+and the top's wires of the release build together. The
+partition's straps take 5.8% of it and the top's wires 27.4%. The share
+was measured in KLayout over x = 0 to 756.0 um of each south-row instance
+and its full height. Fill that the chip adds among the corridor's wires
+adds capacitance that the block's extraction does not contain.
 
 1.1 Coupling under the corridor
 -------------------------------
@@ -78,10 +81,11 @@ The top's TopMetal1 wires in the corridor run over the south row's own
 wires, and the capacitance between them is in neither level's
 extraction. The partition is extracted without the top's wires above it,
 and the top without the partition's wires below. Flat timing reads the
-same two extractions, so it does not cover this coupling. The
-partition's timing covers it instead, with a bound on the added
-capacitance as a stated margin. No extraction of the merged layout was
-made.
+same two extractions, so it does not cover this coupling. Two checks
+estimate it on the partition's timing, a bound from the kit's layer stack
+and an extraction of the partition under the top's wires. The bound fails,
+and the extraction cannot see the coupling, so the coupling is not
+covered and stays open.
 
 The bound is derived from the kit's layer stack. The top's wires are
 taken at every track of the corridor (1.64 um wide and 2.0 um thick at a
@@ -104,8 +108,8 @@ Metal5 is 0.49 um thick, with 0.54 um of oxide from one to the next and
 
 The bounds for a partition wire 0.20 um wide and 0.49 um thick are given
 in the following table, at nominal capacitance and before the Miller
-factor. Metal5 carries no signal of the partition under the corridor,
-and its row serves the check alone.
+factor. Metal5 and Metal1 carry no signal wire of the partition under the
+corridor in subband_route_4, and their rows serve the check alone.
 
 ======  ====  ========  ========  ===========  ===========  ===========
 Layer   Gap   One wire  One wire  Every track  Every track  Every track
@@ -116,6 +120,7 @@ Metal5  0.85  0.2035    0.1882    0.2035       0.3603       0.1098
 Metal4  1.88  0.1395    0.1516    0.1395       0.2959       0.0902
 Metal3  2.91  0.1171    0.1357    0.1171       0.2666       0.0813
 Metal2  3.94  0.1048    0.1259    0.1048       0.2483       0.0757
+Metal1  4.97  0.0968    0.1157    0.0968       0.2286       0.0697
 ======  ====  ========  ========  ===========  ===========  ===========
 
 A partition wire narrower than the 1.64 um space between the top's wires
@@ -155,9 +160,10 @@ rise of the late capture clock. The check fails when either bound is
 below zero in any mode or corner, when no net lies under the corridor,
 or when an input is missing or cannot be read.
 
-The figures of the two-row layout's trial sign-off of the partition are
-given in the following table, with the capacitance at the corner of each
-row. The bound is not covered, so this item is open.
+The figures of the release build (subband_route_4) are given in the
+following table, with the capacitance at the corner of each row. The
+bound fails setup in func at the slow corner and hold in both modes at
+both corners.
 
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
 Mode   Corner  Nets    Largest added (fF)  Setup without (ns)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold with (ns)  Hold bound (ns)
@@ -168,45 +174,69 @@ shift  slow    11,832  219.8               +27.269             +26.379          
 shift  fast    11,832  172.7               +28.758             +28.448          +28.316           +0.085             +0.078          -0.064
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
 
+The extraction (``make corridor-extraction``) copies the top's TopMetal1
+wires from the top's final DEF over the partition's final layout, once for
+each south-row instance, and extracts the result with the kit's extraction
+rules. Each partition net's increase over the partition alone, times the
+Miller factor and scaled to the corner, is added to the sign-off
+parasitics and timed as for the bound. The partition alone extracts to the
+sign-off figure at the typical corner (123,610.7 fF, a difference of
+0.000%). The capacitance
+that the top's wires add in the release build is given in the following
+table, at nominal capacitance and before the Miller factor.
+
+==========  ========  ==============  =============  ============  =================  ================
+Instance    Top nets  TopMetal1 (um)  Coupling (fF)  Nets gaining  Added in all (fF)  Largest net (fF)
+==========  ========  ==============  =============  ============  =================  ================
+u_subband0  126       76,387.7        0.00           9,123         240.7              0.943
+u_subband1  126       76,365.5        0.00           9,270         232.6              0.932
+==========  ========  ==============  =============  ============  =================  ================
+
+With the Miller factor at the slow corner the largest net (_02342_) gains
+2.11 fF, where the bound gives it 164.71 fF. The partition's slacks barely
+move, to setup bounds of +0.833 and +0.834 ns in func at the slow corner
+and a hold bound of +0.084 ns at the fast corner for both instances. The
+kit's extraction rules hold no capacitance between TopMetal1 and the
+partition's wires below, so no partition net couples to a top net. The
+extraction is therefore a lower estimate and does not cover the coupling.
+The bound, which does cover it, fails, so the coupling stays open.
+
 2 Pins
 ======
 
 Every signal pin lies on the south, east or west edge, and the north edge
 has none. The pins of each interface are listed in the following table,
 which is generated by ``make pin-table`` (``scripts/pin_table.py``) from
-a hand-off abstract. Positions are the pin centres along the edge, from
-the block's origin. The table below was generated from the abstract of
-top_route_10, the row of release 1.0. The pin sides stay in the two-row
-layout, but the positions move with the new outline, and the table will
-be generated again from its abstract once it is signed off.
+the hand-off abstract of the release build. Positions are
+the pin centres along the edge, from the block's origin.
 
 ================  ==================  =====  ======  ========================
 Interface         Port                Side   Layer   Position (um)
 ================  ==================  =====  ======  ========================
-Clocks and reset  core_clk            south  Metal2  x = 1,626.24
-                  core_rst_n          south  Metal2  x = 1,631.52
-                  scan_clk            south  Metal2  x = 1,636.32
-L1 lane           l1_data[3:0]        west   Metal3  y = 0.42 to 1.68
-                  l1_fclk             west   Metal3  y = 2.10
-                  l1_rst_n            west   Metal3  y = 2.52
-L5 lane           l5_data[3:0]        west   Metal3  y = 2.94 to 10.50
-                  l5_fclk             west   Metal3  y = 13.02
-                  l5_rst_n            west   Metal3  y = 15.54
-Tracking          trk_l1_sample[7:0]  east   Metal3  y = 0.42 to 3.36
-                  trk_l1_valid        east   Metal3  y = 3.78
-                  trk_l5_sample[7:0]  east   Metal3  y = 4.20 to 7.14
-                  trk_l5_valid        east   Metal3  y = 7.56
-                  trk_stamp[15:0]     east   Metal3  y = 7.98 to 14.28
-Command link      cmd_data[31:0]      east   Metal3  y = 14.70 to 27.72
-                  cmd_ready           east   Metal3  y = 28.14
-                  cmd_valid           east   Metal3  y = 28.56
-Report link       rpt_data[31:0]      east   Metal3  y = 32.76 to 84.84
-                  rpt_ready           east   Metal3  y = 86.52
-                  rpt_valid           east   Metal3  y = 88.20
-Test              scan_mode           south  Metal2  x = 1,641.60
-                  scan_en             south  Metal2  x = 1,646.40
-                  scan_in[7:0]        south  Metal2  x = 1,651.68 to 1,661.76
-                  scan_out[7:0]       south  Metal2  x = 1,666.56 to 1,676.64
+Clocks and reset  core_clk            south  Metal2  x = 1,475.04
+                  core_rst_n          south  Metal2  x = 1,480.32
+                  scan_clk            south  Metal2  x = 1,485.12
+L1 lane           l1_data[3:0]        west   Metal3  y = 161.28 to 168.84
+                  l1_fclk             west   Metal3  y = 171.36
+                  l1_rst_n            west   Metal3  y = 173.88
+L5 lane           l5_data[3:0]        west   Metal3  y = 178.92 to 186.48
+                  l5_fclk             west   Metal3  y = 189.00
+                  l5_rst_n            west   Metal3  y = 191.52
+Tracking          trk_l1_sample[7:0]  east   Metal3  y = 87.78 to 99.54
+                  trk_l1_valid        east   Metal3  y = 101.22
+                  trk_l5_sample[7:0]  east   Metal3  y = 102.90 to 114.66
+                  trk_l5_valid        east   Metal3  y = 116.34
+                  trk_stamp[15:0]     east   Metal3  y = 118.02 to 143.22
+Command link      cmd_data[31:0]      east   Metal3  y = 148.26 to 200.34
+                  cmd_ready           east   Metal3  y = 202.02
+                  cmd_valid           east   Metal3  y = 203.70
+Report link       rpt_data[31:0]      east   Metal3  y = 208.74 to 260.82
+                  rpt_ready           east   Metal3  y = 262.50
+                  rpt_valid           east   Metal3  y = 264.18
+Test              scan_mode           south  Metal2  x = 1,490.40
+                  scan_en             south  Metal2  x = 1,495.20
+                  scan_in[7:0]        south  Metal2  x = 1,500.48 to 1,510.56
+                  scan_out[7:0]       south  Metal2  x = 1,515.36 to 1,525.44
 ================  ==================  =====  ======  ========================
 
 Each lane's capture flops sit at its pins, so the skew between a lane's
@@ -242,11 +272,13 @@ feed points are those listed in the sign-off configuration of each level.
 ======  ========================  ========================================================
 Rail    TopMetal2 strap at        Feed points in sign-off
 ======  ========================  ========================================================
-VDD     (k + 1/2) x 75.6 um       240 at the top, 160 in each partition (two-row
-                                  layout, trial sign-off)
-VSS     (k + 1) x 75.6 um         240 at the top, 160 in each partition (two-row
-                                  layout, trial sign-off)
+VDD     (k + 1/2) x 75.6 um       240 at the top, 160 in each partition
+VSS     (k + 1) x 75.6 um         160 at the top, 160 in each partition
 ======  ========================  ========================================================
+
+The counts are those of the release build's sign-off configuration
+(release build). Of the top's 240 VDD points, the 40
+at y = 340.2 um are each listed twice, so 200 are distinct.
 
 The top's feed points all lie in the band. The south row's origin lies at
 y = 351.54 um and the north row's at y = 971.46 um, off the top's grid,
@@ -265,13 +297,14 @@ activity of the bench's workload, are given in the following table.
 ===========  =======  ================  ================  =================
 Level        Budget   Measured          Power             Run
 ===========  =======  ================  ================  =================
-acq_subband  2.0%     0.085% (1.03 mV)  20.4 mW each      subband_route_3
-acq_top      1.0%     0.113% (1.35 mV)  100.0 mW, block   top_route_10
+acq_subband  2.0%     0.074% (0.89 mV)  19.5 mW each      release build
+acq_top      1.0%     0.191% (2.30 mV)  95.6 mW, block    release build
 ===========  =======  ================  ================  =================
 
 The measured drop is that of the worse rail, VDD in the partition and VSS
-at the top. The block's power includes the four partitions and the top's
-four SRAMs, which together take 83.0 mW of it (top_route_10).
+at the top. The block's power includes the four partitions, each counted
+with the 19.5 mW of its own run, and the top's four SRAMs, which together
+take 79.3 mW of it (release build).
 
 4 Clocks
 ========
@@ -294,19 +327,19 @@ scan_clk   40.0         every flop of both levels                     shift
 The top's tree is balanced to the clock latency of the partitions'
 timing views. The insertion and skew of core_clk over the registers of
 the top and all four partitions are given in the following table, from
-``make clock-skew`` on the sign-off parasitics of top_route_10 and
-subband_route_3, late arrivals with the 5% derate.
+``make clock-skew`` on the sign-off parasitics of the release build
+(release build), late arrivals with the 5% derate.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    11,000     2.425      2.740           0.485      0.6
-fast    11,000     1.040      1.179           0.250      0.6
+slow    11,000     1.992      2.177           0.367      0.6
+fast    11,000     0.850      0.943           0.179      0.6
 ======  =========  =========  ==============  =========  ===============
 
 The insertion limit is 5.1 ns. No SRAM clock pin arrives later than the
-flops that capture its read data, with 0.099 ns of margin at the least at
-the slow corner and 0.059 ns at the fast corner.
+flops that capture its read data, with 0.129 ns of margin at the least at
+the slow corner and 0.056 ns at the fast corner.
 
 4.2 Forwarded clocks
 --------------------
@@ -315,13 +348,13 @@ Each forwarded clock drives a short tree of its own, which reaches the
 lane's 8 capture flops at the pins and 75 other sinks (the FIFO write
 side, its reset synchronizer and the capture's valid flag). The
 insertion from the pin is given in the following table, from ``make
-lane-skew`` on top_route_10.
+lane-skew`` on the release build.
 
 =======  ===============  ===============  ==========
 Clock    Slow (ns)        Fast (ns)        Limit (ns)
 =======  ===============  ===============  ==========
-l1_fclk  0.822            0.351            1.5
-l5_fclk  0.886            0.372            1.5
+l1_fclk  0.831            0.345            1.5
+l5_fclk  0.825            0.341            1.5
 =======  ===============  ===============  ==========
 
 4.3 scan_clk in shift
@@ -330,12 +363,13 @@ l5_fclk  0.886            0.372            1.5
 In mode shift scan_clk reaches every flop through the three roots'
 muxes, so the lane flops hang on the short forwarded-clock trees while
 the rest hang on the core tree. The figures of this section are from the
-sign-off run of top_route_10. The mean arrival of scan_clk at the top's
-registers is 2.816 ns at the slow corner and 1.101 ns at the fast corner.
-The 16 lane flops see scan_clk 0.70 to 0.90 ns ahead of that mean at the
-slow corner and 0.33 to 0.38 ns ahead at the fast corner. Sign-off lists
-them as registers clocked apart for pin timing, and the lockup latches of
-section 7 carry the chains across from their trees.
+top's sign-off run in the release build. The mean arrival of
+scan_clk at the top's 4,100 registers is 2.027 ns at the slow corner and
+0.844 ns at the fast corner. The 16 lane flops see scan_clk 0.44 to
+0.50 ns ahead of that mean at the slow corner and 0.18 to 0.21 ns ahead at
+the fast corner. Sign-off lists them as registers clocked apart for pin
+timing, and the lockup latches of section 7 carry the chains across from
+their trees.
 
 5 Port timing
 =============
@@ -376,7 +410,7 @@ The hand-off SDC of each mode and corner writes the port delays as
 numbers. Each holds the budget plus the mean late arrival for a -max
 input delay, and the budget less it for a -max output delay, with the
 early arrival for -min. The mean arrivals used are given in the following
-table, measured on the hand-off netlist of top_route_10 with sign-off's
+table, measured on the hand-off netlist of the release build with sign-off's
 parasitics and the kit's cell library, over the top's 3,932 core_clk
 registers in func and its 4,100 registers in shift. They are taken with
 the 5% derates, late and early apart, so they bracket sign-off's mean
@@ -385,33 +419,34 @@ arrival of section 4.3.
 =====  ======  =========  ==========  ===========
 Mode   Corner  Clock      Late (ns)   Early (ns)
 =====  ======  =========  ==========  ===========
-func   slow    core_clk   2.3534      2.0400
-func   typ     core_clk   1.4796      1.2714
-func   fast    core_clk   0.9716      0.8288
-shift  slow    scan_clk   3.0049      2.6275
-shift  fast    scan_clk   1.1836      1.0193
+func   slow    core_clk   1.9280      1.6867
+func   typ     core_clk   1.2145      1.0565
+func   fast    core_clk   0.8086      0.6992
+shift  slow    scan_clk   2.1595      1.8934
+shift  fast    scan_clk   0.9040      0.7841
 =====  ======  =========  ==========  ===========
 
 5.3 Port slacks
 ---------------
 
-The worst port slacks of the hand-off views of top_route_10, read on the
-netlist with its parasitics, are given in the following table.
+The worst port slacks of the hand-off views of the release build
+(release build), read back on the netlist with its parasitics, are given in
+the following table.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ns)   Hold (ns)
 =====  ======  ===========  ==========
-func   slow    +0.6069      +0.3771
-func   typ     +1.9550      +0.1965
-func   fast    +2.5661      +0.1068
-shift  slow    +7.7175      +0.2331
-shift  fast    +8.9097      +0.0636
+func   slow    +1.1413      +0.4456
+func   typ     +2.2822      +0.2495
+func   fast    +2.5117      +0.1392
+shift  slow    +7.9802      +0.3636
+shift  fast    +9.0708      +0.0839
 =====  ======  ===========  ==========
 
-Every port slack is positive. The least is the hold slack of scan_in[5]
-in shift at the fast corner, and the least setup slack is at scan_in[2]
+Every port slack is positive. The least is the hold slack of scan_in[2]
+in shift at the fast corner, and the least setup slack is at scan_in[5]
 in func at the slow corner. Both levels were signed off on the kit's own
-cell library release 0.1.4, the release that the hand-off views read.
+cell library revision 0.1.4, the revision that the hand-off views read.
 
 6 Resets
 ========
@@ -445,15 +480,15 @@ scan-flush-top`` and ``make scan-flush-subband``.
 ============  ======  =====================  ===============
 Level         Chains  Length (shift cycles)  Run
 ============  ======  =====================  ===============
-acq_top       8       1,394 to 1,397         top_route_10
-acq_subband   4       441 to 442             subband_route_3
+acq_top       8       1,394 to 1,397         release build
+acq_subband   4       441 to 442             release build
 ============  ======  =====================  ===============
 
 Chain i runs from scan_in[i] to scan_out[i] through one segment of 512 or
 513 top flops and two partition chains. Chains 0 and 1 begin with the
 flops of the L1 and L5 lanes, falling-edge flops ahead of rising-edge
 ones, and pass into the core tree's flops through one lockup latch
-(``sg13g2_dllrq_1``) each, 2 in all (top_route_10). The partition chains
+(``sg13g2_dllrq_1``) each, 2 in all (release build). The partition chains
 hold no latch.
 
 The shift and function settings are given in the following table.
@@ -488,7 +523,7 @@ depends on the cycle in which the read cadence starts after a reset.
 9.1 Lane skew
 -------------
 
-``make lane-skew`` times each lane on the routed top of top_route_10 with
+``make lane-skew`` times each lane on the routed top of the release build with
 sign-off's parasitics at the slow and fast corners. For every capture flop
 it takes the data delay from the pin to the flop's D input and the
 forwarded clock's latency from the pin to the flop's clock pin, late
@@ -500,10 +535,10 @@ less clock delay.
 ======  ====  =====  ===========  ===========  =========
 Corner  Lane  Flops  Worst late   Worst early  Insertion
 ======  ====  =====  ===========  ===========  =========
-slow    L1    8      -0.653 ns    -0.599 ns    0.822 ns
-slow    L5    8      -0.719 ns    -0.647 ns    0.886 ns
-fast    L1    8      -0.283 ns    -0.255 ns    0.351 ns
-fast    L5    8      -0.305 ns    -0.269 ns    0.372 ns
+slow    L1    8      -0.617 ns    -0.545 ns    0.831 ns
+slow    L5    8      -0.654 ns    -0.579 ns    0.825 ns
+fast    L1    8      -0.262 ns    -0.226 ns    0.345 ns
+fast    L5    8      -0.271 ns    -0.237 ns    0.341 ns
 ======  ====  =====  ===========  ===========  =========
 
 The clock latency includes the driver model at the clock pin, about
@@ -514,7 +549,7 @@ project's run records.
 --------------------
 
 ``make track-latency-final`` simulates the final netlists of the top and
-the partition (top_route_10 and subband_route_3) without delays. core_clk
+the partition (release build) without delays. core_clk
 runs at 8.5747 ns and each lane clock at exactly three core periods. In
 each of 16 runs of 3,000 core cycles the lanes start at different phases,
 in steps of 1/8 of the lane period, and in the last 8 runs every lane
@@ -523,9 +558,10 @@ within 256 samples. The bench checks that every sample appears on the port
 once, in order and unchanged, that the valids come exactly 3 cycles apart,
 and that every stamp lies 6 cycles behind the port cycle of its sample,
 the latency of 4 cycles and the stamp counter's start 2 cycles after the
-reset. The ports alone cannot tell these two apart, so the same bench on
-the RTL probes the FIFO reads by name and shows the 4 cycles directly. The
-results are given in the following table.
+reset. The ports alone cannot tell these two apart. The same bench on the
+RTL (``make track-latency``) probes the FIFO reads by name and shows the
+4 cycles directly, but the release build ran the netlists alone. The
+results of the release build are given in the following table.
 
 ==========  =========  =================  ============  ===============
 Runs        Jitter     Samples per lane   Stamp check   Pin to port
@@ -544,9 +580,10 @@ from a sample's rising lane edge and was constant within each run.
 databases of both levels and the top's sign-off run, and ``make
 handoff-check`` reads each of them back in a fresh session. The folder's
 README names the commit that made it, the libraries of every corner and
-the estimates. The set described here was built from top_route_10, with
-the partition's netlist, parasitics and timing views from
-subband_route_3. The views are listed in the following table.
+the estimates. The set described here is that of the release build,
+made from the release build's top, with the partition's netlist, parasitics and
+timing views from subband_route_4. The views are listed in the following
+table.
 
 ==============================  ==================================================
 File                            Contents
@@ -575,9 +612,9 @@ parasitics and the hand-off SDC, and the timing model alone with the same
 SDC, and holds the port slacks to within 15 ps of sign-off's and 20 ps of
 each other. Sign-off times each port against the one register whose clock
 arrives nearest the mean, and the hand-off SDC against the mean itself,
-so the two differ by that register's offset. The views of top_route_10
-met both, with 12.7 ps against sign-off and 14.9 ps between netlist and
-model at the most.
+so the two differ by that register's offset. The views of the release
+build met both, with 5.7 ps against sign-off and 11.9 ps between netlist
+and model at the most.
 
 A Liberty model holds no path exception. The resets, the scan inputs in
 func and the functional inputs in shift reach their registers under a
@@ -599,11 +636,14 @@ The following figures rest on estimates or leave something out:
 * The IR figures assume the chip's TopMetal2 straps of section 3.2.
 * The tracking latency runs carry no delays and move the lane clock edges
   only, not the data.
-* Density rules were not run on top_route_10 or subband_route_3, and DRC
-  does not look inside the kit's SRAMs.
-* The coupling between the corridor's wires and the south row is a bound
-  from the layer stack (section 1.1), not an extraction of the merged
-  layout.
-* The two-row layout has not been signed off. Its DRC on the merged
-  layout had not finished when this was written, and its TopMetal1 density is not checked in the block,
-  because the corridor is left to the chip's fill.
+* Sign-off did not check density on the release build, and
+  DRC does not look inside the kit's SRAMs.
+* The coupling between the corridor's wires and the south row is not
+  covered and stays open (section 1.1). Its bound fails, and the
+  extraction under the top's wires is a lower estimate that cannot see
+  it.
+* Sign-off's DRC at the top treats the partitions as black boxes. The
+  kit's Metal2 to TopMetal1 rules were run on the merged hand-off layout
+  of the release build by ``make merged-drc`` and found no violation. The
+  TopMetal1 density is not checked in the block, because the corridor is left to
+  the chip's fill.
