@@ -94,6 +94,8 @@ top_route_16           sign-off    +0.661  0       +0.068  ..          ..   ..
 top_route_17           global      ..      ..      ..      250 / ..    ..   ..
 top_route_17           ECO         +0.610  0       +0.090  ..          0    ..
 top_route_17           sign-off    +0.593  0       +0.090  ..          0    437,724
+release_1_1_subband    sign-off    +0.842  0       +0.084  ..          0    252,356
+release_1_1_top        sign-off    +0.535  0       +0.078  ..          0    438,653
 =====================  ==========  ======  ======  ======  ==========  ===  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -126,4 +128,7 @@ before the top's netlist was delivered. Further,
 subband_place_7 and subband_place_8 are recorded with subband_place_6,
 top_place_6 to top_place_8 with top_place_5, and top_route_13 and
 top_route_14 with top_route_12. The whole sign-off of top_route_14 is
-recorded with top_route_15, and top_route_17 with top_route_16.
+recorded with top_route_15, and top_route_17 with top_route_16. The
+release rows are the release build of commit 238b654, which rebuilt the
+partition of subband_route_4 with the same figures and synthesized and
+laid out the top again (record top_route_16, section 4).

@@ -55,7 +55,7 @@ Figure                              top_route_15  top_route_16  top_route_17
 ==================================  ============  ============  ============
 Global route overflow (tracks)      12            24            250
 Router violations                   0             0             0
-ECO setup, flow constraints (ns)    +0.539        +0.613        +0.610
+ECO setup, flow constraints (ns)  +0.539        +0.613        +0.610
 ECO hold (ns)                       +0.060        +0.068        +0.090
 Sign-off groups run                 all           6 groups      6 groups
 Worst clock-tree slew, slow (ns)    0.414         under 0.300   under 0.300
@@ -79,3 +79,26 @@ difference is 0.0134 ns. The cause in the timers was not taken further.
 
 The figures of record for this layout come from the clean build of the
 release.
+
+4 Release build
+===============
+
+The trial runs of the top, top_route_11 to top_route_17, were laid out
+from a top netlist synthesized before the clock-path limit entered the
+constraints, because only the layout was rerun. The release build
+synthesized the top again from commit 238b654 (17,997 cells against
+18,012) and laid it out with the settings of top_route_17. Its figures
+differ from those of top_route_17, as given in the following table, and
+its sign-off passed with the figures that top_route_17 recorded, within
+the record's tolerance.
+
+================================  ============  =============
+Figure                            top_route_17  release build
+================================  ============  =============
+Synthesized cells                 18,012        17,997
+ECO setup, flow constraints (ns)  +0.610        +0.535
+Sign-off setup (ns)               +0.593        +0.535
+Sign-off hold (ns)                +0.090        +0.078
+Cell area (um2)                   437,724       438,653
+L5 data lead over clock (ns)      0.657         0.654
+================================  ============  =============

@@ -6,9 +6,9 @@
 Report excerpts
 ==========================
 
-The files in this folder are copies of reports written by the project's
-own checks on the routed layouts of runs subband_route_3 and top_route_10,
-with the parasitics of their sign-off runs. They are regenerated into
+The files in this folder are copies of reports written on the release
+build of release 1.1 (commit 238b654, the partition's layout that of run
+subband_route_4), with the parasitics of its sign-off runs. They are regenerated into
 build/reports/ by the make targets in the following table.
 
 ======================  ====================  ===================================================
@@ -20,6 +20,12 @@ track_latency.txt       make track-latency    tracking latency and stamps at 8 p
                         -final                lane clock, with and without jitter, on the final
                                               netlists (the second customer result)
 clock_skew.txt          make clock-skew       core_clk skew and insertion over all levels
+clock_slew.txt          make clock-slew       worst clock-tree transition of each clock, level,
+                                              mode and corner, against the 0.30 ns limit
+corridor_coupling.txt   make corridor         partition timing with the bound on the corridor
+                        -coupling             coupling (fails), first 20 lines
+corridor_extraction     make corridor         partition timing on its extraction under the top's
+.txt                    -extraction           corridor wires (a lower estimate), first 27 lines
 flat_timing.txt         make flat-timing      flat timing of the top and four partitions, first
                                               40 lines
 scan_flush_*.txt        make scan-flush-...   chain lengths and pattern results of each level
