@@ -138,7 +138,8 @@ command, the partition from synthesis through placement with its
 equivalence proofs, the early sign-off checks of both levels and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a
 clean clone of 238b654 with an empty HOME, `.ci/run` ended with 8 passed
-and 0 failed in 14 minutes, with the release build running beside it.
+and 0 failed in 14 minutes, with the release build running beside it, and
+in a clean clone of 32bd759 alone with the same result in 14 minutes.
 `make signoff` rebuilds both levels from a clean checkout to GDS,
 with the ECO stage after routing, runs the sign-off command on the
 partition and then the top, writes and reads back the hand-off views
