@@ -53,11 +53,15 @@ set stack {
 set permittivity [expr {8.854e-3 * 4.1}]
 
 # The top's wires stand at every track of the corridor, and each switches
-# against the partition's net.
+# against the partition's net (Miller factor 2). A factor of 1 takes them
+# as quiet, which no timing window can improve on.
 set top_width     1.64
 set top_thickness 2.0
 set top_pitch     3.28
-set miller        2.0
+set miller        $::env(CORRIDOR_MILLER)
+if {![string is double -strict $miller] || $miller < 1.0 || $miller > 2.0} {
+    stop "inputs: CORRIDOR_MILLER is '$miller', not a Miller factor from 1 to 2"
+}
 
 # oxide between each layer's top and the bottom of TopMetal1
 set gaps [dict create]

@@ -144,6 +144,7 @@ CORRIDOR_SDC_func    ?= constraints/acq_subband/func.sdc
 CORRIDOR_SDC_shift   ?= constraints/acq_subband/shift.sdc
 CORRIDOR_SETTINGS    ?= flow/acq_subband/config.mk
 CORRIDOR_TIMER       ?= openroad -exit -no_init -threads $(TIMING_THREADS)
+CORRIDOR_MILLER      ?= 2.0
 
 # corridor edges in the partition's coordinates (um), from its settings
 SUBBAND_CORRIDOR ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' $(CORRIDOR_SETTINGS))
@@ -155,7 +156,7 @@ corridor_environment = CORRIDOR_MODE=$(2) CORRIDOR_CORNER=$(3) \
     CORRIDOR_DEF=$(CORRIDOR_DEF) CORRIDOR_SPEF=$(CORRIDOR_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
     CORRIDOR_LEFS="$(CORRIDOR_LEFS)" CORRIDOR_LIBERTY="$(call corridor_liberty,$(3))" \
     CORRIDOR_SDC=$(CORRIDOR_SDC_$(2)) SUBBAND_CORRIDOR="$(strip $(SUBBAND_CORRIDOR))" \
-    CORRIDOR_WORK=$(TIMING_WORK) \
+    CORRIDOR_MILLER=$(CORRIDOR_MILLER) CORRIDOR_WORK=$(TIMING_WORK) \
     CORRIDOR_REPORT=$(TIMING_WORK)/$(1).sections CORRIDOR_SUMMARY=$(TIMING_WORK)/$(1).rows
 
 .PHONY: corridor-coupling
