@@ -241,7 +241,9 @@ The findings are listed in the following table.
        top's wires copied over P0 and P1 add at most 2.1 fF (Miller
        factor 2) and leave setup at +0.833 ns, but those rules hold no
        capacitance between TopMetal1 and the partition's wires, so the
-       figure is a lower estimate and does not cover the item
+       figure is a lower estimate and does not cover the item; with
+       ``CORRIDOR_MILLER=1.0`` (the top's wires quiet) the bound still
+       gives setup -0.396 ns with the clock's rise
    * - FR-9
      - The fallback with corridors along the die's west and east edges
        still led every north-row wire along the 15 um row channel, about

@@ -201,6 +201,18 @@ partition's wires below, so no partition net couples to a top net. The
 extraction is therefore a lower estimate and does not cover the coupling.
 The bound, which does cover it, fails, so the coupling stays open.
 
+The switching of the top's wires is not what makes the bound fail. With
+them taken as quiet (``make corridor-coupling CORRIDOR_MILLER=1.0``), which
+no analysis of their switching windows could improve on, the bound still
+takes the setup to -0.147 ns in func at the slow corner, and to -0.396 ns
+with the capture clock's rise, while hold is met (+0.078 ns at the slow
+corner, +0.015 ns at the fast one). The bound's capacitance per um, which
+takes no shielding by the partition's own wires between the two layers,
+is the cause. Covering the coupling therefore needs a bound that counts
+that shielding, from a field solution or an extraction whose rules hold
+TopMetal1 over the lower layers, or a layout that keeps the partition's
+critical nets out from under the corridor or shields them.
+
 2 Pins
 ======
 

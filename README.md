@@ -48,8 +48,11 @@ Open, and stated as such:
   extraction of the partition with the top's wires copied over it adds at
   most 2.1 fF and leaves +0.833 ns, but the kit's extraction rules hold no
   capacitance between TopMetal1 and the layers below, so that figure is a
-  lower estimate (integration notes, section 1.1). `make corridor-coupling`
-  fails, and `make signoff` counts it as its one failed step.
+  lower estimate (integration notes, section 1.1). Even with the top's
+  wires taken as quiet (Miller factor 1) the bound fails (setup -0.396 ns
+  with the clock's rise), so the cause is its unshielded capacitance per
+  um. `make corridor-coupling` fails, and `make signoff` counts it as its
+  one failed step.
 - The top is 1.29 times its planned cell count, and the sizing parameter
   `BFLY_CYCLES = 1` is not implemented.
 - Three partition mutants and two top mutants survive, each with its
