@@ -37,86 +37,84 @@ if {![regexp {^([0-9]+(?:\.[0-9]+)?)\s+([0-9]+(?:\.[0-9]+)?)$} $range -> corrido
 }
 
 # ---------------------------------------------------------------------------
-# Layer stack
+# Coupling per um
 # ---------------------------------------------------------------------------
 
-# Conductor thickness and the oxide from its top to the next conductor up,
-# in um, from the kit's cross-section, from Metal5 down. Every oxide above
-# Metal1 has a relative permittivity of 4.1, and capacitance is in fF.
-set stack {
-    Metal5 0.49 0.85
-    Metal4 0.49 0.54
-    Metal3 0.49 0.54
-    Metal2 0.49 0.54
-    Metal1 0.42 0.54
+# The table holds, for each layer below TopMetal1 and each wire width, the
+# capacitance per um between one long wire and a TopMetal1 plane over it,
+# with the substrate the only other conductor, from a field solution of the
+# kit's stack. It bounds the coupling to the top's wires whatever tracks
+# they take: they lie inside the plane, and every conductor that the
+# solution leaves out can only lower it. A wire narrower than the table's
+# narrowest width takes that width's figure; a wider one takes the next
+# wider width's.
+set table_file $::env(CORRIDOR_FIELD)
+if {![file exists $table_file]} {
+    stop "inputs: $table_file is missing"
 }
-set permittivity [expr {8.854e-3 * 4.1}]
+set figures [dict create]
+set gaps    [dict create]
+set ends    [dict create]
+set stream [open $table_file]
+while {[gets $stream line] >= 0} {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+        continue
+    }
+    if {[regexp {^end\s+(Metal\d)\s+([0-9.]+)\s+([0-9.]+)\s*$} $line -> layer per_um end]} {
+        dict set ends $layer $end
+        continue
+    }
+    if {![regexp {^(Metal\d)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s*$} \
+            $line -> layer width gap coarse fine figure]} {
+        stop "inputs: unreadable line '$line' in $table_file"
+    }
+    if {$figure <= 0.0 || $figure < $fine} {
+        stop "inputs: $layer $width um of $table_file has the bound $figure below its solution $fine"
+    }
+    dict lappend figures $layer [list $width $figure]
+    dict set gaps $layer $gap
+}
+close $stream
+if {[dict size $ends] == 0} {
+    stop "inputs: $table_file holds no end length"
+}
+if {[dict size $figures] == 0} {
+    stop "inputs: $table_file holds no figure"
+}
+dict for {layer entries} $figures {
+    dict set figures $layer [lsort -real -index 0 $entries]
+}
 
-# The top's wires stand at every track of the corridor, and each switches
-# against the partition's net (Miller factor 2). A factor of 1 takes them
-# as quiet, which no timing window can improve on.
-set top_width     1.64
-set top_thickness 2.0
-set top_pitch     3.28
-set miller        $::env(CORRIDOR_MILLER)
+# The top's wires switch against the partition's net (Miller factor 2). A
+# factor of 1 takes them as quiet, which no timing window can improve on.
+set miller $::env(CORRIDOR_MILLER)
 if {![string is double -strict $miller] || $miller < 1.0 || $miller > 2.0} {
     stop "inputs: CORRIDOR_MILLER is '$miller', not a Miller factor from 1 to 2"
 }
 
-# oxide between each layer's top and the bottom of TopMetal1
-set gaps [dict create]
-set height 0.0
-foreach {layer thickness oxide} $stack {
-    set height [expr {$height + $oxide}]
-    dict set gaps $layer [list $height $thickness]
-    set height [expr {$height + $thickness}]
+# A wire of finite length also couples at its ends. The table gives the
+# length of wire that each end adds, from a solution in three dimensions on
+# a coarse grid (about 0.8 um); each end here takes twice the largest of
+# them.
+set end_length [expr {2.0 * [tcl::mathfunc::max {*}[dict values $ends]]}]
+
+proc per_um {layer width} {
+    global figures table_file
+    if {![dict exists $figures $layer]} {
+        stop "layout: $table_file has no figure for $layer"
+    }
+    foreach entry [dict get $figures $layer] {
+        lassign $entry table_width figure
+        if {$table_width >= $width - 1e-6} {
+            return $figure
+        }
+    }
+    stop "layout: a $width um wire on $layer is wider than $table_file reaches"
 }
 
-# Fringe of one conductor edge onto a plane, per um of edge: half the
-# sidewall term of Sakurai and Tamaru's line-over-plane formula.
-proc fringe {thickness gap} {
-    expr {1.40 * pow($thickness / $gap, 0.222)}
-}
-
-# top wires that an extent of the given size can lie under
-proc wires_over {extent} {
-    global top_width top_pitch
-    expr {int(floor(($extent + $top_width) / $top_pitch)) + 1}
-}
-
-# Parallel run under one top wire, fF per um: the plate over the top
-# wire's full width and the fringe of both its edges.
-proc single_parallel {layer} {
-    global gaps permittivity top_width top_thickness
-    lassign [dict get $gaps $layer] gap
-    expr {$permittivity * (1.15 * $top_width / $gap + 2 * [fringe $top_thickness $gap])}
-}
-
-# Crossing under one top wire, fF: the plate over the overlap, the top
-# wire's edges over the partition wire's width and the partition wire's
-# edges over the top wire's width.
-proc single_crossing {layer width} {
-    global gaps permittivity top_width top_thickness
-    lassign [dict get $gaps $layer] gap thickness
-    expr {$permittivity * (1.15 * $top_width * $width / $gap
-                           + 2 * $width * [fringe $top_thickness $gap]
-                           + 2 * $top_width * [fringe $thickness $gap])}
-}
-
-# With a wire at every track, a partition wire narrower than the space
-# between them lies under one at most, and that wire's figure already holds
-# all of its fringe. A crossing also takes the neighbours' facing edges,
-# and the partition wire's edges over the whole pitch.
-proc parallel_bound {layer width} {
-    expr {[wires_over $width] * [single_parallel $layer]}
-}
-
-proc crossing_bound {layer width} {
-    global gaps permittivity top_width top_thickness top_pitch
-    lassign [dict get $gaps $layer] gap thickness
-    expr {$permittivity * (1.15 * $top_width * $width / $gap
-                           + 4 * $width * [fringe $top_thickness $gap]
-                           + 2 * $top_pitch * [fringe $thickness $gap])}
+proc plane_bound {layer length width} {
+    global end_length
+    expr {[per_um $layer $width] * ($length + 2 * $end_length)}
 }
 
 # ---------------------------------------------------------------------------
@@ -148,16 +146,74 @@ proc plain {name} {
     string map {\\ {}} $name
 }
 
-# Every wire segment that reaches into the corridor counts in full along
-# the top's wires, and by the top wires it can pass under across them.
+# Every wire segment that reaches into the corridor counts: one along the
+# top's wires in full, one across them by its length inside the corridor.
 # Vias are left out, since each segment already runs half its width past
 # them. The bound of a segment goes to the net's pin nearest to it, so that
 # it loads the driver and the wire much as the segment does.
 set added  [dict create]
 set kinds  [dict create]
 set layers [dict create]
-foreach {layer thickness oxide} $stack {
+foreach layer [lsort [dict keys $figures]] {
     dict set layers $layer {0.0 0 0.0}
+}
+
+# The net's coupling is at most the sum of the couplings of any pieces
+# that cover its wire, each taken alone, so each piece's ends count. The
+# wire's rectangles are therefore joined where they can be before they
+# are bounded: a rectangle inside another of its layer is dropped, and
+# rectangles of one layer, direction and track that overlap or touch
+# along their length become one.
+proc merge_rectangles {rectangles} {
+    set kept {}
+    set count [llength $rectangles]
+    for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $rectangles $i] layer x0 y0 x1 y1
+        set inside 0
+        for {set j 0} {$j < $count && !$inside} {incr j} {
+            if {$j == $i} {
+                continue
+            }
+            lassign [lindex $rectangles $j] other u0 v0 u1 v1
+            if {$other eq $layer && $u0 <= $x0 && $v0 <= $y0 && $u1 >= $x1 && $v1 >= $y1
+                && ($u0 != $x0 || $v0 != $y0 || $u1 != $x1 || $v1 != $y1 || $j < $i)} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            lappend kept [lindex $rectangles $i]
+        }
+    }
+
+    # runs along y share x0, x1; runs along x share y0, y1
+    set runs [dict create]
+    foreach rectangle $kept {
+        lassign $rectangle layer x0 y0 x1 y1
+        if {$y1 - $y0 >= $x1 - $x0} {
+            dict lappend runs [list $layer y $x0 $x1] [list $y0 $y1]
+        } else {
+            dict lappend runs [list $layer x $y0 $y1] [list $x0 $x1]
+        }
+    }
+    set merged {}
+    dict for {key spans} $runs {
+        lassign $key layer direction low high
+        set start ""
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span from to
+            if {$start ne "" && $from <= $end} {
+                set end [expr {max($end, $to)}]
+                continue
+            }
+            if {$start ne ""} {
+                lappend merged [expr {$direction eq "y" ? [list $layer $low $start $high $end] : [list $layer $start $low $end $high]}]
+            }
+            set start $from
+            set end   $to
+        }
+        lappend merged [expr {$direction eq "y" ? [list $layer $low $start $high $end] : [list $layer $start $low $end $high]}]
+    }
+    return $merged
 }
 
 proc add_rectangle {net pins layer x_low y_low x_high y_high} {
@@ -171,19 +227,22 @@ proc add_rectangle {net pins layer x_low y_low x_high y_high} {
         stop "layout: [$net getName] has wire on $layer under the corridor"
     }
 
+    # length inside the corridor, width across it
     set across [expr {($x_high - $x_low) / double($units)}]
     set along  [expr {($y_high - $y_low) / double($units)}]
-    lassign [dict get $layers $layer] length crossings total
+    lassign [dict get $layers $layer] length pieces total
     if {$along >= $across} {
-        set bound [expr {$along * [parallel_bound $layer $across]}]
-        set length [expr {$length + $along}]
+        set inside $along
+        set width  $across
     } else {
-        set wires [wires_over [expr {($high - $low) / double($units)}]]
-        set bound [expr {$wires * [crossing_bound $layer $along]}]
-        incr crossings $wires
+        set inside [expr {($high - $low) / double($units)}]
+        set width  $along
     }
+    set bound [plane_bound $layer $inside $width]
+    set length [expr {$length + $inside}]
+    incr pieces
     set bound [expr {$miller * $bound}]
-    dict set layers $layer [list $length $crossings [expr {$total + $bound}]]
+    dict set layers $layer [list $length $pieces [expr {$total + $bound}]]
 
     set x [expr {($low + $high) / 2}]
     set y [expr {($y_low + $y_high) / 2}]
@@ -255,13 +314,14 @@ foreach net [$block getNets] {
     }
 
     set share [dict create]
+    set rectangles {}
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $step]} {
             set shape [$step cget -shape]
             if {![$shape isVia]} {
-                add_rectangle $net $pins [[$shape getTechLayer] getName] \
-                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                lappend rectangles [list [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
     }
@@ -277,8 +337,8 @@ foreach net [$block getNets] {
     if {$encoded != [llength $listed]} {
         stop "layout: $name has $encoded patches, of which [llength $listed] were read from $layout"
     }
-    foreach patch $listed {
-        add_rectangle $net $pins {*}$patch
+    foreach rectangle [merge_rectangles [concat $rectangles $listed]] {
+        add_rectangle $net $pins {*}$rectangle
     }
 
     if {[dict size $share] > 0} {
@@ -646,16 +706,13 @@ if {$fresh && $extracted ne ""} {
     puts $summary [format "%-6s %-5s %-12s %6s %8s %6s  %8s %8s %8s %8s  %8s %8s %8s" "" "" "" "" "added" bound \
         without with rise bound without with bound]
 } elseif {$fresh} {
-    puts $summary "Coupling bound per layer at nominal capacitance and before the Miller factor of $miller,"
-    puts $summary "for a partition wire 0.20 um wide under top wires $top_width um wide at a $top_pitch um pitch"
+    puts $summary "Coupling bound per layer at nominal capacitance and before the Miller factor of $miller:"
+    puts $summary "a wire under a TopMetal1 plane, from the field solution of [file tail $table_file]"
     puts $summary ""
-    puts $summary [format "%-7s %7s  %14s %12s  %14s %12s %12s" "" gap "one top wire" "" "every track" "" ""]
-    puts $summary [format "%-7s %7s  %14s %12s  %14s %12s %12s" layer (um) "along (fF/um)" "across (fF)" \
-        "along (fF/um)" "across (fF)" "(fF/um)"]
-    foreach {layer thickness oxide} $stack {
-        puts $summary [format "%-7s %7.2f  %14.4f %12.4f  %14.4f %12.4f %12.4f" $layer [lindex [dict get $gaps $layer] 0] \
-            [single_parallel $layer] [single_crossing $layer 0.20] \
-            [parallel_bound $layer 0.20] [crossing_bound $layer 0.20] [expr {[crossing_bound $layer 0.20] / $top_pitch}]]
+    puts $summary [format "%-7s %9s %14s %14s" layer "gap (um)" "0.20 um wire" "each end (um)"]
+    puts $summary [format "%-7s %9s %14s %14s" "" "" "(fF/um)" ""]
+    foreach layer [lsort [dict keys $figures]] {
+        puts $summary [format "%-7s %9.2f %14.4f %14.2f" $layer [dict get $gaps $layer] [per_um $layer 0.20] $end_length]
     }
     puts $summary ""
     puts $summary "Partition timing with the bound under x = $corridor_west to $corridor_east um (ns, fF)"
@@ -689,9 +746,8 @@ foreach file [concat $::env(CORRIDOR_LEFS) $layout $::env(CORRIDOR_LIBERTY) $par
 }
 puts $report "wrote $patched"
 puts $report ""
-puts $report [format "Corridor x = %.2f to %.2f um of [$block getName] (die %.2f x %.2f um), %d top tracks at %.2f um." \
-    $corridor_west $corridor_east $die_width $die_height \
-    [expr {int(($corridor_east - $corridor_west) / $top_pitch)}] $top_pitch]
+puts $report [format "Corridor x = %.2f to %.2f um of [$block getName] (die %.2f x %.2f um), bound from %s." \
+    $corridor_west $corridor_east $die_width $die_height $table_file]
 puts $report [format "Nets under it: %d, of which %d clock nets. Capacitance at this corner is %.2f times nominal." \
     [dict size $added] $clocks $scale]
 puts $report ""
@@ -710,10 +766,10 @@ if {$extracted ne ""} {
     puts $report ""
 }
 puts $report [expr {$extracted eq "" ? "Wire under the corridor by layer:" : "Wire under the corridor by layer, with the bound that is not used here:"}]
-puts $report [format "%-7s %12s %10s %14s" layer "along (um)" crossings [expr {$extracted eq "" ? "added (fF)" : "bound (fF)"}]]
-foreach {layer thickness oxide} $stack {
-    lassign [dict get $layers $layer] length crossings total
-    puts $report [format "%-7s %12.1f %10d %14.1f" $layer $length $crossings [expr {$scale * $total}]]
+puts $report [format "%-7s %12s %10s %14s" layer "length (um)" segments [expr {$extracted eq "" ? "added (fF)" : "bound (fF)"}]]
+foreach layer [lsort [dict keys $layers]] {
+    lassign [dict get $layers $layer] length pieces total
+    puts $report [format "%-7s %12.1f %10d %14.1f" $layer $length $pieces [expr {$scale * $total}]]
 }
 puts $report ""
 puts $report "Largest added capacitance:"

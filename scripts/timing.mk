@@ -145,6 +145,7 @@ CORRIDOR_SDC_shift   ?= constraints/acq_subband/shift.sdc
 CORRIDOR_SETTINGS    ?= flow/acq_subband/config.mk
 CORRIDOR_TIMER       ?= openroad -exit -no_init -threads $(TIMING_THREADS)
 CORRIDOR_MILLER      ?= 2.0
+CORRIDOR_FIELD       ?= scripts/corridor_field.table
 
 # corridor edges in the partition's coordinates (um), from its settings
 SUBBAND_CORRIDOR ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' $(CORRIDOR_SETTINGS))
@@ -156,8 +157,17 @@ corridor_environment = CORRIDOR_MODE=$(2) CORRIDOR_CORNER=$(3) \
     CORRIDOR_DEF=$(CORRIDOR_DEF) CORRIDOR_SPEF=$(CORRIDOR_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
     CORRIDOR_LEFS="$(CORRIDOR_LEFS)" CORRIDOR_LIBERTY="$(call corridor_liberty,$(3))" \
     CORRIDOR_SDC=$(CORRIDOR_SDC_$(2)) SUBBAND_CORRIDOR="$(strip $(SUBBAND_CORRIDOR))" \
-    CORRIDOR_MILLER=$(CORRIDOR_MILLER) CORRIDOR_WORK=$(TIMING_WORK) \
+    CORRIDOR_MILLER=$(CORRIDOR_MILLER) CORRIDOR_FIELD=$(CORRIDOR_FIELD) CORRIDOR_WORK=$(TIMING_WORK) \
     CORRIDOR_REPORT=$(TIMING_WORK)/$(1).sections CORRIDOR_SUMMARY=$(TIMING_WORK)/$(1).rows
+
+# The table of coupling per um, written from a field solution of the kit's
+# layer stack; it is committed, and this target writes it again.
+CORRIDOR_ITF  ?= $$PDK_ROOT/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
+CORRIDOR_JOBS ?= 8
+
+.PHONY: corridor-field
+corridor-field:
+	python3 scripts/field_coupling.py --itf '$(CORRIDOR_ITF)' --out $(CORRIDOR_FIELD) --jobs $(CORRIDOR_JOBS)
 
 .PHONY: corridor-coupling
 corridor-coupling:
