@@ -6,7 +6,8 @@
 
 The copy is a run-time file in the build folder. Resistance tables
 (RESOVER) are copied as they are, and in every other table the coupling
-and ground columns of each distance row are multiplied by the factor.
+and ground columns of each distance row (the second and third; the fourth
+holds resistance) are multiplied by the factor.
 """
 
 import argparse
@@ -35,8 +36,8 @@ with open(args.rules) as source, open(args.output, "w") as target:
             in_table = False
         elif in_table and kind != "RESOVER" and row.match(line):
             fields = line.split()
+            fields[1] = "%g" % (float(fields[1]) * args.scale)
             fields[2] = "%g" % (float(fields[2]) * args.scale)
-            fields[3] = "%g" % (float(fields[3]) * args.scale)
             line = " ".join(fields) + "\n"
             scaled += 1
         target.write(line)
