@@ -61,8 +61,12 @@ layout_hooks_acq_top = \
     5_1_grt:top_antennas.tcl \
     6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 
+# files besides the hooks that a level's ECO stage reads
+layout_eco_inputs_acq_subband = $(LAYOUT_ROOT)/scripts/corridor_coupling.tcl $(LAYOUT_ROOT)/scripts/corridor_field.table
+
 # A stage restarts when the content of its scripts changes, the tree
-# when its options do, and the floorplan when the settings do. The ECO
+# when its options do, and the floorplan when the settings do (their
+# comments and blank lines aside). The ECO
 # margins count for the ECO stage alone, so that changing them does not
 # redo the layout.
 define layout_stale
@@ -74,9 +78,9 @@ define layout_stale
 	                  sha256sum < $(LAYOUT_ROOT)/flow/scripts/$$script; \
 	              done; \
 	              case $$stage in \
-	                  2_1_floorplan) grep -v '^export ECO_' $$settings ;; \
+	                  2_1_floorplan) grep -v -e '^export ECO_' -e '^[[:space:]]*[#]' -e '^[[:space:]]*$$' $$settings ;; \
 	                  4_1_cts)       echo '$(PNR_CTS_ARGS_$(1))' ;; \
-	                  6_1_fill)      grep '^export ECO_' $$settings ;; \
+	                  6_1_fill)      grep '^export ECO_' $$settings; cat $(layout_eco_inputs_$(1)) /dev/null ;; \
 	              esac; } | sha256sum | cut -d' ' -f1 ); \
 	    if [ -f $$results/$$stage.odb ] && [ "$$(cat $$results/$$stage.inputs 2>/dev/null)" != "$$sum" ]; then \
 	        echo "layout: inputs of $$stage changed, $(1) restarts there"; \

@@ -111,6 +111,15 @@ export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2
 # The last repair runs on the routed design in the fill stage's place.
 export POST_DENSITY_FILL_TCL  = $(FLOW_SCRIPTS)/eco.tcl
 export ECO_SETUP_MARGIN       = 0.10
+
+# The top's corridor wires over the south row couple to the partition's
+# nets below, which no extraction of the partition holds. The stage sizes
+# cells on the parasitics with the corridor coupling bound added, to a
+# setup margin that also holds the rise of the capture clock which the
+# coupling check takes off (0.22 ns on the release 1.1 layout).
+export ECO_CORRIDOR_MARGIN    = 0.35
+export ECO_CORRIDOR_SCRIPT    = $(PROJECT_ROOT)/scripts/corridor_coupling.tcl
+export ECO_CORRIDOR_FIELD     = $(PROJECT_ROOT)/scripts/corridor_field.table
 export ECO_HOLD_MARGIN        = 0.05
 export ECO_MODES              = func shift
 # The stock flow hides FILL_CELLS from the fill stage

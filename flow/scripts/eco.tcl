@@ -69,6 +69,60 @@ eco_parasitics eco_before
 set before [eco_figures]
 set cells_before [eco_cells]
 
+# ---------------------------------------------------------------------------
+# Coupling under the top's corridor
+# ---------------------------------------------------------------------------
+
+# For a partition under the top's corridor (ECO_CORRIDOR_MARGIN set), the
+# corridor coupling check is run on this extraction at the slow corner in
+# function, and writes the parasitics with its bound added to the nets
+# under the corridor. Setup is repaired on those parasitics by sizing
+# cells alone, so that every net keeps its bound, to the margin, which
+# also holds the rise of the capture clock that the check takes off. The
+# cells that changed are then placed and their nets routed again, and
+# the repair below works on the design as usual.
+set corridor_margin [expr {[info exists ::env(ECO_CORRIDOR_MARGIN)] ? $::env(ECO_CORRIDOR_MARGIN) : ""}]
+set corridor_sized 0
+if {$corridor_margin ne ""} {
+    set work $::env(OBJECTS_DIR)/corridor
+    file mkdir $work
+    file delete -force $work/acq_subband.func.slow.spef $work/coupling.sections $work/coupling.rows
+    set status [catch {exec env CORRIDOR_MODE=func CORRIDOR_CORNER=slow \
+        CORRIDOR_DEF=$::env(OBJECTS_DIR)/eco_before.def CORRIDOR_SPEF=$::env(OBJECTS_DIR)/eco_before_slow.spef \
+        CORRIDOR_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+        CORRIDOR_LIBERTY=$::env(SLOW_LIB_FILES) CORRIDOR_SDC=$::env(ECO_CONSTRAINTS)/func.sdc \
+        SUBBAND_CORRIDOR=$::env(SUBBAND_CORRIDOR) CORRIDOR_MILLER=2.0 CORRIDOR_FIELD=$::env(ECO_CORRIDOR_FIELD) \
+        CORRIDOR_WORK=$work CORRIDOR_REPORT=$work/coupling.sections CORRIDOR_SUMMARY=$work/coupling.rows \
+        $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(ECO_CORRIDOR_SCRIPT) \
+        > $work/coupling.log 2>@1} message]
+    set patched $work/[file tail $::env(DESIGN_NAME)].func.slow.spef
+    if {![file exists $patched] || ![file exists $work/coupling.rows]} {
+        error "eco: the corridor coupling check wrote no parasitics ($message), see $work/coupling.log"
+    }
+    set corridor_before [lindex [split [string trim [exec cat $work/coupling.rows]] \n] end]
+
+    remove_fillers
+    follow_edits
+    read_spef -corner slow $patched
+    set corridor_slack [sta::worst_slack -max -corner slow]
+    set sizes_before [eco_cells]
+    repair_timing -setup -setup_margin $corridor_margin -sequence size -skip_size_down
+    set corridor_repaired [sta::worst_slack -max -corner slow]
+    dict for {name master} [eco_cells] {
+        incr corridor_sized [expr {![dict exists $sizes_before $name] || [dict get $sizes_before $name] ne $master}]
+    }
+    set corridor_route [follow_edits -detailed -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+                                                                 -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]]
+    global_route -end_incremental
+    filler_placement $::env(ECO_FILL_CELLS)
+    global_connect
+    check_placement
+
+    # back to the extraction without the bound
+    eco_parasitics eco_corridor
+    set before [eco_figures]
+}
+
 set needed [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin ||
                   [dict get $before slew] + [dict get $before cap] + [dict get $before fanout] + [dict get $before antenna] > 0}]
 if {$needed} {
@@ -101,6 +155,11 @@ dict for {name master} $cells_before {
 
 set record [open $::env(REPORTS_DIR)/6_eco.txt w]
 puts $record [format "ECO stage of %s, margins setup %.3f ns, hold %.3f ns" $::env(DESIGN_NAME) $setup_margin $hold_margin]
+if {$corridor_margin ne ""} {
+    puts $record [format "corridor bound, func at slow: setup %.3f ns, sized to %.3f ns (margin %.3f ns) in %d cells; check before: %s" \
+        $corridor_slack $corridor_repaired $corridor_margin $corridor_sized [regsub -all {\s+} $corridor_before " "]]
+    puts $record "corridor edits routed: $corridor_route"
+}
 puts $record [format "%-8s %10s %10s" figure before after]
 foreach key {setup tns hold slew cap fanout antenna} {
     puts $record [format "%-8s %10s %10s" $key [dict get $before $key] [dict get $after $key]]
