@@ -96,6 +96,11 @@ top_route_17           ECO         +0.610  0       +0.090  ..          0    ..
 top_route_17           sign-off    +0.593  0       +0.090  ..          0    437,724
 release_1_1_subband    sign-off    +0.842  0       +0.084  ..          0    252,356
 release_1_1_top        sign-off    +0.535  0       +0.078  ..          0    438,653
+subband_route_5        ECO         +0.839  0       +0.076  ..          0    252,492
+subband_route_5        sign-off    +0.842  0       +0.084  ..          0    252,492
+top_route_18           global      ..      ..      ..      261 / ..    ..   ..
+top_route_18           ECO         +0.612  0       +0.097  ..          0    ..
+top_route_18           sign-off    +0.705  0       +0.097  ..          ..   438,457
 =====================  ==========  ======  ======  ======  ==========  ===  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -129,6 +134,10 @@ subband_place_7 and subband_place_8 are recorded with subband_place_6,
 top_place_6 to top_place_8 with top_place_5, and top_route_13 and
 top_route_14 with top_route_12. The whole sign-off of top_route_14 is
 recorded with top_route_15, and top_route_17 with top_route_16. The
-release rows are the release build of commit 238b654, which rebuilt the
+release_1_1 rows are the release build of commit 238b654, which rebuilt the
 partition of subband_route_4 with the same figures and synthesized and
-laid out the top again (record top_route_16, section 4).
+laid out the top again (record top_route_16, section 4). The ECO row of
+subband_route_5 is the stage's figure after it has sized cells against
+the corridor coupling bound, on the extraction without the bound. The
+sign-off row of top_route_18 comes from a run of five groups (size,
+placement, power, slack, routing).
