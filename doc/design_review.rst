@@ -229,21 +229,17 @@ The findings are listed in the following table.
        cover the coupling.
      - medium
      - No partition signal uses Metal5 under the corridor. The added
-       capacitance on the partition's nets under it is bounded and timed
-       in the partition, and the partition is also extracted with the
-       top's wires over it. Flat timing is not claimed to cover it. The
-       item is open, because the bound is not covered.
-     - ``make corridor-coupling``: the bound (every track, nothing
-       shielding, Miller factor 2) adds up to 219.8 fF to one net and
-       takes the setup from +0.839 ns to -1.791 ns, -2.273 ns with the
-       capture clock's rise, and hold to -0.165 ns, so it fails;
-       ``make corridor-extraction``: the kit's extraction rules with the
-       top's wires copied over P0 and P1 add at most 2.1 fF (Miller
-       factor 2) and leave setup at +0.833 ns, but those rules hold no
-       capacitance between TopMetal1 and the partition's wires, so the
-       figure is a lower estimate and does not cover the item; with
-       ``CORRIDOR_MILLER=1.0`` (the top's wires quiet) the bound still
-       gives setup -0.396 ns with the clock's rise
+       capacitance on the partition's nets under it is bounded from a
+       field solution of the kit's stack (a wire under a TopMetal1 plane,
+       nothing else shielding, Miller factor 2) and timed in the
+       partition, whose ECO stage sizes cells against that bound. Flat
+       timing is not claimed to cover it.
+     - ``make corridor-coupling`` in the release build (integration
+       notes, section 1.1): the bound adds up to 110.7 fF to one net at the slow corner and leaves setup +0.136 ns in func at the slow corner with the capture clock's rise, hold +0.022 ns at the fast corner, in both modes at both corners. On release 1.1's layout
+       the same bound failed setup by 0.255 ns, and the earlier formula
+       bound by 2.273 ns; ``make corridor-extraction`` (the kit's
+       extraction rules with the top's wires copied over P0 and P1) is
+       a lower estimate and covers nothing
    * - FR-9
      - The fallback with corridors along the die's west and east edges
        still led every north-row wire along the 15 um row channel, about

@@ -81,72 +81,71 @@ The top's TopMetal1 wires in the corridor run over the south row's own
 wires, and the capacitance between them is in neither level's
 extraction. The partition is extracted without the top's wires above it,
 and the top without the partition's wires below. Flat timing reads the
-same two extractions, so it does not cover this coupling. Two checks
-estimate it on the partition's timing, a bound from the kit's layer stack
-and an extraction of the partition under the top's wires. The bound fails,
-and the extraction cannot see the coupling, so the coupling is not
-covered and stays open.
+same two extractions, so it does not cover this coupling. The partition's
+timing covers it instead, with a bound on the added capacitance from a
+field solution of the kit's layer stack: the partition's ECO stage sizes
+cells against that bound, and the check ``make corridor-coupling`` times
+the routed partition with it in both modes at both corners.
 
-The bound is derived from the kit's layer stack. The top's wires are
-taken at every track of the corridor (1.64 um wide and 2.0 um thick at a
-3.28 um pitch), all switching against the partition's net, which doubles
-the capacitance (Miller factor 2). The oxide has a relative permittivity
-of 4.1, and the layers between the two wires are taken to shield
-nothing. A partition wire along the top's wires takes, per um, the plate
-over the full width of the top wire above it and the fringe of both of
-that wire's edges. A partition wire across them takes, at each top wire
-that it passes under, the plate over the overlap, the fringe of the edges
-of that wire and of its two neighbours over the partition wire's width,
-and the fringe of the partition wire's own edges over the whole pitch.
-The fringe of one edge is half the sidewall term of Sakurai and Tamaru's
-formula for a line over a plane, 1.40 (t/h)^0.222 times the permittivity
-per um of edge, with t the thickness of the edge and h the gap. The gap
-is the oxide between the top of the partition's layer and the bottom of
-TopMetal1, from the kit's cross-section, in which each of Metal2 to
-Metal5 is 0.49 um thick, with 0.54 um of oxide from one to the next and
-0.85 um from Metal5 to TopMetal1.
+The bound rests on three properties of the electrostatic field, which
+follow from the maximum principle. The coupling between two conductors
+can only rise when one of them grows, so the top's wires, whatever tracks
+they take over the corridor, couple to a partition wire at most as a
+TopMetal1 plane over the whole corridor does. It can only fall when
+another conductor is added, so the partition's other wires, the cells and
+the straps, which all lie between or beside the two, are left out. And a
+net couples at most as the sum of any pieces that cover its wire, each
+taken alone. The bound of a net is therefore the sum, over the pieces of
+its wire under the corridor, of the coupling of one piece alone under a
+TopMetal1 plane, with the substrate as the only other conductor.
 
-The bounds for a partition wire 0.20 um wide and 0.49 um thick are given
-in the following table, at nominal capacitance and before the Miller
-factor. Metal5 and Metal1 carry no signal wire of the partition under the
-corridor in subband_route_4, and their rows serve the check alone.
+``scripts/field_coupling.py`` finds that coupling per um by solving
+Laplace's equation on the cross-section of one long wire under the plane,
+with the heights and permittivities of the kit's interconnect stack (its
+ITF file), for each layer from Metal1 to Metal5 and for widths from 0.16
+to 2.00 um. Each case is solved on a 0.02 um and a 0.01 um grid, and the
+table takes the finer figure plus their difference. A wire of finite
+length also couples at its ends: the same stack solved in three
+dimensions on a 0.05 um grid gives 0.71 to 0.79 um of wire for each end
+of a 0.20 um wire on Metal2 to Metal4, and each end takes twice the
+largest, 1.58 um. The table is ``scripts/corridor_field.table`` (``make
+corridor-field`` writes it again). Its figures for a 0.20 um wire are
+given in the following table, at nominal capacitance and before the
+Miller factor. Metal5 and Metal1 carry no signal wire of the partition
+under the corridor, and their rows serve the check alone.
 
-======  ====  ========  ========  ===========  ===========  ===========
-Layer   Gap   One wire  One wire  Every track  Every track  Every track
-        (um)  along     across    along        across       across
-              (fF/um)   (fF)      (fF/um)      (fF a wire)  (fF/um)
-======  ====  ========  ========  ===========  ===========  ===========
-Metal5  0.85  0.2035    0.1882    0.2035       0.3603       0.1098
-Metal4  1.88  0.1395    0.1516    0.1395       0.2959       0.0902
-Metal3  2.91  0.1171    0.1357    0.1171       0.2666       0.0813
-Metal2  3.94  0.1048    0.1259    0.1048       0.2483       0.0757
-Metal1  4.97  0.0968    0.1157    0.0968       0.2286       0.0697
-======  ====  ========  ========  ===========  ===========  ===========
+======  ==================  ==================
+Layer   Gap to TopMetal1    0.20 um wire
+        (um)                (fF/um)
+======  ==================  ==================
+Metal5  0.85                0.0826
+Metal4  1.88                0.0547
+Metal3  2.91                0.0394
+Metal2  3.94                0.0286
+Metal1  4.93                0.0188
+======  ==================  ==================
 
-A partition wire narrower than the 1.64 um space between the top's wires
-lies under one of them at most, and that wire's figure already holds all
-of its fringe, so the bound along is the same for one wire and for every
-track. With the Miller factor, a Metal4 wire under the corridor takes
-0.279 fF/um, and a Metal3 or Metal2 wire 0.533 or 0.497 fF at each top
-wire that it crosses (0.163 and 0.151 fF/um). For one top wire along, the
-bound is 2.2 to 2.5 times what the kit's extraction rules give an
-isolated TopMetal1 wire over a whole plane of the same layer (0.0824,
-0.0577, 0.0505 and 0.0465 fF/um over Metal5 to Metal2).
+The top's wires are taken to switch against the partition's net, which
+doubles the capacitance (Miller factor 2). The earlier bound of release
+1.1, from a line-over-plane formula with the whole fringe of each top
+wire's edges falling on the partition wire, gave 0.1395 fF/um on Metal4,
+2.6 times the field solution.
 
-The check (``make corridor-coupling``) reads the partition's final DEF
-and its sign-off parasitics at each corner. Every signal and clock net
-with wire between the corridor's edges (SUBBAND_CORRIDOR of the
-partition's layout settings) takes the bound of each of its segments
-there, in full along the top's wires and by the top wires that it can
-pass under across them, as the segment itself runs. Patches for minimum
-area are counted, and vias are left out because each segment already
-runs half its width past them. The bound is scaled as the extraction
-scales its corner (1.12 times nominal at the slow corner, 0.88 at the
-fast one) and added in a copy of the parasitics, as capacitance to
-ground at the net's pin nearest to each segment. A load set on the net
-is not used, because the timer then drops the net's parasitics. The wire
-capacitance of the net with the largest bound is measured before and
-after, and the check fails unless it has risen by exactly that bound.
+The check reads the partition's final DEF and its sign-off parasitics at
+each corner. The rectangles of every signal and clock net that reach
+between the corridor's edges (SUBBAND_CORRIDOR of the partition's layout
+settings) are joined where they lie on one track of one layer and touch,
+and a rectangle inside another is dropped. Each remaining piece takes the
+table's figure for its layer and width times its length inside the
+corridor plus the two ends. Patches for minimum area count as pieces,
+and vias are left out because each segment already runs half its width
+past them. The bound is scaled as the extraction scales its corner (1.12
+times nominal at the slow corner, 0.88 at the fast one) and added in a
+copy of the parasitics, as capacitance to ground at the net's pin nearest
+to each piece. A load set on the net is not used, because the timer then
+drops the net's parasitics. The wire capacitance of the net with the
+largest bound is measured before and after, and the check fails unless it
+has risen by exactly that bound.
 
 A clock net under the corridor can see the top's wires switch against
 the launching edge and with the capturing edge a cycle later, so each
@@ -158,60 +157,66 @@ factor 0), which leaves the data path and the launch clock as extracted.
 The hold bound is therefore the hold slack without the bound, less the
 rise of the late capture clock. The check fails when either bound is
 below zero in any mode or corner, when no net lies under the corridor,
+when the table has no figure for a layer or width that the layout holds,
 or when an input is missing or cannot be read.
 
-The figures of the release build (subband_route_4) are given in the
-following table, with the capacitance at the corner of each row. The
-bound fails setup in func at the slow corner and hold in both modes at
-both corners.
+On release 1.1's partition (subband_route_4, release build of 238b654)
+this bound still failed setup in func at the slow corner, by 0.255 ns
+with the capture clock's rise (``make corridor-coupling`` at commit
+9b56eb3 on that build's sign-off run), on paths of the butterfly's and
+the product's twiddle generators and multipliers. The
+partition's ECO stage therefore runs the check on its own extraction,
+reads the parasitics with the bound added at the slow corner, and sizes
+cells on them to a setup margin of 0.35 ns, which holds the capture
+clock's rise (0.22 ns). Sizing alone keeps every net and so its bound.
+The sized cells are then placed and their nets routed again, and the
+stage goes on as before.
+
+The figures of the release build of release 1.2 are given in the
+following table, with the capacitance at the corner of each row. Both
+bounds are met in both modes at both corners; the least margins are the
+setup bound in func at the slow corner and the hold bound at the fast
+corner.
 
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
 Mode   Corner  Nets    Largest added (fF)  Setup without (ns)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold with (ns)  Hold bound (ns)
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
-func   slow    11,832  219.8               +0.839              -1.791           -2.273            +0.297             +0.264          -0.165
-func   fast    11,832  172.7               +3.033              +2.723           +2.591            +0.084             +0.078          -0.064
-shift  slow    11,832  219.8               +27.269             +26.379          +25.998           +0.297             +0.264          -0.165
-shift  fast    11,832  172.7               +28.758             +28.448          +28.316           +0.085             +0.078          -0.064
+func   slow    11,832  110.7               +0.839              +0.358           +0.136            +0.297             +0.318          +0.096
+func   fast    11,832  87.0                +3.033              +2.895           +2.836            +0.084             +0.095          +0.022
+shift  slow    11,832  110.7               +27.269             +26.891          +26.710           +0.297             +0.318          +0.096
+shift  fast    11,832  87.0                +28.758             +28.621          +28.562           +0.085             +0.095          +0.022
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
+
+The wire under the corridor and the bound it takes at the slow corner,
+with the Miller factor, are given by layer in the following table (release
+build).
+
+======  ===========  ======  ==========
+Layer   Length (um)  Pieces  Bound (fF)
+======  ===========  ======  ==========
+Metal4  114,258.8    5,567   16,158.1
+Metal3  264,213.6    26,753  30,765.5
+Metal2  158,826.9    54,100  21,172.1
+======  ===========  ======  ==========
+
+The bound still rests on three assumptions: the Miller factor of 2 for
+every top wire, the ends taken at twice a coarse three-dimensional
+solution, and the kit's typical stack, whose capacitance is scaled to the
+corners as the extraction scales its own.
 
 The extraction (``make corridor-extraction``) copies the top's TopMetal1
 wires from the top's final DEF over the partition's final layout, once for
 each south-row instance, and extracts the result with the kit's extraction
 rules. Each partition net's increase over the partition alone, times the
 Miller factor and scaled to the corner, is added to the sign-off
-parasitics and timed as for the bound. The partition alone extracts to the
-sign-off figure at the typical corner (123,610.7 fF, a difference of
-0.000%). The capacitance
-that the top's wires add in the release build is given in the following
-table, at nominal capacitance and before the Miller factor.
-
-==========  ========  ==============  =============  ============  =================  ================
-Instance    Top nets  TopMetal1 (um)  Coupling (fF)  Nets gaining  Added in all (fF)  Largest net (fF)
-==========  ========  ==============  =============  ============  =================  ================
-u_subband0  126       76,387.7        0.00           9,123         240.7              0.943
-u_subband1  126       76,365.5        0.00           9,270         232.6              0.932
-==========  ========  ==============  =============  ============  =================  ================
-
-With the Miller factor at the slow corner the largest net (_02342_) gains
-2.11 fF, where the bound gives it 164.71 fF. The partition's slacks barely
-move, to setup bounds of +0.833 and +0.834 ns in func at the slow corner
-and a hold bound of +0.084 ns at the fast corner for both instances. The
-kit's extraction rules hold no capacitance between TopMetal1 and the
-partition's wires below, so no partition net couples to a top net. The
-extraction is therefore a lower estimate and does not cover the coupling.
-The bound, which does cover it, fails, so the coupling stays open.
-
-The switching of the top's wires is not what makes the bound fail. With
-them taken as quiet (``make corridor-coupling CORRIDOR_MILLER=1.0``), which
-no analysis of their switching windows could improve on, the bound still
-takes the setup to -0.147 ns in func at the slow corner, and to -0.396 ns
-with the capture clock's rise, while hold is met (+0.078 ns at the slow
-corner, +0.015 ns at the fast one). The bound's capacitance per um, which
-takes no shielding by the partition's own wires between the two layers,
-is the cause. Covering the coupling therefore needs a bound that counts
-that shielding, from a field solution or an extraction whose rules hold
-TopMetal1 over the lower layers, or a layout that keeps the partition's
-critical nets out from under the corridor or shields them.
+parasitics and timed as for the bound. On release 1.1's layout the top's
+wires added at most 0.943 fF to one net (nominal, before the Miller
+factor) and 240.7 fF over 9,123 nets under u_subband0. Those rules give
+the partition's wires no coupling to the top's nets at all, only a small
+rise of their capacitance to ground, far below the field solution's
+figures (a 100 um Metal4 wire under the plane takes 5.5 fF). The
+extraction is therefore a lower estimate, is not run by ``make
+signoff``, and covers nothing; the bound covers the coupling.
 
 2 Pins
 ======
@@ -650,10 +655,11 @@ The following figures rest on estimates or leave something out:
   only, not the data.
 * Sign-off did not check density on the release build, and
   DRC does not look inside the kit's SRAMs.
-* The coupling between the corridor's wires and the south row is not
-  covered and stays open (section 1.1). Its bound fails, and the
-  extraction under the top's wires is a lower estimate that cannot see
-  it.
+* The coupling between the corridor's wires and the south row is covered
+  by a bound (section 1.1) that takes no shielding by the partition's own
+  wires and a Miller factor of 2. Its ends come from a coarse solution in
+  three dimensions, taken twice. The extraction under the top's wires is
+  a lower estimate and covers nothing.
 * Sign-off's DRC at the top treats the partitions as black boxes. The
   kit's Metal2 to TopMetal1 rules were run on the merged hand-off layout
   of the release build by ``make merged-drc`` and found no violation. The

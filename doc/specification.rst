@@ -334,6 +334,10 @@ row FR-8). An obstruction therefore keeps every signal of the partition
 off Metal5 under the corridor, and the router's final layout has no Metal5
 signal wire west of x = 756.48 um. The Metal5 straps over the SRAM supply
 pins stay.
+The coupling that remains is bounded from a field solution of the kit's
+stack and covered in the partition's timing: the partition's ECO stage
+sizes cells against the bound, and the corridor coupling check times the
+routed partition with it (integration notes, section 1.1).
 
 Metal3 then carries every horizontal net under the corridor. The first
 placement overflowed global routing by 1,295 tracks, 1,206 of them on
