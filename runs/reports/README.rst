@@ -7,8 +7,10 @@ Report excerpts
 ==========================
 
 The files in this folder are copies of reports written on the release
-build of release 1.1 (commit 238b654, the partition's layout that of run
-subband_route_4), with the parasitics of its sign-off runs. They are regenerated into
+build of release 1.2 (commit 04b3832, the partition's layout that of run
+subband_route_5 and the top's that of run top_route_18), with the
+parasitics of its sign-off runs. ``corridor_extraction.txt`` alone comes
+from the release build of release 1.1 (commit 238b654). They are regenerated into
 build/reports/ by the make targets in the following table.
 
 ======================  ====================  ===================================================
@@ -23,7 +25,7 @@ clock_skew.txt          make clock-skew       core_clk skew and insertion over a
 clock_slew.txt          make clock-slew       worst clock-tree transition of each clock, level,
                                               mode and corner, against the 0.30 ns limit
 corridor_coupling.txt   make corridor         partition timing with the bound on the corridor
-                        -coupling             coupling (fails), first 20 lines
+                        -coupling             coupling, first 19 lines
 corridor_extraction     make corridor         partition timing on its extraction under the top's
 .txt                    -extraction           corridor wires (a lower estimate), first 27 lines
 flat_timing.txt         make flat-timing      flat timing of the top and four partitions, first
