@@ -14,15 +14,16 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-The figures of these notes come from the release build of release 1.1,
-a clean build of commit 238b654 with the partitions in two rows of two.
-Its partition is the layout of run subband_route_4, and its top was
-synthesized and laid out again with the settings of run top_route_17.
-Both levels end in SIGNOFF PASS there. Every step of ``make signoff``
-passes except the corridor coupling check of section 1.1, which fails,
-and that item stays open. ``make corridor-extraction`` and ``make
-merged-drc``, which that build did not run, were run on it afterwards.
-Each section names the run that its figures come from.
+The figures of these notes come from the release build of release 1.2,
+a clean build of commit 04b3832 with the partitions in two rows of two.
+Its partition is the layout of run subband_route_5, and its top that of
+run top_route_18. Every step of ``make signoff`` passes there (19 of
+19), and both levels end in SIGNOFF PASS, in ``make signoff`` and in the
+release runs made on that build. ``make corridor-extraction`` was not
+run on it, so the extraction's figures in section 1.1 come from the
+release build of release 1.1 (commit 238b654), as does the corridor's
+TopMetal1 density in section 1. Each section names the run that its
+figures come from.
 
 1 Block
 =======
@@ -66,13 +67,18 @@ of 1.64 um. It is written from the partition's final layout. No signal
 of the partition uses Metal5 under the corridor. No TopMetal1 fill is
 placed in the corridor, and the TopMetal1 density of the merged layout is
 left to the chip's fill, so the corridor reaches the chip unfilled. In
-the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
-corridor over P0 and 33.2% over P1, with the partition's straps
-and the top's wires of the release build together. The
+the hand-off GDS of the release build of release 1.1 (commit 238b654),
+TopMetal1 covers 33.2% of the corridor over P0 and 33.2% over P1, with
+the partition's straps and that build's top wires together. The
 partition's straps take 5.8% of it and the top's wires 27.4%. The share
 was measured in KLayout over x = 0 to 756.0 um of each south-row instance
-and its full height. Fill that the chip adds among the corridor's wires
-adds capacitance that the block's extraction does not contain.
+and its full height, and was not measured again on release 1.2. The top
+of release 1.2 was routed again and does not reproduce that wiring, since
+its TopMetal1 wires over the corridor lie on other tracks. They belong
+to 126 nets, as in release 1.1, with 76,240.9 um of wire over P0 and
+76,208.1 um over P1 in its final DEF, against 76,309.8 um and
+76,290.1 um in release 1.1. Fill that the chip adds among the corridor's
+wires adds capacitance that the block's extraction does not contain.
 
 1.1 Coupling under the corridor
 -------------------------------
@@ -315,7 +321,7 @@ activity of the bench's workload, are given in the following table.
 Level        Budget   Measured          Power             Run
 ===========  =======  ================  ================  =================
 acq_subband  2.0%     0.074% (0.89 mV)  19.5 mW each      release build
-acq_top      1.0%     0.191% (2.30 mV)  95.6 mW, block    release build
+acq_top      1.0%     0.128% (1.54 mV)  95.6 mW, block    release build
 ===========  =======  ================  ================  =================
 
 The measured drop is that of the worse rail, VDD in the partition and VSS
@@ -350,13 +356,13 @@ the top and all four partitions are given in the following table, from
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    11,000     1.992      2.177           0.367      0.6
-fast    11,000     0.850      0.943           0.179      0.6
+slow    11,000     2.041      2.242           0.372      0.6
+fast    11,000     0.875      0.975           0.183      0.6
 ======  =========  =========  ==============  =========  ===============
 
 The insertion limit is 5.1 ns. No SRAM clock pin arrives later than the
-flops that capture its read data, with 0.129 ns of margin at the least at
-the slow corner and 0.056 ns at the fast corner.
+flops that capture its read data, with 0.048 ns of margin at the least at
+the slow corner and 0.021 ns at the fast corner.
 
 4.2 Forwarded clocks
 --------------------
@@ -370,8 +376,8 @@ lane-skew`` on the release build.
 =======  ===============  ===============  ==========
 Clock    Slow (ns)        Fast (ns)        Limit (ns)
 =======  ===============  ===============  ==========
-l1_fclk  0.831            0.345            1.5
-l5_fclk  0.825            0.341            1.5
+l1_fclk  0.815            0.340            1.5
+l5_fclk  0.849            0.347            1.5
 =======  ===============  ===============  ==========
 
 4.3 scan_clk in shift
@@ -381,9 +387,9 @@ In mode shift scan_clk reaches every flop through the three roots'
 muxes, so the lane flops hang on the short forwarded-clock trees while
 the rest hang on the core tree. The figures of this section are from the
 top's sign-off run in the release build. The mean arrival of
-scan_clk at the top's 4,100 registers is 2.027 ns at the slow corner and
-0.844 ns at the fast corner. The 16 lane flops see scan_clk 0.44 to
-0.50 ns ahead of that mean at the slow corner and 0.18 to 0.21 ns ahead at
+scan_clk at the top's 4,100 registers is 2.064 ns at the slow corner and
+0.861 ns at the fast corner. The 16 lane flops see scan_clk 0.47 to
+0.52 ns ahead of that mean at the slow corner and 0.21 to 0.23 ns ahead at
 the fast corner. Sign-off lists them as registers clocked apart for pin
 timing, and the lockup latches of section 7 carry the chains across from
 their trees.
@@ -436,11 +442,11 @@ arrival of section 4.3.
 =====  ======  =========  ==========  ===========
 Mode   Corner  Clock      Late (ns)   Early (ns)
 =====  ======  =========  ==========  ===========
-func   slow    core_clk   1.9280      1.6867
-func   typ     core_clk   1.2145      1.0565
-func   fast    core_clk   0.8086      0.6992
-shift  slow    scan_clk   2.1595      1.8934
-shift  fast    scan_clk   0.9040      0.7841
+func   slow    core_clk   1.9575      1.7104
+func   typ     core_clk   1.2325      1.0717
+func   fast    core_clk   0.8238      0.7124
+shift  slow    scan_clk   2.2002      1.9274
+shift  fast    scan_clk   0.9217      0.7996
 =====  ======  =========  ==========  ===========
 
 5.3 Port slacks
@@ -453,15 +459,15 @@ the following table.
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ns)   Hold (ns)
 =====  ======  ===========  ==========
-func   slow    +1.1413      +0.4456
-func   typ     +2.2822      +0.2495
-func   fast    +2.5117      +0.1392
-shift  slow    +7.9802      +0.3636
-shift  fast    +9.0708      +0.0839
+func   slow    +1.0968      +0.4871
+func   typ     +2.2816      +0.2747
+func   fast    +2.5407      +0.1519
+shift  slow    +7.8873      +0.3445
+shift  fast    +9.0261      +0.0963
 =====  ======  ===========  ==========
 
 Every port slack is positive. The least is the hold slack of scan_in[2]
-in shift at the fast corner, and the least setup slack is at scan_in[5]
+in shift at the fast corner, and the least setup slack is at scan_in[7]
 in func at the slow corner. Both levels were signed off on the kit's own
 cell library revision 0.1.4, the revision that the hand-off views read.
 
@@ -552,10 +558,10 @@ less clock delay.
 ======  ====  =====  ===========  ===========  =========
 Corner  Lane  Flops  Worst late   Worst early  Insertion
 ======  ====  =====  ===========  ===========  =========
-slow    L1    8      -0.617 ns    -0.545 ns    0.831 ns
-slow    L5    8      -0.654 ns    -0.579 ns    0.825 ns
-fast    L1    8      -0.262 ns    -0.226 ns    0.345 ns
-fast    L5    8      -0.271 ns    -0.237 ns    0.341 ns
+slow    L1    8      -0.685 ns    -0.599 ns    0.815 ns
+slow    L5    8      -0.709 ns    -0.623 ns    0.849 ns
+fast    L1    8      -0.285 ns    -0.245 ns    0.340 ns
+fast    L5    8      -0.287 ns    -0.249 ns    0.347 ns
 ======  ====  =====  ===========  ===========  =========
 
 The clock latency includes the driver model at the clock pin, about
@@ -599,7 +605,7 @@ handoff-check`` reads each of them back in a fresh session. The folder's
 README names the commit that made it, the libraries of every corner and
 the estimates. The set described here is that of the release build,
 made from the release build's top, with the partition's netlist, parasitics and
-timing views from subband_route_4. The views are listed in the following
+timing views from subband_route_5. The views are listed in the following
 table.
 
 ==============================  ==================================================
@@ -630,7 +636,7 @@ SDC, and holds the port slacks to within 15 ps of sign-off's and 20 ps of
 each other. Sign-off times each port against the one register whose clock
 arrives nearest the mean, and the hand-off SDC against the mean itself,
 so the two differ by that register's offset. The views of the release
-build met both, with 5.7 ps against sign-off and 11.9 ps between netlist
+build met both, with 8.8 ps against sign-off and 18.3 ps between netlist
 and model at the most.
 
 A Liberty model holds no path exception. The resets, the scan inputs in
@@ -662,6 +668,6 @@ The following figures rest on estimates or leave something out:
   a lower estimate and covers nothing.
 * Sign-off's DRC at the top treats the partitions as black boxes. The
   kit's Metal2 to TopMetal1 rules were run on the merged hand-off layout
-  of the release build by ``make merged-drc`` and found no violation. The
-  TopMetal1 density is not checked in the block, because the corridor is left to
-  the chip's fill.
+  of the release build by ``make merged-drc``, a step of ``make
+  signoff``, and found no violation. The TopMetal1 density is not checked
+  in the block, because the corridor is left to the chip's fill.

@@ -101,6 +101,8 @@ subband_route_5        sign-off    +0.842  0       +0.084  ..          0    252,
 top_route_18           global      ..      ..      ..      261 / ..    ..   ..
 top_route_18           ECO         +0.612  0       +0.097  ..          0    ..
 top_route_18           sign-off    +0.705  0       +0.097  ..          ..   438,457
+release_1_2_subband    sign-off    +0.842  0       +0.084  ..          0    252,492
+release_1_2_top        sign-off    +0.705  0       +0.097  ..          0    438,457
 =====================  ==========  ======  ======  ======  ==========  ===  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -140,4 +142,6 @@ laid out the top again (record top_route_16, section 4). The ECO row of
 subband_route_5 is the stage's figure after it has sized cells against
 the corridor coupling bound, on the extraction without the bound. The
 sign-off row of top_route_18 comes from a run of five groups (size,
-placement, power, slack, routing).
+placement, power, slack, routing). The release_1_2 rows are the release
+build of commit 04b3832, which rebuilt the layouts of subband_route_5 and
+top_route_18 with the same figures.

@@ -14,45 +14,35 @@ reports the four strongest peaks. The block holds 16 SRAMs.
 
 ![Routed acq_top: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The picture is the routed top of the release 1.1 build, drawn by `make
+The picture is the routed top of the release 1.2 build, drawn by `make
 pictures LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
 (`doc/images/acq_subband_routed.png`).
 
 ## Status
 
-Release 1.1 is commit db30c57. It stands the four partitions in two rows
-of two, 1,497.00 x 604.80 um each, with the band along the south edge, and
-reaches the north row over the south row through a TopMetal1 corridor above
-each south partition's ports (specification, section 7). The outline is
-3,009.12 x 1,576.26 um, 1.91 times as wide as tall.
+Release 1.2 is commit 442a3da. It keeps release 1.1's layout, with the
+four partitions in two rows of two, 1,497.00 x 604.80 um each, the band
+along the south edge and a TopMetal1 corridor over each south partition's
+ports that reaches the north row (specification, section 7). The outline
+is 3,009.12 x 1,576.26 um, 1.91 times as wide as tall.
+
+Release 1.2 closes the item that release 1.1 (commit db30c57) left open,
+the coupling between the top's corridor wires and the south row's nets
+below them. Its bound now comes from a field solution of the kit's layer
+stack (a wire under a TopMetal1 plane, with nothing else shielding and a
+Miller factor of 2), and the partition's ECO stage sizes 40 cells against
+it. The corridor coupling check passes in both modes at both corners
+(integration notes, section 1.1).
 
 The release was built once from a fresh clone with an empty build folder
-by `make signoff` at commit 238b654, and the sign-off command was then run
-with `--release` at each level on that build, at db30c57. The two commits
-differ in the run records, the review rows and the new `merged-drc`
-target, which was run on the same build at db30c57. Every figure below
-comes from that build, which is called the release build.
-
-Closed in this release: the outline at about 2 : 1, both levels in
-SIGNOFF PASS on the two-row floorplan, the clock-path transition limit of
-0.30 ns in every mode (specification, section 9.1), the held-report window
-of the testbench, the hand-off set remade and read back, and the kit's
-Metal2 to TopMetal1 rules on the merged layout.
+by `make signoff` at commit 04b3832, and the sign-off command was then run
+with `--release` at each level on that build, at 442a3da. The two commits
+differ in the run records, the documents and the pending list, which is
+empty. Every figure below comes from that build, which is called the
+release build.
 
 Open, and stated as such:
 
-- The coupling between the top's corridor wires and the south row's nets
-  below is not covered. The bound on it (every track, nothing shielding,
-  Miller factor 2) takes the partition's setup from +0.839 ns to -1.791 ns,
-  -2.273 ns with the capture clock's rise, and its hold to -0.165 ns. An
-  extraction of the partition with the top's wires copied over it adds at
-  most 2.1 fF and leaves +0.833 ns, but the kit's extraction rules hold no
-  capacitance between TopMetal1 and the layers below, so that figure is a
-  lower estimate (integration notes, section 1.1). Even with the top's
-  wires taken as quiet (Miller factor 1) the bound fails (setup -0.396 ns
-  with the clock's rise), so the cause is its unshielded capacitance per
-  um. `make corridor-coupling` fails, and `make signoff` counts it as its
-  one failed step.
 - The top is 1.29 times its planned cell count, and the sizing parameter
   `BFLY_CYCLES = 1` is not implemented.
 - Three partition mutants and two top mutants survive, each with its
@@ -61,9 +51,19 @@ Open, and stated as such:
   metal fill. LVS takes the SRAMs as black boxes, and the hand-off views
   that rest on SRAM abstracts or a typical-only model are marked as
   estimates in the hand-off folder.
-- Sign-off's clock group reports a core_clk skew of 0.628 ns at the top,
-  while `make clock-skew` measures 0.367 ns over the registers' arrivals
+- `make corridor-extraction`, whose lower estimate of the coupling covers
+  nothing, was run on the release 1.1 build and not on the release 1.2
+  build.
+- Sign-off's clock group reports a core_clk skew of 0.661 ns at the top,
+  while `make clock-skew` measures 0.372 ns over the registers' arrivals
   against the 0.6 ns target. The group passes.
+- The corridor coupling bound takes its wire ends from a coarse solution
+  in three dimensions, taken twice, and assumes a Miller factor of 2 for
+  every top wire.
+- Two margins are thin in the release build. The hand-off timing model
+  differs from the netlist by up to 18.3 ps against the read-back's 20 ps
+  tolerance, and the earliest SRAM clock pin leads the flops that capture
+  its read data by 0.021 ns at the fast corner.
 
 ## Targets and results
 
@@ -75,28 +75,33 @@ in `runs/reports/`.
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +0.842 ns partition, +0.535 ns top | sign-off | met |
-| Hold, every corner | >= 0, 50 ps | +0.084 ns partition, +0.078 ns top | sign-off | met |
-| Mode shift (25 MHz), setup and hold | >= 0 | +7.984 / +0.078 ns top | sign-off | met |
-| Flat timing over both levels, both modes and corners | >= 0 | setup +0.535 ns, hold +0.084 ns | make flat-timing | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +0.842 ns partition, +0.705 ns top | sign-off | met |
+| Hold, every corner | >= 0, 50 ps | +0.084 ns partition, +0.097 ns top | sign-off | met |
+| Mode shift (25 MHz), setup and hold | >= 0 | +7.893 / +0.098 ns top | sign-off | met |
+| Flat timing over both levels, both modes and corners | >= 0 | setup +0.704 ns, hold +0.084 ns | make flat-timing | met |
 | Hypothesis interval (hyp_cycles) | <= 22,000 cycles | 18,724 | bench, workload run | met |
-| core_clk skew over all levels | <= 0.6 ns | 0.367 ns (slow), 0.179 ns (fast) | make clock-skew | met |
-| core_clk insertion over all levels | <= 5.1 ns | 2.177 ns (slow) | make clock-skew | met |
-| Clock-path transition | <= 0.30 ns | 0.249 ns top, 0.177 ns partition (slow) | make clock-slew | met |
-| Lane data to clock at the capture flops | within 0.8 ns | at most 0.654 ns (slow), 0.271 ns (fast) | make lane-skew | met |
-| Forwarded-clock insertion | at most 1.5 ns | 0.831 ns at most (slow) | make lane-skew | met |
+| core_clk skew over all levels | <= 0.6 ns | 0.372 ns (slow), 0.183 ns (fast) | make clock-skew | met |
+| core_clk insertion over all levels | <= 5.1 ns | 2.242 ns (slow) | make clock-skew | met |
+| Clock-path transition | <= 0.30 ns | 0.247 ns top, 0.177 ns partition (slow) | make clock-slew | met |
+| Lane data to clock at the capture flops | within 0.8 ns | at most 0.709 ns (slow), 0.287 ns (fast) | make lane-skew | met |
+| Forwarded-clock insertion | at most 1.5 ns | 0.849 ns at most (slow) | make lane-skew | met |
 | Tracking latency from FIFO read | exactly 4 cycles | 4, with correct stamps, at 16 lane-clock phase pairs with and without jitter, final netlists | make track-latency-final | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.074% and 0.191% | sign-off | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.074% and 0.128% | sign-off | met |
 | Start utilization | 52% partition, 50% top | 51.8% and 49.4% at the floorplan | make check-floorplan-subband, -top | met |
 | Channels between instances | <= 40 um | 15.00 um between columns, 15.12 um between rows, 20.16 um within SRAM pairs | make check-floorplan-top | met |
 | Outline | about 2 : 1 | 3,009.12 x 1,576.26 um, 1.91 : 1 | make check-floorplan-top | met |
 | Corridor use | <= 75% | 69% over P0, 68% over P1 | make check-floorplan-top | met |
-| Coupling under the corridor | covered in the partition's timing | bound not covered (setup -2.273 ns) | make corridor-coupling | open |
+| Coupling under the corridor | covered in the partition's timing | setup bound +0.136 ns, hold bound +0.022 ns | make corridor-coupling | met |
 | Die area goal | <= 4,880,000 um2 top, 935,000 um2 partition | 4,743,155 and 905,386 um2 | sign-off goals | met |
-| Cells | about 15,000 and 14,000 | 13,812 and 17,997 | sign-off record | see below |
+| Cells | about 15,000 and 14,000 | 13,812 and 18,050 | sign-off record | see below |
 | Routing layers | Metal5 partition, TopMetal1 top | as required | sign-off | met |
 | Scan shift through every chain | all chains | 4 chains of 441 to 442, 8 of 1,394 to 1,397 flops | make scan-flush-subband, -top | met |
 | No unknown control output after reset | four-state | none, final netlists | make xcheck-final | met |
+
+The lane data leads its clock by up to 0.709 ns at the slow corner, which
+leaves 0.091 ns against the 0.8 ns window (0.146 ns in release 1.1). The
+top's lanes were placed again when the top was synthesized against the
+partition's new views.
 
 The two-row outline comes from the partition's width. A partition and its
 15 um channel span twenty 75.6 um strap pitches (1,512 um), and its
@@ -117,18 +122,18 @@ verdict lines are in `runs/reports/`.
 
 | Level | Run | Verdict |
 |---|---|---|
-| acq_subband | make signoff, release build of 238b654 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | make signoff, release build of 238b654 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
-| acq_subband | signoff run --release, db30c57 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | signoff run --release, db30c57 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband | make signoff, release build of 04b3832 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top | make signoff, release build of 04b3832 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband | signoff run --release, 442a3da | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top | signoff run --release, 442a3da | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
 
-`make signoff` ended with 17 steps passed and 1 failed
-(`corridor-coupling`, above). Its passed steps are both sign-off runs, the
-hand-off views with their read-back and the broken-view test, and the
-project's own checks: floorplan (both levels), four-state reset check,
-tracking latency (16 of 16), scan flush (both levels), flat timing, clock
-skew, lane skew, clock slew and the scan-enable proof. `make merged-drc`,
-run on the same build, passed.
+`make signoff` ended with 19 steps passed and none failed, in 48 minutes.
+Its steps are the feed points, both sign-off runs, the hand-off views
+with their read-back and the broken-view test, the kit's Metal2 to
+TopMetal1 rules on the merged hand-off layout, and the project's own
+checks: floorplan (both levels), four-state reset check, tracking latency
+(16 of 16), scan flush (both levels), flat timing, clock skew, lane skew,
+clock slew, the scan-enable proof and the corridor coupling bound.
 
 ## Using the repository
 
@@ -140,9 +145,8 @@ It runs the testbench with coverage and the mutants through the sign-off
 command, the partition from synthesis through placement with its
 equivalence proofs, the early sign-off checks of both levels and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a
-clean clone of 238b654 with an empty HOME, `.ci/run` ended with 8 passed
-and 0 failed in 14 minutes, with the release build running beside it, and
-in a clean clone of 32bd759 alone with the same result in 14 minutes.
+clean clone of 442a3da with an empty HOME, `.ci/run` ended with 8 passed
+and 0 failed in 17 minutes, with both release runs beside it.
 `make signoff` rebuilds both levels from a clean checkout to GDS,
 with the ECO stage after routing, runs the sign-off command on the
 partition and then the top, writes and reads back the hand-off views
@@ -169,3 +173,13 @@ Release 1.0 is commit 89a285c, which stays buildable. It stood the four
 partitions, 816.6 um wide, in one row, with an outline of 3,311.52 x
 1,425.06 um (2.32 : 1), and was signed off at both levels from a clean
 build (layouts of runs subband_route_3 and top_route_10).
+
+## Release 1.1
+
+Release 1.1 is commit db30c57, built by `make signoff` from a clean clone
+of 238b654 and signed off at both levels with `--release`. It has the
+floorplan of release 1.2 but not the ECO stage's sizing against the
+corridor bound. Its corridor coupling check failed on the earlier bound
+(setup -2.273 ns with the capture clock's rise), and the bound of release
+1.2 also fails on its partition (setup -0.255 ns), so that item stayed
+open there.
