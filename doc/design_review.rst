@@ -234,12 +234,16 @@ The findings are listed in the following table.
        nothing else shielding, Miller factor 2) and timed in the
        partition, whose ECO stage sizes cells against that bound. Flat
        timing is not claimed to cover it.
-     - ``make corridor-coupling`` in the release build (integration
-       notes, section 1.1): the bound adds up to 110.7 fF to one net at the slow corner and leaves setup +0.136 ns in func at the slow corner with the capture clock's rise, hold +0.022 ns at the fast corner, in both modes at both corners. On release 1.1's layout
-       the same bound failed setup by 0.255 ns, and the earlier formula
-       bound by 2.273 ns; ``make corridor-extraction`` (the kit's
-       extraction rules with the top's wires copied over P0 and P1) is
-       a lower estimate and covers nothing
+     - ``make corridor-coupling`` in the release build of release 1.2
+       (integration notes, section 1.1): the bound adds up to 110.7 fF
+       to one net at the slow corner and leaves setup +0.136 ns in func
+       at the slow corner with the capture clock's rise and hold
+       +0.022 ns at the fast corner, met in both modes at both corners.
+       On release 1.1's layout the same bound failed setup by 0.255 ns,
+       and the earlier formula bound by 2.273 ns. ``make
+       corridor-extraction`` (the kit's extraction rules with the top's
+       wires copied over P0 and P1) is a lower estimate and covers
+       nothing
    * - FR-9
      - The fallback with corridors along the die's west and east edges
        still led every north-row wire along the 15 um row channel, about
@@ -250,6 +254,7 @@ The findings are listed in the following table.
        release 1.0's row (2.32) stands as the best figure, with the
        three arrangements and their causes in the pending list.
      - run records of the two-row layout (subband_place_6 to
-       subband_place_8, subband_route_4, top_place_5 to top_place_8,
-       top_route_11 to top_route_17), and both levels' sign-off of the
-       two-row layout in the release build
+       subband_place_8, subband_route_4, subband_route_5, top_place_5
+       to top_place_8, top_route_11 to top_route_18), and both levels'
+       sign-off of the two-row layout in the release builds of releases
+       1.1 and 1.2
