@@ -102,18 +102,16 @@ if {$corridor_margin ne ""} {
     set corridor_before [lindex [split [string trim [exec cat $work/coupling.rows]] \n] end]
 
     remove_fillers
-    follow_edits
+    eco_edits_begin
     read_spef -corner slow $patched
     set corridor_slack [sta::worst_slack -max -corner slow]
     set sizes_before [eco_cells]
-    repair_timing -setup -setup_margin $corridor_margin -sequence size -skip_size_down
+    eco_size_cells $corridor_margin
     set corridor_repaired [sta::worst_slack -max -corner slow]
     dict for {name master} [eco_cells] {
         incr corridor_sized [expr {![dict exists $sizes_before $name] || [dict get $sizes_before $name] ne $master}]
     }
-    set corridor_route [follow_edits -detailed -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-                                                                 -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0]]
-    global_route -end_incremental
+    set corridor_route [eco_edits_finish]
     filler_placement $::env(ECO_FILL_CELLS)
     global_connect
     check_placement
