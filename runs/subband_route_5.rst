@@ -29,16 +29,16 @@ The ECO repair was first given extraction rules with the bound per um
 added to every Metal2 to Metal4 wire (1.20e-4, 1.04e-4 and 1.27e-4 pF/um,
 with the ends spread over the mean piece), since the router's repair can
 take rules but no capacitance by region. Over the whole partition that
-read a setup of -1.639 ns, and the repair made one round for the limits
-and stopped::
+read a setup of -1.639 ns (TNS -93.9 ns), and the repair made one round
+for the limits and stopped short of its setup target (the router's lines
+are in ``tools/logs/route_acq_subband.txt``). It added 33 cells and sized
+49, and setup on the flow's extraction stayed at +0.839 ns.
 
-    [INFO RCX-0910] Routed: setup slack -1.639, total -93.923, hold slack 0.072, pins at or over limits 42.
-    [INFO RCX-0970] The rounds end short of the target (setup), since setup is too far from its target for new wires to pay.
-
-The approach was dropped: it charges the wires outside the corridor too.
-The same run showed that the stage's slow-corner rules had scaled a
-column that the extraction does not read in place of the coupling column
-(commit e4507a9).
+The approach was dropped, because it charges the wires outside the
+corridor too. While the rules were written, the stage's slow-corner rules
+were found to scale a column that the extraction does not read in place
+of the coupling column. Two extractions of the partition, each with one
+column doubled, showed it (commit e4507a9).
 
 3 Sizing on the bound
 =====================
