@@ -98,10 +98,14 @@ follow from the maximum principle. The coupling between two conductors
 can only rise when one of them grows, so the top's wires, whatever tracks
 they take over the corridor, couple to a partition wire at most as a
 TopMetal1 plane over the whole corridor does. It can only fall when
-another conductor is added, so the partition's other wires, the cells and
-the straps, which all lie between or beside the two, are left out. And a
-net couples at most as the sum of any pieces that cover its wire, each
-taken alone. The bound of a net is therefore the sum, over the pieces of
+another conductor at a fixed potential is added, so the partition's
+other wires, the cells and the straps, which all lie between or beside
+the two, are left out. And a net couples at most as the sum of any
+pieces that cover its wire, each taken alone. Floating metal can raise
+the coupling and is outside this argument, with one exception. Fill that
+the chip places on TopMetal1 in the corridor lies inside the plane and
+is covered, while floating fill on the lower layers over the partition
+is not. The block contains no fill. The bound of a net is therefore the sum, over the pieces of
 its wire under the corridor, of the coupling of one piece alone under a
 TopMetal1 plane, with the substrate as the only other conductor.
 
