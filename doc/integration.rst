@@ -15,7 +15,7 @@ interface document, the budgets behind the constraints in the
 specification, section 9.
 
 The figures of these notes come from the release build of release 1.2,
-a clean build of commit 04b3832 with the partitions in two rows of two.
+a clean build of commit 713e6d2 with the partitions in two rows of two.
 Its partition is the layout of run subband_route_5, and its top that of
 run top_route_18. Every step of ``make signoff`` passes there (19 of
 19), and both levels end in SIGNOFF PASS, in ``make signoff`` and in the

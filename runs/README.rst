@@ -143,5 +143,5 @@ subband_route_5 is the stage's figure after it has sized cells against
 the corridor coupling bound, on the extraction without the bound. The
 sign-off row of top_route_18 comes from a run of five groups (size,
 placement, power, slack, routing). The release_1_2 rows are the release
-build of commit 04b3832, which rebuilt the layouts of subband_route_5 and
+build of commit 713e6d2, which rebuilt the layouts of subband_route_5 and
 top_route_18 with the same figures.

@@ -7,7 +7,7 @@ Report excerpts
 ==========================
 
 The files in this folder are copies of reports written on the release
-build of release 1.2 (commit 04b3832, the partition's layout that of run
+build of release 1.2 (commit 713e6d2, the partition's layout that of run
 subband_route_5 and the top's that of run top_route_18), with the
 parasitics of its sign-off runs. ``corridor_extraction.txt`` alone comes
 from the release build of release 1.1 (commit 238b654). They are regenerated into

@@ -20,7 +20,7 @@ pictures LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
 
 ## Status
 
-Release 1.2 is commit 442a3da. It keeps release 1.1's layout, with the
+Release 1.2 is commit 713e6d2. It keeps release 1.1's layout, with the
 four partitions in two rows of two, 1,497.00 x 604.80 um each, the band
 along the south edge and a TopMetal1 corridor over each south partition's
 ports that reaches the north row (specification, section 7). The outline
@@ -34,12 +34,14 @@ Miller factor of 2), and the partition's ECO stage sizes 40 cells against
 it. The corridor coupling check passes in both modes at both corners
 (integration notes, section 1.1).
 
-The release was built once from a fresh clone with an empty build folder
-by `make signoff` at commit 04b3832, and the sign-off command was then run
-with `--release` at each level on that build, at 442a3da. The two commits
-differ in the run records, the documents and the pending list, which is
-empty. Every figure below comes from that build, which is called the
-release build.
+The release was built once from a fresh clone of 713e6d2 with an empty
+build folder by `make signoff`, and the sign-off command was then run
+with `--release` at each level on that build. Every figure below comes
+from that build, which is called the release build. The same layouts
+were built and signed off before at commit 04b3832, with release runs at
+442a3da, but that commit's ECO stage named router commands in the flow's
+own script. Commit be84b40 moved them into `tools/`, the layouts came out
+the same byte for byte, and the release was made again.
 
 Open, and stated as such:
 
@@ -58,8 +60,9 @@ Open, and stated as such:
   while `make clock-skew` measures 0.372 ns over the registers' arrivals
   against the 0.6 ns target. The group passes.
 - The corridor coupling bound takes its wire ends from a coarse solution
-  in three dimensions, taken twice, and assumes a Miller factor of 2 for
-  every top wire.
+  in three dimensions, taken twice, assumes a Miller factor of 2 for
+  every top wire, and does not hold for floating fill that the chip may
+  place on the lower layers over the partition.
 - Two margins are thin in the release build. The hand-off timing model
   differs from the netlist by up to 18.3 ps against the read-back's 20 ps
   tolerance, and the earliest SRAM clock pin leads the flops that capture
@@ -122,12 +125,12 @@ verdict lines are in `runs/reports/`.
 
 | Level | Run | Verdict |
 |---|---|---|
-| acq_subband | make signoff, release build of 04b3832 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | make signoff, release build of 04b3832 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
-| acq_subband | signoff run --release, 442a3da | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | signoff run --release, 442a3da | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband | make signoff, release build of 713e6d2 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top | make signoff, release build of 713e6d2 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband | signoff run --release, 713e6d2 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top | signoff run --release, 713e6d2 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
 
-`make signoff` ended with 19 steps passed and none failed, in 48 minutes.
+`make signoff` ended with 19 steps passed and none failed, in 53 minutes.
 Its steps are the feed points, both sign-off runs, the hand-off views
 with their read-back and the broken-view test, the kit's Metal2 to
 TopMetal1 rules on the merged hand-off layout, and the project's own
@@ -145,8 +148,9 @@ It runs the testbench with coverage and the mutants through the sign-off
 command, the partition from synthesis through placement with its
 equivalence proofs, the early sign-off checks of both levels and the
 floorplan check, and ends with a line `ci: N passed, N failed`. In a
-clean clone of 442a3da with an empty HOME, `.ci/run` ended with 8 passed
-and 0 failed in 17 minutes, with both release runs beside it.
+clean clone of 713e6d2 with an empty HOME, `.ci/run` ended with 8 passed
+and 0 failed in 19 minutes, with the release build's sign-off runs
+beside it.
 `make signoff` rebuilds both levels from a clean checkout to GDS,
 with the ECO stage after routing, runs the sign-off command on the
 partition and then the top, writes and reads back the hand-off views
