@@ -20,7 +20,7 @@ pictures LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
 
 ## Status
 
-Release 1.2 is commit 713e6d2. It keeps release 1.1's layout, with the
+Release 1.2 is commit 713e6d2. It keeps release 1.1's floorplan, with the
 four partitions in two rows of two, 1,497.00 x 604.80 um each, the band
 along the south edge and a TopMetal1 corridor over each south partition's
 ports that reaches the north row (specification, section 7). The outline
