@@ -162,6 +162,121 @@ puts [format "     die %.2f x %.2f um, %.0f um2, ratio %.2f" [expr {[$die dx] / 
     [expr {double([$die dx]) / [$die dy]}]]
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Each cluster holds the functions below, its inputs on tie-low cells,
+# and lies within spare_reach um of every row location.
+set spare_reach 100.0
+set cluster_needs {
+    sg13g2_inv_*   2  sg13g2_nand2_* 2  sg13g2_nor2_*  2  sg13g2_and2_*  1
+    sg13g2_or2_*   1  sg13g2_mux2_*  1  sg13g2_xor2_*  1  sg13g2_a21oi_* 1
+    sg13g2_o21ai_* 1  sg13g2_dfrbp_* 1  sg13g2_antennanp 1 sg13g2_tielo 1
+}
+
+set clusters [dict create]
+set spare_area 0.0
+foreach inst $cells {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> index]} {
+        continue
+    }
+    dict lappend clusters $index $inst
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
+}
+set spare_cells 0
+set centres {}
+foreach index [lsort -integer [dict keys $clusters]] {
+    set members [dict get $clusters $index]
+    incr spare_cells [llength $members]
+    set x0 inf
+    set y0 inf
+    set x1 -inf
+    set y1 -inf
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend centres [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+
+    foreach {pattern count} $cluster_needs {
+        set found 0
+        foreach inst $members {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                incr found
+            }
+        }
+        if {$found < $count} {
+            fail spares "cluster $index holds $found of $count $pattern"
+        }
+    }
+
+    # every input tied low, no spare fixed in place loose
+    foreach inst $members {
+        if {![$inst isFixed]} {
+            fail spares "[$inst getName] is not fixed in place"
+        }
+        if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_antennanp}} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                fail spares "[$inst getName]/[[$iterm getMTerm] getName] is not held by a tie-low cell"
+            }
+        }
+    }
+}
+
+# distance from row locations, every 10 um along every row, to the
+# nearest cluster's centre
+set farthest 0.0
+set farthest_at {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    for {set x [$box xMin]} {$x <= [$box xMax]} {incr x [expr {int(10 * $dbu)}]} {
+        set nearest inf
+        foreach centre $centres {
+            lassign $centre cx cy
+            set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_at [list $x $y]
+        }
+    }
+}
+set farthest [expr {$farthest / $dbu}]
+set bare_utilization [expr {100 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]
+
+if {[dict size $clusters] == 0} {
+    fail spares "no spare cells (spare_*) in the placed design"
+} elseif {$farthest > $spare_reach} {
+    fail spares [format "a row location at (%.1f, %.1f) um is %.1f um from the nearest cluster, over %.0f um" \
+        [expr {[lindex $farthest_at 0] / $dbu}] [expr {[lindex $farthest_at 1] / $dbu}] $farthest $spare_reach]
+} else {
+    pass spares [format "%d clusters, %d spare cells, every row location within %.1f um of a cluster" \
+        [dict size $clusters] $spare_cells $farthest]
+}
+puts [format "     utilization %.1f%% with the spare cells, %.1f%% without (%.0f um2 of spares)" \
+    $utilization $bare_utilization $spare_area]
+
+# ---------------------------------------------------------------------------
 # Placement regions apart
 # ---------------------------------------------------------------------------
 

@@ -440,7 +440,8 @@ foreach library $::env(CORRIDOR_LIBERTY) {
 read_spef $parasitics
 
 # Every driven net must have parasitics. A driver without a wire (an
-# input that reaches no cell) has none to have.
+# input that reaches no cell) or without a net (a spare cell's open
+# output) has none to have.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
     || [llength $names] != $count} {
@@ -452,8 +453,12 @@ foreach name $names {
     if {$term eq "NULL"} {
         set term [$block findITerm $name]
     }
-    set routed [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-    if {$routed eq "NULL" || [$routed getWire] ne "NULL"} {
+    if {$term eq "NULL"} {
+        lappend unannotated $name
+        continue
+    }
+    set routed [$term getNet]
+    if {$routed ne "NULL" && [$routed getWire] ne "NULL"} {
         lappend unannotated $name
     }
 }

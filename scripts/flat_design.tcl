@@ -47,11 +47,25 @@ foreach instance $::env(FLAT_BLOCK_INSTANCES) {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
 
-# every driven net annotated
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
+# Every driven net annotated. A spare cell's open output drives no net,
+# so it has nothing to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
+    || [llength $names] != $count} {
+    puts "FAIL inputs: the annotation report could not be read"
+    exit 1
+}
+set unannotated {}
+foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    lappend unannotated $name
+}
+if {[llength $unannotated] > 0} {
     puts $annotation
-    puts "FAIL inputs: nets without parasitics at the $corner corner"
+    puts "FAIL inputs: [llength $unannotated] nets without parasitics at the $corner corner ([lrange $unannotated 0 4])"
     exit 1
 }
 

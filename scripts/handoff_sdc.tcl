@@ -18,10 +18,24 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
 link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated > 0} {
+# A spare cell's open output drives no net, so it has nothing to annotate.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
+    || [llength $names] != $count} {
+    puts "FAIL parasitics: the annotation report could not be read"
+    exit 1
+}
+set unannotated {}
+foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        continue
+    }
+    lappend unannotated $name
+}
+if {[llength $unannotated] > 0} {
     puts $annotation
-    puts "FAIL parasitics: nets without parasitics in $::env(HANDOFF_SPEF)"
+    puts "FAIL parasitics: [llength $unannotated] nets without parasitics in $::env(HANDOFF_SPEF)"
     exit 1
 }
 

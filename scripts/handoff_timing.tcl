@@ -60,7 +60,8 @@ if {[info exists ::env(HANDOFF_MODEL_PORTS)] && $::env(HANDOFF_MODEL_PORTS) ne "
 # ---------------------------------------------------------------------------
 
 # An input port that drives nothing has no wire to extract (the
-# partition's scan_mode), so it is not counted as unannotated.
+# partition's scan_mode), and a spare cell's open output has no net, so
+# neither is counted as unannotated.
 if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
     read_spef $::env(HANDOFF_SPEF)
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -72,6 +73,10 @@ if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
     foreach name $names {
         set port [get_ports -quiet $name]
         if {$port ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
             continue
         }
         lappend unannotated $name

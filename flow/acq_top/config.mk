@@ -82,6 +82,13 @@ export SRAM_CAPTURE_DEPTH     = 34
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/sram_capture.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Spare clusters on a triangular grid over the rows, so that every row
+# location lies within SPARE_REACH um of one. They are fixed before the
+# detailed placement, which legalizes the rest around them.
+export SPARE_SPACING          = 170
+export SPARE_REACH            = 100
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/spare_cells.tcl
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
