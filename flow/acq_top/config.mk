@@ -97,6 +97,7 @@ export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
 export SRAM_CLOCK_LEAD        = 0.05
+export LANE_CAPTURE_BUFFER    = sg13g2_buf_8
 export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
 export PARTITION_CLOCK_STEP   = 0.06
 export SCAN_PORT_BUFFER       = sg13g2_buf_2

@@ -102,6 +102,84 @@ foreach inst $srams {
 puts "top clocks: $moved SRAM clock pin moves"
 
 # ---------------------------------------------------------------------------
+# Lane capture branches
+# ---------------------------------------------------------------------------
+
+# Each lane's capture flops must see the forwarded clock within 0.8 ns of
+# the data at the pins. Built for all 83 lane sinks, the tree reached them
+# through three or four levels whose buffers stand outside the lanes
+# region, which keeps other cells out. The capture flops get a buffer of
+# their own on the mux output instead, and a second buffer there takes
+# the rest of the tree, so that the mux stays within the fanout limit.
+set capture_cell $::env(LANE_CAPTURE_BUFFER)
+set pruned 0
+foreach lane {l1 l5} {
+    set mux  [$block findInst u_clock_reset.u_${lane}_clock_mux.u_cell]
+    set root [[$mux findITerm X] getNet]
+
+    # clock pins of the flops that the data pins reach, or the inverter
+    # each falling-edge flop has
+    set sinks {}
+    foreach end [get_fanout -from [get_ports ${lane}_data*] -endpoints_only -flat] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $end]]]
+        set pin [$inst findITerm CLK]
+        set driver [[top_driver [$pin getNet]] getInst]
+        if {[string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+            if {[llength [[$pin getNet] getITerms]] != 2} {
+                error "top_cts: the inverter before [$inst getName] clocks other sinks too"
+            }
+            set pin [$driver findITerm A]
+        }
+        lappend sinks $pin
+    }
+    if {[llength $sinks] == 0 || [llength $sinks] > 8} {
+        error "top_cts: $lane has [llength $sinks] capture clock sinks"
+    }
+
+    # The mux is kept whole, which also bars a buffer after it: the bar is
+    # lifted for this one insertion.
+    $mux setDoNotTouch 0
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell $capture_cell \
+        -buffer_name ${lane}_tree_root -net_name ${lane}_tree_root
+    $mux setDoNotTouch 1
+    set root [[$mux findITerm X] getNet]
+    if {[llength [$root getITerms]] != 2} {
+        error "top_cts: the $lane mux output still drives [expr {[llength [$root getITerms]] - 1}] pins"
+    }
+
+    # sinks onto the mux output, then behind their own buffer
+    set emptied {}
+    set names {}
+    foreach pin $sinks {
+        lappend emptied [[$pin getNet] getName]
+        $pin disconnect
+        $pin connect $root
+        lappend names [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }
+    insert_buffer -load_pins [get_pins $names] -buffer_cell $capture_cell \
+        -buffer_name ${lane}_capture_clock -net_name ${lane}_capture_clock
+    puts [format "top clocks: %s capture branch drives %d sinks" $lane \
+        [expr {[llength [[[lindex $sinks 0] getNet] getITerms]] - 1}]]
+
+    # tree buffers left without loads go, up the tree
+    while {[llength $emptied] > 0} {
+        set emptied [lassign $emptied name]
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set leaf [[lindex [$net getITerms] 0] getInst]
+        set upper [[$leaf findITerm A] getNet]
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $net
+        lappend emptied [$upper getName]
+        incr pruned
+    }
+}
+estimate_parasitics -placement
+puts "top clocks: $pruned tree buffers left without loads removed"
+
+# ---------------------------------------------------------------------------
 # Partition clock pins
 # ---------------------------------------------------------------------------
 

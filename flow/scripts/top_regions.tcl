@@ -31,7 +31,7 @@ foreach part $parts {
 # accumulator's SRAMs and the relays of the north row, since a cell
 # inside two regions breaks the legality check.
 set units [list \
-    lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.* u_clock_reset.u_l1_clock_mux.* u_clock_reset.u_l5_clock_mux.*} \
+    lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.*} \
                0 150 $band_low [expr {$band_low + 130}] \
     east_port  {u_track_path.u_port.* u_report_link.*} \
                [expr {$width - 100}] $width $band_low $band_high \
@@ -91,6 +91,29 @@ foreach {name patterns x0 x1 y0 y1} $units {
 foreach inst [$block getInsts] {
     if {[string match u_clock_reset.*_clock_mux.u_cell [$inst getName]]} {
         $inst setDoNotTouch 1
+    }
+}
+
+# Lane clock muxes at their pins
+# Left to the placer, each lane's clock mux went to the core's south
+# edge, 180 um below its pin and 130 um below its tree, and the clock
+# ran there and back. Each mux is fixed on the row at its clock pin.
+foreach lane {l1 l5} {
+    set pin  [[lindex [[$block findBTerm ${lane}_fclk] getBPins] 0] getBBox]
+    set mux  [$block findInst u_clock_reset.u_${lane}_clock_mux.u_cell]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && [$box xMin] == [$core xMin]} {
+            $mux setOrient [$row getOrient]
+            $mux setLocation [$box xMin] [$box yMin]
+            $mux setPlacementStatus FIRM
+            puts [format "regions: %s clock mux at x %.2f um, y %.2f um" $lane \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        }
+    }
+    if {![$mux isFixed]} {
+        error "top_regions: no row at the $lane clock pin"
     }
 }
 
