@@ -221,7 +221,8 @@ When a dwell ends, the block sends the header 0x8D in bits 31:24, the
 number of hypotheses whose peak scan completed (modulo 256; a hypothesis
 cut short by STOP is not counted) in 23:16, and length 1, followed by
 one status word (section 5, register STATUS) sampled at the end. A dwell
-ended by STOP has bit 0 of that word set.
+ended by STOP has bit 0 of that word set. From release 1.3.1 the word's
+slip counts are those of the dwell (section 5).
 
 4.3 Error report
 ----------------
@@ -275,7 +276,24 @@ Bits    Field
 31:20   0
 ======  ==============================================================
 
-The slip counts are cleared by the core reset and by the lane's own reset.
+The slip counts are cleared as the next table gives for each release.
+
+=======  ====================================================================
+Release  Slip counts cleared by
+=======  ====================================================================
+1.3      the core reset and the lane's own reset
+1.3.1    the core reset, the lane's own reset, and each START that starts a
+         dwell
+=======  ====================================================================
+
+In release 1.3.1 a START that starts a dwell clears both slip counts in
+the cycle in which it clears bits 0 and 2, and a slip in that cycle is not
+counted. A START rejected with BUSY clears nothing. The dwell-end report
+then gives each lane's slips in the dwell, and a status report outside a
+dwell gives each lane's slips since the last START that started a dwell,
+or since the lane's or the core's last reset if that came later. In
+release 1.3 the counts run on across dwells from the lane's or the core's
+last reset.
 
 6 Dwell timing
 ==============

@@ -33,6 +33,15 @@ the squared magnitude of each of the 2,048 lags. After the last block of a
 hypothesis the peak finder reports the four strongest lags at least W
 apart.
 
+Each lane counts its FIFO's underflows and overflows (slips) in an 8-bit
+count that saturates at 255 and is reported in the status word (interface,
+section 5, register STATUS). In release 1.3 the counts are cleared only by
+the core reset and by the lane's own reset, so they run on across dwells.
+Release 1.3.1 also clears both counts when a START starts a dwell, in the
+cycle in which that START clears the dwell's stopped and slipped bits, so
+that the dwell-end report gives each lane's slips within the dwell. A
+START rejected with BUSY clears nothing.
+
 2 Clocks and modes
 ==================
 
