@@ -57,6 +57,7 @@ layout_hooks_acq_top = \
     2_2_floorplan_macro:top_macros.tcl,top_regions.tcl,top_channels.tcl \
     2_3_floorplan_tapcell:rows.tcl \
     2_4_floorplan_pdn:top_partition_power.tcl \
+    3_1_place_gp_skip_io:top_lane_clocks.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     3_5_place_dp:spare_cells.tcl \
     4_1_cts:top_cts.tcl,cts_repair.tcl \

@@ -79,6 +79,7 @@ export PLACE_DENSITY          = 0.60
 export SCAN_CHAINS            = 8
 export SCAN_NO_CHAIN_END      = *stage1*
 export SRAM_CAPTURE_DEPTH     = 34
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_lane_clocks.tcl
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/sram_capture.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
