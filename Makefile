@@ -98,6 +98,7 @@ include $(sort $(wildcard tools/*.mk))
 include tests/sim/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk
+include eco/eco.mk
 
 # layout names, unless flow/layout.mk gives its own
 PLACE_SUBBAND       ?= place-subband
