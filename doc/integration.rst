@@ -368,6 +368,54 @@ The insertion limit is 5.1 ns. No SRAM clock pin arrives later than the
 flops that capture its read data, with 0.048 ns of margin at the least at
 the slow corner and 0.021 ns at the fast corner.
 
+4.1.1 Skew in the sign-off report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of sign-off on the top in the release build reports a
+clock skew of 0.661 ns, which is not a core_clk figure. Sign-off times
+the top alone, with the partitions as their Liberty views, and its sinks
+are the 4,100 register clock pins of the top, without the clock pins of
+the four SRAMs and the four partitions. Each sink counts at the edge on
+which its register is active, midway between its early and late arrival
+with the 5% derates. The report gives the widest spread of one clock in
+one mode at one corner, which is that of scan_clk in mode shift at the
+slow corner. In that mode the three clock muxes feed the 168 sinks of
+the forwarded-clock trees, which are the lane capture flops, the FIFO
+write sides and the two lockup latches, as well as the 3,932 sinks of
+the core tree. The spread runs from the lockup latch scan_lockup_0_0,
+which opens on the falling edge of scan_clk at 1.530 ns, to the flop
+u_analysis_bank.g_branch[0].real_value[8] at 2.191 ns. The earliest sink
+of the core tree arrives at 2.021 ns, so 0.491 ns of the 0.661 ns is the
+lead of the forwarded-clock trees described in section 4.3, and 0.170 ns
+is the spread of the core tree. Sign-off holds this figure to no limit.
+
+``make clock-skew`` on the release build reads both levels flat, with
+each partition's netlist and parasitics in place, and times mode func
+only. Its sinks are the 11,000 edge-triggered registers on core_clk,
+3,932 at the top and 1,767 in each partition, each at the late arrival
+of the rising edge at its clock pin with the 5% derate. The lockup
+latches, the lane flops and the clock gates are not sinks, and the 24
+SRAM clock pins count toward insertion only. At the slow corner the
+spread runs from a register of the top at 1.870 ns to one in u_subband1
+at 2.242 ns. Each level spreads over 0.181 ns, and the registers of
+u_subband1 begin 0.191 ns after those of the top.
+
+The sinks and arrivals behind each figure at the slow corner are given
+in the following table. The second row is taken from the pin arrivals
+that the release run records for mode func, where the top's core_clk
+sinks lie within 0.170 ns at the slow corner and 0.068 ns at the fast
+corner. The skew target of 0.6 ns applies to core_clk across the top
+and all four partitions, which only ``make clock-skew`` measures.
+
+===============  =====  ========  ===================  =======  ========  ======  ======
+Run              Mode   Clock     Sinks                Arrival  Earliest  Latest  Spread
+===============  =====  ========  ===================  =======  ========  ======  ======
+sign-off         shift  scan_clk  4,100 at the top     midway   1.530     2.191   0.661
+sign-off         func   core_clk  3,932 at the top     midway   1.769     1.939   0.170
+make clock-skew  func   core_clk  3,932 at the top     late     1.870     2.051   0.181
+make clock-skew  func   core_clk  11,000, both levels  late     1.870     2.242   0.372
+===============  =====  ========  ===================  =======  ========  ======  ======
+
 4.2 Forwarded clocks
 --------------------
 
