@@ -230,7 +230,7 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
+CI_STEPS = bench bench-eco eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci $(CHECK_FLOORPLAN)
 
 .PHONY: ci
@@ -244,7 +244,7 @@ ci:
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
 SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
-                $(SIGNOFF_SCRIPTS)
+                $(SIGNOFF_SCRIPTS) $(ECO_STEPS)
 
 .PHONY: signoff
 signoff:
@@ -252,6 +252,7 @@ signoff:
 	$(MAKE) $(LAYOUT_SUBBAND)
 	$(MAKE) synth-top
 	$(MAKE) $(LAYOUT_TOP)
+	$(MAKE) eco-synth eco-layout
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------------------

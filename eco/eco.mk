@@ -104,28 +104,43 @@ $(ECO_LAYOUT)/high_nets.txt: $(ECO_TOP_BASE)/6_final.def flow/scripts/metal_eco.
 	@mkdir -p $(@D)
 	python3 flow/scripts/metal_eco.py high --input $< --lefs $(ECO_ROUTE_LEFS) --top-layer Metal4 --output $@
 
-$(ECO_LAYOUT)/edits.txt: $(ECO_TOP_BASE)/6_final.def $(ECO_LAYOUT)/high_nets.txt eco/slip_clear_edits.tcl
-	@mkdir -p $(@D)
-	ECO_LEFS="$(ECO_ROUTE_LEFS)" ECO_LIBERTY="$(ECO_LIBERTY)" ECO_DEF=$< ECO_HIGH_NETS=$(@D)/high_nets.txt \
-	ECO_EDITS=$@.new ECO_LOG=$(@D)/slip_clear.log \
-	    $(OPENROAD_EXE) -exit -no_init eco/slip_clear_edits.tcl > $(@D)/edits.log 2>&1 \
-	    || { tail -20 $(@D)/edits.log; exit 1; }
-	@mv $@.new $@
-	@cat $(@D)/slip_clear.log
+# eco_edits: the edit list, with the pins of avoid.txt left unpatched
+define eco_edits
+	ECO_LEFS="$(ECO_ROUTE_LEFS)" ECO_LIBERTY="$(ECO_LIBERTY)" ECO_DEF=$(ECO_TOP_BASE)/6_final.def \
+	ECO_HIGH_NETS=$(ECO_LAYOUT)/high_nets.txt ECO_AVOID=$(ECO_LAYOUT)/avoid.txt \
+	ECO_EDITS=$(ECO_LAYOUT)/edits.txt ECO_LOG=$(ECO_LAYOUT)/slip_clear.log \
+	    $(OPENROAD_EXE) -exit -no_init eco/slip_clear_edits.tcl > $(ECO_LAYOUT)/edits.log 2>&1 \
+	    || { tail -20 $(ECO_LAYOUT)/edits.log; exit 1; }
+endef
 
-# the edits routed on Metal2 to Metal4 with everything else held
-$(ECO_RESULTS)/6_final.def: $(ECO_LAYOUT)/edits.txt flow/metal_eco.mk flow/scripts/metal_eco.py \
+# The edits routed on Metal2 to Metal4 with everything else held. A pin
+# that the router finds shut in by the held wiring around it is left
+# unpatched in the next round, which patches the pins below it, for at
+# most four rounds.
+$(ECO_RESULTS)/6_final.def: $(ECO_TOP_BASE)/6_final.def $(ECO_LAYOUT)/high_nets.txt eco/slip_clear_edits.tcl \
+                            flow/metal_eco.mk flow/scripts/metal_eco.py \
                             flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl
-	$(MAKE) -f flow/metal_eco.mk metal-eco METAL_ECO_DEF=$(ECO_TOP_BASE)/6_final.def \
-	    METAL_ECO_EDITS=$(abspath $(ECO_LAYOUT)/edits.txt) METAL_ECO_LEFS="$(ECO_ROUTE_LEFS)" \
-	    METAL_ECO_WORK=$(abspath $(ECO_LAYOUT)/metal) METAL_ECO_REROUTE='spare_*_low'
+	@rm -f $(ECO_LAYOUT)/avoid.txt && touch $(ECO_LAYOUT)/avoid.txt
+	@for round in 1 2 3 4; do \
+	    echo "eco: round $$round"; \
+	    $(eco_edits) && cat $(ECO_LAYOUT)/slip_clear.log; \
+	    if $(MAKE) --no-print-directory -f flow/metal_eco.mk metal-eco METAL_ECO_DEF=$(ECO_TOP_BASE)/6_final.def \
+	        METAL_ECO_EDITS=$(abspath $(ECO_LAYOUT)/edits.txt) METAL_ECO_LEFS="$(ECO_ROUTE_LEFS)" \
+	        METAL_ECO_WORK=$(abspath $(ECO_LAYOUT)/metal) METAL_ECO_REROUTE='spare_*_low'; then \
+	        break; \
+	    fi; \
+	    shut=$$(sed -n 's/.*No access point for \([^ ]*\) (.*/\1/p' $(ECO_LAYOUT)/metal/metal_eco.log); \
+	    if [ -z "$$shut" ] || [ $$round -eq 4 ]; then echo "eco: FAIL, see $(ECO_LAYOUT)/metal/metal_eco.log"; exit 1; fi; \
+	    echo "eco: shut in, left unpatched: $$shut"; \
+	    echo "$$shut" >> $(ECO_LAYOUT)/avoid.txt; \
+	done
 	@mkdir -p $(@D)
 	cp $(ECO_LAYOUT)/metal/patched.def $@
 
 # netlist and GDS of the patched layout; the GDS is streamed as the
 # flow streams the base, from the DEF in a results folder of its own
 $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def flow/scripts/def_netlist.tcl
-	NETLIST_LEFS="$(ECO_ROUTE_LEFS)" NETLIST_DEF=$< NETLIST_VERILOG=$@ \
+	NETLIST_LEFS="$(ECO_ROUTE_LEFS)" NETLIST_DEF=$< NETLIST_VERILOG=$@ NETLIST_DB=$(@D)/6_final.odb \
 	    $(OPENROAD_EXE) -exit -no_init flow/scripts/def_netlist.tcl > $(ECO_LAYOUT)/netlist.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/netlist.log; exit 1; }
 
@@ -136,3 +151,58 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 
 .PHONY: eco-layout
 eco-layout: eco-base $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Sign-off, own checks and hand-off views of release 1.3.1
+# ---------------------------------------------------------------------------
+
+ECO_SIGNOFF := $(BUILD)/signoff/acq_top_eco
+ECO_NETLISTS = $(ECO_RESULTS)/6_final.v $(call level_netlist,acq_subband)
+ECO_CHECKS   = FLAT_TOP_RUN=$(ECO_SIGNOFF) FLAT_TOP_DEF=$(ECO_RESULTS)/6_final.def \
+               TIMING_WORK=$(ECO_BUILD)/timing TIMING_REPORTS=$(ECO_BUILD)/reports FLAT_HANDOFF=$(ECO_BUILD)/handoff \
+               CHECKS_BUILD=$(ECO_BUILD)/ownchecks CHECKS_REPORTS=$(ECO_BUILD)/reports
+ECO_HANDOFF  = HANDOFF_TOP_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_TOP_GDS=$(ECO_RESULTS)/6_final.gds \
+               HANDOFF_SIGNOFF=$(ECO_SIGNOFF) LAYOUT_HANDOFF=$(LAYOUT_ROOT)/build/eco/handoff
+
+.PHONY: signoff-eco bench-eco views-eco handoff-check-eco merged-drc-eco mask-compare \
+        flat-timing-eco clock-skew-eco lane-skew-eco xcheck-eco track-latency-eco scan-flush-eco
+signoff-eco:
+	signoff run signoff/acq_top_eco.toml
+
+bench-eco: eco-source
+	signoff run signoff/acq_top_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/acq_top_eco.function
+
+# The corridor coupling bound is not repeated: the partition and the
+# top's layers above Metal4 are release 1.3's.
+flat-timing-eco clock-skew-eco lane-skew-eco: %-eco:
+	$(MAKE) $* $(ECO_CHECKS)
+
+xcheck-eco track-latency-eco: %-eco:
+	$(MAKE) $* NETLIST="$(ECO_NETLISTS)" $(ECO_CHECKS)
+
+scan-flush-eco:
+	$(MAKE) scan-flush LEVEL=acq_top NETLIST="$(ECO_NETLISTS)" $(ECO_CHECKS)
+
+views-eco:
+	$(MAKE) views-top $(ECO_HANDOFF) HANDOFF_RUN="release 1.3.1's routed top"
+
+# The ECO changes no pin, so its abstract must be release 1.3's.
+handoff-check-eco:
+	$(MAKE) handoff-check $(ECO_HANDOFF)
+	@cmp $(LAYOUT_ROOT)/build/handoff/acq_top.lef $(LAYOUT_ROOT)/build/eco/handoff/acq_top.lef \
+	    && echo "handoff-check-eco: the abstract is release 1.3's" \
+	    || { echo "handoff-check-eco: FAIL, the abstract differs from release 1.3's"; exit 1; }
+
+merged-drc-eco:
+	$(MAKE) merged-drc HANDOFF_DRC_GDS=$(LAYOUT_ROOT)/build/eco/handoff/acq_top.gds \
+	    HANDOFF_DRC_WORK=$(LAYOUT_ROOT)/build/eco/handoff_work/drc
+
+# the masks that release 1.3.1 changes, from both merged layouts
+mask-compare:
+	@mkdir -p $(ECO_BUILD)/reports
+	$(HANDOFF_PYTHON) scripts/mask_compare.py $(BUILD)/handoff/acq_top.gds $(ECO_BUILD)/handoff/acq_top.gds \
+	    --top acq_top --partition acq_subband --report $(ECO_BUILD)/reports/masks.txt
+	@cat $(ECO_BUILD)/reports/masks.txt
+
+ECO_STEPS = signoff-eco views-eco handoff-check-eco merged-drc-eco mask-compare flat-timing-eco \
+            clock-skew-eco lane-skew-eco xcheck-eco track-latency-eco scan-flush-eco

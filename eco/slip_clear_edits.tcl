@@ -77,10 +77,12 @@ note "START: net [$start_net getName], the data input of [$front getName]"
 
 # The counter's next-state logic and its clock gate's enable are the
 # endpoints that the patched lane-active input may reach. The walk goes
-# from the lane-active flop through every buffer and inverter on the way,
-# and the patch goes on the logic gates' pins whose fanout reaches only
-# those. A buffer that serves the counter alone can stand at the far end
-# of a long wire, so the patch stays beside the counter and START.
+# from the lane-active flop through the buffers and inverters, and the
+# patch goes on the first pin whose fanout reaches only those: a logic
+# gate's, or a buffer's within patch_reach of the counter or of START.
+# A buffer that serves the counter alone can stand at the far end of a
+# long wire, which would take START across the die.
+set patch_reach [expr {300 * $dbu}]
 proc counter_targets {lane} {
     set targets {}
     set counter [instances u_dwell_status.${lane}_slip_count*]
@@ -133,7 +135,7 @@ proc counter_targets {lane} {
     return $targets
 }
 
-proc patch_points {lane source targets} {
+proc patch_points {lane source targets near} {
     set points {}
     set queue [list $source 1]
     while {[llength $queue] > 0} {
@@ -156,12 +158,25 @@ proc patch_points {lane source targets} {
             }
             set cell [$iterm getInst]
             set master [[$cell getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                lappend queue [[$cell findITerm X] getNet] $polarity
-            } elseif {[string match sg13g2_inv_* $master]} {
-                lappend queue [[$cell findITerm Y] getNet] [expr {-$polarity}]
-            } elseif {[llength $outside] == 0} {
+            set buffer [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]}]
+            set close 0
+            foreach point $near {
+                lassign $point nx ny
+                lassign [location $cell] cx cy
+                if {hypot($cx - $nx, $cy - $ny) <= $::patch_reach} {
+                    set close 1
+                }
+            }
+            set shut [dict exists $::avoid [$cell getName]/[[$iterm getMTerm] getName]]
+            if {[llength $outside] == 0 && (!$buffer || $close) && !$shut} {
                 lappend points [list $iterm $net $polarity]
+            } elseif {$buffer} {
+                set sense [expr {[string match sg13g2_inv_* $master] ? -1 : 1}]
+                foreach term [$cell getITerms] {
+                    if {[$term isOutputSignal]} {
+                        lappend queue [$term getNet] [expr {$sense * $polarity}]
+                    }
+                }
             } else {
                 error "slip-clear: [$cell getName] ($master) feeds the $lane counter and [lindex $outside 0]"
             }
@@ -221,6 +236,19 @@ proc edit {inst pin net} {
 # Metal4, so a gate reads lane-active and START only from nets with no
 # wiring above Metal4. Every net that carries either signal, through
 # buffers and inverters, is a candidate, with the sense it carries.
+# Pins that the router found no access to in an earlier round are not
+# patched; the walk goes on below them.
+set avoid {}
+if {[info exists ::env(ECO_AVOID)] && [file exists $::env(ECO_AVOID)]} {
+    set stream [open $::env(ECO_AVOID)]
+    foreach name [split [read $stream] "\n"] {
+        if {$name ne ""} {
+            dict set avoid $name 1
+        }
+    }
+    close $stream
+}
+
 set high {}
 set stream [open $::env(ECO_HIGH_NETS)]
 foreach name [split [read $stream] "\n"] {
@@ -260,7 +288,8 @@ proc signal_nets {net polarity upward} {
     return $found
 }
 
-# the net of a sense with no high wiring whose nearest pin lies nearest
+# The net of a sense with no high wiring, with room for one more load
+# under the fanout limit, whose nearest pin lies nearest.
 proc nearest_net {candidates polarity point} {
     lassign $point x y
     set best ""
@@ -269,7 +298,12 @@ proc nearest_net {candidates polarity point} {
         if {$sense != $polarity || [dict exists $::high $name]} {
             continue
         }
-        foreach iterm [[$::block findNet $name] getITerms] {
+        set net [$::block findNet $name]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {$loads + [dict get $::added $name] >= $::fanout_limit} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
             lassign [location [$iterm getInst]] px py
             set distance [expr {hypot($px - $x, $py - $y)}]
             if {$distance < $best_distance} {
@@ -294,13 +328,22 @@ note "START: [dict size $start_nets] nets carry it, $low with no wiring above Me
 # Patch
 # ---------------------------------------------------------------------------
 
-# A pin that sees lane-active gets lane-active AND NOT START, and a pin
-# that sees it inverted gets the inverse. Each is made from the sources
-# at hand: NOR2 of inverted lane-active and START, AND2 of lane-active and
-# inverted START, OR2 of inverted lane-active and START, or NAND2 of
-# lane-active and inverted START. Inverted START comes from a spare
-# inverter where no net carries it. A gate drives at most the fanout
-# limit.
+# Each counter gets lane-active AND NOT START from one gate, a NOR2 of
+# inverted lane-active and START where such nets have room, else an AND2
+# of lane-active and START inverted by a spare inverter. Pins that see
+# lane-active inverted take it through a second spare inverter.
+set added [dict create]
+foreach name [dict keys $start_nets] {
+    dict set added $name 0
+}
+set touched [dict create]
+
+proc take {name} {
+    dict incr ::added $name
+    dict set ::touched $name 1
+    return $name
+}
+
 set inverter_net ""
 proc inverted_start {point} {
     global inverter_net start_nets
@@ -311,78 +354,84 @@ proc inverted_start {point} {
     if {$inverter_net eq ""} {
         set source [nearest_net $start_nets 1 $point]
         if {$source eq ""} {
-            error "slip-clear: no net carries START below Metal5"
+            error "slip-clear: no net carries START below Metal5 with room for a load"
         }
         set inverter [free_spare inv $point]
-        edit $inverter A $source
+        edit $inverter A [take $source]
         edit $inverter Y eco_start_n
-        dict set ::touched $source 1
         dict set ::touched eco_start_n 1
         set inverter_net eco_start_n
     }
     return $inverter_net
 }
 
-set touched [dict create]
 foreach lane {l1 l5} {
     set sync [only u_${lane}_fifo.u_lane_reset_sync.sync_out*]
     set source [[$sync findITerm Q] getNet]
     set lane_nets [signal_nets $source 1 0]
-    set points [patch_points $lane $source [counter_targets $lane]]
+    foreach name [dict keys $lane_nets] {
+        dict set added $name 0
+    }
+    set counter_centre [location [lindex [instances u_dwell_status.${lane}_slip_count*] 0]]
+    set start_driver [location [[driver_of $start_net] getInst]]
+    set points [patch_points $lane $source [counter_targets $lane] [list $counter_centre $start_driver]]
     note "$lane: lane-active net [$source getName], [llength $points] patch pins"
 
-    set groups [dict create]
+    set sides [dict create 1 {} -1 {}]
+    set x 0
+    set y 0
     foreach point $points {
         lassign $point iterm net polarity
-        dict lappend groups $polarity $iterm
+        dict lappend sides $polarity $iterm
         dict set touched [$net getName] 1
+        lassign [location [$iterm getInst]] px py
+        incr x $px
+        incr y $py
     }
-    set index 0
-    dict for {polarity iterms} $groups {
-        for {set first 0} {$first < [llength $iterms]} {incr first $fanout_limit} {
-            set chunk [lrange $iterms $first [expr {$first + $fanout_limit - 1}]]
-            set x 0
-            set y 0
-            foreach iterm $chunk {
-                lassign [location [$iterm getInst]] px py
-                incr x $px
-                incr y $py
-            }
-            set centre [list [expr {$x / [llength $chunk]}] [expr {$y / [llength $chunk]}]]
-            set direct   [nearest_net $lane_nets $polarity $centre]
-            set inverted [nearest_net $lane_nets [expr {-$polarity}] $centre]
-            set start    [nearest_net $start_nets 1 $centre]
-            if {$polarity > 0 && $inverted ne "" && $start ne ""} {
-                set gate [free_spare nor2 $centre]
-                set inputs [list A $inverted B $start]
-            } elseif {$polarity > 0 && $direct ne ""} {
-                set gate [free_spare and2 $centre]
-                set inputs [list A $direct B [inverted_start $centre]]
-            } elseif {$polarity < 0 && $direct ne "" && $start ne ""} {
-                set gate [free_spare or2 $centre]
-                set inputs [list A $direct B $start]
-            } elseif {$polarity < 0 && $inverted ne ""} {
-                set gate [free_spare nand2 $centre]
-                set inputs [list A $inverted B [inverted_start $centre]]
-            } else {
-                error "slip-clear: no net near the $lane counter carries lane-active below Metal5"
-            }
-            set new_net eco_${lane}_count_active_$index
-            foreach {pin net_name} $inputs {
-                edit $gate $pin $net_name
-                dict set touched $net_name 1
-            }
-            set output [expr {[string match *nand2* [[$gate getMaster] getName]] ||
-                              [string match *nor2* [[$gate getMaster] getName]] ? "Y" : "X"}]
-            edit $gate $output $new_net
-            foreach iterm $chunk {
-                note "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName]\
-                     ([expr {$polarity > 0 ? "lane-active" : "inverted"}]) to $new_net"
-                edit [$iterm getInst] [[$iterm getMTerm] getName] $new_net
-            }
-            note "  [$gate getName] reads [join $inputs { }]"
-            dict set touched $new_net 1
-            incr index
+    set centre [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    set direct_loads   [llength [dict get $sides 1]]
+    set inverted_loads [llength [dict get $sides -1]]
+    if {$direct_loads + ($inverted_loads > 0) > $fanout_limit || $inverted_loads > $fanout_limit} {
+        error "slip-clear: the $lane counter's patch pins exceed the fanout limit"
+    }
+
+    # lane-active AND NOT START
+    set active eco_${lane}_count_active
+    set inverted [nearest_net $lane_nets -1 $centre]
+    set start    [nearest_net $start_nets 1 $centre]
+    if {$inverted ne "" && $start ne ""} {
+        set gate [free_spare nor2 $centre]
+        edit $gate A [take $inverted]
+        edit $gate B [take $start]
+        edit $gate Y $active
+    } else {
+        set direct [nearest_net $lane_nets 1 $centre]
+        if {$direct eq ""} {
+            error "slip-clear: no net near the $lane counter carries lane-active below Metal5 with room"
+        }
+        set gate [free_spare and2 $centre]
+        edit $gate A [take $direct]
+        edit $gate B [take [inverted_start $centre]]
+        edit $gate X $active
+    }
+    note "  [$gate getName] drives $active"
+    dict set touched $active 1
+    foreach iterm [dict get $sides 1] {
+        note "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName] to $active"
+        edit [$iterm getInst] [[$iterm getMTerm] getName] $active
+    }
+
+    # and its inverse
+    if {$inverted_loads > 0} {
+        set inverse eco_${lane}_count_inactive
+        set inverter [free_spare inv $centre]
+        edit $inverter A $active
+        edit $inverter Y $inverse
+        note "  [$inverter getName] drives $inverse"
+        dict set touched $inverse 1
+        foreach iterm [dict get $sides -1] {
+            note "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [[$iterm getNet] getName] to $inverse"
+            edit [$iterm getInst] [[$iterm getMTerm] getName] $inverse
         }
     }
 }

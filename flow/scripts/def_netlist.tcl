@@ -1,5 +1,5 @@
 # ===========================================================================
-# def_netlist.tcl : netlist of a routed DEF, physical-only cells left out
+# def_netlist.tcl : netlist and database of a routed DEF
 # ===========================================================================
 
 foreach lef $::env(NETLIST_LEFS) {
@@ -19,3 +19,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST_VERILOG)
+if {[info exists ::env(NETLIST_DB)]} {
+    write_db $::env(NETLIST_DB)
+}
