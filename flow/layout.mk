@@ -282,6 +282,14 @@ pictures:
 	    echo "layout: wrote $(LAYOUT_BUILD)/$$level.png"; \
 	done
 
+# the routed top with every spare cluster, the partitions' included
+.PHONY: spare-picture
+spare-picture:
+	python3 $(LAYOUT_ROOT)/scripts/spare_picture.py $(call layout_results,acq_top)/6_final.def \
+	    --partition $(call layout_results,acq_subband)/6_final.def \
+	    --lefs $(filter-out %tech.lef,$(LAYOUT_LEFS_acq_top) $(LAYOUT_LEFS_acq_subband)) \
+	    --output $(LAYOUT_ROOT)/doc/images/acq_top_spares.svg
+
 # ---------------------------------------------------------------------------
 # Hand-off views of the top
 # ---------------------------------------------------------------------------
