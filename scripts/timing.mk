@@ -255,3 +255,20 @@ corridor-extraction:
 	    echo "corridor_extraction: FAIL, see $(TIMING_REPORTS)/corridor_extraction.txt"; exit 1; \
 	fi; \
 	echo "corridor_extraction: PASS, see $(TIMING_REPORTS)/corridor_extraction.txt"
+
+# ---------------------------------------------------------------------------
+# TopMetal1 density of the corridor
+# ---------------------------------------------------------------------------
+
+CORRIDOR_DENSITY_GDS    ?= $(BUILD)/handoff/acq_top.gds
+CORRIDOR_DENSITY_DEF    ?= $(FLAT_TOP_DEF)
+CORRIDOR_DENSITY_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+CORRIDOR_PYTHON         ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: corridor-density
+corridor-density:
+	@mkdir -p $(TIMING_REPORTS)
+	@$(CORRIDOR_PYTHON) scripts/corridor_density.py $(CORRIDOR_DENSITY_GDS) $(CORRIDOR_DENSITY_DEF) \
+	    --corridor "$(strip $(SUBBAND_CORRIDOR))" --partition acq_subband --layers $(CORRIDOR_DENSITY_LAYERS) \
+	    > $(TIMING_REPORTS)/corridor_density.txt || { rm -f $(TIMING_REPORTS)/corridor_density.txt; exit 1; }
+	@cat $(TIMING_REPORTS)/corridor_density.txt
