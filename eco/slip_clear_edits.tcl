@@ -344,6 +344,34 @@ proc take {name} {
     return $name
 }
 
+# A source net far from its gate is carried there by pairs of spare
+# inverters about repeat_span apart, since one new wire across the band
+# loads its driver beyond the capacitance limit.
+set repeat_span [expr {600 * $dbu}]
+proc repeated {net_name point label} {
+    set driver [driver_of [$::block findNet $net_name]]
+    lassign [location [$driver getInst]] x0 y0
+    lassign $point x1 y1
+    set stages [expr {int(ceil(hypot($x1 - $x0, $y1 - $y0) / $::repeat_span)) - 1}]
+    if {$stages <= 0} {
+        return $net_name
+    }
+    incr stages [expr {$stages % 2}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set share [expr {double($stage) / ($stages + 1)}]
+        set place [list [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]]
+        set inverter [free_spare inv $place]
+        set output eco_${label}_repeat_$stage
+        edit $inverter A [take $net_name]
+        edit $inverter Y $output
+        dict set ::touched $output 1
+        dict set ::added $output 0
+        set net_name $output
+    }
+    note "  $label carried by $stages spare inverters"
+    return $net_name
+}
+
 set inverter_net ""
 proc inverted_start {point} {
     global inverter_net start_nets
@@ -377,6 +405,18 @@ foreach lane {l1 l5} {
     set points [patch_points $lane $source [counter_targets $lane] [list $counter_centre $start_driver]]
     note "$lane: lane-active net [$source getName], [llength $points] patch pins"
 
+    # A net below a patched pin would close a loop through the new gate.
+    foreach point $points {
+        set cell [[lindex $point 0] getInst]
+        foreach term [$cell getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                foreach name [dict keys [signal_nets [$term getNet] 1 0]] {
+                    dict unset lane_nets $name
+                }
+            }
+        }
+    }
+
     set sides [dict create 1 {} -1 {}]
     set x 0
     set y 0
@@ -401,8 +441,8 @@ foreach lane {l1 l5} {
     set start    [nearest_net $start_nets 1 $centre]
     if {$inverted ne "" && $start ne ""} {
         set gate [free_spare nor2 $centre]
-        edit $gate A [take $inverted]
-        edit $gate B [take $start]
+        edit $gate A [take [repeated $inverted [location $gate] ${lane}_inactive]]
+        edit $gate B [take [repeated $start [location $gate] ${lane}_start]]
         edit $gate Y $active
     } else {
         set direct [nearest_net $lane_nets 1 $centre]
@@ -410,7 +450,7 @@ foreach lane {l1 l5} {
             error "slip-clear: no net near the $lane counter carries lane-active below Metal5 with room"
         }
         set gate [free_spare and2 $centre]
-        edit $gate A [take $direct]
+        edit $gate A [take [repeated $direct [location $gate] ${lane}_active]]
         edit $gate B [take [inverted_start $centre]]
         edit $gate X $active
     }
