@@ -35,11 +35,11 @@ acq_top_eco,core_area_um2,1.01233e+06
 acq_top_eco,die_area_um2,4.74316e+06
 acq_top_eco,excepted_endpoints,12361
 acq_top_eco,exceptions,13
-acq_top_eco,hold_slack_ns,0.085227
+acq_top_eco,hold_slack_ns,0.085211
 acq_top_eco,max_delays_ns,8.5
 acq_top_eco,period_ns,8.5747
-acq_top_eco,power_mw,95.2054
-acq_top_eco,setup_slack_ns,0.66653
+acq_top_eco,power_mw,95.2078
+acq_top_eco,setup_slack_ns,0.666301
 acq_top_eco,synth_cells,18122
 acq_top_eco,timed_endpoints,14159
-acq_top_eco,wire_length_um,1.85242e+06
+acq_top_eco,wire_length_um,1.85563e+06
