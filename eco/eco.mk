@@ -100,9 +100,16 @@ ECO_ROUTE_LEFS = $(LAYOUT_LEFS_acq_top)
 
 # Spare cells and pins of the change, from the routed top. Nets with
 # wiring above Metal4 can lose pins but gain none.
-$(ECO_LAYOUT)/high_nets.txt: $(ECO_TOP_BASE)/6_final.def flow/scripts/metal_eco.py
+ECO_LAYOUT_FILES = $(ECO_TOP_BASE)/6_final.def $(ECO_ROUTE_LEFS) eco/slip_clear_edits.tcl flow/metal_eco.mk \
+                   flow/scripts/metal_eco.py flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl \
+                   flow/scripts/def_netlist.tcl
+
+$(ECO_LAYOUT)/inputs.sha: FORCE
+	$(call stamp,$(ECO_LAYOUT_FILES),$(OPENROAD_EXE))
+
+$(ECO_LAYOUT)/high_nets.txt: $(ECO_LAYOUT)/inputs.sha
 	@mkdir -p $(@D)
-	python3 flow/scripts/metal_eco.py high --input $< --lefs $(ECO_ROUTE_LEFS) --top-layer Metal4 --output $@
+	python3 flow/scripts/metal_eco.py high --input $(ECO_TOP_BASE)/6_final.def --lefs $(ECO_ROUTE_LEFS) --top-layer Metal4 --output $@
 
 # eco_edits: the edit list, with the pins of avoid.txt left unpatched
 define eco_edits
@@ -117,9 +124,7 @@ endef
 # that the router finds shut in by the held wiring around it is left
 # unpatched in the next round, which patches the pins below it, for at
 # most four rounds.
-$(ECO_RESULTS)/6_final.def: $(ECO_TOP_BASE)/6_final.def $(ECO_LAYOUT)/high_nets.txt eco/slip_clear_edits.tcl \
-                            flow/metal_eco.mk flow/scripts/metal_eco.py \
-                            flow/scripts/metal_eco_edit.tcl flow/scripts/metal_eco_route.tcl
+$(ECO_RESULTS)/6_final.def: $(ECO_LAYOUT)/inputs.sha $(ECO_LAYOUT)/high_nets.txt
 	@rm -f $(ECO_LAYOUT)/avoid.txt && touch $(ECO_LAYOUT)/avoid.txt
 	@for round in 1 2 3 4; do \
 	    echo "eco: round $$round"; \
@@ -139,7 +144,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_TOP_BASE)/6_final.def $(ECO_LAYOUT)/high_nets.
 
 # netlist and GDS of the patched layout; the GDS is streamed as the
 # flow streams the base, from the DEF in a results folder of its own
-$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def flow/scripts/def_netlist.tcl
+$(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.def
 	NETLIST_LEFS="$(ECO_ROUTE_LEFS)" NETLIST_DEF=$< NETLIST_VERILOG=$@ NETLIST_DB=$(@D)/6_final.odb \
 	    $(OPENROAD_EXE) -exit -no_init flow/scripts/def_netlist.tcl > $(ECO_LAYOUT)/netlist.log 2>&1 \
 	    || { tail -20 $(ECO_LAYOUT)/netlist.log; exit 1; }

@@ -698,8 +698,8 @@ def step_hold(arguments):
 
     # Every other net is held as special wiring. A routed net keeps its own
     # wiring as regular wiring: held as special wiring, even of its own name,
-    # it shut the router out of the net's pins (DRT-0073), and a net both
-    # special and regular was left unrouted (DRT-9828).
+    # it shut the router out of the net's pins, and a net both special and
+    # regular was left unrouted.
     special = []
     regular = []
     for name, net in design.nets.items():
