@@ -30,6 +30,9 @@ acq_top,setup_slack_ns,0.666588
 acq_top,synth_cells,18047
 acq_top,timed_endpoints,14159
 acq_top,wire_length_um,1.84837e+06
+acq_top_eco,bench_block_cycles,14580
+acq_top_eco,bench_hyp_cycles,18724
+acq_top_eco,bench_hyp_interval_cycles,73728
 acq_top_eco,cell_area_um2,449984
 acq_top_eco,core_area_um2,1.01233e+06
 acq_top_eco,die_area_um2,4.74316e+06
