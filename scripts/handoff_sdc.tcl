@@ -28,7 +28,7 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> coun
 set unannotated {}
 foreach name $names {
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
         continue
     }
     lappend unannotated $name

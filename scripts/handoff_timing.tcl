@@ -76,7 +76,7 @@ if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
             continue
         }
         set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_nets -quiet -of_objects $pin] eq ""} {
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
             continue
         }
         lappend unannotated $name
