@@ -191,12 +191,11 @@ scan-flush-eco:
 views-eco:
 	$(MAKE) views-top $(ECO_HANDOFF) HANDOFF_RUN="release 1.3.1's routed top"
 
-# The ECO changes no pin, so its abstract must be release 1.3's.
+# The ECO changes no pin, so its abstract's pins and size must be release
+# 1.3's. Its blockages on Metal1 to Metal4 follow the new wiring.
 handoff-check-eco:
 	$(MAKE) handoff-check $(ECO_HANDOFF)
-	@cmp $(LAYOUT_ROOT)/build/handoff/acq_top.lef $(LAYOUT_ROOT)/build/eco/handoff/acq_top.lef \
-	    && echo "handoff-check-eco: the abstract is release 1.3's" \
-	    || { echo "handoff-check-eco: FAIL, the abstract differs from release 1.3's"; exit 1; }
+	python3 scripts/lef_compare.py $(LAYOUT_ROOT)/build/handoff/acq_top.lef $(LAYOUT_ROOT)/build/eco/handoff/acq_top.lef
 
 merged-drc-eco:
 	$(MAKE) merged-drc HANDOFF_DRC_GDS=$(LAYOUT_ROOT)/build/eco/handoff/acq_top.gds \
