@@ -23,87 +23,99 @@ timed on the router's own estimates, the routed stage on the flow's
 extraction, and the sign-off row on sign-off's own extraction at each
 corner.
 
-=====================  ==========  ======  ======  ======  ==========  ===  ==========
-Run                    Stage       WNS     TNS     Hold    Overflow    DRC  Area (um2)
-=====================  ==========  ======  ======  ======  ==========  ===  ==========
-subband_place_1        placement   +0.802  0       -0.646  579 / 279   ..   231,216
-subband_place_2        placement   +0.659  0       -0.619  681 / 307   ..   230,855
-subband_place_3        placement   +1.054  0       -0.609  477 / 214   ..   240,723
-subband_place_4        placement   +0.911  0       -0.617  57 / 57     ..   239,464
-top_place_preview_1    placement   +0.204  0       -0.383  ..          ..   ..
-top_place_preview_2    placement   +0.604  0       -0.132  539 / 436   ..   ..
-top_place_1            placement   +0.279  0       -0.093  468 / 375   ..   ..
-top_place_2            placement   +0.418  0       -0.147  404 / 311   ..   ..
-top_place_3            placement   +0.550  0       +0.002  776 / 609   ..   ..
-subband_route_1        global      +0.044  0       +0.100  345 / 193   ..   ..
-subband_route_2        clock tree  +0.794  0       +0.100  ..          ..   253,245
-subband_route_2        global      +0.601  0       +0.100  1 / 1       ..   254,107
-subband_route_2        routed      +0.82   0       +0.08   ..          0    254,139
-subband_route_2        sign-off    +0.571  0       +0.071  ..          0    254,140
-top_place_4            placement   -1.950  -13.7   -0.063  ..          ..   ..
-top_route_1            global      -0.081  -0.1    +0.100  10742/4612  ..   ..
-top_route_2            global      ..      ..      ..      2889/1556   ..   ..
-top_route_3            global      +0.390  0       +0.102  6 / 6       ..   ..
-top_route_4            routed      +0.327  0       +0.023  1 / 1       0    435,325
-top_route_5            global      -0.106  -6.0    +0.100  770 / 511   ..   ..
-top_route_6            global      +0.403  0       +0.100  51 / 43     ..   ..
-top_route_7            global      +0.468  0       +0.100  89 / 85     ..   ..
-top_route_8            placement   +0.106  0       -0.091  ..          ..   412,379
-top_route_8            global      +0.568  0       +0.100  100 / 84    ..   430,827
-top_route_8            routed      +0.550  0       +0.086  ..          0    430,833
-top_route_8            sign-off    +0.189  0       +0.060  ..          0    430,833
-top_route_9            routed      +0.45   0       ..      130 / 116   0    435,177
-top_route_9            sign-off    +0.044  0       +0.063  ..          0    435,177
-subband_place_5        placement   +0.99   0       ..      2514/1031   ..   ..
-subband_place_5        placement   +0.99   0       ..      43 / ..     ..   242,832
-subband_route_3        global      +0.068  0       +0.100  91 / 68     ..   258,231
-subband_route_3        ECO         +0.501  0       +0.065  ..          0    258,252
-subband_route_3        sign-off    +0.502  0       +0.064  ..          0    258,250
-top_route_10           global      ..      ..      ..      13 / 13     ..   ..
-top_route_10           ECO         +0.220  0       +0.094  ..          0    ..
-top_route_10           sign-off    +0.606  0       +0.061  ..          0    444,900
-subband_place_6        placement   +0.804  0       ..      1295 / 747  ..   239,998
-subband_place_7        placement   +0.306  0       ..      2385/1095   ..   240,185
-subband_place_8        placement   +0.804  0       ..      4257/1645   ..   239,998
-subband_place_8        placement   +0.804  0       ..      3 / 3       ..   239,998
-subband_route_4        ECO         +0.977  0       +0.043  ..          0    253,470
-subband_route_4        global      +0.383  0       +0.101  9 / 7       ..   252,356
-subband_route_4        ECO         +0.839  0       +0.076  ..          0    252,356
-subband_route_4        sign-off    +0.842  0       +0.084  ..          0    252,356
-top_place_5            placement   -0.001  -0.001  ..      9524 / ..   ..   414,779
-top_place_6            placement   +0.405  0       ..      2001/1896   ..   414,442
-top_place_7            placement   +0.467  0       ..      662 / 469   ..   414,456
-top_place_8            placement   +0.414  0       ..      4 / 4       ..   414,420
-top_route_11           global      ..      ..      ..      27 / 26     ..   ..
-top_route_11           ECO         +0.432  0       +0.100  ..          0    440,123
-top_route_12           global      ..      ..      ..      19 / 17     ..   ..
-top_route_12           ECO         +0.151  0       +0.089  ..          0    433,861
-top_route_12           sign-off    +0.475  0       +0.050  ..          ..   ..
-top_route_13           global      ..      ..      ..      34 / 34     ..   ..
-top_route_13           ECO         +0.633  0       +0.082  ..          0    443,218
-top_route_13           sign-off    +0.630  0       +0.035  ..          ..   ..
-top_route_14           global      ..      ..      ..      16 / 16     ..   ..
-top_route_14           ECO         +0.343  0       +0.070  ..          0    433,397
-top_route_14           sign-off    +0.505  0       +0.070  ..          ..   ..
-top_route_15           global      ..      ..      ..      12 / 10     ..   ..
-top_route_15           ECO         +0.539  0       +0.060  ..          0    436,935
-top_route_15           sign-off    +0.866  0       +0.057  ..          0    436,933
-top_route_16           global      ..      ..      ..      24 / ..     ..   ..
-top_route_16           ECO         +0.613  0       +0.068  ..          0    ..
-top_route_16           sign-off    +0.661  0       +0.068  ..          ..   ..
-top_route_17           global      ..      ..      ..      250 / ..    ..   ..
-top_route_17           ECO         +0.610  0       +0.090  ..          0    ..
-top_route_17           sign-off    +0.593  0       +0.090  ..          0    437,724
-release_1_1_subband    sign-off    +0.842  0       +0.084  ..          0    252,356
-release_1_1_top        sign-off    +0.535  0       +0.078  ..          0    438,653
-subband_route_5        ECO         +0.839  0       +0.076  ..          0    252,492
-subband_route_5        sign-off    +0.842  0       +0.084  ..          0    252,492
-top_route_18           global      ..      ..      ..      261 / ..    ..   ..
-top_route_18           ECO         +0.612  0       +0.097  ..          0    ..
-top_route_18           sign-off    +0.705  0       +0.097  ..          ..   438,457
-release_1_2_subband    sign-off    +0.842  0       +0.084  ..          0    252,492
-release_1_2_top        sign-off    +0.705  0       +0.097  ..          0    438,457
-=====================  ==========  ======  ======  ======  ==========  ===  ==========
+=====================  ==========  ======  ======  ======  ==========  ====  ==========
+Run                    Stage       WNS     TNS     Hold    Overflow    DRC   Area (um2)
+=====================  ==========  ======  ======  ======  ==========  ====  ==========
+subband_place_1        placement   +0.802  0       -0.646  579 / 279   ..    231,216
+subband_place_2        placement   +0.659  0       -0.619  681 / 307   ..    230,855
+subband_place_3        placement   +1.054  0       -0.609  477 / 214   ..    240,723
+subband_place_4        placement   +0.911  0       -0.617  57 / 57     ..    239,464
+top_place_preview_1    placement   +0.204  0       -0.383  ..          ..    ..
+top_place_preview_2    placement   +0.604  0       -0.132  539 / 436   ..    ..
+top_place_1            placement   +0.279  0       -0.093  468 / 375   ..    ..
+top_place_2            placement   +0.418  0       -0.147  404 / 311   ..    ..
+top_place_3            placement   +0.550  0       +0.002  776 / 609   ..    ..
+subband_route_1        global      +0.044  0       +0.100  345 / 193   ..    ..
+subband_route_2        clock tree  +0.794  0       +0.100  ..          ..    253,245
+subband_route_2        global      +0.601  0       +0.100  1 / 1       ..    254,107
+subband_route_2        routed      +0.82   0       +0.08   ..          0     254,139
+subband_route_2        sign-off    +0.571  0       +0.071  ..          0     254,140
+top_place_4            placement   -1.950  -13.7   -0.063  ..          ..    ..
+top_route_1            global      -0.081  -0.1    +0.100  10742/4612  ..    ..
+top_route_2            global      ..      ..      ..      2889/1556   ..    ..
+top_route_3            global      +0.390  0       +0.102  6 / 6       ..    ..
+top_route_4            routed      +0.327  0       +0.023  1 / 1       0     435,325
+top_route_5            global      -0.106  -6.0    +0.100  770 / 511   ..    ..
+top_route_6            global      +0.403  0       +0.100  51 / 43     ..    ..
+top_route_7            global      +0.468  0       +0.100  89 / 85     ..    ..
+top_route_8            placement   +0.106  0       -0.091  ..          ..    412,379
+top_route_8            global      +0.568  0       +0.100  100 / 84    ..    430,827
+top_route_8            routed      +0.550  0       +0.086  ..          0     430,833
+top_route_8            sign-off    +0.189  0       +0.060  ..          0     430,833
+top_route_9            routed      +0.45   0       ..      130 / 116   0     435,177
+top_route_9            sign-off    +0.044  0       +0.063  ..          0     435,177
+subband_place_5        placement   +0.99   0       ..      2514/1031   ..    ..
+subband_place_5        placement   +0.99   0       ..      43 / ..     ..    242,832
+subband_route_3        global      +0.068  0       +0.100  91 / 68     ..    258,231
+subband_route_3        ECO         +0.501  0       +0.065  ..          0     258,252
+subband_route_3        sign-off    +0.502  0       +0.064  ..          0     258,250
+top_route_10           global      ..      ..      ..      13 / 13     ..    ..
+top_route_10           ECO         +0.220  0       +0.094  ..          0     ..
+top_route_10           sign-off    +0.606  0       +0.061  ..          0     444,900
+subband_place_6        placement   +0.804  0       ..      1295 / 747  ..    239,998
+subband_place_7        placement   +0.306  0       ..      2385/1095   ..    240,185
+subband_place_8        placement   +0.804  0       ..      4257/1645   ..    239,998
+subband_place_8        placement   +0.804  0       ..      3 / 3       ..    239,998
+subband_route_4        ECO         +0.977  0       +0.043  ..          0     253,470
+subband_route_4        global      +0.383  0       +0.101  9 / 7       ..    252,356
+subband_route_4        ECO         +0.839  0       +0.076  ..          0     252,356
+subband_route_4        sign-off    +0.842  0       +0.084  ..          0     252,356
+top_place_5            placement   -0.001  -0.001  ..      9524 / ..   ..    414,779
+top_place_6            placement   +0.405  0       ..      2001/1896   ..    414,442
+top_place_7            placement   +0.467  0       ..      662 / 469   ..    414,456
+top_place_8            placement   +0.414  0       ..      4 / 4       ..    414,420
+top_route_11           global      ..      ..      ..      27 / 26     ..    ..
+top_route_11           ECO         +0.432  0       +0.100  ..          0     440,123
+top_route_12           global      ..      ..      ..      19 / 17     ..    ..
+top_route_12           ECO         +0.151  0       +0.089  ..          0     433,861
+top_route_12           sign-off    +0.475  0       +0.050  ..          ..    ..
+top_route_13           global      ..      ..      ..      34 / 34     ..    ..
+top_route_13           ECO         +0.633  0       +0.082  ..          0     443,218
+top_route_13           sign-off    +0.630  0       +0.035  ..          ..    ..
+top_route_14           global      ..      ..      ..      16 / 16     ..    ..
+top_route_14           ECO         +0.343  0       +0.070  ..          0     433,397
+top_route_14           sign-off    +0.505  0       +0.070  ..          ..    ..
+top_route_15           global      ..      ..      ..      12 / 10     ..    ..
+top_route_15           ECO         +0.539  0       +0.060  ..          0     436,935
+top_route_15           sign-off    +0.866  0       +0.057  ..          0     436,933
+top_route_16           global      ..      ..      ..      24 / ..     ..    ..
+top_route_16           ECO         +0.613  0       +0.068  ..          0     ..
+top_route_16           sign-off    +0.661  0       +0.068  ..          ..    ..
+top_route_17           global      ..      ..      ..      250 / ..    ..    ..
+top_route_17           ECO         +0.610  0       +0.090  ..          0     ..
+top_route_17           sign-off    +0.593  0       +0.090  ..          0     437,724
+release_1_1_subband    sign-off    +0.842  0       +0.084  ..          0     252,356
+release_1_1_top        sign-off    +0.535  0       +0.078  ..          0     438,653
+subband_route_5        ECO         +0.839  0       +0.076  ..          0     252,492
+subband_route_5        sign-off    +0.842  0       +0.084  ..          0     252,492
+top_route_18           global      ..      ..      ..      261 / ..    ..    ..
+top_route_18           ECO         +0.612  0       +0.097  ..          0     ..
+top_route_18           sign-off    +0.705  0       +0.097  ..          ..    438,457
+release_1_2_subband    sign-off    +0.842  0       +0.084  ..          0     252,492
+release_1_2_top        sign-off    +0.705  0       +0.097  ..          0     438,457
+subband_route_6        ECO         +0.912  0       +0.073  ..          0     ..
+subband_route_6        sign-off    +0.901  0       +0.073  ..          0     259,256
+top_route_19           ECO         +0.454  0       +0.084  ..          ..    ..
+top_route_20           ECO         +0.675  0       +0.085  ..          0     ..
+top_route_20           sign-off    +0.667  0       +0.085  ..          ..    449,984
+eco_route_1            ECO route   ..      ..      ..      ..          1434  ..
+eco_route_2            ECO route   ..      ..      ..      ..          0     ..
+eco_route_3            sign-off    +0.666  0       +0.085  ..          0     449,984
+eco_route_4            ECO route   ..      ..      ..      ..          0     ..
+release_1_3_subband    sign-off    +0.901  0       +0.073  ..          0     259,256
+release_1_3_top        sign-off    +0.667  0       +0.085  ..          0     449,984
+release_1_3_1_eco      sign-off    +0.666  0       +0.085  ..          0     449,984
+=====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
 0.1.4, and the partition is 816.6 um wide. The first row of
@@ -145,3 +157,15 @@ sign-off row of top_route_18 comes from a run of five groups (size,
 placement, power, slack, routing). The release_1_2 rows are the release
 build of commit 713e6d2, which rebuilt the layouts of subband_route_5 and
 top_route_18 with the same figures.
+
+From subband_route_6 and top_route_19 on, both levels hold spare cells,
+and the top's lane clocks have the capture branches of top_route_19. The
+sign-off row of top_route_20 comes from a run of five groups (size,
+placement, power, slack, routing). The eco_route rows are the metal-only
+ECO of release 1.3.1 on top_route_19 (eco_route_1) and top_route_20; their
+DRC column is the router's count in the scratch session, and the sign-off
+row of eco_route_3 comes from a run of ten groups of release 1.3.1's
+configuration (frozen, equiv, rtl, structure, electrical, slack, antenna,
+clocks, placement, routing). The release_1_3 rows are the release runs on the release build of
+commit 7edf61c (record release_1_3), and eco_route_4 is release 1.3.1's
+ECO in that build.

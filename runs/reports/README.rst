@@ -7,11 +7,12 @@ Report excerpts
 ==========================
 
 The files in this folder are copies of reports written on the release
-build of release 1.2 (commit 713e6d2, the partition's layout that of run
-subband_route_5 and the top's that of run top_route_18), with the
-parasitics of its sign-off runs. ``corridor_extraction.txt`` alone comes
-from the release build of release 1.1 (commit 238b654). They are regenerated into
-build/reports/ by the make targets in the following table.
+build of releases 1.3 and 1.3.1 (commit 7edf61c, the partition's layout
+that of run subband_route_6, the top's that of run top_route_20, and
+release 1.3.1 that top after the ECO of eco_route_4), with the parasitics
+of its sign-off runs. The files whose names begin with ``eco_`` belong to
+release 1.3.1. They are regenerated into build/reports/ and
+build/eco/reports/ by the make targets in the following table.
 
 ======================  ====================  ===================================================
 File                    Target                Contents
@@ -31,7 +32,18 @@ corridor_extraction     make corridor         partition timing on its extraction
 flat_timing.txt         make flat-timing      flat timing of the top and four partitions, first
                                               40 lines
 scan_flush_*.txt        make scan-flush-...   chain lengths and pattern results of each level
-signoff_*.txt           signoff run           verdict lines of the last whole sign-off runs
+signoff_*.txt           signoff run           verdict lines of the release runs of the three
+                        --release             configurations
 eco.txt                 make layout-...       the ECO stage's record of each level, before and
                                               after, and against sign-off's modes
+corridor_density.txt    make corridor         TopMetal1 share of each south-row corridor in the
+                        -density              merged hand-off layout
+eco_edits.txt           make eco-layout       release 1.3.1's patch pins, spare cells with their
+                                              places, and the nets touched
+eco_metal_check.txt     make eco-layout       the ECO's own check: unchanged sections, layers
+                                              and nets, wiring removed and added, connectivity
+eco_masks.txt           make mask-compare     masks that release 1.3.1 changes, child cells and
+                                              outlines
+eco_*.txt (timing)      make flat-timing-eco  flat timing, clock skew, lane skew and tracking
+                        and the like          latency of release 1.3.1
 ======================  ====================  ===================================================
