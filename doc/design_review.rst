@@ -15,7 +15,8 @@ requirements, in which nothing was run. Rows FR-1 to FR-4 come from the
 review of the floorplan revision that followed the first full pass. Rows
 FR-5 to FR-9 come from the review of the third arrangement, two rows of
 two partitions with the band along the south edge, which replaced the
-row of FR-1. Test names are runs of the testbench (``+test=NAME``) and
+row of FR-1. Rows SC-1 to SC-5 come from the review of the spare cells
+and the change in metal only of releases 1.3 and 1.3.1. Test names are runs of the testbench (``+test=NAME``) and
 cases of the reference model (``tests/cases/NAME``).
 
 1 Findings
@@ -258,3 +259,76 @@ The findings are listed in the following table.
        to top_place_8, top_route_11 to top_route_18), and both levels'
        sign-off of the two-row layout in the release builds of releases
        1.1 and 1.2
+   * - SC-1
+     - Routing only the touched nets on the routed top: the router also
+       moves neighbouring nets and clock trunks whatever their wire type,
+       removes the whole wire of a touched net, and can't lower its top
+       layer on old guides. START's net crosses the die, and any Metal5
+       or TopMetal1 on it would change, so the frozen layer check fails.
+     - high
+     - The touched nets are routed in a session of their own started
+       from the DEF, with every other net held as special wiring, on
+       Metal1 to Metal4 only, and the new wiring is spliced into the
+       patched DEF. Via4, Metal5, TopVia1 and TopMetal1 are held. The
+       router left a net unrouted, or found no access to its pins, when its
+       kept wiring was held as special wiring, so a net that gains a pin is routed whole,
+       and only nets with no wiring above Metal4 may gain one
+       (eco_route_1, eco_route_2).
+     - Sign-off's frozen group of release 1.3.1 passes in the release
+       build, with 25 nets rerouted, the 25 that the edits touch, and no
+       cell added, removed, moved or resized (eco_route_4)
+   * - SC-2
+     - Editing the RTL in place and committing release 1.3's routed
+       top: the requirements forbid committed routed databases, a clean
+       make would lay out new base layers from the changed RTL, the
+       base's own sign-off would fail its RTL comparison and its bench,
+       and nothing could rebuild the old netlist.
+     - high
+     - Release 1.3's RTL, scripts and configuration stay unchanged and
+       make rebuilds its database, checked against the checksums
+       recorded at release 1.3. The RTL, model and bench change is a
+       patch in ``eco/`` applied to a copy. The ECO has its own
+       configuration with the same locked limits, a frozen table and its
+       own goals.
+     - ``make signoff`` from a fresh clone with an empty build folder
+       (release build of release 1.3.1): ``make eco-base`` matches the
+       recorded checksums, and the partition, the top and the ECO end in
+       SIGNOFF PASS (run record release_1_3)
+   * - SC-3
+     - A patch derived from a difference of synthesized netlists: gate
+       and net names don't match after resynthesis, and the new counter
+       logic calls for gate types and a count of XOR gates that the
+       nearby clusters don't hold.
+     - high
+     - The patch is written by hand at each counter's lane-active input
+       (lane-active AND NOT START), from cluster functions only, and the
+       equivalence with the resynthesized patched RTL proves it.
+     - The ECO's log lists the 11 spare cells used (two AND2, one
+       inverter, eight repeater inverters, integration notes, section
+       12.2). Sign-off's equiv, rtl and gatesim pass on the patched
+       layout in the release build (eco_route_4)
+   * - SC-4
+     - The release note was to list the changed masks from the frozen
+       check, which gives only pass or fail for listed layers and counts
+       of cells and nets. Via4 and TopVia1 were not listed, and the
+       partitions are macros in the top's DEF, so nothing showed the
+       merged GDS unchanged inside them.
+     - medium
+     - Via4 and TopVia1 are held too, and the mask list comes from a
+       per-layer comparison of the merged GDS of releases 1.3 and 1.3.1,
+       which also covers the partition and SRAM outlines.
+     - ``make mask-compare`` in the release build: only Metal1 to Metal4
+       and Via1 to Via3 change, no child cell and nothing inside an
+       outline (eco_route_4)
+   * - SC-5
+     - Rerouted nets can break the antenna rule again, and this top
+       already needed diodes on the north row's inputs. With no cell to
+       add and Metal5 held, a violation on a new branch could not be
+       repaired.
+     - medium
+     - Each cluster holds an antenna diode, and new branches are short,
+       routed from the nearest spares. A source more than 600 um from
+       its gate is carried by spare inverters, which also keeps each new
+       wire under the capacitance limit.
+     - Sign-off's antenna group passes on the ECO layout in the release
+       build, with no cell added and no spare diode used (eco_route_4)

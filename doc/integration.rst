@@ -14,16 +14,17 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-The figures of these notes come from the release build of release 1.2,
-a clean build of commit 713e6d2 with the partitions in two rows of two.
-Its partition is the layout of run subband_route_5, and its top that of
-run top_route_18. Every step of ``make signoff`` passes there (19 of
-19), and both levels end in SIGNOFF PASS, in ``make signoff`` and in the
-release runs made on that build. ``make corridor-extraction`` was not
-run on it, so the extraction's figures in section 1.1 come from the
-release build of release 1.1 (commit 238b654), as does the corridor's
-TopMetal1 density in section 1. Each section names the run that its
-figures come from.
+The figures of these notes come from the release build of releases 1.3
+and 1.3.1, a clean build of commit 7edf61c with the partitions in two
+rows of two and spare cells at both levels. Its partition is the layout
+of run subband_route_6, its top that of run top_route_20, and release
+1.3.1 is that top after the metal-only ECO of section 12. The partition,
+the top and release 1.3.1 end in SIGNOFF PASS in the release runs made on
+that build. The figures of sections 2, 3.2, 6, 7 and 8 were not taken
+again from it: the pins, feed points, resets and scan structure are
+those of release 1.2, and the figures there are release 1.2's (release
+build of commit 713e6d2), as is the analysis of section 4.1.1. Each
+section names the run that its figures come from.
 
 1 Block
 =======
@@ -67,18 +68,15 @@ of 1.64 um. It is written from the partition's final layout. No signal
 of the partition uses Metal5 under the corridor. No TopMetal1 fill is
 placed in the corridor, and the TopMetal1 density of the merged layout is
 left to the chip's fill, so the corridor reaches the chip unfilled. In
-the hand-off GDS of the release build of release 1.1 (commit 238b654),
-TopMetal1 covers 33.2% of the corridor over P0 and 33.2% over P1, with
-the partition's straps and that build's top wires together. The
-partition's straps take 5.8% of it and the top's wires 27.4%. The share
-was measured in KLayout over x = 0 to 756.0 um of each south-row instance
-and its full height, and was not measured again on release 1.2. The top
-of release 1.2 was routed again and does not reproduce that wiring, since
-its TopMetal1 wires over the corridor lie on other tracks. They belong
-to 126 nets, as in release 1.1, with 76,240.9 um of wire over P0 and
-76,208.1 um over P1 in its final DEF, against 76,309.8 um and
-76,290.1 um in release 1.1. Fill that the chip adds among the corridor's
-wires adds capacitance that the block's extraction does not contain.
+the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
+corridor over P0 and 33.2% over P1, measured by ``make corridor-density``
+over x = 0 to 756.0 um of each south-row instance and its full height.
+The partition's straps take 5.8% of it and the top's shapes 28.2%, of
+which 0.9% lie on the straps (the top's via landings), so the top adds
+27.4%. The top's TopMetal1 wires over the corridor belong to 126 nets,
+with 76,263.8 um of wire over P0 and 76,211.4 um over P1. Fill that the
+chip adds among the corridor's wires adds capacitance that the block's
+extraction does not contain.
 
 1.1 Coupling under the corridor
 -------------------------------
@@ -182,8 +180,8 @@ clock's rise (0.22 ns). Sizing alone keeps every net and so its bound.
 The sized cells are then placed and their nets routed again, and the
 stage goes on as before.
 
-The figures of the release build of release 1.2 are given in the
-following table, with the capacitance at the corner of each row. Both
+The figures of the release build are given in the following table, with
+the capacitance at the corner of each row. Both
 bounds are met in both modes at both corners; the least margins are the
 setup bound in func at the slow corner and the hold bound at the fast
 corner.
@@ -191,10 +189,10 @@ corner.
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
 Mode   Corner  Nets    Largest added (fF)  Setup without (ns)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold with (ns)  Hold bound (ns)
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
-func   slow    11,832  110.7               +0.839              +0.358           +0.136            +0.297             +0.318          +0.096
-func   fast    11,832  87.0                +3.033              +2.895           +2.836            +0.084             +0.095          +0.022
-shift  slow    11,832  110.7               +27.269             +26.891          +26.710           +0.297             +0.318          +0.096
-shift  fast    11,832  87.0                +28.758             +28.621          +28.562           +0.085             +0.095          +0.022
+func   slow    12,047  92.3                +0.902              +0.273           +0.078            +0.320             +0.209          +0.082
+func   fast    12,047  72.5                +2.791              +2.590           +2.527            +0.074             +0.085          +0.027
+shift  slow    12,047  92.3                +26.627             +25.998          +25.811           +0.320             +0.209          +0.082
+shift  fast    12,047  72.5                +28.517             +28.315          +28.253           +0.073             +0.085          +0.027
 =====  ======  ======  ==================  ==================  ===============  ================  =================  ==============  ===============
 
 The wire under the corridor and the bound it takes at the slow corner,
@@ -204,9 +202,9 @@ build).
 ======  ===========  ======  ==========
 Layer   Length (um)  Pieces  Bound (fF)
 ======  ===========  ======  ==========
-Metal4  114,258.8    5,567   16,158.1
-Metal3  264,213.6    26,753  30,765.5
-Metal2  158,826.9    54,100  21,172.1
+Metal4  117,068.5    5,898   16,630.7
+Metal3  265,144.9    27,396  31,026.9
+Metal2  157,585.4    55,451  21,366.4
 ======  ===========  ======  ==========
 
 The bound still rests on three assumptions: the Miller factor of 2 for
@@ -219,9 +217,11 @@ wires from the top's final DEF over the partition's final layout, once for
 each south-row instance, and extracts the result with the kit's extraction
 rules. Each partition net's increase over the partition alone, times the
 Miller factor and scaled to the corner, is added to the sign-off
-parasitics and timed as for the bound. On release 1.1's layout the top's
-wires added at most 0.943 fF to one net (nominal, before the Miller
-factor) and 240.7 fF over 9,123 nets under u_subband0. Those rules give
+parasitics and timed as for the bound. On the release build the top's
+wires added at most 1.74 fF to one net at the slow corner with the Miller
+factor (9,547 nets under u_subband1, 9,279 under u_subband0), and no net
+came over its bound, which left setup at +0.892 ns in func at the slow
+corner against +0.902 ns without the top's wires. Those rules give
 the partition's wires no coupling to the top's nets at all, only a small
 rise of their capacitance to ground, far below the field solution's
 figures (a 100 um Metal4 wire under the plane takes 5.5 fF). The
@@ -324,14 +324,14 @@ activity of the bench's workload, are given in the following table.
 ===========  =======  ================  ================  =================
 Level        Budget   Measured          Power             Run
 ===========  =======  ================  ================  =================
-acq_subband  2.0%     0.074% (0.89 mV)  19.5 mW each      release build
-acq_top      1.0%     0.128% (1.54 mV)  95.6 mW, block    release build
+acq_subband  2.0%     0.087% (1.04 mV)  19.5 mW each      release build
+acq_top      1.0%     0.163% (1.96 mV)  95.2 mW, block    release build
 ===========  =======  ================  ================  =================
 
 The measured drop is that of the worse rail, VDD in the partition and VSS
 at the top. The block's power includes the four partitions, each counted
 with the 19.5 mW of its own run, and the top's four SRAMs, which together
-take 79.3 mW of it (release build).
+take 79.2 mW of it (release build).
 
 4 Clocks
 ========
@@ -360,19 +360,28 @@ the top and all four partitions are given in the following table, from
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    11,000     2.041      2.242           0.372      0.6
-fast    11,000     0.875      0.975           0.183      0.6
+slow    11,000     2.174      2.335           0.313      0.6
+fast    11,000     0.910      1.010           0.193      0.6
 ======  =========  =========  ==============  =========  ===============
 
 The insertion limit is 5.1 ns. No SRAM clock pin arrives later than the
-flops that capture its read data, with 0.048 ns of margin at the least at
-the slow corner and 0.021 ns at the fast corner.
+flops that capture its read data, with 0.054 ns of margin at the least at
+the slow corner and 0.022 ns at the fast corner.
 
 4.1.1 Skew in the sign-off report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of sign-off on the top in the release build reports a
-clock skew of 0.661 ns, which is not a core_clk figure. Sign-off times
+The sign-off report's clock skew and ``make clock-skew`` measure
+different sinks. The sinks and arrivals behind each were traced on the
+release build of release 1.2, whose figures this section gives. In
+release 1.3's release build the sign-off figure is 1.084 ns and ``make
+clock-skew`` reads 0.313 ns, with the sinks chosen by the same rules. The
+lane capture flops of release 1.3 see scan_clk in shift one buffer after
+their mux, which widens the sign-off figure; release 1.3's figure was not
+traced sink by sink.
+
+The release run of sign-off on the top in release 1.2's release build
+reports a clock skew of 0.661 ns, which is not a core_clk figure. Sign-off times
 the top alone, with the partitions as their Liberty views, and its sinks
 are the 4,100 register clock pins of the top, without the clock pins of
 the four SRAMs and the four partitions. Each sink counts at the edge on
@@ -419,17 +428,20 @@ make clock-skew  func   core_clk  11,000, both levels  late     1.870     2.242 
 4.2 Forwarded clocks
 --------------------
 
-Each forwarded clock drives a short tree of its own, which reaches the
-lane's 8 capture flops at the pins and 75 other sinks (the FIFO write
-side, its reset synchronizer and the capture's valid flag). The
-insertion from the pin is given in the following table, from ``make
-lane-skew`` on the release build.
+Each forwarded clock passes its clock mux, which stands on the row at the
+clock pin, and then splits in two. One buffer drives the lane's 8 capture
+sinks (the four rising-edge flops and the inverters of the four
+falling-edge flops), so that the capture flops see the clock one buffer
+after the mux. A second buffer drives a short tree to the 75 other sinks
+(the FIFO write side, its reset synchronizer and the capture's valid
+flag). The insertion from the pin over all sinks is given in the following
+table, from ``make lane-skew`` on the release build.
 
 =======  ===============  ===============  ==========
 Clock    Slow (ns)        Fast (ns)        Limit (ns)
 =======  ===============  ===============  ==========
-l1_fclk  0.815            0.340            1.5
-l5_fclk  0.849            0.347            1.5
+l1_fclk  0.771            0.319            1.5
+l5_fclk  0.763            0.321            1.5
 =======  ===============  ===============  ==========
 
 4.3 scan_clk in shift
@@ -610,14 +622,16 @@ less clock delay.
 ======  ====  =====  ===========  ===========  =========
 Corner  Lane  Flops  Worst late   Worst early  Insertion
 ======  ====  =====  ===========  ===========  =========
-slow    L1    8      -0.685 ns    -0.599 ns    0.815 ns
-slow    L5    8      -0.709 ns    -0.623 ns    0.849 ns
-fast    L1    8      -0.285 ns    -0.245 ns    0.340 ns
-fast    L5    8      -0.287 ns    -0.249 ns    0.347 ns
+slow    L1    8      -0.386 ns    -0.340 ns    0.771 ns
+slow    L5    8      -0.388 ns    -0.336 ns    0.763 ns
+fast    L1    8      -0.161 ns    -0.139 ns    0.319 ns
+fast    L5    8      -0.160 ns    -0.136 ns    0.321 ns
 ======  ====  =====  ===========  ===========  =========
 
-The clock latency includes the driver model at the clock pin, about
-0.02 ns, which the data delay leaves out. The full report is kept with the
+The data thus meets its clock 0.412 ns inside the window at the slow
+corner and 0.639 ns at the fast corner (0.091 ns and 0.513 ns in release
+1.2, before the capture branches). The clock latency includes the driver
+model at the clock pin, about 0.02 ns, which the data delay leaves out. The full report is kept with the
 project's run records.
 
 9.2 Tracking latency
@@ -657,7 +671,7 @@ handoff-check`` reads each of them back in a fresh session. The folder's
 README names the commit that made it, the libraries of every corner and
 the estimates. The set described here is that of the release build,
 made from the release build's top, with the partition's netlist, parasitics and
-timing views from subband_route_5. The views are listed in the following
+timing views from subband_route_6. The views are listed in the following
 table.
 
 ==============================  ==================================================
@@ -688,15 +702,132 @@ SDC, and holds the port slacks to within 15 ps of sign-off's and 20 ps of
 each other. Sign-off times each port against the one register whose clock
 arrives nearest the mean, and the hand-off SDC against the mean itself,
 so the two differ by that register's offset. The views of the release
-build met both, with 8.8 ps against sign-off and 18.3 ps between netlist
-and model at the most.
+build met both, with 11.9 ps against sign-off and 17.3 ps between netlist
+and model at the most, and release 1.3.1's views 6.4 ps and 17.3 ps.
+Release 1.3.1's views are written the same way from its routed top and
+sign-off run into ``build/eco/handoff`` (``make views-eco``). Its abstract
+has release 1.3's 137 pins and size, and its blockages on Metal1 to
+Metal4 follow the ECO's wiring.
 
 A Liberty model holds no path exception. The resets, the scan inputs in
 func and the functional inputs in shift reach their registers under a
 set_max_delay or false path of the SDC, so the chip's own constraints
 must bound them as the block's SDC does.
 
-11 Not run and estimates
+11 Spare cells
+==============
+
+Both levels hold clusters of spare cells for changes in metal only. The
+clusters stand on a triangular grid of 170 um over the standard-cell
+rows, each moved to the nearest free site of two rows, and a cluster is
+added wherever a row location is still farther than 100 um from one. They
+are fixed before detailed placement, stay out of every macro's keep-out,
+and are left out of the scan chains and the clock trees. Every spare
+instance is named ``spare_N_FUNCTION_K``. The clusters are given in the
+following table, from ``make check-floorplan-subband`` and ``make
+check-floorplan-top``.
+
+===========  ========  ===========  ==========================  ========================
+Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
+===========  ========  ===========  ==========================  ========================
+acq_subband  29        522          98.4                        56.3%, 54.9%
+acq_top      55        990          96.4                        53.9%, 52.4%
+===========  ========  ===========  ==========================  ========================
+
+Each cluster holds the cells of the following table at drive 1 or 2. Four
+tie-low cells hold every input, at most eight to a cell, the flip-flop's
+clock and reset included, so the flip-flop is held in reset. Outputs are
+left open, and the antenna diode's pin is free.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+sg13g2_inv_2           2      inverter
+sg13g2_nand2_2         2      2-input NAND
+sg13g2_nor2_2          2      2-input NOR
+sg13g2_and2_2          1      2-input AND
+sg13g2_or2_1           1      2-input OR
+sg13g2_mux2_1          1      2-input mux
+sg13g2_xor2_1          1      2-input XOR
+sg13g2_a21oi_1         1      AND-OR-invert
+sg13g2_o21ai_1         1      OR-AND-invert
+sg13g2_dfrbp_1         1      flip-flop with asynchronous reset
+sg13g2_antennanp       1      antenna diode for a new branch
+sg13g2_tielo           4      holds the inputs low
+=====================  =====  ==========================================
+
+12 Changes in metal only
+========================
+
+12.1 Procedure
+--------------
+
+A functional change on the routed top is made in metal only as follows.
+Release 1.3.1 was made this way.
+
+1. The change is written as a patch of the RTL, the model and the
+   testbench in ``eco/``, and the bench is seen to fail on the unchanged
+   RTL. ``make eco-source`` applies it to a copy, and ``make eco-synth``
+   synthesizes the copy, which is the equivalence reference.
+2. ``make eco-base`` compares the rebuilt base with the checksums of
+   ``eco/release_1_3.sha256``, and the ECO starts only from a build that
+   matches them.
+3. An edit script in ``eco/`` finds the pins to patch and the spare cells
+   by query, and writes an edit list of pin moves. It reads signals only
+   from nets with no wiring above Metal4 and room under the fanout limit
+   of 8, never from a net below a patched pin, and carries a source that
+   lies more than 600 um from its gate through pairs of spare inverters.
+4. ``make -f flow/metal_eco.mk metal-eco`` moves the pins, cuts the old
+   wiring at each moved pin, and routes the nets that gained a pin in a
+   session of their own on Metal2 to Metal4, with every other net held as
+   special wiring. A spare cluster's tie net that gives up inputs is
+   routed afresh within its cluster. The new wiring is spliced into the
+   DEF, and the step fails on a router violation, an open pin, or any
+   change to another net or to Via4, Metal5, TopVia1 or TopMetal1. A pin
+   that the router finds shut in is left for the pins below it in the
+   next round.
+5. The change is signed off with its own configuration, whose frozen
+   table holds the base layers, ports, pins and outline and the four
+   upper layers, with goals of no cell added, removed, moved or resized.
+   ``make mask-compare`` lists the changed masks from the two merged
+   layouts.
+
+12.2 Release 1.3.1
+------------------
+
+Release 1.3.1 clears both lane slip counts at an accepted START (interface,
+section 5). The patch is made at each slip counter's lane-active input,
+which becomes lane-active AND NOT START. The ECO of the release build
+used the spare cells of the following table, and touched 25 nets, which
+are listed with the cells in ``build/eco/layout/slip_clear.log``.
+
+================  ==============  ====================  ==========================================
+Spare             Cell            Place (um)            Use
+================  ==============  ====================  ==========================================
+spare_23_and2_1   sg13g2_and2_2   (2683.68, 221.13)     L1 lane-active AND NOT START
+spare_41_and2_1   sg13g2_and2_2   (2768.64, 334.53)     L5 lane-active AND NOT START
+spare_41_inv_1    sg13g2_inv_2    (2750.88, 334.53)     its inverse, for the L5 pins that see it so
+spare_11_inv_2    sg13g2_inv_2    (627.84, 221.13)      repeater of L1 lane-active
+spare_2_inv_1     sg13g2_inv_2    (1220.64, 73.71)      repeater of L1 lane-active
+spare_17_inv_2    sg13g2_inv_2    (1647.84, 221.13)     repeater of L1 lane-active
+spare_20_inv_2    sg13g2_inv_2    (2157.60, 221.13)     repeater of L1 lane-active
+spare_11_inv_1    sg13g2_inv_2    (625.92, 221.13)      repeater of L5 lane-active
+spare_14_inv_2    sg13g2_inv_2    (1137.60, 221.13)     repeater of L5 lane-active
+spare_17_inv_1    sg13g2_inv_2    (1645.92, 221.13)     repeater of L5 lane-active
+spare_38_inv_1    sg13g2_inv_2    (2240.64, 334.53)     repeater of L5 lane-active
+================  ==============  ====================  ==========================================
+
+START inverted is read from an existing net beside the command decoder.
+The lane-active inputs come from the lane flops at the west edge, since
+every other net that carries lane-active runs on Metal5 across the band,
+and the repeaters carry them to the counters at the east end.
+
+The masks that release 1.3.1 changes against release 1.3 are Metal1 to
+Metal4 and Via1 to Via3. Every other mask, and everything inside the
+four partitions' and the SRAMs' outlines, is unchanged (``make
+mask-compare`` on the release build).
+
+13 Not run and estimates
 ========================
 
 The following figures rest on estimates or leave something out:

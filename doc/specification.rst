@@ -458,6 +458,20 @@ Utilization, placed                 52.4%
 Global route overflow               4 tracks (run top_place_8)
 ==================================  ==================================
 
+7.4 Spare cells
+---------------
+
+From release 1.3 both levels hold clusters of spare cells, so that a
+change after tape-out can be made in metal only. A cluster lies within
+100 um of every standard-cell location, on a triangular grid of 170 um
+whose covering radius is 170 / sqrt(3) = 98 um, with clusters added where
+the rows' edges leave a location farther away. The clusters count in the
+placed utilization and not in the synthesized cell count. Their contents
+and places are given in the integration notes, section 11. The lane
+clock muxes of release 1.3 stand at their clock pins, and each lane's
+eight capture sinks hang on a buffer of their own after the mux, so that
+the data meets the clock well inside the 0.8 ns window (section 9).
+
 8 Power and layers
 ==================
 
