@@ -14,129 +14,249 @@ reports the four strongest peaks. The block holds 16 SRAMs.
 
 ![Routed acq_top: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The picture is the routed top of the release 1.2 build, drawn by `make
-pictures LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
-(`doc/images/acq_subband_routed.png`).
+The picture is the routed top of release 1.3, drawn by `make pictures
+LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
+(`doc/images/acq_subband_routed.png`). The spare cell clusters of both
+levels are drawn by `make spare-picture`, each cluster as a dot, with the
+partitions in blue and the top's SRAMs in tan:
+
+![Spare cell clusters: 55 in the top's band and 29 in each partition](doc/images/acq_top_spares.svg)
 
 ## Status
 
-Release 1.2 is commit 713e6d2. It keeps release 1.1's floorplan, with the
-four partitions in two rows of two, 1,497.00 x 604.80 um each, the band
-along the south edge and a TopMetal1 corridor over each south partition's
-ports that reaches the north row (specification, section 7). The outline
-is 3,009.12 x 1,576.26 um, 1.91 times as wide as tall.
+Release 1.3 is commit 7edf61c. Release 1.3.1 is commit b0bd5a2, which
+adds to it the sign-off record of release 1.3.1's bench (72a5ace), the
+read-back's handling of open outputs (619971b) and the comparison of the
+abstracts (b0bd5a2), and starts from release 1.3's layouts. Both keep
+release 1.2's floorplan,
+with the four partitions in two rows of two, 1,497.00 x 604.80 um each,
+the band along the south edge and a TopMetal1 corridor over each south
+partition's ports that reaches the north row (specification, section 7).
+The outline is 3,009.12 x 1,576.26 um, 1.91 times as wide as tall.
 
-Release 1.2 closes the item that release 1.1 (commit db30c57) left open,
-the coupling between the top's corridor wires and the south row's nets
-below them. Its bound now comes from a field solution of the kit's layer
-stack (a wire under a TopMetal1 plane, with nothing else shielding and a
-Miller factor of 2), and the partition's ECO stage sizes 40 cells against
-it. The corridor coupling check passes in both modes at both corners
-(integration notes, section 1.1).
+Both releases were built once from a fresh clone of 7edf61c with an
+empty build folder by `make signoff`, and the sign-off command was then
+run with `--release` on each configuration of that build. Every figure
+below comes from that build, which is called the release build (record
+`runs/release_1_3.rst`). The first `make signoff` in that build ended
+with 17 of 30 steps passed. Its top sign-off run found its folder holding files that a
+build stopped in the same folder a minute earlier had left, so it and the eight steps that read it failed. The
+hand-off read-back counted the spare cells' open outputs as drivers
+without parasitics (views-eco, handoff-check-eco, flat-timing-eco), and
+release 1.3.1's record lacked its bench figures (signoff-eco). After the
+fixes (619971b and 72a5ace, which change the read-back's filter and the
+record), each failed step was run again in the same build folder and
+passed, and release 1.3.1's abstract is now held to release 1.3's pins
+and size (see below). The release runs of the partition and the top ran at
+7edf61c and that of release 1.3.1 at 72a5ace, all on that build. The
+layouts were not built again, and `make eco-base` matched the recorded
+checksums before and after.
 
-The release was built once from a fresh clone of 713e6d2 with an empty
-build folder by `make signoff`, and the sign-off command was then run
-with `--release` at each level on that build. Every figure below comes
-from that build, which is called the release build. The same layouts
-were built and signed off before at commit 04b3832, with release runs at
-442a3da, but that commit's ECO stage named router commands in the flow's
-own script. Commit be84b40 moved them into `tools/`, the layouts came out
-the same byte for byte, and the release was made again.
+### Release 1.3
+
+- Spare cells at both levels: 29 clusters of 18 cells in each partition
+  and 55 in the top's band, every row location within 98.4 um (partition)
+  and 96.4 um (top) of one (integration notes, section 11).
+- Lane capture: each lane's clock mux is fixed at its clock pin, and the
+  capture flops hang on a buffer of their own after it. The lane data now
+  leads its clock by at most 0.388 ns at the slow corner, which
+  leaves 0.412 ns in the 0.8 ns window (0.091 ns in release
+  1.2), and 0.639 ns at the fast corner.
+- Sign-off's clock group and `make clock-skew` measure different sinks.
+  The group's figure is the widest spread of one clock's arrivals over
+  the top's own registers, without SRAM or partition pins, which in
+  release 1.2 was scan_clk in shift (0.661 ns) and in release 1.3 is
+  1.084 ns. The lane capture flops now see scan_clk one buffer after
+  their mux, which widens that spread; release 1.3's figure was not traced
+  sink by sink. `make clock-skew` gives the core_clk spread over the flops of
+  the top and the four partitions in function, 0.313 ns against the
+  0.6 ns target (integration notes, section 4.1.1). The group sets no
+  limit on its figure and passes.
+- The checksums of release 1.3's routed top and partition, their
+  netlists and the partition's views are recorded in
+  `eco/release_1_3.sha256`, and `make eco-base` compares a build with
+  them before the ECO:
+
+      881f187a61559285cfc6b31d64bf1eadf22dcfc547d079322eca6a8bc9fe42cd  flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def
+      e401d0a4533162459bc641499bdc8e770e73ab13c1bde18b66e2269b0c899161  flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.v
+      41bad2caaa4651f2f99d7a8ceef9a0c99b4e6e9e2717e106f4761d03ca1edce3  flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.def
+      bd0a5387fc5cb419e60158a19c05080c0287d18985fb39314782b8132a561853  flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.v
+      bf38b578771411efa96e9c516e229f7b3c6a3113a199f5b4a10a9bc0636773a4  views/acq_subband.lef
+      41bad2caaa4651f2f99d7a8ceef9a0c99b4e6e9e2717e106f4761d03ca1edce3  views/acq_subband.def
+      bd0a5387fc5cb419e60158a19c05080c0287d18985fb39314782b8132a561853  views/acq_subband.v
+      5c3a00d7644c3046f8fa91f984ba11c8acddb8edf8afa63c287b4ab19f017231  views/acq_subband_slow.lib
+      9cb7d82049ba8df75861c4ca1e53502bd102dd6ded1b58301ed31c082276079b  views/acq_subband_typ.lib
+      24fb175741dd17eadc36b54c68c7809f82a0504012be5eae6eced9b3efc943c6  views/acq_subband_fast.lib
+
+### Release 1.3.1
+
+- An accepted START clears both lane slip counts in the cycle in which it
+  clears the dwell's stopped and slipped bits, a slip in that cycle is not
+  counted, and a START rejected with BUSY clears nothing (interface,
+  section 5). The RTL, model and testbench change is the patch in `eco/`,
+  and release 1.3's files are unchanged.
+- The change is made on release 1.3's routed top in metal only, with 11
+  spare cells and 25 nets touched. No cell is added, removed, moved or
+  resized, and Via4, Metal5, TopVia1 and TopMetal1 are unchanged.
+- The masks that change are Metal1 to Metal4 and Via1 to Via3, and nothing
+  changes inside a partition or SRAM outline (`make mask-compare`).
 
 Open, and stated as such:
 
-- The top is 1.29 times its planned cell count, and the sizing parameter
-  `BFLY_CYCLES = 1` is not implemented.
+- Release 1.3.1's abstract keeps release 1.3's 137 pins and its size,
+  but not its blockages, which follow the top's own wiring on Metal1 to
+  Metal4: 15,332 blockage shapes against 5,581. The abstract of the ECO
+  layout is written from its DEF, and the two abstracts cut the same
+  blocked areas into different rectangles as well. A LEF equal to release
+  1.3's, as planned, was not reached.
+- The corridor coupling bound leaves +0.078 ns of setup in func at the
+  slow corner with the capture clock's rise (+0.136 ns in release 1.2).
+  It assumes a Miller factor of 2 for every top wire, takes its wire ends
+  from a coarse solution in three dimensions, taken twice, and does not
+  hold for floating fill that the chip may place on the lower layers over
+  the partition.
+- The ECO reads lane-active from the lane flops at the west edge, since
+  every other net that carries it runs on Metal5, and carries it 2.8 mm
+  east through four spare inverters a lane. 11 spare cells were used,
+  against about five in the plan.
+- The top is 1.29 times the requirements' estimate of cells, and the
+  sizing parameter `BFLY_CYCLES = 1` is not implemented.
 - Three partition mutants and two top mutants survive, each with its
   reason in `tb/README.rst`.
 - The DRC deck's density rules were not run, and the layout carries no
   metal fill. LVS takes the SRAMs as black boxes, and the hand-off views
   that rest on SRAM abstracts or a typical-only model are marked as
   estimates in the hand-off folder.
-- `make corridor-extraction`, whose lower estimate of the coupling covers
-  nothing, was run on the release 1.1 build and not on the release 1.2
-  build.
-- Sign-off's clock group reports a core_clk skew of 0.661 ns at the top,
-  while `make clock-skew` measures 0.372 ns over the registers' arrivals
-  against the 0.6 ns target. The group passes.
-- The corridor coupling bound takes its wire ends from a coarse solution
-  in three dimensions, taken twice, assumes a Miller factor of 2 for
-  every top wire, and does not hold for floating fill that the chip may
-  place on the lower layers over the partition.
-- Two margins are thin in the release build. The hand-off timing model
-  differs from the netlist by up to 18.3 ps against the read-back's 20 ps
-  tolerance, and the earliest SRAM clock pin leads the flops that capture
-  its read data by 0.021 ns at the fast corner.
+- The hand-off timing model differs from the netlist by up to 17.3 ps
+  against the read-back's 20 ps tolerance, and the earliest SRAM clock pin
+  leads the flops that capture its read data by 0.022 ns at the fast
+  corner.
 
 ## Targets and results
 
-The targets of the requirements are given against the measured results in
-the following table. Each figure comes from the release build, the
-sign-off figures from its whole runs and the others from the make target
-named. The runs are recorded in `runs/`, and excerpts of the reports are
-in `runs/reports/`.
+### Release 1.3
+
+The targets of the requirements are given against the measured results of
+release 1.3 in the following table. Each figure comes from the release
+build, the sign-off figures from its release runs and the others from the
+make target named. The runs are recorded in `runs/`, and excerpts of the
+reports are in `runs/reports/`.
 
 | Target | Required | Measured | Source | Status |
 |---|---|---|---|---|
-| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +0.842 ns partition, +0.705 ns top | sign-off | met |
-| Hold, every corner | >= 0, 50 ps | +0.084 ns partition, +0.097 ns top | sign-off | met |
-| Mode shift (25 MHz), setup and hold | >= 0 | +7.893 / +0.098 ns top | sign-off | met |
-| Flat timing over both levels, both modes and corners | >= 0 | setup +0.704 ns, hold +0.084 ns | make flat-timing | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +0.901 ns partition, +0.667 ns top | sign-off | met |
+| Hold, every corner | >= 0, 50 ps | +0.073 ns partition, +0.085 ns top | sign-off | met |
+| Mode shift (25 MHz), setup and hold | >= 0 | +7.733 / +0.085 ns top | sign-off | met |
+| Flat timing over both levels, both modes and corners | >= 0 | setup +0.672 ns, hold +0.073 ns | make flat-timing | met |
 | Hypothesis interval (hyp_cycles) | <= 22,000 cycles | 18,724 | bench, workload run | met |
-| core_clk skew over all levels | <= 0.6 ns | 0.372 ns (slow), 0.183 ns (fast) | make clock-skew | met |
-| core_clk insertion over all levels | <= 5.1 ns | 2.242 ns (slow) | make clock-skew | met |
-| Clock-path transition | <= 0.30 ns | 0.247 ns top, 0.177 ns partition (slow) | make clock-slew | met |
-| Lane data to clock at the capture flops | within 0.8 ns | at most 0.709 ns (slow), 0.287 ns (fast) | make lane-skew | met |
-| Forwarded-clock insertion | at most 1.5 ns | 0.849 ns at most (slow) | make lane-skew | met |
+| core_clk skew over all levels | <= 0.6 ns | 0.313 ns (slow), 0.193 ns (fast) | make clock-skew | met |
+| core_clk insertion over all levels | <= 5.1 ns | 2.335 ns (slow) | make clock-skew | met |
+| Clock-path transition | <= 0.30 ns | 0.221 ns top, 0.169 ns partition (slow) | make clock-slew | met |
+| Lane data to clock at the capture flops | within 0.8 ns | at most 0.388 ns (slow), 0.161 ns (fast) | make lane-skew | met |
+| Forwarded-clock insertion | at most 1.5 ns | 0.771 ns at most (slow) | make lane-skew | met |
 | Tracking latency from FIFO read | exactly 4 cycles | 4, with correct stamps, at 16 lane-clock phase pairs with and without jitter, final netlists | make track-latency-final | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.074% and 0.128% | sign-off | met |
-| Start utilization | 52% partition, 50% top | 51.8% and 49.4% at the floorplan | make check-floorplan-subband, -top | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.087% and 0.163% | sign-off | met |
+| Start utilization | 52% partition, 50% top | 51.8% and 49.4% at the floorplan, before the spare cells (which add 1.4 and 1.5 points) | make check-floorplan-subband, -top | met |
+| Spare cells | a cluster within about 100 um of every row location | 29 clusters (98.4 um) and 55 (96.4 um) | make check-floorplan-subband, -top | met |
 | Channels between instances | <= 40 um | 15.00 um between columns, 15.12 um between rows, 20.16 um within SRAM pairs | make check-floorplan-top | met |
 | Outline | about 2 : 1 | 3,009.12 x 1,576.26 um, 1.91 : 1 | make check-floorplan-top | met |
 | Corridor use | <= 75% | 69% over P0, 68% over P1 | make check-floorplan-top | met |
-| Coupling under the corridor | covered in the partition's timing | setup bound +0.136 ns, hold bound +0.022 ns | make corridor-coupling | met |
+| Coupling under the corridor | covered in the partition's timing | setup bound +0.078 ns, hold bound +0.027 ns | make corridor-coupling | met |
 | Die area goal | <= 4,880,000 um2 top, 935,000 um2 partition | 4,743,155 and 905,386 um2 | sign-off goals | met |
-| Cells | about 15,000 and 14,000 | 13,812 and 18,050 | sign-off record | see below |
+| Cells | about 15,000 and 14,000 | 13,812 and 18,047 | sign-off record | see below |
 | Routing layers | Metal5 partition, TopMetal1 top | as required | sign-off | met |
 | Scan shift through every chain | all chains | 4 chains of 441 to 442, 8 of 1,394 to 1,397 flops | make scan-flush-subband, -top | met |
 | No unknown control output after reset | four-state | none, final netlists | make xcheck-final | met |
 
-The lane data leads its clock by up to 0.709 ns at the slow corner, which
-leaves 0.091 ns against the 0.8 ns window (0.146 ns in release 1.1). The
-top's lanes were placed again when the top was synthesized against the
-partition's new views.
+### Release 1.3.1
 
-The two-row outline comes from the partition's width. A partition and its
-15 um channel span twenty 75.6 um strap pitches (1,512 um), and its
-height follows from 52% utilization (604.80 um). The 512x64 SRAM lies
-along the partition's south edge, and a rotated one would stand 784.5 um
-tall with all its pins on one edge (specification, section 7.1).
+Release 1.3.1 is signed off with its own configuration,
+`signoff/acq_top_eco.toml`, which includes the top's locked limits and
+adds the frozen table and its goals. Its results are given in the
+following table, from the same build.
 
-The top is 1.29 times its planned cell count with the sizing parameter
-`BFLY_CYCLES` at 2, the baseline (the parameter sizes only the partition,
-and 1 is not implemented). Most of the excess is the analysis bank's
-32-sample history and its shared multipliers (about 5,700 cells) and the
-peak finder and accumulator pipelines. Nothing was padded or cut.
+| Target | Required | Measured | Source | Status |
+|---|---|---|---|---|
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 | sign-off frozen group | met |
+| Base layers, ports, pins, outline | as release 1.3 | 0 changes each | sign-off frozen group | met |
+| Via4, Metal5, TopVia1, TopMetal1 | unchanged | unchanged | sign-off frozen group | met |
+| Equivalence with the patched RTL's netlist, and with the RTL | proved | pass, 6 and 7 items | sign-off equiv, rtl | met |
+| core_clk setup and hold | as the top | +0.666 ns, +0.085 ns | sign-off | met |
+| Flat timing, both modes and corners | >= 0 | setup +0.672 ns, hold +0.073 ns | make flat-timing-eco | met |
+| core_clk skew and insertion | <= 0.6 ns, 5.1 ns | 0.313 ns, 2.335 ns (slow) | make clock-skew-eco | met |
+| Lane data to clock | within 0.8 ns | at most 0.388 ns (slow), 0.161 ns (fast) | make lane-skew-eco | met |
+| Tracking latency, scan flush, four-state | as the top | 16 of 16 runs, 8 chains, no unknown output | make track-latency-eco, scan-flush-eco, xcheck-eco | met |
+| Changed masks | metal only, none inside a partition | Metal1 to Metal4, Via1 to Via3 | make mask-compare | met |
+| Hand-off views read back, LEF unchanged | pass | read back within 15 ps and 20 ps; pins and size as release 1.3, blockages follow the new wiring | make views-eco handoff-check-eco | met, LEF blockages differ |
+
+The lane data now meets its clock 0.412 ns inside the 0.8 ns window at
+the slow corner and 0.639 ns at the fast corner. The two-row outline
+comes from the partition's width. A partition and its 15 um channel span
+twenty 75.6 um strap pitches (1,512 um), and its height follows from 52%
+utilization (604.80 um). The 512x64 SRAM lies along the partition's south
+edge, and a rotated one would stand 784.5 um tall with all its pins on one
+edge (specification, section 7.1).
+
+The top's synthesized netlist holds 18,047 cells by sign-off's count. That
+is 1.29 times the requirements' estimate of 14,000 cells. Against the
+specification's planned size of 28,000 cells, which the locked limits
+give as twice that estimate, it is 0.64 times, and the netlist may hold
+1.5 times the planned size. The sizing parameter `BFLY_CYCLES` stands at
+2, the baseline (it sizes only the partition, and 1 is not implemented).
+Most of the excess over the estimate is the analysis bank's 32-sample
+history and its shared multipliers (about 5,700 cells) and the peak
+finder and accumulator pipelines. Nothing was padded or cut. The spare
+cells (990 at the top, 522 in each partition) are placed cells and are
+not in these counts.
 
 ## Sign-off runs
 
 The runs of the release build are given in the following table. Their
 verdict lines are in `runs/reports/`.
 
-| Level | Run | Verdict |
+| Configuration | Run | Verdict |
 |---|---|---|
-| acq_subband | make signoff, release build of 713e6d2 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | make signoff, release build of 713e6d2 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
-| acq_subband | signoff run --release, 713e6d2 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top | signoff run --release, 713e6d2 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband | signoff run --release, 7edf61c | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top | signoff run --release, 7edf61c | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_top_eco (release 1.3.1) | signoff run --release, 72a5ace | SIGNOFF PASS: 32 passed; not applicable: rebuilt, faults |
+| acq_subband | make signoff, first run | SIGNOFF PASS: 30 passed |
+| acq_top | make signoff-top, run again in the same build | SIGNOFF PASS: 31 passed |
+| acq_top_eco | make signoff, first run | SIGNOFF FAIL: 31 passed; failed: record (bench figures not yet recorded) |
 
-`make signoff` ended with 19 steps passed and none failed, in 53 minutes.
-Its steps are the feed points, both sign-off runs, the hand-off views
-with their read-back and the broken-view test, the kit's Metal2 to
-TopMetal1 rules on the merged hand-off layout, and the project's own
-checks: floorplan (both levels), four-state reset check, tracking latency
-(16 of 16), scan flush (both levels), flat timing, clock skew, lane skew,
-clock slew, the scan-enable proof and the corridor coupling bound.
+The project's own steps of `make signoff` passed in the same build, on
+release 1.3 (floorplan at both levels, four-state reset check, tracking
+latency 16 of 16, scan flush at both levels, flat timing, clock skew,
+lane skew, clock slew, the scan-enable proof, the corridor coupling
+bound, the hand-off views with their read-back and the broken-view test,
+and the kit's DRC of the merged layout) and on release 1.3.1 (its
+hand-off views and read-back, the kit's DRC of its merged layout, the
+mask comparison, flat timing, clock skew, lane skew, the four-state
+check, tracking latency and scan flush). `make corridor-density` and
+`make corridor-extraction` were run on the same build.
+
+An excerpt of release 1.3.1's release run, with its frozen group, is given
+below. The whole report is kept in `runs/reports/signoff_acq_top_eco.txt`.
+
+    signoff run signoff/acq_top_eco.toml --release
+    PASS  equiv        6 of 6 items passed, 79 s
+    PASS  bench        18 of 18 items passed, 101 s
+    PASS  frozen       8 of 8 items passed, 161 s
+            pass  base_layers     0 changes
+            pass  ports           0 changes
+            pass  pins            0 changes
+            pass  outline         0 changes
+            pass  layer/Via4      0 changes
+            pass  layer/Metal5    0 changes
+            pass  layer/TopVia1   0 changes
+            pass  layer/TopMetal1 0 changes
+    PASS  antenna      1 of 1 items passed, 31 s
+    PASS  gatesim      24 of 24 items passed, 601 s
+    PASS  rtl          7 of 7 items passed, 617 s
+    PASS  lvs          11 of 11 items passed, 677 s
+    PASS  drc          3 of 3 items passed, 720 s
+    PASS  goals        6 of 6 items passed
+    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=25
+    SIGNOFF PASS acq_top_eco: 32 passed; not applicable: rebuilt, faults
 
 ## Using the repository
 
@@ -145,22 +265,29 @@ The test command, which CI runs, is
     make ci
 
 It runs the testbench with coverage and the mutants through the sign-off
-command, the partition from synthesis through placement with its
-equivalence proofs, the early sign-off checks of both levels and the
-floorplan check, and ends with a line `ci: N passed, N failed`. In a
-clean clone of 713e6d2 with an empty HOME, `.ci/run` ended with 8 passed
-and 0 failed in 19 minutes, with the release build's sign-off runs
-beside it.
-`make signoff` rebuilds both levels from a clean checkout to GDS,
-with the ECO stage after routing, runs the sign-off command on the
-partition and then the top, writes and reads back the hand-off views
-(`build/handoff`, described in `doc/integration.rst`), and runs the
-project's own checks (floorplan, four-state reset check, tracking latency,
-scan flush, flat timing, clock skew over all levels, clock slew, the lane
-skew report, the proof behind the scan-pin false paths and the corridor
-coupling bound), and the kit's DRC of the merged hand-off layout
-(`make merged-drc`). `make corridor-extraction` extracts the partition
-with the top's corridor wires over it. `make cases`
+command, release 1.3.1's configuration's lock, design and patched bench,
+the partition from synthesis through placement with its equivalence
+proofs, the early sign-off checks of both levels and the floorplan check,
+and ends with a line `ci: N passed, N failed`. In a clean clone of
+507cedb with an empty HOME, `.ci/run` ended with 9 passed and 0 failed in
+15 minutes.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, with
+the ECO stage after routing, then makes release 1.3.1 from the rebuilt
+top: it applies the patches of `eco/` to a copy of the sources,
+synthesizes the copy, compares the rebuilt layout with
+`eco/release_1_3.sha256` (`make eco-base`) and runs the metal-only ECO
+(`make eco-layout`). It then runs the sign-off command on the partition,
+the top and release 1.3.1, writes and reads back the hand-off views of
+both releases (`build/handoff`, `build/eco/handoff`, described in
+`doc/integration.rst`), runs the kit's DRC on both merged layouts, lists
+the masks that release 1.3.1 changes (`make mask-compare`), and runs the
+project's own checks on both releases (floorplan, four-state reset check,
+tracking latency, scan flush, flat timing, clock skew over all levels,
+clock slew, the lane skew report, the proof behind the scan-pin false
+paths and the corridor coupling bound). `make corridor-extraction`
+extracts the partition with the top's corridor wires over it, and `make
+corridor-density` measures TopMetal1 over the corridors. `make cases`
 regenerates the reference model's test cases, `make model` runs the
 model's self-test, and `make cells` prints the cell counts.
 
@@ -170,6 +297,14 @@ Verilator, KLayout and Python 3 with NumPy. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and
 which step each runs, are described in `tools/README.rst`. Every step
 reads the kit's own cell library release 0.1.4.
+
+## Release 1.2
+
+Release 1.2 is commit 713e6d2, which stays buildable. It had the
+floorplan of release 1.3 without spare cells, and its lane data led the
+clock by 0.709 ns at the slow corner. It was signed off at both levels
+with `--release` on a clean build (layouts of runs subband_route_5 and
+top_route_18).
 
 ## Release 1.0
 
