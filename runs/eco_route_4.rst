@@ -46,7 +46,8 @@ Release run                               SIGNOFF PASS, 32 passed
 
 The whole run of ``make signoff`` failed on its record, because the
 bench's figures of release 1.3.1 had not been recorded. They were recorded
-(72a5ace), and the release run then passed all 32 checks. The hand-off
+(72a5ace), and the release run then passed all 32 checks, as did the
+whole run when ``make signoff-eco`` was run again in the same build. The hand-off
 step failed on the spare cells' open outputs, which the read-back took for
 drivers without parasitics under OpenSTA (fixed in 619971b), and passed
 when run again. Release 1.3.1's abstract keeps release 1.3's 137 pins and

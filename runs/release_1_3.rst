@@ -25,7 +25,9 @@ clock slew, which read that run, failed with it. Release 1.3.1's
 hand-off step and flat timing failed on the open outputs of the spare
 cells (619971b), and its whole sign-off run on its record (72a5ace). The
 folder was cleared, the fixes were pulled into the clone, and each failed
-step was run again in the same build folder, where every one passed.
+step was run again in the same build folder, where every one passed, the
+ECO's whole sign-off run among them (``make signoff-eco`` at d24b929:
+SIGNOFF PASS, 32 passed).
 While the ECO's release run was going, a second ``make signoff`` was
 started and stopped within a minute; it had written the partition's
 merged GDS again, with the same content and a new time stamp.

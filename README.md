@@ -222,6 +222,7 @@ verdict lines are in `runs/reports/`.
 | acq_subband | make signoff, first run | SIGNOFF PASS: 30 passed |
 | acq_top | make signoff-top, run again in the same build | SIGNOFF PASS: 31 passed |
 | acq_top_eco | make signoff, first run | SIGNOFF FAIL: 31 passed; failed: record (bench figures not yet recorded) |
+| acq_top_eco | make signoff-eco, run again in the same build at d24b929 | SIGNOFF PASS: 32 passed; not applicable: rebuilt, faults |
 
 The project's own steps of `make signoff` passed in the same build, on
 release 1.3 (floorplan at both levels, four-state reset check, tracking
@@ -269,7 +270,7 @@ command, release 1.3.1's configuration's lock, design and patched bench,
 the partition from synthesis through placement with its equivalence
 proofs, the early sign-off checks of both levels and the floorplan check,
 and ends with a line `ci: N passed, N failed`. In a clean clone of
-507cedb with an empty HOME, `.ci/run` ended with 9 passed and 0 failed in
+d24b929 with an empty HOME, `.ci/run` ended with 9 passed and 0 failed in
 15 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
