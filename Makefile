@@ -98,7 +98,6 @@ include $(sort $(wildcard tools/*.mk))
 include tests/sim/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk
-include eco/eco.mk
 
 # layout names, unless flow/layout.mk gives its own
 PLACE_SUBBAND       ?= place-subband
@@ -186,14 +185,14 @@ eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
 # Coverage and mutants join the bench once it passes, so that CI fails on
 # either.
 bench:
-	signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j 4 \
-	    --out $(BUILD)/signoff/acq_top.function
+	signoff run signoff/acq_top_fr.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(BUILD)/signoff/acq_top_fr.function
 
 early-subband:
-	signoff run signoff/acq_subband.toml --early $(SUBBAND_PLACED_DEF)
+	signoff run signoff/acq_subband_fr.toml --early $(SUBBAND_PLACED_DEF)
 
 early-top: synth-top
-	signoff run signoff/acq_top.toml --early $(BUILD)/synth/acq_top/acq_top.v \
+	signoff run signoff/acq_top_fr.toml --early $(BUILD)/synth/acq_top/acq_top.v \
 	    $(if $(EARLY_TOP_VIEWS),-D views=$(EARLY_TOP_VIEWS))
 
 # CI does not route the partition, so the top's early run reads views of
@@ -202,10 +201,10 @@ early-top-ci:
 	$(MAKE) early-top EARLY_TOP_VIEWS=build/views_placed
 
 signoff-subband:
-	signoff run signoff/acq_subband.toml
+	signoff run signoff/acq_subband_fr.toml
 
 signoff-top:
-	signoff run signoff/acq_top.toml
+	signoff run signoff/acq_top_fr.toml
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -230,7 +229,7 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench bench-eco eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
+CI_STEPS = bench eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci $(CHECK_FLOORPLAN)
 
 .PHONY: ci
@@ -244,7 +243,7 @@ ci:
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
 SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
-                $(SIGNOFF_SCRIPTS) $(ECO_STEPS)
+                $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
 signoff:
@@ -252,7 +251,6 @@ signoff:
 	$(MAKE) $(LAYOUT_SUBBAND)
 	$(MAKE) synth-top
 	$(MAKE) $(LAYOUT_TOP)
-	$(MAKE) eco-synth eco-layout
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------------------

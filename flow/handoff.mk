@@ -13,9 +13,9 @@ HANDOFF_STAGE        ?= 6_final
 HANDOFF_TOP_DB       ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).odb
 HANDOFF_TOP_GDS      ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).gds
 HANDOFF_SUBBAND_DB   ?= $(call layout_results,acq_subband)/$(HANDOFF_STAGE).odb
-HANDOFF_SIGNOFF      ?= $(LAYOUT_ROOT)/build/signoff/acq_top
+HANDOFF_SIGNOFF      ?= $(LAYOUT_ROOT)/build/signoff/acq_top_fr
 HANDOFF_SPEF         ?= $(HANDOFF_SIGNOFF)/parasitics
-HANDOFF_SUBBAND_SPEF ?= $(LAYOUT_ROOT)/build/signoff/acq_subband/parasitics
+HANDOFF_SUBBAND_SPEF ?= $(LAYOUT_ROOT)/build/signoff/acq_subband_fr/parasitics
 
 # outputs, and the logs and read-back beside them
 LAYOUT_HANDOFF ?= $(LAYOUT_ROOT)/build/handoff

@@ -1,54 +1,21 @@
 # ===========================================================================
-# acq_top_eco.toml : sign-off of release 1.3.1, the top's metal-only ECO
+# acq_top_fr.toml : sign-off configuration of the top level
 # ===========================================================================
-
-# Release 1.3.1 is release 1.3's routed top with spare cells reconnected
-# in metal. It is held to the top's limits, and its layout to release
-# 1.3's base layers, ports, pins and outline.
 
 # The feed points are written by scripts/power_sources.py from the layout's
 # DEF, so they follow the straps whenever the floorplan changes.
-include = ["signoff/acq_top.limits.toml", "signoff/acq_top.power.toml"]
-design  = "designs/acq_top_eco.json"
+include = ["signoff/acq_top_fr.limits.toml", "signoff/acq_top.power.toml"]
+design  = "designs/acq_top.json"
 
 # The partition's views come from its routed layout; CI points this at
 # views written from the placed partition (-D views=...).
 [vars]
 views = "build/views"
 
-# The equivalence checks compare the layout with the patched RTL and its
-# synthesized netlist.
 [files]
-synth = "build/eco/synth/acq_top/acq_top.v"
-def   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/eco/6_final.def"
-gds   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/eco/6_final.gds"
-
-# ---------------------------------------------------------------------------
-# Frozen layout
-# ---------------------------------------------------------------------------
-
-# Only Metal1 to Metal4 and their vias may change.
-[frozen]
-start  = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def"
-keep   = ["base_layers", "ports", "pins", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.3.1 changes release 1.3's top in metal only"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
+synth = "build/synth/acq_top/acq_top.v"
+def   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def"
+gds   = "build/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Corners
@@ -124,10 +91,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
-name = "acq_subband"
-lef  = "$views/acq_subband.lef"
-gds  = "$views/acq_subband.gds"
-lib  = { slow = "$views/acq_subband_slow.lib", typical = "$views/acq_subband_typ.lib", fast = "$views/acq_subband_fast.lib" }
+name   = "acq_subband"
+lef    = "$views/acq_subband.lef"
+gds    = "$views/acq_subband.gds"
+lib    = { slow = "$views/acq_subband_slow.lib", typical = "$views/acq_subband_typ.lib", fast = "$views/acq_subband_fast.lib" }
+report = "build/signoff/acq_subband_fr/report.json"
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -1,124 +1,0 @@
-{
-  "top": "acq_top",
-  "files": [
-    "build/eco/src/rtl/common/clock_gate.sv",
-    "build/eco/src/rtl/common/clock_mux.sv",
-    "build/eco/src/rtl/common/reset_sync.sv",
-    "build/eco/src/rtl/common/sram_1p_512x32.sv",
-    "build/eco/src/rtl/common/sram_1p_512x64.sv",
-    "build/eco/src/rtl/common/sram_2p_512x32.sv",
-    "build/eco/src/rtl/common/sync_2ff.sv",
-    "build/eco/src/rtl/subband/acq_subband.sv",
-    "build/eco/src/rtl/subband/sb_butterfly.sv",
-    "build/eco/src/rtl/subband/sb_capture.sv",
-    "build/eco/src/rtl/subband/sb_complex_multiply.sv",
-    "build/eco/src/rtl/subband/sb_config.sv",
-    "build/eco/src/rtl/subband/sb_control.sv",
-    "build/eco/src/rtl/subband/sb_lag_out.sv",
-    "build/eco/src/rtl/subband/sb_product.sv",
-    "build/eco/src/rtl/subband/sb_twiddle_rom.sv",
-    "build/eco/src/rtl/top/accumulator.sv",
-    "build/eco/src/rtl/top/acq_top.sv",
-    "build/eco/src/rtl/top/analysis_bank.sv",
-    "build/eco/src/rtl/top/carrier_nco.sv",
-    "build/eco/src/rtl/top/clock_reset.sv",
-    "build/eco/src/rtl/top/cmd_decoder.sv",
-    "build/eco/src/rtl/top/dwell_status.sv",
-    "build/eco/src/rtl/top/lane_capture.sv",
-    "build/eco/src/rtl/top/lane_fifo.sv",
-    "build/eco/src/rtl/top/partition_relay.sv",
-    "build/eco/src/rtl/top/peak_finder.sv",
-    "build/eco/src/rtl/top/report_link.sv",
-    "build/eco/src/rtl/top/sequencer.sv",
-    "build/eco/src/rtl/top/stitch.sv",
-    "build/eco/src/rtl/top/track_path.sv",
-    "build/eco/src/rtl/top/track_relay.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 8.5747,
-      "target_ns": 8.5747
-    },
-    {
-      "port": "l1_fclk",
-      "period_ns": 25.7241,
-      "target_ns": 25.7241
-    },
-    {
-      "port": "l5_fclk",
-      "period_ns": 25.7241,
-      "target_ns": 25.7241
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "l1_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "l5_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "acq_tb",
-    "files": [
-      "build/eco/src/tb/acq_tb_pkg.sv",
-      "build/eco/src/tb/lane_agent.sv",
-      "build/eco/src/tb/report_sink.sv",
-      "build/eco/src/tb/acq_tb.sv"
-    ],
-    "inc": [],
-    "plusargs": [
-      "+test=workload",
-      "+test=review",
-      "+test=accumulate",
-      "+test=peaks",
-      "+test=cases",
-      "+test=tracking",
-      "+test=lane_reset",
-      "+test=slip_clear",
-      "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=packets +seed=3",
-      "+test=backpressure +seed=2",
-      "+test=queue +seed=5"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/acq_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "acq_subband"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/acq_top/config.mk",
-    "sdc": [
-      "constraints/acq_top/flow.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_hyp_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
