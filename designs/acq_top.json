@@ -91,6 +91,7 @@
       "+test=cases",
       "+test=tracking",
       "+test=lane_reset",
+      "+test=slip_clear",
       "+test=core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=packets +seed=3",
       "+test=backpressure +seed=2",

@@ -221,8 +221,8 @@ When a dwell ends, the block sends the header 0x8D in bits 31:24, the
 number of hypotheses whose peak scan completed (modulo 256; a hypothesis
 cut short by STOP is not counted) in 23:16, and length 1, followed by
 one status word (section 5, register STATUS) sampled at the end. A dwell
-ended by STOP has bit 0 of that word set. From release 1.3.1 the word's
-slip counts are those of the dwell (section 5).
+ended by STOP has bit 0 of that word set. Its slip counts are those of
+the dwell (section 5).
 
 4.3 Error report
 ----------------
@@ -276,24 +276,15 @@ Bits    Field
 31:20   0
 ======  ==============================================================
 
-The slip counts are cleared as the next table gives for each release.
-
-=======  ====================================================================
-Release  Slip counts cleared by
-=======  ====================================================================
-1.3      the core reset and the lane's own reset
-1.3.1    the core reset, the lane's own reset, and each START that starts a
-         dwell
-=======  ====================================================================
-
-In release 1.3.1 a START that starts a dwell clears both slip counts in
-the cycle in which it clears bits 0 and 2, and a slip in that cycle is not
-counted. A START rejected with BUSY clears nothing. The dwell-end report
-then gives each lane's slips in the dwell, and a status report outside a
-dwell gives each lane's slips since the last START that started a dwell,
-or since the lane's or the core's last reset if that came later. In
-release 1.3 the counts run on across dwells from the lane's or the core's
-last reset.
+The slip counts are cleared by the core reset, by the lane's own reset and
+by each START that starts a dwell. START clears both counts in the cycle
+in which it clears bits 0 and 2, and a slip in that cycle is not counted.
+A START rejected with BUSY clears nothing. The dwell-end report then
+gives each lane's slips in the dwell, and a status report outside a dwell
+gives each lane's slips since the last START that started a dwell, or
+since the lane's or the core's last reset if that came later. Release
+1.3 cleared the counts by the resets alone, so that they ran on across
+dwells.
 
 6 Dwell timing
 ==============
@@ -392,8 +383,10 @@ partition holds up to three hypothesis commands besides the one that runs,
 so ctl_ready stays high while one is held, and a sender that acts on a
 ctl_ready seen a few cycles late loses no command. Values 2 and 3 of ctl_op
 are taken and ignored. For each phase p = 0 to 3 in turn the partition
-sends the 512 results y_(s,p)[m], m = 0 to 511 in order, in 512 consecutive
-cycles with lag_valid high. The four partitions receive the same commands
+sends the 512 results y_(s,p)[m] in 512 consecutive cycles with lag_valid
+high, in the order of the last transform stage: word 2g of a phase is
+m = bitrev8(g) and word 2g + 1 is m = bitrev8(g) + 256, for g = 0 to 255
+(specification, section 3.4). The four partitions receive the same commands
 in the same cycles and send their results in the same cycles.
 
 An abort acts in every cycle in which it is offered, whatever ctl_ready
@@ -403,6 +396,6 @@ ctl_block_ready, and stops lag_valid within 4 cycles.
 A block starts only while ctl_busy is low. Once started, its remaining
 samples are taken and ctl_busy stays high until the spectrum is stored.
 Samples that arrive while work runs are ignored. Code words that arrive
-while the product or the spectrum copy uses the memory wait, with
-cfg_ready low, and are not lost. Settings at partition addresses other
+while a product or the forward transform's last stage uses the spectrum
+memory wait, with cfg_ready low, and are not lost. Settings at partition addresses other
 than 0 to 2 are ignored.

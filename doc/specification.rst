@@ -35,12 +35,13 @@ apart.
 
 Each lane counts its FIFO's underflows and overflows (slips) in an 8-bit
 count that saturates at 255 and is reported in the status word (interface,
-section 5, register STATUS). In release 1.3 the counts are cleared only by
-the core reset and by the lane's own reset, so they run on across dwells.
-Release 1.3.1 also clears both counts when a START starts a dwell, in the
-cycle in which that START clears the dwell's stopped and slipped bits, so
-that the dwell-end report gives each lane's slips within the dwell. A
-START rejected with BUSY clears nothing.
+section 5, register STATUS). The core reset, the lane's own reset and each
+START that starts a dwell clear both counts, so that the dwell-end report
+gives each lane's slips within the dwell. START clears them in the cycle
+in which it clears the dwell's stopped and slipped bits, and a START
+rejected with BUSY clears nothing. Release 1.3 cleared the counts only by
+the resets, and release 1.3.1 added the clear by START as a change in
+metal only.
 
 2 Clocks and modes
 ==================
@@ -229,9 +230,13 @@ RM_IHPSG13_2P_512x32_c2_bm_bist         part.  2 in each partition       transfo
 RM_IHPSG13_1P_512x32_c2_bm_bist         top    4                         lag accumulators
 ======================================  =====  ========================  ==========================
 
-The accumulator bank of lag n = 4m + p is m mod 4, at address
-4 floor(m / 4) + p, so that a lag stream of one word per cycle meets each
-bank once in four cycles and its read-modify-write fits.
+The accumulator bank of lag n = 4m + p is m[8:7], at address
+{m[6:0], p}, so that bank k holds lags 512 k to 512 k + 511 in address
+order. The lag stream of section 3.4 meets the banks in the order 0, 2, 1,
+3, so every four consecutive words of a phase lie in four different banks
+and the read-modify-write of each bank keeps one access in four cycles.
+The peak finder reads the four banks at one address a cycle, four lags at
+a time, with the same map.
 
 6 Resets and scan
 =================

@@ -25,6 +25,8 @@ module dwell_status (
     logic       selected_active;
     logic [7:0] l1_slip_count;
     logic [7:0] l5_slip_count;
+    logic       l1_count_active;
+    logic       l5_count_active;
 
     assign selected_slip   = band_select ? l5_slip : l1_slip;
     assign selected_active = band_select ? lane_l5_active : lane_l1_active;
@@ -48,11 +50,19 @@ module dwell_status (
         end
     end
 
-    // slip counts, held at zero while the lane's read side is in reset
+    // Release 1.3.1: an accepted START clears both slip counts. Each counter
+    // sees its lane as inactive in the START cycle, so a slip in that cycle
+    // is not counted. Only the counters read these; the slipped bit above
+    // keeps the lane-active inputs.
+    assign l1_count_active = lane_l1_active & ~dwell_start;
+    assign l5_count_active = lane_l5_active & ~dwell_start;
+
+    // slip counts, held at zero while the lane's read side is in reset and
+    // cleared by an accepted START
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_slip_count <= 8'd0;
-        end else if (!lane_l1_active) begin
+        end else if (!l1_count_active) begin
             l1_slip_count <= 8'd0;
         end else if (l1_slip & (l1_slip_count != 8'd255)) begin
             l1_slip_count <= l1_slip_count + 8'd1;
@@ -62,7 +72,7 @@ module dwell_status (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l5_slip_count <= 8'd0;
-        end else if (!lane_l5_active) begin
+        end else if (!l5_count_active) begin
             l5_slip_count <= 8'd0;
         end else if (l5_slip & (l5_slip_count != 8'd255)) begin
             l5_slip_count <= l5_slip_count + 8'd1;
