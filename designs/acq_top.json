@@ -14,7 +14,6 @@
     "rtl/subband/sb_complex_multiply.sv",
     "rtl/subband/sb_config.sv",
     "rtl/subband/sb_control.sv",
-    "rtl/subband/sb_lag_out.sv",
     "rtl/subband/sb_product.sv",
     "rtl/subband/sb_twiddle_rom.sv",
     "rtl/top/accumulator.sv",

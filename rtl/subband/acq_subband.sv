@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module acq_subband #(
-    parameter int BFLY_CYCLES = 2
+    parameter int BFLY_CYCLES = 1
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -173,16 +173,18 @@ module acq_subband #(
     logic       capture_done;
     logic       engine_start;
     logic       engine_inverse;
-    logic       engine_bank;
-    logic       engine_done;
+    logic       engine_region;
+    logic       engine_busy;
+    logic       engine_main;
+    logic       stream_valid;
+    logic       stream_last;
     logic       product_start;
     logic [1:0] product_phase;
     logic [6:0] product_doppler;
+    logic       product_region;
+    logic       product_busy;
     logic       product_done;
-    logic       lag_start;
-    logic       lag_copy;
-    logic       lag_done;
-    logic       service_bank;
+    logic       spectrum_claim;
 
     sb_control u_control (
         .clk             (core_clk),
@@ -202,16 +204,17 @@ module acq_subband #(
         .capture_done    (capture_done),
         .engine_start    (engine_start),
         .engine_inverse  (engine_inverse),
-        .engine_bank     (engine_bank),
-        .engine_done     (engine_done),
+        .engine_region   (engine_region),
+        .engine_busy     (engine_busy),
+        .engine_main     (engine_main),
+        .stream_last     (stream_last),
         .product_start   (product_start),
         .product_phase   (product_phase),
         .product_doppler (product_doppler),
+        .product_region  (product_region),
+        .product_busy    (product_busy),
         .product_done    (product_done),
-        .lag_start       (lag_start),
-        .lag_copy        (lag_copy),
-        .lag_done        (lag_done),
-        .service_bank    (service_bank)
+        .spectrum_claim  (spectrum_claim)
     );
 
     logic        capture_write;
@@ -235,76 +238,70 @@ module acq_subband #(
     );
 
     logic        product_write;
-    logic [8:0]  product_address;
-    logic [31:0] product_data;
-    logic        lag_read;
-    logic [8:0]  lag_read_address;
-    logic [31:0] lag_read_data;
+    logic [8:0]  product_word;
+    logic        twiddle_request;
+    logic [10:0] twiddle_index;
+    logic        multiply_request;
+    logic [15:0] multiply_re;
+    logic [15:0] multiply_im;
+    logic [8:0]  stream_bin;
 
     sb_butterfly #(
         .BFLY_CYCLES (BFLY_CYCLES)
     ) u_butterfly (
-        .clk                  (core_clk),
-        .rst_n                (core_rst_n),
-        .clear                (clear),
-        .start                (engine_start),
-        .inverse              (engine_inverse),
-        .transform_bank       (engine_bank),
-        .scale                (engine_inverse ? inverse_scale : forward_scale),
-        .done                 (engine_done),
-        .service_bank         (service_bank),
-        .capture_write        (capture_write),
-        .capture_address      (capture_address),
-        .capture_data         (capture_data),
-        .product_write        (product_write),
-        .product_address      (product_address),
-        .product_data         (product_data),
-        .service_read         (lag_read),
-        .service_read_address (lag_read_address),
-        .service_read_data    (lag_read_data)
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clear            (clear),
+        .start            (engine_start),
+        .inverse          (engine_inverse),
+        .region           (engine_region),
+        .scale            (engine_inverse ? inverse_scale : forward_scale),
+        .busy             (engine_busy),
+        .main_stages      (engine_main),
+        .stream_valid     (stream_valid),
+        .stream_last      (stream_last),
+        .stream_bin       (stream_bin),
+        .stream_data      (stream_data),
+        .capture_write    (capture_write),
+        .capture_address  (capture_address),
+        .capture_data     (capture_data),
+        .product_write    (product_write),
+        .product_region   (product_region),
+        .product_word     (product_word),
+        .twiddle_request  (twiddle_request),
+        .twiddle_index    (twiddle_index),
+        .multiply_request (multiply_request),
+        .multiply_re      (multiply_re),
+        .multiply_im      (multiply_im)
     );
-
-    logic       lag_active;
-    logic       stream_valid;
-    logic [8:0] stream_index;
 
     sb_product u_product (
-        .clk           (core_clk),
-        .rst_n         (core_rst_n),
-        .clear         (clear),
-        .start         (product_start),
-        .phase         (product_phase),
-        .doppler       (product_doppler),
-        .product_shift (product_shift),
-        .done          (product_done),
-        .write_enable  (product_write),
-        .write_address (product_address),
-        .write_data    (product_data),
-        .copy_active   (lag_active & lag_copy),
-        .copy_write    (stream_valid & lag_copy),
-        .copy_address  (stream_index),
-        .copy_data     (stream_data),
-        .code_grant    (code_grant),
-        .code_write    (code_write),
-        .code_address  (code_address),
-        .code_data     (code_data)
+        .clk              (core_clk),
+        .rst_n            (core_rst_n),
+        .clear            (clear),
+        .start            (product_start),
+        .phase            (product_phase),
+        .doppler          (product_doppler),
+        .product_shift    (product_shift),
+        .busy             (product_busy),
+        .done             (product_done),
+        .twiddle_request  (twiddle_request),
+        .twiddle_index    (twiddle_index),
+        .multiply_request (multiply_request),
+        .multiply_re      (multiply_re),
+        .multiply_im      (multiply_im),
+        .write_enable     (product_write),
+        .write_word       (product_word),
+        .spectrum_claim   (spectrum_claim),
+        .spectrum_write   (stream_valid & ~engine_inverse),
+        .spectrum_bin     (stream_bin),
+        .spectrum_data    (stream_data),
+        .code_grant       (code_grant),
+        .code_write       (code_write),
+        .code_address     (code_address),
+        .code_data        (code_data)
     );
 
-    sb_lag_out u_lag_out (
-        .clk          (core_clk),
-        .rst_n        (core_rst_n),
-        .clear        (clear),
-        .start        (lag_start),
-        .active       (lag_active),
-        .read_enable  (lag_read),
-        .read_address (lag_read_address),
-        .read_data    (lag_read_data),
-        .stream_valid (stream_valid),
-        .stream_index (stream_index),
-        .stream_data  (stream_data),
-        .done         (lag_done)
-    );
-
-    assign result_valid = stream_valid & ~lag_copy & ~clear;
+    assign result_valid = stream_valid & engine_inverse & ~clear;
 
 endmodule

@@ -36,7 +36,7 @@ module sb_config (
 
     // Ready leaves through a pin register, so a word can arrive in each of
     // the two cycles after ready is computed. The queue holds both when the
-    // spectrum memory is claimed by the product or the copy.
+    // spectrum memory is claimed by the product or the forward transform.
     logic        accepted;
     logic [1:0]  count;
     logic        entry_kind    [2];

@@ -26,22 +26,21 @@ module sb_control (
     // Transform engine
     output logic       engine_start,
     output logic       engine_inverse,
-    output logic       engine_bank,
-    input  logic       engine_done,
+    output logic       engine_region,
+    input  logic       engine_busy,
+    input  logic       engine_main,
+    input  logic       stream_last,
 
     // Product
     output logic       product_start,
     output logic [1:0] product_phase,
     output logic [6:0] product_doppler,
+    output logic       product_region,
+    input  logic       product_busy,
     input  logic       product_done,
 
-    // Read-out and spectrum copy
-    output logic       lag_start,
-    output logic       lag_copy,
-    input  logic       lag_done,
-
-    // Bank of the product and read-out
-    output logic       service_bank
+    // Spectrum memory taken by the forward transform's results
+    output logic       spectrum_claim
 );
 
     localparam logic [1:0] OP_HYPOTHESIS = 2'd0;
@@ -65,35 +64,34 @@ module sb_control (
     // Job counts
     // =======================================================================
 
-    // Transform j of the dwell is phase j mod 4 of hypothesis j / 4. It
-    // runs in bank j mod 2. The counts give the hypotheses taken and the
-    // products, transforms and read-outs completed, modulo their width.
+    // Transform j of the dwell is phase j mod 4 of hypothesis j / 4, and
+    // its product and transform use region j mod 2 of both banks. The
+    // counts give the hypotheses taken, the products completed, the inverse
+    // transforms started and their read-outs completed, modulo their width.
     logic [2:0] command_count;
     logic [4:0] product_count;
     logic [4:0] transform_count;
     logic [4:0] readout_count;
     logic [2:0] occupied;
-    logic [4:0] product_lead;
 
-    assign occupied     = command_count - readout_count[4:2];
-    assign product_lead = product_count - readout_count;
+    assign occupied = command_count - readout_count[4:2];
 
     // Job flags
-    logic engine_job;
-    logic service_job;
     logic forward_pending;
     logic forward_job;
-    logic copy_pending;
+    logic readout_done;
 
-    // Product p of a hypothesis may start once the read-out two steps
-    // earlier has left its bank
+    assign readout_done = stream_last & ~forward_job;
+
+    // Product j starts once transform j - 1 has left stages 0 to 7, which
+    // also means that transform j - 2 has read its region for the last
+    // time. Transform j starts once its product is in the banks.
     logic product_allowed;
-    logic readout_allowed;
     logic transform_allowed;
 
     assign product_allowed   = block_ready & (command_count != product_count[4:2]) &
-                               (product_lead <= 5'd1);
-    assign readout_allowed   = (transform_count != readout_count);
+                               ~product_busy & ~engine_main &
+                               (transform_count == product_count);
     assign transform_allowed = block_ready & (product_count != transform_count);
 
     // =======================================================================
@@ -102,24 +100,24 @@ module sb_control (
 
     logic block_flow;
 
-    assign block_flow    = capture_active | forward_pending | forward_job | copy_pending |
-                           (service_job & lag_copy);
-    assign capture_allow = (occupied == 3'd0) & ~hypothesis_taken & ~block_flow;
+    assign block_flow     = capture_active | forward_pending | forward_job;
+    assign capture_allow  = (occupied == 3'd0) & ~hypothesis_taken & ~block_flow;
+    assign spectrum_claim = forward_job & engine_busy & ~engine_main;
 
     // =======================================================================
     // Job starts
     // =======================================================================
 
-    assign engine_start  = ~clear & ~engine_job & (forward_pending | transform_allowed);
-    assign product_start = ~clear & ~service_job & ~copy_pending & product_allowed;
-    assign lag_start     = ~clear & ~service_job &
-                           (copy_pending | (~product_allowed & readout_allowed));
+    assign engine_start  = ~clear & ~engine_busy & ~product_busy &
+                           (forward_pending | transform_allowed);
+    assign product_start = ~clear & product_allowed;
 
     // Doppler offsets of the hypotheses held
     logic [6:0] doppler_slot [4];
 
     assign product_phase   = product_count[1:0];
     assign product_doppler = doppler_slot[product_count[3:2]];
+    assign product_region  = product_count[0];
 
     always_ff @(posedge clk) begin
         if (hypothesis_taken) begin
@@ -134,36 +132,26 @@ module sb_control (
             transform_count <= 5'd0;
             readout_count   <= 5'd0;
             block_ready     <= 1'b0;
-            engine_job      <= 1'b0;
             engine_inverse  <= 1'b0;
-            engine_bank     <= 1'b0;
-            service_job     <= 1'b0;
-            service_bank    <= 1'b0;
-            lag_copy        <= 1'b0;
+            engine_region   <= 1'b0;
             forward_pending <= 1'b0;
             forward_job     <= 1'b0;
-            copy_pending    <= 1'b0;
         end else if (clear) begin
             command_count   <= 3'd0;
             product_count   <= 5'd0;
             transform_count <= 5'd0;
             readout_count   <= 5'd0;
             block_ready     <= 1'b0;
-            engine_job      <= 1'b0;
             engine_inverse  <= 1'b0;
-            engine_bank     <= 1'b0;
-            service_job     <= 1'b0;
-            service_bank    <= 1'b0;
-            lag_copy        <= 1'b0;
+            engine_region   <= 1'b0;
             forward_pending <= 1'b0;
             forward_job     <= 1'b0;
-            copy_pending    <= 1'b0;
         end else begin
             if (hypothesis_taken) begin
                 command_count <= command_count + 3'd1;
             end
 
-            // Capture into bank 0, then its forward transform and copy
+            // Capture into region 0, then its forward transform
             if (capture_started) begin
                 block_ready <= 1'b0;
             end
@@ -173,41 +161,28 @@ module sb_control (
 
             // Engine
             if (engine_start) begin
-                engine_job      <= 1'b1;
                 engine_inverse  <= ~forward_pending;
-                engine_bank     <= forward_pending ? 1'b0 : transform_count[0];
+                engine_region   <= forward_pending ? 1'b0 : transform_count[0];
                 forward_pending <= 1'b0;
                 forward_job     <= forward_pending;
-            end else if (engine_done) begin
-                engine_job  <= 1'b0;
-                forward_job <= 1'b0;
-                if (forward_job) begin
-                    copy_pending <= 1'b1;
-                end else begin
+                if (!forward_pending) begin
                     transform_count <= transform_count + 5'd1;
                 end
             end
 
-            // Product, read-out and copy
-            if (product_start) begin
-                service_job     <= 1'b1;
-                service_bank    <= product_count[0];
-            end else if (lag_start) begin
-                service_job     <= 1'b1;
-                service_bank    <= copy_pending ? 1'b0 : readout_count[0];
-                lag_copy        <= copy_pending;
-                copy_pending    <= 1'b0;
-            end else if (product_done) begin
-                service_job   <= 1'b0;
-                product_count <= product_count + 5'd1;
-            end else if (lag_done) begin
-                service_job <= 1'b0;
-                lag_copy    <= 1'b0;
-                if (lag_copy) begin
+            // Stage 8 results
+            if (stream_last) begin
+                if (forward_job) begin
+                    forward_job <= 1'b0;
                     block_ready <= 1'b1;
                 end else begin
                     readout_count <= readout_count + 5'd1;
                 end
+            end
+
+            // Product
+            if (product_done) begin
+                product_count <= product_count + 5'd1;
             end
         end
     end
@@ -225,14 +200,14 @@ module sb_control (
     logic [2:0] room;
 
     assign block_ready_next = ~clear & ~capture_started &
-                              (block_ready | (service_job & lag_copy & lag_done));
+                              (block_ready | (forward_job & stream_last));
 
     always_comb begin
         occupied_next = occupied;
         if (hypothesis_taken) begin
             occupied_next = occupied_next + 3'd1;
         end
-        if (lag_done & ~lag_copy & (readout_count[1:0] == 2'd3)) begin
+        if (readout_done & (readout_count[1:0] == 2'd3)) begin
             occupied_next = occupied_next - 3'd1;
         end
         if (clear) begin

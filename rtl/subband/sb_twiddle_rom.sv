@@ -5,6 +5,7 @@
 module sb_twiddle_rom (
     input  logic               clk,
     input  logic [10:0]        index,
+    input  logic               conjugate,
     output logic signed [15:0] cosine,
     output logic signed [15:0] sine
 );
@@ -293,11 +294,13 @@ module sb_twiddle_rom (
     logic [1:0] quadrant_r;
     logic [8:0] row_r;
     logic       exchange_r;
+    logic       conjugate_r;
 
     always_ff @(posedge clk) begin
-        quadrant_r <= quadrant;
-        row_r      <= row;
-        exchange_r <= exchange;
+        quadrant_r  <= quadrant;
+        row_r       <= row;
+        exchange_r  <= exchange;
+        conjugate_r <= conjugate;
     end
 
     // Table lookup
@@ -309,26 +312,20 @@ module sb_twiddle_rom (
     assign first  = {1'b0, exchange_r ? entry[14:0]  : entry[29:15]};
     assign second = {1'b0, exchange_r ? entry[29:15] : entry[14:0]};
 
-    // Quadrant signs
+    // Quadrant signs, the conjugate turning the sine
+    logic [15:0] cosine_part;
+    logic [15:0] sine_part;
+    logic        cosine_negative;
+    logic        sine_negative;
+
+    assign cosine_part     = quadrant_r[0] ? second : first;
+    assign sine_part       = quadrant_r[0] ? first : second;
+    assign cosine_negative = quadrant_r[0] ^ quadrant_r[1];
+    assign sine_negative   = quadrant_r[1] ^ conjugate_r;
+
     always_ff @(posedge clk) begin
-        case (quadrant_r)
-            2'd0 : begin
-                cosine <= first;
-                sine   <= second;
-            end
-            2'd1 : begin
-                cosine <= -second;
-                sine   <= first;
-            end
-            2'd2 : begin
-                cosine <= -first;
-                sine   <= -second;
-            end
-            default : begin
-                cosine <= second;
-                sine   <= -first;
-            end
-        endcase
+        cosine <= cosine_negative ? -cosine_part : cosine_part;
+        sine   <= sine_negative ? -sine_part : sine_part;
     end
 
 endmodule

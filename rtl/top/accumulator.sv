@@ -159,8 +159,8 @@ module accumulator (
         last2        <= last1;
         add2         <= add1;
         final2       <= final1;
-        bank2        <= index1[1:0];
-        address2     <= {index1[8:2], phase1};
+        bank2        <= index1[8:7];
+        address2     <= {index1[6:0], phase1};
     end
 
     // =======================================================================
@@ -238,15 +238,16 @@ module accumulator (
     assign block_written = valid5 & last5;
     assign final_valid   = valid5 & final5;
     assign final_value   = value5;
-    assign final_lag     = {address5[8:2], bank5, address5[1:0]};
+    assign final_lag     = {bank5, address5};
 
     // =======================================================================
     // Banks
     // =======================================================================
 
-    // Lag 4m + p goes to bank m mod 4, so each bank sees one lag in every
-    // four cycles: read from stage 2, written from stage 5 three cycles
-    // later, never in the cycle of its next read.
+    // Lag 4m + p goes to bank m[8:7] at address {m[6:0], p}. The lag stream
+    // meets the banks in the order 0, 2, 1, 3, so each bank sees one lag in
+    // every four cycles: read from stage 2, written from stage 5 three
+    // cycles later, never in the cycle of its next read.
     for (genvar k = 0; k < 4; k++) begin : g_bank
         logic       write_here;
         logic       read_here;

@@ -70,7 +70,7 @@ module peak_finder (
     // Pass control
     // =======================================================================
 
-    // Row r of the banks holds lags {r[8:2], k, r[1:0]} for bank k.
+    // Row r of bank k holds lag 512 k + r.
     logic        issuing;
     logic [1:0]  pass;
     logic [8:0]  row;
@@ -153,7 +153,7 @@ module peak_finder (
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            lane_lag[k]  = {read_row1[8:2], 2'(k), read_row1[1:0]};
+            lane_lag[k]  = {2'(k), read_row1};
             candidate[k] = 1'b1;
             for (int i = 0; i < 3; i++) begin
                 if ((2'(i) < pass) & peak_found[i]
@@ -240,9 +240,9 @@ module peak_finder (
         row_candidate3 <= low_candidate2 | high_candidate2;
         row_value3     <= row_high_pick ? high_value2 : low_value2;
         if (row_high_pick) begin
-            row_lag3 <= {stage_row2[8:2], 1'b1, high_bank2, stage_row2[1:0]};
+            row_lag3 <= {1'b1, high_bank2, stage_row2};
         end else begin
-            row_lag3 <= {stage_row2[8:2], 1'b0, low_bank2, stage_row2[1:0]};
+            row_lag3 <= {1'b0, low_bank2, stage_row2};
         end
     end
 

@@ -53,6 +53,17 @@ module stitch (
         end
     end
 
+    // The partitions give stage 8's results in butterfly order: word 2g of
+    // a phase is result bitrev8(g) and word 2g + 1 is bitrev8(g) + 256.
+    logic [8:0] result_index;
+
+    always_comb begin
+        result_index[8] = index[0];
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+            result_index[bit_index] = index[8 - bit_index];
+        end
+    end
+
     // =======================================================================
     // Rotation controls
     // =======================================================================
@@ -168,7 +179,7 @@ module stitch (
         pair_add        <= add_mode;
         pair_final      <= final_mode;
         pair_phase      <= phase;
-        pair_index      <= index;
+        pair_index      <= result_index;
         pair_carry_real <= flip_real[3];
         pair_carry_imag <= flip_imag[3];
         low_real        <= term_real[0] + term_real[1] + 18'(flip_real[1]);
