@@ -263,3 +263,4 @@ model:
 
 cases:
 	python3 model/make_cases.py
+	python3 model/make_subband_cases.py

@@ -372,6 +372,46 @@ STATUS_L5_SLIPS = 12
 SLIP_COUNT_LIMIT = 255
 
 
+# ---------------------------------------------------------------------------
+# Schedule of the full-rate partition (specification, section 3)
+# ---------------------------------------------------------------------------
+
+STAGE_CYCLES = 256           # one butterfly a cycle
+PRODUCT_READS = 512          # one 512x64 read a bin, at every d
+PRODUCT_PIPELINE = 12        # first read to last bank write, less the reads
+ENGINE_START = 2             # last product write to the next stage 0
+
+
+def product_chains(doppler):
+    """Read order of the 512x64 for hypothesis d: a list of chains."""
+    chains = []
+    seen = set()
+    first = 0
+    while len(seen) < 512:
+        while first in seen:
+            first += 1
+        chain = [first]
+        seen.add(first)
+        word = (first + doppler) % 512
+        while word != first:
+            chain.append(word)
+            seen.add(word)
+            word = (word + doppler) % 512
+        chains.append(chain)
+    return chains
+
+
+def phase_cycles(doppler):
+    """Cycles from one phase's first stage-0 read to the next one's."""
+    reads = sum(len(chain) for chain in product_chains(doppler))
+    return 8 * STAGE_CYCLES + reads + PRODUCT_PIPELINE + ENGINE_START
+
+
+def hypothesis_cycles(doppler):
+    """Cycles between hypothesis starts at K = 1 with the next one queued."""
+    return 4 * phase_cycles(doppler)
+
+
 class DwellStatus:
     """STATUS word (interface section 5), one core_clk cycle at a time.
 
@@ -756,6 +796,16 @@ def test_status(test):
     test.check("slip counts saturate at 255", status.word() == 0xFFFF0, "%05X" % status.word())
 
 
+def test_schedule(test):
+    covered = True
+    for doppler in range(-64, 64):
+        words = [word for chain in product_chains(doppler) for word in chain]
+        covered = covered and sorted(words) == list(range(512))
+    test.check("product chains cover each word once", covered, "d = -64 to 63")
+    figures = {hypothesis_cycles(doppler) for doppler in range(-64, 64)}
+    test.check("hypothesis cycles at every d", figures == {10296}, "%s" % sorted(figures))
+
+
 def selftest():
     test = SelfTest()
     generator = np.random.default_rng(2026)
@@ -766,6 +816,7 @@ def selftest():
     test_peaks(test)
     test_reports(test)
     test_status(test)
+    test_schedule(test)
     if test.failures:
         print("SELFTEST FAILED: %d checks" % test.failures)
         return 1
@@ -776,9 +827,14 @@ def selftest():
 def main():
     parser = argparse.ArgumentParser(description="Acquisition engine reference model")
     parser.add_argument("--selftest", action="store_true", help="check the model against float references")
+    parser.add_argument("--cycles", action="store_true", help="print the cycles of a hypothesis at every d")
     arguments = parser.parse_args()
     if arguments.selftest:
         return selftest()
+    if arguments.cycles:
+        figures = sorted({hypothesis_cycles(doppler) for doppler in range(-64, 64)})
+        print("hyp_cycles %s at d = -64 to 63" % " ".join(str(figure) for figure in figures))
+        return 0
     parser.print_help()
     return 0
 

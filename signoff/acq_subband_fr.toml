@@ -89,6 +89,19 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # ---------------------------------------------------------------------------
+# Schedule tests
+# ---------------------------------------------------------------------------
+
+# The partition alone at its pins: the product at every d against the
+# model, hypothesis and phase times, and an abort in each step.
+[[extra_bench]]
+top      = "subband_tb"
+files    = ["tests/subband/subband_tb.sv"]
+plusargs = ["+test=product +first=-64 +count=64 +issue=top",
+            "+test=product +first=0 +count=64 +issue=early",
+            "+test=abort"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

@@ -98,6 +98,17 @@ lib    = { slow = "$views/acq_subband_slow.lib", typical = "$views/acq_subband_t
 report = "build/signoff/acq_subband_fr/report.json"
 
 # ---------------------------------------------------------------------------
+# Schedule tests
+# ---------------------------------------------------------------------------
+
+# Back-to-back hypotheses at K = 1 and a queue of them at K = 2, at the
+# top's pins, against the model's reports.
+[[extra_bench]]
+top      = "schedule_tb"
+files    = ["tb/acq_tb_pkg.sv", "tb/lane_agent.sv", "tb/report_sink.sv", "tests/top/schedule_tb.sv"]
+plusargs = ["+test=queue_k1", "+test=queue_k2"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 

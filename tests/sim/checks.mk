@@ -91,6 +91,26 @@ scan-flush:
 	    $(SCAN_ARGS)
 
 # ---------------------------------------------------------------------------
+# Transform bank and spectrum accesses of the partition
+# ---------------------------------------------------------------------------
+
+BANK_ARGS ?=
+BANK_WORK  = $(CHECKS_BUILD)/bank
+
+# The probes name the SRAM wrappers, so the check runs on the RTL alone. A
+# failing bench is reported beside the order, which the script judges.
+.PHONY: bank-order
+bank-order:
+	$(call write_list,$(BANK_WORK)/files.f,$(SIM_MODELS) $(acq_subband_SOURCES) tests/subband/subband_tb.sv tests/sim/bank_probe.sv)
+	@mkdir -p $(CHECKS_REPORTS)
+	@echo "bank order check of the partition RTL"
+	@$(call sim_four_state,$(BANK_WORK)/files.f,subband_tb,1) +test=bank \
+	    > $(BANK_WORK)/run.log 2>&1; \
+	status=$$?; \
+	python3 tests/sim/bank_order.py $(BANK_WORK)/run.log \
+	    --report $(CHECKS_REPORTS)/bank_order.txt $(BANK_ARGS) && test $$status -eq 0
+
+# ---------------------------------------------------------------------------
 # The same checks on the final netlists, for make signoff
 # ---------------------------------------------------------------------------
 
@@ -108,3 +128,56 @@ scan-flush-subband:
 
 scan-flush-top:
 	$(MAKE) scan-flush LEVEL=acq_top
+
+# ---------------------------------------------------------------------------
+# Full-rate schedule at the top level
+# ---------------------------------------------------------------------------
+
+SCHEDULE_ARGS ?=
+SCHEDULE_WORK  = $(CHECKS_BUILD)/schedule
+SCHEDULE_FILES = $(SIM_MODELS) $(acq_top_SOURCES) \
+                 tb/acq_tb_pkg.sv tb/lane_agent.sv tb/report_sink.sv \
+                 tests/sim/schedule_probe_pkg.sv tests/sim/schedule_bank_probe.sv \
+                 tests/sim/schedule_partition_probe.sv tests/top/schedule_tb.sv
+
+# The probes name the SRAM wrapper and the partition, so these checks run
+# on the RTL alone. A case runs once for all the targets that read its log.
+$(SCHEDULE_WORK)/%.log: FORCE
+	$(call write_list,$(SCHEDULE_WORK)/$*/files.f,$(SCHEDULE_FILES))
+	@echo "schedule bench, case $*, with the probes"
+	@$(call sim_four_state,$(SCHEDULE_WORK)/$*/files.f,schedule_tb,1) \
+	    +test=$* +probe_case=$* +period_ns=8.5747 $(SCHEDULE_ARGS) > $@ 2>&1 || true
+
+# schedule_verdict TARGET,LINES,CASES: passes when every case's bench
+# passes and its log holds each of LINES with PASS
+define schedule_verdict
+	@mkdir -p $(CHECKS_REPORTS)
+	@verdict=PASS; report=$(CHECKS_REPORTS)/$(1).txt; : > $$report; \
+	for name in $(3); do \
+	    log=$(SCHEDULE_WORK)/$$name.log; \
+	    for line in $(2); do \
+	        found=$$(grep -h -E "^$${line//_/ } (PASS|FAIL)" $$log | tail -n 1); \
+	        echo "$$name: $${found:-$${line//_/ } missing}" >> $$report; \
+	        case "$$found" in "$${line//_/ } PASS"*) ;; *) verdict=FAIL ;; esac; \
+	    done; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q -E 'BENCH FAIL|%Error|Error:|Assertion failed' $$log; then \
+	        echo "$$name: BENCH PASS" >> $$report; \
+	    else \
+	        echo "$$name: bench failed, see $$log" >> $$report; verdict=FAIL; \
+	    fi; \
+	done; \
+	echo "$(1) $$verdict ($$report)"; \
+	test $$verdict = PASS
+endef
+
+.PHONY: bank-map scan-margin capture-queue schedule-checks
+bank-map: $(SCHEDULE_WORK)/queue_k1.log $(SCHEDULE_WORK)/queue_k2.log
+	$(call schedule_verdict,bank-map,BANK_MAP,queue_k1 queue_k2)
+
+scan-margin: $(SCHEDULE_WORK)/queue_k1.log
+	$(call schedule_verdict,scan-margin,SCAN_MARGIN CAPTURE_QUEUE,queue_k1)
+
+capture-queue: $(SCHEDULE_WORK)/queue_k2.log
+	$(call schedule_verdict,capture-queue,CAPTURE_QUEUE,queue_k2)
+
+schedule-checks: bank-map scan-margin capture-queue
