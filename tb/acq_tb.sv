@@ -1771,19 +1771,21 @@ module acq_tb;
     endtask
 
     // The peak report of hypothesis h - 1 holds back the command of h + 1.
-    // Report 2 is held so that this command arrives about 500 cycles before
-    // the last inverse transform of h ends, and the read-out of that
-    // transform then waits for the whole product of h + 1. The offer of
-    // report 3 gives the end of that transform. Reports 3 to 5 are held so
-    // that their commands arrive one cycle before, in and after the cycle
-    // in which the last transform of their own hypothesis ends. The run
-    // fails unless the intervals after reports 3 to 5 start like the one
-    // after report 2 and then turn about a product shorter, because
-    // otherwise no command met the end of its transform. Only the first
-    // short interval counts, since it moves every later transform.
+    // The first product of h + 1 runs beside the last stage 8 of h only if
+    // the report of h - 1 is taken at least 2,096 cycles before the report
+    // of h is offered, and h + 1 then starts one cycle later for each cycle
+    // that the report is taken after that last cycle. Report 2 is held so
+    // that its command arrives one product before that last cycle. Reports
+    // 3 to 5 are held so that they are taken one cycle before, in and after
+    // the last cycle for their own command. A late command delays its own
+    // hypothesis by its lateness, so the report periods of hypotheses 4 to
+    // 7 show when the commands released by reports 2 to 5 arrived. The run
+    // fails unless the commands of reports 2 and 3 are in time and the
+    // first late one of reports 4 and 5 is late by exactly one cycle,
+    // because otherwise no command met that last cycle.
     // +held_offset=N moves the three holds by N cycles.
-    localparam int unsigned HOLD_MARGIN    = 2600;
-    localparam int unsigned PRODUCT_CYCLES = 1040;
+    localparam int unsigned HOLD_MARGIN    = 2620;
+    localparam int unsigned PRODUCT_CYCLES = 524;
 
     task automatic held_reports();
         packet_t     packet;
@@ -1794,7 +1796,7 @@ module acq_tb;
         int          offset;
         int          interval [2:5];
         int          crossings;
-        int          shortening;
+        int          lateness [2:5];
         int          mismatches;
         if (!$value$plusargs("held_offset=%d", offset)) begin
             offset = 0;
@@ -1839,21 +1841,18 @@ module acq_tb;
             note($sformatf("peak report %0d held %0d cycles, report %0d offered %0d cycles after its release", p, hold[p], p + 1, interval[p]));
         end
 
-        // commands at the end of the transform
+        // commands at the last cycle
+        for (int p = 2; p <= 5; p++) begin
+            lateness[p] = int'(offered[p + 2] - offered[p + 1]) - int'(period);
+            note($sformatf("hypothesis %0d, commanded at the release of report %0d, started %0d cycles late", p + 2, p, lateness[p]));
+        end
         crossings = 0;
-        for (int p = 3; p <= 5; p++) begin
-            shortening = interval[2] - interval[p];
-            if (shortening > -int'(PRODUCT_CYCLES / 4) && shortening < int'(PRODUCT_CYCLES / 4)) begin
-                continue;
-            end
-            if (p > 3 && shortening > int'(3 * PRODUCT_CYCLES / 4) && shortening < int'(5 * PRODUCT_CYCLES / 4)) begin
-                crossings = crossings + 1;
-            end
-            break;
+        if (lateness[2] == 0 && lateness[3] == 0 && (lateness[4] == 1 || (lateness[4] == 0 && lateness[5] == 1))) begin
+            crossings = 1;
         end
         note($sformatf("held commands crossing the end of the transform: %0d", crossings));
         if (crossings == 0) begin
-            fail($sformatf("no held report met the end of the transform, intervals after reports 3 to 5 are %0d, %0d and %0d", interval[3], interval[4], interval[5]));
+            fail($sformatf("no held report met the end of the transform, hypotheses 4 to 7 started %0d, %0d, %0d and %0d cycles late", lateness[2], lateness[3], lateness[4], lateness[5]));
         end
     endtask
 
