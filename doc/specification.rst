@@ -63,18 +63,121 @@ clock mux at each of the three roots selects scan_clk.
 3 Throughput
 ============
 
-The butterfly rate is set by the partition parameter ``BFLY_CYCLES``, the
-core cycles per radix-2 butterfly (2 for half rate, the baseline). One
-512-point transform takes 9 x 256 x BFLY_CYCLES cycles plus a pipeline
-drain at each stage. The bench reports the figures in the following table.
+Each partition runs one radix-2 butterfly a cycle (partition parameter
+``BFLY_CYCLES`` = 1, the full-rate grade). Releases 1.0 to 1.3.1 are the
+half-rate grade, with one butterfly every two cycles and 18,724 cycles a
+hypothesis. The bench reports the figures in the following table.
 
 ====================  ==================================================  ========
 Figure                Meaning                                             Target
 ====================  ==================================================  ========
-hyp_cycles            mean cycles between hypothesis starts, K = 1        22,000
+hyp_cycles            mean cycles between hypothesis starts, K = 1        11,000
 block_cycles          capture and forward transform of one block          ..
 hyp_interval_cycles   cycles between hypothesis starts, K > 1             3 K N
 ====================  ==================================================  ========
+
+3.1 Transform banks
+-------------------
+
+A transform needs two reads and two writes in every cycle, which is both
+ports of both 512x32 banks. Its 512 words are therefore split over the
+banks by the parity of their address: word a lies in bank a0 XOR a1 XOR
+... XOR a8, at macro address {r, a[8:1]} of region r. The two words of a
+butterfly differ in one address bit, so each bank holds one of them. One
+port of each bank only reads and the other only writes. Each bank holds
+two regions of 256 words. The capture and the forward transform use
+region 0, and the inverse transforms alternate between the regions:
+inverse transform j, counted from the core reset or the last abort, uses
+region j mod 2. The first inverse transform after a forward transform may
+thus share region 0 with it, because its product starts only after the
+forward transform's last stage has written the whole spectrum.
+
+3.2 Stages
+----------
+
+Stages 0 to 7 run back to back at one butterfly a cycle, in the order of
+section 4.3, with 7 cycles from a butterfly's reads to its writes. Stage
+q + 1 reads each word at least 128 cycles after stage q read it (128 from
+stage 0 to stage 1, 255 from stage 7 to stage 8), so no stage waits for
+the one before. Stage 8 has the twiddle 1 and needs no multiplier. It
+reads the two words 2g and 2g + 1 of butterfly g (g = 0 to 255) every
+two cycles and gives A' and B' on consecutive cycles, one result a cycle.
+Its results are not written back. An inverse transform sends them to the
+lag port (section 3.4), and the forward transform writes S[k] into word k
+of the 512x64.
+
+3.3 Product
+-----------
+
+The product of transform j + 1 runs beside stage 8 of transform j, in
+the other region, on the write ports, and reads the 512x64 at one word a
+cycle. For hypothesis d the words are read in chains k0, k0 + d,
+k0 + 2d, ... modulo 512. Each read gives the S of its own word, which with
+the C of the word read before it gives that word's product. A chain ends
+when the next word would be its first, whose S is held, so that the
+chain's last product is formed in the next chain's first cycle, and the
+next chain starts at its first word plus 1. Every d thus takes exactly
+512 reads for 512 products (d = 0 gives chains of one word, an odd d one
+chain of 512 words, d = -64 sixty-four chains of 8). The phase multiply
+uses the butterfly's multiplier and twiddle table, which are free outside
+stages 0 to 7. A product starts when its hypothesis is held and no
+stages 0 to 7 run, and its last bank write follows its first read by 524
+cycles (512 reads and 12 cycles of pipeline).
+
+3.4 Lag order
+-------------
+
+Stage 8's butterfly g gives result m = bitrev8(g) and then m + 256, so
+the 512 words of a phase leave the partition in the order of the
+following table, one a cycle, in lock step at the four partitions.
+
+===============  ===========================  ==================
+Word of phase    Result m                     Accumulator bank
+===============  ===========================  ==================
+2g               bitrev8(g)                   g[0], 0 (0 or 1)
+2g + 1           bitrev8(g) + 256             1, g[0] (2 or 3)
+===============  ===========================  ==================
+
+The top derives m from the word's place in the phase. With the
+accumulator map of section 5 the words of a phase meet the banks 0, 2,
+1, 3 in turn.
+
+3.5 Schedule of a hypothesis
+----------------------------
+
+A phase runs stages 0 to 7 (2,048 cycles) and then stage 8 with its
+read-out (512 cycles), while the product of the next phase starts in
+stage 8's first cycle. The next phase's stage 0 starts once stage 8 has
+issued its last read and the product has written its last word, 526
+cycles after stage 8 started (the product's 524 and 2 cycles to start the
+engine). A phase therefore takes 2,048 + 526 = 2,574 cycles at every d,
+and a hypothesis of four phases 4 x 2,574 = 10,296 cycles, 6.4% under
+the target of 11,000. The reference model gives the same figure
+(``acq_model.py --cycles``).
+
+With K = 1 the top sends hypothesis h + 1 while h runs. The product of
+h + 1's phase 0 then starts in the first cycle of h's last stage 8 if the
+command is held by then, and otherwise in the cycle after it arrives, so
+that a late command delays h + 1 by its lateness alone. The first lag of
+h + 1 then comes about 2,060 cycles after the last lag of h (a phase of
+2,574 cycles less stage 8), and the peak finder's three passes after the
+first (3 x 512 cycles and their pipeline) end 516 cycles before h + 1's
+first accumulator write. With K > 1 each block brings a
+new spectrum, so a hypothesis is sent to the partitions only after its
+block's forward transform. A capture starts only while no hypothesis is
+running or queued at the partitions, because stages 0 to 7 leave no bank
+port free. A block takes 512 subband samples, one in 12 cycles, and the
+forward transform stores the spectrum 2,569 cycles after the last sample.
+
+3.6 Held peak reports
+---------------------
+
+The backpressure run of the bench holds peak reports so that the
+commands they hold back arrive around the last cycle in which the next
+hypothesis's first product still runs beside the last stage 8. It takes
+a product of 524 cycles and a hold margin of 2,620 cycles: the product,
+the last stage 8 (512), the peak finder's three passes after the first
+(1,536), and 48 cycles of pipelines and command path.
 
 4 Arithmetic
 ============
