@@ -22,23 +22,34 @@ foreach part $parts {
     set band_high [expr {min($band_high, [[$part getBBox] yMin] / double($dbu))}]
 }
 
+# top of the SRAM read capture strips (sram_capture.tcl), which stand on
+# the pin edges of the accumulator's SRAMs at MX along the south edge
+set capture_top $band_low
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]] && [$inst getOrient] eq "MX"} {
+        set capture_top [expr {max($capture_top, [[$inst getBBox] yMax] / double($dbu) + $::env(SRAM_CAPTURE_DEPTH))}]
+    }
+}
+set track_low  [expr {max($band_high - 120, $capture_top)}]
+set track_high [expr {$band_high - 80}]
+
 # The lanes and their FIFOs sit at the west end by the lane pins, low
 # enough that the lane trees stay short (their data must reach the
 # capture flops within 0.8 ns of the clock), and the port registers at
 # the east end. Each region also keeps every other
 # cell out, so they are drawn only as large as their cells need. The
-# tracking relays stand between the capture strips under the
-# accumulator's SRAMs and the relays of the north row, since a cell
-# inside two regions breaks the legality check.
+# tracking relays stand between the capture strips on the accumulator's
+# SRAMs and the relays of the north row, since a cell inside two regions
+# breaks the legality check.
 set units [list \
     lanes      {u_l1_capture.* u_l1_fifo.* u_l5_capture.* u_l5_fifo.*} \
                0 150 $band_low [expr {$band_low + 130}] \
     east_port  {u_track_path.u_port.* u_report_link.*} \
                [expr {$width - 100}] $width $band_low $band_high \
     track_west {u_track_path.u_relay_west.*} \
-               [expr {$width / 3 - 40}] [expr {$width / 3 + 40}] [expr {$band_high - 120}] [expr {$band_high - 80}] \
+               [expr {$width / 3 - 40}] [expr {$width / 3 + 40}] $track_low $track_high \
     track_east {u_track_path.u_relay_east.*} \
-               [expr {2 * $width / 3 - 40}] [expr {2 * $width / 3 + 40}] [expr {$band_high - 120}] [expr {$band_high - 80}]]
+               [expr {2 * $width / 3 - 40}] [expr {2 * $width / 3 + 40}] $track_low $track_high]
 
 # Each partition's relay registers stand in the band below its column's
 # ports, the south row's at the band's north edge and the north row's
