@@ -25,6 +25,7 @@ define synthesize
 	    sources    "$($(1)_SOURCES)" \
 	    sdc        $($(1)_SDC) \
 	    sdc_dir    $(SIGNOFF_HOME) \
+	    derate     $(or $($(1)_SYNTH_DERATE),1.10) \
 	    > $(@D)/synth.log 2>&1 \
 	    || { tail -n 40 $(@D)/synth.log; exit 1; }
 	@grep -E "^(ERROR|Warning: \[SDC|Note: \[FLOW-04[0-2]\]|Note: \[SEQ-011\])" $(@D)/synth.log || true

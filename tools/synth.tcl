@@ -41,8 +41,8 @@ set_clock_gating -cells $option(clock_gate)
 read_sdc -read_dir $option(sdc_dir) $option(sdc)
 
 # Time late paths 5% beyond the sign-off derate, to leave room for
-# placement and the clock tree.
-set_timing_derate -late 1.10
+# placement and the clock tree, or by the level's own factor.
+set_timing_derate -late $option(derate)
 
 # build
 synthesize -effort $option(effort) -stages $out/stages
