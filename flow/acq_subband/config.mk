@@ -123,8 +123,9 @@ export ECO_SETUP_MARGIN       = 0.10
 # nets below, which no extraction of the partition holds. The stage sizes
 # cells on the parasitics with the corridor coupling bound added, to a
 # setup margin that also holds the rise of the capture clock which the
-# coupling check takes off (0.22 ns on the release 1.1 layout).
-export ECO_CORRIDOR_MARGIN    = 0.35
+# coupling check takes off (0.22 ns on the release 1.1 layout, 0.31 ns
+# on the full-rate grade's, whose multipliers run under the corridor).
+export ECO_CORRIDOR_MARGIN    = 0.50
 export ECO_CORRIDOR_SCRIPT    = $(PROJECT_ROOT)/scripts/corridor_coupling.tcl
 export ECO_CORRIDOR_FIELD     = $(PROJECT_ROOT)/scripts/corridor_field.table
 export ECO_HOLD_MARGIN        = 0.05
