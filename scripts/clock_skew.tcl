@@ -156,6 +156,15 @@ foreach pin [lsort [dict keys $memories]] {
             dict set flops $flop [lindex [dict get $registers $flop] 0]
         }
     }
+    # A transform bank's write port has read data that nothing loads.
+    set loads 0
+    foreach output $outputs {
+        incr loads [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output]]] - 1}]
+    }
+    if {[dict size $flops] == 0 && $loads == 0} {
+        puts $report [format "%-52s %7.3f %6d  write only, read data unloaded" $name $sram 0]
+        continue
+    }
     if {[dict size $flops] == 0} {
         puts $report [format "%-52s %7.3f %6d" $name $sram 0]
         fail "$name: no register captures its read data"

@@ -48,7 +48,9 @@ foreach instance $::env(FLAT_BLOCK_INSTANCES) {
 }
 
 # Every driven net annotated. A spare cell's open output drives no net,
-# so it has nothing to annotate.
+# and an SRAM output that nothing reads (the write port's data of a
+# transform bank) drives a net with no load, so neither has anything to
+# annotate.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
     || [llength $names] != $count} {
@@ -59,6 +61,10 @@ set unannotated {}
 foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        continue
+    }
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
+        && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
         continue
     }
     lappend unannotated $name

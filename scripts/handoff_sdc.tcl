@@ -18,7 +18,9 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
 link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
-# A spare cell's open output drives no net, so it has nothing to annotate.
+# A spare cell's open output drives no net, and an SRAM output that
+# nothing reads drives a net with no load, so neither has anything to
+# annotate.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
     || [llength $names] != $count} {
@@ -29,6 +31,10 @@ set unannotated {}
 foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+        continue
+    }
+    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
+        && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
         continue
     }
     lappend unannotated $name

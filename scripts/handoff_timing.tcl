@@ -60,8 +60,9 @@ if {[info exists ::env(HANDOFF_MODEL_PORTS)] && $::env(HANDOFF_MODEL_PORTS) ne "
 # ---------------------------------------------------------------------------
 
 # An input port that drives nothing has no wire to extract (the
-# partition's scan_mode), and a spare cell's open output has no net, so
-# neither is counted as unannotated.
+# partition's scan_mode), a spare cell's open output has no net, and an
+# SRAM output that nothing reads drives a net with no load, so none of
+# them is counted as unannotated.
 if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
     read_spef $::env(HANDOFF_SPEF)
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -77,6 +78,10 @@ if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
         }
         set pin [get_pins -quiet $name]
         if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            continue
+        }
+        if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
+            && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
             continue
         }
         lappend unannotated $name
