@@ -113,7 +113,7 @@ LAYOUT_TOP          ?= layout-top
 SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top xcheck-final \
                        track-latency-final scan-flush-subband scan-flush-top \
                        flat-timing clock-skew lane-skew clock-slew scan-enable-proof \
-                       corridor-coupling
+                       corridor-coupling bank-order schedule-checks
 SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
 SUBBAND_PLACED_DEF  ?= $(BUILD)/flow/acq_subband/placed.def
 
@@ -234,7 +234,7 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
+CI_STEPS = bench bank-order schedule-checks eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci $(CHECK_FLOORPLAN)
 
 .PHONY: ci

@@ -16,7 +16,10 @@ review of the floorplan revision that followed the first full pass. Rows
 FR-5 to FR-9 come from the review of the third arrangement, two rows of
 two partitions with the band along the south edge, which replaced the
 row of FR-1. Rows SC-1 to SC-5 come from the review of the spare cells
-and the change in metal only of releases 1.3 and 1.3.1. Test names are runs of the testbench (``+test=NAME``) and
+and the change in metal only of releases 1.3 and 1.3.1. Rows FG-1 to FG-5
+come from the review of the full-rate grade (release 2.0), in which cases
+were worked through the schedule, the memories' ports, the accumulator and
+the budgets. Test names are runs of the testbench (``+test=NAME``) and
 cases of the reference model (``tests/cases/NAME``).
 
 1 Findings
@@ -332,3 +335,66 @@ The findings are listed in the following table.
        wire under the capacitance limit.
      - Sign-off's antenna group passes on the ECO layout in the release
        build, with no cell added and no spare diode used (eco_route_4)
+   * - FG-1
+     - Butterfly i of the fused stage 8 gives m = bitrev8(i) and m + 256
+       on consecutive cycles, both in bank m mod 4, so in natural order
+       the first 128 lag words of a phase all fall in bank 0, and at
+       K = 2 the read-modify-write needs 256 accesses of one single-port
+       bank in 128 cycles.
+     - high
+     - The accumulator selects its bank by m[8:7] and its address by
+       m[6:0] and p, which gives the banks 0, 2, 1, 3 in turn
+       (specification, sections 3.4 and 5). The peak finder reads with
+       the same map.
+     - ``make bank-map``: every write of 20,480 (K = 1) and 16,384
+       (K = 2) at the map's bank and row, every four consecutive words in
+       four banks; the bench's accumulate run with dr2_k2 and dr2_k4; the
+       extra bench run queue_k2
+   * - FG-2
+     - The plan wrote S[(k - d) mod 512] in one place and
+       S[(k + d) mod 512] in another; a schedule built on one and a model
+       on the other fails at every d other than 0.
+     - medium
+     - One convention, the specification's S[(k + d) mod 512]
+       (section 4.5), in the model, the RTL and the chains of section
+       3.3.
+     - Partition bench ``tests/subband`` runs product: all 4 x 512 words
+       of every d from -64 to 63 against the model; seen to fail on
+       cases written with S[(k - d) mod 512] (d = -64 to -1 differ)
+   * - FG-3
+     - The phase twiddle exp(j 2 pi k' p / 2048) needs 2,048-point
+       resolution; a shared table of 512 points lacks three quarters of
+       the bins for p = 1 and 3.
+     - medium
+     - The shared table is the 2,048-point table of section 4.3, of
+       which the butterfly reads every fourth entry, and the product
+       the full resolution, outside stages 0 to 7 (an assertion in the
+       RTL).
+     - The same product runs at every phase; the RTL's assertion never
+       fired in any run and fired on a control that let the product
+       start in stages 0 to 7
+   * - FG-4
+     - The budget row 512 + gcd(d, 512) gives 1,024 reads at d = 0, and
+       4 x (2,048 + 1,024 + 30) = 12,408 cycles, over 11,000.
+     - medium
+     - The S of each chain's first word is held and the chain's last
+       product formed in the next chain's first cycle: 512 reads at
+       every d, 2,574 cycles a phase, 10,296 a hypothesis.
+     - Workload run FIGURE hyp_cycles 10,296; partition bench product
+       runs time d = 0, 1 and -64 at 10,296 with phases of 2,574; the
+       model's ``--cycles``; ``make bank-order`` checks 512 reads a
+       phase in chain order
+   * - FG-5
+     - Queuing hypothesis h + 1 before h's last stage 8 at K = 2: its
+       product would read the 512x64 while it still holds h's block, and
+       a capture held back until no hypothesis is held could never
+       start.
+     - medium
+     - The early queue applies at K = 1 only. At K > 1 a hypothesis is
+       sent after its block's forward transform, and a capture starts
+       only while no hypothesis is running or queued.
+     - ``make capture-queue`` (K = 2): no capture starts while a
+       hypothesis is held, the tightest gap 641 cycles; the extra bench
+       run queue_k2 against the model; ``make scan-margin`` (K = 1):
+       every later hypothesis queued before the last phase of the one
+       ahead
