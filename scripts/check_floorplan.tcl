@@ -393,6 +393,44 @@ if {$level eq "acq_subband"} {
         }
         puts [format "     strip between the banks and the 512x64 %.2f um, ports' region %.2f um wide" \
             [expr {([[$west getBBox] yMin] - [$spec_box yMax]) / $dbu}] [expr {([$spec_box xMin] - $core_x0) / $dbu}]]
+
+        # The butterfly and the product face the pins of all three macros
+        # from the strip, which must hold them below the utilization limit.
+        set strip_y0 [$spec_box yMax]
+        set strip_y1 [expr {min([[$west getBBox] yMin], [[$east getBBox] yMin])}]
+        set datapath 0.0
+        set datapath_in 0.0
+        set strip_cells 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced]} {
+                continue
+            }
+            set box  [$inst getBBox]
+            set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / ($dbu * $dbu)}]
+            set y    [expr {([$box yMin] + [$box yMax]) / 2}]
+            set in   [expr {$y > $strip_y0 && $y < $strip_y1}]
+            if {[string match {u_butterfly.*} [$inst getName]] || [string match {u_product.*} [$inst getName]]} {
+                set datapath [expr {$datapath + $area}]
+                if {$in} {
+                    set datapath_in [expr {$datapath_in + $area}]
+                }
+            }
+            if {$in && ![string match {*FILL*} [$master getName]] && ![string match {sg13g2_fill*} [$master getName]]} {
+                set strip_cells [expr {$strip_cells + $area}]
+            }
+        }
+        set strip_area [expr {double($core_x1 - $core_x0) * ($strip_y1 - $strip_y0) / ($dbu * $dbu)}]
+        set strip_use  [expr {100.0 * $strip_cells / $strip_area}]
+        set limit      [lindex [dict get $target utilization] 1]
+        set message [format "strip %.2f um tall holds %.0f%% of the butterfly and product cells (%.0f of %.0f um2), cells at %.1f%% of the strip" \
+            [expr {($strip_y1 - $strip_y0) / $dbu}] [expr {100.0 * $datapath_in / max($datapath, 1.0)}] \
+            $datapath_in $datapath $strip_use]
+        if {$datapath == 0.0 || $strip_use > $limit} {
+            fail strip "$message, limit $limit%"
+        } else {
+            pass strip $message
+        }
     }
 } else {
     set parts [by_cell $macros acq_subband]

@@ -148,13 +148,9 @@ proc nearest_site {x y} {
     return $best
 }
 
-# row locations to cover, every 10 um along every third row
+# row locations to cover, every 10 um along every row
 set samples {}
-set count 0
 foreach row_y [lsort -integer [dict keys $rows]] {
-    if {[incr count] % 3 != 1} {
-        continue
-    }
     foreach segment [dict get $rows $row_y] {
         lassign $segment r0 r1
         for {set x $r0} {$x <= $r1} {incr x [expr {10 * $dbu}]} {
