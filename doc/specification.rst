@@ -392,10 +392,27 @@ the core margins and the halos beside the logic, for the logic that their
 
 In two rows, W is two partitions and one channel, and the partition's
 width is free above the 809.3 um that the 512x64 needs. A partition and
-its column channel must span a whole number of strap pitches. Nineteen
-pitches give a ratio of about 1.72, twenty give 1.91 and twenty-one about
-2.11, and twenty is the nearest to 2. The partition is therefore
-1,497.00 um wide, so that with the 15.00 um column channel it spans
+its column channel must span a whole number of strap pitches. For the
+full-rate grade the width was chosen again from its own cell areas
+(228,627 um2 in the partition with scan flops, 388,066 um2 at the top),
+with the heights that the floorplan scripts derive from them, as the
+following table gives.
+
+=======  ===============  ================  ======================  =====
+Pitches  Partition width  Partition height  Die                     Ratio
+=======  ===============  ================  ======================  =====
+19       1,421.40 um      638.82 um         2,857.92 x 1,659.42 um  1.72
+20       1,497.00 um      608.58 um         3,009.12 x 1,580.04 um  1.90
+21       1,572.60 um      578.34 um         3,160.32 x 1,504.44 um  2.10
+22       1,648.20 um      551.88 um         3,311.52 x 1,436.40 um  2.31
+=======  ===============  ================  ======================  =====
+
+Twenty pitches are the nearest to 2, as in the half-rate grade, whose
+partition had 227,762 um2 of cells. About a quarter more cell area had
+been estimated for the full-rate grade, which would have called for
+twenty-one pitches, but its cells take only 0.4% more area than the
+half-rate ones, because it has one twiddle table in place of two and no
+separate read-out and copy. The partition is therefore 1,497.00 um wide, so that with the 15.00 um column channel it spans
 1,512 um and every partition's TopMetal1 straps lie on the top's. The row
 channel is 15.12 um, a whole number of 0.42 um tracks. The partition's
 height follows from its area at 52% (section 7.2). The band's height
@@ -579,6 +596,27 @@ and places are given in the integration notes, section 11. The lane
 clock muxes of release 1.3 stand at their clock pins, and each lane's
 eight capture sinks hang on a buffer of their own after the mux, so that
 the data meets the clock well inside the 0.8 ns window (section 9).
+
+7.5 Size
+--------
+
+The planned sizes of both levels are those of the full-rate grade's
+first synthesis (``make cells``, commit c34ace6), which the following
+table sets beside the requirements' estimates and the half-rate grade.
+Counts are cells without macros, before scan and layout.
+
+============  ==========  ===========  ==================  ============
+Level         Estimate    Full rate    Half rate (1.3.1)   Locked limit
+============  ==========  ===========  ==================  ============
+acq_subband   15,000      15,044       13,812              30,000
+acq_top       14,000      17,761       18,047              28,000
+============  ==========  ===========  ==================  ============
+
+The partition is 0.3% over its estimate, and the top 1.27 times its
+estimate, as in the half-rate grade, because its analysis bank, stitch
+and accumulator pipelines hold 4,098 registers. The partition's synthesis
+later times its late paths 12% longer for the corridor's coupling
+(section 7.2), which gives 15,247 cells.
 
 8 Power and layers
 ==================
