@@ -14,6 +14,11 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
+These notes describe the half-rate releases 1.3 and 1.3.1. The full-rate
+grade (release 2.0) keeps the same ports, pins, clocks, SRAMs and
+floorplan arrangement, and its hand-off views and their figures follow
+with its closure; until then the figures below are not the grade's.
+
 The figures of these notes come from the release build of releases 1.3
 and 1.3.1, a clean build of commit 7edf61c with the partitions in two
 rows of two and spare cells at both levels. Its partition is the layout
