@@ -128,7 +128,10 @@ export ECO_SETUP_MARGIN       = 0.10
 export ECO_CORRIDOR_MARGIN    = 0.50
 export ECO_CORRIDOR_SCRIPT    = $(PROJECT_ROOT)/scripts/corridor_coupling.tcl
 export ECO_CORRIDOR_FIELD     = $(PROJECT_ROOT)/scripts/corridor_field.table
-export ECO_HOLD_MARGIN        = 0.05
+# Hold keeps room for the coupling under the corridor too, which delays
+# the capture clock by up to 0.09 ns at the fast corner and left a scan
+# hop 0.019 ns short of the bound at a margin of 0.05 ns.
+export ECO_HOLD_MARGIN        = 0.10
 export ECO_MODES              = func shift
 # The stock flow hides FILL_CELLS from the fill stage
 export ECO_FILL_CELLS         = $(FILL_CELLS)
