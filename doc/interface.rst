@@ -389,9 +389,22 @@ m = bitrev8(g) and word 2g + 1 is m = bitrev8(g) + 256, for g = 0 to 255
 (specification, section 3.4). The four partitions receive the same commands
 in the same cycles and send their results in the same cycles.
 
-An abort acts in every cycle in which it is offered, whatever ctl_ready
-shows. It ends the running work and the queued commands, clears
-ctl_block_ready, and stops lag_valid within 4 cycles.
+ctl_busy is high from the second cycle after a hypothesis is taken until
+its last result has left. An abort acts in every cycle in which it is
+offered, whatever ctl_ready shows. It ends the running work and the
+queued commands, and within 4 cycles clears ctl_block_ready and
+ctl_busy and stops lag_valid.
+
+A configuration word is taken in a cycle in which cfg_valid and cfg_ready
+are both high, and cfg_kind, cfg_addr and cfg_data are ignored while
+cfg_valid is low. Settings and code words take effect in the order in
+which they are taken, so a setting behind a waiting code word waits for
+it. While core_rst_n is low, from its asynchronous fall, cfg_ready,
+ctl_ready, ctl_busy, ctl_block_ready and lag_valid are low and lag_data
+is 0. After the release cfg_ready is high from the first cycle, and
+ctl_ready stays low until a block is stored. The reset restores the
+settings to 0x0AA, 0x0FF and 12, keeps the code spectrum in the memory,
+and discards configuration words not yet written.
 
 A block starts only while ctl_busy is low. Once started, its remaining
 samples are taken and ctl_busy stays high until the spectrum is stored.

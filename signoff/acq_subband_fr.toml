@@ -93,13 +93,17 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # ---------------------------------------------------------------------------
 
 # The partition alone at its pins: the product at every d against the
-# model, hypothesis and phase times, and an abort in each step.
+# model, hypothesis and phase times, an abort in each step and around the
+# end of a capture, configuration writes under back-pressure, and resets.
 [[extra_bench]]
 top      = "subband_tb"
 files    = ["tests/subband/subband_tb.sv"]
 plusargs = ["+test=product +first=-64 +count=64 +issue=top",
             "+test=product +first=0 +count=64 +issue=early",
-            "+test=abort"]
+            "+test=abort",
+            "+test=capture_end",
+            "+test=config +seed=1",
+            "+test=reset"]
 
 # ---------------------------------------------------------------------------
 # Scan

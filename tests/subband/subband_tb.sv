@@ -18,6 +18,15 @@ module subband_tb;
     localparam int BLOCK_BOUND      = PHASE_BOUND;
     localparam int LAG_STOP_BOUND   = 4;
     localparam int IDLE_BOUND       = 8;
+    localparam int BUSY_DELAY       = 2;
+
+    // Hypotheses held with the one that runs, and a queue that fills them
+    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_RUN   = 6;
+
+    // A stray offer is made while ctl_ready is low
+    localparam int STRAY_DOPPLER = 50;
+    localparam int STRAYS_LEAST  = 100;
 
     localparam int MAX_JOBS       = 160;
     localparam int RECOVERIES     = 7;
@@ -354,11 +363,25 @@ module subband_tb;
     endtask
 
     longint released = -1;
+    int     busy_gap_job = -1;
+    int     held_most = 0;
 
     always @(negedge core_clk) begin
         if (core_rst_n === 1'b1 && released >= 0 && cycle > released + 2) begin
             if ($isunknown({lag_valid, ctl_ready, ctl_busy, ctl_block_ready, cfg_ready})) begin
                 fail("unknown control output");
+            end
+
+            // Busy from the second cycle after a hypothesis is taken until
+            // its last lag word
+            if (receive_job < job_count && cycle >= job_issued[receive_job] + BUSY_DELAY && ctl_busy !== 1'b1
+                && busy_gap_job != receive_job) begin
+                busy_gap_job = receive_job;
+                fail($sformatf("busy low with d %0d held, phase %0d word %0d", job_doppler[receive_job],
+                               receive_phase, receive_word));
+            end
+            if (job_count - receive_job > held_most) begin
+                held_most = job_count - receive_job;
             end
             if (lag_valid === 1'b1) begin
                 if (receive_job < job_count) begin
@@ -659,6 +682,8 @@ module subband_tb;
     endtask
 
     task automatic test_abort();
+        int     queue_depth;
+        int     strays;
         longint sent;
         longint abort_cycle;
         longint cycles;
@@ -737,6 +762,442 @@ module subband_tb;
         abort(abort_cycle);
         check_abort("stage 8 with the read-out", abort_cycle);
         run_recovery(6);
+
+        // read-out of phase 1, then a queue sent as fast as ready allows
+        capture(0, cycles);
+        hypothesis(12, SOURCE_NONE, 0);
+        hypothesis(-12, SOURCE_NONE, 0);
+        while (!(receive_job == job_count - 2 && receive_phase == 1 && receive_word >= 300)) begin
+            @(negedge core_clk);
+        end
+        abort(abort_cycle);
+        check_abort("read-out of phase 1", abort_cycle);
+        capture(0, cycles);
+        if (!$value$plusargs("queue_depth=%d", queue_depth)) begin
+            queue_depth = QUEUE_DEPTH;
+        end
+        for (int h = 0; h < QUEUE_RUN; h++) begin
+            hypothesis(7 * h - 20, SOURCE_PRODUCT, 0);
+        end
+        wait_results(2 * QUEUE_RUN * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the queue");
+        if (held_most != queue_depth) begin
+            fail($sformatf("queue after the abort: %0d hypotheses held at once, %0d expected", held_most,
+                           queue_depth));
+        end
+
+        // the same queue with a stray hypothesis offered in every cycle in
+        // which ctl_ready is low, which must be dropped
+        strays = 0;
+        for (int h = 0; h < QUEUE_RUN;) begin
+            @(negedge core_clk);
+            ctl_valid = 1'b0;
+            if (ctl_ready === 1'b1 && cycle >= last_command + COMMAND_GUARD) begin
+                ctl_valid    = 1'b1;
+                ctl_op       = 2'd0;
+                ctl_doppler  = 7'(7 * h - 19);
+                last_command = cycle;
+                add_job(7 * h - 19, SOURCE_PRODUCT, 0);
+                h++;
+            end else if (ctl_ready === 1'b0) begin
+                ctl_valid   = 1'b1;
+                ctl_op      = 2'd0;
+                ctl_doppler = 7'(STRAY_DOPPLER);
+                strays++;
+            end
+        end
+        @(negedge core_clk);
+        ctl_valid = 1'b0;
+        wait_results(2 * QUEUE_RUN * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the queue with stray offers");
+        $display("queue after the abort: %0d stray offers dropped", strays);
+        if (strays < STRAYS_LEAST) begin
+            fail($sformatf("only %0d stray offers, at least %0d required", strays, STRAYS_LEAST));
+        end
+    endtask
+
+    // =======================================================================
+    // Abort as a capture completes
+    // =======================================================================
+
+    // Each abort falls a few cycles either side of the last sample, so that
+    // one lands in the cycle between the capture's end and the start of its
+    // forward transform.
+    localparam int EDGE_FIRST = -2;
+    localparam int EDGE_LAST  = 5;
+
+    // Lags stop, busy and block ready fall and stay low for a block time
+    task automatic check_quiet(input string step, input longint abort_cycle);
+        longint busy_low;
+        longint ready_low;
+
+        busy_low  = -1;
+        ready_low = -1;
+        while (cycle < abort_cycle + block_cycles + 64) begin
+            @(negedge core_clk);
+            if (ctl_busy === 1'b0 && busy_low < 0) begin
+                busy_low = cycle - abort_cycle;
+            end else if (ctl_busy !== 1'b0 && busy_low >= 0) begin
+                fail({"busy rises again after the abort ", step});
+                busy_low = 1000;
+            end
+            if (ctl_block_ready === 1'b0 && ready_low < 0) begin
+                ready_low = cycle - abort_cycle;
+            end else if (ctl_block_ready !== 1'b0 && ready_low >= 0) begin
+                fail({"block ready rises again after the abort ", step});
+                ready_low = 1000;
+            end
+        end
+        if (busy_low < 0 || busy_low > IDLE_BOUND) begin
+            fail($sformatf("busy low %0d cycles after the abort %s, bound %0d", busy_low, step, IDLE_BOUND));
+        end
+        if (ready_low < 0 || ready_low > IDLE_BOUND) begin
+            fail($sformatf("block ready low %0d cycles after the abort %s, bound %0d", ready_low, step,
+                           IDLE_BOUND));
+        end
+    endtask
+
+    task automatic test_capture_end();
+        longint sent;
+        longint last_sample;
+        longint abort_cycle;
+        int     block;
+
+        load_settings();
+        run_recovery(0);
+
+        for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++) begin
+            block = offset & 1;
+            send_samples(block, 0, BLOCK - 2, sent);
+            last_sample = sent + 2 * SAMPLE_SPACING;
+            fork
+                send_samples(block, BLOCK - 2, BLOCK, sent);
+                begin
+                    wait_cycle(last_sample + offset - 1);
+                    abort(abort_cycle);
+                    $display("ABORT %0d cycles after the last sample at cycle %0d", offset, abort_cycle);
+                    check_quiet($sformatf("%0d cycles after the last sample", offset), abort_cycle);
+                end
+            join
+            if (sent != last_sample || abort_cycle != last_sample + offset) begin
+                fail($sformatf("last sample in cycle %0d and abort in %0d, planned for %0d and %0d", sent,
+                               abort_cycle, last_sample, last_sample + offset));
+            end
+        end
+        run_recovery(2);
+    endtask
+
+    // =======================================================================
+    // Configuration writes under back-pressure
+    // =======================================================================
+
+    typedef struct packed {
+        logic        kind;
+        logic [8:0]  address;
+        logic [31:0] value;
+    } write_t;
+
+    localparam int WAITED_LEAST = 5;
+
+    int unsigned random_state = 1;
+    write_t      writes [$];
+    int          writes_sent;
+    int          writes_waited;
+    bit          writes_stop = 1'b0;
+
+    function automatic int unsigned random_below(input int unsigned limit);
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state % limit;
+    endfunction
+
+    function automatic logic [31:0] random_word();
+        return {16'(random_below(65536)), 16'(random_below(65536))};
+    endfunction
+
+    // Noise on the inputs while valid is low, so that a word can only come
+    // from a transfer
+    task automatic drive_noise();
+        cfg_valid = 1'b0;
+        cfg_kind  = 1'(random_below(2));
+        cfg_addr  = 9'(random_below(512));
+        cfg_data  = random_word();
+    endtask
+
+    // A code in a shuffled bin order with settings between its words: the
+    // partition settings, with a wrong value at address 0 only where
+    // wrong_forward is set, and noise at unused addresses. The list ends
+    // with every partition setting at its case value.
+    task automatic plan_writes(input int code, input bit wrong_forward);
+        int     order [BLOCK];
+        int     other;
+        int     swap;
+        int     address;
+        write_t entry;
+
+        for (int bin = 0; bin < BLOCK; bin++) begin
+            order[bin] = bin;
+        end
+        for (int bin = BLOCK - 1; bin > 0; bin--) begin
+            other        = int'(random_below(bin + 1));
+            swap         = order[bin];
+            order[bin]   = order[other];
+            order[other] = swap;
+        end
+        writes.delete();
+        for (int bin = 0; bin < BLOCK; bin++) begin
+            writes.push_back('{kind: 1'b0, address: 9'(order[bin]), value: code_words[code * BLOCK + order[bin]]});
+            while (random_below(4) == 0) begin
+                address = int'(random_below(4));
+                if (address == 3) begin
+                    entry = '{kind: 1'b1, address: 9'(3 + random_below(BLOCK - 3)), value: random_word()};
+                end else if (random_below(2) == 0 && (address != 0 || wrong_forward)) begin
+                    entry = '{kind: 1'b1, address: 9'(address), value: random_word()};
+                end else begin
+                    entry = '{kind: 1'b1, address: 9'(address), value: settings[address]};
+                end
+                writes.push_back(entry);
+            end
+        end
+        other = int'(random_below(3));
+        for (int k = 0; k < 3; k++) begin
+            address = (other + k) % 3;
+            writes.push_back('{kind: 1'b1, address: 9'(address), value: settings[address]});
+        end
+    endtask
+
+    // Each word after a gap of noise, either held with valid high until
+    // ready is seen or offered only in a cycle in which ready is high
+    task automatic send_writes(input int gap_most);
+        bit held;
+        bit waited;
+
+        writes_sent   = 0;
+        writes_waited = 0;
+        foreach (writes[index]) begin
+            if (writes_stop) begin
+                break;
+            end
+            if (random_below(4) == 0) begin
+                repeat (1 + random_below(gap_most)) begin
+                    @(negedge core_clk);
+                    drive_noise();
+                end
+            end
+            held   = random_below(2) == 0;
+            waited = 1'b0;
+            forever begin
+                @(negedge core_clk);
+                if (held || cfg_ready === 1'b1) begin
+                    cfg_valid = 1'b1;
+                    cfg_kind  = writes[index].kind;
+                    cfg_addr  = writes[index].address;
+                    cfg_data  = writes[index].value;
+                end else begin
+                    drive_noise();
+                end
+                if (cfg_ready === 1'b1 || writes_stop) begin
+                    break;
+                end
+                waited = 1'b1;
+            end
+            writes_sent++;
+            writes_waited += int'(waited);
+        end
+        @(negedge core_clk);
+        drive_noise();
+    endtask
+
+    // Hypotheses that keep the spectrum memory busy until the writes are
+    // sent, two held at a time
+    task automatic busy_hypotheses(input int total_writes);
+        int doppler;
+        doppler = 20;
+        while (writes_sent < total_writes) begin
+            while (job_count - receive_job >= 2 && writes_sent < total_writes) begin
+                @(negedge core_clk);
+            end
+            if (writes_sent < total_writes) begin
+                hypothesis(doppler, SOURCE_NONE, 0);
+                doppler = -doppler / 2 + 3;
+            end
+        end
+        wait_results(3 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the hypotheses beside the writes");
+    endtask
+
+    // A word waits at the pins only once two are queued behind the spectrum
+    // memory, so the count is about the number of product windows that the
+    // writes met
+    task automatic check_waited(input int total);
+        $display("config: %0d of %0d words waited for cfg_ready", writes_waited, total);
+        if (writes_waited < WAITED_LEAST) begin
+            fail($sformatf("only %0d words waited for cfg_ready, at least %0d required", writes_waited,
+                           WAITED_LEAST));
+        end
+    endtask
+
+    task automatic test_config();
+        longint cycles;
+        int     seed;
+        int     total;
+
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        random_state = 32'(seed) * 32'h9E3779B9 + 32'd1;
+        load_settings();
+        load_code(0);
+        capture(0, cycles);
+
+        // code 1 beside the products of block 0
+        plan_writes(1, 1'b1);
+        total = writes.size();
+        $display("config: %0d writes beside the products", total);
+        fork
+            send_writes(160);
+            busy_hypotheses(total);
+        join
+        check_waited(total);
+        capture(1, cycles);
+        for (int index = 1; index < RECOVERIES; index += 2) begin
+            hypothesis(signed7(recovery[RECOVERY_WORDS * index + 2]), SOURCE_RECOVERY, index);
+        end
+        wait_results(4 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the checks of code 1");
+
+        // code 0 beside a capture and its forward transform, then beside
+        // the products of that block
+        plan_writes(0, 1'b0);
+        total = writes.size();
+        $display("config: %0d writes beside a capture and the products", total);
+        fork
+            send_writes(240);
+            begin
+                capture(0, cycles);
+                busy_hypotheses(total);
+            end
+        join
+        check_waited(total);
+        hypothesis(0, SOURCE_PRODUCT, 0);
+        hypothesis(signed7(recovery[RECOVERY_WORDS * 6 + 2]), SOURCE_RECOVERY, 6);
+        wait_results(3 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the checks of code 0");
+    endtask
+
+    // =======================================================================
+    // Partition reset in mid-traffic
+    // =======================================================================
+
+    localparam int RESET_CYCLES = 12;
+
+    // The top asserts the partition reset asynchronously, so it falls here
+    // a quarter cycle after a rising edge. Every output that the reset
+    // clears must be low from the falling edge that follows, and in every
+    // cycle until the release.
+    task automatic reset_partition(input string step);
+        longint asserted;
+        int     ready_first;
+
+        @(posedge core_clk);
+        #(core_half_ps / 2 * 1ps);
+        core_rst_n = 1'b0;
+        drop_jobs(cycle);
+        asserted = cycle;
+        for (int count = 0; count < RESET_CYCLES; count++) begin
+            @(negedge core_clk);
+            if ({cfg_ready, ctl_ready, ctl_busy, ctl_block_ready, lag_valid} !== 5'd0 || lag_data !== 32'd0) begin
+                fail($sformatf("%s: cycle %0d of the reset, cfg_ready %b ctl_ready %b busy %b block %b lag %b %08h",
+                               step, cycle - asserted, cfg_ready, ctl_ready, ctl_busy, ctl_block_ready, lag_valid,
+                               lag_data));
+                break;
+            end
+        end
+        sb_valid  = 1'b0;
+        sb_first  = 1'b0;
+        ctl_valid = 1'b0;
+        ctl_op    = 2'd0;
+        cfg_valid = 1'b0;
+        core_rst_n = 1'b1;
+        released   = cycle;
+
+        // After the release only the configuration port may show ready
+        ready_first = -1;
+        repeat (8) begin
+            @(negedge core_clk);
+            if ({ctl_ready, ctl_busy, ctl_block_ready, lag_valid} !== 4'd0) begin
+                fail($sformatf("%s: control output high %0d cycles after the release", step, cycle - released));
+                break;
+            end
+            if (cfg_ready === 1'b1 && ready_first < 0) begin
+                ready_first = int'(cycle - released);
+            end
+        end
+        $display("RESET %s at cycle %0d: cfg_ready high %0d cycles after the release", step, asserted,
+                 ready_first);
+        if (ready_first < 0) begin
+            fail({step, ": cfg_ready still low 8 cycles after the release"});
+        end
+    endtask
+
+    task automatic test_reset();
+        longint cycles;
+        longint sent;
+
+        load_settings();
+        load_code(0);
+        capture(0, cycles);
+
+        // in the read-out of phase 1, then settings alone, since the code
+        // spectrum is kept
+        hypothesis(5, SOURCE_NONE, 0);
+        hypothesis(-5, SOURCE_NONE, 0);
+        while (!(receive_job == job_count - 2 && receive_phase == 1 && receive_word >= 100)) begin
+            @(negedge core_clk);
+        end
+        reset_partition("read-out");
+        load_settings();
+        capture(0, cycles);
+        hypothesis(1, SOURCE_PRODUCT, 0);
+        wait_results(2 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the reset in a read-out");
+
+        // in a capture
+        send_samples(1, 0, 200, sent);
+        reset_partition("capture");
+        load_settings();
+        capture(0, cycles);
+        hypothesis(-64, SOURCE_PRODUCT, 0);
+        wait_results(2 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the reset in a capture");
+
+        // with code words waiting behind a product
+        plan_writes(1, 1'b1);
+        hypothesis(30, SOURCE_NONE, 0);
+        while (!job_seen[job_count - 1]) begin
+            @(negedge core_clk);
+        end
+        fork
+            send_writes(2);
+            begin
+                while (!(receive_phase == 0 && receive_word >= 256)) begin
+                    @(negedge core_clk);
+                end
+                writes_stop = 1'b1;
+            end
+        join
+        writes_stop = 1'b0;
+        if (cfg_ready !== 1'b0 || writes_sent == writes.size()) begin
+            fail("the reset in configuration writes meets no waiting word");
+        end
+        reset_partition("configuration");
+        load_settings();
+        load_code(1);
+        capture(1, cycles);
+        hypothesis(signed7(recovery[RECOVERY_WORDS * 5 + 2]), SOURCE_RECOVERY, 5);
+        wait_results(2 * HYPOTHESIS_BOUND);
+        wait_idle(64, "after the reset in configuration writes");
     endtask
 
     // =======================================================================
@@ -821,10 +1282,17 @@ module subband_tb;
             "product": test_product();
             "abort":   test_abort();
             "bank":    test_bank();
+            "capture_end": test_capture_end();
+            "config":  test_config();
+            "reset":   test_reset();
             default:   fail({"unknown test ", test_name});
         endcase
 
         repeat (16) @(negedge core_clk);
+        $display("held at most %0d hypotheses", held_most);
+        if (held_most > QUEUE_DEPTH) begin
+            fail($sformatf("%0d hypotheses held at once, at most %0d allowed", held_most, QUEUE_DEPTH));
+        end
         if (errors == 0) begin
             $display("bench %s done in %0d cycles", test_name, cycle);
             $display("BENCH PASS");
