@@ -435,6 +435,7 @@ Arrangement       Partition width  Die                     Ratio  Source
 row, first pass   892.2 um         3,613.92 x 1,311.66 um  2.76   run top_route_8
 row, release 1.0  816.6 um         3,311.52 x 1,425.06 um  2.32   run top_route_10
 two rows of two   1,497.0 um       3,009.12 x 1,576.26 um  1.91   floorplan check
+full rate         1,497.0 um       3,009.12 x 1,580.04 um  1.90   floorplan check
 ================  ===============  ======================  =====  ===============
 
 7.2 Partition
@@ -494,37 +495,40 @@ the final layout. No TopMetal1 fill is placed in the corridor, as the
 integration notes state in section 1.
 
 The height follows from the measured area. The three macros take
-451,403 um2, and the cells take 227,762 um2 after the scan flops are
-swapped in. At 52% of the core less the macros this gives a height of
-604.80 um with the core margins, rounded up to whole 3.78 um rows. The
-partition's figures are given in the following table.
+451,403 um2, and the full-rate grade's cells take 228,627 um2 after the
+scan flops are swapped in (227,762 um2 in the half-rate grade). At 52% of
+the core less the macros this gives a height of 608.58 um with the core
+margins, rounded up to whole 3.78 um rows (604.80 um in the half-rate
+grade). The partition's figures are given in the following table, for
+the full-rate grade's layout of run fr_subband_1.
 
 ==================================  ==============================
 Figure                              Value
 ==================================  ==============================
-Outline                             1,497.00 x 604.80 um
-Die area                            905,386 um2 (goal 935,000 um2)
-Cells, with scan flops              227,762 um2
+Outline                             1,497.00 x 608.58 um
+Die area                            911,044 um2
+Cells, with scan flops              228,627 um2
 Macros                              451,403 um2
 Gap between the banks               120.4 um
-Strip under the banks               182.9 um
+Strip under the banks               186.7 um, 72% of the datapath cells
 Ports' region                       707.0 um wide
 Corridor                            x = 0 to 756.0 um
 Signal ports                        128 on 171 free tracks
 Input ports with a diode            87
-Utilization, floorplan              51.8%
-Utilization, placed                 54.9%
-Global route overflow               3 tracks (run subband_place_8)
+Utilization, floorplan              51.4%
+Utilization, placed                 54.6% (56.1% with spare cells)
+Global route overflow               1 track
 ==================================  ==============================
 
 7.3 Top
 -------
 
 The partitions stand in two columns at x = 0 and 1,512 um, all at R0.
-P0 and P1 form the south row from west to east at y = 351.54 um, and P2
+P0 and P1 form the south row from west to east at y = 347.76 um, and P2
 and P3 stand north of them at y = 971.46 um. The column channel is
 15.00 um and the row channel 15.12 um. The band between the core's south
-edge and the south row is 347.76 um tall.
+edge and the south row is 343.98 um tall in the full-rate grade (347.76 um
+in the half-rate grade).
 
 The four accumulator SRAMs stand along the south edge at MX, so that
 their pins face north, in two pairs 1,000 um apart as in release 1.0
@@ -562,25 +566,26 @@ against the 128 wires to the partition north of it. It finds 186 free
 tracks over P0 and 187 over P1, a use of 69% and 68% against a limit of
 75%.
 
-The top's figures are given in the following table.
+The top's figures are given in the following table, for the full-rate
+grade's layout of run fr_top_1.
 
 ==================================  ==================================
 Figure                              Value
 ==================================  ==================================
-Die                                 3,009.12 x 1,576.26 um
-Die area                            4,743,155 um2 (goal 4,880,000 um2)
-Aspect ratio                        1.91
-Band                                347.76 um
+Die                                 3,009.12 x 1,580.04 um
+Die area                            4,754,530 um2
+Aspect ratio                        1.90
+Band                                343.98 um
 Partition columns (x)               0 and 1,512.00 um
-Partition rows (y)                  351.54 and 971.46 um
+Partition rows (y)                  347.76 and 971.46 um
 Column channel                      15.00 um
 Row channel                         15.12 um
-Cells, with scan flops              390,749 um2
+Cells, with scan flops              388,066 um2
 SRAMs                               318,880 um2
 Corridor use over P0 and P1         69% and 68% (limit 75%)
-Utilization, floorplan              49.4%
-Utilization, placed                 52.4%
-Global route overflow               4 tracks (run top_place_8)
+Utilization, floorplan              49.7%
+Utilization, placed                 52.7% (54.3% with spare cells)
+Global route overflow               328 tracks, routed clean
 ==================================  ==================================
 
 7.4 Spare cells

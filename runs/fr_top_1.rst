@@ -1,0 +1,70 @@
+.. ===========================================================================
+.. fr_top_1.rst : first full pass of the full-rate top
+.. ===========================================================================
+
+========
+fr_top_1
+========
+
+1 Run
+=====
+
+The top of the full-rate grade was synthesized against the views of the
+full-rate partition and laid out with the flow of release 1.3. Its first
+synthesis gave 17,761 cells with 4,098 registers (release 1.3: 18,047),
+and the floorplan kept two rows of two partitions, 1,497.00 um wide.
+
+2 Floorplan check
+=================
+
+The first placement failed the floorplan check::
+
+    FAIL regions: 2 pairs of placement regions overlap: track_west and
+        sram_capture_1 (41.60 x 1.36 um); track_east and sram_capture_2
+        (41.60 x 1.36 um)
+
+The top's cells take less area than in release 1.3, so the band is one
+row lower (343.98 um against 347.76 um). The tracking relay regions stood
+at a fixed 80 to 120 um below the band's top edge, which now reached
+into the capture strips on the accumulator SRAMs' pin edges. The regions
+now start at the strips' top, found from the SRAMs and
+SRAM_CAPTURE_DEPTH, and the check passed (12 region boxes, none
+overlapping).
+
+3 First whole sign-off
+======================
+
+The first whole run of ``signoff/acq_top_fr.toml`` was started while the
+partition's whole run was still writing its folder, so the partition's
+report could not be read::
+
+    ERROR power    0 of 1 items passed
+            error run: macro.report: there is no file build/signoff/acq_subband_fr/report.json
+    SIGNOFF FAIL acq_top_fr (not signed off): 25 passed; failed: power, ir, drc,
+        lvs, levels, record; not applicable: frozen, rebuilt, faults
+    figures: bench_hyp_cycles=10296 ... synth_cells=17779 die_area_um2=4.7318e+06
+        setup_slack_ns=0.82144 hold_slack_ns=0.090664
+
+The five groups that read the partition's report failed on it, and the
+record had no row for the new configuration. Every other group passed,
+among them timing in both modes, equivalence, crossings, gate simulation,
+coverage and mutants. The top's run was therefore started again only
+after the partition's whole run had ended, and after its figures had been
+recorded.
+
+4 Flow figures
+==============
+
+The layout of the final partition (fr_subband_1, section 5) read:
+
+==================  =========  ===========
+Stage               WNS (ns)   Hold (ns)
+==================  =========  ===========
+placement           +0.32      ..
+global route        +0.04      ..
+routed, ECO stage   +0.602     +0.093
+shift, ECO stage    +7.863     +0.099
+==================  =========  ===========
+
+The routed stage is against sign-off's constraints at the slow corner
+for setup and the fast corner for hold. The router left no violation.
