@@ -52,6 +52,23 @@ coverage and mutants. The top's run was therefore started again only
 after the partition's whole run had ended, and after its figures had been
 recorded.
 
+A second whole run, on the layout with the final partition, failed its
+crossings group::
+
+    FAIL  crossings    5 of 6 items passed
+        fail reset/core_rst_n: l5_rst_n to u_l5_fifo.u_write_reset_sync.stage1:
+        stage 1 of 2 (u_l5_fifo.u_write_reset_sync.stage1) must feed one
+        flip-flop of its own clock and nothing else, and feeds scan_lockup_1_0,
+        u_l5_fifo.u_write_reset_sync.stage2
+
+The scan stitch orders each clock domain by place, and in this placement
+the first stage of the L5 write-side reset synchronizer came last in its
+domain's segment, ahead of the lockup latch into the core clock's flops.
+The run was stopped there. The stitch now moves the first stage of every
+synchronizer to just ahead of its second stage, so that it shifts into
+nothing else, and the top was laid out again from placement (setup
++0.56 ns at the routed stage, no router violation).
+
 4 Flow figures
 ==============
 
@@ -63,7 +80,6 @@ Stage               WNS (ns)   Hold (ns)
 placement           +0.32      ..
 global route        +0.04      ..
 routed, ECO stage   +0.602     +0.093
-shift, ECO stage    +7.863     +0.099
 ==================  =========  ===========
 
 The routed stage is against sign-off's constraints at the slow corner

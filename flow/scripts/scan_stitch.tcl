@@ -239,6 +239,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict set segment $chain [concat $cells [scan_order $slice]]
 }
 
+# The first stage of a synchronizer may feed only its second stage, so it
+# shifts straight into it: wherever the order put it, it moves to just
+# ahead of the second stage (the same name with stage2 for stage1).
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set cells [dict get $segment $chain]
+    foreach inst $cells {
+        if {![string match $no_end [$inst getName]]} {
+            continue
+        }
+        set partner [$block findInst [string map {stage1 stage2} [$inst getName]]]
+        if {$partner eq "NULL" || [lsearch -exact $cells $partner] < 0} {
+            continue
+        }
+        set cells [lreplace $cells [lsearch -exact $cells $inst] [lsearch -exact $cells $inst]]
+        set cells [linsert $cells [lsearch -exact $cells $partner] $inst]
+    }
+    dict set segment $chain $cells
+}
+
 # A chain must not end on the first stage of a synchronizer. It ends on
 # a flop with a reset, so that scan_out is known after reset in function.
 proc scan_end_ok {inst no_end} {
