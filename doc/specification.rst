@@ -585,7 +585,7 @@ SRAMs                               318,880 um2
 Corridor use over P0 and P1         69% and 68% (limit 75%)
 Utilization, floorplan              49.7%
 Utilization, placed                 52.7% (54.3% with spare cells)
-Global route overflow               328 tracks, routed clean
+Global route overflow               281 tracks, routed clean
 ==================================  ==================================
 
 7.4 Spare cells

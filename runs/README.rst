@@ -115,6 +115,18 @@ eco_route_4            ECO route   ..      ..      ..      ..          0     ..
 release_1_3_subband    sign-off    +0.901  0       +0.073  ..          0     259,256
 release_1_3_top        sign-off    +0.667  0       +0.085  ..          0     449,984
 release_1_3_1_eco      sign-off    +0.666  0       +0.085  ..          0     449,984
+fr_subband_1           placement   +0.92   0       ..      ..          ..    ..
+fr_subband_1           ECO         +1.133  0       +0.091  ..          0     ..
+fr_subband_1           sign-off    +1.134  0       +0.098  ..          0     258,104
+fr_top_1               ECO         +0.821  0       +0.079  ..          0     ..
+fr_top_1               sign-off    +0.821  0       +0.091  ..          0     443,920
+fr_subband_2           placement   +0.87   0       ..      ..          ..    ..
+fr_subband_2           ECO         +1.044  0       +0.098  1 / 1       0     ..
+fr_subband_2           sign-off    +1.046  0       +0.098  ..          0     261,201
+fr_top_2               placement   +0.35   0       ..      ..          ..    ..
+fr_top_2               global      +0.40   0       ..      281 / 161   ..    ..
+fr_top_2               ECO         +0.573  0       +0.109  ..          0     ..
+fr_top_2               sign-off    +0.573  0       +0.067  ..          0     446,680
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -169,3 +181,13 @@ configuration (frozen, equiv, rtl, structure, electrical, slack, antenna,
 clocks, placement, routing). The release_1_3 rows are the release runs on the release build of
 commit 7edf61c (record release_1_3), and eco_route_4 is release 1.3.1's
 ECO in that build.
+
+From fr_subband_1 on, the runs are of the full-rate grade (BFLY_CYCLES
+= 1), with the floorplan of release 1.3. fr_subband_1 and fr_top_1 are
+the first full pass, whose whole sign-off runs failed on their missing
+records (and the top's on reading the partition's report while that run
+was writing it). fr_subband_2 is the partition after the changes for the
+corridor coupling bound and the spare cells' coverage, and fr_top_2 the
+top on it with the scan stitch's synchronizer rule, both recorded with
+their first runs (fr_subband_1.rst, fr_top_1.rst). The ECO row of fr_top_1
+is the stage's figure against sign-off's constraints.

@@ -95,13 +95,46 @@ every row. The script now samples every row (30 clusters, 98.1 um).
 4 Mutants
 =========
 
-The partition's mutant group passed its bars with eight survivors,
-answered by better tests in ``tests/subband`` (see that folder's README):
-three in the configuration port (entry kind, head address, head data),
-two on abort paths (the read-out count and a pending forward transform),
-two on the configuration port's ready, and lag_valid without reset.
+The partition's mutant group passed its bars with eight survivors: three
+in the configuration port (entry kind, head address, head data), two on
+abort paths (the read-out count and a pending forward transform), two on
+the configuration port's ready, and lag_valid without reset. The
+partition bench gained the runs capture_end, config and reset and a
+queue check after an abort (``tests/subband/README.rst``), each seen to
+fail on a hand-made copy of its mutant, and a mutant run with them caught
+all eight.
 
-5 Layout after the changes
-==========================
+5 Layout after the changes (fr_subband_2)
+=========================================
 
-See the sign-off row fr_subband_2 in the runs table.
+The partition was laid out again at commit 3991d1c with the changes of
+section 3 and the spare cells on every row. Its whole sign-off run
+passed::
+
+    SIGNOFF PASS acq_subband_fr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    figures: bench_hyp_cycles=10296 ... synth_cells=15244 die_area_um2=9.1104e+05
+        power_mw=20.489 setup_slack_ns=1.046 hold_slack_ns=0.097599
+
+Its mutant group caught 27 of 30 and 16 of 20 (90% and 80%) with the
+runs of section 4, coverage reached 98.3% of lines and 99.1% of branches,
+and static IR drop was 0.058%. The corridor coupling bound, on this
+layout's sign-off extraction with the top of fr_top_2, passes.
+
+==================================  ===============  ===============
+Figure                              fr_subband_1     fr_subband_2
+==================================  ===============  ===============
+Cells (sign-off count)              15,044           15,244
+Outline                             1,497.00 x       1,497.00 x
+                                    604.80 um        608.58 um
+Spare clusters, farthest location   29, 98.4 um      30, 98.1 um
+Setup, sign-off (slow)              +1.134 ns        +1.046 ns
+Hold, sign-off (fast)               +0.098 ns        +0.098 ns
+Corridor bound, setup (slow)        -0.104 ns        +0.251 ns
+Corridor bound, hold (fast)         +0.016 ns        +0.040 ns
+Whole sign-off                      FAIL (record)    PASS, 30 passed
+==================================  ===============  ===============
+
+The first layout's fast-corner hold bound (+0.016 ns) is from its own
+coupling run; the -0.019 ns of section 3 belongs to the intermediate
+layout with the first two changes. The first and the last layout's
+placed utilizations are 56.4% and 56.1% with spare cells.

@@ -72,15 +72,50 @@ nothing else, and the top was laid out again from placement (setup
 4 Flow figures
 ==============
 
-The layout of the final partition (fr_subband_1, section 5) read:
+The layout of the final partition (fr_subband_1, section 5), after the
+stitch change, read:
 
 ==================  =========  ===========
 Stage               WNS (ns)   Hold (ns)
 ==================  =========  ===========
-placement           +0.32      ..
-global route        +0.04      ..
-routed, ECO stage   +0.602     +0.093
+placement           +0.35      ..
+global route        +0.40      ..
+routed, ECO stage   +0.573     +0.109
+shift, ECO stage    +7.907     +0.072
 ==================  =========  ===========
 
 The routed stage is against sign-off's constraints at the slow corner
-for setup and the fast corner for hold. The router left no violation.
+for setup and the fast corner for hold. The global route ended with 281
+tracks of overflow on 161 gcell edges, and the router left no violation.
+
+5 Whole sign-off of fr_top_2
+============================
+
+The top's figures were recorded first (``--only
+size,placement,power,slack,routing,constrained,exceptions,bench
+--record``), after the partition's whole run had passed, and the whole
+run then passed::
+
+    SIGNOFF PASS acq_top_fr: 31 passed; not applicable: frozen, rebuilt, faults
+    figures: ... synth_cells=17702 die_area_um2=4.7545e+06 power_mw=100.23
+        setup_slack_ns=0.57302 hold_slack_ns=0.067467
+
+Setup is +0.573 ns in func at the slow corner and +7.896 ns in shift;
+hold is +0.109 ns in func and +0.067 ns in shift at the fast corner.
+Static IR drop is 0.157%, and all levels hold 77,439 cells. The mutant
+group caught 93.3% and 95.0% with three survivors, for which no pin of
+any top run differs (``tests/top/README.rst``). The sign-off clock group
+reads 0.859 ns of skew over the top's own registers, without a limit of
+its own; the project's clock skew over all levels reads 0.425 ns against
+0.6 ns.
+
+The project's own checks passed on these layouts: floorplan at both
+levels, four-state reset check and tracking latency (16 of 16) on the
+final netlists, scan flush at both levels, flat timing (setup +0.573 ns,
+hold +0.069 ns in shift at the fast corner), clock skew 0.425 ns and
+insertion 2.236 ns at the slow corner, lane skew (data at most 0.457 ns
+ahead of the clock at the slow corner, 0.179 ns at the fast), clock slew
+(worst 0.295 ns against 0.30 ns, at the partitions' clock root buffer
+input), the scan-enable proof, the corridor coupling bound (setup
++0.251 ns, hold +0.040 ns), the bank order and the schedule checks.
+Excerpts are in ``runs/reports/fr/``.

@@ -6,7 +6,17 @@
 Report excerpts
 ==========================
 
-The files in this folder are copies of reports written on the release
+The folder ``fr/`` holds the same reports of the full-rate grade, written
+on the layouts of runs fr_subband_2 and fr_top_2 with the parasitics of
+their sign-off runs (the partition laid out at commit 3991d1c and the top
+at 313f46e, in one build folder; the targets are
+those of the table below, and ``bank_order.txt``, ``bank-map.txt``,
+``scan-margin.txt`` and ``capture-queue.txt`` come from ``make
+bank-order`` and ``make schedule-checks``), and ``fr/signoff_*.txt`` the
+verdicts of the grade's whole sign-off runs. ``fr/clock_slew.txt`` is the
+report's summary table only.
+
+The other files in this folder are copies of reports written on the release
 build of releases 1.3 and 1.3.1 (commit 7edf61c, the partition's layout
 that of run subband_route_6, the top's that of run top_route_20, and
 release 1.3.1 that top after the ECO of eco_route_4), with the parasitics
