@@ -101,8 +101,9 @@ abort paths (the read-out count and a pending forward transform), two on
 the configuration port's ready, and lag_valid without reset. The
 partition bench gained the runs capture_end, config and reset and a
 queue check after an abort (``tests/subband/README.rst``), each seen to
-fail on a hand-made copy of its mutant, and a mutant run with them caught
-all eight.
+fail on a hand-made copy of its mutant. A mutant run of the committed
+configuration with them (``--only coverage,mutants``) caught all 30 and
+all 20 mutants drawn, with no survivor.
 
 5 Layout after the changes (fr_subband_2)
 =========================================
@@ -115,8 +116,8 @@ passed::
     figures: bench_hyp_cycles=10296 ... synth_cells=15244 die_area_um2=9.1104e+05
         power_mw=20.489 setup_slack_ns=1.046 hold_slack_ns=0.097599
 
-Its mutant group caught 27 of 30 and 16 of 20 (90% and 80%) with the
-runs of section 4, coverage reached 98.3% of lines and 99.1% of branches,
+Its mutant group, run before the runs of section 4 were listed, caught
+27 of 30 and 16 of 20 (90% and 80%), coverage reached 98.3% of lines and 99.1% of branches,
 and static IR drop was 0.058%. The corridor coupling bound, on this
 layout's sign-off extraction with the top of fr_top_2, passes.
 

@@ -12,17 +12,224 @@ four fine-delay phases. The top stitches the four subbands into 2,048
 full-resolution lags, accumulates their magnitudes in four SRAM banks and
 reports the four strongest peaks. The block holds 16 SRAMs.
 
-![Routed acq_top: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+Main holds the full-rate grade (release 2.0 in work), whose partitions
+run one radix-2 butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296
+core cycles a Doppler hypothesis against the requirements' 11,000.
+Releases 1.0 to 1.3.1 are the half-rate grade, built at their own commits
+(section "Building the half-rate releases").
 
-The picture is the routed top of release 1.3, drawn by `make pictures
+![Routed acq_top of the full-rate grade: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+
+The picture is the full-rate grade's routed top, drawn by `make pictures
 LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
-(`doc/images/acq_subband_routed.png`). The spare cell clusters of both
-levels are drawn by `make spare-picture`, each cluster as a dot, with the
-partitions in blue and the top's SRAMs in tan:
+(`doc/images/acq_subband_routed.png`, below). `make spare-picture` draws
+the spare cell clusters of both levels (`doc/images/acq_top_spares.svg`).
 
-![Spare cell clusters: 55 in the top's band and 29 in each partition](doc/images/acq_top_spares.svg)
+![Routed acq_subband of the full-rate grade: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
 
-## Status
+## Status of the full-rate grade
+
+The figures of this section come from the layouts of runs fr_subband_2
+and fr_top_2, built in one build folder (the partition laid out at
+commit 3991d1c and the top at 313f46e, both with the RTL of c34ace6), and
+from the sign-off runs and own checks on them listed below. Both levels
+end in SIGNOFF PASS there, but the grade is not released: its closure,
+hand-off views and release runs follow in the next step of the work.
+
+RTL freeze. The grade's RTL is frozen at commit c34ace6, the last commit
+that changes `rtl/`. Later RTL changes need a reason from a report, a
+review or a failing test. The die sizes at the freeze are given in the
+following table, from which the die-area goals of the grade are to be
+set.
+
+| Level | Die | Die area | Utilization at the floorplan |
+|---|---|---|---|
+| acq_subband | 1,497.00 x 608.58 um | 911,044 um2 | 51.4% (52% planned) |
+| acq_top | 3,009.12 x 1,580.04 um | 4,754,530 um2 | 49.7% (50% planned) |
+
+Closed for the grade:
+
+- The partition runs one butterfly a cycle: each transform is split over
+  both banks by address parity in two regions, stages 0 to 7 run back to
+  back, stage 8 is fused with the read-out, and the product of the next
+  phase runs beside it in chains through the 512x64 at one bin a cycle
+  (specification, section 3). A hypothesis takes 10,296 cycles at every
+  d, which the bench's workload run, the partition bench's timed runs at
+  d = 0, 1 and -64 and the model's `--cycles` all give.
+- The top reads the stage-8 lag order with the accumulator map m[8:7]
+  (review row FG-1), and the results are those of release 1.3.1 bit for
+  bit: all twelve runs of release 1.3.1's bench pass, with its slip clear
+  now in the RTL.
+- Schedule tests in `tests/`: the partition bench (product at every d
+  and phase, timing, an abort in each step, configuration, resets), the
+  top's schedule bench (K = 1 back to back, K = 2 queued), and the own
+  checks bank-order, bank-map, scan-margin and capture-queue, each seen
+  to fail once on a bad input.
+- Mutants and coverage: with the partition bench's runs, the partition's
+  mutant run catches all 30 and all 20 control mutants drawn (bars 26 of
+  30 and 14 of 20; the design's own bench alone catches 86.7% and 75.0%,
+  which is what binds at a release), with 98.3% of lines and 99.1% of
+  branches. The top catches 93.3% and 95.0%, with 99.1% of lines and
+  98.7% of branches. The partition's whole sign-off run was made before
+  the new runs were listed and caught 90% and 80%.
+- Both levels are routed to GDS with the ECO stage. The partition's
+  whole sign-off run ends in SIGNOFF PASS (30 passed), and the top's in
+  SIGNOFF PASS (31 passed), in both modes, with flat timing over both
+  levels and every project check passing (section "Sign-off runs of the
+  full-rate grade").
+
+Open, and stated as such:
+
+- The bench's held-peak-report step was changed in a third way, beyond
+  the two that its locking allowed: with only the product length (524
+  cycles) and margin (2,620) of the full-rate schedule it fails at every
+  offset, because at full rate a held command no longer delays the
+  hypothesis before it, so the step's interval jump cannot occur. It now
+  judges each held command by how late its own hypothesis starts, and
+  still fails with its holds moved by -2, -1, 2 and +-100 cycles (run
+  record fr_bench_1). This deviation needs the bench owner's acceptance.
+- Three top mutants survive (one partition copy's read-out count, one
+  copy's command ready register, the east tracking relay's strobe
+  without reset). No pin trace of any top run differs with them; the
+  reasons are in `tests/top/README.rst`, and no proof was made.
+- Thin margins, to be taken up in the closure: the clock-tree transition
+  at the partitions' clock root buffer input is 0.295 ns against the
+  0.30 ns limit (0.221 ns in release 1.3); the corridor coupling hold
+  bound is +0.040 ns; sign-off's fast-corner hold at the top is
+  +0.067 ns in shift. core_clk skew over all levels is 0.425 ns against
+  0.6 ns (0.313 ns in release 1.3).
+- The corridor coupling bound needed three attempts (run record
+  fr_subband_1): a byte split of the multiplies in the RTL gave nothing
+  and was withdrawn; synthesis now times the partition's late paths 12%
+  longer, and its ECO stage sizes to a larger margin.
+- The first whole sign-off runs of both levels failed on the missing
+  record rows, and the top's also on the partition's report, which its
+  run read while the partition's run was still writing it (a fault in the
+  order of the runs). A second top run failed sign-off's crossing check on
+  a scan chain (fixed in the stitch). The runs table lists every run.
+- The hand-off views, the integration notes' figures and the release
+  runs of the grade are not made yet; the integration notes describe
+  releases 1.3 and 1.3.1.
+- The top holds 1.27 times the requirements' estimate of 14,000 cells
+  (17,761 at the first synthesis), as in the half-rate grade.
+- From earlier: the DRC deck's density rules were not run and the
+  layout carries no metal fill; LVS takes the SRAMs as black boxes.
+
+## Targets and results of the full-rate grade
+
+The targets of the requirements are given against the grade's measured
+results in the following table, from the runs named in the status
+section. Figures of the half-rate releases are in their own section
+below.
+
+| Target | Required | Measured | Source | Status |
+|---|---|---|---|---|
+| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | bench, workload run; sign-off goal | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.046 ns partition, +0.573 ns top | sign-off | met |
+| Hold, every corner | >= 0, 50 ps | +0.098 ns partition, +0.067 ns top | sign-off | met |
+| Mode shift (25 MHz), setup and hold | >= 0 | +7.896 / +0.067 ns top | sign-off | met |
+| Flat timing over both levels, both modes and corners | >= 0 | setup +0.573 ns, hold +0.069 ns | make flat-timing | met |
+| core_clk skew over all levels | <= 0.6 ns | 0.425 ns (slow), 0.250 ns (fast) | make clock-skew | met |
+| core_clk insertion over all levels | <= 5.1 ns | 2.236 ns (slow) | make clock-skew | met |
+| Clock-path transition | <= 0.30 ns | 0.295 ns partition root, 0.233 ns top (slow) | make clock-slew | met, thin |
+| Lane data to clock at the capture flops | within 0.8 ns | at most 0.457 ns (slow), 0.179 ns (fast) | make lane-skew | met |
+| Forwarded-clock insertion | at most 1.5 ns | 0.953 ns at most (slow) | make lane-skew | met |
+| Tracking latency from FIFO read | exactly 4 cycles | 4, with correct stamps, at 16 lane-clock phase pairs, final netlists | make track-latency-final | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.058% and 0.157% | sign-off | met |
+| Start utilization | 52% partition, 50% top | 51.4% and 49.7% at the floorplan | floorplan logs, make check-floorplan | met |
+| Spare cells | a cluster within about 100 um of every row location | 30 clusters (98.1 um) and 55 (96.4 um) | make check-floorplan-subband, -top | met |
+| Channels between instances | <= 40 um | 15.00 um and 15.12 um | make check-floorplan-top | met |
+| Outline | about 2 : 1 | 3,009.12 x 1,580.04 um, 1.90 : 1 | make check-floorplan-top | met |
+| Corridor use | <= 75% | 69% over P0, 68% over P1 | make check-floorplan-top | met |
+| Coupling under the corridor | covered in the partition's timing | setup bound +0.251 ns, hold bound +0.040 ns | make corridor-coupling | met |
+| Cells | about 15,000 and 14,000 | 15,244 and 17,702 (sign-off count), 77,439 over all levels | sign-off | see specification, section 7.5 |
+| Routing layers | Metal5 partition, TopMetal1 top | as required | sign-off | met |
+| Scan shift through every chain | all chains | 4 chains of 381 to 384 flops, 8 of 1,275 to 1,278 | make scan-flush-subband, -top | met |
+| No unknown control output after reset | four-state | none, final netlists | make xcheck-final | met |
+| Die-area goals | set at the RTL freeze | 911,044 and 4,754,530 um2 | this README | to be locked |
+
+## Sign-off runs of the full-rate grade
+
+The grade's sign-off runs are given in the following table, all in one
+build folder. Their verdicts are in `runs/reports/fr/`.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| acq_subband_fr | whole, first pass (fr_subband_1) | SIGNOFF FAIL: 29 passed; failed: record (no row yet) |
+| acq_top_fr | whole, first pass (fr_top_1) | SIGNOFF FAIL: 25 passed; failed: power, ir, drc, lvs, levels (partition report being written), record |
+| acq_top_fr | whole, on fr_subband_2, stopped after crossings | crossings FAIL: a synchronizer's first stage fed a lockup latch |
+| acq_subband_fr | whole (fr_subband_2) | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top_fr | whole (fr_top_2) | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the testbench with coverage and the mutants through the sign-off
+command (the top's configuration, with its extra bench), the partition's
+bank-order check and the top's schedule checks, the partition from
+synthesis through placement with its equivalence proofs, the early
+sign-off checks of both levels and the floorplan check, and ends with a
+line `ci: N passed, N failed`. In a clean clone of a9141e9 with an empty
+HOME, `.ci/run` ended with 10 passed and 0 failed in 12 minutes.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, with
+the ECO stage after routing, runs the sign-off command on the partition
+and then the top, writes and reads back the hand-off views
+(`build/handoff`, described in `doc/integration.rst`), runs the kit's DRC
+on the merged layout, and runs the project's own checks (floorplan at
+both levels, four-state reset check, tracking latency, scan flush, flat
+timing, clock skew over all levels, clock slew, the lane skew report, the
+proof behind the scan-pin false paths, the corridor coupling bound, the
+bank order and the schedule checks). The metal-only ECO scripts of
+release 1.3.1 (`flow/metal_eco.mk`, `flow/scripts/metal_eco*`,
+`scripts/mask_compare.py`, `scripts/lef_compare.py`) stay for the grade's
+next change in metal only; its release-specific patch and checksums are
+at b0bd5a2. `make cases` regenerates the reference model's test cases,
+`make model` runs the model's self-test, `python3 model/acq_model.py
+--cycles` prints the model's cycle count of a hypothesis, and `make
+cells` prints the cell counts.
+
+The project needs the sign-off command `signoff` (version 1.6d), the
+OpenROAD flow scripts with the IHP SG13G2 platform, OpenROAD and OpenSTA,
+Verilator, KLayout and Python 3 with NumPy. The synthesis,
+place-and-route, simulation and equivalence tools, their versions and
+which step each runs, are described in `tools/README.rst`. Every step
+reads the kit's own cell library release 0.1.4.
+
+## Building the half-rate releases
+
+Main builds the full-rate grade only. Each half-rate release is built at
+its own commit, in a clone of its own with an empty build folder (a link
+`build` to a folder outside the clone), by `make signoff`, which rebuilds
+its levels from synthesis to GDS and runs its sign-off configurations and
+own checks. The commits are given in the following table.
+
+| Release | Commit | Configurations | What `make signoff` builds |
+|---|---|---|---|
+| 1.0 | 89a285c | acq_subband, acq_top | the row of four partitions |
+| 1.1 | db30c57 | acq_subband, acq_top | two rows of two |
+| 1.2 | 713e6d2 | acq_subband, acq_top | two rows of two, with the ECO stage's sizing against the corridor bound |
+| 1.3 | 7edf61c | acq_subband, acq_top, acq_top_eco | spare cells, and release 1.3.1 from them |
+| 1.3.1 | b0bd5a2 | acq_subband, acq_top, acq_top_eco | release 1.3, then its metal-only ECO from `eco/` |
+
+For example, for release 1.3.1:
+
+    git clone REPOSITORY acq-1.3.1 && cd acq-1.3.1 && git checkout b0bd5a2
+    mkdir -p /var/cache/acq-1.3.1 && ln -s /var/cache/acq-1.3.1 build
+    make signoff
+
+Each release's README, at its commit, gives its figures and the build
+they came from; those of releases 1.3 and 1.3.1 are also kept below.
+
+## Releases 1.3 and 1.3.1 (half-rate grade)
+
+The half-rate releases' figures below are kept as they stood at commit
+ea552e4, and their files (`eco/`, the configurations acq_subband,
+acq_top and acq_top_eco) are at their commits. Their layout pictures are
+at commit 7edf61c.
 
 Release 1.3 is commit 7edf61c. Release 1.3.1 is commit b0bd5a2, which
 adds to it the sign-off record of release 1.3.1's bench (72a5ace), the
@@ -52,7 +259,7 @@ and size (see below). The release runs of the partition and the top ran at
 layouts were not built again, and `make eco-base` matched the recorded
 checksums before and after.
 
-### Release 1.3
+#### Release 1.3
 
 - Spare cells at both levels: 29 clusters of 18 cells in each partition
   and 55 in the top's band, every row location within 98.4 um (partition)
@@ -74,8 +281,8 @@ checksums before and after.
   limit on its figure and passes.
 - The checksums of release 1.3's routed top and partition, their
   netlists and the partition's views are recorded in
-  `eco/release_1_3.sha256`, and `make eco-base` compares a build with
-  them before the ECO:
+  `eco/release_1_3.sha256` at release 1.3.1's commit, and `make eco-base`
+  there compares a build with them before the ECO:
 
       881f187a61559285cfc6b31d64bf1eadf22dcfc547d079322eca6a8bc9fe42cd  flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def
       e401d0a4533162459bc641499bdc8e770e73ab13c1bde18b66e2269b0c899161  flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.v
@@ -88,7 +295,7 @@ checksums before and after.
       9cb7d82049ba8df75861c4ca1e53502bd102dd6ded1b58301ed31c082276079b  views/acq_subband_typ.lib
       24fb175741dd17eadc36b54c68c7809f82a0504012be5eae6eced9b3efc943c6  views/acq_subband_fast.lib
 
-### Release 1.3.1
+#### Release 1.3.1
 
 - An accepted START clears both lane slip counts in the cycle in which it
   clears the dwell's stopped and slipped bits, a slip in that cycle is not
@@ -134,9 +341,9 @@ Open, and stated as such:
   leads the flops that capture its read data by 0.022 ns at the fast
   corner.
 
-## Targets and results
+### Targets and results of releases 1.3 and 1.3.1
 
-### Release 1.3
+#### Release 1.3
 
 The targets of the requirements are given against the measured results of
 release 1.3 in the following table. Each figure comes from the release
@@ -170,7 +377,7 @@ reports are in `runs/reports/`.
 | Scan shift through every chain | all chains | 4 chains of 441 to 442, 8 of 1,394 to 1,397 flops | make scan-flush-subband, -top | met |
 | No unknown control output after reset | four-state | none, final netlists | make xcheck-final | met |
 
-### Release 1.3.1
+#### Release 1.3.1
 
 Release 1.3.1 is signed off with its own configuration,
 `signoff/acq_top_eco.toml`, which includes the top's locked limits and
@@ -211,7 +418,7 @@ finder and accumulator pipelines. Nothing was padded or cut. The spare
 cells (990 at the top, 522 in each partition) are placed cells and are
 not in these counts.
 
-## Sign-off runs
+### Sign-off runs of releases 1.3 and 1.3.1
 
 The runs of the release build are given in the following table. Their
 verdict lines are in `runs/reports/`.
@@ -260,46 +467,6 @@ below. The whole report is kept in `runs/reports/signoff_acq_top_eco.txt`.
     PASS  goals        6 of 6 items passed
     figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=25
     SIGNOFF PASS acq_top_eco: 32 passed; not applicable: rebuilt, faults
-
-## Using the repository
-
-The test command, which CI runs, is
-
-    make ci
-
-It runs the testbench with coverage and the mutants through the sign-off
-command, release 1.3.1's configuration's lock, design and patched bench,
-the partition from synthesis through placement with its equivalence
-proofs, the early sign-off checks of both levels and the floorplan check,
-and ends with a line `ci: N passed, N failed`. In a clean clone of
-d24b929 with an empty HOME, `.ci/run` ended with 9 passed and 0 failed in
-15 minutes.
-
-`make signoff` rebuilds both levels from a clean checkout to GDS, with
-the ECO stage after routing, then makes release 1.3.1 from the rebuilt
-top: it applies the patches of `eco/` to a copy of the sources,
-synthesizes the copy, compares the rebuilt layout with
-`eco/release_1_3.sha256` (`make eco-base`) and runs the metal-only ECO
-(`make eco-layout`). It then runs the sign-off command on the partition,
-the top and release 1.3.1, writes and reads back the hand-off views of
-both releases (`build/handoff`, `build/eco/handoff`, described in
-`doc/integration.rst`), runs the kit's DRC on both merged layouts, lists
-the masks that release 1.3.1 changes (`make mask-compare`), and runs the
-project's own checks on both releases (floorplan, four-state reset check,
-tracking latency, scan flush, flat timing, clock skew over all levels,
-clock slew, the lane skew report, the proof behind the scan-pin false
-paths and the corridor coupling bound). `make corridor-extraction`
-extracts the partition with the top's corridor wires over it, and `make
-corridor-density` measures TopMetal1 over the corridors. `make cases`
-regenerates the reference model's test cases, `make model` runs the
-model's self-test, and `make cells` prints the cell counts.
-
-The project needs the sign-off command `signoff` (version 1.6d), the
-OpenROAD flow scripts with the IHP SG13G2 platform, OpenROAD and OpenSTA,
-Verilator, KLayout and Python 3 with NumPy. The synthesis,
-place-and-route, simulation and equivalence tools, their versions and
-which step each runs, are described in `tools/README.rst`. Every step
-reads the kit's own cell library release 0.1.4.
 
 ## Release 1.2
 
