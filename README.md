@@ -172,8 +172,9 @@ command (the top's configuration, with its extra bench), the partition's
 bank-order check and the top's schedule checks, the partition from
 synthesis through placement with its equivalence proofs, the early
 sign-off checks of both levels and the floorplan check, and ends with a
-line `ci: N passed, N failed`. In a clean clone of a9141e9 with an empty
-HOME, `.ci/run` ended with 10 passed and 0 failed in 12 minutes.
+line `ci: N passed, N failed`. In a clean clone of dfe358b with an empty
+HOME, `.ci/run` ended with 10 passed and 0 failed in 14 minutes (with two
+sign-off runs beside it; 12 minutes alone at a9141e9).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 the ECO stage after routing, runs the sign-off command on the partition
