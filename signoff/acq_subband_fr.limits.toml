@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_hyp_cycles"
 max = 11000
+
+# outline: 52% starting utilization, from the full-rate grade's cell area at
+# its RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 935000

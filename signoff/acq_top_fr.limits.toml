@@ -102,3 +102,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_hyp_cycles"
 max = 11000
+
+# outline: partitions at 52% and the top at 50% starting utilization, from the
+# full-rate grade's cell areas at its RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4880000

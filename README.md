@@ -318,7 +318,8 @@ Open, and stated as such:
   blocked areas into different rectangles as well. A LEF equal to release
   1.3's, as planned, was not reached. An abstract that blocks Metal1 to
   Metal4 whole over the block would stay unchanged under a metal-only
-  change there, and is left for the next base.
+  change there, and is left for the next base. This stays open as the
+  pending row handoff_lef_eco of that release, at its commit.
 - The corridor coupling bound leaves +0.078 ns of setup in func at the
   slow corner with the capture clock's rise (+0.136 ns in release 1.2).
   It assumes a Miller factor of 2 for every top wire, takes its wire ends
