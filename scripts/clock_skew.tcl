@@ -156,10 +156,17 @@ foreach pin [lsort [dict keys $memories]] {
             dict set flops $flop [lindex [dict get $registers $flop] 0]
         }
     }
-    # A transform bank's write port has read data that nothing loads.
+    if {[llength $outputs] == 0} {
+        puts $report [format "%-52s %7.3f %6d" $name $sram 0]
+        fail "$name: no read data pins ${port}DOUT found"
+        continue
+    }
+
+    # A transform bank's write port has read data that nothing loads on
+    # any level.
     set loads 0
     foreach output $outputs {
-        incr loads [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output]]] - 1}]
+        incr loads [pin_loads $output]
     }
     if {[dict size $flops] == 0 && $loads == 0} {
         puts $report [format "%-52s %7.3f %6d  write only, read data unloaded" $name $sram 0]

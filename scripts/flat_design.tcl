@@ -47,10 +47,31 @@ foreach instance $::env(FLAT_BLOCK_INSTANCES) {
     read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
 
+# loads of a driver pin on every level, top ports included
+proc pin_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+        return 0
+    }
+    set driver [get_full_name $pin]
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[get_full_name $other] ne $driver && ![get_property $other is_hierarchical]} {
+            incr loads
+        }
+    }
+    $pins finish
+    return $loads
+}
+
 # Every driven net annotated. A spare cell's open output drives no net,
 # and an SRAM output that nothing reads (the write port's data of a
 # transform bank) drives a net with no load, so neither has anything to
-# annotate.
+# annotate. The loads are counted through the partition's ports, because
+# a net inside a partition shows only its own level's pins, and an SRAM
+# output that drives a port would otherwise be left out unannotated.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found} $annotation -> count names]
     || [llength $names] != $count} {
@@ -63,8 +84,7 @@ foreach name $names {
     if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
         continue
     }
-    if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
-        && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
+    if {$pin ne "" && [get_property [get_cells -of_objects $pin] is_memory] && [pin_loads $pin] == 0} {
         continue
     }
     lappend unannotated $name

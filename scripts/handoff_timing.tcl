@@ -59,6 +59,25 @@ if {[info exists ::env(HANDOFF_MODEL_PORTS)] && $::env(HANDOFF_MODEL_PORTS) ne "
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# loads of a driver pin, top ports included
+proc pin_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} {
+        return 0
+    }
+    set driver [get_full_name $pin]
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[get_full_name $other] ne $driver && ![get_property $other is_hierarchical]} {
+            incr loads
+        }
+    }
+    $pins finish
+    return $loads
+}
+
 # An input port that drives nothing has no wire to extract (the
 # partition's scan_mode), a spare cell's open output has no net, and an
 # SRAM output that nothing reads drives a net with no load, so none of
@@ -80,8 +99,7 @@ if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
         if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
             continue
         }
-        if {$pin ne "" && [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] == 1
-            && [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]] == 0} {
+        if {$pin ne "" && [get_property [get_cells -of_objects $pin] is_memory] && [pin_loads $pin] == 0} {
             continue
         }
         lappend unannotated $name

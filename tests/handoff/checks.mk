@@ -14,6 +14,20 @@ HANDOFF_BROKEN_CELL ?= sg13g2_inv_1
 HANDOFF_BROKEN_PIN  ?= cmd_valid
 
 handoff_broken_sdc = acq_top.$(call handoff_mode,$(HANDOFF_BROKEN_VIEW)).$(call handoff_corner,$(HANDOFF_BROKEN_VIEW)).sdc
+handoff_broken_spef = $(1)_$(call handoff_corner,$(HANDOFF_BROKEN_VIEW)).spef
+
+# spef_without PIN: copies a SPEF without the first net that PIN drives
+spef_without = awk -v pin='$(1) O ' '/^\*D_NET/ { block = ""; inside = 1 } \
+    inside { block = block $$0 "\n" } !inside { print } \
+    inside && /^\*END/ { inside = 0; if (!done && index(block, pin)) done = 1; else printf "%s", block }'
+
+# write_port_load: copies a netlist in which the first tie-low input of a
+# spare cell is moved to bit 31 of the write port's read data of the first
+# two-port SRAM, which nothing else loads
+write_port_load = awk 'NR == FNR { if (index($$0, "RM_IHPSG13_2P_512x32")) bank = 1; \
+    if (bank && net == "" && match($$0, /\.A_DOUT\(\{[^,]+/)) net = substr($$0, RSTART + 9, RLENGTH - 9); next } \
+    !done && match($$0, /\.A1\(spare_[0-9]+_tie_[0-9]+_low\)/) { \
+        $$0 = substr($$0, 1, RSTART - 1) ".A1(" net ")" substr($$0, RSTART + RLENGTH); done = 1 } { print }'
 
 # handoff_copy CASE: the views as links, one of which a case replaces
 define handoff_copy
@@ -72,5 +86,14 @@ handoff-check-broken:
 	    awk '!done && /^set_output_delay -clock core_clk -max .*trk_/ { $$5 = sprintf("%.4f"$(comma) $$5 + 0.1); done = 1 } { print }' \
 	        $$original > $$broken, \
 	    FAIL $(subst :, ,$(HANDOFF_BROKEN_VIEW)): trk_l1_sample[0] max)
+	$(call handoff_broken,sram_read,$(call handoff_broken_spef,acq_subband), \
+	    $(call spef_without,:B_DOUT[31]) $$original > $$broken, \
+	    FAIL parasitics: $(call handoff_broken_spef,acq_subband) leaves 1 drivers without parasitics)
+	$(call handoff_broken,sram_write_load,acq_subband.v, \
+	    $(write_port_load) $$original $$original > $$broken, \
+	    FAIL parasitics: $(call handoff_broken_spef,acq_subband) leaves 1 drivers without parasitics)
+	$(call handoff_broken,sram_top,$(call handoff_broken_spef,acq_top), \
+	    $(call spef_without,:A_DOUT[31]) $$original > $$broken, \
+	    FAIL parasitics: $(call handoff_broken_spef,acq_top) leaves 1 drivers without parasitics)
 	@if [ -e $(HANDOFF_BROKEN)/failed ]; then echo "handoff-check-broken: FAIL"; exit 1; fi
 	@echo "handoff-check-broken: PASS, every broken view failed the read-back"
