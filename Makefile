@@ -79,6 +79,10 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET  := 900
 SCAN_OUTPUTS  := scan_out
 
+# The top's proof takes seconds. A shorter budget makes a faulty netlist
+# fail within a CI step instead of searching for 15 minutes.
+acq_top_EQUIV_BUDGET := 240
+
 # ---------------------------------------------------------------------------
 # Content stamps
 # ---------------------------------------------------------------------------
@@ -178,9 +182,25 @@ $(EQUIV_SUBBAND)/place/passed: $(EQUIV_SUBBAND)/place/inputs.sha
 	$(call prove_equal,acq_subband,$(@D))
 	@touch $@
 
-.PHONY: eq-subband eq-subband-placed
+# The top is proved with the partition as a black box, which the
+# partition's own proof covers.
+EQUIV_TOP = $(BUILD)/eq/acq_top
+
+$(EQUIV_TOP)/synth/inputs.sha: $(BUILD)/synth/acq_top/acq_top.v FORCE
+	$(call stamp,$< $(acq_top_SOURCES) $(acq_top_LIBS) $(EQUIV_FILES),$(EQUIV_VERSION) $(acq_top_EQUIV_BUDGET) $(acq_top_CLOCKS))
+
+$(EQUIV_TOP)/synth/passed: $(EQUIV_TOP)/synth/inputs.sha
+	@rm -rf $(@D)/in
+	$(call write_reference,acq_top,$(@D)/in/ref.v,)
+	@cp $(BUILD)/synth/acq_top/acq_top.v $(@D)/in/net.v
+	@cp -r $(BUILD)/synth/acq_top/hints $(@D)/in/hints
+	$(call prove_equal,acq_top,$(@D))
+	@touch $@
+
+.PHONY: eq-subband eq-subband-placed eq-top
 eq-subband: $(EQUIV_SUBBAND)/synth/passed
 eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
+eq-top: $(EQUIV_TOP)/synth/passed
 
 # ---------------------------------------------------------------------------
 # Sign-off runs
@@ -235,7 +255,7 @@ endef
 
 # The top is timed against the views of the placed partition.
 CI_STEPS = bench bank-order schedule-checks eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
-           views-subband-placed early-top-ci $(CHECK_FLOORPLAN)
+           views-subband-placed early-top-ci eq-top $(CHECK_FLOORPLAN)
 
 .PHONY: ci
 ci:
@@ -247,7 +267,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = power-sources signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
+SIGNOFF_STEPS = power-sources eq-top signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
                 $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
