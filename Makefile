@@ -202,6 +202,12 @@ eq-subband: $(EQUIV_SUBBAND)/synth/passed
 eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
 eq-top: $(EQUIV_TOP)/synth/passed
 
+# The top's mutant that leaves the east relay's L1 strobe without reset is
+# proved harmless at track_path. MUTANT_RELAY takes another relay instead.
+.PHONY: mutant-proof
+mutant-proof:
+	$(call prove_relay_mutant,$(BUILD)/eq/mutants,$(or $(MUTANT_RELAY),u_relay_east),u_relay_west u_port)
+
 # ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
@@ -255,7 +261,7 @@ endef
 
 # The top is timed against the views of the placed partition.
 CI_STEPS = bench bank-order schedule-checks eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
-           views-subband-placed early-top-ci eq-top $(CHECK_FLOORPLAN)
+           views-subband-placed early-top-ci eq-top mutant-proof $(CHECK_FLOORPLAN)
 
 .PHONY: ci
 ci:
@@ -267,7 +273,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = power-sources eq-top signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
+SIGNOFF_STEPS = power-sources eq-top mutant-proof signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
                 $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
