@@ -86,6 +86,9 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/spare_cells.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_input.tcl
+export CLOCK_INPUT_PORT       = core_clk
+export CLOCK_INPUT_BUFFER     = sg13g2_buf_16
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
@@ -129,9 +132,10 @@ export ECO_CORRIDOR_MARGIN    = 0.50
 export ECO_CORRIDOR_SCRIPT    = $(PROJECT_ROOT)/scripts/corridor_coupling.tcl
 export ECO_CORRIDOR_FIELD     = $(PROJECT_ROOT)/scripts/corridor_field.table
 # Hold keeps room for the coupling under the corridor too, which delays
-# the capture clock by up to 0.09 ns at the fast corner and left a scan
-# hop 0.019 ns short of the bound at a margin of 0.05 ns.
-export ECO_HOLD_MARGIN        = 0.10
+# the capture clock by up to 0.09 ns at the fast corner. At a margin of
+# 0.10 ns a bank's write data kept only 0.040 ns of the bound, so the
+# margin is that rise and 0.05 ns more.
+export ECO_HOLD_MARGIN        = 0.15
 export ECO_MODES              = func shift
 # The stock flow hides FILL_CELLS from the fill stage
 export ECO_FILL_CELLS         = $(FILL_CELLS)
