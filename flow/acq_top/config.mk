@@ -97,15 +97,22 @@ export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/spare_cells.tcl
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
-export SRAM_CLOCK_LEAD        = 0.05
+export CLOCK_ESTIMATE_LAYER   = Metal4
+# An SRAM clock pin leads the flops that capture its read data by 0.1 ns
+# on the estimates, which left 0.03 ns at the fast corner after routing
+# at half that lead.
+export SRAM_CLOCK_LEAD        = 0.10
 export LANE_CAPTURE_BUFFER    = sg13g2_buf_8
-export PARTITION_CLOCK_BUFFER = sg13g2_buf_8
+export PARTITION_CLOCK_BUFFER = sg13g2_buf_16
 export PARTITION_CLOCK_STEP   = 0.06
 export SCAN_PORT_BUFFER       = sg13g2_buf_2
+export SCAN_PORT_DELAY        = sg13g2_dlygate4sd3_1
 export SCAN_STEP_DELAY        = sg13g2_dlygate4sd3_1
 export SCAN_CLOCK_BUFFER      = sg13g2_buf_8
 export SCAN_CLOCK_REACH       = 400
-export CLOCK_SLEW_TARGET      = 0.25
+# Routed clock slews came out up to 0.03 ns above the placement's
+# estimates, and every clock pin is held to 0.25 ns.
+export CLOCK_SLEW_TARGET      = 0.20
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------------------

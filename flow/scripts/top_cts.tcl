@@ -4,9 +4,26 @@
 
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
+
+# The flow's clock wire is four times as resistive as the layers that the
+# routed tree takes (Metal2 to TopMetal1 on wide rules). On it the top's
+# registers came out 0.2 ns later than routed, and the partitions, whose
+# pins lie behind a few strong buffers, were set that much late. The
+# estimates here take Metal4's values for clock nets.
+set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# worst slew at a pin, slow corner
+proc top_pin_slew {pin} {
+    set worst 0.0
+    foreach edge {rise fall} {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_$edge])}]
+    }
+    return $worst
+}
 
 # latest arrival at the slow corner, rising edge
 proc top_arrival {pin} {
@@ -180,71 +197,14 @@ estimate_parasitics -placement
 puts "top clocks: $pruned tree buffers left without loads removed"
 
 # ---------------------------------------------------------------------------
-# Partition clock pins
-# ---------------------------------------------------------------------------
-
-# The tree aims each partition's pin at the top's registers less the
-# latest insertion of the view. Buffers on the pin bring the middle of
-# the view's insertion to the middle of the top's registers.
-set view ""
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
-    if {[string match *$::env(PARTITION_CELL)_slow.lib $lib]} {
-        set view $lib
-    }
-}
-set stream [open $view]
-set text [read $stream]
-close $stream
-set insertion {}
-foreach kind {min max} {
-    regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*values\\(\"(\[0-9.\]+)" $text -> value
-    lappend insertion $value
-}
-set inside [expr {([lindex $insertion 0] + [lindex $insertion 1]) / 2}]
-
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
-    if {[string match sg13g2_*lgcp* $cell]} {
-        continue
-    }
-    foreach clock [get_property $pin clocks] {
-        if {[get_property $clock name] eq "core_clk"} {
-            lappend arrivals [get_property $pin arrival_max_rise]
-        }
-    }
-}
-set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
-
-set added 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} {
-        continue
-    }
-    set name [$inst getName]
-    for {set step 0} {$step < 4} {incr step} {
-        set late [expr {$middle - [top_arrival $name/core_clk] - $inside}]
-        if {$late < $::env(PARTITION_CLOCK_STEP)} {
-            break
-        }
-        set buffer [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_BUFFER) \
-            -load_pins [get_pins $name/core_clk] \
-            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
-        incr added
-    }
-    puts [format "top clocks: %s pin %.3f ns, registers at %.3f ns, view %.3f to %.3f ns" \
-        $name [top_arrival $name/core_clk] $middle {*}$insertion]
-}
-puts "top clocks: $added partition clock buffers"
-
-# ---------------------------------------------------------------------------
 # Scan ports and chain steps between trees
 # ---------------------------------------------------------------------------
 
 # The chains are stitched after the ports were buffered, so a scan input
-# can reach a flop straight from its pin. Each such port gets a buffer.
+# can reach a flop straight from its pin. Each such port gets a buffer,
+# and a delay cell after it, because the tester's hold budget counts from
+# the mean arrival of the tree, and a first flop later than the mean kept
+# only 0.05 ns of hold in shift at the fast corner.
 set port_buffers 0
 foreach port [get_ports -quiet scan_in*] {
     set net [get_nets -quiet -of_objects $port]
@@ -259,8 +219,12 @@ foreach port [get_ports -quiet scan_in*] {
     }
     if {$direct} {
         set name [string map {[ _ ] {}} [get_full_name $port]]
-        set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net $net \
+        set buffer [insert_buffer -buffer_cell $::env(SCAN_PORT_BUFFER) -net $net \
             -buffer_name ${name}_buffer -net_name ${name}_buffered]
+        set buffered [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+        set_dont_touch [insert_buffer -buffer_cell $::env(SCAN_PORT_DELAY) -net [get_nets [$buffered getName]] \
+            -buffer_name ${name}_delay -net_name ${name}_delayed]
+        set_dont_touch $buffer
         incr port_buffers
     }
 }
@@ -312,7 +276,6 @@ foreach pin [get_pins -of_objects $scan_net -filter "direction == input"] {
     set key [expr {round($x / (500.0 * [$block getDbUnitsPerMicron]))}]
     dict lappend groups $key [list $pin $x $y]
 }
-set dbu [$block getDbUnitsPerMicron]
 set muxes {}
 foreach inst [$block getInsts] {
     if {[string match u_clock_reset.*_clock_mux.u_cell [$inst getName]]} {
@@ -373,14 +336,6 @@ estimate_parasitics -placement
 # clock-path limit after routing. Each clock net whose loads exceed
 # CLOCK_SLEW_TARGET on the placement's estimates gets a stronger driver,
 # or a buffer beside a driver that can't be sized, such as a clock mux.
-proc top_pin_slew {pin} {
-    set worst 0.0
-    foreach edge {rise fall} {
-        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_$edge])}]
-    }
-    return $worst
-}
-
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set resized 0
 set slew_buffers 0
@@ -414,7 +369,7 @@ for {set round 0} {$round < 6} {incr round} {
             set buffer [insert_buffer -buffer_cell [lindex $sizes end] -load_pins $loads \
                 -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
                 -buffer_name [$inst getName]_slew_buffer -net_name [$inst getName]_slew_buffer]
-            [$block findNet [$inst getName]_slew_buffer] setSigType CLOCK
+            [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
             incr slew_buffers
         } else {
             continue
@@ -427,6 +382,101 @@ for {set round 0} {$round < 6} {incr round} {
     }
 }
 puts "top clocks: $resized clock buffers resized and $slew_buffers added for the clock-path slew"
+
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# The tree aims each partition's pin at the top's registers less the
+# latest insertion of the view. Buffers on the pin then bring the view's
+# latest insertion, which is a register's, to the top's latest register.
+# The view's earliest insertion is an SRAM's, which leads the registers,
+# so lining up the middles left the partitions' registers 0.1 ns late.
+# The insertion grows with the slew at the pin, so the view is read at
+# the slew that the pin has, not at its table's first entry.
+set view ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+    if {[string match *$::env(PARTITION_CELL)_slow.lib $lib]} {
+        set view $lib
+    }
+}
+set stream [open $view]
+set text [read $stream]
+close $stream
+set insertion_tables {}
+foreach kind {min max} {
+    set found [regexp "timing_type : ${kind}_clock_tree_path;\[^\}\]*cell_rise\\((\[A-Za-z0-9_\]+)\\)\[^\}\]*values\\(\"(\[0-9.,\]+)\"" \
+        $text -> template values]
+    if {!$found} {
+        error "top_cts: no ${kind}_clock_tree_path in $view"
+    }
+    set found [regexp "lu_table_template\\($template\\) \[\{\]\[^\}\]*index_1\\(\"(\[0-9.,\]+)\"" $text -> index]
+    if {!$found} {
+        error "top_cts: no index of $template in $view"
+    }
+    lappend insertion_tables [list [split $index ,] [split $values ,]]
+}
+
+# insertion from a view table at one input slew
+proc top_insertion {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && [lindex $index $i+1] < $slew} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    return [expr {$y0 + ($y1 - $y0) * (min(max($slew, $x0), $x1) - $x0) / ($x1 - $x0)}]
+}
+
+# the view's insertion at the slew of a partition's pin: middle, early, late, slew
+proc top_inside {pin tables} {
+    set slew [top_pin_slew $pin]
+    set early [top_insertion [lindex $tables 0] $slew]
+    set late  [top_insertion [lindex $tables 1] $slew]
+    return [list [expr {($early + $late) / 2}] $early $late $slew]
+}
+
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
+    if {[string match sg13g2_*lgcp* $cell]} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        if {[get_property $clock name] eq "core_clk"} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+}
+set latest [tcl::mathfunc::max {*}$arrivals]
+
+set added 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(PARTITION_CELL)} {
+        continue
+    }
+    set name [$inst getName]
+    for {set step 0} {$step < 4} {incr step} {
+        set late [expr {$latest - [top_arrival $name/core_clk] - [lindex [top_inside $name/core_clk $insertion_tables] 2]}]
+        if {$late < $::env(PARTITION_CLOCK_STEP)} {
+            break
+        }
+        set driver [top_driver [[$inst findITerm core_clk] getNet]]
+        set box [[$driver getInst] getBBox]
+        set buffer [insert_buffer -buffer_cell $::env(PARTITION_CLOCK_BUFFER) \
+            -load_pins [get_pins $name/core_clk] \
+            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+        incr added
+    }
+    lassign [top_inside $name/core_clk $insertion_tables] inside early late slew
+    puts [format "top clocks: %s pin %.3f ns at slew %.3f ns, latest register at %.3f ns, view %.3f to %.3f ns" \
+        $name [top_arrival $name/core_clk] $slew $latest $early $late]
+}
+puts "top clocks: $added partition clock buffers"
 
 detailed_placement
 
