@@ -132,7 +132,7 @@ views-top:
 	rm -f $(LAYOUT_HANDOFF)/acq_top* $(LAYOUT_HANDOFF)/acq_subband* $(LAYOUT_HANDOFF)/README.rst
 
 	@# netlists and abstract
-	HANDOFF_ODB=$(HANDOFF_TOP_DB) HANDOFF_NETLIST=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_LEF=$(LAYOUT_HANDOFF)/acq_top.lef \
+	HANDOFF_ODB=$(HANDOFF_TOP_DB) HANDOFF_NETLIST=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_LEF=$(LAYOUT_HANDOFF)/acq_top.lef HANDOFF_LEF_WHOLE=1 \
 	    $(HANDOFF_ROUTER) $(LAYOUT_ROOT)/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract_acq_top.log 2>&1
 	HANDOFF_ODB=$(HANDOFF_SUBBAND_DB) HANDOFF_NETLIST=$(LAYOUT_HANDOFF)/acq_subband.v \
 	    $(HANDOFF_ROUTER) $(LAYOUT_ROOT)/scripts/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract_acq_subband.log 2>&1
@@ -233,7 +233,7 @@ handoff-check:
 	$(call handoff_step,lef, \
 	    HANDOFF_TOP=acq_top HANDOFF_TECH_LEF=$(HANDOFF_TECH_LEF) HANDOFF_LEF=$(LAYOUT_HANDOFF)/acq_top.lef \
 	    HANDOFF_NETLIST=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_SUPPLIES="VDD VSS" HANDOFF_SUPPLY_LAYER=TopMetal1 \
-	    HANDOFF_BLOCK_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" HANDOFF_CHIP_LAYERS=TopMetal2 \
+	    HANDOFF_BLOCK_LAYERS="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" HANDOFF_BLOCK_WHOLE=1 HANDOFF_CHIP_LAYERS=TopMetal2 \
 	    $(HANDOFF_READER) $(LAYOUT_ROOT)/scripts/handoff_lef.tcl)
 	$(call handoff_step,gds, \
 	    $(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/handoff_gds.py check $(LAYOUT_HANDOFF)/acq_top.gds --top acq_top \

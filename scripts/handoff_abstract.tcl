@@ -67,4 +67,11 @@ foreach instance [$block getInsts] {
 }
 puts "abstract: $added supply shapes of the hard instances added to the pins"
 
-write_abstract_lef $::env(HANDOFF_LEF)
+# A level handed to the chip whole blocks every layer it uses over its
+# whole area, so that the abstract follows only its pins, supplies and
+# size, and a later metal-only change leaves it as it is.
+if {[info exists ::env(HANDOFF_LEF_WHOLE)] && $::env(HANDOFF_LEF_WHOLE)} {
+    write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+} else {
+    write_abstract_lef $::env(HANDOFF_LEF)
+}

@@ -122,6 +122,23 @@ foreach layer $::env(HANDOFF_BLOCK_LAYERS) {
         fail "no blockage on $layer, which the block routes on"
     }
 }
+
+# blocked whole: one blockage of each layer covers the block
+if {[info exists ::env(HANDOFF_BLOCK_WHOLE)] && $::env(HANDOFF_BLOCK_WHOLE)} {
+    foreach layer $::env(HANDOFF_BLOCK_LAYERS) {
+        set whole 0
+        foreach box [$master getObstructions] {
+            set tech_layer [$box getTechLayer]
+            if {$tech_layer ne "NULL" && [$tech_layer getName] eq $layer
+                && [$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+                set whole 1
+            }
+        }
+        if {!$whole} {
+            fail "$layer is not blocked over the whole block"
+        }
+    }
+}
 foreach layer $::env(HANDOFF_CHIP_LAYERS) {
     if {[dict exists $blocked $layer]} {
         fail "blockage on $layer, which belongs to the chip"

@@ -79,6 +79,10 @@ handoff-check-broken:
 	$(call handoff_broken,lef_pin,acq_top.lef, \
 	    sed '/^  PIN $(HANDOFF_BROKEN_PIN)$$/$(comma)/^  END $(HANDOFF_BROKEN_PIN)$$/d' $$original > $$broken, \
 	    FAIL lef: port $(HANDOFF_BROKEN_PIN) of the netlist has no pin)
+	$(call handoff_broken,lef_open,acq_top.lef, \
+	    awk '/^  OBS/ { obs = 1 } obs && /LAYER Metal3 ;/ { metal3 = 1 } \
+	        metal3 && !done && /RECT/ { $$0 = "     RECT 0 0 100 100 ;"; done = 1 } { print }' $$original > $$broken, \
+	    FAIL lef: Metal3 is not blocked over the whole block)
 	$(call handoff_broken,sdc_source,$(handoff_broken_sdc), \
 	    { echo 'source /opt/signoff/sdc.tcl'; cat $$original; } > $$broken, \
 	    does not stand alone: source /opt/signoff/sdc.tcl)
