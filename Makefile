@@ -231,11 +231,14 @@ early-top: synth-top
 early-top-ci:
 	$(MAKE) early-top EARLY_TOP_VIEWS=build/views_placed
 
+# SIGNOFF_FLAGS=--release makes both runs release runs.
+SIGNOFF_FLAGS ?=
+
 signoff-subband:
-	signoff run signoff/acq_subband_fr.toml
+	signoff run signoff/acq_subband_fr.toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/acq_top_fr.toml
+	signoff run signoff/acq_top_fr.toml $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
