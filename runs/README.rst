@@ -127,6 +127,13 @@ fr_top_2               placement   +0.35   0       ..      ..          ..    ..
 fr_top_2               global      +0.40   0       ..      281 / 161   ..    ..
 fr_top_2               ECO         +0.573  0       +0.109  ..          0     ..
 fr_top_2               sign-off    +0.573  0       +0.067  ..          0     446,680
+cl_sub1                ECO         +1.057  0       +0.142  ..          0     ..
+cl_sub1                sign-off    +1.058  0       +0.142  ..          0     264,137
+cl_top3                sign-off    +0.521  0       +0.048  ..          0     ..
+cl_top4                sign-off    +0.482  0       +0.077  ..          0     ..
+cl_top5                sign-off    +0.412  0       +0.084  ..          0     ..
+cl_top6                ECO         +0.563  0       +0.078  ..          0     ..
+cl_top6                sign-off    +0.558  0       +0.077  ..          0     450,476
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -191,3 +198,10 @@ corridor coupling bound and the spare cells' coverage, and fr_top_2 the
 top on it with the scan stitch's synchronizer rule, both recorded with
 their first runs (fr_subband_1.rst, fr_top_1.rst). The ECO row of fr_top_1
 is the stage's figure against sign-off's constraints.
+
+The cl_ runs are the closure of the grade's thin margins
+(fr_closure_1.rst): cl_sub1 buffers the partition's clock port and
+holds 0.15 ns of hold in the ECO stage, and cl_top3 to cl_top6 are the
+top's clock tree changes on it. Their sign-off rows are from runs
+limited to slack, clocks and electrical (cl_top6 and cl_sub1 also from
+the recorded size, placement, power and routing groups).
