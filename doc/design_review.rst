@@ -221,7 +221,7 @@ The findings are listed in the following table.
        abstract blocks TopMetal1 outside the corridor and at its straps
        with their spacing, and is written from the final layout. The
        TopMetal1 density of the merged layout is left to the chip's fill
-       (integration notes, section 1).
+       (integration notes, section 10.3).
      - ``make merged-drc``: the kit's Metal2 to TopMetal1 rules on the
        merged hand-off layout, partitions included, with no violation
        (sign-off's drc of acq_top takes the partitions as black boxes);
@@ -239,7 +239,7 @@ The findings are listed in the following table.
        partition, whose ECO stage sizes cells against that bound. Flat
        timing is not claimed to cover it.
      - ``make corridor-coupling`` in the release build of release 1.2
-       (integration notes, section 1.1): the bound adds up to 110.7 fF
+       (integration notes, section 14.2): the bound adds up to 110.7 fF
        to one net at the slow corner and leaves setup +0.136 ns in func
        at the slow corner with the capture clock's rise and hold
        +0.022 ns at the fast corner, met in both modes at both corners.
@@ -308,7 +308,7 @@ The findings are listed in the following table.
        equivalence with the resynthesized patched RTL proves it.
      - The ECO's log lists the 11 spare cells used (two AND2, one
        inverter, eight repeater inverters, integration notes, section
-       12.2). Sign-off's equiv, rtl and gatesim pass on the patched
+       14.9). Sign-off's equiv, rtl and gatesim pass on the patched
        layout in the release build (eco_route_4)
    * - SC-4
      - The release note was to list the changed masks from the frozen

@@ -472,7 +472,7 @@ pins stay.
 The coupling that remains is bounded from a field solution of the kit's
 stack and covered in the partition's timing: the partition's ECO stage
 sizes cells against the bound, and the corridor coupling check times the
-routed partition with it (integration notes, section 1.1).
+routed partition with it (integration notes, section 10.2).
 
 Metal3 then carries every horizontal net under the corridor. The first
 placement overflowed global routing by 1,295 tracks, 1,206 of them on
@@ -492,7 +492,7 @@ diffusion area.
 The abstract blocks TopMetal1 everywhere outside the corridor and, inside
 it, at the 20 straps widened by the 1.64 um spacing. It is written from
 the final layout. No TopMetal1 fill is placed in the corridor, as the
-integration notes state in section 1.
+integration notes state in section 10.3.
 
 The height follows from the measured area. The three macros take
 451,403 um2, and the full-rate grade's cells take 228,627 um2 after the
@@ -597,7 +597,7 @@ change after tape-out can be made in metal only. A cluster lies within
 whose covering radius is 170 / sqrt(3) = 98 um, with clusters added where
 the rows' edges leave a location farther away. The clusters count in the
 placed utilization and not in the synthesized cell count. Their contents
-and places are given in the integration notes, section 11. The lane
+and places are given in the integration notes, section 9. The lane
 clock muxes of release 1.3 stand at their clock pins, and each lane's
 eight capture sinks hang on a buffer of their own after the mux, so that
 the data meets the clock well inside the 0.8 ns window (section 9).

@@ -264,7 +264,7 @@ checksums before and after.
 
 - Spare cells at both levels: 29 clusters of 18 cells in each partition
   and 55 in the top's band, every row location within 98.4 um (partition)
-  and 96.4 um (top) of one (integration notes, section 11).
+  and 96.4 um (top) of one (integration notes, section 14.8).
 - Lane capture: each lane's clock mux is fixed at its clock pin, and the
   capture flops hang on a buffer of their own after it. The lane data now
   leads its clock by at most 0.388 ns at the slow corner, which
@@ -278,7 +278,7 @@ checksums before and after.
   their mux, which widens that spread; release 1.3's figure was not traced
   sink by sink. `make clock-skew` gives the core_clk spread over the flops of
   the top and the four partitions in function, 0.313 ns against the
-  0.6 ns target (integration notes, section 4.1.1). The group sets no
+  0.6 ns target (integration notes, section 14.4). The group sets no
   limit on its figure and passes.
 - The checksums of release 1.3's routed top and partition, their
   netlists and the partition's views are recorded in
