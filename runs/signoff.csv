@@ -17,18 +17,18 @@ acq_subband,wire_length_um,779831
 acq_subband_fr,bench_block_cycles,10910
 acq_subband_fr,bench_hyp_cycles,10296
 acq_subband_fr,bench_hyp_interval_cycles,73728
-acq_subband_fr,cell_area_um2,261201
+acq_subband_fr,cell_area_um2,264137
 acq_subband_fr,core_area_um2,896626
 acq_subband_fr,die_area_um2,911044
 acq_subband_fr,excepted_endpoints,0
 acq_subband_fr,exceptions,4
-acq_subband_fr,hold_slack_ns,0.097599
+acq_subband_fr,hold_slack_ns,0.142369
 acq_subband_fr,period_ns,8.5747
-acq_subband_fr,power_mw,20.4892
-acq_subband_fr,setup_slack_ns,1.04599
+acq_subband_fr,power_mw,20.6004
+acq_subband_fr,setup_slack_ns,1.05752
 acq_subband_fr,synth_cells,15244
 acq_subband_fr,timed_endpoints,7406
-acq_subband_fr,wire_length_um,805211
+acq_subband_fr,wire_length_um,819656
 acq_top,bench_block_cycles,14580
 acq_top,bench_hyp_cycles,18724
 acq_top,bench_hyp_interval_cycles,73728
@@ -64,16 +64,16 @@ acq_top_eco,wire_length_um,1.85563e+06
 acq_top_fr,bench_block_cycles,10910
 acq_top_fr,bench_hyp_cycles,10296
 acq_top_fr,bench_hyp_interval_cycles,73728
-acq_top_fr,cell_area_um2,446680
+acq_top_fr,cell_area_um2,450476
 acq_top_fr,core_area_um2,1.00095e+06
 acq_top_fr,die_area_um2,4.75453e+06
 acq_top_fr,excepted_endpoints,12361
 acq_top_fr,exceptions,13
-acq_top_fr,hold_slack_ns,0.067467
+acq_top_fr,hold_slack_ns,0.077421
 acq_top_fr,max_delays_ns,8.5
 acq_top_fr,period_ns,8.5747
-acq_top_fr,power_mw,100.226
-acq_top_fr,setup_slack_ns,0.573023
-acq_top_fr,synth_cells,17702
+acq_top_fr,power_mw,100.153
+acq_top_fr,setup_slack_ns,0.557506
+acq_top_fr,synth_cells,17649
 acq_top_fr,timed_endpoints,14159
-acq_top_fr,wire_length_um,1.84035e+06
+acq_top_fr,wire_length_um,1.85488e+06
