@@ -104,6 +104,7 @@ FORCE:
 
 include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
+-include flow/fill.mk
 include tests/sim/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk

@@ -1,0 +1,264 @@
+# ===========================================================================
+# fill.mk : metal fill of both levels, its density and timing
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Inputs and work folder
+# ---------------------------------------------------------------------------
+
+# FILL_SOURCE is the build folder whose routed layouts, partition views
+# and hand-off constraints are read, with its sign-off parasitics for a
+# comparison. Nothing is written there. The filled copies and every result
+# go to FILL_WORK.
+FILL_SOURCE  ?= $(BUILD)
+FILL_WORK    ?= $(BUILD)/fill
+FILL_THREADS ?= 4
+
+FILL_LEVELS   := acq_subband acq_top
+fill_results   = $(abspath $(FILL_SOURCE))/flow/$(1)/results/ihp-sg13g2/$(1)/base
+fill_run       = $(abspath $(FILL_SOURCE))/signoff/$(1)_fr
+FILL_WORK_PATH = $(abspath $(FILL_WORK))
+
+FILL_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+FILL_SRAM_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+FILL_LEFS_acq_subband = $(FILL_PLATFORM)/lef/sg13g2_tech.lef $(FILL_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(FILL_SRAM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(FILL_SRAM_LEF)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+FILL_LEFS_acq_top = $(FILL_PLATFORM)/lef/sg13g2_tech.lef $(FILL_PLATFORM)/lef/sg13g2_stdcell.lef \
+    $(FILL_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(FILL_SOURCE))/views/acq_subband.lef
+
+# ---------------------------------------------------------------------------
+# Fill settings
+# ---------------------------------------------------------------------------
+
+# The flow platform's fill rules. TopMetal2 belongs to the chip and gets
+# no fill. TopMetal1 stays clear over the corridor in the partition, and
+# the top places no fill on a partition's outline, so the corridor gets
+# none from either level. The margin is TopMetal1's space from fill to
+# other metal in the rules, the largest of any layer.
+FILL_RULES            ?= $(FILL_PLATFORM)/fill.json
+FILL_CHIP_LAYERS      ?= TopMetal2
+FILL_CORRIDOR_LAYERS  ?= TopMetal1
+FILL_MARGIN           ?= 4.9
+FILL_CORRIDOR         ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' flow/acq_subband/config.mk)
+FILL_AREA_acq_subband := core
+FILL_AREA_acq_top     := die
+
+# ---------------------------------------------------------------------------
+# Tools
+# ---------------------------------------------------------------------------
+
+# Fill runs in the layout tool. Sign-off extracts in OpenROAD, so the
+# filled levels are extracted there too. The kit's deck runs in KLayout.
+FILL_ROUTER    ?= $(or $(OPENROAD_EXE),openroad) -exit -no_init -threads $(FILL_THREADS)
+FILL_EXTRACTOR ?= openroad -exit -no_init -threads $(FILL_THREADS)
+FILL_TIMER     ?= $(FLAT_STA)
+FILL_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+FILL_DECK      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+FILL_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# capacitance of each sign-off corner against the nominal extraction
+FILL_CORNER_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
+
+# ---------------------------------------------------------------------------
+# Filled layouts
+# ---------------------------------------------------------------------------
+
+# fill_layout LEVEL: the level's routed DEF, filled
+define fill_layout
+$(FILL_WORK)/$(1)/filled.def: $(call fill_results,$(1))/6_final.def
+	@mkdir -p $$(@D)
+	@FILL_LEFS="$(FILL_LEFS_$(1))" FILL_DEF=$$< FILL_RULES=$(FILL_RULES) FILL_AREA=$(FILL_AREA_$(1)) \
+	FILL_MARGIN=$(FILL_MARGIN) FILL_CHIP_LAYERS="$(FILL_CHIP_LAYERS)" FILL_PARTITION=acq_subband \
+	FILL_CORRIDOR="$(strip $(FILL_CORRIDOR))" FILL_CORRIDOR_LAYERS="$(FILL_CORRIDOR_LAYERS)" \
+	FILL_OUTPUT=$$(abspath $$@) FILL_REPORT=$$(abspath $$(@D))/fill.txt \
+	    $(FILL_ROUTER) scripts/fill_layout.tcl > $$(@D)/fill.log 2>&1 || \
+	    { grep -E '^(FAIL|Error|\[ERROR)' $$(@D)/fill.log || tail -5 $$(@D)/fill.log; rm -f $$@; exit 1; }
+	@cat $$(@D)/fill.txt
+endef
+$(foreach level,$(FILL_LEVELS),$(eval $(call fill_layout,$(level))))
+
+# The netlist is written from the same DEF, so that its names are those
+# of the parasitics whatever sign-off run the source holds.
+define fill_netlist
+$(FILL_WORK)/$(1)/netlist.v: $(call fill_results,$(1))/6_final.def
+	@mkdir -p $$(@D)
+	@NETLIST_LEFS="$(FILL_LEFS_$(1))" NETLIST_DEF=$$< NETLIST_VERILOG=$$(abspath $$@) \
+	    $(FILL_EXTRACTOR) flow/scripts/def_netlist.tcl > $$(@D)/netlist.log 2>&1 || \
+	    { tail -5 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(FILL_LEVELS),$(eval $(call fill_netlist,$(level))))
+
+.PHONY: fill-layout
+fill-layout: $(foreach level,$(FILL_LEVELS),$(FILL_WORK)/$(level)/filled.def $(FILL_WORK)/$(level)/netlist.v)
+
+# merged layouts: the partition alone, and the top with the partition and
+# SRAMs as the flow merged them. The filled ones report the fill over each
+# instance's corridor and fail on any of the corridor's layers there.
+FILL_GDS := $(FILL_WORK)/gds
+FILL_GDS_CORRIDOR = --partition acq_subband --corridor $(strip $(FILL_CORRIDOR)) --clear $(FILL_CORRIDOR_LAYERS)
+
+$(FILL_GDS)/acq_subband.unfilled.gds: $(call fill_results,acq_subband)/6_final.gds
+	@mkdir -p $(@D)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES)
+
+$(FILL_GDS)/acq_subband.filled.gds: $(call fill_results,acq_subband)/6_final.gds $(FILL_WORK)/acq_subband/filled.def
+	@mkdir -p $(@D)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --fill acq_subband=$(word 2,$^) $(FILL_GDS_CORRIDOR)
+
+$(FILL_GDS)/acq_top.unfilled.gds: $(call fill_results,acq_top)/6_final.gds $(call fill_results,acq_subband)/6_final.gds
+	@mkdir -p $(@D)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --same acq_subband=$(word 2,$^)
+
+$(FILL_GDS)/acq_top.filled.gds: $(call fill_results,acq_top)/6_final.gds $(call fill_results,acq_subband)/6_final.gds \
+                                $(FILL_WORK)/acq_top/filled.def $(FILL_WORK)/acq_subband/filled.def
+	@mkdir -p $(@D)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --same acq_subband=$(word 2,$^) \
+	    --fill acq_top=$(word 3,$^) --fill acq_subband=$(word 4,$^) $(FILL_GDS_CORRIDOR)
+
+.PHONY: fill-gds
+fill-gds: $(foreach level,$(FILL_LEVELS),$(FILL_GDS)/$(level).unfilled.gds $(FILL_GDS)/$(level).filled.gds)
+
+# ---------------------------------------------------------------------------
+# Density
+# ---------------------------------------------------------------------------
+
+# The kit's density deck runs where it lies, one layout at a time, and the
+# table adds each windowed rule's least and greatest window.
+FILL_DENSITY_LAYOUTS ?= acq_subband.unfilled acq_subband.filled acq_top.unfilled acq_top.filled
+
+define fill_density_step
+	@echo "fill-density: $(1)"
+	@rm -rf $(FILL_WORK_PATH)/density/$(1) && mkdir -p $(FILL_WORK_PATH)/density/$(1)
+	@cd $(FILL_WORK_PATH)/density/$(1) && $(FILL_PYTHON) $(FILL_DECK)/run_drc.py --path=$(FILL_WORK_PATH)/gds/$(1).gds \
+	    --topcell=$(firstword $(subst ., ,$(1))) --density_only --density_thr=$(FILL_THREADS) \
+	    --run_dir=$(FILL_WORK_PATH)/density/$(1) > run.log 2>&1; \
+	grep -h "Total DRC Run time" run.log | sed 's/^.*| //'
+	@$(FILL_PYTHON) scripts/fill_density.py $(FILL_WORK_PATH)/gds/$(1).gds --top $(firstword $(subst ., ,$(1))) \
+	    --run $(FILL_WORK_PATH)/density/$(1) --deck $(FILL_DECK) --name $(1) --workers $(FILL_THREADS) \
+	    > $(FILL_WORK_PATH)/density/$(1).txt || { cat $(FILL_WORK_PATH)/density/$(1).txt; touch $(FILL_WORK_PATH)/density/failed; }
+
+endef
+
+.PHONY: fill-density
+fill-density: $(foreach layout,$(FILL_DENSITY_LAYOUTS),$(FILL_GDS)/$(layout).gds)
+	@mkdir -p $(FILL_WORK)/density $(FILL_WORK)/reports
+	@rm -f $(FILL_WORK)/density/failed
+	$(foreach layout,$(FILL_DENSITY_LAYOUTS),$(call fill_density_step,$(layout)))
+	@for layout in $(FILL_DENSITY_LAYOUTS); do cat $(FILL_WORK)/density/$$layout.txt; echo; done \
+	    > $(FILL_WORK)/reports/density.txt
+	@grep -h ' rules run by the deck' $(FILL_WORK)/reports/density.txt
+	@if [ -e $(FILL_WORK)/density/failed ]; then echo "fill-density: FAIL, a layout was not measured"; exit 1; fi
+	@echo "fill-density: measured, see $(FILL_WORK)/reports/density.txt"
+
+# ---------------------------------------------------------------------------
+# Extraction
+# ---------------------------------------------------------------------------
+
+# unfilled: the routed layout as sign-off extracts it
+# filled:   the filled copy, extracted the same way
+# grounded: the filled copy with its fill taken as grounded metal
+FILL_VARIANTS ?= unfilled filled grounded
+
+fill_def      = $(if $(filter unfilled,$(1)),$(call fill_results,$(2))/6_final.def,$(FILL_WORK_PATH)/$(2)/filled.def)
+fill_grounded = $(if $(filter grounded,$(1)),1,0)
+fill_spef     = $(FILL_WORK_PATH)/parasitics/$(1)/$(2)
+
+# fill_compare NAME,FIRST,SECOND: whether two parasitics differ past their date
+define fill_compare
+	@if [ ! -f $(2) ]; then \
+	    echo "fill-extract: $(1), $(2) is missing"; \
+	elif cmp -s <(grep -v '^\*DATE' $(2)) <(grep -v '^\*DATE' $(3)); then \
+	    echo "fill-extract: $(1), the same parasitics"; \
+	else \
+	    echo "fill-extract: $(1), the parasitics differ"; \
+	fi
+
+endef
+
+define fill_extract_step
+	@mkdir -p $(call fill_spef,$(1),$(2))
+	@echo "fill-extract: $(2), $(1)"
+	@FILL_LEFS="$(FILL_LEFS_$(2))" FILL_DEF=$(call fill_def,$(1),$(2)) FILL_RCX_RULES=$(FILL_RCX_RULES) \
+	FILL_GROUNDED=$(call fill_grounded,$(1)) FILL_SPEF_DIR=$(call fill_spef,$(1),$(2)) \
+	FILL_CORNER_SCALES="$(FILL_CORNER_SCALES)" \
+	    $(FILL_EXTRACTOR) scripts/fill_extract.tcl > $(call fill_spef,$(1),$(2))/extract.log 2>&1 || \
+	    { grep -E '^(FAIL|Error|\[ERROR)' $(call fill_spef,$(1),$(2))/extract.log; touch $(FILL_WORK_PATH)/parasitics/failed; }
+
+endef
+
+.PHONY: fill-extract
+fill-extract: fill-layout
+	@mkdir -p $(FILL_WORK)/parasitics
+	@rm -f $(FILL_WORK)/parasitics/failed
+	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(call fill_extract_step,$(variant),$(level))))
+	@if [ -e $(FILL_WORK)/parasitics/failed ]; then echo "fill-extract: FAIL"; exit 1; fi
+	$(foreach level,$(FILL_LEVELS),$(foreach variant,$(filter-out unfilled,$(FILL_VARIANTS)), \
+	    $(call fill_compare,$(level) $(variant) against unfilled,$(call fill_spef,unfilled,$(level))/nominal.spef,$(call fill_spef,$(variant),$(level))/nominal.spef)))
+	@# sign-off's own extraction, which matches only where the source's sign-off run is of its layout
+	$(foreach level,$(FILL_LEVELS), \
+	    $(call fill_compare,$(level) unfilled against sign-off,$(call fill_run,$(level))/parasitics/typ_1p20V_25C.spef,$(call fill_spef,unfilled,$(level))/nominal.spef))
+
+# ---------------------------------------------------------------------------
+# Timing
+# ---------------------------------------------------------------------------
+
+FILL_TIMING_CORNERS ?= slow typ fast
+FILL_TIMING_MODES   ?= func shift
+
+fill_liberty_acq_subband = $(call corridor_liberty,$(1))
+fill_liberty_acq_top     = $(FLAT_CELLS_$(1)) \
+    $(foreach macro,$(acq_top_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(FLAT_SRAM_$(1)).lib) \
+    $(abspath $(FILL_SOURCE))/views/acq_subband_$(1).lib
+
+# fill_level_step VARIANT,LEVEL,MODE,CORNER: one level alone in a session
+define fill_level_step
+	@FILL_LEVEL=$(2) FILL_VARIANT=$(1) FILL_MODE=$(3) FILL_CORNER=$(4) \
+	FILL_LIBERTY="$(call fill_liberty_$(2),$(4))" FILL_NETLIST=$(FILL_WORK_PATH)/$(2)/netlist.v \
+	FILL_SPEF=$(call fill_spef,$(1),$(2))/$(FLAT_EXTRACTION_$(4)).spef FILL_SDC=constraints/$(2)/$(3).sdc \
+	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/levels.rows \
+	    $(FILL_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log 2>&1 || \
+	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log; touch $(FILL_WORK_PATH)/timing/failed; }
+
+endef
+
+# The flat and corridor checks run as their own targets, on the parasitics
+# of each variant, with their work and reports in the variant's folder.
+fill_checks = $(MAKE) --no-print-directory \
+    FLAT_TOP_NETLIST=$(FILL_WORK_PATH)/acq_top/netlist.v FLAT_BLOCK_NETLIST=$(FILL_WORK_PATH)/acq_subband/netlist.v \
+    FLAT_HANDOFF=$(abspath $(FILL_SOURCE))/handoff \
+    FLAT_TOP_PARASITICS=$(call fill_spef,$(1),acq_top) FLAT_BLOCK_PARASITICS=$(call fill_spef,$(1),acq_subband) \
+    FLAT_TOP_DEF=$(call fill_def,$(1),acq_top) FLAT_BLOCK_DEF=$(call fill_def,$(1),acq_subband) \
+    CORRIDOR_DEF=$(call fill_def,$(1),acq_subband) CORRIDOR_PARASITICS=$(call fill_spef,$(1),acq_subband) \
+    CORRIDOR_LEFS="$(FILL_LEFS_acq_subband)" \
+    TIMING_WORK=$(FILL_WORK_PATH)/timing/$(1) TIMING_REPORTS=$(FILL_WORK_PATH)/reports/$(1)
+
+define fill_check_step
+	@echo "fill-timing: $(2) on the $(1) parasitics"
+	@$(call fill_checks,$(1)) $(2) > $(FILL_WORK_PATH)/timing/$(2)_$(1).log 2>&1 || \
+	    echo "$(2) $(1)" >> $(FILL_WORK_PATH)/timing/failed_checks; \
+	grep -E '^(FAIL|$(subst -,_,$(2)): )' $(FILL_WORK_PATH)/timing/$(2)_$(1).log | tail -3 || true
+
+endef
+
+.PHONY: fill-timing
+fill-timing: fill-layout
+	@rm -rf $(FILL_WORK)/timing && mkdir -p $(FILL_WORK)/timing $(FILL_WORK)/reports
+	@echo "fill-timing: each level alone"
+	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(foreach mode,$(FILL_TIMING_MODES), \
+	    $(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_level_step,$(variant),$(level),$(mode),$(corner))))))
+	$(foreach variant,$(FILL_VARIANTS),$(foreach check,flat-timing corridor-coupling,$(call fill_check_step,$(variant),$(check))))
+	@$(FILL_PYTHON) scripts/fill_summary.py --work $(FILL_WORK) --variants $(FILL_VARIANTS) \
+	    > $(FILL_WORK)/reports/timing.txt || { cat $(FILL_WORK)/reports/timing.txt; exit 1; }
+	@cat $(FILL_WORK)/reports/timing.txt
+	@if [ -e $(FILL_WORK)/timing/failed ]; then echo "fill-timing: FAIL, a level session did not finish"; exit 1; fi
+	@if [ -e $(FILL_WORK)/timing/failed_checks ]; then \
+	    echo "fill-timing: FAIL, $$(paste -sd, $(FILL_WORK)/timing/failed_checks), see $(FILL_WORK)/reports/timing.txt"; exit 1; \
+	fi
+	@echo "fill-timing: PASS, see $(FILL_WORK)/reports/timing.txt"
+
+# ---------------------------------------------------------------------------
+# Whole measurement
+# ---------------------------------------------------------------------------
+
+.PHONY: fill-measure
+fill-measure: fill-layout fill-gds fill-extract fill-timing fill-density
