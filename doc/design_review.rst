@@ -349,7 +349,9 @@ The findings are listed in the following table.
      - ``make bank-map``: every write of 20,480 (K = 1) and 16,384
        (K = 2) at the map's bank and row, every four consecutive words in
        four banks; the bench's accumulate run with dr2_k2 and dr2_k4; the
-       extra bench run queue_k2
+       extra bench run queue_k2. Release 2.0: the release run of
+       acq_top_fr (bench and extra bench) and ``make bank-map`` in the
+       release build's ``make signoff``
    * - FG-2
      - The plan wrote S[(k - d) mod 512] in one place and
        S[(k + d) mod 512] in another; a schedule built on one and a model
@@ -360,7 +362,8 @@ The findings are listed in the following table.
        3.3.
      - Partition bench ``tests/subband`` runs product: all 4 x 512 words
        of every d from -64 to 63 against the model; seen to fail on
-       cases written with S[(k - d) mod 512] (d = -64 to -1 differ)
+       cases written with S[(k - d) mod 512] (d = -64 to -1 differ).
+       Release 2.0: the release run of acq_subband_fr (extra bench)
    * - FG-3
      - The phase twiddle exp(j 2 pi k' p / 2048) needs 2,048-point
        resolution; a shared table of 512 points lacks three quarters of
@@ -372,7 +375,8 @@ The findings are listed in the following table.
        RTL).
      - The same product runs at every phase; the RTL's assertion never
        fired in any run and fired on a control that let the product
-       start in stages 0 to 7
+       start in stages 0 to 7. Release 2.0: the release runs of both
+       configurations, whose benches run with the assertion
    * - FG-4
      - The budget row 512 + gcd(d, 512) gives 1,024 reads at d = 0, and
        4 x (2,048 + 1,024 + 30) = 12,408 cycles, over 11,000.
@@ -383,7 +387,9 @@ The findings are listed in the following table.
      - Workload run FIGURE hyp_cycles 10,296; partition bench product
        runs time d = 0, 1 and -64 at 10,296 with phases of 2,574; the
        model's ``--cycles``; ``make bank-order`` checks 512 reads a
-       phase in chain order
+       phase in chain order. Release 2.0: the release runs of both
+       configurations (goal bench_hyp_cycles) and ``make bank-order``
+       in the release build's ``make signoff``
    * - FG-5
      - Queuing hypothesis h + 1 before h's last stage 8 at K = 2: its
        product would read the 512x64 while it still holds h's block, and
@@ -397,4 +403,5 @@ The findings are listed in the following table.
        hypothesis is held, the tightest gap 641 cycles; the extra bench
        run queue_k2 against the model; ``make scan-margin`` (K = 1):
        every later hypothesis queued before the last phase of the one
-       ahead
+       ahead. Release 2.0: both checks in the release build's ``make
+       signoff`` and the release run of acq_top_fr (extra bench)
