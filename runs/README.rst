@@ -134,6 +134,8 @@ cl_top4                sign-off    +0.482  0       +0.077  ..          0     ..
 cl_top5                sign-off    +0.412  0       +0.084  ..          0     ..
 cl_top6                ECO         +0.563  0       +0.078  ..          0     ..
 cl_top6                sign-off    +0.558  0       +0.077  ..          0     450,476
+release_2_0 subband    sign-off    +1.058  0       +0.142  ..          0     264,137
+release_2_0 top        sign-off    +0.558  0       +0.077  ..          0     450,476
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -205,3 +207,6 @@ holds 0.15 ns of hold in the ECO stage, and cl_top3 to cl_top6 are the
 top's clock tree changes on it. Their sign-off rows are from runs
 limited to slack, clocks and electrical (cl_top6 and cl_sub1 also from
 the recorded size, placement, power and routing groups).
+The release_2_0 rows are the release runs on the release build of
+commit 99267ae (record release_2_0), whose layouts are those of cl_sub1
+and cl_top6.
