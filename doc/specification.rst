@@ -621,7 +621,10 @@ The partition is 0.3% over its estimate, and the top 1.27 times its
 estimate, as in the half-rate grade, because its analysis bank, stitch
 and accumulator pipelines hold 4,098 registers. The partition's synthesis
 later times its late paths 12% longer for the corridor's coupling
-(section 7.2), which gives 15,247 cells.
+(section 7.2), which gives 15,247 cells. In release 2.0 the top,
+synthesized against the closed partition's timing views, has 17,649
+cells, and the partition's layout adds 583 hold cells in its ECO stage,
+which holds 0.15 ns of hold for the corridor's coupling.
 
 8 Power and layers
 ==================
