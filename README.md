@@ -12,154 +12,183 @@ four fine-delay phases. The top stitches the four subbands into 2,048
 full-resolution lags, accumulates their magnitudes in four SRAM banks and
 reports the four strongest peaks. The block holds 16 SRAMs.
 
-Main holds the full-rate grade (release 2.0 in work), whose partitions
-run one radix-2 butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296
-core cycles a Doppler hypothesis against the requirements' 11,000.
-Releases 1.0 to 1.3.1 are the half-rate grade, built at their own commits
-(section "Building the half-rate releases").
+Main holds the full-rate grade, whose partitions run one radix-2
+butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296 core cycles a
+Doppler hypothesis against the requirements' 11,000. Release 2.0 is
+commit 99267ae, the first release of the grade. Releases 1.0 to 1.3.1
+are the half-rate grade, built at their own commits (section "Building
+the half-rate releases").
 
-![Routed acq_top of the full-rate grade: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+![Routed acq_top of release 2.0: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The picture is the full-rate grade's routed top, drawn by `make pictures
-LAYOUT_PICTURE_STAGE=6_final`, which also draws the partition
-(`doc/images/acq_subband_routed.png`, below). `make spare-picture` draws
-the spare cell clusters of both levels (`doc/images/acq_top_spares.svg`).
+The pictures are the routed top and partition of release 2.0's release
+build, drawn there by `make pictures LAYOUT_PICTURE_STAGE=6_final`.
+`make spare-picture` draws the spare cell clusters of both levels
+(`doc/images/acq_top_spares.svg`, unchanged by the release build).
 
-![Routed acq_subband of the full-rate grade: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+![Routed acq_subband of release 2.0: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
 
-## Status of the full-rate grade
+## Release 2.0
 
-The figures of this section come from the layouts of runs fr_subband_2
-and fr_top_2, built in one build folder (the partition laid out at
-commit 3991d1c and the top at 313f46e, both with the RTL of c34ace6), and
-from the sign-off runs and own checks on them listed below. Both levels
-end in SIGNOFF PASS there, but the grade is not released: its closure,
-hand-off views and release runs follow in the next step of the work.
+Release 2.0 is commit 99267ae. Its release build is one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
+build folder: 23 steps passed and 0 failed in 1,901 s, and both release
+runs end in SIGNOFF PASS (acq_subband_fr with 30 checks passed, acq_top_fr
+with 31). Every figure of this section comes from that build, unless it
+names another run. Later commits add documents, report excerpts and the
+fill measurement's scripts (`flow/fill.mk`, 7bdf113), which changes
+nothing that the build makes.
 
-RTL freeze. The grade's RTL is frozen at commit c34ace6, the last commit
-that changes `rtl/`. Later RTL changes need a reason from a report, a
-review or a failing test. The die sizes at the freeze are given in the
-following table, from which the die-area goals of the grade are to be
-set.
+### Release notes
 
-| Level | Die | Die area | Utilization at the floorplan |
-|---|---|---|---|
-| acq_subband | 1,497.00 x 608.58 um | 911,044 um2 | 51.4% (52% planned) |
-| acq_top | 3,009.12 x 1,580.04 um | 4,754,530 um2 | 49.7% (50% planned) |
-
-Closed for the grade:
-
-- The partition runs one butterfly a cycle: each transform is split over
-  both banks by address parity in two regions, stages 0 to 7 run back to
-  back, stage 8 is fused with the read-out, and the product of the next
-  phase runs beside it in chains through the 512x64 at one bin a cycle
-  (specification, section 3). A hypothesis takes 10,296 cycles at every
-  d, which the bench's workload run, the partition bench's timed runs at
-  d = 0, 1 and -64 and the model's `--cycles` all give.
+- The partitions run one butterfly a cycle: each transform is split over
+  both two-port banks by address parity in two regions, stages 0 to 7
+  run back to back, stage 8 is fused with the read-out, and the product
+  of the next phase runs beside it in chains through the 512x64 at one
+  bin a cycle (specification, section 3). A hypothesis takes 10,296
+  cycles at every d (1.3.1: 18,724).
 - The top reads the stage-8 lag order with the accumulator map m[8:7]
-  (review row FG-1), and the results are those of release 1.3.1 bit for
-  bit: all twelve runs of release 1.3.1's bench pass, with its slip clear
-  now in the RTL.
-- Schedule tests in `tests/`: the partition bench (product at every d
-  and phase, timing, an abort in each step, configuration, resets), the
-  top's schedule bench (K = 1 back to back, K = 2 queued), and the own
-  checks bank-order, bank-map, scan-margin and capture-queue, each seen
-  to fail once on a bad input.
-- Mutants and coverage: with the partition bench's runs, the partition's
-  mutant run catches all 30 and all 20 control mutants drawn (bars 26 of
-  30 and 14 of 20; the design's own bench alone catches 86.7% and 75.0%,
-  which is what binds at a release), with 98.3% of lines and 99.1% of
-  branches. The top catches 93.3% and 95.0%, with 99.1% of lines and
-  98.7% of branches. The partition's whole sign-off run was made before
-  the new runs were listed and caught 90% and 80%.
-- Both levels are routed to GDS with the ECO stage. The partition's
-  whole sign-off run ends in SIGNOFF PASS (30 passed), and the top's in
-  SIGNOFF PASS (31 passed), in both modes, with flat timing over both
-  levels and every project check passing (section "Sign-off runs of the
-  full-rate grade").
+  (review row FG-1). The results are those of release 1.3.1 bit for bit,
+  and release 1.3.1's slip clear is in the RTL. The RTL is frozen at
+  c34ace6.
+- The bench of the grade is locked with its held-peak-report step, which
+  judges each held command by how late its own hypothesis starts. At full
+  rate a held command no longer delays the hypothesis ahead of it, so the
+  step's former interval jump could not occur (run record fr_bench_1).
+- Clock closure (run record fr_closure_1): the partition buffers its clock
+  port beside the pin ahead of its tree, the top lines each partition's
+  latest register up with its own latest, and the top's clock estimates,
+  SRAM clock lead and scan input ports were reworked. core_clk skew over
+  all levels is 0.321 ns (first pass 0.425 ns), and no clock pin exceeds
+  0.214 ns of transition (0.295 ns).
+- The partition's ECO stage holds 0.15 ns of hold, which lifts the
+  corridor coupling bound's hold to +0.093 ns (+0.040 ns).
+- The top's hand-off abstract blocks Metal1 to TopMetal1 whole over the
+  block, so that a change in metal only leaves it as it is. The
+  partition's abstract keeps the top's corridor open.
+- New proofs: `make eq-top` proves the top's RTL equal to its synthesized
+  netlist, which with sign-off's proof of the final netlist against that
+  netlist covers the 41 multiplier points that sign-off's RTL check leaves
+  to random cycles. `make mutant-proof` proves one top mutant harmless.
+- Fill and density were measured once on copies of the release layouts
+  (integration notes, section 10.3). The release layouts carry no fill.
+
+### Status
+
+Closed in this release:
+
+- Both configurations end in SIGNOFF PASS with `--release` on the
+  release build, with nothing pending (`signoff/pending` holds no row).
+- Timing is met at every corner in both modes, at both levels, in
+  sign-off and in flat timing over both levels.
+- Every clock pin is at 0.25 ns of transition or less at the slow
+  corner in both modes: 0.214 ns at the top, 0.212 ns in the partitions.
+- core_clk skew over all 10,048 registers is 0.321 ns at the slow corner
+  (0.206 ns fast), within the 0.35 ns aimed for. The top's own registers
+  span 0.286 ns of it.
+- The corridor coupling bound keeps +0.300 ns of setup and +0.093 ns of
+  hold. Its worst hold endpoint is a scan hop (lag_data[4], SCD), where
+  the first pass's was a bank's write data.
+- The earliest SRAM clock pin leads the flops that capture its read data
+  by 0.091 ns at the fast corner (0.022 ns in release 1.3).
+- The hand-off views are written from the final layouts and read back
+  (`make views-top handoff-check`), and each of eight broken views fails
+  the read-back (`make handoff-check-broken`).
+- The top's 41 and the partition's 228 compare points that sign-off's RTL
+  check leaves to random cycles are proved by `make eq-top` and `make
+  eq-subband` against the synthesized netlists, which sign-off's equiv
+  check proves equal to the final ones. All of them are products of
+  multipliers, which synthesis builds in radix 4 and which share almost
+  no internal points with the RTL's array, so the RTL check's conflict
+  budget runs out on their middle bits (`tools/README.rst`, for the top).
+- The east relay's L1 strobe without reset is proved equal to the design
+  from reset at track_path (`make mutant-proof`).
+- Each new branch of the own checks was seen to fail on a bad input
+  (`scripts/README.rst`, section 4), and an SRAM output that does drive a
+  load is no longer left out.
 
 Open, and stated as such:
 
-- The bench's held-peak-report step was changed in a third way, beyond
-  the two that its locking allowed: with only the product length (524
-  cycles) and margin (2,620) of the full-rate schedule it fails at every
-  offset, because at full rate a held command no longer delays the
-  hypothesis before it, so the step's interval jump cannot occur. It now
-  judges each held command by how late its own hypothesis starts, and
-  still fails with its holds moved by -2, -1, 2 and +-100 cycles (run
-  record fr_bench_1). This deviation needs the bench owner's acceptance.
-- Three top mutants survive (one partition copy's read-out count, one
-  copy's command ready register, the east tracking relay's strobe
-  without reset). No pin trace of any top run differs with them; the
-  reasons are in `tests/top/README.rst`, and no proof was made.
-- Thin margins, to be taken up in the closure: the clock-tree transition
-  at the partitions' clock root buffer input is 0.295 ns against the
-  0.30 ns limit (0.221 ns in release 1.3); the corridor coupling hold
-  bound is +0.040 ns; sign-off's fast-corner hold at the top is
-  +0.067 ns in shift. core_clk skew over all levels is 0.425 ns against
-  0.6 ns (0.313 ns in release 1.3).
-- The corridor coupling bound needed three attempts (run record
-  fr_subband_1): a byte split of the multiplies in the RTL gave nothing
-  and was withdrawn; synthesis now times the partition's late paths 12%
-  longer, and its ECO stage sizes to a larger margin.
-- The first whole sign-off runs of both levels failed on the missing
-  record rows, and the top's also on the partition's report, which its
-  run read while the partition's run was still writing it (a fault in the
-  order of the runs). A second top run failed sign-off's crossing check on
-  a scan chain (fixed in the stitch). The runs table lists every run.
-- The hand-off views, the integration notes' figures and the release
-  runs of the grade are not made yet; the integration notes describe
-  releases 1.3 and 1.3.1.
-- The top holds 1.27 times the requirements' estimate of 14,000 cells
-  (17,761 at the first synthesis), as in the half-rate grade.
-- From earlier: the DRC deck's density rules were not run and the
-  layout carries no metal fill; LVS takes the SRAMs as black boxes.
+- The hand-off timing model reads within 17.0 ps of the netlist against
+  the project's 20 ps tolerance (cmd_data[13], hold, func at the slow
+  corner). The model's input transition was ruled out as the cause; the
+  model's arcs are the router's own and the cause was not found.
+- Two top mutants survive with neither a test nor a proof: one
+  partition copy's read-out count taken at the end of a forward
+  transform, and one copy's command ready register stuck at 1. No pin
+  behaviour that the interface allows shows them (`tests/top/README.rst`,
+  section 5). The partition's own bench catches both at its pins.
+- The top's equivalence proof runs with the control rule off, since the
+  checker refuses the top's three clocks under it. Glitches and crossings
+  are left to sign-off's crossing check.
+- The partition's ECO stage now adds 583 hold cells. The top holds 1.26
+  times the requirements' estimate of 14,000 cells (17,649), and all
+  levels 77,417 cells (specification, section 7.5).
+- The deck's density rules fail on both levels before and after the
+  platform's fill, and the platform's fill under the corridor (Metal1 to
+  Metal5) is floating metal that the corridor bound does not cover. It
+  must be tied to VSS, or the bound extended, before the chip fills
+  there (integration notes, section 10.3).
+- The hold margin of flat timing in func at the fast corner is +0.078 ns.
+- LVS takes the SRAMs as black boxes.
 
-## Targets and results of the full-rate grade
+### Targets and results
 
-The targets of the requirements are given against the grade's measured
-results in the following table, from the runs named in the status
-section. Figures of the half-rate releases are in their own section
-below.
+The targets of the requirements are given against release 2.0's release
+build in the following table.
 
-| Target | Required | Measured | Source | Status |
+| Target | Required | Release 2.0 | Source in the release build | Status |
 |---|---|---|---|---|
-| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | bench, workload run; sign-off goal | met |
-| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.046 ns partition, +0.573 ns top | sign-off | met |
-| Hold, every corner | >= 0, 50 ps | +0.098 ns partition, +0.067 ns top | sign-off | met |
-| Mode shift (25 MHz), setup and hold | >= 0 | +7.896 / +0.067 ns top | sign-off | met |
-| Flat timing over both levels, both modes and corners | >= 0 | setup +0.573 ns, hold +0.069 ns | make flat-timing | met |
-| core_clk skew over all levels | <= 0.6 ns | 0.425 ns (slow), 0.250 ns (fast) | make clock-skew | met |
-| core_clk insertion over all levels | <= 5.1 ns | 2.236 ns (slow) | make clock-skew | met |
-| Clock-path transition | <= 0.30 ns | 0.295 ns partition root, 0.233 ns top (slow) | make clock-slew | met, thin |
-| Lane data to clock at the capture flops | within 0.8 ns | at most 0.457 ns (slow), 0.179 ns (fast) | make lane-skew | met |
-| Forwarded-clock insertion | at most 1.5 ns | 0.953 ns at most (slow) | make lane-skew | met |
+| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | release runs, bench and goal | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.058 ns partition, +0.558 ns top | release runs | met |
+| Hold, every corner | >= 0, 50 ps | +0.142 ns partition, +0.077 ns top | release runs | met |
+| Mode shift (25 MHz), setup and hold | >= 0 | +7.239 / +0.097 ns top | release run of acq_top_fr | met |
+| Flat timing over both levels, both modes and corners | >= 0 | setup +0.554 ns, hold +0.078 ns | make flat-timing | met |
+| core_clk skew over all levels | <= 0.6 ns (0.35 ns aimed) | 0.321 ns (slow), 0.206 ns (fast) | make clock-skew | met |
+| core_clk insertion over all levels | <= 5.1 ns | 2.247 ns (slow) | make clock-skew | met |
+| Clock-path transition | <= 0.30 ns (0.25 ns aimed) | 0.214 ns top, 0.212 ns partition (slow) | make clock-slew | met |
+| Lane data to clock at the capture flops | within 0.8 ns | at most 0.453 ns (slow), 0.181 ns (fast) | make lane-skew | met |
+| Forwarded-clock insertion | at most 1.5 ns | 0.756 ns at most (slow) | make lane-skew | met |
 | Tracking latency from FIFO read | exactly 4 cycles | 4, with correct stamps, at 16 lane-clock phase pairs, final netlists | make track-latency-final | met |
-| Static IR drop | 2.0% partition, 1.0% top | 0.058% and 0.157% | sign-off | met |
-| Start utilization | 52% partition, 50% top | 51.4% and 49.7% at the floorplan | floorplan logs, make check-floorplan | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.068% and 0.188% | release runs | met |
+| Start utilization | 52% partition, 50% top | 51.4% and 49.7% at the floorplan | floorplan logs | met |
 | Spare cells | a cluster within about 100 um of every row location | 30 clusters (98.1 um) and 55 (96.4 um) | make check-floorplan-subband, -top | met |
 | Channels between instances | <= 40 um | 15.00 um and 15.12 um | make check-floorplan-top | met |
 | Outline | about 2 : 1 | 3,009.12 x 1,580.04 um, 1.90 : 1 | make check-floorplan-top | met |
+| Die-area goals | 935,000 and 4,880,000 um2 | 911,044 and 4,754,530 um2 | release runs, goals | met |
 | Corridor use | <= 75% | 69% over P0, 68% over P1 | make check-floorplan-top | met |
-| Coupling under the corridor | covered in the partition's timing | setup bound +0.251 ns, hold bound +0.040 ns | make corridor-coupling | met |
-| Cells | about 15,000 and 14,000 | 15,244 and 17,702 (sign-off count), 77,439 over all levels | sign-off | see specification, section 7.5 |
-| Routing layers | Metal5 partition, TopMetal1 top | as required | sign-off | met |
+| Coupling under the corridor | covered in the partition's timing | setup bound +0.300 ns, hold bound +0.093 ns | make corridor-coupling | met |
+| Cells | about 15,000 and 14,000 | 15,244 and 17,649 (sign-off count), 77,417 over all levels | release runs | see specification, section 7.5 |
+| Routing layers | Metal5 partition, TopMetal1 top | as required | release runs | met |
 | Scan shift through every chain | all chains | 4 chains of 381 to 384 flops, 8 of 1,275 to 1,278 | make scan-flush-subband, -top | met |
 | No unknown control output after reset | four-state | none, final netlists | make xcheck-final | met |
-| Die-area goals | set at the RTL freeze | 911,044 and 4,754,530 um2 | this README | to be locked |
+| Mutants (own bench alone) | 85% all, 70% control | 86.7% / 75.0% partition, 93.3% / 95.0% top | release runs | met |
+| Coverage | 90% lines and branches | 98.3% / 99.1% partition, 99.1% / 98.7% top | release runs | met |
+| Hand-off views read back | within 15 ps of sign-off, 20 ps of the model | 5.2 ps and 17.0 ps | make handoff-check | met, thin |
+| Power, workload at the typical corner | reported | 20.60 mW a partition, 100.15 mW the block | release runs | reported |
 
-## Sign-off runs of the full-rate grade
+### Sign-off runs
 
-The grade's sign-off runs are given in the following table, all in one
-build folder. Their verdicts are in `runs/reports/fr/`.
+The release runs are given in the following table. Their console output
+and the release build's own-check reports are in `runs/reports/rel20/`.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| acq_subband_fr | `signoff run --release`, release build of 99267ae | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top_fr | `signoff run --release`, release build of 99267ae | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+
+The runs before the release are given in the following table, all in
+the working build folder. Their verdicts are in `runs/reports/fr/`.
 
 | Configuration | Run | Verdict |
 |---|---|---|
 | acq_subband_fr | whole, first pass (fr_subband_1) | SIGNOFF FAIL: 29 passed; failed: record (no row yet) |
 | acq_top_fr | whole, first pass (fr_top_1) | SIGNOFF FAIL: 25 passed; failed: power, ir, drc, lvs, levels (partition report being written), record |
 | acq_top_fr | whole, on fr_subband_2, stopped after crossings | crossings FAIL: a synchronizer's first stage fed a lockup latch |
-| acq_subband_fr | whole (fr_subband_2) | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
-| acq_top_fr | whole (fr_top_2) | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+| acq_subband_fr | whole (fr_subband_2) | SIGNOFF PASS: 30 passed |
+| acq_top_fr | whole (fr_top_2) | SIGNOFF PASS: 31 passed |
+| acq_subband_fr | whole, on the closed partition (cl_sub1) | SIGNOFF PASS: 30 passed |
+| both | limited to slack, clocks and electrical, and recording runs, on cl_sub1 and cl_top3 to cl_top6 | passed (fr_closure_1) |
 
 ## Using the repository
 
@@ -171,21 +200,26 @@ It runs the testbench with coverage and the mutants through the sign-off
 command (the top's configuration, with its extra bench), the partition's
 bank-order check and the top's schedule checks, the partition from
 synthesis through placement with its equivalence proofs, the early
-sign-off checks of both levels and the floorplan check, and ends with a
-line `ci: N passed, N failed`. In a clean clone of dfe358b with an empty
-HOME, `.ci/run` ended with 10 passed and 0 failed in 14 minutes (with two
-sign-off runs beside it; 12 minutes alone at a9141e9).
+sign-off checks of both levels, the top's equivalence proof and the
+mutant proof, and the floorplan check, and ends with a line `ci: N
+passed, N failed`. In a clean clone of 7bdf113 with an empty HOME,
+`.ci/run` ended with 12 passed and 0 failed in 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
-the ECO stage after routing, runs the sign-off command on the partition
+the ECO stage after routing, proves the top's RTL against its netlist and
+the relay mutant harmless, runs the sign-off command on the partition
 and then the top, writes and reads back the hand-off views
 (`build/handoff`, described in `doc/integration.rst`), runs the kit's DRC
 on the merged layout, and runs the project's own checks (floorplan at
 both levels, four-state reset check, tracking latency, scan flush, flat
 timing, clock skew over all levels, clock slew, the lane skew report, the
 proof behind the scan-pin false paths, the corridor coupling bound, the
-bank order and the schedule checks). The metal-only ECO scripts of
-release 1.3.1 (`flow/metal_eco.mk`, `flow/scripts/metal_eco*`,
+bank order and the schedule checks). With `SIGNOFF_FLAGS=--release` both
+sign-off runs are release runs. `make fill-measure FILL_SOURCE=build
+FILL_WORK=DIR` fills copies of both routed levels and measures their
+density and timing (`scripts/README.rst`, section 8); it writes nothing
+into the build. The metal-only ECO scripts of release 1.3.1
+(`flow/metal_eco.mk`, `flow/scripts/metal_eco*`,
 `scripts/mask_compare.py`, `scripts/lef_compare.py`) stay for the grade's
 next change in metal only; its release-specific patch and checksums are
 at b0bd5a2. `make cases` regenerates the reference model's test cases,
