@@ -14,35 +14,32 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-These notes describe the half-rate releases 1.3 and 1.3.1. The full-rate
-grade (release 2.0) keeps the same ports, pins, clocks, SRAMs and
-floorplan arrangement, and its hand-off views and their figures follow
-with its closure; until then the figures below are not the grade's.
+These notes describe the full-rate grade, release 2.0, whose sign-off
+configurations are acq_subband_fr and acq_top_fr. Its partitions run one
+butterfly a cycle and take 10,296 core cycles a Doppler hypothesis
+(specification, section 3). Ports, pins by interface, clocks, SRAMs and
+the arrangement of the floorplan are those of the half-rate releases,
+whose notes are kept in section 14.
 
-The figures of these notes come from the release build of releases 1.3
-and 1.3.1, a clean build of commit 7edf61c with the partitions in two
-rows of two and spare cells at both levels. Its partition is the layout
-of run subband_route_6, its top that of run top_route_20, and release
-1.3.1 is that top after the metal-only ECO of section 12. The partition,
-the top and release 1.3.1 end in SIGNOFF PASS in the release runs made on
-that build. The figures of sections 2, 3.2, 6, 7 and 8 were not taken
-again from it: the pins, feed points, resets and scan structure are
-those of release 1.2, and the figures there are release 1.2's (release
-build of commit 713e6d2), as is the analysis of section 4.1.1. Each
-section names the run that its figures come from.
+The figures come from the release build of release 2.0, one ``make
+signoff`` of commit 99267ae from a fresh clone with an empty build
+folder. Each section names the step of that build that its figures come
+from.
 
-1 Block
-=======
+1 Block and floorplan
+=====================
 
-The block is a rectangle of 3,009.12 x 1,576.26 um (ratio 1.91). The
+The block is a rectangle of 3,009.12 x 1,580.04 um (ratio 1.90). The
 figures of this section take the block at R0, with its origin at the
-lower left corner. The four partitions stand at R0 in two rows of two,
-in columns at x = 0 and 1,512 um. P0 and P1 form the south row at
-y = 351.54 um, and P2 and P3 stand north of them at y = 971.46 um. The
-channels are 15.00 um between the columns and 15.12 um between the rows.
-A band 347.76 um tall along the south edge holds the top's logic and its
-four SRAMs. These positions and channels are those that the floorplan
-check reads in the release build. The use of each layer is
+lower left corner. The four partitions, 1,497.00 x 608.58 um each, stand
+at R0 in two rows of two, in columns at x = 0 and 1,512 um. P0 and P1
+(``u_subband0`` and ``u_subband1``) form the south row at y = 347.76 um,
+and P2 and P3 stand north of them at y = 971.46 um. The channels are
+15.00 um between the columns and 15.12 um between the rows. A band
+343.98 um tall along the south edge holds the top's logic and its four
+SRAMs, at MX in two pairs from x = 151.2 and 2,004.48 um, with their
+pins facing north. These figures are read by ``make
+check-floorplan-top`` in the release build. The use of each layer is
 given in the following table.
 
 ===========  ==========================================================
@@ -57,34 +54,466 @@ TopMetal1    supply straps of both levels, top signals, north row buses
 TopMetal2    free for the chip, no shape of the block
 ===========  ==========================================================
 
-The north row's ports face the row channel, not the band. The top
-reaches them on TopMetal1 over the south row, through a corridor above
-the port region of each south-row partition, from x = 0 to 756.0 um over
-P0 and from x = 1,512.0 to 2,268.0 um over P1. The north row's buses
-climb to TopMetal1 in the band, cross the south row in the corridor and
-drop onto their pins through via stacks in the row channel. core_clk
-reaches the north row the same way. The floorplan check of the release build
-finds 186 free TopMetal1 tracks over P0 and 187 over P1 for the 128 wires
-of each north-row partition, a use of 69% and 68% against a limit of 75%.
+The partition holds its two transform banks along its north edge and its
+512x64 at the east end of its south edge. Its 128 signal ports lie on
+Metal2 on its south edge, between x = 4.0 and 694.8 um. The south row's
+ports face the band. The north row's ports face the row channel, and the
+top reaches them on TopMetal1 over the south row, through the corridor
+of section 10.
 
-The partition's abstract blocks TopMetal1 everywhere outside the corridor
-and, inside it, at the partition's straps widened by the layer's spacing
-of 1.64 um. It is written from the partition's final layout. No signal
-of the partition uses Metal5 under the corridor. No TopMetal1 fill is
-placed in the corridor, and the TopMetal1 density of the merged layout is
-left to the chip's fill, so the corridor reaches the chip unfilled. In
-the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
-corridor over P0 and 33.2% over P1, measured by ``make corridor-density``
-over x = 0 to 756.0 um of each south-row instance and its full height.
-The partition's straps take 5.8% of it and the top's shapes 28.2%, of
-which 0.9% lie on the straps (the top's via landings), so the top adds
-27.4%. The top's TopMetal1 wires over the corridor belong to 126 nets,
-with 76,263.8 um of wire over P0 and 76,211.4 um over P1. Fill that the
-chip adds among the corridor's wires adds capacitance that the block's
-extraction does not contain.
+1.1 Pins
+--------
 
-1.1 Coupling under the corridor
--------------------------------
+Every signal pin lies on the south, east or west edge, and the north edge
+has none. The pins of each interface are listed in the following table,
+which ``make pin-table`` (``scripts/pin_table.py``) generates from the
+hand-off abstract of the release build. Positions are the pin centres
+along the edge, from the block's origin.
+
+================  ==================  =====  ======  ========================
+Interface         Port                Side   Layer   Position (um)
+================  ==================  =====  ======  ========================
+Clocks and reset  core_clk            south  Metal2  x = 1,475.04
+                  core_rst_n          south  Metal2  x = 1,480.32
+                  scan_clk            south  Metal2  x = 1,485.12
+L1 lane           l1_data[3:0]        west   Metal3  y = 159.18 to 166.74
+                  l1_fclk             west   Metal3  y = 169.26
+                  l1_rst_n            west   Metal3  y = 171.78
+L5 lane           l5_data[3:0]        west   Metal3  y = 176.82 to 184.38
+                  l5_fclk             west   Metal3  y = 186.90
+                  l5_rst_n            west   Metal3  y = 189.42
+Tracking          trk_l1_sample[7:0]  east   Metal3  y = 85.68 to 97.44
+                  trk_l1_valid        east   Metal3  y = 99.12
+                  trk_l5_sample[7:0]  east   Metal3  y = 100.80 to 112.56
+                  trk_l5_valid        east   Metal3  y = 114.24
+                  trk_stamp[15:0]     east   Metal3  y = 115.92 to 141.12
+Command link      cmd_data[31:0]      east   Metal3  y = 146.16 to 198.24
+                  cmd_ready           east   Metal3  y = 199.92
+                  cmd_valid           east   Metal3  y = 201.60
+Report link       rpt_data[31:0]      east   Metal3  y = 206.64 to 258.72
+                  rpt_ready           east   Metal3  y = 260.40
+                  rpt_valid           east   Metal3  y = 262.08
+Test              scan_mode           south  Metal2  x = 1,490.40
+                  scan_en             south  Metal2  x = 1,495.20
+                  scan_in[7:0]        south  Metal2  x = 1,500.48 to 1,510.56
+                  scan_out[7:0]       south  Metal2  x = 1,515.36 to 1,525.44
+================  ==================  =====  ======  ========================
+
+The west and east pins lie 2.10 um lower than in release 1.3, and the
+south pins at the same x. The pins keep the order, sides and layers of
+release 1.3.
+
+2 Clocks
+========
+
+The clocks of the block are listed in the following table. A clock mux at
+each of the three roots selects scan_clk in mode shift.
+
+=========  ===========  ============================================  ==========
+Clock      Period (ns)  Sinks                                         Mode
+=========  ===========  ============================================  ==========
+core_clk   8.5747       all logic but lane capture and FIFO write     func
+l1_fclk    25.7241      L1 capture flops and FIFO write side          func
+l5_fclk    25.7241      L5 capture flops and FIFO write side          func
+scan_clk   40.0         every flop of both levels                     shift
+=========  ===========  ============================================  ==========
+
+2.1 core_clk
+------------
+
+The partition's core_clk port is buffered beside its pin by one
+``sg13g2_buf_16`` ahead of its tree, so the top's net into each
+partition ends at that buffer's input. The top's tree aims each
+partition's clock pin at the top's latest register less the latest
+register insertion of the partition's timing view, read at the slew that
+the pin has. Where a pin is still early, chains of ``sg13g2_buf_16``
+stand on it. In the release build 4 such buffers stand on the south
+row's pins and none on the north row's. The insertion and skew of
+core_clk over the registers of the top and all four partitions are given
+in the following table, from ``make clock-skew`` on the sign-off
+parasitics of the release build, with late arrivals and the 5% derate.
+
+======  =========  =========  ==============  =========  ===============
+Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
+======  =========  =========  ==============  =========  ===============
+slow    10,048     2.107      2.247           0.321      0.6
+fast    10,048     0.897      1.004           0.206      0.6
+======  =========  =========  ==============  =========  ===============
+
+The insertion limit is 5.1 ns. The registers are 3,932 at the top and
+1,529 in each partition; lockup latches, lane flops and clock gates are
+not sinks, and the 24 SRAM clock pins count toward insertion only. The
+late arrivals of each group at the slow corner are given in the
+following table (same run).
+
+===========  =====  =============  ===========
+Sinks        Count  Earliest (ns)  Latest (ns)
+===========  =====  =============  ===========
+acq_top      3,932  1.961          2.247
+u_subband0   1,529  2.063          2.240
+u_subband1   1,529  2.049          2.226
+u_subband2   1,529  1.946          2.122
+u_subband3   1,529  1.926          2.103
+SRAM clocks  24     1.596          1.856
+===========  =====  =============  ===========
+
+The north row's pins carry no chain, and their registers end before the
+top's latest, as the table shows.
+
+Every SRAM clock pin leads the flops that capture its read data. The
+tree aims that lead at 0.10 ns on the placement's estimates. The least
+lead is 0.226 ns at the slow corner and 0.091 ns at the fast corner,
+both at the accumulator's bank 3 (``make clock-skew``). The transform
+banks' write-only ports (A_CLK) have no read data to capture and are
+listed without a margin.
+
+The sign-off report's clock skew, 1.087 ns in the release run of
+acq_top_fr, is not a core_clk figure. Sign-off times the top alone with
+the partitions as their timing views and takes the widest spread of one
+clock in one mode, which is scan_clk in shift, where the lane flops hang
+on the short forwarded-clock trees (section 2.4). It holds that figure
+to no limit. The 0.6 ns target applies to core_clk across the top and
+all four partitions, which only ``make clock-skew`` measures.
+
+2.2 Clock-tree transition
+-------------------------
+
+Every pin of the clock trees, from the clock port through buffers,
+inverters, clock gates and muxes to the register and SRAM clock pins, is
+held to 0.30 ns at every corner in both modes. The layout repairs the
+top's trees to 0.20 ns on the placement's estimates, because routed
+slews came out up to 0.03 ns above them. The worst transition of each
+tree is given in the following table, from ``make clock-slew`` on the
+release build.
+
+========  =====  ===========  =========  =========  =====
+Clock     Mode   Level        Slow (ns)  Fast (ns)  Limit
+========  =====  ===========  =========  =========  =====
+core_clk  func   acq_top      0.214      0.107      0.30
+core_clk  func   acq_subband  0.212      0.130      0.30
+l1_fclk   func   acq_top      0.159      0.066      0.30
+l5_fclk   func   acq_top      0.141      0.059      0.30
+scan_clk  shift  acq_top      0.214      0.107      0.30
+scan_clk  shift  acq_subband  0.212      0.130      0.30
+========  =====  ===========  =========  =========  =====
+
+2.3 Forwarded clocks
+--------------------
+
+Each forwarded clock passes its clock mux, which stands on the row at the
+clock pin, and then splits in two. One ``sg13g2_buf_8`` drives the lane's
+8 capture sinks (the four rising-edge flops and the inverters of the four
+falling-edge flops). A second buffer drives a short tree to the 75 other
+sinks (the FIFO write side, its reset synchronizer and the capture's
+valid flag). The insertion from the pin over all sinks is given in the
+following table, from ``make lane-skew`` on the release build.
+
+========  =========  =========  ==========
+Clock     Slow (ns)  Fast (ns)  Limit (ns)
+========  =========  =========  ==========
+l1_fclk   0.740      0.307      1.5
+l5_fclk   0.756      0.313      1.5
+========  =========  =========  ==========
+
+2.4 scan_clk in shift
+---------------------
+
+In mode shift scan_clk reaches every flop through the three roots'
+muxes, so the lane flops hang on the short forwarded-clock trees while
+the rest hang on the core tree. The mean arrival of scan_clk at the
+top's 4,100 registers is 2.202 ns at the slow corner and 0.906 ns at the
+fast corner (release run of acq_top_fr). Sign-off lists 18 registers,
+the 16 lane flops and the 2 lockup latches, as clocked apart for pin
+timing, and the lockup latches of section 7 carry the chains across from
+their trees.
+
+3 Lane interface
+================
+
+Each lane's data is valid from 3.0 ns before to 3.0 ns after each edge of
+its forwarded clock at the pins. The SDC times l1_data and l5_data against
+their own clock at the pin on both edges, with an input delay of
+9.862 ns maximum and 3.0 ns minimum and 0.5 ns of setup uncertainty
+(specification, section 9). Half a period of 12.862 ns less the input
+delay and the uncertainty leaves 2.5 ns for the skew between data and
+clock and the capture flop's setup time. The capture flops sit at the
+pins, and data and clock must reach them within 0.8 ns of each other.
+
+``make lane-skew`` times each lane on the routed top of the release build
+with sign-off's parasitics at the slow and fast corners. For every
+capture flop it takes the data delay from the pin to the flop's D input
+and the forwarded clock's latency from the pin to the flop's clock pin,
+late against late and early against early. The figures are given in the
+following table, with the skew as data delay less clock delay.
+
+======  ====  =====  ===============  ================
+Corner  Lane  Flops  Worst late (ns)  Worst early (ns)
+======  ====  =====  ===============  ================
+slow    L1    8      -0.400           -0.346
+slow    L5    8      -0.453           -0.395
+fast    L1    8      -0.168           -0.142
+fast    L5    8      -0.181           -0.155
+======  ====  =====  ===============  ================
+
+The data thus meets its clock 0.347 ns inside the 0.8 ns window at the
+slow corner and 0.619 ns at the fast corner. The clock latency includes
+the driver model at the clock pin, about 0.02 ns, which the data delay
+leaves out. Because the skew inside the block is fixed, the skew between
+a lane's data and its clock at the pins is set outside the block, and
+the chip must route each lane's data and clock from the front end's
+drivers with matched delay.
+
+4 Tracking port
+===============
+
+Every sample read from a lane's crossing FIFO leaves on the tracking port
+exactly 4 core_clk cycles after its read, with trk_stamp holding the
+value of the cycle counter in the read cycle (interface, section 2). The
+tracking channels' inter-band calibration rests on this latency, and no
+setting changes it. The read cadence is one read every third core_clk
+cycle per lane. The delay from a lane's pins to the tracking port is
+constant while the lane runs, but depends on the cycle in which the read
+cadence starts after a reset. The outputs are registered at the east
+edge, with an output delay of 3.7 ns outside the block.
+
+``make track-latency-final`` simulates the final netlists of the top and
+the partition of the release build without delays. core_clk runs at
+8.5747 ns and each lane clock at exactly three core periods. In each of
+16 runs of 3,000 core cycles the lanes start at different phases, in
+steps of 1/8 of the lane period, and in the last 8 runs every lane clock
+edge moves by up to 0.2 ns either way. The bench checks that every sample
+appears on the port once, in order and unchanged, that the valids come
+exactly 3 cycles apart, and that every stamp lies 6 cycles behind the
+port cycle of its sample, which is the latency of 4 cycles and the stamp
+counter's start 2 cycles after the reset. The results are given in the
+following table.
+
+====  ======  ================  ===========  =========================
+Runs  Jitter  Samples per lane  Stamp check  Pin to port (core cycles)
+====  ======  ================  ===========  =========================
+8     none    992 to 993        pass         19
+8     0.2 ns  992 to 993        pass         18 or 19
+====  ======  ================  ===========  =========================
+
+All 16 runs passed, and the pin to port delay was constant within each
+run. It is counted in core_clk edges from a sample's rising lane edge.
+
+5 Command and report links
+==========================
+
+Both links are 32-bit valid/ready links on core_clk at the east edge.
+Their inputs and outputs are registered at the pins, and the SDC gives
+each an input and output delay of 4.1 ns outside the block, counted from
+the mean clock arrival at the registers. The port registers of the links
+and the tracking port, 118 in func, lie within 0.082 ns of that mean at
+the slow corner and 0.029 ns at the fast corner, against sign-off's
+limit of 0.5 ns (release run of acq_top_fr). cmd_ready is low during the
+core reset and for 5 cycles after its release (interface, section 3.3).
+The worst port slacks are given with the timing model in section 11.
+
+6 Resets
+========
+
+The block has one active-low reset for each clock domain. Each is
+asserted asynchronously and released through a two-flop synchronizer on
+its own clock, so no reset needs a timing relation to any clock at the
+pins. The SDC bounds each reset by a maximum delay of 8.5 ns to its
+synchronizers, with no hold check. The least lengths are given in the
+following table.
+
+==========  ===================  ============================================
+Reset       Least length         Clears
+==========  ===================  ============================================
+core_rst_n  12 core_clk cycles   all core_clk logic of both levels, both FIFOs
+l1_rst_n    12 core_clk cycles   the L1 capture flops and FIFO
+l5_rst_n    12 core_clk cycles   the L5 capture flops and FIFO
+==========  ===================  ============================================
+
+The least length covers 4 cycles of a running lane clock. A lane clock
+that is stopped holds its FIFO in reset until it runs again. In mode
+shift scan_mode holds every reset inactive, and the tester holds the
+reset pins high.
+
+7 Scan chains and test modes
+============================
+
+Every flop of both levels is a scan flop. Chain i of the top runs from
+scan_in[i] to scan_out[i] through one segment of top flops and two
+partition chains. Chains 0 and 1 begin with the flops of the L1 and L5
+lanes, falling-edge flops ahead of rising-edge ones, and pass into the
+core tree's flops through one lockup latch (``sg13g2_dllrq_1``) each.
+The partition chains hold no latch. Each scan input port drives an
+``sg13g2_buf_2`` and a delay cell (``sg13g2_dlygate4sd3_1``) ahead of
+its first flop, because the tester's hold budget counts from the mean
+arrival of the tree and a first flop later than that mean kept only
+0.05 ns of hold in shift at the fast corner. The chains are given in the
+following table, their segments from ``make check-floorplan-top`` and
+``make check-floorplan-subband`` and their lengths in shift cycles from
+``make scan-flush-top`` and ``make scan-flush-subband`` (release build).
+
+===========  ======  ============================  ==============  =====================
+Level        Chains  Flops of the level per chain  Lockup latches  Length (shift cycles)
+===========  ======  ============================  ==============  =====================
+acq_top      8       512 to 513                    2               1,275 to 1,278
+acq_subband  4       381 to 384                    0               381 to 384
+===========  ======  ============================  ==============  =====================
+
+The flush passed on every chain of both levels, with no error in 1,024
+pattern bits a chain. The shift and function settings are given in the
+following table.
+
+=========  =========  =======  ==================================================
+Mode       scan_mode  scan_en  Clocks
+=========  =========  =======  ==================================================
+func       0          0        core_clk, l1_fclk and l5_fclk, scan_out without use
+shift      1          1        scan_clk at up to 25 MHz on every flop
+=========  =========  =======  ==================================================
+
+scan_mode must be static in each mode. In shift, scan_clk must be high
+at the start of each shift cycle, so that the falling-edge lane flops at
+the head of chains 0 and 1 shift before the rising-edge flops behind
+them. The scan inputs and outputs are timed at 10 ns of the 40 ns period
+against the mean scan_clk arrival. Hold in shift is +0.097 ns at the
+fast corner (release run of acq_top_fr).
+
+8 Power and IR drop
+===================
+
+8.1 Straps and supply pins
+--------------------------
+
+Both levels carry their grid on vertical TopMetal1 straps 2.2 um wide at a
+75.6 um pitch, VSS centred at 18.9 um and VDD at 56.7 um from each level's
+origin. The partitions' columns stand at x = 0 and 1,512 um, twenty
+pitches apart, so that every partition strap lies on a top strap. The
+top's straps stop at the south row's edge. A short TopMetal1 piece on
+every partition strap joins it to the strap below its south edge, the
+top's strap in the band for the south row and the south row's strap
+across the row channel for the north row. The abstract shows the straps
+of the band and of all four partitions as the VDD and VSS pins.
+
+8.2 Feed points
+---------------
+
+The chip feeds the block from horizontal TopMetal2 straps through
+TopVia2 at their crossings with the TopMetal1 straps. Sign-off assumed the
+chip straps in the following table, taken from each level's origin, with
+the feed points that ``make power-sources`` writes into the sign-off
+configuration of each level in the release build.
+
+====  ===================  =====================================
+Rail  TopMetal2 strap at   Feed points in sign-off
+====  ===================  =====================================
+VDD   (k + 1/2) x 75.6 um  240 at the top, 160 in each partition
+VSS   (k + 1) x 75.6 um    160 at the top, 160 in each partition
+====  ===================  =====================================
+
+Of the top's VDD points, those on the band's top strap row are each
+listed twice, so 200 are distinct. The top's feed points all lie in the
+band. The south row's origin lies at y = 347.76 um and the north row's
+at y = 971.46 um, off the top's grid, so the straps assumed for the
+south row run 45.36 um above a top strap of the same rail and those for
+the north row 64.26 um above one. A chip grid with a coarser pitch, or
+one that misses the straps of a partition, must be checked by the chip's
+own IR analysis.
+
+8.3 Static IR drop
+------------------
+
+The limit of 3% per rail is shared between the levels, whose drops add.
+The figures of sign-off's static analysis at the typical corner, with the
+activity of the bench's workload, are given in the following table.
+
+===========  ======  ================  ===============  =============
+Level        Budget  Measured          Power            Run
+===========  ======  ================  ===============  =============
+acq_subband  2.0%    0.068% (0.81 mV)  20.6 mW each     release build
+acq_top      1.0%    0.188% (2.25 mV)  100.2 mW, block  release build
+===========  ======  ================  ===============  =============
+
+The measured drop is that of the worse rail, VDD in the partition and
+VSS at the top. The block's power includes the four partitions, each
+counted with the power of its own run. The top's own cells and its four
+SRAMs take 17.75 mW, of which the SRAMs take 1.52 mW.
+
+9 Spare cells
+=============
+
+Both levels hold clusters of spare cells for changes in metal only. The
+clusters stand on a triangular grid of 170 um over the standard-cell
+rows, each moved to the nearest free site of two rows, and a cluster is
+added wherever a row location is still farther than 100 um from one. They
+are fixed before detailed placement, stay out of every macro's keep-out,
+and are left out of the scan chains and the clock trees. Every spare
+instance is named ``spare_N_FUNCTION_K``. The clusters are given in the
+following table, from ``make check-floorplan-subband`` and ``make
+check-floorplan-top`` on the release build.
+
+===========  ========  ===========  ==========================  ====================
+Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
+===========  ========  ===========  ==========================  ====================
+acq_subband  30        540          98.1                        56.1%, 54.6%
+acq_top      55        990          96.4                        54.4%, 52.9%
+===========  ========  ===========  ==========================  ====================
+
+Each cluster holds the cells of the following table at drive 1 or 2. Four
+tie-low cells hold every input, at most eight to a cell, the flip-flop's
+clock and reset included, so the flip-flop is held in reset. Outputs are
+left open, and the antenna diode's pin is free.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+sg13g2_inv_2           2      inverter
+sg13g2_nand2_2         2      2-input NAND
+sg13g2_nor2_2          2      2-input NOR
+sg13g2_and2_2          1      2-input AND
+sg13g2_or2_1           1      2-input OR
+sg13g2_mux2_1          1      2-input mux
+sg13g2_xor2_1          1      2-input XOR
+sg13g2_a21oi_1         1      AND-OR-invert
+sg13g2_o21ai_1         1      OR-AND-invert
+sg13g2_dfrbp_1         1      flip-flop with asynchronous reset
+sg13g2_antennanp       1      antenna diode for a new branch
+sg13g2_tielo           4      holds the inputs low
+=====================  =====  ==========================================
+
+A change in metal only is made on the routed top as release 1.3.1 was
+(section 14.9). The top's abstract is blocked whole (section 11), so
+such a change leaves it unchanged.
+
+10 Corridor
+===========
+
+10.1 Use and abstracts
+----------------------
+
+The north row's buses climb to TopMetal1 in the band, cross the south
+row in a corridor above the port region of each south-row partition,
+from x = 0 to 756.0 um over P0 and from x = 1,512.0 to 2,268.0 um over
+P1, and drop onto their pins through via stacks in the row channel.
+core_clk reaches the north row the same way. The floorplan check of the
+release build finds 186 free TopMetal1 tracks over P0 and 187 over P1
+for the 128 wires of each north-row partition, a use of 69% and 68%
+against a limit of 75%.
+
+The partition's abstract, which the top's layout reads, blocks TopMetal1
+everywhere outside the corridor and, inside it, at the partition's straps
+widened by the layer's spacing of 1.64 um. It is written from the
+partition's final layout. No signal of the partition uses Metal5 under
+the corridor. The top's hand-off abstract, by contrast, is blocked whole
+on every layer from Metal1 to TopMetal1 (section 11), so the chip sees no
+corridor and places nothing of its own over the block below TopMetal2.
+
+In the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
+corridor over P0 and 33.2% over P1, measured by ``make
+corridor-density`` over x = 0 to 756.0 um of each south-row instance and
+its full height. The partition's straps take 5.8% of it and the top's
+shapes 28.2%, of which 0.9% lie on the straps (the top's via landings),
+so the top adds 27.4%.
+
+10.2 Coupling bound
+-------------------
 
 The top's TopMetal1 wires in the corridor run over the south row's own
 wires, and the capacitance between them is in neither level's
@@ -92,9 +521,10 @@ extraction. The partition is extracted without the top's wires above it,
 and the top without the partition's wires below. Flat timing reads the
 same two extractions, so it does not cover this coupling. The partition's
 timing covers it instead, with a bound on the added capacitance from a
-field solution of the kit's layer stack: the partition's ECO stage sizes
-cells against that bound, and the check ``make corridor-coupling`` times
-the routed partition with it in both modes at both corners.
+field solution of the kit's layer stack. The partition's ECO stage sizes
+cells against that bound to a setup margin of 0.50 ns and keeps 0.15 ns
+of hold, and ``make corridor-coupling`` times the routed partition with it
+in both modes at both corners.
 
 The bound rests on three properties of the electrostatic field, which
 follow from the maximum principle. The coupling between two conductors
@@ -102,30 +532,26 @@ can only rise when one of them grows, so the top's wires, whatever tracks
 they take over the corridor, couple to a partition wire at most as a
 TopMetal1 plane over the whole corridor does. It can only fall when
 another conductor at a fixed potential is added, so the partition's
-other wires, the cells and the straps, which all lie between or beside
-the two, are left out. And a net couples at most as the sum of any
-pieces that cover its wire, each taken alone. Floating metal can raise
-the coupling and is outside this argument, with one exception. Fill that
-the chip places on TopMetal1 in the corridor lies inside the plane and
-is covered, while floating fill on the lower layers over the partition
-is not. The block contains no fill. The bound of a net is therefore the sum, over the pieces of
-its wire under the corridor, of the coupling of one piece alone under a
-TopMetal1 plane, with the substrate as the only other conductor.
+other wires, the cells and the straps are left out. And a net couples at
+most as the sum of any pieces that cover its wire, each taken alone.
+Floating metal can raise the coupling and is outside this argument, with
+one exception: fill on TopMetal1 in the corridor lies inside the plane
+and is covered, while floating fill on the lower layers over the
+partition is not (section 10.3). The bound of a net is therefore the sum,
+over the pieces of its wire under the corridor, of the coupling of one
+piece alone under a TopMetal1 plane, with the substrate as the only other
+conductor.
 
 ``scripts/field_coupling.py`` finds that coupling per um by solving
 Laplace's equation on the cross-section of one long wire under the plane,
-with the heights and permittivities of the kit's interconnect stack (its
-ITF file), for each layer from Metal1 to Metal5 and for widths from 0.16
-to 2.00 um. Each case is solved on a 0.02 um and a 0.01 um grid, and the
-table takes the finer figure plus their difference. A wire of finite
-length also couples at its ends: the same stack solved in three
-dimensions on a 0.05 um grid gives 0.71 to 0.79 um of wire for each end
-of a 0.20 um wire on Metal2 to Metal4, and each end takes twice the
-largest, 1.58 um. The table is ``scripts/corridor_field.table`` (``make
-corridor-field`` writes it again). Its figures for a 0.20 um wire are
-given in the following table, at nominal capacitance and before the
-Miller factor. Metal5 and Metal1 carry no signal wire of the partition
-under the corridor, and their rows serve the check alone.
+with the heights and permittivities of the kit's interconnect stack, for
+each layer from Metal1 to Metal5 and for widths from 0.16 to 2.00 um, on
+a 0.02 um and a 0.01 um grid, taking the finer figure plus their
+difference. Each end of a wire takes 1.58 um more, twice the largest
+figure of a three-dimensional solution on a 0.05 um grid. The table is
+``scripts/corridor_field.table`` (``make corridor-field`` writes it
+again). Its figures for a 0.20 um wire are given in the following table,
+at nominal capacitance and before the Miller factor.
 
 ======  ==================  ==================
 Layer   Gap to TopMetal1    0.20 um wire
@@ -139,39 +565,394 @@ Metal1  4.93                0.0188
 ======  ==================  ==================
 
 The top's wires are taken to switch against the partition's net, which
-doubles the capacitance (Miller factor 2). The earlier bound of release
-1.1, from a line-over-plane formula with the whole fringe of each top
-wire's edges falling on the partition wire, gave 0.1395 fF/um on Metal4,
-2.6 times the field solution.
-
-The check reads the partition's final DEF and its sign-off parasitics at
-each corner. The rectangles of every signal and clock net that reach
-between the corridor's edges (SUBBAND_CORRIDOR of the partition's layout
-settings) are joined where they lie on one track of one layer and touch,
-and a rectangle inside another is dropped. Each remaining piece takes the
-table's figure for its layer and width times its length inside the
-corridor plus the two ends. Patches for minimum area count as pieces,
-and vias are left out because each segment already runs half its width
-past them. The bound is scaled as the extraction scales its corner (1.12
-times nominal at the slow corner, 0.88 at the fast one) and added in a
-copy of the parasitics, as capacitance to ground at the net's pin nearest
-to each piece. A load set on the net is not used, because the timer then
-drops the net's parasitics. The wire capacitance of the net with the
-largest bound is measured before and after, and the check fails unless it
-has risen by exactly that bound.
+doubles the capacitance (Miller factor 2). The check reads the
+partition's final DEF and its sign-off parasitics at each corner. The
+rectangles of every signal and clock net under the corridor are joined
+where they lie on one track of one layer and touch, and each piece takes
+the table's figure for its layer and width times its length inside the
+corridor plus the two ends. The bound is scaled as the extraction scales
+its corner (1.12 times nominal at the slow corner, 0.88 at the fast one)
+and added in a copy of the parasitics, as capacitance to ground at the
+net's pin nearest to each piece.
 
 A clock net under the corridor can see the top's wires switch against
 the launching edge and with the capturing edge a cycle later, so each
 check also loses the rise of its own capture clock. The setup bound is
 the setup slack with the bound on every net, less the rise of the early
-capture clock. Added capacitance only slows a path, and hold is least
-when the top's wires switch along with the partition's nets (Miller
-factor 0), which leaves the data path and the launch clock as extracted.
-The hold bound is therefore the hold slack without the bound, less the
-rise of the late capture clock. The check fails when either bound is
-below zero in any mode or corner, when no net lies under the corridor,
-when the table has no figure for a layer or width that the layout holds,
-or when an input is missing or cannot be read.
+capture clock. Hold is least when the top's wires switch along with the
+partition's nets (Miller factor 0), so the hold bound is the hold slack
+without the bound, less the rise of the late capture clock. The check
+fails when either bound is below zero in any mode or corner, when no net
+lies under the corridor, when the table has no figure for a layer or
+width that the layout holds, or when an input cannot be read.
+
+The figures of the release build are given in the following table, for
+the 12,748 nets under the corridor, with the capacitance at the corner
+of each row.
+
+=====  ======  ==================  ===============  ================  =================  ===============
+Mode   Corner  Largest added (fF)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold bound (ns)
+=====  ======  ==================  ===============  ================  =================  ===============
+func   slow    101.1               +0.495           +0.300            +0.481             +0.270
+func   fast    79.4                +2.882           +2.827            +0.142             +0.093
+shift  slow    101.1               +26.780          +26.626           +0.481             +0.270
+shift  fast    79.4                +28.608          +28.552           +0.142             +0.093
+=====  ======  ==================  ===============  ================  =================  ===============
+
+Both bounds are met in both modes at both corners. The least margins are
+the setup bound in func at the slow corner, at the butterfly's twiddle
+register, and the hold bound at the fast corner, at the scan input of a
+lag port register. The largest addition falls on the partition's clock
+net behind its input buffer, whose pin lies under the corridor. The
+wire under the corridor and the bound it takes at the slow corner, with
+the Miller factor, are given by layer in the following table (same run).
+
+======  ===========  ======  ==========
+Layer   Length (um)  Pieces  Bound (fF)
+======  ===========  ======  ==========
+Metal4  122,379.6    6,231   17,410.6
+Metal3  252,032.0    28,403  30,151.6
+Metal2  157,153.5    57,066  21,666.5
+======  ===========  ======  ==========
+
+The bound rests on three assumptions: the Miller factor of 2 for every
+top wire, the ends taken at twice a coarse three-dimensional solution,
+and the kit's typical stack, whose capacitance is scaled to the corners
+as the extraction scales its own. An extraction of the top's wires over
+the partition with the kit's rules (``make corridor-extraction``) gives
+far less than the field solution and is a lower estimate only, so it is
+not run by ``make signoff`` and covers nothing.
+
+10.3 Fill and density
+---------------------
+
+The release layouts stay unfilled. Neither level carries metal fill, and
+sign-off runs no density rule. The figures of this section come from the
+fill measurement of the release build (``make fill-measure`` on its
+build folder, as described in Timing checks of the hierarchy, section
+8), which fills copies of both routed levels with the platform's fill
+rules, runs the kit's density deck on both levels before and after fill,
+and times the filled copies again.
+
+Fill of the block must keep to the following rules, which the filled
+copies follow:
+
+* TopMetal2 holds no fill of the block, because the layer belongs to the
+  chip.
+* TopMetal1 is never filled in a corridor, which spans x = 0 to 756.0 um
+  of every partition, widened by 4.9 um (TopMetal1's space from fill to
+  other metal). Outside the corridors TopMetal1 may be filled.
+* The top's fill stays off every partition outline, widened by the same
+  4.9 um, on every layer, because each partition carries its own fill.
+  The top's abstract does not keep fill off the partitions' lower layers.
+* Fill on Metal1 to Metal5 under the corridor is floating metal between
+  the top's TopMetal1 wires and the partition's wires, and the coupling
+  bound of section 10.2 does not cover it. Such fill must be tied to VSS,
+  or the bound extended to floating metal, before it is used. In the
+  filled copy the partition's fill covers 36.83% of the corridor on
+  Metal5, 8.05% on Metal4 and 1.18 to 2.42% on Metal1 to Metal3.
+
+The lower bounds of the deck's metal rules are given in the following
+table for the merged block and the partition alone, unfilled and filled,
+with the global density of each layer and, for a window rule, the least
+of the 800 um windows at 400 um steps. The partition is shorter than a
+window, so the deck marks no window there, and its window figures are
+those of the measurement's own windows.
+
+========  =========  ======  =========  ========  ========  =========  =========  ==============
+Rule      Layer      Kind    Least (%)  Block     Block     Partition  Partition  Met with fill
+                                        unfilled  filled    unfilled   filled
+========  =========  ======  =========  ========  ========  =========  =========  ==============
+M1.j      Metal1     global  35         31.86     33.61     32.43      34.05      neither
+M1Fil.h   Metal1     window  25         31.10     32.53     31.01      33.25      both
+M2.j      Metal2     global  35         22.79     24.77     24.74      25.95      neither
+M2Fil.h   Metal2     window  25         14.65     16.86     21.09      22.30      neither
+M3.j      Metal3     global  35         28.05     30.86     29.94      32.51      neither
+M3Fil.h   Metal3     window  25         19.88     23.01     26.87      29.15      partition only
+M4.j      Metal4     global  35         24.95     32.98     27.08      34.26      neither
+M4Fil.h   Metal4     window  25         13.88     26.62     22.09      30.11      both
+M5.j      Metal5     global  35         15.50     40.46     14.53      43.64      both
+M5Fil.h   Metal5     window  25         7.34      34.92     8.84       38.47      both
+TM1.c     TopMetal1  global  25         12.14     27.58     5.88       20.27      block only
+TM2.c     TopMetal2  global  25         0.00      0.00      0.00       0.00       neither
+========  =========  ======  =========  ========  ========  =========  =========  ==============
+
+The upper bounds (60% global and 75% in a window on Metal1 to Metal5,
+70% on TopMetal1 and TopMetal2) hold on both levels before and after
+fill, with 45.19% at the most, and the rules on Activ and GatPoly, which
+fill does not change, pass. The platform's fill does not bring the block
+within the deck's rules. The filled block still falls short of the
+global 35% on Metal1 to Metal4, of 25% on Metal2 in 9 of its 22 windows
+(13 unfilled) and on Metal3 in 1 (5 unfilled), and TopMetal2 stays
+empty. The density of the merged chip is therefore left to the chip's
+own check (section 12).
+
+The extraction passes over fill as drawn, so the filled copies give the
+unfilled parasitics again and time exactly as the unfilled layouts. The
+fill is therefore also timed as grounded metal, with every fill shape
+drawn as a wire of VSS, which can only add capacitance to ground. The
+least margins over every mode and corner timed are given in the following
+table, in ns, for the unfilled layouts and with the fill grounded. Each
+least setup margin lies in func at the slow corner and each least hold
+margin in func at the fast corner.
+
+===============================  ========  ========  ========  ========
+Check                            Setup     Setup     Hold      Hold
+                                 unfilled  grounded  unfilled  grounded
+===============================  ========  ========  ========  ========
+acq_subband alone                +1.057    +0.994    +0.142    +0.151
+acq_top alone                    +0.557    +0.505    +0.078    +0.085
+Flat timing                      +0.554    +0.542    +0.078    +0.085
+Flat, across partition edges     +1.080    +0.982    +0.259    +0.262
+Corridor bound of the partition  +0.300    +0.197    +0.093    +0.092
+===============================  ========  ========  ========  ========
+
+Every check keeps a positive margin with the fill grounded. The largest
+loss is that of the corridor's setup bound, 0.103 ns, and no hold margin
+moves by more than 0.009 ns. Grounded fill covers capacitance to ground
+only. It is no bound on the coupling between two switching nets, which
+floating fill can raise, and the corridor bound counts no fill, so these
+margins do not cover floating fill under the corridor.
+
+11 Hand-off views and the timing model
+======================================
+
+11.1 Port budgets
+-----------------
+
+The block's SDC places each port budget against the mean clock arrival
+at the registers, except for the lanes, which are timed against their
+forwarded clock at the pin on both edges. The budgets are given in the
+following table, in ns, minimum to maximum.
+
+=======================  =====  ===========  ==============  =================
+Ports                    Mode   Clock        Input delay     Output delay
+=======================  =====  ===========  ==============  =================
+l1_data, l5_data         func   lane clock   3.0 to 9.862    ..
+trk_*                    func   core_clk     ..              0.0 to 3.7
+cmd_*, rpt_*             func   core_clk     0.0 to 4.1      0.0 to 4.1
+scan_in, scan_out        func   core_clk     0.0 to 4.3      0.0 to 4.3
+scan_in, scan_out        shift  scan_clk     0.0 to 10.0     0.0 to 10.0
+resets, lanes, links     shift  scan_clk     0.0 to 10.0     0.0 to 10.0
+trk_*                    shift  scan_clk     ..              0.0 to 10.0
+=======================  =====  ===========  ==============  =================
+
+Outside the block the SDC assumes an ``sg13g2_buf_4`` driving every
+input, clock inputs included, a load of 20 fF on every output, 5% early
+and late derates, and setup uncertainty of 0.25 ns on core_clk and
+scan_clk and 0.5 ns on the lane clocks, with 0.05 ns for hold. In func
+the chain steps between scan flops are bounded to 8.5 ns, and in shift
+the functional data inputs of the scan flops are cut.
+
+11.2 Views and read-back
+------------------------
+
+``make views-top`` writes the views into one folder from the routed
+databases of both levels and the top's sign-off run, and ``make
+handoff-check`` reads each of them back in a fresh session. The folder's
+README names the commit that made it, the libraries of every corner and
+the estimates. The views are listed in the following table.
+
+==============================  ==================================================
+File                            Contents
+==============================  ==================================================
+acq_top.gds                     layout with the SRAMs and the four partitions
+                                merged, one top cell, no empty cell
+acq_top.lef                     abstract with pins, their layers, supply pins and
+                                one blockage over the block on each layer
+acq_top_MODE_CORNER.lib         timing model, func at slow, typ and fast, shift at
+                                slow and fast, each written in a session of its own
+acq_top.MODE.CORNER.sdc         stand-alone constraints of the same modes and
+                                corners, port delays written as numbers
+acq_top.v, acq_subband.v        netlists of the routed top and partition, with
+                                their antenna diodes
+acq_top_CORNER.spef             sign-off parasitics of the top at slow, typ, fast
+acq_subband_CORNER.spef         sign-off parasitics of the partition
+acq_subband_CORNER.lib          the partition's timing views, which time the top's
+                                netlist
+==============================  ==================================================
+
+The abstract holds 135 signal pins against the 135 ports, VDD and VSS on
+Metal1 and TopMetal1, and one blockage on each layer from Metal1 to
+TopMetal1 over the whole block. Only the pins, the supplies and the size
+shape it, so a later change in metal only leaves it unchanged. The
+read-back fails on an abstract with one of those layers open (``make
+handoff-check-broken``). The GDS holds 349 cells under the top cell
+acq_top, none empty and none undefined.
+
+Every timing view reads the kit's own cell library, revision 0.1.4, and
+the kit's SRAM Liberty, whose fast view is characterized at -55 C beside
+cells at -40 C. The hand-off SDC of each mode and corner writes the port
+delays as numbers. Each holds the budget plus the mean late arrival for
+a -max input delay and the budget less it for a -max output delay, with
+the early arrival for -min. The mean arrivals used are given in the
+following table, measured on the routed top of the release build with
+sign-off's parasitics, over the top's 3,932 core_clk registers in func
+and its 4,100 registers in shift, with the 5% derates.
+
+=====  ======  ========  =========  ==========
+Mode   Corner  Clock     Late (ns)  Early (ns)
+=====  ======  ========  =========  ==========
+func   slow    core_clk  2.1366     1.8716
+func   typ     core_clk  1.3374     1.1673
+func   fast    core_clk  0.8784     0.7627
+shift  slow    scan_clk  2.3455     2.0579
+shift  fast    scan_clk  0.9685     0.8426
+=====  ======  ========  =========  ==========
+
+The read-back times
+the netlist with its parasitics and the hand-off SDC, and the timing
+model alone with the same SDC. It holds the port-path slacks of the
+netlist to within 15 ps of sign-off's and the port slacks of the model
+to within 20 ps of the netlist's. The results of the release build are
+given in the following table.
+
+=====  ======  ==========================  =======================  =====================  ====================
+Mode   Corner  Netlist less sign-off (ps)  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
+=====  ======  ==========================  =======================  =====================  ====================
+func   slow    -4.2                        +17.0                    +0.553                 +0.393
+func   typ     -2.2                        +9.0                     +1.912                 +0.219
+func   fast    +1.4                        +4.0                     +2.412                 +0.115
+shift  slow    +5.2                        +16.1                    +7.234                 +0.577
+shift  fast    -4.4                        +3.0                     +8.711                 +0.191
+=====  ======  ==========================  =======================  =====================  ====================
+
+The largest difference between model and netlist is the hold slack of
+cmd_data[13] in func at the slow corner, within the 20 ps tolerance.
+Sign-off times each port against the one register whose clock arrives
+nearest the mean, and the hand-off SDC against the mean itself, so the
+two differ by that register's offset. The least port setup slack is at
+scan_in[7] in func at the slow corner.
+
+A Liberty model holds no path exception. The ports in the following
+table reach their registers under a set_max_delay or false path of the
+SDC, so the chip's own constraints must bound them as the block's SDC
+does. The read-back does not compare their model slacks.
+
+=====  ============================================================================
+Mode   Ports
+=====  ============================================================================
+func   core_rst_n l1_rst_n l5_rst_n scan_in*
+shift  core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data* cmd_valid rpt_ready
+=====  ============================================================================
+
+The top's RTL is proved equal to its synthesized netlist, with the
+partitions as black boxes, by ``make eq-top``, a step of ``make
+signoff``, which found them equivalent in the release build. In the
+release run of acq_top_fr, sign-off's RTL check leaves 41 of its 13,334
+compare points to random cycles. They are registers at multiplier
+outputs, 22 of the accumulator's cross products, 16 of the carrier
+wipe-off and 3 of the analysis bank's products, and that proof closes
+them. The partition's check leaves 228 of its 5,532 compare points to
+random cycles, 116 in the butterfly's multiplier and 112 in the
+product's code multiplier, which ``make eq-subband`` closes in the same
+way. That step is not part of ``make signoff``. It was run in the
+release clone afterwards and found the partition equivalent. The kit's
+Metal2 to TopMetal1 rules, run on the merged hand-off layout of the
+release build by ``make merged-drc``, found no violation. Sign-off's DRC
+and LVS groups passed every item at both levels in the release runs, 3
+of DRC and 11 of LVS at each level.
+
+12 What the chip must provide
+=============================
+
+The chip must provide the following:
+
+* core_clk at 116.622 MHz from the clock generator, with the block's
+  insertion of section 2.1 taken into the chip's tree.
+* Each lane's data and forwarded clock routed from the front end with
+  matched delay, so that the 3.0 ns window of section 3 holds at the
+  pins.
+* Horizontal TopMetal2 straps over the block at the pitch and offsets of
+  section 8.2, or an IR analysis of its own grid, and a static drop of at
+  most 3% per rail less the block's share.
+* Constraints that bound the resets, and the ports of section 11 that
+  the timing model leaves unbounded, as the block's SDC does.
+* scan_mode static in each mode, scan_clk at up to 25 MHz and high at the
+  start of each shift cycle, and the reset pins high in shift.
+* Reset pulses of at least the lengths of section 6.
+* No shape of its own on Metal1 to TopMetal1 over the block, and fill
+  only as section 10.3 allows.
+* The density check of the merged chip, and DRC inside the kit's SRAMs,
+  which the block's checks leave out.
+
+13 Not run and estimates
+========================
+
+The following figures rest on estimates or leave something out:
+
+* The SRAMs enter the parasitics and the abstract as their LEF abstracts,
+  and are timed by the kit's Liberty views. Paths through an SRAM are
+  estimates, and at the fast corner their SRAM arcs come from -55 C.
+* The top times each partition by its timing views, so the scan_out
+  ports, whose paths start in a partition, rest on those views. The
+  core_clk figures of section 2.1 are flat and read the partitions' own
+  parasitics.
+* The IR figures assume the chip's TopMetal2 straps of section 8.2.
+* The tracking latency runs carry no delays and move the lane clock edges
+  only, not the data.
+* The coupling between the corridor's wires and the south row is covered
+  by a bound (section 10.2) that takes no shielding by the partition's
+  own wires and a Miller factor of 2. Its ends come from a coarse
+  solution in three dimensions, taken twice.
+* The timing with fill (section 10.3) takes the fill as grounded metal,
+  and no check covers floating fill under the corridor.
+* Sign-off's DRC at the top treats the partitions as black boxes, and
+  LVS treats the SRAMs and, at the top, the partitions as black boxes.
+  DRC does not look inside the kit's SRAMs.
+
+14 Releases 1.3 and 1.3.1 (half-rate grade)
+===========================================
+
+The half-rate releases have the ports, pins by interface, clocks,
+resets, scan settings, spare cell contents and corridor method of the
+grade, and the sections above describe them where their figures are not
+given here. Their partitions run one butterfly every two cycles.
+
+The figures of this section come from the release build of releases 1.3
+and 1.3.1, a clean build of commit 7edf61c with the partitions in two
+rows of two and spare cells at both levels. Its partition is the layout
+of run subband_route_6, its top that of run top_route_20, and release
+1.3.1 is that top after the metal-only ECO of section 14.9. The
+partition, the top and release 1.3.1 end in SIGNOFF PASS in the release
+runs made on that build. The pins, feed points, resets and scan
+structure are those of release 1.2 (release build of commit 713e6d2), as
+is the analysis of the sign-off skew in section 14.4.
+
+14.1 Block and corridor
+-----------------------
+
+The block is a rectangle of 3,009.12 x 1,576.26 um (ratio 1.91), with
+partitions of 1,497.00 x 604.80 um. P0 and P1 form the south row at
+y = 351.54 um, and P2 and P3 stand north of them at y = 971.46 um. The
+channels are 15.00 um between the columns and 15.12 um between the rows,
+and the band is 347.76 um tall. The floorplan check of the release build
+finds 186 free TopMetal1 tracks over P0 and 187 over P1 for the 128 wires
+of each north-row partition, a use of 69% and 68%.
+
+The top's abstract of these releases blocks the layers by the top's own
+shapes, not whole. No TopMetal1 fill is placed in the corridor, and the
+TopMetal1 density of the merged layout is left to the chip's fill. In
+the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
+corridor over P0 and 33.2% over P1, measured by ``make corridor-density``.
+The partition's straps take 5.8% of it and the top's shapes 28.2%, of
+which 0.9% lie on the straps (the top's via landings), so the top adds
+27.4%. The top's TopMetal1 wires over the corridor belong to 126 nets,
+with 76,263.8 um of wire over P0 and 76,211.4 um over P1.
+
+The pins have the order, sides and layers of section 1.1. The south pins
+stand at the same x, and the west and east pins 2.10 um higher
+(l1_data at y = 161.28 to 168.84 um, trk_l1_sample from 87.78 um,
+rpt_valid at 264.18 um), from ``make pin-table`` on the hand-off abstract
+of the release build.
+
+14.2 Coupling under the corridor
+--------------------------------
+
+The bound of section 10.2 replaced that of release 1.1, a line-over-plane
+formula with the whole fringe of each top wire's edges falling on the
+partition wire, which gave 0.1395 fF/um on Metal4, 2.6 times the field
+solution.
 
 On release 1.1's partition (subband_route_4, release build of 238b654)
 this bound still failed setup in func at the slow corner, by 0.255 ns
@@ -221,7 +1002,7 @@ The extraction (``make corridor-extraction``) copies the top's TopMetal1
 wires from the top's final DEF over the partition's final layout, once for
 each south-row instance, and extracts the result with the kit's extraction
 rules. Each partition net's increase over the partition alone, times the
-Miller factor and scaled to the corner, is added to the sign-off
+
 parasitics and timed as for the bound. On the release build the top's
 wires added at most 1.74 fF to one net at the slow corner with the Miller
 factor (9,547 nets under u_subband1, 9,279 under u_subband0), and no net
@@ -233,98 +1014,17 @@ figures (a 100 um Metal4 wire under the plane takes 5.5 fF). The
 extraction is therefore a lower estimate, is not run by ``make
 signoff``, and covers nothing; the bound covers the coupling.
 
-2 Pins
-======
+14.3 Power and IR drop
+----------------------
 
-Every signal pin lies on the south, east or west edge, and the north edge
-has none. The pins of each interface are listed in the following table,
-which is generated by ``make pin-table`` (``scripts/pin_table.py``) from
-the hand-off abstract of the release build. Positions are
-the pin centres along the edge, from the block's origin.
-
-================  ==================  =====  ======  ========================
-Interface         Port                Side   Layer   Position (um)
-================  ==================  =====  ======  ========================
-Clocks and reset  core_clk            south  Metal2  x = 1,475.04
-                  core_rst_n          south  Metal2  x = 1,480.32
-                  scan_clk            south  Metal2  x = 1,485.12
-L1 lane           l1_data[3:0]        west   Metal3  y = 161.28 to 168.84
-                  l1_fclk             west   Metal3  y = 171.36
-                  l1_rst_n            west   Metal3  y = 173.88
-L5 lane           l5_data[3:0]        west   Metal3  y = 178.92 to 186.48
-                  l5_fclk             west   Metal3  y = 189.00
-                  l5_rst_n            west   Metal3  y = 191.52
-Tracking          trk_l1_sample[7:0]  east   Metal3  y = 87.78 to 99.54
-                  trk_l1_valid        east   Metal3  y = 101.22
-                  trk_l5_sample[7:0]  east   Metal3  y = 102.90 to 114.66
-                  trk_l5_valid        east   Metal3  y = 116.34
-                  trk_stamp[15:0]     east   Metal3  y = 118.02 to 143.22
-Command link      cmd_data[31:0]      east   Metal3  y = 148.26 to 200.34
-                  cmd_ready           east   Metal3  y = 202.02
-                  cmd_valid           east   Metal3  y = 203.70
-Report link       rpt_data[31:0]      east   Metal3  y = 208.74 to 260.82
-                  rpt_ready           east   Metal3  y = 262.50
-                  rpt_valid           east   Metal3  y = 264.18
-Test              scan_mode           south  Metal2  x = 1,490.40
-                  scan_en             south  Metal2  x = 1,495.20
-                  scan_in[7:0]        south  Metal2  x = 1,500.48 to 1,510.56
-                  scan_out[7:0]       south  Metal2  x = 1,515.36 to 1,525.44
-================  ==================  =====  ======  ========================
-
-Each lane's capture flops sit at its pins, so the skew between a lane's
-data and its forwarded clock is set outside the block. The chip must route
-each lane's data and clock from the front end's drivers with matched
-delay.
-
-3 Power
-=======
-
-3.1 Straps and supply pins
---------------------------
-
-Both levels carry their grid on vertical TopMetal1 straps 2.2 um wide at a
-75.6 um pitch, VSS centred at 18.9 um and VDD at 56.7 um from each level's
-origin. The partitions' columns stand at x = 0 and 1,512 um, twenty
-pitches apart, so that every partition strap lies on a top strap. The
-top's straps stop at the south row's edge. A short TopMetal1 piece on
-every partition strap joins it to the strap below its south edge, the
-top's strap in the band for the south row and the south row's strap
-across the row channel for the north row. The abstract shows the straps
-of the band and of all four partitions as the VDD and VSS pins, and the
-rest of TopMetal1 as blockage.
-
-3.2 Feed points
----------------
-
-The chip feeds the block from horizontal TopMetal2 straps through
-TopVia2 at their crossings with the TopMetal1 straps. Sign-off assumed the
-chip straps in the following table, taken from each level's origin. The
-feed points are those listed in the sign-off configuration of each level.
-
-======  ========================  ========================================================
-Rail    TopMetal2 strap at        Feed points in sign-off
-======  ========================  ========================================================
-VDD     (k + 1/2) x 75.6 um       240 at the top, 160 in each partition
-VSS     (k + 1) x 75.6 um         160 at the top, 160 in each partition
-======  ========================  ========================================================
-
-The counts are those of the release build's sign-off configuration
-(release build). Of the top's 240 VDD points, the 40
-at y = 340.2 um are each listed twice, so 200 are distinct.
-
-The top's feed points all lie in the band. The south row's origin lies at
-y = 351.54 um and the north row's at y = 971.46 um, off the top's grid,
-so the straps assumed for the south row run 49.14 um above a top strap of
-the same rail and those for the north row 64.26 um above one. A chip grid
-with a coarser pitch, or one that misses the straps of a partition, must
-be checked by the chip's own IR analysis.
-
-3.3 Static IR drop
-------------------
-
-The limit of 3% per rail is shared between the levels, whose drops add.
-The figures of sign-off's static analysis at the typical corner, with the
-activity of the bench's workload, are given in the following table.
+Sign-off assumed the chip straps of section 8.2, with 240 VDD feed points
+at the top, 160 VSS points at the top and 160 of each rail in each
+partition. Of the top's 240 VDD points, the 40 at y = 340.2 um are each
+listed twice, so 200 are distinct. The straps assumed for the south row
+run 49.14 um above a top strap of the same rail and those for the north
+row 64.26 um above one. The figures of sign-off's static analysis at the
+typical corner, with the activity of the bench's workload, are given in
+the following table.
 
 ===========  =======  ================  ================  =================
 Level        Budget   Measured          Power             Run
@@ -335,32 +1035,17 @@ acq_top      1.0%     0.163% (1.96 mV)  95.2 mW, block    release build
 
 The measured drop is that of the worse rail, VDD in the partition and VSS
 at the top. The block's power includes the four partitions, each counted
-with the 19.5 mW of its own run, and the top's four SRAMs, which together
+with the 19.5 mW of its own run. The macros, which are the four partitions and the top's four SRAMs,
 take 79.2 mW of it (release build).
 
-4 Clocks
-========
-
-The clocks of the block are listed in the following table. A clock mux at
-each of the three roots selects scan_clk in mode shift.
-
-=========  ===========  ============================================  ==========
-Clock      Period (ns)  Sinks                                         Mode
-=========  ===========  ============================================  ==========
-core_clk   8.5747       all logic but lane capture and FIFO write     func
-l1_fclk    25.7241      L1 capture flops and FIFO write side          func
-l5_fclk    25.7241      L5 capture flops and FIFO write side          func
-scan_clk   40.0         every flop of both levels                     shift
-=========  ===========  ============================================  ==========
-
-4.1 core_clk
-------------
+14.4 Clocks
+-----------
 
 The top's tree is balanced to the clock latency of the partitions'
 timing views. The insertion and skew of core_clk over the registers of
 the top and all four partitions are given in the following table, from
-``make clock-skew`` on the sign-off parasitics of the release build
-(release build), late arrivals with the 5% derate.
+``make clock-skew`` on the sign-off parasitics of the release build, late
+arrivals with the 5% derate.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
@@ -369,57 +1054,27 @@ slow    11,000     2.174      2.335           0.313      0.6
 fast    11,000     0.910      1.010           0.193      0.6
 ======  =========  =========  ==============  =========  ===============
 
-The insertion limit is 5.1 ns. No SRAM clock pin arrives later than the
-flops that capture its read data, with 0.054 ns of margin at the least at
-the slow corner and 0.022 ns at the fast corner.
+No SRAM clock pin arrives later than the flops that capture its read
+data, with 0.054 ns of margin at the least at the slow corner and
+0.022 ns at the fast corner. The forwarded clocks' insertion from the pin
+over all sinks is 0.771 ns (l1_fclk) and 0.763 ns (l5_fclk) at the slow
+corner and 0.319 ns and 0.321 ns at the fast corner (``make
+lane-skew``). In mode shift the mean arrival of scan_clk at the top's
+4,100 registers is 2.064 ns at the slow corner and 0.861 ns at the fast
+corner, and the 16 lane flops see scan_clk 0.47 to 0.52 ns ahead of that
+mean at the slow corner and 0.21 to 0.23 ns ahead at the fast corner
+(top's sign-off run).
 
-4.1.1 Skew in the sign-off report
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off report's clock skew and ``make clock-skew`` measure
-different sinks. The sinks and arrivals behind each were traced on the
-release build of release 1.2, whose figures this section gives. In
-release 1.3's release build the sign-off figure is 1.084 ns and ``make
-clock-skew`` reads 0.313 ns, with the sinks chosen by the same rules. The
-lane capture flops of release 1.3 see scan_clk in shift one buffer after
-their mux, which widens the sign-off figure; release 1.3's figure was not
-traced sink by sink.
-
-The release run of sign-off on the top in release 1.2's release build
-reports a clock skew of 0.661 ns, which is not a core_clk figure. Sign-off times
-the top alone, with the partitions as their Liberty views, and its sinks
-are the 4,100 register clock pins of the top, without the clock pins of
-the four SRAMs and the four partitions. Each sink counts at the edge on
-which its register is active, midway between its early and late arrival
-with the 5% derates. The report gives the widest spread of one clock in
-one mode at one corner, which is that of scan_clk in mode shift at the
-slow corner. In that mode the three clock muxes feed the 168 sinks of
-the forwarded-clock trees, which are the lane capture flops, the FIFO
-write sides and the two lockup latches, as well as the 3,932 sinks of
-the core tree. The spread runs from the lockup latch scan_lockup_0_0,
-which opens on the falling edge of scan_clk at 1.530 ns, to the flop
+In release 1.3's release build the sign-off skew figure is 1.084 ns and
+``make clock-skew`` reads 0.313 ns. The sinks and arrivals behind each
+were traced on the release build of release 1.2, whose sign-off figure of
+0.661 ns is that of scan_clk in mode shift over the top's 4,100
+registers, from the lockup latch scan_lockup_0_0 at 1.530 ns to
 u_analysis_bank.g_branch[0].real_value[8] at 2.191 ns. The earliest sink
 of the core tree arrives at 2.021 ns, so 0.491 ns of the 0.661 ns is the
-lead of the forwarded-clock trees described in section 4.3, and 0.170 ns
-is the spread of the core tree. Sign-off holds this figure to no limit.
-
-``make clock-skew`` on the release build reads both levels flat, with
-each partition's netlist and parasitics in place, and times mode func
-only. Its sinks are the 11,000 edge-triggered registers on core_clk,
-3,932 at the top and 1,767 in each partition, each at the late arrival
-of the rising edge at its clock pin with the 5% derate. The lockup
-latches, the lane flops and the clock gates are not sinks, and the 24
-SRAM clock pins count toward insertion only. At the slow corner the
-spread runs from a register of the top at 1.870 ns to one in u_subband1
-at 2.242 ns. Each level spreads over 0.181 ns, and the registers of
-u_subband1 begin 0.191 ns after those of the top.
-
-The sinks and arrivals behind each figure at the slow corner are given
-in the following table. The second row is taken from the pin arrivals
-that the release run records for mode func, where the top's core_clk
-sinks lie within 0.170 ns at the slow corner and 0.068 ns at the fast
-corner. The skew target of 0.6 ns applies to core_clk across the top
-and all four partitions, which only ``make clock-skew`` measures.
+lead of the forwarded-clock trees and 0.170 ns the spread of the core
+tree. The sinks and arrivals behind each figure at the slow corner are
+given in the following table (release 1.2).
 
 ===============  =====  ========  ===================  =======  ========  ======  ======
 Run              Mode   Clock     Sinks                Arrival  Earliest  Latest  Spread
@@ -430,83 +1085,14 @@ make clock-skew  func   core_clk  3,932 at the top     late     1.870     2.051 
 make clock-skew  func   core_clk  11,000, both levels  late     1.870     2.242   0.372
 ===============  =====  ========  ===================  =======  ========  ======  ======
 
-4.2 Forwarded clocks
---------------------
+14.5 Port timing
+----------------
 
-Each forwarded clock passes its clock mux, which stands on the row at the
-clock pin, and then splits in two. One buffer drives the lane's 8 capture
-sinks (the four rising-edge flops and the inverters of the four
-falling-edge flops), so that the capture flops see the clock one buffer
-after the mux. A second buffer drives a short tree to the 75 other sinks
-(the FIFO write side, its reset synchronizer and the capture's valid
-flag). The insertion from the pin over all sinks is given in the following
-table, from ``make lane-skew`` on the release build.
-
-=======  ===============  ===============  ==========
-Clock    Slow (ns)        Fast (ns)        Limit (ns)
-=======  ===============  ===============  ==========
-l1_fclk  0.771            0.319            1.5
-l5_fclk  0.763            0.321            1.5
-=======  ===============  ===============  ==========
-
-4.3 scan_clk in shift
----------------------
-
-In mode shift scan_clk reaches every flop through the three roots'
-muxes, so the lane flops hang on the short forwarded-clock trees while
-the rest hang on the core tree. The figures of this section are from the
-top's sign-off run in the release build. The mean arrival of
-scan_clk at the top's 4,100 registers is 2.064 ns at the slow corner and
-0.861 ns at the fast corner. The 16 lane flops see scan_clk 0.47 to
-0.52 ns ahead of that mean at the slow corner and 0.21 to 0.23 ns ahead at
-the fast corner. Sign-off lists them as registers clocked apart for pin
-timing, and the lockup latches of section 7 carry the chains across from
-their trees.
-
-5 Port timing
-=============
-
-5.1 Budgets
------------
-
-The block's SDC places each port budget against the mean clock arrival
-at the registers, except for the lanes, which are timed against their
-forwarded clock at the pin on both edges. The budgets are given in the
-following table.
-
-=======================  =====  ===========  ==============  =================
-Ports                    Mode   Clock        Input delay     Output delay
-=======================  =====  ===========  ==============  =================
-l1_data, l5_data         func   lane clock   3.0 to 9.862    ..
-trk_*                    func   core_clk     ..              0.0 to 3.7
-cmd_*, rpt_*             func   core_clk     0.0 to 4.1      0.0 to 4.1
-scan_in, scan_out        func   core_clk     0.0 to 4.3      0.0 to 4.3
-scan_in, scan_out        shift  scan_clk     0.0 to 10.0     0.0 to 10.0
-resets, lanes, links     shift  scan_clk     0.0 to 10.0     0.0 to 10.0
-trk_*                    shift  scan_clk     ..              0.0 to 10.0
-=======================  =====  ===========  ==============  =================
-
-All delays are in ns, minimum to maximum. Outside the block the SDC
-assumes an ``sg13g2_buf_4`` driving every input, clock inputs included, a
-load of 20 fF on every output, 5% early and late derates, and setup
-uncertainty of 0.25 ns on core_clk and scan_clk and 0.5 ns on the lane
-clocks, with 0.05 ns for hold. The resets are bounded by a maximum delay
-of 8.5 ns to their synchronizers and have no hold check. In func the chain
-steps between scan flops are bounded to 8.5 ns, and in shift the
-functional data inputs of the scan flops are cut.
-
-5.2 Hand-off constraints
-------------------------
-
-The hand-off SDC of each mode and corner writes the port delays as
-numbers. Each holds the budget plus the mean late arrival for a -max
-input delay, and the budget less it for a -max output delay, with the
-early arrival for -min. The mean arrivals used are given in the following
-table, measured on the hand-off netlist of the release build with sign-off's
-parasitics and the kit's cell library, over the top's 3,932 core_clk
-registers in func and its 4,100 registers in shift. They are taken with
-the 5% derates, late and early apart, so they bracket sign-off's mean
-arrival of section 4.3.
+The mean arrivals used by the hand-off SDC are given in the following
+table, measured on the hand-off netlist of the release build with
+sign-off's parasitics, over the top's 3,932 core_clk registers in func
+and its 4,100 registers in shift, with the 5% derates, late and early
+apart.
 
 =====  ======  =========  ==========  ===========
 Mode   Corner  Clock      Late (ns)   Early (ns)
@@ -518,12 +1104,9 @@ shift  slow    scan_clk   2.2002      1.9274
 shift  fast    scan_clk   0.9217      0.7996
 =====  ======  =========  ==========  ===========
 
-5.3 Port slacks
----------------
-
-The worst port slacks of the hand-off views of the release build
-(release build), read back on the netlist with its parasitics, are given in
-the following table.
+The worst port slacks of the hand-off views of the release build, read
+back on the netlist with its parasitics, are given in the following
+table.
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup (ns)   Hold (ns)
@@ -535,94 +1118,30 @@ shift  slow    +7.8873      +0.3445
 shift  fast    +9.0261      +0.0963
 =====  ======  ===========  ==========
 
-Every port slack is positive. The least is the hold slack of scan_in[2]
-in shift at the fast corner, and the least setup slack is at scan_in[7]
-in func at the slow corner. Both levels were signed off on the kit's own
-cell library revision 0.1.4, the revision that the hand-off views read.
+The least is the hold slack of scan_in[2] in shift at the fast corner,
+and the least setup slack is at scan_in[7] in func at the slow corner.
+The views met the read-back's tolerances with 11.9 ps against sign-off
+and 17.3 ps between netlist and model at the most, and release 1.3.1's
+views with 6.4 ps and 17.3 ps. Release 1.3.1's views are written the
+same way from its routed top and sign-off run into ``build/eco/handoff``
+(``make views-eco``). Its abstract has release 1.3's 137 pins and size,
+and its blockages on Metal1 to Metal4 follow the ECO's wiring.
 
-6 Resets
-========
+14.6 Scan
+---------
 
-The block has one active-low reset for each clock domain. Each is
-asserted asynchronously and released through a two-flop synchronizer on
-its own clock, so no reset needs a timing relation to any clock at the
-pins. The least lengths are given in the following table.
+The top has 8 chains of 1,394 to 1,397 shift cycles, each through one
+segment of 512 or 513 top flops and two partition chains, and the
+partition 4 chains of 441 to 442 (``make scan-flush-top`` and ``make
+scan-flush-subband`` on the release build). Chains 0 and 1 pass from the
+lane flops into the core tree's flops through one lockup latch each, 2
+in all.
 
-==========  ===================  ============================================
-Reset       Least length         Clears
-==========  ===================  ============================================
-core_rst_n  12 core_clk cycles   all core_clk logic of both levels, both FIFOs
-l1_rst_n    12 core_clk cycles   the L1 capture flops and FIFO
-l5_rst_n    12 core_clk cycles   the L5 capture flops and FIFO
-==========  ===================  ============================================
+14.7 Lane skew and tracking latency
+-----------------------------------
 
-The least length covers 4 cycles of a running lane clock. A lane clock
-that is stopped holds its FIFO in reset until it runs again. cmd_ready is
-low during the core reset and for 5 cycles after its release, as the
-interface gives in section 3.3. In mode shift scan_mode holds
-every reset inactive, and the tester holds the reset pins high.
-
-7 Scan
-======
-
-Every flop of both levels is a scan flop. The chains are given in the
-following table, with their lengths in shift cycles from ``make
-scan-flush-top`` and ``make scan-flush-subband``.
-
-============  ======  =====================  ===============
-Level         Chains  Length (shift cycles)  Run
-============  ======  =====================  ===============
-acq_top       8       1,394 to 1,397         release build
-acq_subband   4       441 to 442             release build
-============  ======  =====================  ===============
-
-Chain i runs from scan_in[i] to scan_out[i] through one segment of 512 or
-513 top flops and two partition chains. Chains 0 and 1 begin with the
-flops of the L1 and L5 lanes, falling-edge flops ahead of rising-edge
-ones, and pass into the core tree's flops through one lockup latch
-(``sg13g2_dllrq_1``) each, 2 in all (release build). The partition chains
-hold no latch.
-
-The shift and function settings are given in the following table.
-
-=========  =========  =======  ==================================================
-Mode       scan_mode  scan_en  Clocks
-=========  =========  =======  ==================================================
-func       0          0        core_clk, l1_fclk and l5_fclk, scan_out without use
-shift      1          1        scan_clk at up to 25 MHz on every flop
-=========  =========  =======  ==================================================
-
-scan_mode must be static in each mode. In shift, scan_clk must be high at
-the start of each shift cycle, so that the falling-edge lane flops at the
-head of chains 0 and 1 shift before the rising-edge flops behind them. The
-scan inputs and outputs are timed at 10 ns of the 40 ns period against the
-mean scan_clk arrival.
-
-8 Tracking latency
-==================
-
-Every sample read from a lane's crossing FIFO leaves on the tracking port
-exactly 4 core_clk cycles after its read, with trk_stamp holding the value
-of the cycle counter in the read cycle. The tracking channels' inter-band
-calibration rests on this latency, and no setting changes it. The read
-cadence is one read every third core_clk cycle per lane. The delay from a
-lane's pins to the tracking port is constant while the lane runs, but
-depends on the cycle in which the read cadence starts after a reset.
-
-9 Results for the chip
-======================
-
-9.1 Lane skew
--------------
-
-``make lane-skew`` times each lane on the routed top of the release build with
-sign-off's parasitics at the slow and fast corners. For every capture flop
-it takes the data delay from the pin to the flop's D input and the
-forwarded clock's latency from the pin to the flop's clock pin, late
-against late and early against early, and holds their difference to
-0.8 ns. The clock's insertion over all its sinks is held to 1.5 ns. The
-figures are given in the following table, with the skew as data delay
-less clock delay.
+The lane skew of the release build is given in the following table, with
+the skew as data delay less clock delay (``make lane-skew``).
 
 ======  ====  =====  ===========  ===========  =========
 Corner  Lane  Flops  Worst late   Worst early  Insertion
@@ -635,27 +1154,13 @@ fast    L5    8      -0.160 ns    -0.136 ns    0.321 ns
 
 The data thus meets its clock 0.412 ns inside the window at the slow
 corner and 0.639 ns at the fast corner (0.091 ns and 0.513 ns in release
-1.2, before the capture branches). The clock latency includes the driver
-model at the clock pin, about 0.02 ns, which the data delay leaves out. The full report is kept with the
-project's run records.
+1.2, before the capture branches).
 
-9.2 Tracking latency
---------------------
-
-``make track-latency-final`` simulates the final netlists of the top and
-the partition (release build) without delays. core_clk
-runs at 8.5747 ns and each lane clock at exactly three core periods. In
-each of 16 runs of 3,000 core cycles the lanes start at different phases,
-in steps of 1/8 of the lane period, and in the last 8 runs every lane
-clock edge moves by up to 0.2 ns either way. No sample value repeats
-within 256 samples. The bench checks that every sample appears on the port
-once, in order and unchanged, that the valids come exactly 3 cycles apart,
-and that every stamp lies 6 cycles behind the port cycle of its sample,
-the latency of 4 cycles and the stamp counter's start 2 cycles after the
-reset. The ports alone cannot tell these two apart. The same bench on the
-RTL (``make track-latency``) probes the FIFO reads by name and shows the
-4 cycles directly, but the release build ran the netlists alone. The
-results of the release build are given in the following table.
+``make track-latency-final`` ran on the final netlists of the release
+build as in section 4. The same bench on the RTL (``make
+track-latency``) probes the FIFO reads by name and shows the 4 cycles
+directly, but the release build ran the netlists alone. The results are
+given in the following table.
 
 ==========  =========  =================  ============  ===============
 Runs        Jitter     Samples per lane   Stamp check   Pin to port
@@ -664,73 +1169,15 @@ Runs        Jitter     Samples per lane   Stamp check   Pin to port
 8           0.2 ns     992 to 993         pass          18 or 19 cycles
 ==========  =========  =================  ============  ===============
 
-All 16 runs passed. The pin to port delay is counted in core_clk edges
-from a sample's rising lane edge and was constant within each run.
+All 16 runs passed, and the pin to port delay was constant within each
+run.
 
-10 Hand-off views
-=================
+14.8 Spare cells
+----------------
 
-``make views-top`` writes the views into one folder from the routed
-databases of both levels and the top's sign-off run, and ``make
-handoff-check`` reads each of them back in a fresh session. The folder's
-README names the commit that made it, the libraries of every corner and
-the estimates. The set described here is that of the release build,
-made from the release build's top, with the partition's netlist, parasitics and
-timing views from subband_route_6. The views are listed in the following
-table.
-
-==============================  ==================================================
-File                            Contents
-==============================  ==================================================
-acq_top.gds                     layout with the SRAMs and the four partitions
-                                merged, one top cell, no empty cell
-acq_top.lef                     abstract with pins, their layers, supply pins and
-                                blockages
-acq_top_MODE_CORNER.lib         timing model, func at slow, typ and fast, shift at
-                                slow and fast, each written in a session of its own
-acq_top.MODE.CORNER.sdc         stand-alone constraints of the same modes and
-                                corners, port delays written as numbers
-acq_top.v, acq_subband.v        netlists of the routed top and partition, with
-                                their antenna diodes
-acq_top_CORNER.spef             sign-off parasitics of the top at slow, typ, fast
-acq_subband_CORNER.spef         sign-off parasitics of the partition
-acq_subband_CORNER.lib          the partition's timing views, which time the top's
-                                netlist
-==============================  ==================================================
-
-Every timing view reads the kit's own cell library, revision 0.1.4, and
-the kit's SRAM Liberty, whose fast view is characterized at -55 C beside
-cells at -40 C. The read-back takes the abstract with the kit's
-technology LEF, and the GDS in KLayout. It times the netlist with its
-parasitics and the hand-off SDC, and the timing model alone with the same
-SDC, and holds the port slacks to within 15 ps of sign-off's and 20 ps of
-each other. Sign-off times each port against the one register whose clock
-arrives nearest the mean, and the hand-off SDC against the mean itself,
-so the two differ by that register's offset. The views of the release
-build met both, with 11.9 ps against sign-off and 17.3 ps between netlist
-and model at the most, and release 1.3.1's views 6.4 ps and 17.3 ps.
-Release 1.3.1's views are written the same way from its routed top and
-sign-off run into ``build/eco/handoff`` (``make views-eco``). Its abstract
-has release 1.3's 137 pins and size, and its blockages on Metal1 to
-Metal4 follow the ECO's wiring.
-
-A Liberty model holds no path exception. The resets, the scan inputs in
-func and the functional inputs in shift reach their registers under a
-set_max_delay or false path of the SDC, so the chip's own constraints
-must bound them as the block's SDC does.
-
-11 Spare cells
-==============
-
-Both levels hold clusters of spare cells for changes in metal only. The
-clusters stand on a triangular grid of 170 um over the standard-cell
-rows, each moved to the nearest free site of two rows, and a cluster is
-added wherever a row location is still farther than 100 um from one. They
-are fixed before detailed placement, stay out of every macro's keep-out,
-and are left out of the scan chains and the clock trees. Every spare
-instance is named ``spare_N_FUNCTION_K``. The clusters are given in the
-following table, from ``make check-floorplan-subband`` and ``make
-check-floorplan-top``.
+The clusters of the release build are given in the following table, from
+``make check-floorplan-subband`` and ``make check-floorplan-top``. Each
+cluster holds the cells of section 9.
 
 ===========  ========  ===========  ==========================  ========================
 Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
@@ -739,33 +1186,8 @@ acq_subband  29        522          98.4                        56.3%, 54.9%
 acq_top      55        990          96.4                        53.9%, 52.4%
 ===========  ========  ===========  ==========================  ========================
 
-Each cluster holds the cells of the following table at drive 1 or 2. Four
-tie-low cells hold every input, at most eight to a cell, the flip-flop's
-clock and reset included, so the flip-flop is held in reset. Outputs are
-left open, and the antenna diode's pin is free.
-
-=====================  =====  ==========================================
-Cell                   Count  Use
-=====================  =====  ==========================================
-sg13g2_inv_2           2      inverter
-sg13g2_nand2_2         2      2-input NAND
-sg13g2_nor2_2          2      2-input NOR
-sg13g2_and2_2          1      2-input AND
-sg13g2_or2_1           1      2-input OR
-sg13g2_mux2_1          1      2-input mux
-sg13g2_xor2_1          1      2-input XOR
-sg13g2_a21oi_1         1      AND-OR-invert
-sg13g2_o21ai_1         1      OR-AND-invert
-sg13g2_dfrbp_1         1      flip-flop with asynchronous reset
-sg13g2_antennanp       1      antenna diode for a new branch
-sg13g2_tielo           4      holds the inputs low
-=====================  =====  ==========================================
-
-12 Changes in metal only
-========================
-
-12.1 Procedure
---------------
+14.9 Changes in metal only
+--------------------------
 
 A functional change on the routed top is made in metal only as follows.
 Release 1.3.1 was made this way.
@@ -797,8 +1219,8 @@ Release 1.3.1 was made this way.
    ``make mask-compare`` lists the changed masks from the two merged
    layouts.
 
-12.2 Release 1.3.1
-------------------
+14.9.1 Release 1.3.1
+~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3.1 clears both lane slip counts at an accepted START (interface,
 section 5). The patch is made at each slip counter's lane-active input,
@@ -832,30 +1254,10 @@ Metal4 and Via1 to Via3. Every other mask, and everything inside the
 four partitions' and the SRAMs' outlines, is unchanged (``make
 mask-compare`` on the release build).
 
-13 Not run and estimates
-========================
+14.10 Not run and estimates
+---------------------------
 
-The following figures rest on estimates or leave something out:
-
-* The SRAMs enter the parasitics and the abstract as their LEF abstracts,
-  and are timed by the kit's Liberty views. Paths through an SRAM are
-  estimates, and at the fast corner their SRAM arcs come from -55 C.
-* The top times each partition by its timing views, so the scan_out
-  ports, whose paths start in a partition, rest on those views. The
-  core_clk figures of section 4.1 are flat and read the partitions' own
-  parasitics.
-* The IR figures assume the chip's TopMetal2 straps of section 3.2.
-* The tracking latency runs carry no delays and move the lane clock edges
-  only, not the data.
-* Sign-off did not check density on the release build, and
-  DRC does not look inside the kit's SRAMs.
-* The coupling between the corridor's wires and the south row is covered
-  by a bound (section 1.1) that takes no shielding by the partition's own
-  wires and a Miller factor of 2. Its ends come from a coarse solution in
-  three dimensions, taken twice. The extraction under the top's wires is
-  a lower estimate and covers nothing.
-* Sign-off's DRC at the top treats the partitions as black boxes. The
-  kit's Metal2 to TopMetal1 rules were run on the merged hand-off layout
-  of the release build by ``make merged-drc``, a step of ``make
-  signoff``, and found no violation. The TopMetal1 density is not checked
-  in the block, because the corridor is left to the chip's fill.
+The estimates of section 13 apply to these releases. Sign-off did not
+check density on their release build. The kit's Metal2 to TopMetal1 rules
+were run on the merged hand-off layout of the release build by ``make
+merged-drc`` and found no violation.
