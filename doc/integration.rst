@@ -875,6 +875,12 @@ The chip must provide the following:
   only as section 10.3 allows.
 * The density check of the merged chip, and DRC inside the kit's SRAMs,
   which the block's checks leave out.
+* Room beside the west and east edges for the wells of the block's
+  row-end cells. In the hand-off GDS, NWell (31/0) reaches 0.24 um
+  past the west edge and 0.24 um past the east edge, and pSD (14/0)
+  0.24 um and 0.07 um, outside the 3,009.12 x 1,580.04 um outline of the
+  abstract (release build of 99267ae, read from ``acq_top.gds``). No
+  other layer leaves the outline.
 
 13 Not run and estimates
 ========================

@@ -106,6 +106,11 @@ Closed in this release:
 - Each new branch of the own checks was seen to fail on a bad input
   (`scripts/README.rst`, section 4), and an SRAM output that does drive a
   load is no longer left out.
+- Fill and density are measured on copies of the release layouts. With
+  the platform's fill taken as grounded metal, every level, flat timing
+  and the corridor bound keep a positive margin (the least, the
+  corridor's setup bound, +0.197 ns). The density figures are an open
+  item below.
 
 Open, and stated as such:
 
@@ -131,6 +136,9 @@ Open, and stated as such:
   there (integration notes, section 10.3).
 - The hold margin of flat timing in func at the fast corner is +0.078 ns.
 - LVS takes the SRAMs as black boxes.
+- In the hand-off GDS the row-end cells' NWell and pSD reach up to
+  0.24 um past the west and east edges of the abstract's outline; the
+  integration notes (section 12) ask the chip to leave room for them.
 
 ### Targets and results
 
@@ -166,6 +174,7 @@ build in the following table.
 | Coverage | 90% lines and branches | 98.3% / 99.1% partition, 99.1% / 98.7% top | release runs | met |
 | Hand-off views read back | within 15 ps of sign-off, 20 ps of the model | 5.2 ps and 17.0 ps | make handoff-check | met, thin |
 | Power, workload at the typical corner | reported | 20.60 mW a partition, 100.15 mW the block | release runs | reported |
+| Fill and density | measured and stated | the deck's lower density bounds fail before and after the platform's fill; with the fill grounded, flat timing +0.542 / +0.085 ns and the corridor bound +0.197 / +0.092 ns | make fill-measure on the release build | stated, density open |
 
 ### Sign-off runs
 
