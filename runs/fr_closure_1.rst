@@ -153,6 +153,11 @@ cl_top6; 17.3 ps in release 1.3). The model's hold at that port is
 0.6058 ns and the netlist's 0.5888 ns. The netlist's hold there does not
 move with the port's input transition between 0.039 and 0.097 ns, the
 table points around the port's 0.06 ns, so the model's interpolation
-over input transition is not its cause. The difference lies in the
-model's arcs, which are the router's own and have no setting, and was not
-traced further.
+over input transition is not its cause. With both derates set to 1 the
+netlist's slack is 0.73 ns, so the 5% derates take 0.141 ns of it (the
+late clock over 2.16 ns of insertion and the early data over 0.72 ns).
+The model, written with the derates, carries 0.124 ns of that in its hold
+table, about 17 ps short. The router's model writer carries the derate
+on part of the path only and has no setting for it, so the difference
+stays, within the 20 ps tolerance (release build of 99267ae, same
+figures).

@@ -116,8 +116,9 @@ Open, and stated as such:
 
 - The hand-off timing model reads within 17.0 ps of the netlist against
   the project's 20 ps tolerance (cmd_data[13], hold, func at the slow
-  corner). The model's input transition was ruled out as the cause; the
-  model's arcs are the router's own and the cause was not found.
+  corner). The model's hold table carries 0.124 ns of the 0.141 ns that
+  the 5% derates take from that path in the netlist. The router's model
+  writer has no setting for it (run record fr_closure_1, section 7).
 - Two top mutants survive with neither a test nor a proof: one
   partition copy's read-out count taken at the end of a forward
   transform, and one copy's command ready register stuck at 1. No pin
