@@ -818,7 +818,11 @@ shift  fast    -4.4                        +3.0                     +8.711      
 =====  ======  ==========================  =======================  =====================  ====================
 
 The largest difference between model and netlist is the hold slack of
-cmd_data[13] in func at the slow corner, within the 20 ps tolerance.
+cmd_data[13] in func at the slow corner, within the 20 ps tolerance. The
+model is the optimistic one there. Its hold table carries 0.124 ns of the
+0.141 ns that the 5% derates take from that path in the netlist, so a
+chip that times the block by the model should keep 20 ps of hold margin
+at its input ports.
 Sign-off times each port against the one register whose clock arrives
 nearest the mean, and the hand-off SDC against the mean itself, so the
 two differ by that register's offset. The least port setup slack is at
