@@ -277,7 +277,7 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = power-sources eq-top mutant-proof signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
+SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
                 $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff

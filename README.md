@@ -216,8 +216,10 @@ passed, N failed`. In a clean clone of 7bdf113 with an empty HOME,
 `.ci/run` ended with 12 passed and 0 failed in 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
-the ECO stage after routing, proves the top's RTL against its netlist and
-the relay mutant harmless, runs the sign-off command on the partition
+the ECO stage after routing, proves both levels' RTL against their
+synthesized netlists and the relay mutant harmless (the partition's
+proof joined the steps after release 2.0, whose build ran it beside
+them), runs the sign-off command on the partition
 and then the top, writes and reads back the hand-off views
 (`build/handoff`, described in `doc/integration.rst`), runs the kit's DRC
 on the merged layout, and runs the project's own checks (floorplan at
