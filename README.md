@@ -100,11 +100,12 @@ Closed in this release:
   check proves equal to the final ones. All of them are products of
   multipliers, which synthesis builds in radix 4 and which share almost
   no internal points with the RTL's array, so the RTL check's conflict
-  budget runs out on their middle bits (`tools/README.rst`, for the top).
+  budget runs out on their middle bits (Moissanite-ACQ tools, section 4,
+  for the top).
 - The east relay's L1 strobe without reset is proved equal to the design
   from reset at track_path (`make mutant-proof`).
 - Each new branch of the own checks was seen to fail on a bad input
-  (`scripts/README.rst`, section 4), and an SRAM output that does drive a
+  (Timing checks of the hierarchy, section 4), and an SRAM output that does drive a
   load is no longer left out.
 - Fill and density are measured on copies of the release layouts. With
   the platform's fill taken as grounded metal, every level, flat timing
@@ -122,8 +123,8 @@ Open, and stated as such:
 - Two top mutants survive with neither a test nor a proof: one
   partition copy's read-out count taken at the end of a forward
   transform, and one copy's command ready register stuck at 1. No pin
-  behaviour that the interface allows shows them (`tests/top/README.rst`,
-  section 5). The partition's own bench catches both at its pins.
+  behaviour that the interface allows shows them (Top-level schedule
+  tests, section 5). The partition's own bench catches both at its pins.
 - The top's equivalence proof runs with the control rule off, since the
   checker refuses the top's three clocks under it. Glitches and crossings
   are left to sign-off's crossing check.
@@ -221,7 +222,7 @@ synthesized netlists and the relay mutant harmless (the partition's
 proof joined the steps after release 2.0, whose build ran it beside
 them), runs the sign-off command on the partition
 and then the top, writes and reads back the hand-off views
-(`build/handoff`, described in `doc/integration.rst`), runs the kit's DRC
+(`build/handoff`, described in the integration notes), runs the kit's DRC
 on the merged layout, and runs the project's own checks (floorplan at
 both levels, four-state reset check, tracking latency, scan flush, flat
 timing, clock skew over all levels, clock slew, the lane skew report, the
@@ -229,7 +230,7 @@ proof behind the scan-pin false paths, the corridor coupling bound, the
 bank order and the schedule checks). With `SIGNOFF_FLAGS=--release` both
 sign-off runs are release runs. `make fill-measure FILL_SOURCE=build
 FILL_WORK=DIR` fills copies of both routed levels and measures their
-density and timing (`scripts/README.rst`, section 8); it writes nothing
+density and timing (Timing checks of the hierarchy, section 8); it writes nothing
 into the build. The metal-only ECO scripts of release 1.3.1
 (`flow/metal_eco.mk`, `flow/scripts/metal_eco*`,
 `scripts/mask_compare.py`, `scripts/lef_compare.py`) stay for the grade's
@@ -291,8 +292,8 @@ The outline is 3,009.12 x 1,576.26 um, 1.91 times as wide as tall.
 Both releases were built once from a fresh clone of 7edf61c with an
 empty build folder by `make signoff`, and the sign-off command was then
 run with `--release` on each configuration of that build. Every figure
-below comes from that build, which is called the release build (record
-`runs/release_1_3.rst`). The first `make signoff` in that build ended
+below comes from that build, which is called the release build (run record
+release_1_3). The first `make signoff` in that build ended
 with 17 of 30 steps passed. Its top sign-off run found its folder holding files that a
 build stopped in the same folder a minute earlier had left, so it and the eight steps that read it failed. The
 hand-off read-back counted the spare cells' open outputs as drivers
@@ -379,7 +380,7 @@ Open, and stated as such:
 - The top is 1.29 times the requirements' estimate of cells, and the
   sizing parameter `BFLY_CYCLES = 1` is not implemented.
 - Three partition mutants and two top mutants survive, each with its
-  reason in `tb/README.rst`.
+  reason in the testbench's README.
 - The DRC deck's density rules were not run, and the layout carries no
   metal fill. LVS takes the SRAMs as black boxes, and the hand-off views
   that rest on SRAM abstracts or a typical-only model are marked as
