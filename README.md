@@ -213,8 +213,8 @@ bank-order check and the top's schedule checks, the partition from
 synthesis through placement with its equivalence proofs, the early
 sign-off checks of both levels, the top's equivalence proof and the
 mutant proof, and the floorplan check, and ends with a line `ci: N
-passed, N failed`. In a clean clone of 7bdf113 with an empty HOME,
-`.ci/run` ended with 12 passed and 0 failed in 11 minutes.
+passed, N failed`. In clean clones of 7bdf113 and cb28f28 with an empty
+HOME, `.ci/run` ended with 12 passed and 0 failed in 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 the ECO stage after routing, proves both levels' RTL against their
