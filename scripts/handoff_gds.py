@@ -104,6 +104,16 @@ def check(arguments):
         if drawn != (0.0, 0.0, size[0], size[1]):
             failures.append(f"boundary {arguments.boundary} is {drawn}, the abstract is 0 0 {size[0]} {size[1]}")
 
+        # every layer drawn inside the abstract's outline
+        outline = db.DBox(0, 0, size[0], size[1])
+        for index in layout.layer_indexes():
+            box = top.dbbox_per_layer(index)
+            if box.empty():
+                continue
+            if not (outline.contains(box.p1) and outline.contains(box.p2)):
+                info = layout.get_info(index)
+                failures.append(f"layer {info.layer}/{info.datatype} reaches {box}, past the outline {outline}")
+
     cells = sum(1 for _ in layout.each_cell())
     print(f"gds: {arguments.gds}: top {' '.join(tops)}, {cells} cells, "
           f"{len(masters)} masters of the netlists, {len(empty)} empty, {len(ghosts)} undefined")

@@ -37,8 +37,8 @@ if {$parts == 0} {
 
 # The partitions stand in two rows of two, north of the band, each
 # column a whole number of strap pitches wide with its channel. The
-# core spans the die's width and reaches the north edge, on the 0.48 um
-# site grid from the die origin.
+# core reaches the north edge, on the 0.48 um site grid from the die
+# origin.
 if {$parts != 4} {
     error "top_floorplan: expected four instances of $::env(PARTITION_CELL), found $parts"
 }
@@ -61,10 +61,18 @@ set floor       [expr {$sram_height + 40.0}]
 set band        [expr {ceil(max($needed, $floor) / $row) * $row}]
 set die_height  [expr {$margin_y + $band + 2 * $part_height + $row_channel}]
 
-set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
-set ::env(CORE_AREA) [format "0 %.2f %.2f %.2f" $margin_y $core_width $die_height]
+# The rows end whole sites inside the die's west and east edges. A
+# row-end cell's NWell reaches 0.24 um past the cell, and must then still
+# keep the kit's 1.8 um space to a well of another net that a neighbour
+# draws up to its own edge.
+set well_reach  0.24
+set well_space  1.8
+set margin_x    [expr {ceil(($well_reach + $well_space) / $site - 1e-6) * $site}]
 
-set region [expr {$core_width * ($die_height - $margin_y) - $part_area}]
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$core_width - $margin_x}] $die_height]
+
+set region [expr {($core_width - 2 * $margin_x) * ($die_height - $margin_y) - $part_area}]
 puts [format "floorplan: cells %.0f um2 (scan twins), partitions %d x %.1f x %.1f um, SRAMs %.0f um2" \
     $cell_area $parts $part_width $part_height $sram_area]
 puts [format "floorplan: die %.2f x %.2f um, %.0f um2, ratio %.2f, band %.2f um" \

@@ -33,8 +33,11 @@ set part_height [expr {[[[lindex $parts 0] getMaster] getHeight] / $dbu}]
 set north_y [expr {[$die yMax] / $dbu - $part_height}]
 set south_y [expr {$north_y - $::env(PARTITION_ROW_CHANNEL) - $part_height}]
 set column_x [list 0.0 [expr {$part_width + $::env(PARTITION_CHANNEL)}]]
+# The west column stands on the die's edge, outside the core, whose rows
+# end inside it, so the partitions are placed in the database directly.
 foreach part $parts x [concat $column_x $column_x] y [list $south_y $south_y $north_y $north_y] {
-    place_macro -macro_name [$part getName] -location [list $x $y] -orientation R0 -exact
+    $part setOrient R0
+    $part setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
 # Two pairs STITCH_GAP apart about the die's centre, with their pins
