@@ -256,10 +256,63 @@ views-subband-placed: place-subband
 layout-subband: place-subband
 	$(call layout_make,acq_subband) $(LAYOUT_STAGE)
 	$(if $(filter finish,$(LAYOUT_STAGE)),$(call layout_export,acq_subband,6_final))
+	$(if $(filter finish,$(LAYOUT_STAGE)),$(call layout_fill,acq_subband))
 
 layout-top: place-top
 	$(call layout_make,acq_top) finish
 	$(call layout_export,acq_top,6_final)
+	$(call layout_fill,acq_top)
+
+# ---------------------------------------------------------------------------
+# Fill stage
+# ---------------------------------------------------------------------------
+
+# The fill goes into the merged GDS that the flow writes, on the kit's
+# filler datatype of the level's top cell. The stage redraws it whenever
+# the GDS or the fill's script and settings change; a GDS that already
+# holds this fill is left alone, since the script drops the old fill first.
+LAYOUT_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+LAYOUT_FILL_SCRIPT := $(LAYOUT_ROOT)/scripts/fill_draw.py
+LAYOUT_FILL_SCRIPTS := $(LAYOUT_FILL_SCRIPT) $(LAYOUT_ROOT)/scripts/fill_keepouts.py
+# Each 50 um tile is filled up to these densities (%) where the rules
+# leave room. Metal2 and Metal3 carry most of the routing beside the clock
+# trees' keep-outs, so they are filled further to hold every window of
+# 800 um above 27%.
+LAYOUT_FILL_TARGETS = --target Metal1=40 --target Metal2=50 --target Metal3=45 --target Metal4=40 \
+                      --target Metal5=45 --target TopMetal1=40
+LAYOUT_FILL_ARGS_acq_subband = --corridor "$(SUBBAND_CORRIDOR_X)" $(LAYOUT_FILL_TARGETS)
+LAYOUT_FILL_ARGS_acq_top     = --partition acq_subband $(LAYOUT_FILL_TARGETS)
+
+# The clock nets keep fill further away than the rules ask, on their own
+# layer and on the layers above and below, since fill on a clock tree
+# moves the capture edge late, which costs hold, and the port budgets'
+# reference with it. So do the nets that a level lists in fill_nets.txt,
+# taken from the paths that missed timing with fill.
+LAYOUT_FILL_CLOCK_SPACE    ?= 2.0
+LAYOUT_FILL_CLOCK_ADJACENT ?= 1.0
+LAYOUT_FILL_KEEPOUT_ARGS    = --clock --space $(LAYOUT_FILL_CLOCK_SPACE) --adjacent $(LAYOUT_FILL_CLOCK_ADJACENT) \
+                              $(if $(wildcard $(LAYOUT_ROOT)/flow/$(1)/fill_nets.txt),--nets $(LAYOUT_ROOT)/flow/$(1)/fill_nets.txt)
+SUBBAND_CORRIDOR_X := $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' $(LAYOUT_ROOT)/flow/acq_subband/config.mk)
+
+define layout_fill
+	@results=$(call layout_results,$(1)); gds=$$results/6_final.gds; \
+	inputs=$$( { cat $(LAYOUT_FILL_SCRIPTS) | sha256sum; sha256sum < $$results/6_final.def; \
+	             echo '$(LAYOUT_FILL_ARGS_$(1)) $(call LAYOUT_FILL_KEEPOUT_ARGS,$(1))'; cat $(wildcard $(LAYOUT_ROOT)/flow/$(1)/fill_nets.txt) /dev/null; } | sha256sum | cut -c1-64); \
+	if [ -f $$results/6_final.fill.stamp ] && \
+	   [ "$$(cat $$results/6_final.fill.stamp)" = "$$inputs $$(sha256sum < $$gds | cut -c1-64)" ]; then \
+	    echo "layout: fill of $(1) is up to date"; \
+	else \
+	    $(LAYOUT_PYTHON) $(LAYOUT_ROOT)/scripts/fill_keepouts.py $$results/6_final.def $$results/6_final.fill.keepouts \
+	        $(call LAYOUT_FILL_KEEPOUT_ARGS,$(1)) > $$results/6_final.fill.log 2>&1 || { cat $$results/6_final.fill.log; exit 1; }; \
+	    $(LAYOUT_PYTHON) $(LAYOUT_FILL_SCRIPT) $$gds $$results/6_final.fill.gds --top $(1) \
+	        --rects $$results/6_final.fill.rects --report $$results/6_final.fill.txt $(LAYOUT_FILL_ARGS_$(1)) \
+	        --keepouts $$results/6_final.fill.keepouts \
+	        >> $$results/6_final.fill.log 2>&1 || { grep FAIL $$results/6_final.fill.log; tail -3 $$results/6_final.fill.log; exit 1; }; \
+	    mv $$results/6_final.fill.gds $$gds; \
+	    echo "$$inputs $$(sha256sum < $$gds | cut -c1-64)" > $$results/6_final.fill.stamp; \
+	    tail -1 $$results/6_final.fill.txt; \
+	fi
+endef
 
 # the top up to one stage of the stock flow: cts, grt or route
 .PHONY: cts-top grt-top route-top
