@@ -1,15 +1,14 @@
 # ===========================================================================
-# fill.mk : metal fill of both levels, its density and timing
+# fill.mk : density and timing of both levels with their fill
 # ===========================================================================
 
 # ---------------------------------------------------------------------------
 # Inputs and work folder
 # ---------------------------------------------------------------------------
 
-# FILL_SOURCE is the build folder whose routed layouts, partition views
-# and hand-off constraints are read, with its sign-off parasitics for a
-# comparison. Nothing is written there. The filled copies and every result
-# go to FILL_WORK.
+# FILL_SOURCE is the build folder whose routed layouts, with the fill that
+# the layout's fill stage drew, and whose views and hand-off constraints
+# are read. Nothing is written there. Every result goes to FILL_WORK.
 FILL_SOURCE  ?= $(BUILD)
 FILL_WORK    ?= $(BUILD)/fill
 FILL_THREADS ?= 4
@@ -27,29 +26,11 @@ FILL_LEFS_acq_top = $(FILL_PLATFORM)/lef/sg13g2_tech.lef $(FILL_PLATFORM)/lef/sg
     $(FILL_SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(FILL_SOURCE))/views/acq_subband.lef
 
 # ---------------------------------------------------------------------------
-# Fill settings
-# ---------------------------------------------------------------------------
-
-# The flow platform's fill rules. TopMetal2 belongs to the chip and gets
-# no fill. TopMetal1 stays clear over the corridor in the partition, and
-# the top places no fill on a partition's outline, so the corridor gets
-# none from either level. The margin is TopMetal1's space from fill to
-# other metal in the rules, the largest of any layer.
-FILL_RULES            ?= $(FILL_PLATFORM)/fill.json
-FILL_CHIP_LAYERS      ?= TopMetal2
-FILL_CORRIDOR_LAYERS  ?= TopMetal1
-FILL_MARGIN           ?= 4.9
-FILL_CORRIDOR         ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' flow/acq_subband/config.mk)
-FILL_AREA_acq_subband := core
-FILL_AREA_acq_top     := die
-
-# ---------------------------------------------------------------------------
 # Tools
 # ---------------------------------------------------------------------------
 
-# Fill runs in the layout tool. Sign-off extracts in OpenROAD, so the
-# filled levels are extracted there too. The kit's deck runs in KLayout.
-FILL_ROUTER    ?= $(or $(OPENROAD_EXE),openroad) -exit -no_init -threads $(FILL_THREADS)
+# Sign-off extracts in OpenROAD, so the filled levels are extracted there
+# too. The kit's deck runs in KLayout.
 FILL_EXTRACTOR ?= openroad -exit -no_init -threads $(FILL_THREADS)
 FILL_TIMER     ?= $(FLAT_STA)
 FILL_PYTHON    ?= $(or $(PYTHON_EXE),python3)
@@ -59,109 +40,104 @@ FILL_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pat
 # capacitance of each sign-off corner against the nominal extraction
 FILL_CORNER_SCALES := slow_1p08V_125C 1.12 typ_1p20V_25C 1 fast_1p32V_m40C 0.88
 
+# Miller factor of the setup bound, that of the corridor coupling bound
+FILL_MILLER ?= 2.0
+
+# The top's wires over a partition see a grounded sheet on this layer
+FILL_SHEET_LAYER ?= Metal5
+
 # ---------------------------------------------------------------------------
-# Filled layouts
+# Merged layouts
 # ---------------------------------------------------------------------------
 
-# fill_layout LEVEL: the level's routed DEF, filled
-define fill_layout
-$(FILL_WORK)/$(1)/filled.def: $(call fill_results,$(1))/6_final.def
-	@mkdir -p $$(@D)
-	@FILL_LEFS="$(FILL_LEFS_$(1))" FILL_DEF=$$< FILL_RULES=$(FILL_RULES) FILL_AREA=$(FILL_AREA_$(1)) \
-	FILL_MARGIN=$(FILL_MARGIN) FILL_CHIP_LAYERS="$(FILL_CHIP_LAYERS)" FILL_PARTITION=acq_subband \
-	FILL_CORRIDOR="$(strip $(FILL_CORRIDOR))" FILL_CORRIDOR_LAYERS="$(FILL_CORRIDOR_LAYERS)" \
-	FILL_OUTPUT=$$(abspath $$@) FILL_REPORT=$$(abspath $$(@D))/fill.txt \
-	    $(FILL_ROUTER) scripts/fill_layout.tcl > $$(@D)/fill.log 2>&1 || \
-	    { grep -E '^(FAIL|Error|\[ERROR)' $$(@D)/fill.log || tail -5 $$(@D)/fill.log; rm -f $$@; exit 1; }
-	@cat $$(@D)/fill.txt
-endef
-$(foreach level,$(FILL_LEVELS),$(eval $(call fill_layout,$(level))))
-
-# The netlist is written from the same DEF, so that its names are those
-# of the parasitics whatever sign-off run the source holds.
-define fill_netlist
-$(FILL_WORK)/$(1)/netlist.v: $(call fill_results,$(1))/6_final.def
-	@mkdir -p $$(@D)
-	@NETLIST_LEFS="$(FILL_LEFS_$(1))" NETLIST_DEF=$$< NETLIST_VERILOG=$$(abspath $$@) \
-	    $(FILL_EXTRACTOR) flow/scripts/def_netlist.tcl > $$(@D)/netlist.log 2>&1 || \
-	    { tail -5 $$(@D)/netlist.log; rm -f $$@; exit 1; }
-endef
-$(foreach level,$(FILL_LEVELS),$(eval $(call fill_netlist,$(level))))
-
-.PHONY: fill-layout
-fill-layout: $(foreach level,$(FILL_LEVELS),$(FILL_WORK)/$(level)/filled.def $(FILL_WORK)/$(level)/netlist.v)
-
-# merged layouts: the partition alone, and the top with the partition and
-# SRAMs as the flow merged them. The filled ones report the fill over each
-# instance's corridor and fail on any of the corridor's layers there.
+# The partition alone, and the top as the flow merged it, each with the
+# fill of its own fill stage. The top's merge holds the filled partition.
 FILL_GDS := $(FILL_WORK)/gds
-FILL_GDS_CORRIDOR = --partition acq_subband --corridor $(strip $(FILL_CORRIDOR)) --clear $(FILL_CORRIDOR_LAYERS)
 
-$(FILL_GDS)/acq_subband.unfilled.gds: $(call fill_results,acq_subband)/6_final.gds
+$(FILL_GDS)/acq_subband.gds: $(call fill_results,acq_subband)/6_final.gds
 	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@
 
-$(FILL_GDS)/acq_subband.filled.gds: $(call fill_results,acq_subband)/6_final.gds $(FILL_WORK)/acq_subband/filled.def
+$(FILL_GDS)/acq_top.gds: $(call fill_results,acq_top)/6_final.gds $(call fill_results,acq_subband)/6_final.gds
 	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --fill acq_subband=$(word 2,$^) $(FILL_GDS_CORRIDOR)
-
-$(FILL_GDS)/acq_top.unfilled.gds: $(call fill_results,acq_top)/6_final.gds $(call fill_results,acq_subband)/6_final.gds
-	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --same acq_subband=$(word 2,$^)
-
-$(FILL_GDS)/acq_top.filled.gds: $(call fill_results,acq_top)/6_final.gds $(call fill_results,acq_subband)/6_final.gds \
-                                $(FILL_WORK)/acq_top/filled.def $(FILL_WORK)/acq_subband/filled.def
-	@mkdir -p $(@D)
-	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --rules $(FILL_RULES) --same acq_subband=$(word 2,$^) \
-	    --fill acq_top=$(word 3,$^) --fill acq_subband=$(word 4,$^) $(FILL_GDS_CORRIDOR)
+	$(FILL_PYTHON) scripts/fill_gds.py $< $@ --same acq_subband=$(word 2,$^)
 
 .PHONY: fill-gds
-fill-gds: $(foreach level,$(FILL_LEVELS),$(FILL_GDS)/$(level).unfilled.gds $(FILL_GDS)/$(level).filled.gds)
+fill-gds: $(foreach level,$(FILL_LEVELS),$(FILL_GDS)/$(level).gds)
+
+# ---------------------------------------------------------------------------
+# Fill and outline
+# ---------------------------------------------------------------------------
+
+# Each level's GDS: every shape inside the outline, and the fill off the
+# outline's margin, the corridor, the partitions and the SRAMs.
+FILL_CORRIDOR ?= $(shell sed -n 's/^export[[:space:]]*SUBBAND_CORRIDOR[[:space:]]*[:?]*=//p' flow/acq_subband/config.mk)
+
+.PHONY: fill-check fill-tests
+fill-check:
+	@$(FILL_PYTHON) scripts/fill_check.py $(call fill_results,acq_subband)/6_final.gds --top acq_subband \
+	    --corridor "$(strip $(FILL_CORRIDOR))"; first=$$?; \
+	$(FILL_PYTHON) scripts/fill_check.py $(call fill_results,acq_top)/6_final.gds --top acq_top \
+	    --partition acq_subband; second=$$?; \
+	test $$first -eq 0 -a $$second -eq 0
+
+# the checks of fill, outline and density on small drawn layouts
+fill-tests:
+	$(FILL_PYTHON) tests/fill/fill_checks.py
+	$(FILL_PYTHON) tests/fill/density_windows.py
 
 # ---------------------------------------------------------------------------
 # Density
 # ---------------------------------------------------------------------------
 
-# The kit's density deck runs where it lies, one layout at a time, and the
-# table adds each windowed rule's least and greatest window.
-FILL_DENSITY_LAYOUTS ?= acq_subband.unfilled acq_subband.filled acq_top.unfilled acq_top.filled
+# The kit's density deck runs where it lies, one layout at a time. The
+# table adds every window slid over the layout in steps of
+# FILL_WINDOW_STEP, and the deck's own windows beside its markers.
+FILL_DENSITY_LAYOUTS ?= acq_subband acq_top
+FILL_WINDOW_STEP     ?= 50
 
 define fill_density_step
 	@echo "fill-density: $(1)"
 	@rm -rf $(FILL_WORK_PATH)/density/$(1) && mkdir -p $(FILL_WORK_PATH)/density/$(1)
 	@cd $(FILL_WORK_PATH)/density/$(1) && $(FILL_PYTHON) $(FILL_DECK)/run_drc.py --path=$(FILL_WORK_PATH)/gds/$(1).gds \
-	    --topcell=$(firstword $(subst ., ,$(1))) --density_only --density_thr=$(FILL_THREADS) \
+	    --topcell=$(1) --density_only --density_thr=$(FILL_THREADS) \
 	    --run_dir=$(FILL_WORK_PATH)/density/$(1) > run.log 2>&1; \
 	grep -h "Total DRC Run time" run.log | sed 's/^.*| //'
-	@$(FILL_PYTHON) scripts/fill_density.py $(FILL_WORK_PATH)/gds/$(1).gds --top $(firstword $(subst ., ,$(1))) \
+	@$(FILL_PYTHON) scripts/fill_density.py $(FILL_WORK_PATH)/gds/$(1).gds --top $(1) \
 	    --run $(FILL_WORK_PATH)/density/$(1) --deck $(FILL_DECK) --name $(1) --workers $(FILL_THREADS) \
-	    > $(FILL_WORK_PATH)/density/$(1).txt || { cat $(FILL_WORK_PATH)/density/$(1).txt; touch $(FILL_WORK_PATH)/density/failed; }
+	    --step $(FILL_WINDOW_STEP) > $(FILL_WORK_PATH)/density/$(1).txt; status=$$?; \
+	if [ $$status -eq 1 ]; then touch $(FILL_WORK_PATH)/density/out_of_bounds; \
+	elif [ $$status -ne 0 ]; then cat $(FILL_WORK_PATH)/density/$(1).txt; touch $(FILL_WORK_PATH)/density/failed; fi
 
 endef
 
 .PHONY: fill-density
 fill-density: $(foreach layout,$(FILL_DENSITY_LAYOUTS),$(FILL_GDS)/$(layout).gds)
 	@mkdir -p $(FILL_WORK)/density $(FILL_WORK)/reports
-	@rm -f $(FILL_WORK)/density/failed
+	@rm -f $(FILL_WORK)/density/failed $(FILL_WORK)/density/out_of_bounds
 	$(foreach layout,$(FILL_DENSITY_LAYOUTS),$(call fill_density_step,$(layout)))
 	@for layout in $(FILL_DENSITY_LAYOUTS); do cat $(FILL_WORK)/density/$$layout.txt; echo; done \
 	    > $(FILL_WORK)/reports/density.txt
-	@grep -h ' rules run by the deck' $(FILL_WORK)/reports/density.txt
+	@grep -h -E ' rules run by the deck|slid windows' $(FILL_WORK)/reports/density.txt
 	@if [ -e $(FILL_WORK)/density/failed ]; then echo "fill-density: FAIL, a layout was not measured"; exit 1; fi
-	@echo "fill-density: measured, see $(FILL_WORK)/reports/density.txt"
+	@if [ -e $(FILL_WORK)/density/out_of_bounds ]; then echo "fill-density: FAIL, a slid window is out of bounds"; exit 1; fi
+	@echo "fill-density: PASS, see $(FILL_WORK)/reports/density.txt"
 
 # ---------------------------------------------------------------------------
 # Extraction
 # ---------------------------------------------------------------------------
 
 # unfilled: the routed layout as sign-off extracts it
-# filled:   the filled copy, extracted the same way
-# grounded: the filled copy with its fill taken as grounded metal
-FILL_VARIANTS ?= unfilled filled grounded
+# database: the fill carried in the database as fill, extracted the same way
+# grounded: the fill drawn as wires of the ground net, and over each
+#           partition of the top a grounded sheet
+# bound:    the setup bound of floating fill from unfilled and grounded
+FILL_EXTRACTIONS ?= unfilled database grounded
 
-fill_def      = $(if $(filter unfilled,$(1)),$(call fill_results,$(2))/6_final.def,$(FILL_WORK_PATH)/$(2)/filled.def)
-fill_grounded = $(if $(filter grounded,$(1)),1,0)
-fill_spef     = $(FILL_WORK_PATH)/parasitics/$(1)/$(2)
+fill_as_unfilled := none
+fill_as_database := database
+fill_as_grounded := ground
+fill_spef         = $(FILL_WORK_PATH)/parasitics/$(1)/$(2)
 
 # fill_compare NAME,FIRST,SECOND: whether two parasitics differ past their date
 define fill_compare
@@ -178,21 +154,38 @@ endef
 define fill_extract_step
 	@mkdir -p $(call fill_spef,$(1),$(2))
 	@echo "fill-extract: $(2), $(1)"
-	@FILL_LEFS="$(FILL_LEFS_$(2))" FILL_DEF=$(call fill_def,$(1),$(2)) FILL_RCX_RULES=$(FILL_RCX_RULES) \
-	FILL_GROUNDED=$(call fill_grounded,$(1)) FILL_SPEF_DIR=$(call fill_spef,$(1),$(2)) \
-	FILL_CORNER_SCALES="$(FILL_CORNER_SCALES)" \
+	@FILL_LEFS="$(FILL_LEFS_$(2))" FILL_DEF=$(call fill_results,$(2))/6_final.def FILL_RCX_RULES=$(FILL_RCX_RULES) \
+	FILL_AS=$(fill_as_$(1)) FILL_RECTS=$(call fill_results,$(2))/6_final.fill.rects \
+	FILL_SHEET_CELL=$(if $(filter acq_top,$(2)),acq_subband) FILL_SHEET_LAYER=$(FILL_SHEET_LAYER) \
+	FILL_SPEF_DIR=$(call fill_spef,$(1),$(2)) FILL_CORNER_SCALES="$(FILL_CORNER_SCALES)" \
 	    $(FILL_EXTRACTOR) scripts/fill_extract.tcl > $(call fill_spef,$(1),$(2))/extract.log 2>&1 || \
 	    { grep -E '^(FAIL|Error|\[ERROR)' $(call fill_spef,$(1),$(2))/extract.log; touch $(FILL_WORK_PATH)/parasitics/failed; }
 
 endef
 
+define fill_bound_step
+	@mkdir -p $(call fill_spef,bound,$(1))
+	@$(FILL_PYTHON) scripts/fill_parasitics.py --miller $(FILL_MILLER) \
+	    --unfilled $(call fill_spef,unfilled,$(1))/nominal.spef --grounded $(call fill_spef,grounded,$(1))/nominal.spef \
+	    --output $(call fill_spef,bound,$(1))/nominal.spef > $(call fill_spef,bound,$(1))/bound.log 2>&1 || \
+	    { cat $(call fill_spef,bound,$(1))/bound.log; touch $(FILL_WORK_PATH)/parasitics/failed; }
+	@echo "fill-extract: $(1), $$(tail -1 $(call fill_spef,bound,$(1))/bound.log)"
+	@set -- $(FILL_CORNER_SCALES); while [ $$# -gt 1 ]; do \
+	    sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$2 PF/" $(call fill_spef,bound,$(1))/nominal.spef > $(call fill_spef,bound,$(1))/$$1.spef; \
+	    shift 2; \
+	done
+
+endef
+
 .PHONY: fill-extract
-fill-extract: fill-layout
+fill-extract:
 	@mkdir -p $(FILL_WORK)/parasitics
 	@rm -f $(FILL_WORK)/parasitics/failed
-	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(call fill_extract_step,$(variant),$(level))))
+	$(foreach variant,$(FILL_EXTRACTIONS),$(foreach level,$(FILL_LEVELS),$(call fill_extract_step,$(variant),$(level))))
 	@if [ -e $(FILL_WORK)/parasitics/failed ]; then echo "fill-extract: FAIL"; exit 1; fi
-	$(foreach level,$(FILL_LEVELS),$(foreach variant,$(filter-out unfilled,$(FILL_VARIANTS)), \
+	$(foreach level,$(FILL_LEVELS),$(call fill_bound_step,$(level)))
+	@if [ -e $(FILL_WORK)/parasitics/failed ]; then echo "fill-extract: FAIL"; exit 1; fi
+	$(foreach level,$(FILL_LEVELS),$(foreach variant,$(filter-out unfilled,$(FILL_EXTRACTIONS)), \
 	    $(call fill_compare,$(level) $(variant) against unfilled,$(call fill_spef,unfilled,$(level))/nominal.spef,$(call fill_spef,$(variant),$(level))/nominal.spef)))
 	@# sign-off's own extraction, which matches only where the source's sign-off run is of its layout
 	$(foreach level,$(FILL_LEVELS), \
@@ -202,8 +195,25 @@ fill-extract: fill-layout
 # Timing
 # ---------------------------------------------------------------------------
 
+# unfilled: late and early paths on the unfilled parasitics
+# fill:     late paths on the setup bound, early paths unfilled
+FILL_VARIANTS       ?= unfilled fill
 FILL_TIMING_CORNERS ?= slow typ fast
 FILL_TIMING_MODES   ?= func shift
+
+fill_late_unfilled  := unfilled
+fill_late_fill      := bound
+
+# The netlist is written from the same DEF, so that its names are those
+# of the parasitics whatever sign-off run the source holds.
+define fill_netlist
+$(FILL_WORK)/$(1)/netlist.v: $(call fill_results,$(1))/6_final.def
+	@mkdir -p $$(@D)
+	@NETLIST_LEFS="$(FILL_LEFS_$(1))" NETLIST_DEF=$$< NETLIST_VERILOG=$$(abspath $$@) \
+	    $(FILL_EXTRACTOR) flow/scripts/def_netlist.tcl > $$(@D)/netlist.log 2>&1 || \
+	    { tail -5 $$(@D)/netlist.log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(FILL_LEVELS),$(eval $(call fill_netlist,$(level))))
 
 fill_liberty_acq_subband = $(call corridor_liberty,$(1))
 fill_liberty_acq_top     = $(FLAT_CELLS_$(1)) \
@@ -214,22 +224,28 @@ fill_liberty_acq_top     = $(FLAT_CELLS_$(1)) \
 define fill_level_step
 	@FILL_LEVEL=$(2) FILL_VARIANT=$(1) FILL_MODE=$(3) FILL_CORNER=$(4) \
 	FILL_LIBERTY="$(call fill_liberty_$(2),$(4))" FILL_NETLIST=$(FILL_WORK_PATH)/$(2)/netlist.v \
-	FILL_SPEF=$(call fill_spef,$(1),$(2))/$(FLAT_EXTRACTION_$(4)).spef FILL_SDC=constraints/$(2)/$(3).sdc \
+	FILL_SPEF=$(call fill_spef,$(fill_late_$(1)),$(2))/$(FLAT_EXTRACTION_$(4)).spef \
+	FILL_SPEF_MIN=$(call fill_spef,unfilled,$(2))/$(FLAT_EXTRACTION_$(4)).spef FILL_SDC=constraints/$(2)/$(3).sdc \
 	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/levels.rows \
+	FILL_SLACKS=$(if $(filter acq_top:fill,$(2):$(1)),$(FILL_WORK_PATH)/timing/slacks/$(3)_$(4).tsv) \
 	    $(FILL_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log 2>&1 || \
 	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log; touch $(FILL_WORK_PATH)/timing/failed; }
 
 endef
 
-# The flat and corridor checks run as their own targets, on the parasitics
-# of each variant, with their work and reports in the variant's folder.
+# The checks on the final layout run as their own targets on each
+# variant's parasitics, with their work and reports in the variant's folder.
+FILL_CHECKS ?= flat-timing corridor-coupling clock-skew clock-slew lane-skew
+
 fill_checks = $(MAKE) --no-print-directory \
     FLAT_TOP_NETLIST=$(FILL_WORK_PATH)/acq_top/netlist.v FLAT_BLOCK_NETLIST=$(FILL_WORK_PATH)/acq_subband/netlist.v \
     FLAT_HANDOFF=$(abspath $(FILL_SOURCE))/handoff \
-    FLAT_TOP_PARASITICS=$(call fill_spef,$(1),acq_top) FLAT_BLOCK_PARASITICS=$(call fill_spef,$(1),acq_subband) \
-    FLAT_TOP_DEF=$(call fill_def,$(1),acq_top) FLAT_BLOCK_DEF=$(call fill_def,$(1),acq_subband) \
-    CORRIDOR_DEF=$(call fill_def,$(1),acq_subband) CORRIDOR_PARASITICS=$(call fill_spef,$(1),acq_subband) \
-    CORRIDOR_LEFS="$(FILL_LEFS_acq_subband)" \
+    FLAT_TOP_PARASITICS=$(call fill_spef,$(fill_late_$(1)),acq_top) \
+    FLAT_BLOCK_PARASITICS=$(call fill_spef,$(fill_late_$(1)),acq_subband) \
+    FLAT_TOP_PARASITICS_MIN=$(call fill_spef,unfilled,acq_top) \
+    FLAT_BLOCK_PARASITICS_MIN=$(call fill_spef,unfilled,acq_subband) \
+    FLAT_TOP_DEF=$(call fill_results,acq_top)/6_final.def FLAT_BLOCK_DEF=$(call fill_results,acq_subband)/6_final.def \
+    CORRIDOR_DEF=$(call fill_results,acq_subband)/6_final.def CORRIDOR_LEFS="$(FILL_LEFS_acq_subband)" \
     TIMING_WORK=$(FILL_WORK_PATH)/timing/$(1) TIMING_REPORTS=$(FILL_WORK_PATH)/reports/$(1)
 
 define fill_check_step
@@ -241,12 +257,13 @@ define fill_check_step
 endef
 
 .PHONY: fill-timing
-fill-timing: fill-layout
-	@rm -rf $(FILL_WORK)/timing && mkdir -p $(FILL_WORK)/timing $(FILL_WORK)/reports
+fill-timing: $(foreach level,$(FILL_LEVELS),$(FILL_WORK)/$(level)/netlist.v)
+	@rm -rf $(FILL_WORK)/timing $(FILL_WORK)/reports/unfilled $(FILL_WORK)/reports/fill
+	@mkdir -p $(FILL_WORK)/timing $(FILL_WORK)/reports
 	@echo "fill-timing: each level alone"
 	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(foreach mode,$(FILL_TIMING_MODES), \
 	    $(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_level_step,$(variant),$(level),$(mode),$(corner))))))
-	$(foreach variant,$(FILL_VARIANTS),$(foreach check,flat-timing corridor-coupling,$(call fill_check_step,$(variant),$(check))))
+	$(foreach variant,$(FILL_VARIANTS),$(foreach check,$(FILL_CHECKS),$(call fill_check_step,$(variant),$(check))))
 	@$(FILL_PYTHON) scripts/fill_summary.py --work $(FILL_WORK) --variants $(FILL_VARIANTS) \
 	    > $(FILL_WORK)/reports/timing.txt || { cat $(FILL_WORK)/reports/timing.txt; exit 1; }
 	@cat $(FILL_WORK)/reports/timing.txt
@@ -261,4 +278,4 @@ fill-timing: fill-layout
 # ---------------------------------------------------------------------------
 
 .PHONY: fill-measure
-fill-measure: fill-layout fill-gds fill-extract fill-timing fill-density
+fill-measure: fill-gds fill-extract fill-timing fill-density

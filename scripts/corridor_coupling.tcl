@@ -437,7 +437,16 @@ if {$extracted ne ""} {
 foreach library $::env(CORRIDOR_LIBERTY) {
     read_liberty $library
 }
-read_spef $parasitics
+set early ""
+if {[info exists ::env(CORRIDOR_SPEF_MIN)] && $::env(CORRIDOR_SPEF_MIN) ne ""} {
+    set early $::env(CORRIDOR_SPEF_MIN)
+}
+if {$early ne ""} {
+    read_spef -max $parasitics
+    read_spef -min $early
+} else {
+    read_spef $parasitics
+}
 
 # Every driven net must have parasitics. A driver without a wire (an
 # input that reaches no cell) or without a net (a spare cell's open
@@ -639,7 +648,11 @@ set largest [lindex [lsort -stride 2 -index 1 -real -decreasing $totals] 0]
 # The net with the largest bound is measured before and after, to see that
 # the timer adds the bound to its parasitics exactly once.
 set load_before [wire_load $largest]
-read_spef $patched
+if {$early ne ""} {
+    read_spef -max $patched
+} else {
+    read_spef $patched
+}
 set load_after [wire_load $largest]
 set expected [expr {[dict get $totals $largest] / 1000.0}]
 if {abs($load_after - $load_before - $expected) > 1e-5 + 1e-3 * $expected} {

@@ -97,6 +97,22 @@ def main():
            ("hold bound", "hold_bound")],
           arguments.variants, corridor, lines, missing)
 
+    # clock skew and insertion, clock-path transition and lane skew, as
+    # their own checks tabulate them
+    for check, title in (("clock_skew", "Clock skew and insertion"), ("clock_slew", "Clock-path transition"),
+                         ("lane_skew", "Lane skew")):
+        lines.append(f"{title} (ns)")
+        lines.append("")
+        for variant in arguments.variants:
+            path = os.path.join(timing, variant, f"{check}.rows")
+            if not os.path.exists(path):
+                missing.add(f"{check} {variant}")
+                continue
+            for line in open(path):
+                if line.strip():
+                    lines.append(f"{variant:<9} {line.rstrip()}")
+        lines.append("")
+
     if missing:
         lines.append("Not measured: " + ", ".join(sorted(missing)))
     print("\n".join(lines))

@@ -17,7 +17,12 @@ foreach library $::env(FILL_LIBERTY) {
 }
 read_verilog $::env(FILL_NETLIST)
 link_design $::env(FILL_LEVEL)
-read_spef $::env(FILL_SPEF)
+if {[info exists ::env(FILL_SPEF_MIN)] && $::env(FILL_SPEF_MIN) ne ""} {
+    read_spef -max $::env(FILL_SPEF)
+    read_spef -min $::env(FILL_SPEF_MIN)
+} else {
+    read_spef $::env(FILL_SPEF)
+}
 
 # Every routed driver annotated, as in flat timing. A driver whose net has
 # one pin and no port loads nothing.
@@ -65,3 +70,33 @@ set summary [open $::env(FILL_SUMMARY) a]
 puts $summary "$row  $ends(max)  $ends(min)"
 close $summary
 puts "fill timing: $row"
+
+# ---------------------------------------------------------------------------
+# Port slacks
+# ---------------------------------------------------------------------------
+
+# The worst path of every endpoint that starts or ends at a port, as the
+# hand-off read-back compares them, one row each.
+if {[info exists ::env(FILL_SLACKS)] && $::env(FILL_SLACKS) ne ""} {
+    file mkdir [file dirname $::env(FILL_SLACKS)]
+    set table [open $::env(FILL_SLACKS) w]
+    set rows 0
+    foreach delay {max min} {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+            set end [get_full_name [get_property $path endpoint]]
+            set start [get_full_name [get_property $path startpoint]]
+            set at_port [expr {[get_ports -quiet $end] ne "" ? 1 : 0}]
+            if {!$at_port && [string first / $start] >= 0} {
+                continue
+            }
+            puts $table [join [list slack $delay check $at_port [format %.6f [get_property $path slack]] $end $start] "\t"]
+            incr rows
+        }
+    }
+    close $table
+    if {$rows == 0} {
+        puts "FAIL slacks: no path starts or ends at a port"
+        exit 1
+    }
+    puts "fill timing: $rows port paths written to $::env(FILL_SLACKS)"
+}

@@ -42,9 +42,20 @@ link_design $::env(FLAT_TOP)
 # Parasitics
 # ---------------------------------------------------------------------------
 
-read_spef $::env(FLAT_TOP_SPEF)
-foreach instance $::env(FLAT_BLOCK_INSTANCES) {
-    read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+# With parasitics of its own for the early paths, each set is read for
+# one side of the analysis only.
+if {[info exists ::env(FLAT_TOP_SPEF_MIN)] && $::env(FLAT_TOP_SPEF_MIN) ne ""} {
+    read_spef -max $::env(FLAT_TOP_SPEF)
+    read_spef -min $::env(FLAT_TOP_SPEF_MIN)
+    foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+        read_spef -max -path $instance $::env(FLAT_BLOCK_SPEF)
+        read_spef -min -path $instance $::env(FLAT_BLOCK_SPEF_MIN)
+    }
+} else {
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach instance $::env(FLAT_BLOCK_INSTANCES) {
+        read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
+    }
 }
 
 # loads of a driver pin on every level, top ports included

@@ -21,6 +21,12 @@ FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_BLOCK_NETLIST   ?= $(FLAT_BLOCK_RUN)/layout/final.v
 FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_RUN)/parasitics
 FLAT_BLOCK_PARASITICS ?= $(FLAT_BLOCK_RUN)/parasitics
+
+# Parasitics of the early paths, where they differ from the late ones:
+# the timing with fill reads its setup bound for late paths and the
+# unfilled extraction for early ones.
+FLAT_TOP_PARASITICS_MIN   ?=
+FLAT_BLOCK_PARASITICS_MIN ?=
 FLAT_TOP_DEF         ?= $(BUILD)/flow/acq_top/results/ihp-sg13g2/acq_top/base/6_final.def
 FLAT_BLOCK_DEF       ?= $(BUILD)/flow/acq_subband/results/ihp-sg13g2/acq_subband/base/6_final.def
 FLAT_BLOCK_INSTANCES ?= u_subband0 u_subband1 u_subband2 u_subband3
@@ -82,6 +88,8 @@ flat_environment = FLAT_MODE=$(2) FLAT_CORNER=$(3) \
     FLAT_NETLISTS="$(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)" FLAT_TOP=acq_top \
     FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
     FLAT_BLOCK_SPEF=$(FLAT_BLOCK_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
+    FLAT_TOP_SPEF_MIN=$(if $(FLAT_TOP_PARASITICS_MIN),$(FLAT_TOP_PARASITICS_MIN)/$(FLAT_EXTRACTION_$(3)).spef) \
+    FLAT_BLOCK_SPEF_MIN=$(if $(FLAT_BLOCK_PARASITICS_MIN),$(FLAT_BLOCK_PARASITICS_MIN)/$(FLAT_EXTRACTION_$(3)).spef) \
     FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BLOCK_DEF=$(FLAT_BLOCK_DEF) \
     FLAT_BLOCK_INSTANCES="$(FLAT_BLOCK_INSTANCES)" FLAT_PATH_COUNT=$(FLAT_PATH_COUNT) \
     CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
@@ -139,6 +147,7 @@ clock-slew:
 # sign-off run, with their bound added to the nets below them.
 CORRIDOR_DEF         ?= $(FLAT_BLOCK_RUN)/layout/final.def
 CORRIDOR_PARASITICS  ?= $(FLAT_BLOCK_PARASITICS)
+CORRIDOR_PARASITICS_MIN ?= $(FLAT_BLOCK_PARASITICS_MIN)
 CORRIDOR_LEFS        ?= $(LAYOUT_LEFS_acq_subband)
 CORRIDOR_SDC_func    ?= constraints/acq_subband/func.sdc
 CORRIDOR_SDC_shift   ?= constraints/acq_subband/shift.sdc
@@ -155,6 +164,7 @@ corridor_liberty = $(FLAT_CELLS_$(1)) \
 
 corridor_environment = CORRIDOR_MODE=$(2) CORRIDOR_CORNER=$(3) \
     CORRIDOR_DEF=$(CORRIDOR_DEF) CORRIDOR_SPEF=$(CORRIDOR_PARASITICS)/$(FLAT_EXTRACTION_$(3)).spef \
+    CORRIDOR_SPEF_MIN=$(if $(CORRIDOR_PARASITICS_MIN),$(CORRIDOR_PARASITICS_MIN)/$(FLAT_EXTRACTION_$(3)).spef) \
     CORRIDOR_LEFS="$(CORRIDOR_LEFS)" CORRIDOR_LIBERTY="$(call corridor_liberty,$(3))" \
     CORRIDOR_SDC=$(CORRIDOR_SDC_$(2)) SUBBAND_CORRIDOR="$(strip $(SUBBAND_CORRIDOR))" \
     CORRIDOR_MILLER=$(CORRIDOR_MILLER) CORRIDOR_FIELD=$(CORRIDOR_FIELD) CORRIDOR_WORK=$(TIMING_WORK) \
