@@ -7,15 +7,23 @@
 # ---------------------------------------------------------------------------
 
 # The views come from the routed databases of both levels and from the
-# top's sign-off run, whose parasitics are the hand-off SPEF, so that run
-# must come first.
+# timing with fill. The late paths read the setup bound of the fill, and
+# the early ones sign-off's unfilled parasitics, so the top's sign-off run
+# and the fill's extraction must come first.
 HANDOFF_STAGE        ?= 6_final
 HANDOFF_TOP_DB       ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).odb
 HANDOFF_TOP_GDS      ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).gds
 HANDOFF_SUBBAND_DB   ?= $(call layout_results,acq_subband)/$(HANDOFF_STAGE).odb
 HANDOFF_SIGNOFF      ?= $(LAYOUT_ROOT)/build/signoff/acq_top_fr
-HANDOFF_SPEF         ?= $(HANDOFF_SIGNOFF)/parasitics
-HANDOFF_SUBBAND_SPEF ?= $(LAYOUT_ROOT)/build/signoff/acq_subband_fr/parasitics
+HANDOFF_FILL         ?= $(LAYOUT_ROOT)/build/fill
+HANDOFF_SPEF         ?= $(HANDOFF_FILL)/parasitics/bound/acq_top
+HANDOFF_SUBBAND_SPEF ?= $(HANDOFF_FILL)/parasitics/bound/acq_subband
+HANDOFF_SPEF_MIN         ?= $(HANDOFF_SIGNOFF)/parasitics
+HANDOFF_SUBBAND_SPEF_MIN ?= $(LAYOUT_ROOT)/build/signoff/acq_subband_fr/parasitics
+
+# port slacks of the timing with fill, which the read-back holds the views
+# to, and against which sign-off's unfilled slacks are shown
+HANDOFF_REFERENCE    ?= $(HANDOFF_FILL)/timing/slacks
 
 # outputs, and the logs and read-back beside them
 LAYOUT_HANDOFF ?= $(LAYOUT_ROOT)/build/handoff
@@ -81,6 +89,7 @@ define handoff_sdc
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$(1)),$(LAYOUT_HANDOFF))" \
 	HANDOFF_NETLISTS=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_TOP=acq_top \
 	HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).spef \
+	HANDOFF_SPEF_MIN=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).min.spef \
 	HANDOFF_CONSTRAINTS=$(LAYOUT_ROOT)/constraints/acq_top/$(call handoff_mode,$(1)).sdc \
 	HANDOFF_SDC=$(LAYOUT_HANDOFF)/acq_top.$(call handoff_mode,$(1)).$(call handoff_corner,$(1)).sdc \
 	HANDOFF_ORIGIN="$(HANDOFF_ORIGIN)" \
@@ -98,6 +107,7 @@ define handoff_model
 	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$(1)),$(LAYOUT_HANDOFF))" \
 	HANDOFF_NETLISTS=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_TOP=acq_top \
 	HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).spef \
+	HANDOFF_SPEF_MIN=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).min.spef \
 	HANDOFF_SDC=$(LAYOUT_HANDOFF)/acq_top.$(call handoff_mode,$(1)).$(call handoff_corner,$(1)).sdc \
 	HANDOFF_LIBRARY=acq_top_$(subst :,_,$(1)) \
 	HANDOFF_MODEL=$(LAYOUT_HANDOFF)/acq_top_$(subst :,_,$(1)).lib \
@@ -105,6 +115,50 @@ define handoff_model
 	    > $(HANDOFF_WORK)/model_$(subst :,_,$(1)).log 2>&1 \
 	    || { grep -E '^(FAIL|Error|\[ERROR)' $(HANDOFF_WORK)/model_$(subst :,_,$(1)).log; exit 1; }
 	test -s $(LAYOUT_HANDOFF)/acq_top_$(subst :,_,$(1)).lib
+
+endef
+
+# The router's model writer leaves part of the derates out of the hold
+# tables at the input ports and has no setting for it. Netlist and model
+# are timed with the SDC's own drives and with each of these ramps (ns) on
+# every input, because the chip drives the ports with its own cells.
+HANDOFF_HOLD_RAMPS ?= 0.02 0.3
+
+# handoff_hold_timing VIEW,NAME: port and hold slacks of the model
+define handoff_hold_timing
+	HANDOFF_LIBERTY="$(HANDOFF_CELLS)/sg13g2_stdcell_$(handoff_pvt_$(call handoff_corner,$(1))).lib $(LAYOUT_HANDOFF)/acq_top_$(subst :,_,$(1)).lib" \
+	HANDOFF_MODEL_PORTS=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_TOP=acq_top \
+	HANDOFF_SDC=$(LAYOUT_HANDOFF)/acq_top.$(call handoff_mode,$(1)).$(call handoff_corner,$(1)).sdc \
+	HANDOFF_SLACKS=$(HANDOFF_WORK)/hold_$(2)_$(subst :,_,$(1)).slacks HANDOFF_HOLD_RAMPS="$(HANDOFF_HOLD_RAMPS)" \
+	    $(HANDOFF_STA) $(LAYOUT_ROOT)/scripts/handoff_timing.tcl >> $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log; exit 1; }
+endef
+
+# handoff_hold VIEW: the model's hold tables at the input ports raised to
+# the netlist's hold arc by arc, and the raised model timed again
+define handoff_hold
+	HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$(1)),$(LAYOUT_HANDOFF))" \
+	HANDOFF_NETLISTS=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_TOP=acq_top \
+	HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).spef \
+	HANDOFF_SPEF_MIN=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).min.spef \
+	HANDOFF_SDC=$(LAYOUT_HANDOFF)/acq_top.$(call handoff_mode,$(1)).$(call handoff_corner,$(1)).sdc \
+	HANDOFF_SLACKS=$(HANDOFF_WORK)/hold_netlist_$(subst :,_,$(1)).slacks HANDOFF_HOLD_RAMPS="$(HANDOFF_HOLD_RAMPS)" \
+	    $(HANDOFF_STA) $(LAYOUT_ROOT)/scripts/handoff_timing.tcl > $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log; exit 1; }
+	$(call handoff_hold_timing,$(1),model)
+	$(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/handoff_hold.py raise --view "$(subst :, ,$(1))" \
+	    --liberty $(LAYOUT_HANDOFF)/acq_top_$(subst :,_,$(1)).lib \
+	    --netlist $(HANDOFF_WORK)/hold_netlist_$(subst :,_,$(1)).slacks --model $(HANDOFF_WORK)/hold_model_$(subst :,_,$(1)).slacks \
+	    --exempt $(foreach port,$(HANDOFF_EXEMPT_$(call handoff_mode,$(1))),'$(port)') \
+	    >> $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log \
+	    || { grep '^FAIL' $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log; exit 1; }
+	$(call handoff_hold_timing,$(1),raised)
+	$(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/handoff_hold.py check --view "$(subst :, ,$(1))" --rounding $(HANDOFF_HOLD_ROUNDING) \
+	    --netlist $(HANDOFF_WORK)/hold_netlist_$(subst :,_,$(1)).slacks --model $(HANDOFF_WORK)/hold_raised_$(subst :,_,$(1)).slacks \
+	    --exempt $(foreach port,$(HANDOFF_EXEMPT_$(call handoff_mode,$(1))),'$(port)') \
+	    >> $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log \
+	    || { grep -m 20 '^FAIL' $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log; exit 1; }
+	grep '^hold' $(HANDOFF_WORK)/hold_$(subst :,_,$(1)).log
 
 endef
 
@@ -120,13 +174,16 @@ HANDOFF_EXEMPT_shift := core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data*
 views-top:
 	@for input in $(HANDOFF_TOP_DB) $(HANDOFF_TOP_GDS) $(HANDOFF_SUBBAND_DB) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SPEF)/$(handoff_pvt_$(corner)).spef \
-	        $(HANDOFF_SUBBAND_SPEF)/$(handoff_pvt_$(corner)).spef $(LAYOUT_VIEWS)/acq_subband_$(corner).lib); do \
+	        $(HANDOFF_SUBBAND_SPEF)/$(handoff_pvt_$(corner)).spef $(LAYOUT_VIEWS)/acq_subband_$(corner).lib \
+	        $(HANDOFF_SPEF_MIN)/$(handoff_pvt_$(corner)).spef $(HANDOFF_SUBBAND_SPEF_MIN)/$(handoff_pvt_$(corner)).spef); do \
 	    if [ ! -f $$input ]; then echo "FAIL handoff: $$input is missing"; exit 1; fi; \
 	done
 	@for corner in $(foreach corner,$(HANDOFF_CORNERS),$(handoff_pvt_$(corner))); do \
-	    if [ $(HANDOFF_TOP_DB) -nt $(HANDOFF_SPEF)/$$corner.spef ]; then \
-	        echo "FAIL handoff: $(HANDOFF_SPEF)/$$corner.spef is older than $(HANDOFF_TOP_DB)"; exit 1; \
-	    fi; \
+	    for spef in $(HANDOFF_SPEF)/$$corner.spef $(HANDOFF_SPEF_MIN)/$$corner.spef; do \
+	        if [ $(HANDOFF_TOP_DB) -nt $$spef ]; then \
+	            echo "FAIL handoff: $$spef is older than $(HANDOFF_TOP_DB)"; exit 1; \
+	        fi; \
+	    done; \
 	done
 	mkdir -p $(LAYOUT_HANDOFF) $(HANDOFF_WORK)
 	rm -f $(LAYOUT_HANDOFF)/acq_top* $(LAYOUT_HANDOFF)/acq_subband* $(LAYOUT_HANDOFF)/README.rst
@@ -143,15 +200,18 @@ views-top:
 	    > $(HANDOFF_WORK)/gds.log
 	head -1 $(HANDOFF_WORK)/gds.log
 
-	@# sign-off parasitics and the partition's timing views
+	@# parasitics, the setup bound with fill and the unfilled, and the partition's timing views
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	    cp $(HANDOFF_SPEF)/$(handoff_pvt_$(corner)).spef $(LAYOUT_HANDOFF)/acq_top_$(corner).spef && \
 	    cp $(HANDOFF_SUBBAND_SPEF)/$(handoff_pvt_$(corner)).spef $(LAYOUT_HANDOFF)/acq_subband_$(corner).spef && \
+	    cp $(HANDOFF_SPEF_MIN)/$(handoff_pvt_$(corner)).spef $(LAYOUT_HANDOFF)/acq_top_$(corner).min.spef && \
+	    cp $(HANDOFF_SUBBAND_SPEF_MIN)/$(handoff_pvt_$(corner)).spef $(LAYOUT_HANDOFF)/acq_subband_$(corner).min.spef && \
 	    cp $(LAYOUT_VIEWS)/acq_subband_$(corner).lib $(LAYOUT_HANDOFF)/acq_subband_$(corner).lib &&) true
 
 	@# constraints, then timing models from them, one mode and corner a session
 	$(foreach view,$(HANDOFF_VIEWS),$(call handoff_sdc,$(view)))
 	$(foreach view,$(HANDOFF_VIEWS),$(call handoff_model,$(view)))
+	$(foreach view,$(HANDOFF_VIEWS),$(call handoff_hold,$(view)))
 
 	$(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/handoff_readme.py --folder $(LAYOUT_HANDOFF) \
 	    --origin "$(HANDOFF_ORIGIN)" --views $(HANDOFF_VIEWS) \
@@ -170,9 +230,12 @@ views-top:
 # arrivals themselves, so the two differ by that register's own offset,
 # the same at every port of a view (up to 12.7 ps on top_route_10). A
 # model's tables stand in for the nets at its pins (up to 14.9 ps there).
+# A model's hold slack at an input port may exceed the netlist's by no
+# more than the rounding of the slacks.
 HANDOFF_CHECK_VIEWS       ?= $(HANDOFF_VIEWS)
 HANDOFF_SIGNOFF_TOLERANCE ?= 0.015
 HANDOFF_MODEL_TOLERANCE   ?= 0.020
+HANDOFF_HOLD_ROUNDING     ?= 0.0005
 HANDOFF_CHECK             ?= $(HANDOFF_WORK)/check
 
 # the kit's prBoundary layer, which draws the die
@@ -197,6 +260,7 @@ define handoff_timing
 	    HANDOFF_LIBERTY="$(call handoff_liberty,$(call handoff_corner,$(1)),$(LAYOUT_HANDOFF))" \
 	    HANDOFF_NETLISTS=$(LAYOUT_HANDOFF)/acq_top.v HANDOFF_TOP=acq_top \
 	    HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).spef \
+	    HANDOFF_SPEF_MIN=$(LAYOUT_HANDOFF)/acq_top_$(call handoff_corner,$(1)).min.spef \
 	    HANDOFF_SDC=$(LAYOUT_HANDOFF)/acq_top.$(call handoff_mode,$(1)).$(call handoff_corner,$(1)).sdc \
 	    HANDOFF_SLACKS=$(HANDOFF_CHECK)/netlist_$(subst :,_,$(1)).slacks \
 	    $(HANDOFF_STA) $(LAYOUT_ROOT)/scripts/handoff_timing.tcl)
@@ -210,7 +274,9 @@ define handoff_timing
 	    $(HANDOFF_PYTHON) $(LAYOUT_ROOT)/scripts/handoff_compare.py --view "$(call handoff_mode,$(1)) $(call handoff_corner,$(1))" \
 	    --netlist $(HANDOFF_CHECK)/netlist_$(subst :,_,$(1)).slacks --model $(HANDOFF_CHECK)/model_$(subst :,_,$(1)).slacks \
 	    --signoff $(HANDOFF_SIGNOFF)/timing/$(call handoff_mode,$(1))/$(handoff_pvt_$(call handoff_corner,$(1)))/sta.tsv \
+	    $(if $(HANDOFF_REFERENCE),--reference $(HANDOFF_REFERENCE)/$(call handoff_mode,$(1))_$(call handoff_corner,$(1)).tsv) \
 	    --signoff-tolerance $(HANDOFF_SIGNOFF_TOLERANCE) --model-tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	    --hold-rounding $(HANDOFF_HOLD_ROUNDING) \
 	    --exempt $(foreach port,$(HANDOFF_EXEMPT_$(call handoff_mode,$(1))),'$(port)') --report $(HANDOFF_CHECK)/compare_$(subst :,_,$(1)).txt)
 
 endef
@@ -220,7 +286,8 @@ define handoff_annotation
 	$(call handoff_step,annotation_$(1), \
 	    HANDOFF_LIBERTY="$(HANDOFF_CELLS)/sg13g2_stdcell_$(handoff_pvt_$(1)).lib $(foreach macro,$(HANDOFF_SUBBAND_MACROS),$(HANDOFF_SRAMS)/$(macro)_$(handoff_sram_$(1)).lib)" \
 	    HANDOFF_NETLISTS=$(LAYOUT_HANDOFF)/acq_subband.v HANDOFF_TOP=acq_subband \
-	    HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_subband_$(1).spef HANDOFF_SDC= \
+	    HANDOFF_SPEF=$(LAYOUT_HANDOFF)/acq_subband_$(1).spef HANDOFF_SPEF_MIN=$(LAYOUT_HANDOFF)/acq_subband_$(1).min.spef \
+	    HANDOFF_SDC= \
 	    HANDOFF_SLACKS=$(HANDOFF_CHECK)/annotation_$(1).txt \
 	    $(HANDOFF_STA) $(LAYOUT_ROOT)/scripts/handoff_timing.tcl)
 
@@ -268,9 +335,10 @@ pin-table:
 # Sign-off checks the top with its partitions as black boxes, so the
 # top's wires over the corridor and their drops onto the north row's pins
 # are checked here against the partitions' own layout, on the hand-off
-# GDS, with the kit's deck. Density is left to the chip's fill.
+# GDS, with the kit's deck, whose filler tables also judge each level's
+# fill against the other's wiring. Density is measured by fill-density.
 HANDOFF_DRC        ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-HANDOFF_DRC_TABLES ?= metaln vian topvia1 topmetal1
+HANDOFF_DRC_TABLES ?= metaln vian topvia1 topmetal1 metalnfiller topmetal1filler
 HANDOFF_DRC_GDS    ?= $(LAYOUT_HANDOFF)/acq_top.gds
 HANDOFF_DRC_WORK   ?= $(HANDOFF_WORK)/drc
 

@@ -16,7 +16,14 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
     read_verilog $netlist
 }
 link_design $::env(HANDOFF_TOP)
-read_spef $::env(HANDOFF_SPEF)
+# The late paths read the setup bound of the fill, the early ones the
+# unfilled parasitics.
+if {[info exists ::env(HANDOFF_SPEF_MIN)] && $::env(HANDOFF_SPEF_MIN) ne ""} {
+    read_spef -max $::env(HANDOFF_SPEF)
+    read_spef -min $::env(HANDOFF_SPEF_MIN)
+} else {
+    read_spef $::env(HANDOFF_SPEF)
+}
 
 # loads of a driver pin, top ports included
 proc pin_loads {pin} {

@@ -83,7 +83,12 @@ proc pin_loads {pin} {
 # SRAM output that nothing reads drives a net with no load, so none of
 # them is counted as unannotated.
 if {[info exists ::env(HANDOFF_SPEF)] && $::env(HANDOFF_SPEF) ne ""} {
-    read_spef $::env(HANDOFF_SPEF)
+    if {[info exists ::env(HANDOFF_SPEF_MIN)] && $::env(HANDOFF_SPEF_MIN) ne ""} {
+        read_spef -max $::env(HANDOFF_SPEF)
+        read_spef -min $::env(HANDOFF_SPEF_MIN)
+    } else {
+        read_spef $::env(HANDOFF_SPEF)
+    }
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers\.(.*)Found (\d+) partially} $annotation -> count names partial]} {
         puts "FAIL parasitics: cannot read the annotation report"
@@ -135,8 +140,74 @@ foreach line [split $text "\n"] {
     }
 }
 
-read_sdc $::env(HANDOFF_SDC)
+# A set_input_transition does not replace a set_driving_cell, so the input
+# drives of the SDC are held back until the ramps below have been timed.
+set drives {}
+set constraints [file rootname $::env(HANDOFF_SLACKS)].sdc
+set output [open $constraints w]
+foreach line [split $text "\n"] {
+    if {[regexp {^\s*(set_driving_cell|set_input_transition)\M} $line]} {
+        if {[string index [string trimright $line] end] eq "\\"} {
+            puts "FAIL constraints: [file tail $::env(HANDOFF_SDC)] continues an input drive on the next line: $line"
+            exit 1
+        }
+        lappend drives $line
+    } else {
+        puts $output $line
+    }
+}
+close $output
+read_sdc $constraints
+file delete $constraints
 set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Hold at the inputs
+# ---------------------------------------------------------------------------
+
+# hold_arcs SLACKS,RAMP: the worst hold slack into registers from each
+# input, by data edge at the port and by capturing clock and edge, which
+# are the arcs of a model's hold tables
+proc hold_arcs {slacks ramp} {
+    foreach port [get_ports *] {
+        if {[get_property $port direction] ne "input"} {
+            continue
+        }
+        foreach data {rise fall} {
+            set worst [dict create]
+            foreach path [find_timing_paths -path_delay min -${data}_from $port \
+                              -group_path_count 100000 -endpoint_path_count 4] {
+                set clock [$path target_clk]
+                if {![string match */* [get_full_name [get_property $path endpoint]]] || $clock in {"" NULL}} {
+                    continue
+                }
+                set edge [dict get {^ rise v fall} [[$path target_clk_edge] transition]]
+                set arc "[get_full_name [lindex [get_property $clock sources] 0]] $edge"
+                set slack [get_property $path slack]
+                if {![dict exists $worst $arc] || $slack < [dict get $worst $arc]} {
+                    dict set worst $arc $slack
+                }
+            }
+            dict for {arc slack} $worst {
+                puts $slacks "hold $ramp [get_full_name $port] $data $arc [format %.5f $slack]"
+            }
+        }
+    }
+}
+
+# Ramps from HANDOFF_HOLD_RAMPS (ns) drive every input in turn, clocks
+# included, and the SDC's own drives come last.
+if {[info exists ::env(HANDOFF_HOLD_RAMPS)]} {
+    foreach ramp $::env(HANDOFF_HOLD_RAMPS) {
+        set_input_transition $ramp [all_inputs]
+        hold_arcs $slacks $ramp
+    }
+}
+set_input_transition 0 [all_inputs]
+foreach line $drives {
+    eval $line
+}
+hold_arcs $slacks sdc
 
 # ---------------------------------------------------------------------------
 # Slacks

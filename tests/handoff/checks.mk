@@ -12,9 +12,11 @@ HANDOFF_BROKEN      ?= $(HANDOFF_WORK)/broken
 HANDOFF_BROKEN_VIEW ?= func:slow
 HANDOFF_BROKEN_CELL ?= sg13g2_inv_1
 HANDOFF_BROKEN_PIN  ?= cmd_valid
+HANDOFF_BROKEN_HOLD ?= cmd_data[13]
 
 handoff_broken_sdc = acq_top.$(call handoff_mode,$(HANDOFF_BROKEN_VIEW)).$(call handoff_corner,$(HANDOFF_BROKEN_VIEW)).sdc
 handoff_broken_spef = $(1)_$(call handoff_corner,$(HANDOFF_BROKEN_VIEW)).spef
+handoff_broken_model = acq_top_$(subst :,_,$(HANDOFF_BROKEN_VIEW)).lib
 
 # spef_without PIN: copies a SPEF without the first net that PIN drives
 spef_without = awk -v pin='$(1) O ' '/^\*D_NET/ { block = ""; inside = 1 } \
@@ -90,6 +92,9 @@ handoff-check-broken:
 	    awk '!done && /^set_output_delay -clock core_clk -max .*trk_/ { $$5 = sprintf("%.4f"$(comma) $$5 + 0.1); done = 1 } { print }' \
 	        $$original > $$broken, \
 	    FAIL $(subst :, ,$(HANDOFF_BROKEN_VIEW)): trk_l1_sample[0] max)
+	$(call handoff_broken,model_hold,$(handoff_broken_model), \
+	    $(HANDOFF_PYTHON) $(LAYOUT_ROOT)/tests/handoff/break_model.py $$original $$broken '$(HANDOFF_BROKEN_HOLD)' 0.010, \
+	    FAIL $(subst :, ,$(HANDOFF_BROKEN_VIEW)): $(HANDOFF_BROKEN_HOLD) hold)
 	$(call handoff_broken,sram_read,$(call handoff_broken_spef,acq_subband), \
 	    $(call spef_without,:B_DOUT[31]) $$original > $$broken, \
 	    FAIL parasitics: $(call handoff_broken_spef,acq_subband) leaves 1 drivers without parasitics)
