@@ -277,7 +277,11 @@ ci:
 
 # Both levels are built to GDS first. The partition is then signed off
 # ahead of the top, because the top's check of its levels reads that run.
-SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof signoff-subband signoff-top views-top handoff-check handoff-check-broken merged-drc \
+# The hand-off views are written from the fill's extraction, the timing
+# with fill then reads their constraints, and the read-back holds the
+# views to its port slacks.
+SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
+                views-top fill-timing handoff-check handoff-check-broken merged-drc fill-gds fill-density \
                 $(SIGNOFF_SCRIPTS)
 
 .PHONY: signoff
