@@ -9,7 +9,8 @@ import sys
 
 import klayout.db as db
 
-# name, GDS layer, space to the outline, least and greatest width (um)
+# name, GDS layer, space to the outline and between fill shapes, least
+# and greatest width (um)
 LAYERS = [
     ("Metal1",    8,   0.42, 1.0, 5.0),
     ("Metal2",    10,  0.42, 1.0, 5.0),
@@ -121,6 +122,11 @@ def main():
                 if not near.is_empty():
                     failures.append(f"corridor: {near.count()} TopMetal1 fill shapes within {CORRIDOR_SPACE:g} um "
                                     f"of the corridor {box.to_dtype(dbu)}, first at {near.bbox().to_dtype(dbu)}")
+
+        close = fill.space_check(um(margin), False, db.Metrics.Euclidian)
+        if not close.is_empty():
+            failures.append(f"space: {close.count()} pairs of {name} fill shapes under {margin:g} um apart, "
+                            f"first at {close.bbox().to_dtype(dbu)}")
 
         narrow = [p.bbox() for p in fill.each() if min(p.bbox().width(), p.bbox().height()) < um(least)]
         wide = [p.bbox() for p in fill.each() if max(p.bbox().width(), p.bbox().height()) > um(greatest)]

@@ -266,8 +266,11 @@ for name, gds, space, fill_space, sizes, margin in LAYERS:
                     continue
                 pattern = layout.create_cell(f"fill_{name}_{priority}_{side}")
                 pattern.shapes(scratch_index).insert(db.Box(0, 0, side, side))
+                # One origin for the whole layer: with an origin of their own,
+                # two pieces of free area could set squares closer than the space.
                 top.fill_region(room_left, pattern.cell_index(), db.Box(0, 0, side, side),
-                                db.Vector(pitch, 0), db.Vector(0, pitch), None)
+                                db.Vector(pitch, 0), db.Vector(0, pitch),
+                                db.Point(outline.left + um(margin), outline.bottom + um(margin)))
                 placed = db.Region()
                 for instance in list(top.each_inst()):
                     if instance.cell_index == pattern.cell_index():

@@ -28,6 +28,7 @@ CASES = [
     ("corridor", [((126, 22), (62.0, 60.0, 68.0, 66.0))],       1, "FAIL corridor: 1 TopMetal1 fill shapes"),
     ("margin",   [((30, 22), (2.0, 0.30, 4.0, 2.30))],          1, "FAIL margin: 1 Metal3 fill shapes within 0.42 um"),
     ("outline",  [((31, 0), (199.0, 50.0, 200.24, 60.0))],      1, "FAIL outline: 31/0 reaches"),
+    ("space",    [((10, 22), (105.3, 40.0, 107.3, 42.0))],      1, "FAIL space: 1 pairs of Metal2 fill shapes"),
 ]
 
 
