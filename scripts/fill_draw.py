@@ -266,20 +266,23 @@ for name, gds, space, fill_space, sizes, margin in LAYERS:
                     continue
                 pattern = layout.create_cell(f"fill_{name}_{priority}_{side}")
                 pattern.shapes(scratch_index).insert(db.Box(0, 0, side, side))
-                # One origin for the whole layer: with an origin of their own,
-                # two pieces of free area could set squares closer than the space.
                 top.fill_region(room_left, pattern.cell_index(), db.Box(0, 0, side, side),
-                                db.Vector(pitch, 0), db.Vector(0, pitch),
-                                db.Point(outline.left + um(margin), outline.bottom + um(margin)))
+                                db.Vector(pitch, 0), db.Vector(0, pitch), None)
                 placed = db.Region()
                 for instance in list(top.each_inst()):
                     if instance.cell_index == pattern.cell_index():
                         for transformation in instance.cell_inst.each_trans():
-                            box = db.Box(0, 0, side, side).transformed(transformation)
-                            candidates.append((priority, -side, box))
-                            placed.insert(box)
+                            placed.insert(db.Box(0, 0, side, side).transformed(transformation))
                         instance.delete()
                 layout.delete_cell(pattern.cell_index())
+
+                # Each piece of free area gets a grid of its own, so squares of
+                # two pieces can stand closer than the space: both are dropped.
+                close = placed.space_check(um(fill_space), False, db.Metrics.Euclidian)
+                if not close.is_empty():
+                    placed -= placed.interacting(close.polygons(1))
+                for polygon in placed.each():
+                    candidates.append((priority, -side, polygon.bbox()))
                 taken += placed
                 taken.merge()
 
