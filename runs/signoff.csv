@@ -64,16 +64,16 @@ acq_top_eco,wire_length_um,1.85563e+06
 acq_top_fr,bench_block_cycles,10910
 acq_top_fr,bench_hyp_cycles,10296
 acq_top_fr,bench_hyp_interval_cycles,73728
-acq_top_fr,cell_area_um2,450476
-acq_top_fr,core_area_um2,1.00095e+06
+acq_top_fr,cell_area_um2,452907
+acq_top_fr,core_area_um2,999357
 acq_top_fr,die_area_um2,4.75453e+06
 acq_top_fr,excepted_endpoints,12361
 acq_top_fr,exceptions,13
-acq_top_fr,hold_slack_ns,0.077421
+acq_top_fr,hold_slack_ns,0.09427
 acq_top_fr,max_delays_ns,8.5
 acq_top_fr,period_ns,8.5747
-acq_top_fr,power_mw,100.153
-acq_top_fr,setup_slack_ns,0.557506
+acq_top_fr,power_mw,100.409
+acq_top_fr,setup_slack_ns,0.344924
 acq_top_fr,synth_cells,17649
 acq_top_fr,timed_endpoints,14159
-acq_top_fr,wire_length_um,1.85488e+06
+acq_top_fr,wire_length_um,1.91604e+06
