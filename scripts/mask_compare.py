@@ -16,6 +16,7 @@ import klayout.db as db
 
 MAX_THREADS = 4
 TILE_UM = 500.0
+FILLER = 22
 
 
 class CannotRun(Exception):
@@ -129,6 +130,45 @@ def find_cell(layout, name, path):
     if cell is None:
         raise CannotRun(f"{path}: no cell {name}")
     return cell
+
+
+# ---------------------------------------------------------------------------
+# Fill with its metal
+# ---------------------------------------------------------------------------
+
+# Fill is part of its metal's mask, so each filler datatype is moved onto
+# the drawing datatype of its layer in every cell. The top cell's own fill
+# is counted shape by shape before.
+def join_filler(side, top, datatype):
+    layout = side.layout
+    fill = {}
+    for (layer, kind), index in sorted(side.layers.items()):
+        if kind != datatype:
+            continue
+        fill[layer] = collections.Counter(shape_key(shape) for shape in top.shapes(index).each())
+        target = side.layers.get((layer, 0))
+        if target is None:
+            target = layout.layer(layer, 0)
+        layout.move_layer(index, target)
+        layout.delete_layer(index)
+    side.layers = {(layout.get_info(index).layer, layout.get_info(index).datatype): index
+                   for index in layout.layer_indexes()}
+    return fill
+
+
+# Names of the layers that a change may alter, as the first word of their
+# name in the layer map (Metal2) or as GDS layer numbers (10).
+def changeable_layers(text, names):
+    layers = set()
+    for item in filter(None, (word.strip() for word in text.split(","))):
+        if item.isdigit():
+            layers.add(int(item))
+            continue
+        found = {key[0] for key, name in names.items() if name.split()[0] == item}
+        if not found:
+            raise CannotRun(f"--changeable: the layer map names no layer {item}")
+        layers |= found
+    return layers
 
 
 # ---------------------------------------------------------------------------
@@ -452,6 +492,10 @@ def main():
     parser.add_argument("--macro", action="append", default=[],
                         help="macro cell name or pattern; default every top-level child with cells of its own")
     parser.add_argument("--threads", type=int, default=MAX_THREADS)
+    parser.add_argument("--filler", type=int, default=FILLER,
+                        help="datatype of fill, counted with the drawing of its layer")
+    parser.add_argument("--changeable",
+                        help="layers the change may alter, by name or GDS number; a change to any other fails")
     arguments = parser.parse_args()
     threads = max(1, min(arguments.threads, MAX_THREADS))
     cpus = sorted(os.sched_getaffinity(0))[:threads]
@@ -484,7 +528,7 @@ def main():
     except OSError as error:
         print(f"mask_compare: NOT RUN: report {arguments.report}: {error}", file=sys.stderr)
         return 2
-    print("\n".join(line for line in lines if line.startswith(("Result", "Masks changed"))))
+    print("\n".join(line for line in lines if line.startswith(("Result", "Masks changed", "Fill changed"))))
     print(f"mask_compare: report {arguments.report}, {time.time() - started:.1f} s")
     return status
 
@@ -520,6 +564,18 @@ def compare(arguments, threads, timings):
         find_cell(side.layout, arguments.partition, side.path)
         if not any(instance.cell.name == arguments.partition for instance in top.each_inst()):
             raise CannotRun(f"{side.path}: {arguments.top} places no {arguments.partition}")
+    changeable = changeable_layers(arguments.changeable, names) if arguments.changeable is not None else None
+
+    base_fill = join_filler(base, base_top, arguments.filler)
+    eco_fill = join_filler(eco, eco_top, arguments.filler)
+    fill_rows = []
+    joined = {(layer, 0) for layer in set(base_fill) | set(eco_fill)}
+    for layer in sorted(set(base_fill) | set(eco_fill)):
+        before, after = base_fill.get(layer, collections.Counter()), eco_fill.get(layer, collections.Counter())
+        label = layer_label(names, (layer, 0))
+        names[(layer, 0)] = f"{label} + filler"
+        fill_rows.append([label.split()[0], f"{layer}/{arguments.filler}", sum(before.values()), sum(after.values()),
+                          sum((before & after).values()), sum((before - after).values()), sum((after - before).values())])
     keys = sorted(set(base.layers) | set(eco.layers))
     lap("read")
 
@@ -568,7 +624,7 @@ def compare(arguments, threads, timings):
     eco_only = eco_instances - base_instances
     difference = Difference(base, eco, arguments.top, verdicts, changed_layers, base_used, eco_used, threads)
 
-    changed_rows, unchanged_rows = [], []
+    changed_rows, unchanged_rows, changed_keys = [], [], []
     for key in keys:
         changes, labels = difference.of(arguments.top, key)
         for number, (_, _, outline, _, _) in enumerate(placed):
@@ -580,10 +636,12 @@ def compare(arguments, threads, timings):
 
         cells = sorted(name for name, layers in changed_layers.items()
                        if key in layers and verdicts[name][0] == "differs")
+        gds = f"{key[0]}/{key[1]}" + (f"+{arguments.filler}" if key in joined else "")
         if changes.is_empty() and labels.is_empty() and not cells:
-            unchanged_rows.append([layer_label(names, key), f"{key[0]}/{key[1]}"])
+            unchanged_rows.append([layer_label(names, key), gds])
         else:
-            changed_rows.append([layer_label(names, key), f"{key[0]}/{key[1]}",
+            changed_keys.append(key)
+            changed_rows.append([layer_label(names, key), gds,
                                  f"{changes.area() * dbu * dbu:.3f}", changes.count(), labels.count(),
                                  box_text(changes.bbox(), dbu), ", ".join(cells[:3]) or "-"])
         difference.forget(key)
@@ -605,7 +663,9 @@ def compare(arguments, threads, timings):
     outline_failed = any(hits)
 
     cell_failed = [name for name, (verdict, _) in verdicts.items() if verdict == "differs"]
-    status = 1 if cell_failed or outline_failed else 0
+    frozen = [row[0] for row, key in zip(changed_rows, changed_keys)
+              if changeable is not None and key[0] not in changeable]
+    status = 1 if cell_failed or outline_failed or frozen else 0
 
     lines = [f"Mask comparison of {arguments.top}, partition {arguments.partition}", ""]
     lines.extend(table([["base", digests[arguments.base], arguments.base],
@@ -629,6 +689,10 @@ def compare(arguments, threads, timings):
     lines += ["", f"Unchanged layers ({len(unchanged_rows)})", ""]
     lines.extend(table(unchanged_rows, ["Layer", "GDS"]) if unchanged_rows else ["none"])
 
+    lines += ["", f"Fill of {arguments.top}, counted above with its metal ({len(fill_rows)} layers)", ""]
+    lines.extend(table(fill_rows, ["Layer", "GDS", "Base", "ECO", "Kept", "Removed", "Added"])
+                 if fill_rows else ["none"])
+
     counts = collections.Counter(verdict for verdict, _ in verdicts.values())
     lines += ["", "Child cells (" + ", ".join(f"{count} {verdict}" for verdict, count in sorted(counts.items())) + ")", ""]
     cell_rows = sorted(([name, verdict, detail] for name, (verdict, detail) in verdicts.items()),
@@ -638,11 +702,17 @@ def compare(arguments, threads, timings):
     lines += ["", f"Outlines ({len(outline_rows)})", ""]
     lines.extend(table(outline_rows, ["Kind", "Cell", "Origin (um)", "Outline", "Verdict"]))
 
-    lines += ["", "Result: " + ("PASS, no child cell and no outline changed" if status == 0 else
+    passed = "PASS, no child cell and no outline changed"
+    if changeable is not None:
+        passed += ", and no layer outside " + ", ".join(arguments.changeable.split(","))
+    lines += ["", "Result: " + (passed if status == 0 else
                                 "FAIL, " + ", ".join(filter(None, [
                                     f"{len(cell_failed)} child cells differ" if cell_failed else "",
-                                    "a change lies inside an outline" if outline_failed else ""])))]
+                                    "a change lies inside an outline" if outline_failed else "",
+                                    f"{', '.join(frozen)} changed, which the change may not alter" if frozen else ""])))]
     lines.append("Masks changed: " + (", ".join(row[0] for row in changed_rows) or "none"))
+    changed_fill = [f"{row[0]} {row[5]} removed, {row[6]} added" for row in fill_rows if row[5] or row[6]]
+    lines.append("Fill changed: " + ("; ".join(changed_fill) or "none"))
     lap("report")
     return lines, status
 
