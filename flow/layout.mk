@@ -280,7 +280,10 @@ LAYOUT_FILL_SCRIPTS := $(LAYOUT_FILL_SCRIPT) $(LAYOUT_ROOT)/scripts/fill_keepout
 # 800 um above 27%.
 LAYOUT_FILL_TARGETS = --target Metal1=40 --target Metal2=50 --target Metal3=45 --target Metal4=40 \
                       --target Metal5=45 --target TopMetal1=40
-LAYOUT_FILL_ARGS_acq_subband = --corridor "$(SUBBAND_CORRIDOR_X)" $(LAYOUT_FILL_TARGETS)
+# The top's wires and vias reach up to 0.99 um into a partition to its
+# pins, so the partition's fill keeps 1.5 um from its outline on Metal1 to
+# Metal5.
+LAYOUT_FILL_ARGS_acq_subband = --corridor "$(SUBBAND_CORRIDOR_X)" --outline-space 1.5 $(LAYOUT_FILL_TARGETS)
 LAYOUT_FILL_ARGS_acq_top     = --partition acq_subband $(LAYOUT_FILL_TARGETS)
 
 # The clock nets keep fill further away than the rules ask, on their own

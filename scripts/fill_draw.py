@@ -77,6 +77,8 @@ parser.add_argument("--corridor", action="append", default=[],
 parser.add_argument("--macros", default="RM_IHPSG13_*", help="cells whose outline holds no fill on Metal1 to Metal4")
 parser.add_argument("--target", action="append", default=[], help="LAYER=PERCENT density a tile is filled to")
 parser.add_argument("--tile", type=float, default=50.0)
+parser.add_argument("--outline-space", type=float,
+                    help="space to the outline on Metal1 to Metal5 (um), where wires of a level above enter it")
 parser.add_argument("--layers", default=",".join(layer[0] for layer in LAYERS), help="layers to fill")
 parser.add_argument("--keep", action="store_true",
                     help="keep the input's fill, less shapes that break their space to metal, and fill again "
@@ -223,6 +225,8 @@ tile_of = lambda point: ((point.x - outline.left) // tile, (point.y - outline.bo
 report = []
 rect_lines = []
 for name, gds, space, fill_space, sizes, margin in LAYERS:
+    if args.outline_space is not None and name != "TopMetal1":
+        margin = max(margin, args.outline_space)
     filler_index = layout.layer(gds, FILLER)
     old_fill = db.Region(top.shapes(filler_index))
     if base_fill is not None:
