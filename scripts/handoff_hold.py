@@ -207,6 +207,55 @@ def hold_tables(root):
 NUMBER = re.compile(r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?")
 
 
+# early_tables: (port, values nodes) of the early clock-to-output arc of
+# every output pin, the one of its clock arcs with the least delay
+def early_tables(root):
+    tables = []
+
+    def first_value(timing):
+        for table in timing.groups("cell_rise"):
+            for values in (child for child in table.children if child.name == "values"):
+                found = NUMBER.search(values.arguments[0][1]) if values.arguments else None
+                if found:
+                    return float(found.group())
+        return None
+
+    def visit(node):
+        if node.name == "pin":
+            if node.attribute("direction") == "output":
+                arcs = {}
+                for timing in node.groups("timing"):
+                    if timing.attribute("timing_type") in ("rising_edge", "falling_edge"):
+                        key = (timing.attribute("related_pin"), timing.attribute("timing_type"))
+                        arcs.setdefault(key, []).append(timing)
+                for key, timings in arcs.items():
+                    if len(timings) < 2:
+                        continue
+                    ordered = sorted(timings, key=lambda timing: first_value(timing) or 0.0)
+                    for side, timing in (("min", ordered[0]), ("max", ordered[-1])):
+                        nodes = [values for table in timing.groups("cell_rise", "cell_fall")
+                                 for values in table.children if values.name == "values"]
+                        for port in names(node):
+                            tables.append((port, side, nodes))
+            return
+        for child in node.children:
+            if child.value is None:
+                visit(child)
+
+    visit(root)
+    return tables
+
+
+def port_slacks(path, side):
+    slacks = {}
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "port" and fields[1] == side:
+                slacks[fields[2]] = float(fields[3])
+    return slacks
+
+
 def raised(string, amount):
     return NUMBER.sub(lambda match: format(decimal.Decimal(match.group()) + amount, "f"), string)
 
@@ -248,6 +297,37 @@ def raise_tables(arguments):
         amount = amounts.get((port, data, clock, edge), 0)
         if amount > 0:
             edits.extend((start, end, raised(string, amount)) for _, string, start, end in values.arguments)
+
+    # The model writer's early clock-to-output arcs come out up to 62 ps
+    # earlier than the netlist's when early and late paths read different
+    # parasitics, and a few a ps or two later. Each is moved by the
+    # difference, rounded down to whole ps, so that the model's hold at an
+    # output stays at or under the netlist's.
+    # The late arcs are moved the other way, rounded up, so that the
+    # model's setup at an output stays at or under the netlist's.
+    outputs = {}
+    late = {}
+    for port, side, nodes in early_tables(found[0]):
+        netlist_slacks = port_slacks(arguments.netlist, side)
+        model_slacks = port_slacks(arguments.model, side)
+        if exempt(port, arguments.exempt) or port not in netlist_slacks or port not in model_slacks:
+            continue
+        difference = round((netlist_slacks[port] - model_slacks[port]) * 1000, 2)
+        picoseconds = math.floor(difference) if side == "min" else -math.floor(difference)
+        if picoseconds == 0 or (side == "max" and picoseconds < 0):
+            continue
+        amount = decimal.Decimal(picoseconds) / 1000
+        (outputs if side == "min" else late)[port] = amount
+        for values in nodes:
+            edits.extend((start, end, raised(string, amount)) for _, string, start, end in values.arguments)
+    if late:
+        port, amount = max(late.items(), key=lambda item: item[1])
+        print(f"late {arguments.view}: {len(late)} output ports' late clock-to-output arcs raised, "
+              f"by up to {amount:+.3f} ns at {port}")
+    if outputs:
+        port, amount = max(outputs.items(), key=lambda item: abs(item[1]))
+        print(f"early {arguments.view}: {len(outputs)} output ports' early clock-to-output arcs moved, "
+              f"by up to {amount:+.3f} ns at {port}")
     output = text
     for start, end, string in sorted(edits, reverse=True):
         output = output[:start] + string + output[end:]
@@ -259,6 +339,14 @@ def raise_tables(arguments):
                 f"by up to {largest[1]:.3f} ns at {largest[0][0]} */\n")
     else:
         note = f"/* {GENERATOR} raised no hold table, none was under the netlist's hold */\n"
+    if outputs:
+        port, amount = max(outputs.items(), key=lambda item: abs(item[1]))
+        note += (f"/* {GENERATOR} moved the early clock-to-output arcs of {len(outputs)} output ports "
+                 f"to the netlist's, by up to {amount:+.3f} ns at {port} */\n")
+    if late:
+        port, amount = max(late.items(), key=lambda item: item[1])
+        note += (f"/* {GENERATOR} raised the late clock-to-output arcs of {len(late)} output ports "
+                 f"to the netlist's, by up to {amount:+.3f} ns at {port} */\n")
     output = output[:found[0].start] + note + output[found[0].start:]
 
     # the written model must parse to the same tables
@@ -285,6 +373,14 @@ def check(arguments):
         print(f"hold {arguments.view}: {len(worst)} arcs checked, model less netlist at most "
               f"{difference * 1000:+.2f} ps at {describe(arc)} at ramp {ramp}, "
               f"{'pass' if not failures else 'FAIL'}")
+    netlist_early = port_slacks(arguments.netlist, "min")
+    model_early = port_slacks(arguments.model, "min")
+    for port in sorted(set(netlist_early) & set(model_early)):
+        if not exempt(port, arguments.exempt):
+            excess = model_early[port] - netlist_early[port]
+            if excess > arguments.rounding:
+                failures.append(f"{port} min: {netlist_early[port]:.4f} ns in the netlist, "
+                                f"{model_early[port]:.4f} ns in the model, {excess * 1000:+.2f} ps optimistic")
     for failure in failures:
         print(f"FAIL hold {arguments.view}: {failure}")
     return 1 if failures else 0
