@@ -19,7 +19,8 @@ row of FR-1. Rows SC-1 to SC-5 come from the review of the spare cells
 and the change in metal only of releases 1.3 and 1.3.1. Rows FG-1 to FG-5
 come from the review of the full-rate grade (release 2.0), in which cases
 were worked through the schedule, the memories' ports, the accumulator and
-the budgets. Test names are runs of the testbench (``+test=NAME``) and
+the budgets. Rows TO-1 to TO-5 come from the review of the plan for the
+hand-off ready for the chip's tape-out (release 2.1). Test names are runs of the testbench (``+test=NAME``) and
 cases of the reference model (``tests/cases/NAME``).
 
 1 Findings
@@ -219,9 +220,10 @@ The findings are listed in the following table.
      - medium
      - No TopMetal1 fill is placed in the corridor. The partition's
        abstract blocks TopMetal1 outside the corridor and at its straps
-       with their spacing, and is written from the final layout. The
-       TopMetal1 density of the merged layout is left to the chip's fill
-       (integration notes, section 10.3).
+       with their spacing, and is written from the final layout. From
+       release 2.1 the block carries its own fill, with no TopMetal1 fill
+       in the corridor or within 4.9 um of it (integration notes, section
+       10.3).
      - ``make merged-drc``: the kit's Metal2 to TopMetal1 rules on the
        merged hand-off layout, partitions included, with no violation
        (sign-off's drc of acq_top takes the partitions as black boxes);
@@ -405,3 +407,75 @@ The findings are listed in the following table.
        every later hypothesis queued before the last phase of the one
        ahead. Release 2.0: both checks in the release build's ``make
        signoff`` and the release run of acq_top_fr (extra bench)
+   * - TO-1
+     - The plan gave fill no space to the outline, and the platform's
+       fill has none. A Metal3 fill shape on the block's east edge then
+       stands 0.21 um from a chip wire that keeps its space to the
+       whole-blocked abstract, against M3Fil.c's 0.42 um; on TopMetal1 a
+       chip wire at 1.64 um breaks TM1Fil.c's 3.0 um. The merged DRC ran
+       no filler tables, so fill against the top's wiring at a partition
+       outline went unchecked.
+     - high
+     - Fill stays at least 0.42 um inside each level's outline on
+       Metal1 to Metal5 and 3.0 um on TopMetal1; the kit's DRC on the
+       merged layout also runs the deck's filler tables.
+     - ``make fill-check`` on both levels' filled GDS, seen failing on a
+       fill shape within 0.42 um of the outline (``tests/fill``, case
+       margin); ``make merged-drc`` with the tables metalnfiller and
+       topmetal1filler. Release 2.1: both in the release build's ``make
+       signoff``
+   * - TO-2
+     - The deck steps its 800 um windows by 400 um from the layout's
+       corner, so the block was judged on 22 windows at one phase. In
+       release 2.0, Metal2 windows ranged from 16.86% to 30.96%, and a
+       chip window 200 um off was never measured.
+     - high
+     - Window rules are measured with the window slid over the merged
+       block in steps of 50 um, with 27% aimed over the bound of 25%;
+       the least window of each layer and its place are given in the
+       integration notes (section 10.4).
+     - ``make fill-density`` (slid windows and the deck at its own
+       phase), seen failing on a window under its bound (``tests/fill``,
+       case hole). Release 2.1: the release build's ``make signoff``
+   * - TO-3
+     - Thinning the fill on the layers under TopMetal1 to save the
+       corridor's hold thins all four partitions, and Metal5 under the
+       corridor is all fill. The partition's fill can't see the top's
+       corridor wires, which run 0.85 um above it and are in no
+       extraction.
+     - medium
+     - No layer is thinned. The fill keeps a wider space from the clock
+       nets only, net by net from the paths; the corridor's Metal5 fill
+       is held at the tile target that the windows over it need. The
+       top's extraction for timing with fill puts a grounded Metal5 sheet
+       over each partition, which bounds what the top's wires above see.
+     - ``make fill-timing``: the corridor bound with fill and the top's
+       timing with the sheets; ``make fill-density``: windows over the
+       corridor. Release 2.1: the release build's ``make signoff``
+   * - TO-4
+     - Running the whole fill stage again after a change in metal only
+       redraws fill on every layer, Metal5 and TopMetal1 included, and
+       sign-off's frozen items compare only the database, which holds no
+       fill.
+     - medium
+     - A change in metal only keeps the base's fill, removes only the
+       fill that conflicts with its wiring and fills Metal1 to Metal4
+       again; the mask comparison counts each filler datatype with its
+       metal; density and timing with fill are measured on the change.
+     - The metal-only ECO scripts (integration notes, section 10.7);
+       the mask comparison seen failing on a change of Metal5 fill
+   * - TO-5
+     - Sign-off extracts from the database, so every figure given to the
+       chip stayed unfilled while the GDS carries fill: the hand-off
+       parasitics, the model, the SDC's arrivals, clock skew, insertion,
+       clock-path transition and lane skew.
+     - medium
+     - The hand-off views are written from the timing with fill (late
+       paths on the setup bound of floating fill, early paths unfilled),
+       the model's hold at the input ports is raised to the netlist's,
+       and skew, insertion, clock-path transition and lane skew are
+       measured on the same parasitics.
+     - ``make fill-timing`` and ``make handoff-check`` (held to the
+       timing with fill, sign-off's unfilled slacks shown beside); the
+       read-back's hold rule seen failing on release 2.0's model (case
+       model_hold). Release 2.1: the release build's ``make signoff``
