@@ -33,6 +33,11 @@ FILL_LEFS_acq_top = $(FILL_PLATFORM)/lef/sg13g2_tech.lef $(FILL_PLATFORM)/lef/sg
 # too. The kit's deck runs in KLayout.
 FILL_EXTRACTOR ?= openroad -exit -no_init -threads $(FILL_THREADS)
 FILL_TIMER     ?= $(FLAT_STA)
+
+# The hand-off read-back times its views in OpenSTA, and with the two sets
+# of parasitics the layout's timer reads port slacks up to 0.09 ns apart
+# from it, so the port slacks that it compares with come from OpenSTA too.
+FILL_SLACK_TIMER ?= sta -exit -no_init -threads $(FILL_THREADS)
 FILL_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 FILL_DECK      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 FILL_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -227,9 +232,21 @@ define fill_level_step
 	FILL_SPEF=$(call fill_spef,$(fill_late_$(1)),$(2))/$(FLAT_EXTRACTION_$(4)).spef \
 	FILL_SPEF_MIN=$(call fill_spef,unfilled,$(2))/$(FLAT_EXTRACTION_$(4)).spef FILL_SDC=constraints/$(2)/$(3).sdc \
 	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/levels.rows \
-	FILL_SLACKS=$(if $(filter acq_top:fill,$(2):$(1)),$(FILL_WORK_PATH)/timing/slacks/$(3)_$(4).tsv) \
 	    $(FILL_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log 2>&1 || \
 	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log; touch $(FILL_WORK_PATH)/timing/failed; }
+
+endef
+
+# fill_slack_step MODE,CORNER: the top's port slacks with fill, which the
+# hand-off read-back compares its views with, in the read-back's own timer
+define fill_slack_step
+	@FILL_LEVEL=acq_top FILL_VARIANT=fill FILL_MODE=$(1) FILL_CORNER=$(2) \
+	FILL_LIBERTY="$(call fill_liberty_acq_top,$(2))" FILL_NETLIST=$(FILL_WORK_PATH)/acq_top/netlist.v \
+	FILL_SPEF=$(call fill_spef,bound,acq_top)/$(FLAT_EXTRACTION_$(2)).spef \
+	FILL_SPEF_MIN=$(call fill_spef,unfilled,acq_top)/$(FLAT_EXTRACTION_$(2)).spef FILL_SDC=constraints/acq_top/$(1).sdc \
+	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/slacks/levels.rows FILL_SLACKS=$(FILL_WORK_PATH)/timing/slacks/$(1)_$(2).tsv \
+	    $(FILL_SLACK_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/slacks_$(1)_$(2).log 2>&1 || \
+	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/slacks_$(1)_$(2).log; touch $(FILL_WORK_PATH)/timing/failed; }
 
 endef
 
@@ -263,6 +280,8 @@ fill-timing: $(foreach level,$(FILL_LEVELS),$(FILL_WORK)/$(level)/netlist.v)
 	@echo "fill-timing: each level alone"
 	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(foreach mode,$(FILL_TIMING_MODES), \
 	    $(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_level_step,$(variant),$(level),$(mode),$(corner))))))
+	@mkdir -p $(FILL_WORK)/timing/slacks
+	$(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_slack_step,$(mode),$(corner))))
 	$(foreach variant,$(FILL_VARIANTS),$(foreach check,$(FILL_CHECKS),$(call fill_check_step,$(variant),$(check))))
 	@$(FILL_PYTHON) scripts/fill_summary.py --work $(FILL_WORK) --variants $(FILL_VARIANTS) \
 	    > $(FILL_WORK)/reports/timing.txt || { cat $(FILL_WORK)/reports/timing.txt; exit 1; }

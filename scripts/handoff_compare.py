@@ -66,11 +66,8 @@ def main():
     # Against sign-off
     # -----------------------------------------------------------------------
 
-    # Views written from the timing with fill are shown against its port
-    # slacks and against sign-off's unfilled ones, and held to neither:
-    # with the two sets of parasitics the hand-off SDC and the project's
-    # constraints disagree by more than the tolerance, for a reason not yet
-    # found (integration notes, section 11.2).
+    # Views written from the timing with fill are held to its port slacks,
+    # and sign-off's unfilled slacks are shown beside them.
     def against(path, name, held):
         table = read_signoff(path)
         differences = []
@@ -95,7 +92,7 @@ def main():
                          f"{difference:+.4f} ns at {where} at the most, {mean:+.4f} ns on average (shown, not held)")
 
     if arguments.reference:
-        against(arguments.reference, "the timing with fill", False)
+        against(arguments.reference, "the timing with fill", True)
         against(arguments.signoff, "sign-off (unfilled)", False)
     else:
         against(arguments.signoff, "sign-off", True)
