@@ -14,15 +14,20 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-These notes describe the full-rate grade, release 2.0, whose sign-off
-configurations are acq_subband_fr and acq_top_fr. Its partitions run one
+These notes describe the full-rate grade, release 2.1, whose sign-off
+configurations are acq_subband_fr and acq_top_fr. Release 2.1 is release
+2.0 with its hand-off made ready for the chip's tape-out, with the same
+RTL, configurations and targets: every drawn shape lies inside the
+outline, the block carries its own fill, its density is measured with
+windows slid over it, and the figures given to the chip come from timing
+with the fill (sections 10.3 to 10.6). Its partitions run one
 butterfly a cycle and take 10,296 core cycles a Doppler hypothesis
 (specification, section 3). Ports, pins by interface, clocks, SRAMs and
 the arrangement of the floorplan are those of the half-rate releases,
 whose notes are kept in section 14.
 
-The figures come from the release build of release 2.0, one ``make
-signoff`` of commit 99267ae from a fresh clone with an empty build
+The figures come from the release build of release 2.1, one ``make
+signoff`` of commit bd24610 from a fresh clone with an empty build
 folder. Each section names the step of that build that its figures come
 from.
 
@@ -31,7 +36,13 @@ from.
 
 The block is a rectangle of 3,009.12 x 1,580.04 um (ratio 1.90). The
 figures of this section take the block at R0, with its origin at the
-lower left corner. The four partitions, 1,497.00 x 608.58 um each, stand
+lower left corner. No drawn shape of either level lies outside its
+outline (``make fill-check``). The top's rows end five sites (2.40 um)
+inside its west and east edges, so that the row-end cells' NWell stands
+2.13 um inside the west edge and 2.16 um inside the east edge, over the
+kit's 1.8 um to a well of another net that a neighbour draws up to its
+own edge. The partition's rows end at the same distance inside its own
+outline. The four partitions, 1,497.00 x 608.58 um each, stand
 at R0 in two rows of two, in columns at x = 0 and 1,512 um. P0 and P1
 (``u_subband0`` and ``u_subband1``) form the south row at y = 347.76 um,
 and P2 and P3 stand north of them at y = 971.46 um. The channels are
@@ -127,17 +138,18 @@ partition ends at that buffer's input. The top's tree aims each
 partition's clock pin at the top's latest register less the latest
 register insertion of the partition's timing view, read at the slew that
 the pin has. Where a pin is still early, chains of ``sg13g2_buf_16``
-stand on it. In the release build 4 such buffers stand on the south
-row's pins and none on the north row's. The insertion and skew of
-core_clk over the registers of the top and all four partitions are given
-in the following table, from ``make clock-skew`` on the sign-off
-parasitics of the release build, with late arrivals and the 5% derate.
+stand on it. The insertion and skew of core_clk over the registers of the
+top and all four partitions are given in the following table, from the
+clock-skew check of the timing with fill of the release build (section
+10.6), with late arrivals and the 5% derate. On sign-off's unfilled
+parasitics the skew is 0.310 ns at the slow corner and 0.201 ns at the
+fast corner, and the insertion 2.195 and 0.996 ns.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    10,048     2.107      2.247           0.321      0.6
-fast    10,048     0.897      1.004           0.206      0.6
+slow    10,048     2.076      2.211           0.271      0.6
+fast    10,048     0.899      1.002           0.194      0.6
 ======  =========  =========  ==============  =========  ===============
 
 The insertion limit is 5.1 ns. The registers are 3,932 at the top and
@@ -149,25 +161,25 @@ following table (same run).
 ===========  =====  =============  ===========
 Sinks        Count  Earliest (ns)  Latest (ns)
 ===========  =====  =============  ===========
-acq_top      3,932  1.961          2.247
-u_subband0   1,529  2.063          2.240
-u_subband1   1,529  2.049          2.226
-u_subband2   1,529  1.946          2.122
-u_subband3   1,529  1.926          2.103
-SRAM clocks  24     1.596          1.856
+acq_top      3,932  1.940          2.203
+u_subband0   1,529  2.035          2.211
+u_subband1   1,529  2.032          2.207
+u_subband2   1,529  1.964          2.139
+u_subband3   1,529  1.961          2.136
+SRAM clocks  24     1.702          1.833
 ===========  =====  =============  ===========
 
-The north row's pins carry no chain, and their registers end before the
-top's latest, as the table shows.
+The north row's registers end before the top's latest, as the table
+shows.
 
 Every SRAM clock pin leads the flops that capture its read data. The
 tree aims that lead at 0.10 ns on the placement's estimates. The least
-lead is 0.226 ns at the slow corner and 0.091 ns at the fast corner,
-both at the accumulator's bank 3 (``make clock-skew``). The transform
+lead is 0.220 ns at the slow corner and 0.088 ns at the fast corner,
+both at the accumulator's bank 1 (timing with fill). The transform
 banks' write-only ports (A_CLK) have no read data to capture and are
 listed without a margin.
 
-The sign-off report's clock skew, 1.087 ns in the release run of
+The sign-off report's clock skew, over 1 ns in the release run of
 acq_top_fr, is not a core_clk figure. Sign-off times the top alone with
 the partitions as their timing views and takes the widest spread of one
 clock in one mode, which is scan_clk in shift, where the lane flops hang
@@ -183,18 +195,18 @@ inverters, clock gates and muxes to the register and SRAM clock pins, is
 held to 0.30 ns at every corner in both modes. The layout repairs the
 top's trees to 0.20 ns on the placement's estimates, because routed
 slews came out up to 0.03 ns above them. The worst transition of each
-tree is given in the following table, from ``make clock-slew`` on the
-release build.
+tree is given in the following table, from the clock-slew check of the
+timing with fill of the release build.
 
 ========  =====  ===========  =========  =========  =====
 Clock     Mode   Level        Slow (ns)  Fast (ns)  Limit
 ========  =====  ===========  =========  =========  =====
-core_clk  func   acq_top      0.214      0.107      0.30
-core_clk  func   acq_subband  0.212      0.130      0.30
-l1_fclk   func   acq_top      0.159      0.066      0.30
-l5_fclk   func   acq_top      0.141      0.059      0.30
-scan_clk  shift  acq_top      0.214      0.107      0.30
-scan_clk  shift  acq_subband  0.212      0.130      0.30
+core_clk  func   acq_top      0.234      0.141      0.30
+core_clk  func   acq_subband  0.214      0.134      0.30
+l1_fclk   func   acq_top      0.152      0.063      0.30
+l5_fclk   func   acq_top      0.169      0.073      0.30
+scan_clk  shift  acq_top      0.234      0.141      0.30
+scan_clk  shift  acq_subband  0.214      0.134      0.30
 ========  =====  ===========  =========  =========  =====
 
 2.3 Forwarded clocks
@@ -206,13 +218,14 @@ clock pin, and then splits in two. One ``sg13g2_buf_8`` drives the lane's
 falling-edge flops). A second buffer drives a short tree to the 75 other
 sinks (the FIFO write side, its reset synchronizer and the capture's
 valid flag). The insertion from the pin over all sinks is given in the
-following table, from ``make lane-skew`` on the release build.
+following table, from the lane-skew check of the timing with fill of the
+release build.
 
 ========  =========  =========  ==========
 Clock     Slow (ns)  Fast (ns)  Limit (ns)
 ========  =========  =========  ==========
-l1_fclk   0.740      0.307      1.5
-l5_fclk   0.756      0.313      1.5
+l1_fclk   0.753      0.313      1.5
+l5_fclk   0.929      0.386      1.5
 ========  =========  =========  ==========
 
 2.4 scan_clk in shift
@@ -239,8 +252,8 @@ delay and the uncertainty leaves 2.5 ns for the skew between data and
 clock and the capture flop's setup time. The capture flops sit at the
 pins, and data and clock must reach them within 0.8 ns of each other.
 
-``make lane-skew`` times each lane on the routed top of the release build
-with sign-off's parasitics at the slow and fast corners. For every
+The lane-skew check of the timing with fill (section 10.6) times each
+lane on the routed top of the release build at the slow and fast corners. For every
 capture flop it takes the data delay from the pin to the flop's D input
 and the forwarded clock's latency from the pin to the flop's clock pin,
 late against late and early against early. The figures are given in the
@@ -249,14 +262,14 @@ following table, with the skew as data delay less clock delay.
 ======  ====  =====  ===============  ================
 Corner  Lane  Flops  Worst late (ns)  Worst early (ns)
 ======  ====  =====  ===============  ================
-slow    L1    8      -0.400           -0.346
-slow    L5    8      -0.453           -0.395
-fast    L1    8      -0.168           -0.142
-fast    L5    8      -0.181           -0.155
+slow    L1    8      -0.421           -0.365
+slow    L5    8      -0.533           -0.458
+fast    L1    8      -0.171           -0.146
+fast    L5    8      -0.213           -0.180
 ======  ====  =====  ===============  ================
 
-The data thus meets its clock 0.347 ns inside the 0.8 ns window at the
-slow corner and 0.619 ns at the fast corner. The clock latency includes
+The data thus meets its clock 0.267 ns inside the 0.8 ns window at the
+slow corner and 0.587 ns at the fast corner. The clock latency includes
 the driver model at the clock pin, about 0.02 ns, which the data delay
 leaves out. Because the skew inside the block is fixed, the skew between
 a lane's data and its clock at the pins is set outside the block, and
@@ -428,13 +441,12 @@ activity of the bench's workload, are given in the following table.
 Level        Budget  Measured          Power            Run
 ===========  ======  ================  ===============  =============
 acq_subband  2.0%    0.068% (0.81 mV)  20.6 mW each     release build
-acq_top      1.0%    0.188% (2.25 mV)  100.2 mW, block  release build
+acq_top      1.0%    0.153% (1.83 mV)  100.4 mW, block  release build
 ===========  ======  ================  ===============  =============
 
-The measured drop is that of the worse rail, VDD in the partition and
-VSS at the top. The block's power includes the four partitions, each
-counted with the power of its own run. The top's own cells and its four
-SRAMs take 17.75 mW, of which the SRAMs take 1.52 mW.
+The measured drop is that of the worse rail, VDD at both levels. The
+block's power includes the four partitions, each counted with the power
+of its own run, so the top's own cells and its four SRAMs take 18.0 mW.
 
 9 Spare cells
 =============
@@ -623,96 +635,374 @@ the partition with the kit's rules (``make corridor-extraction``) gives
 far less than the field solution and is a lower estimate only, so it is
 not run by ``make signoff`` and covers nothing.
 
-10.3 Fill and density
+10.3 Fill
+---------
+
+Each level carries its own metal fill, drawn by the layout's fill stage
+after its ECO stage into the level's top cell of the merged GDS, on the
+kit's filler datatype (22). The hand-off GDS, the sign-off runs' DRC and
+LVS and the kit's DRC on the merged layout all read the filled layout.
+The chip must add no fill of its own inside the block, because the top's
+abstract blocks Metal1 to TopMetal1 whole and fill drawn into the
+block's GDS would go untimed. The fill's rules and keep-outs are given in
+the following table.
+
+=====================  ==========================  ============================================
+Item                   Metal1 to Metal5            TopMetal1
+=====================  ==========================  ============================================
+Shapes                 squares of 5, 3, 2 and 1 um squares of 8 and 5 um
+Space to metal         0.42 um                     3.0 um
+Space between fill     0.42 um                     3.0 um
+Space to the outline   0.42 um                     3.0 um
+Space to TRANS         1.0 um                      1.0 um
+Corridor               filled                      none in it or within 4.9 um of it
+SRAM outline           none on Metal1 to Metal4,   filled
+                       0.42 um around it
+Partition outline      none from the top, within   none from the top, within 3.0 um
+                       0.42 um
+Clock nets             2.0 um on the net's layer,  as on Metal1 to Metal5
+                       1.0 um above and below
+=====================  ==========================  ============================================
+
+TopMetal2 carries no fill, because the layer belongs to the chip. A chip
+wire that keeps its own space to the block's outline therefore keeps the
+filler's space too. Each 50 um tile of a layer is filled up to a target
+density (Metal1 40%, Metal2 50%, Metal3 45%, Metal4 40%, Metal5 45% and
+TopMetal1 40%) where the rules leave room, and a tile that already holds
+that much metal gets none. The fill keeps a wider space from every clock
+net, because fill on a clock tree moves the capture edges late, which
+costs hold, and moves the reference of the port budgets with them. In
+the first filled layout the flat hold margin fell to -0.018 ns (run
+record fill_closure_1). It also keeps that space from the nets of the
+one path that missed the corridor bound with fill (``command_valid`` to
+a transform bank's write enable in the partition), which are listed with
+the partition's settings. No layer is thinned as a whole. The
+partition's fill under the corridor is held at the same tile targets as
+elsewhere, which the windows over the corridor need (section 10.4).
+
+Sign-off's extraction reads the database, and it gives the same
+parasitics with the partition's fill (132,285 shapes of a working run)
+carried in the database as without them (run record fill_closure_1). The fill is
+therefore timed from copies of the routed levels (section 10.6).
+
+10.4 Density
+------------
+
+The kit's density rules are read on the merged, filled block. The deck
+places its 800 um windows at 400 um steps from the layout's own corner,
+but on the chip they fall on the block at the chip's phase. The window
+rules of Activ and Metal1 to Metal5 are therefore measured with the
+window slid over the merged block in steps of 50 um, and every window
+that lies inside the block is judged. A window on the chip that lies
+between two of these steps shares all but two strips of 800 x 50 um or
+less with its nearest measured window, one added and one removed, each
+6.25% of its area. The same merged layout measured at 10 um steps (17,760
+windows a layer, on the same layout in an earlier build of the release
+commit) gave each layer's
+least window within 0.34 points of its figure at 50 um steps. A layer at
+the aim of 27% on Metal1 to Metal5 therefore stays over the deck's 25%
+at any phase with more than a point to spare. Metal2, under the aim,
+keeps 25.42% at 10 um steps. The least window of each layer on the
+release build is given in the following table, with its lower left
+corner in the block.
+
+=========  ========  ===============  =========  ===============  ==========
+Layer      Windows   Least (%)        At (um)    Greatest (%)     Bound (%)
+=========  ========  ===============  =========  ===============  ==========
+Activ      782       32.97            750, 300   36.66            25 to 65
+Metal1     782       34.77            0, 200     38.96            25 to 75
+Metal2     782       25.45            1200, 0    37.45            25 to 75
+Metal3     782       29.35            1200, 0    41.84            25 to 75
+Metal4     782       33.79            1450, 0    45.60            25 to 75
+Metal5     782       35.10            700, 50    43.71            25 to 75
+=========  ========  ===============  =========  ===============  ==========
+
+Every window lies within its bounds. Metal2 misses the aim of 27% in 23
+windows over the band's middle, between the two pairs of SRAMs, where
+the top's logic and its clock trees crowd Metal2 and the SRAMs' own
+Metal2 fills only part of their area. The deck has no window rule on
+GatPoly. At the deck's own phase the measurement agrees with the deck's
+markers. The partition is shorter than a window, so it has no window of
+its own, and its windows are judged in the merged block, which holds
+four copies.
+
+The deck's global rules are given in the following table for the merged
+block and the partition alone.
+
+=======  =========  ======  =========  =============
+Rule     Layer      Bound   Block (%)  Partition (%)
+=======  =========  ======  =========  =============
+M1.j     Metal1     >= 35   36.47      36.15
+M2.j     Metal2     >= 35   31.61      31.30
+M3.j     Metal3     >= 35   35.52      36.09
+M4.j     Metal4     >= 35   39.78      40.24
+M5.j     Metal5     >= 35   38.85      40.07
+TM1.c    TopMetal1  >= 25   27.09      19.64
+TM2.c    TopMetal2  >= 25   0.00       0.00
+=======  =========  ======  =========  =============
+
+The global density is a rule of the whole chip. The block's figures are
+its share of the chip's average, and the chip's own area decides the
+rule. Metal1, Metal3, Metal4, Metal5 and TopMetal1 pass on the block.
+Metal2 stays at 31.61%, because the block's fill reaches no further on
+it: its tiles already hold routing and clock keep-outs where free, and
+the SRAMs obstruct it. The partition's TopMetal1 holds no fill over its
+corridor, which the merged block makes up. TopMetal2 belongs to the chip.
+The upper global bounds (60% on Metal1 to Metal5, 70% on TopMetal1 and
+TopMetal2) hold, and the deck's Activ and GatPoly rules pass. Sign-off's DRC checks the top with
+its partitions as black boxes, and the partition is shorter than a
+window, so the measurement with the kit's deck on the merged GDS (``make
+fill-density``) stands in for a density check at sign-off.
+
+10.5 Floating fill
+------------------
+
+The fill shapes are floating metal, which the extraction cannot take.
+Each routed level is therefore extracted twice, once unfilled and once
+with every fill shape drawn as a wire of VSS. Late paths are timed on a
+bound formed from the two, and early paths on the unfilled extraction.
+A setup check thus takes its data and launch clock on the bound and its
+capture clock unfilled, and a hold check takes them the other way round.
+
+The bound for setup is derived first for one fill shape F between a net
+A and its neighbour B. F has the partial capacitances C_AF and C_BF to
+the two nets and C_F0 to ground, and A keeps C_A0 to ground and C_AB to
+B, all extracted with F in place. F keeps its charge, so when A moves by
+dV and B by k dV, F moves by (C_AF + k C_BF) dV / S. The capacitance that
+A sees is then::
+
+   S      = C_AF + C_BF + C_F0
+   C_A(k) = C_A0 + (1 - k) C_AB + C_AF ((1 - k) C_BF + C_F0) / S
+
+where k is 0 with B held, 1 with B switching the same way and -1 with B
+switching the opposite way. The term of F is C_AF (C_BF + C_F0) / S with
+B held, C_AF C_F0 / S with B switching along and C_AF (2 C_BF + C_F0) / S
+against it. The first is below C_AF and the last below 2 C_AF. Grounded,
+F adds exactly C_AF.
+
+The same holds for any number of nets and shapes. Each shape's potential
+is the mean of the potentials around it, weighted by their capacitances
+and with ground at zero, so no shape moves further than the largest swing
+of a net. A node therefore sees at most twice its capacitance to the fill,
+which is the Miller factor M = 2 of the coupling bound (section 10.2). The
+bound for setup is, node by node::
+
+   C_setup = C_0 + M C_fill
+
+where C_fill is the node's capacitance to the fill and C_0 the rest of
+its capacitance to ground, both extracted with the fill grounded. The
+coupling capacitors keep their values from the same extraction and are
+counted as the timer counts every coupling.
+
+For early paths the nets are held at fixed potentials. The field then
+takes the least energy of all the fields that meet those potentials. A
+floating shape forces the field to be constant over its volume, which can
+only raise that least energy, so it raises the capacitance matrix of the
+nets in the positive semidefinite sense. The argument holds for each
+piece of a wire as for a whole net. The capacitance of every node with
+its neighbours held is therefore at least its unfilled value, and the
+unfilled extraction is not optimistic for hold. Note that the timer
+counts each coupling capacitor with the neighbour held, with or without
+fill. A neighbour that switches along with a net takes that coupling
+away, and floating fill raises the coupling between two nets by at most
+C_AF C_BF / S.
+
+The extraction with the fill grounded reports C_0 + C_fill for each node,
+and C_0 lies below the unfilled capacitance C_u by the part that the fill
+screens from the substrate. The bound is formed from the two extractions
+capacitor by capacitor as::
+
+   C = C_u + M max(0, C_g - C_u)
+
+where C_g is the grounded figure. This equals C_setup where the fill
+screens nothing from a node. Where it screens, the rule falls short of
+C_setup by up to (M - 1)(C_u - C_0), and it can then fall short of the floating
+capacitance when the fill follows a neighbour that switches against the
+node. A coupling capacitor keeps its unfilled value, which is never below
+its grounded one. Fill under a wire screens it from the substrate along
+that length, so the case is common. C_setup can be formed directly only
+from an extraction that reports C_fill apart from C_0, for example with
+the fill drawn as a net of its own.
+
+``tests/fill/floating_model.py`` works two such cases exactly and runs
+the rule on a pair of small parasitics files written from them. In the
+first, F lies between the two wires and screens only part of their
+coupling. In the second, F lies under an edge of A, screens 0.10 fF of
+its capacitance to the substrate and lies close to a wide B. Their
+capacitances are given in the following table, in fF.
+
+==========  =====  =====  =====  ================  ================  ================
+Case        C_AF   C_BF   C_F0   C_A0              C_B0              C_AB
+                                 unfilled, filled  unfilled, filled  unfilled, filled
+==========  =====  =====  =====  ================  ================  ================
+Beside      0.20   0.60   0.20   1.00, 1.00        1.00, 1.00        0.32, 0.30
+Screened    0.20   1.50   0.30   1.00, 0.90        1.00, 1.00        0.20, 0.20
+==========  =====  =====  =====  ================  ================  ================
+
+In both cases the floating shape raises the capacitance matrix over the
+unfilled one, as a layout must. The capacitance that A sees is given in
+the following table, in fF, unfilled, with F floating, from C_setup and
+from the rule at M = 2.
+
+==========  =========  ========  ========  =======  =====
+Case        B          Unfilled  Floating  C_setup  Rule
+==========  =========  ========  ========  =======  =====
+Beside      held       1.32      1.46      1.70     1.72
+Beside      same way   1.00      1.04      1.40     1.40
+Beside      opposite   1.64      1.88      2.00     2.04
+Screened    held       1.20      1.28      1.50     1.40
+Screened    same way   1.00      0.93      1.30     1.20
+Screened    opposite   1.40      1.63      1.70     1.60
+==========  =========  ========  ========  =======  =====
+
+As an example, with B opposite in the second case S is 2.00 fF and A
+sees 0.90 + 2 x 0.20 + 0.20 x (3.00 + 0.30) / 2.00 = 1.63 fF, while the
+rule gives 1.00 + 2 x 0.10 + 2 x 0.20 = 1.60 fF. C_setup bounds the
+floating capacitance in every case, and the unfilled figure stays under
+it with B held. The rule falls 0.03 fF short in the second case with B
+opposite, within the 0.10 fF that F screens. With B switching the same
+way, A sees 0.93 fF against 1.00 fF unfilled, a case that the timer
+leaves out with or without fill. B is checked in the same way. At M = 1
+the check fails, because A would then see 1.84 fF from the rule and
+1.80 fF from C_setup in the first case with B opposite, against 1.88 fF
+floating.
+
+10.6 Timing with fill
 ---------------------
 
-The release layouts stay unfilled. Neither level carries metal fill, and
-sign-off runs no density rule. The figures of this section come from the
-fill measurement of the release build (``make fill-measure`` on its
-build folder, as described in Timing checks of the hierarchy, section
-8), which fills copies of both routed levels with the platform's fill
-rules, runs the kit's density deck on both levels before and after fill,
-and times the filled copies again.
-
-Fill of the block must keep to the following rules, which the filled
-copies follow:
-
-* TopMetal2 holds no fill of the block, because the layer belongs to the
-  chip.
-* TopMetal1 is never filled in a corridor, which spans x = 0 to 756.0 um
-  of every partition, widened by 4.9 um (TopMetal1's space from fill to
-  other metal). Outside the corridors TopMetal1 may be filled.
-* The top's fill stays off every partition outline, widened by the same
-  4.9 um, on every layer, because each partition carries its own fill.
-  The top's abstract does not keep fill off the partitions' lower layers.
-* Fill on Metal1 to Metal5 under the corridor is floating metal between
-  the top's TopMetal1 wires and the partition's wires, and the coupling
-  bound of section 10.2 does not cover it. Such fill must be tied to VSS,
-  or the bound extended to floating metal, before it is used. In the
-  filled copy the partition's fill covers 36.83% of the corridor on
-  Metal5, 8.05% on Metal4 and 1.18 to 2.42% on Metal1 to Metal3.
-
-The lower bounds of the deck's metal rules are given in the following
-table for the merged block and the partition alone, unfilled and filled,
-with the global density of each layer and, for a window rule, the least
-of the 800 um windows at 400 um steps. The partition is shorter than a
-window, so the deck marks no window there, and its window figures are
-those of the measurement's own windows.
-
-========  =========  ======  =========  ========  ========  =========  =========  ==============
-Rule      Layer      Kind    Least (%)  Block     Block     Partition  Partition  Met with fill
-                                        unfilled  filled    unfilled   filled
-========  =========  ======  =========  ========  ========  =========  =========  ==============
-M1.j      Metal1     global  35         31.86     33.61     32.43      34.05      neither
-M1Fil.h   Metal1     window  25         31.10     32.53     31.01      33.25      both
-M2.j      Metal2     global  35         22.79     24.77     24.74      25.95      neither
-M2Fil.h   Metal2     window  25         14.65     16.86     21.09      22.30      neither
-M3.j      Metal3     global  35         28.05     30.86     29.94      32.51      neither
-M3Fil.h   Metal3     window  25         19.88     23.01     26.87      29.15      partition only
-M4.j      Metal4     global  35         24.95     32.98     27.08      34.26      neither
-M4Fil.h   Metal4     window  25         13.88     26.62     22.09      30.11      both
-M5.j      Metal5     global  35         15.50     40.46     14.53      43.64      both
-M5Fil.h   Metal5     window  25         7.34      34.92     8.84       38.47      both
-TM1.c     TopMetal1  global  25         12.14     27.58     5.88       20.27      block only
-TM2.c     TopMetal2  global  25         0.00      0.00      0.00       0.00       neither
-========  =========  ======  =========  ========  ========  =========  =========  ==============
-
-The upper bounds (60% global and 75% in a window on Metal1 to Metal5,
-70% on TopMetal1 and TopMetal2) hold on both levels before and after
-fill, with 45.19% at the most, and the rules on Activ and GatPoly, which
-fill does not change, pass. The platform's fill does not bring the block
-within the deck's rules. The filled block still falls short of the
-global 35% on Metal1 to Metal4, of 25% on Metal2 in 9 of its 22 windows
-(13 unfilled) and on Metal3 in 1 (5 unfilled), and TopMetal2 stays
-empty. The density of the merged chip is therefore left to the chip's
-own check (section 12).
-
-The extraction passes over fill as drawn, so the filled copies give the
-unfilled parasitics again and time exactly as the unfilled layouts. The
-fill is therefore also timed as grounded metal, with every fill shape
-drawn as a wire of VSS, which can only add capacitance to ground. The
-least margins over every mode and corner timed are given in the following
-table, in ns, for the unfilled layouts and with the fill grounded. Each
-least setup margin lies in func at the slow corner and each least hold
-margin in func at the fast corner.
+Each level is extracted as sign-off extracts it twice, unfilled and with
+every fill shape drawn as a wire of VSS. The top's extraction sees each
+partition only as its abstract, so its wires over a partition, the
+corridor's TopMetal1 wires and core_clk to the north row among them, see
+nothing below. Its extraction with fill therefore also holds a grounded
+sheet on Metal5 over each partition's outline, the closest conductor that
+can lie under them, which bounds their capacitance to the partition's
+fill and wiring. Late paths are timed on the bound of section 10.5 and
+early paths on the unfilled extraction, at the three corners and in both
+modes, for each level alone, flat over both levels, for the corridor
+bound of section 10.2, which adds its bound to the partition's parasitics
+with fill, and for clock skew, insertion, clock-path transition and lane
+skew. The least margins are given in the following table, in ns, for the
+unfilled layouts and with fill. Each least setup margin lies in func at
+the slow corner and each least hold margin at the fast corner.
 
 ===============================  ========  ========  ========  ========
 Check                            Setup     Setup     Hold      Hold
-                                 unfilled  grounded  unfilled  grounded
+                                 unfilled  fill      unfilled  fill
 ===============================  ========  ========  ========  ========
-acq_subband alone                +1.057    +0.994    +0.142    +0.151
-acq_top alone                    +0.557    +0.505    +0.078    +0.085
-Flat timing                      +0.554    +0.542    +0.078    +0.085
-Flat, across partition edges     +1.080    +0.982    +0.259    +0.262
-Corridor bound of the partition  +0.300    +0.197    +0.093    +0.092
+acq_subband alone                +1.057    +0.773    +0.142    +0.137
+acq_top alone                    +0.345    +0.169    +0.094    +0.090
+Flat timing                      +0.345    +0.169    +0.094    +0.090
+Flat, across partition edges     +1.235    +0.413    +0.248    +0.243
+Corridor bound of the partition  +0.320    +0.054    +0.093    +0.093
 ===============================  ========  ========  ========  ========
 
-Every check keeps a positive margin with the fill grounded. The largest
-loss is that of the corridor's setup bound, 0.103 ns, and no hold margin
-moves by more than 0.009 ns. Grounded fill covers capacitance to ground
-only. It is no bound on the coupling between two switching nets, which
-floating fill can raise, and the corridor bound counts no fill, so these
-margins do not cover floating fill under the corridor.
+Every margin stays positive with fill, with the constraints'
+uncertainties in, and the corridor bound keeps more than its 0.05 ns of
+hold. The least is the corridor bound's setup, +0.054 ns, at the
+butterfly's twiddle register, after the 20 nets of the path that missed
+it first (section 10.3) were kept clear. Flat timing reads the hand-off
+constraints, which are themselves measured with fill. Clock skew with
+fill is 0.271 ns at the slow corner against 0.310 ns unfilled, because
+fill lies further from the clock nets than from the rest, and the worst
+clock pin's transition is 0.234 ns, as unfilled (section 2).
+
+The top's corridor wires over the partitions see the grounded sheet. The
+sheet lies closer under them than the partition's fill does, so their
+capacitance is a bound, and the top alone and flat timing carry it, the
+clock net to the north row's partitions among them.
+10.7 The next change in metal only
+----------------------------------
+
+A change in metal only keeps the base's fill. The routed top is patched
+as in section 14.9, and the patched DEF is streamed to GDS as the flow
+streams the base. That merge holds no fill, so the fill is taken from the
+base's filled GDS and judged again against the patched layout, with the
+keep-outs and tile targets of the base's fill stage (section 10.3). The
+keep-outs around the clock nets are read from the patched DEF. The
+following rules apply:
+
+* A fill shape that overlaps the space to metal or to a keep-out of its
+  layer is removed. A shape that stands exactly at its space from the new
+  wiring stays.
+* Metal1 to Metal4 are filled again, only in the 50 um tiles that lost
+  shapes, up to the tile targets of section 10.3.
+* Metal5 and TopMetal1 keep the base's fill as it is, because the change
+  routes on Metal2 to Metal4 and touches no via above Via3.
+
+The layout's own fill stage must not be run on the change, because it
+redraws the fill on every layer, Metal5 and TopMetal1 included.
+Sign-off's frozen items compare the database, which holds no fill, so
+only the mask comparison shows that those layers and their fill are
+unchanged.
+
+The steps follow ``make -f flow/metal_eco.mk metal-eco`` and are targets
+of the same makefile, given in the following table. METAL_ECO_WORK names
+the change's work folder and METAL_ECO_BASE_GDS the base's filled GDS of
+the top.
+
+======================  ======================  ============================================
+Step                    Target                  Result
+======================  ======================  ============================================
+Merge and fill          ``metal-eco-fill``      the change's GDS with fill, its fill shapes
+                                                and their count by layer (kept, removed,
+                                                new)
+Masks                   ``metal-eco-masks``     the masks that changed against the base,
+                                                and the fill shapes of the top by layer
+Density and timing      ``metal-eco-measure``   the fill check, density windows, parasitics
+with fill                                       and timing with fill of sections 10.4 and
+                                                10.6, on the change
+======================  ======================  ============================================
+
+The mask comparison counts each filler datatype (22) with the drawing of
+its metal, because the two are written to one mask. It fails when a
+child cell or anything inside a partition or SRAM outline changes, and
+when any layer changes other than Metal1 to Metal4 and Via1 to Via3. The
+fill of the top cell is also counted shape by shape for each layer, as
+kept, removed and added.
+
+The density and the timing with fill are measured on the change through
+a build folder of links, which holds the change's top and the base's
+partition and views, since the change leaves those as they are. Flat
+timing reads the hand-off constraints of METAL_ECO_HANDOFF, which are the
+base's until the change's own hand-off views are written. Every step of
+the measurement runs even after one has failed.
+
+The steps were tried on a copy of an interim routed and filled top of the
+working build, before the fill's final rules, with three wires drawn into
+its GDS in place of a change's wiring. Its figures are not those of the
+release build. Each is a 120 um
+Metal3 run joined by a Via2 to a 40 um Metal2 run, in the band between
+x = 1,004.95 and 1,330.54 um. The fill shapes of the top are given in the
+following table.
+
+=========  ==========  =======  =====  =========
+Layer      Base        Removed  Added  Mask
+=========  ==========  =======  =====  =========
+Metal1     12,300      0        0      unchanged
+Metal2     47,640      16       0      changed
+Metal3     35,261      79       19     changed
+Metal4     62,598      0        0      unchanged
+Metal5     42,901      0        0      unchanged
+TopMetal1  3,332       0        0      unchanged
+=========  ==========  =======  =====  =========
+
+Every removed shape lay within 0.42 um of a drawn wire, and every base
+shape that did was removed. The added shapes lie in the tiles that lost
+shapes, and none stands within its space of metal or of other fill. Via2
+is the only other mask that changed, and the fill check passes on the
+top. The same steps on the base's own DEF, with no wire drawn, give a
+GDS equal to the base's and no changed mask. With one Metal5 fill shape
+removed and another moved by 0.5 um in a copy of the result, the mask
+comparison fails with ``Metal5 drawing + filler changed, which the
+change may not alter``.
+
+The wires were drawn into the GDS only, so the extraction saw the
+changed fill but not the wires. Against the base, the capacitance of 132
+of the top's 23,241 nets moved, by 4.8 fF at the most, and every figure
+of the timing with fill stayed the same to 1 ps. The least slid Metal2
+window, whose lower left corner is at (1,200, 0) um, moved from 23.68% to
+23.69%.
 
 11 Hand-off views and the timing model
 ======================================
@@ -748,8 +1038,10 @@ the functional data inputs of the scan flops are cut.
 ------------------------
 
 ``make views-top`` writes the views into one folder from the routed
-databases of both levels and the top's sign-off run, and ``make
-handoff-check`` reads each of them back in a fresh session. The folder's
+databases of both levels and the timing with fill of section 10.6: late
+paths on the setup bound of the fill, early paths on sign-off's unfilled
+parasitics. ``make handoff-check`` reads each of them back in a fresh
+session. The folder's
 README names the commit that made it, the libraries of every corner and
 the estimates. The views are listed in the following table.
 
@@ -761,13 +1053,18 @@ acq_top.gds                     layout with the SRAMs and the four partitions
 acq_top.lef                     abstract with pins, their layers, supply pins and
                                 one blockage over the block on each layer
 acq_top_MODE_CORNER.lib         timing model, func at slow, typ and fast, shift at
-                                slow and fast, each written in a session of its own
+                                slow and fast, each written in a session of its own,
+                                its hold at the input ports raised to the netlist's
 acq_top.MODE.CORNER.sdc         stand-alone constraints of the same modes and
                                 corners, port delays written as numbers
 acq_top.v, acq_subband.v        netlists of the routed top and partition, with
                                 their antenna diodes
-acq_top_CORNER.spef             sign-off parasitics of the top at slow, typ, fast
-acq_subband_CORNER.spef         sign-off parasitics of the partition
+acq_top_CORNER.spef             parasitics of the top at slow, typ and fast, the
+                                setup bound with fill, for late paths
+acq_top_CORNER.min.spef         sign-off's unfilled parasitics of the top, for
+                                early paths
+acq_subband_CORNER.spef         the same two sets for the partition
+acq_subband_CORNER.min.spef
 acq_subband_CORNER.lib          the partition's timing views, which time the top's
                                 netlist
 ==============================  ==================================================
@@ -787,46 +1084,85 @@ delays as numbers. Each holds the budget plus the mean late arrival for
 a -max input delay and the budget less it for a -max output delay, with
 the early arrival for -min. The mean arrivals used are given in the
 following table, measured on the routed top of the release build with
-sign-off's parasitics, over the top's 3,932 core_clk registers in func
-and its 4,100 registers in shift, with the 5% derates.
+the timing with fill (late arrivals on the bound, early ones unfilled),
+over the top's 3,932 core_clk registers in func and its 4,100 registers
+in shift, with the 5% derates.
 
 =====  ======  ========  =========  ==========
 Mode   Corner  Clock     Late (ns)  Early (ns)
 =====  ======  ========  =========  ==========
-func   slow    core_clk  2.1366     1.8716
-func   typ     core_clk  1.3374     1.1673
-func   fast    core_clk  0.8784     0.7627
-shift  slow    scan_clk  2.3455     2.0579
-shift  fast    scan_clk  0.9685     0.8426
+func   slow    core_clk  2.0566     1.7755
+func   typ     core_clk  1.2956     1.1157
+func   fast    core_clk  0.8667     0.7447
+shift  slow    scan_clk  2.2983     1.9702
+shift  fast    scan_clk  0.9660     0.8268
 =====  ======  ========  =========  ==========
 
 The read-back times
 the netlist with its parasitics and the hand-off SDC, and the timing
 model alone with the same SDC. It holds the port-path slacks of the
-netlist to within 15 ps of sign-off's and the port slacks of the model
-to within 20 ps of the netlist's. The results of the release build are
-given in the following table.
+netlist to within 15 ps of the timing with fill, the top alone with the
+project's constraints in the read-back's own timer, and the port slacks
+of the model to within 20 ps of the netlist's. It shows sign-off's
+unfilled port slacks beside them, with the difference. It also fails wherever the model's hold
+slack at an input port exceeds the netlist's by more than 0.5 ps, arc by
+arc, which allows only for the rounding of the slacks. The results of the
+release build are given in the following table.
 
-=====  ======  ==========================  =======================  =====================  ====================
-Mode   Corner  Netlist less sign-off (ps)  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
-=====  ======  ==========================  =======================  =====================  ====================
-func   slow    -4.2                        +17.0                    +0.553                 +0.393
-func   typ     -2.2                        +9.0                     +1.912                 +0.219
-func   fast    +1.4                        +4.0                     +2.412                 +0.115
-shift  slow    +5.2                        +16.1                    +7.234                 +0.577
-shift  fast    -4.4                        +3.0                     +8.711                 +0.191
-=====  ======  ==========================  =======================  =====================  ====================
+=====  ======  ===========================  =======================  =====================  ====================
+Mode   Corner  Views less timing with fill  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
+               (ps)
+=====  ======  ===========================  =======================  =====================  ====================
+func   slow    +11.1                        -3.8                     +0.232                 +0.373
+func   typ     +8.0                         -2.4                     +1.881                 +0.193
+func   fast    +3.7                         -1.7                     +2.413                 +0.091
+shift  slow    +9.6                         -4.0                     +7.361                 +0.518
+shift  fast    +5.1                         -3.8                     +8.735                 +0.151
+=====  ======  ===========================  =======================  =====================  ====================
 
-The largest difference between model and netlist is the hold slack of
-cmd_data[13] in func at the slow corner, within the 20 ps tolerance. The
-model is the optimistic one there. Its hold table carries 0.124 ns of the
-0.141 ns that the 5% derates take from that path in the netlist, so a
-chip that times the block by the model should keep 20 ps of hold margin
-at its input ports.
+The timing with fill of the layouts is taken in the layout tool's timer,
+which with the two sets of parasitics reads the top's port slacks up to
+0.09 ns lower than OpenSTA does (rpt_data[0] in func at the slow corner,
+3.245 against 3.333 ns), on the same netlist, parasitics and constraints.
+The port slacks that the read-back holds the views to are therefore taken
+in OpenSTA, the read-back's and sign-off's own timer. The margins of
+section 10.6 are the layout tool's, the lower of the two.
+
+The router's model writer leaves part of the 5% derates out of the hold
+tables at the input ports, and it has no setting for it. With the two sets
+of parasitics it also writes the early clock-to-output arcs up to 62 ps
+early and the late ones up to 21 ps early. In release 2.0
+the model was up to 17.0 ps optimistic for hold (cmd_data[13]
+in func at the slow corner, whose table carried 0.124 ns of the 0.141 ns
+that the derates take from that path in the netlist). The left-out part
+lies close to the derates of the wires on the path, but it depends on the
+parasitics and on how the writer folds the wires into its tables, so it
+is measured and not derived. ``make views-top`` raises each model's hold
+tables after writing it, as follows:
+
+1. The hold slack of every arc of every input port (data edge at the
+   port, clock and clock edge) is timed in the netlist with its
+   parasitics and in the model, with the same SDC and the read-back's
+   timer.
+2. Each arc is timed with the SDC's driving cell and again with ramps of
+   0.02 ns and 0.3 ns on every input, clocks included, because the chip
+   drives the ports with its own cells.
+3. The hold table of each arc is raised by the largest excess of the
+   model's slack over the netlist's, rounded up to 1 ps. No hold table
+   is lowered.
+4. The early clock-to-output arc of each output port is moved by the
+   difference of the model's hold slack from the netlist's, rounded down
+   to 1 ps, and the late arc raised by the excess of its setup slack,
+   rounded up.
+5. The raised model is timed again, and must nowhere be optimistic.
+
+A comment line ahead of the library group names the generator and the
+largest raise. The ports under path exceptions below are left out of the
+raise and of the read-back's hold rule.
+
 Sign-off times each port against the one register whose clock arrives
 nearest the mean, and the hand-off SDC against the mean itself, so the
-two differ by that register's offset. The least port setup slack is at
-scan_in[7] in func at the slow corner.
+two differ by that register's offset.
 
 A Liberty model holds no path exception. The ports in the following
 table reach their registers under a set_max_delay or false path of the
@@ -843,17 +1179,13 @@ shift  core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data* cmd_valid rpt_re
 The top's RTL is proved equal to its synthesized netlist, with the
 partitions as black boxes, by ``make eq-top``, a step of ``make
 signoff``, which found them equivalent in the release build. In the
-release run of acq_top_fr, sign-off's RTL check leaves 41 of its 13,334
-compare points to random cycles. They are registers at multiplier
-outputs, 22 of the accumulator's cross products, 16 of the carrier
-wipe-off and 3 of the analysis bank's products, and that proof closes
-them. The partition's check leaves 228 of its 5,532 compare points to
-random cycles, 116 in the butterfly's multiplier and 112 in the
-product's code multiplier, which ``make eq-subband`` closes in the same
-way. That step is not part of ``make signoff``. It was run in the
-release clone afterwards and found the partition equivalent. The kit's
-Metal2 to TopMetal1 rules, run on the merged hand-off layout of the
-release build by ``make merged-drc``, found no violation. Sign-off's DRC
+release run of acq_top_fr, sign-off's RTL check leaves 40 of its 13,334
+compare points to random cycles, and that proof closes them. The
+partition's check leaves 212 of its 5,532 compare points to random
+cycles, which ``make eq-subband``, also a step of ``make signoff``,
+closes in the same way. The kit's Metal2 to TopMetal1 rules and its
+filler tables, run on the merged hand-off layout of the release build by
+``make merged-drc``, found no violation. Sign-off's DRC
 and LVS groups passed every item at both levels in the release runs, 3
 of DRC and 11 of LVS at each level.
 
@@ -875,16 +1207,14 @@ The chip must provide the following:
 * scan_mode static in each mode, scan_clk at up to 25 MHz and high at the
   start of each shift cycle, and the reset pins high in shift.
 * Reset pulses of at least the lengths of section 6.
-* No shape of its own on Metal1 to TopMetal1 over the block, and fill
-  only as section 10.3 allows.
-* The density check of the merged chip, and DRC inside the kit's SRAMs,
-  which the block's checks leave out.
-* Room beside the west and east edges for the wells of the block's
-  row-end cells. In the hand-off GDS, NWell (31/0) reaches 0.24 um
-  past the west edge and 0.24 um past the east edge, and pSD (14/0)
-  0.24 um and 0.07 um, outside the 3,009.12 x 1,580.04 um outline of the
-  abstract (release build of 99267ae, read from ``acq_top.gds``). No
-  other layer leaves the outline.
+* No shape of its own on Metal1 to TopMetal1 over the block, and no fill
+  of its own inside the block, which carries its own (section 10.3).
+* Its own TopMetal2 fill and the chip's global density, of which the
+  block's figures in section 10.4 are a share, and DRC inside the kit's
+  SRAMs, which the block's checks leave out.
+* The kit's 1.8 um between a well of the chip and the block's outline is
+  not needed. No shape of the block leaves its outline, and the row-end
+  cells' NWell stands at least 2.13 um inside it (section 1).
 
 13 Not run and estimates
 ========================
@@ -905,8 +1235,14 @@ The following figures rest on estimates or leave something out:
   by a bound (section 10.2) that takes no shielding by the partition's
   own wires and a Miller factor of 2. Its ends come from a coarse
   solution in three dimensions, taken twice.
-* The timing with fill (section 10.3) takes the fill as grounded metal,
-  and no check covers floating fill under the corridor.
+* The timing with fill (section 10.6) rests on the bound of floating fill
+  of section 10.5, which falls short where the fill screens a net from
+  the substrate, and on a grounded sheet for the top's wires over the
+  partitions. It is taken in the layout tool's timer, which with the two
+  sets of parasitics reads port slacks up to 0.09 ns lower than OpenSTA
+  (section 11.2).
+* The density of the chip's own windows over the block between the
+  measured 50 um steps is covered by the aim of 27%, not measured.
 * Sign-off's DRC at the top treats the partitions as black boxes, and
   LVS treats the SRAMs and, at the top, the partitions as black boxes.
   DRC does not look inside the kit's SRAMs.

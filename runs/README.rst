@@ -136,6 +136,10 @@ cl_top6                ECO         +0.563  0       +0.078  ..          0     ..
 cl_top6                sign-off    +0.558  0       +0.077  ..          0     450,476
 release_2_0 subband    sign-off    +1.058  0       +0.142  ..          0     264,137
 release_2_0 top        sign-off    +0.558  0       +0.077  ..          0     450,476
+fill_top1              sign-off    +0.345  0       +0.094  ..          0     452,907
+fill_top1              fill        +0.169  0       +0.090  ..          0     ..
+release_2_1 subband    sign-off    +1.058  0       +0.142  ..          0     264,137
+release_2_1 top        sign-off    +0.345  0       +0.094  ..          0     452,907
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -210,3 +214,9 @@ the recorded size, placement, power and routing groups).
 The release_2_0 rows are the release runs on the release build of
 commit 99267ae (record release_2_0), whose layouts are those of cl_sub1
 and cl_top6.
+The fill_top1 rows are the top laid out again with its rows ending inside
+the outline (fill_closure_1.rst), in sign-off's slack check and in the
+timing with fill (late paths on the bound of floating fill), whose
+figures are the least of both levels and flat timing. The partition's
+layout is that of cl_sub1. The release_2_1 rows are the release runs on
+the release build of commit bd24610 (record release_2_1).

@@ -14,23 +14,174 @@ reports the four strongest peaks. The block holds 16 SRAMs.
 
 Main holds the full-rate grade, whose partitions run one radix-2
 butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296 core cycles a
-Doppler hypothesis against the requirements' 11,000. Release 2.0 is
-commit 99267ae, the first release of the grade. Releases 1.0 to 1.3.1
-are the half-rate grade, built at their own commits (section "Building
-the half-rate releases").
+Doppler hypothesis against the requirements' 11,000. Release 2.1 is
+commit bd24610, the grade's hand-off made ready for the chip's tape-out.
+Release 2.0 is commit 99267ae (section "Building release 2.0").
+Releases 1.0 to 1.3.1 are the half-rate grade, built at their own commits
+(section "Building the half-rate releases").
 
-![Routed acq_top of release 2.0: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+![Routed acq_top of release 2.1: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The pictures are the routed top and partition of release 2.0's release
-build, drawn there by `make pictures LAYOUT_PICTURE_STAGE=6_final`.
-`make spare-picture` draws the spare cell clusters of both levels
-(`doc/images/acq_top_spares.svg`, unchanged by the release build).
+The pictures are the routed top and partition of release 2.1's release
+build, drawn there by `make pictures LAYOUT_PICTURE_STAGE=6_final`. They
+show the routed databases, which hold no fill; the fill is drawn into the
+GDS (integration notes, section 10.3). `make spare-picture` draws the
+spare cell clusters of both levels (`doc/images/acq_top_spares.svg`,
+unchanged by the release build).
 
-![Routed acq_subband of release 2.0: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+![Routed acq_subband of release 2.1: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+
+## Release 2.1
+
+Release 2.1 is commit bd24610. Its release build is one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
+build folder: 30 steps passed and 0 failed in 2,779 s, and both release runs end in SIGNOFF PASS
+(acq_subband_fr with 30 checks passed, acq_top_fr with 31)
+on the filled GDS. Every figure of this section comes from that build,
+unless it names another run. The RTL (c34ace6), the bench, both
+configurations, the locked limits, the outlines, the die-area goals and
+every target are those of release 2.0.
+
+### Release notes
+
+- Outline: the top's rows end five sites (2.40 um) inside its west and
+  east edges, so no shape of either level leaves its outline and the
+  row-end cells' NWell stands 2.13 um inside it (release 2.0: 0.24 um
+  past it). Die, straps, ports and corridor are unchanged. The top was
+  laid out again for it (run record fill_closure_1).
+- Fill: each level gets a fill stage after its ECO stage, which draws
+  its own fill on the kit's filler datatype into the merged GDS, to the
+  kit's fill rules, 0.42 um (TopMetal1 3.0 um) from the outline, off the
+  corridor's TopMetal1, the partitions and the SRAMs' obstructed layers,
+  and 2.0 um (1.0 um above and below) from the clock nets and from the
+  nets of the one path that missed the corridor bound with fill
+  (integration notes, section 10.3).
+  Sign-off's DRC and LVS run on the filled GDS, and the kit's DRC on the
+  merged layout runs its filler tables.
+- Density: every window rule of Activ and Metal1 to Metal5 is measured
+  with the 800 um window slid over the merged block in 50 um steps
+  (section 10.4 of the notes). Every window is within its bounds.
+- Timing with fill: sign-off's extraction gives the same parasitics with
+  the fill in the database, so each level is timed from copies, with late
+  paths on a bound of the floating fill (twice what grounded fill adds)
+  and early paths unfilled, for each level, flat, the corridor bound,
+  clock skew, clock-path transition and lane skew (section 10.6).
+- Hand-off: the views are written from the timing with fill and carry
+  both sets of parasitics. A generator of the project's own
+  (`scripts/handoff_hold.py`) moves the model's input hold tables and its
+  output arcs to the netlist's, so the model is not optimistic for hold at
+  the inputs or at the outputs.
+- The metal-only ECO scripts keep the base's fill, remove only what clashes
+  with new wiring, refill Metal1 to Metal4 and compare masks with each
+  filler datatype counted with its metal (section 10.7).
+
+### Status
+
+Closed in this release:
+
+- Both configurations end in SIGNOFF PASS with `--release` on the filled
+  GDS of the release build, with nothing pending.
+- No shape of either level leaves its outline (`make fill-check`), and
+  the hand-off read-back fails on any shape past it, as it does on
+  release 2.0's GDS.
+- The fill keeps its spaces to the outline, the corridor, the partitions
+  and the SRAMs and between its own shapes (`make fill-check`), and the
+  kit's DRC on the merged layout with the filler tables finds no
+  violation (`make merged-drc`).
+- Every slid density window inside the block is at least 25% on Metal1 to
+  Metal5 and under every upper bound.
+- Every margin with fill is positive: the least are setup +0.169 ns (top
+  and flat, func, slow) and hold +0.090 ns (top and flat, shift, fast),
+  and the corridor bound keeps +0.054 ns of setup and +0.093 ns of hold.
+- Clock-path transition with fill is at most 0.234 ns and core_clk skew
+  0.271 ns.
+- The hand-off views come from the timing with fill and read back within
+  11.1 ps of it, the model within 4.0 ps of the netlist, nowhere
+  optimistic for hold at an input or an output (each case of `make
+  handoff-check-broken` fails the read-back, the new model_hold among
+  them).
+- Each new check was seen to fail once on a bad input: `tests/fill` (a
+  fill shape in a corridor, one within 0.42 um of the outline, a shape
+  past the outline, fill shapes too close, a window under its bound), the
+  read-back's outline rule on release 2.0's GDS and its hold rule on
+  release 2.0's model.
+
+Open, and stated as such:
+
+- Metal2's least slid window is 25.45% at (1,200, 0) um, under the aim
+  of 27% (in 23 windows over the band's middle), where the top's logic,
+  its clock trees and their keep-outs crowd Metal2 between the two pairs
+  of SRAMs. Three fills were tried for it (run record fill_closure_1).
+- The deck's global rule on Metal2 misses its 35% on the block (31.61%),
+  where the block's fill reaches no further, and TopMetal2 holds nothing
+  of the block. Both belong to the chip's average (integration notes,
+  section 10.4). The other global rules pass on the block.
+- The bound of floating fill doubles what grounded fill adds to each
+  capacitor, which falls short where the fill screens a wire from the
+  substrate: 0.03 fF short in the hand-worked case of `tests/fill`. An
+  extraction that gives the capacitance to fill apart was not found
+  (integration notes, section 10.5).
+- With the two sets of parasitics the layout tool's timer reads the
+  top's port slacks up to 0.09 ns lower than OpenSTA, sign-off's timer,
+  on the same inputs. The margins with fill are the layout tool's, the
+  lower; the read-back holds the views to OpenSTA's (integration notes,
+  section 11.2). Which of the two is right was not settled.
+- The corridor bound's setup with fill is +0.054 ns, the thinnest
+  margin of the block.
+- Carried from release 2.0: two top mutant survivors with neither test
+  nor proof, the top's equivalence proof with the control rule off, 583
+  hold cells in each partition and the top at 1.26 times its cell
+  estimate, LVS with the SRAMs as black boxes.
+
+### Targets and results
+
+The targets are given against release 2.1's release build in the
+following table. Figures with fill come from `make fill-timing` on that
+build, the rest from the release runs and the project's checks.
+
+| Target | Required | Release 2.1 | Source in the release build | Status |
+|---|---|---|---|---|
+| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | release runs, bench and goal | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.058 ns partition, +0.345 ns top; with fill +0.773 and +0.169 ns | release runs; make fill-timing | met |
+| Hold, every corner | >= 0, 50 ps | +0.142 ns partition, +0.094 ns top; with fill +0.137 and +0.090 ns | release runs; make fill-timing | met |
+| Flat timing over both levels | >= 0 | with fill: setup +0.169 ns, hold +0.090 ns | make fill-timing | met |
+| Corridor coupling bound | >= 0, hold >= 0.05 ns | with fill: setup +0.054 ns, hold +0.093 ns | make fill-timing | met |
+| core_clk skew over all levels | <= 0.6 ns (0.35 ns aimed) | with fill 0.271 ns (slow), 0.194 ns (fast) | make fill-timing | met |
+| core_clk insertion over all levels | <= 5.1 ns | with fill 2.211 ns (slow) | make fill-timing | met |
+| Clock-path transition | <= 0.30 ns (0.25 ns aimed) | with fill 0.234 ns top, 0.214 ns partition (slow) | make fill-timing | met |
+| Lane data to clock at the capture flops | within 0.8 ns | with fill at most 0.533 ns (slow), 0.213 ns (fast) | make fill-timing | met |
+| Forwarded-clock insertion | at most 1.5 ns | with fill 0.929 ns at most (slow) | make fill-timing | met |
+| Outline | every shape inside, about 2 : 1 | 3,009.12 x 1,580.04 um, 1.90 : 1; NWell 2.13 um inside | make fill-check | met |
+| Die-area goals | 935,000 and 4,880,000 um2 | 911,044 and 4,754,530 um2 | release runs, goals | met |
+| Density windows, Metal1 to Metal5 | >= 25% in every window (27% aimed), <= 75% | least Metal1 34.77%, Metal2 25.45%, Metal3 29.35%, Metal4 33.79%, Metal5 35.10%; greatest 45.60% | make fill-density | met, Metal2 under the aim |
+| Density windows, Activ | 25% to 65% | 32.97% to 36.66% | make fill-density | met |
+| Hand-off views read back | within 15 ps of the timing with fill, 20 ps of the model, model not optimistic for hold | 11.1 ps and 4.0 ps at the most, hold nowhere optimistic | make handoff-check | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.068% and 0.153% | release runs | met |
+| Power, workload at the typical corner | reported | 20.60 mW a partition, 100.41 mW the block | release runs | reported |
+| Mutants (own bench alone) | 85% all, 70% control | 86.7% / 75.0% partition, 93.3% / 95.0% top | release runs | met |
+| Coverage | 90% lines and branches | 98.3% / 99.1% partition, 99.1% / 98.7% top | release runs | met |
+| Cells | about 15,000 and 14,000 | 15,244 and 17,649 (sign-off count) | release runs | see specification, section 7.5 |
+
+### Sign-off runs
+
+The release runs are given in the following table. Their console output
+and excerpts of the release build's own-check reports are in
+`runs/reports/rel21/`.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| acq_subband_fr | `signoff run --release`, release build of bd24610 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top_fr | `signoff run --release`, release build of bd24610 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+
+The runs before the release are recorded in run record fill_closure_1:
+sign-off of the partition with the first fill failed DRC on 78 pairs of
+fill shapes under the fill space, which the fill stage then removed.
 
 ## Release 2.0
 
-Release 2.0 is commit 99267ae. Its release build is one `make signoff
+This section describes release 2.0 as it was released; release 2.1
+replaces its open items on the outline, fill, density, timing with fill
+and the model's hold. Release 2.0 is commit 99267ae. Its release build is one `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
 build folder: 23 steps passed and 0 failed in 1,901 s, and both release
 runs end in SIGNOFF PASS (acq_subband_fr with 30 checks passed, acq_top_fr
@@ -213,29 +364,36 @@ bank-order check and the top's schedule checks, the partition from
 synthesis through placement with its equivalence proofs, the early
 sign-off checks of both levels, the top's equivalence proof and the
 mutant proof, and the floorplan check, and ends with a line `ci: N
-passed, N failed`. In clean clones of 7bdf113 and cb28f28 with an empty
-HOME, `.ci/run` ended with 12 passed and 0 failed in 11 minutes.
+passed, N failed`. In a clean clone of bd24610 (release 2.1) with an
+empty HOME, `.ci/run` ended with 12 passed and 0 failed in 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
-the ECO stage after routing, proves both levels' RTL against their
+the ECO stage after routing and the fill stage after it, proves both levels' RTL against their
 synthesized netlists and the relay mutant harmless (the partition's
 proof joined the steps after release 2.0, whose build ran it beside
 them), runs the sign-off command on the partition
-and then the top, writes and reads back the hand-off views
-(`build/handoff`, described in the integration notes), runs the kit's DRC
-on the merged layout, and runs the project's own checks (floorplan at
+and then the top, checks the fill and the outline, extracts both levels
+with their fill, writes the hand-off views from that extraction
+(`build/handoff`, described in the integration notes), times both levels
+with their fill, reads the views back, runs the kit's DRC with its filler
+tables on the merged layout and its density deck with the slid windows
+(sign-off's own drc check treats the partitions as black boxes, and the
+partition is shorter than a window, so this measurement stands in for a
+density check at sign-off), and runs the project's own checks (floorplan at
 both levels, four-state reset check, tracking latency, scan flush, flat
 timing, clock skew over all levels, clock slew, the lane skew report, the
 proof behind the scan-pin false paths, the corridor coupling bound, the
 bank order and the schedule checks). With `SIGNOFF_FLAGS=--release` both
-sign-off runs are release runs. `make fill-measure FILL_SOURCE=build
-FILL_WORK=DIR` fills copies of both routed levels and measures their
-density and timing (Timing checks of the hierarchy, section 8); it writes nothing
-into the build. The metal-only ECO scripts of release 1.3.1
+sign-off runs are release runs. The fill, density and timing with fill
+are described in Timing checks of the hierarchy, section 8, and `make
+fill-measure FILL_SOURCE=build FILL_WORK=DIR` measures them again into a
+folder of its own. The metal-only ECO scripts of release 1.3.1
 (`flow/metal_eco.mk`, `flow/scripts/metal_eco*`,
 `scripts/mask_compare.py`, `scripts/lef_compare.py`) stay for the grade's
-next change in metal only; its release-specific patch and checksums are
-at b0bd5a2. `make cases` regenerates the reference model's test cases,
+next change in metal only, and now keep the base's fill, refill only
+Metal1 to Metal4 and compare the masks with each filler datatype counted
+with its metal (integration notes, section 10.7); release 1.3.1's patch
+and checksums are at b0bd5a2. `make cases` regenerates the reference model's test cases,
 `make model` runs the model's self-test, `python3 model/acq_model.py
 --cycles` prints the model's cycle count of a hypothesis, and `make
 cells` prints the cell counts.
@@ -246,6 +404,19 @@ Verilator, KLayout and Python 3 with NumPy. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and
 which step each runs, are described in `tools/README.rst`. Every step
 reads the kit's own cell library release 0.1.4.
+
+## Building release 2.0
+
+Release 2.0 stays buildable at its commit, in a clone of its own with an
+empty build folder, as the half-rate releases below are:
+
+    git clone REPOSITORY acq-2.0 && cd acq-2.0 && git checkout 99267ae
+    mkdir -p /var/cache/acq-2.0 && ln -s /var/cache/acq-2.0 build
+    make signoff SIGNOFF_FLAGS=--release
+
+Its layouts carry no fill, its top's rows span the die, and its hand-off
+views come from sign-off's unfilled parasitics. Its figures are those of
+the section "Release 2.0".
 
 ## Building the half-rate releases
 
