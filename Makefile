@@ -217,14 +217,14 @@ mutant-proof:
 # Coverage and mutants join the bench once it passes, so that CI fails on
 # either.
 bench:
-	signoff run signoff/acq_top_fr.toml --only lock,design,bench,coverage,mutants -j 4 \
-	    --out $(BUILD)/signoff/acq_top_fr.function
+	signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j 4 \
+	    --out $(BUILD)/signoff/acq_top_lp.function
 
 early-subband:
-	signoff run signoff/acq_subband_fr.toml --early $(SUBBAND_PLACED_DEF)
+	signoff run signoff/acq_subband_lp.toml --early $(SUBBAND_PLACED_DEF)
 
 early-top: synth-top
-	signoff run signoff/acq_top_fr.toml --early $(BUILD)/synth/acq_top/acq_top.v \
+	signoff run signoff/acq_top_lp.toml --early $(BUILD)/synth/acq_top/acq_top.v \
 	    $(if $(EARLY_TOP_VIEWS),-D views=$(EARLY_TOP_VIEWS))
 
 # CI does not route the partition, so the top's early run reads views of
@@ -236,10 +236,10 @@ early-top-ci:
 SIGNOFF_FLAGS ?=
 
 signoff-subband:
-	signoff run signoff/acq_subband_fr.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_subband_lp.toml $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/acq_top_fr.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/acq_top_lp.toml $(SIGNOFF_FLAGS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -15,7 +15,7 @@ FILL_THREADS ?= 4
 
 FILL_LEVELS   := acq_subband acq_top
 fill_results   = $(abspath $(FILL_SOURCE))/flow/$(1)/results/ihp-sg13g2/$(1)/base
-fill_run       = $(abspath $(FILL_SOURCE))/signoff/$(1)_fr
+fill_run       = $(abspath $(FILL_SOURCE))/signoff/$(1)_lp
 FILL_WORK_PATH = $(abspath $(FILL_WORK))
 
 FILL_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -14,12 +14,12 @@ HANDOFF_STAGE        ?= 6_final
 HANDOFF_TOP_DB       ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).odb
 HANDOFF_TOP_GDS      ?= $(call layout_results,acq_top)/$(HANDOFF_STAGE).gds
 HANDOFF_SUBBAND_DB   ?= $(call layout_results,acq_subband)/$(HANDOFF_STAGE).odb
-HANDOFF_SIGNOFF      ?= $(LAYOUT_ROOT)/build/signoff/acq_top_fr
+HANDOFF_SIGNOFF      ?= $(LAYOUT_ROOT)/build/signoff/acq_top_lp
 HANDOFF_FILL         ?= $(LAYOUT_ROOT)/build/fill
 HANDOFF_SPEF         ?= $(HANDOFF_FILL)/parasitics/bound/acq_top
 HANDOFF_SUBBAND_SPEF ?= $(HANDOFF_FILL)/parasitics/bound/acq_subband
 HANDOFF_SPEF_MIN         ?= $(HANDOFF_SIGNOFF)/parasitics
-HANDOFF_SUBBAND_SPEF_MIN ?= $(LAYOUT_ROOT)/build/signoff/acq_subband_fr/parasitics
+HANDOFF_SUBBAND_SPEF_MIN ?= $(LAYOUT_ROOT)/build/signoff/acq_subband_lp/parasitics
 
 # port slacks of the timing with fill, which the read-back holds the views
 # to, and against which sign-off's unfilled slacks are shown

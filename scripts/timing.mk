@@ -15,8 +15,8 @@ FLAT_STA ?= sta -exit -no_init -threads $(TIMING_THREADS)
 
 # Netlists and parasitics come from the sign-off runs, whose netlist is
 # written from the same database that the parasitics are extracted from.
-FLAT_TOP_RUN         ?= $(BUILD)/signoff/acq_top_fr
-FLAT_BLOCK_RUN       ?= $(BUILD)/signoff/acq_subband_fr
+FLAT_TOP_RUN         ?= $(BUILD)/signoff/acq_top_lp
+FLAT_BLOCK_RUN       ?= $(BUILD)/signoff/acq_subband_lp
 FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_BLOCK_NETLIST   ?= $(FLAT_BLOCK_RUN)/layout/final.v
 FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_RUN)/parasitics

@@ -1,10 +1,10 @@
 # ===========================================================================
-# acq_top_fr.toml : sign-off configuration of the top level
+# acq_top_lp.toml : sign-off configuration of the top level
 # ===========================================================================
 
 # The feed points are written by scripts/power_sources.py from the layout's
 # DEF, so they follow the straps whenever the floorplan changes.
-include = ["signoff/acq_top_fr.limits.toml", "signoff/acq_top.power.toml"]
+include = ["signoff/acq_top_lp.limits.toml", "signoff/acq_top.power.toml"]
 design  = "designs/acq_top.json"
 
 # The partition's views come from its routed layout; CI points this at
@@ -95,7 +95,7 @@ name   = "acq_subband"
 lef    = "$views/acq_subband.lef"
 gds    = "$views/acq_subband.gds"
 lib    = { slow = "$views/acq_subband_slow.lib", typical = "$views/acq_subband_typ.lib", fast = "$views/acq_subband_fast.lib" }
-report = "build/signoff/acq_subband_fr/report.json"
+report = "build/signoff/acq_subband_lp/report.json"
 
 # ---------------------------------------------------------------------------
 # Schedule tests

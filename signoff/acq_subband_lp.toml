@@ -1,10 +1,10 @@
 # ===========================================================================
-# acq_subband_fr.toml : sign-off configuration of the subband partition
+# acq_subband_lp.toml : sign-off configuration of the subband partition
 # ===========================================================================
 
 # The feed points are written by scripts/power_sources.py from the layout's
 # DEF, at the crossings of the TopMetal1 straps with the chip's TopMetal2.
-include = ["signoff/acq_subband_fr.limits.toml", "signoff/acq_subband.power.toml"]
+include = ["signoff/acq_subband_lp.limits.toml", "signoff/acq_subband.power.toml"]
 design  = "designs/acq_subband.json"
 
 [files]
