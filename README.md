@@ -405,6 +405,19 @@ place-and-route, simulation and equivalence tools, their versions and
 which step each runs, are described in `tools/README.rst`. Every step
 reads the kit's own cell library release 0.1.4.
 
+## Building release 2.1
+
+Release 2.1 stays buildable at its commit, in a clone of its own with an
+empty build folder:
+
+    git clone REPOSITORY acq-2.1 && cd acq-2.1 && git checkout bd24610
+    mkdir -p /var/cache/acq-2.1 && ln -s /var/cache/acq-2.1 build
+    make signoff SIGNOFF_FLAGS=--release
+
+It signs off the configurations acq_subband_fr and acq_top_fr, whose
+locked limits stay in signoff/. Its figures are those of the section
+"Release 2.1".
+
 ## Building release 2.0
 
 Release 2.0 stays buildable at its commit, in a clone of its own with an
