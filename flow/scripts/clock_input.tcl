@@ -25,3 +25,6 @@ detailed_placement
 lassign [$inst getLocation] placed_x placed_y
 puts [format "clock input: %s buffered by %s at %.2f %.2f um, pin at %.2f %.2f um" \
     $port [[$inst getMaster] getName] [expr {$placed_x / $dbu}] [expr {$placed_y / $dbu}] $x $y]
+
+# Clock gates
+source [file join [file dirname [info script]] gate_centroids.tcl]
