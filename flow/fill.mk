@@ -32,12 +32,12 @@ FILL_LEFS_acq_top = $(FILL_PLATFORM)/lef/sg13g2_tech.lef $(FILL_PLATFORM)/lef/sg
 # Sign-off extracts in OpenROAD, so the filled levels are extracted there
 # too. The kit's deck runs in KLayout.
 FILL_EXTRACTOR ?= openroad -exit -no_init -threads $(FILL_THREADS)
-FILL_TIMER     ?= $(FLAT_STA)
 
-# The hand-off read-back times its views in OpenSTA, and with the two sets
-# of parasitics the layout's timer reads port slacks up to 0.09 ns apart
-# from it, so the port slacks that it compares with come from OpenSTA too.
-FILL_SLACK_TIMER ?= sta -exit -no_init -threads $(FILL_THREADS)
+# Each level alone is timed in OpenSTA, as sign-off and the read-back
+# time it. The router's timer takes the reference register of an output
+# delay as a capture clock and reads every output port 0.09 to 0.19 ns
+# lower (run record timer_compare).
+FILL_TIMER     ?= sta -exit -no_init -threads $(FILL_THREADS)
 FILL_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 FILL_DECK      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 FILL_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -212,7 +212,7 @@ fill_late_fill      := bound
 # The netlist is written from the same DEF, so that its names are those
 # of the parasitics whatever sign-off run the source holds.
 define fill_netlist
-$(FILL_WORK)/$(1)/netlist.v: $(call fill_results,$(1))/6_final.def
+$(FILL_WORK)/$(1)/netlist.v: $(call fill_results,$(1))/6_final.def flow/scripts/def_netlist.tcl
 	@mkdir -p $$(@D)
 	@NETLIST_LEFS="$(FILL_LEFS_$(1))" NETLIST_DEF=$$< NETLIST_VERILOG=$$(abspath $$@) \
 	    $(FILL_EXTRACTOR) flow/scripts/def_netlist.tcl > $$(@D)/netlist.log 2>&1 || \
@@ -225,28 +225,18 @@ fill_liberty_acq_top     = $(FLAT_CELLS_$(1)) \
     $(foreach macro,$(acq_top_MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_$(FLAT_SRAM_$(1)).lib) \
     $(abspath $(FILL_SOURCE))/views/acq_subband_$(1).lib
 
+# the top's port slacks with fill, which the hand-off read-back holds its views to
+fill_slacks = $(if $(filter fill.acq_top,$(1).$(2)),$(FILL_WORK_PATH)/timing/slacks/$(3)_$(4).tsv)
+
 # fill_level_step VARIANT,LEVEL,MODE,CORNER: one level alone in a session
 define fill_level_step
 	@FILL_LEVEL=$(2) FILL_VARIANT=$(1) FILL_MODE=$(3) FILL_CORNER=$(4) \
 	FILL_LIBERTY="$(call fill_liberty_$(2),$(4))" FILL_NETLIST=$(FILL_WORK_PATH)/$(2)/netlist.v \
 	FILL_SPEF=$(call fill_spef,$(fill_late_$(1)),$(2))/$(FLAT_EXTRACTION_$(4)).spef \
 	FILL_SPEF_MIN=$(call fill_spef,unfilled,$(2))/$(FLAT_EXTRACTION_$(4)).spef FILL_SDC=constraints/$(2)/$(3).sdc \
-	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/levels.rows \
+	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/levels.rows FILL_SLACKS=$(call fill_slacks,$(1),$(2),$(3),$(4)) \
 	    $(FILL_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log 2>&1 || \
 	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/$(2)_$(1)_$(3)_$(4).log; touch $(FILL_WORK_PATH)/timing/failed; }
-
-endef
-
-# fill_slack_step MODE,CORNER: the top's port slacks with fill, which the
-# hand-off read-back compares its views with, in the read-back's own timer
-define fill_slack_step
-	@FILL_LEVEL=acq_top FILL_VARIANT=fill FILL_MODE=$(1) FILL_CORNER=$(2) \
-	FILL_LIBERTY="$(call fill_liberty_acq_top,$(2))" FILL_NETLIST=$(FILL_WORK_PATH)/acq_top/netlist.v \
-	FILL_SPEF=$(call fill_spef,bound,acq_top)/$(FLAT_EXTRACTION_$(2)).spef \
-	FILL_SPEF_MIN=$(call fill_spef,unfilled,acq_top)/$(FLAT_EXTRACTION_$(2)).spef FILL_SDC=constraints/acq_top/$(1).sdc \
-	FILL_SUMMARY=$(FILL_WORK_PATH)/timing/slacks/levels.rows FILL_SLACKS=$(FILL_WORK_PATH)/timing/slacks/$(1)_$(2).tsv \
-	    $(FILL_SLACK_TIMER) scripts/fill_timing.tcl > $(FILL_WORK_PATH)/timing/slacks_$(1)_$(2).log 2>&1 || \
-	    { grep -E '^(FAIL|Error)' $(FILL_WORK_PATH)/timing/slacks_$(1)_$(2).log; touch $(FILL_WORK_PATH)/timing/failed; }
 
 endef
 
@@ -276,12 +266,10 @@ endef
 .PHONY: fill-timing
 fill-timing: $(foreach level,$(FILL_LEVELS),$(FILL_WORK)/$(level)/netlist.v)
 	@rm -rf $(FILL_WORK)/timing $(FILL_WORK)/reports/unfilled $(FILL_WORK)/reports/fill
-	@mkdir -p $(FILL_WORK)/timing $(FILL_WORK)/reports
+	@mkdir -p $(FILL_WORK)/timing/slacks $(FILL_WORK)/reports
 	@echo "fill-timing: each level alone"
 	$(foreach variant,$(FILL_VARIANTS),$(foreach level,$(FILL_LEVELS),$(foreach mode,$(FILL_TIMING_MODES), \
 	    $(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_level_step,$(variant),$(level),$(mode),$(corner))))))
-	@mkdir -p $(FILL_WORK)/timing/slacks
-	$(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,$(FILL_TIMING_CORNERS),$(call fill_slack_step,$(mode),$(corner))))
 	$(foreach variant,$(FILL_VARIANTS),$(foreach check,$(FILL_CHECKS),$(call fill_check_step,$(variant),$(check))))
 	@$(FILL_PYTHON) scripts/fill_summary.py --work $(FILL_WORK) --variants $(FILL_VARIANTS) \
 	    > $(FILL_WORK)/reports/timing.txt || { cat $(FILL_WORK)/reports/timing.txt; exit 1; }

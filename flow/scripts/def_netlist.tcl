@@ -7,12 +7,14 @@ foreach lef $::env(NETLIST_LEFS) {
 }
 read_def $::env(NETLIST_DEF)
 
-# fill, antenna, tap and end cells, as the flow leaves them out
+# fill, tap and end cells, as the flow leaves them out. The antenna diodes
+# stay, because the extraction holds their pins and sign-off's netlist
+# counts their load.
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
         set type [$master getType]
-        if {$type in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP CORE_FEEDTHROUGH COVER RING}
+        if {$type in {CORE_SPACER CORE_WELLTAP CORE_FEEDTHROUGH COVER RING}
             || [string match ENDCAP* $type]} {
             lappend physical [$master getName]
         }
