@@ -106,6 +106,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/layout.mk
 -include flow/fill.mk
 include tests/sim/checks.mk
+include tests/diff/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk
 
@@ -264,7 +265,8 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench bank-order schedule-checks eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
+CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken \
+           eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci eq-top mutant-proof $(CHECK_FLOORPLAN)
 
 .PHONY: ci

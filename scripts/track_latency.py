@@ -20,7 +20,7 @@ RESULT = re.compile(
 PROBE = re.compile(r"PROBE read_latency=(\d+) checked=(\d+) failures=(\d+)")
 
 
-def parse_arguments():
+def make_parser():
     parser = argparse.ArgumentParser(description="tracking latency at several lane clock phases")
     parser.add_argument("--command", required=True, help="simulator command that runs the bench")
     parser.add_argument("--work", required=True, type=pathlib.Path)
@@ -33,7 +33,11 @@ def parse_arguments():
     parser.add_argument("--jitter-ps", type=int, default=200)
     parser.add_argument("--cycles", type=int, default=3000)
     parser.add_argument("--jobs", type=int, default=2)
-    return parser.parse_args()
+    return parser
+
+
+def parse_arguments():
+    return make_parser().parse_args()
 
 
 # Each lane sees every phase in each pass, and the two lanes are paired
@@ -47,18 +51,26 @@ def plan_runs(phases, jitter_ps):
     return runs
 
 
-def simulate(arguments, run):
+def run_name(run):
+    l1_phase, l5_phase, jitter_ps, _ = run
+    return f"l1_{l1_phase}_l5_{l5_phase}_j{jitter_ps}"
+
+
+def run_plusargs(run, cycles, latency):
     l1_phase, l5_phase, jitter_ps, seed = run
-    name = f"l1_{l1_phase}_l5_{l5_phase}_j{jitter_ps}"
-    command = shlex.split(arguments.command) + [
+    return [
         f"+l1_phase={l1_phase}",
         f"+l5_phase={l5_phase}",
         f"+jitter_ps={jitter_ps}",
         f"+seed={seed}",
-        f"+cycles={arguments.cycles}",
-        f"+read_latency={arguments.latency}",
+        f"+cycles={cycles}",
+        f"+read_latency={latency}",
     ]
-    log = arguments.work / f"{name}.log"
+
+
+def simulate(arguments, run):
+    command = shlex.split(arguments.command) + run_plusargs(run, arguments.cycles, arguments.latency)
+    log = arguments.work / f"{run_name(run)}.log"
     with open(log, "w") as output:
         status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
     return run, status, log.read_text(errors="replace"), log
