@@ -372,9 +372,14 @@ scan_out          out  4      scan chain outputs
 The partition's scan_mode is read by nothing inside it, because the top
 holds the partition reset inactive in mode shift; it is kept so that the
 partition's ports match its abstract. The partition settings are FWD_SCALE
-at address 0, INV_SCALE at 1 and PROD_SHIFT at 2. A block is 512 samples with sb_valid high; sb_first marks
-m = 0. Once all 512 are written the partition transforms the block and
-stores its spectrum, and ctl_block_ready rises.
+at address 0, INV_SCALE at 1 and PROD_SHIFT at 2. They must be written
+while ctl_busy is low. The partition reads a transform's scale bits
+butterfly by butterfly, so a transform that meets a new FWD_SCALE or
+INV_SCALE gives results that are not defined (specification, section
+3.2). The top writes them only outside a dwell and while ctl_busy is low
+at all four partitions. A block is 512 samples with sb_valid high;
+sb_first marks m = 0. Once all 512 are written the partition transforms
+the block and stores its spectrum, and ctl_block_ready rises.
 
 A command is taken in a cycle in which ctl_valid and ctl_ready are both
 high at the partition's pins. A hypothesis command needs

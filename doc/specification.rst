@@ -79,8 +79,8 @@ hyp_interval_cycles   cycles between hypothesis starts, K > 1             3 K N
 3.1 Transform banks
 -------------------
 
-A transform needs two reads and two writes in every cycle, which is both
-ports of both 512x32 banks. Its 512 words are therefore split over the
+A transform reads two words and writes two words in one cycle, which is
+both ports of both 512x32 banks. Its 512 words are therefore split over the
 banks by the parity of their address: word a lies in bank a0 XOR a1 XOR
 ... XOR a8, at macro address {r, a[8:1]} of region r. The two words of a
 butterfly differ in one address bit, so each bank holds one of them. One
@@ -95,16 +95,100 @@ forward transform's last stage has written the whole spectrum.
 3.2 Stages
 ----------
 
-Stages 0 to 7 run back to back at one butterfly a cycle, in the order of
-section 4.3, with 7 cycles from a butterfly's reads to its writes. Stage
-q + 1 reads each word at least 128 cycles after stage q read it (128 from
-stage 0 to stage 1, 255 from stage 7 to stage 8), so no stage waits for
-the one before. Stage 8 has the twiddle 1 and needs no multiplier. It
-reads the two words 2g and 2g + 1 of butterfly g (g = 0 to 255) every
-two cycles and gives A' and B' on consecutive cycles, one result a cycle.
-Its results are not written back. An inverse transform sends them to the
-lag port (section 3.4), and the forward transform writes S[k] into word k
-of the 512x64.
+Stages 0 to 7 run in four pairs, and pair p (p = 0 to 3) holds stages 2p
+and 2p + 1, with spans h1 = 256 / 4^p and h2 = h1 / 2. A group of pair p
+is the four words a, a + h2, a + h1 and a + h1 + h2, whose addresses
+differ only in the two span bits (bits 8 - 2p and 7 - 2p). The lowest
+word a of group n (n = 0 to 127) is n with zeros inserted at the span
+bits, so that a = n in pair 0, and the groups run in the order of n. A
+pair reads each group once and writes it once. The group's two first-stage butterflies (stage 2p, on a and a + h1,
+then on a + h2 and a + h2 + h1) read the banks. Its two second-stage
+butterflies (stage 2p + 1) take the first stage's results from registers
+and write all four words, the first to a and a + h2, the second to a + h1
+and a + h1 + h2. The butterflies, twiddles and rounding are those of
+section 4.3, so every word after a pair is the word that stages 2p and
+2p + 1 give when run one after the other.
+
+The engine issues one butterfly a cycle through its one multiplier, and a
+pair takes 64 slots of 8 cycles. Slot s of pair p starts 512p + 8s cycles
+after the transform's first read, and its butterflies are given in the
+following table, where a is the lowest word of the cycle's group. Cycles
+are counted at the banks from the slot's first read, and a butterfly's
+writes reach the banks 7 cycles later than its reads would.
+
+=====  ==========  =============  =========================  ============
+Cycle  Group       Stage          Words                      Bank access
+=====  ==========  =============  =========================  ============
+0      2s          2p             a, a + h1                  read
+1      2s          2p             a + h2, a + h2 + h1        read
+2      2s + 1      2p             a, a + h1                  read
+3      2s + 1      2p             a + h2, a + h2 + h1        read
+4      2s          2p + 1         a, a + h2                  write in 11
+5      2s          2p + 1         a + h1, a + h1 + h2        write in 12
+6      2s + 1      2p + 1         a, a + h2                  write in 13
+7      2s + 1      2p + 1         a + h1, a + h1 + h2        write in 14
+=====  ==========  =============  =========================  ============
+
+A group's last write follows its first read by 12 cycles, and a word's
+write follows its read by 10 to 12 cycles. A slot's writes thus fall in
+cycles 3 to 6 of the next slot, beside its last read in cycle 3. The two
+words of each read and of each write lie in different banks, so a bank
+takes at most one read and one write a cycle. Stage 8 starts 2,048
+cycles after the first read.
+
+Pair p + 1 reads a word only after pair p has written it, and stage 8 only
+after pair 3 has. The least distances from a write to the next read of
+the same word are given in the following table.
+
+=========  ==========  =======================  ====
+Written    Read        Least distance (cycles)  Word
+=========  ==========  =======================  ====
+pair 0     pair 1      118                      96
+pair 1     pair 2      406                      24
+pair 2     pair 3      478                      6
+pair 3     stage 8     499                      1
+=========  ==========  =======================  ====
+
+Stage 8 has the twiddle 1 and needs no multiplier. It reads the two words
+2g and 2g + 1 of butterfly g (g = 0 to 255) every two cycles and gives A'
+and B' on consecutive cycles, one result a cycle. Its results are not
+written back. An inverse transform sends them to the lag port (section
+3.4), and the forward transform writes S[k] into word k of the 512x64.
+
+A phase accesses its region of the transform banks as given in the
+following table. Release 2.1 ran stages 0 to 7 one at a time and read and
+wrote every word in each of them, 4,096 reads and 4,096 writes a phase.
+
+========================  =====  ======
+Step                      Reads  Writes
+========================  =====  ======
+stages 0 to 7             2,048  2,048
+stage 8                   512    0
+product or capture        0      512
+========================  =====  ======
+
+The pairs add the registers in the following table to the engine, and a
+2:1 multiplexer on each of the 64 operand bits, which selects the banks'
+words or the first stage's results.
+
+====================  ====  ==============================================================
+Register              Bits  Content
+====================  ====  ==============================================================
+held lower result     32    B' of a group's first stage 2p butterfly, for its stage 2p + 1
+second-stage flags    7     second-stage butterflies along the pipeline
+butterfly flags       7     first or second butterfly of its stage along the pipeline
+write count           10    second-stage writes of the transform, which name their words
+lower scale           1     scale bit at the multiplier's shift input
+====================  ====  ==============================================================
+
+The engine reads bit q of the transform's scale setting (FWD_SCALE or
+INV_SCALE) when it issues each butterfly of stage q. In a pair the
+butterflies of two stages interleave, so a scale setting written while
+stages 0 to 7 run may apply to part of a stage, and the results of that
+transform are not defined. The settings must be written while no
+transform runs. The top rejects a SET during a dwell with BUSY
+(interface, section 3.3), and it passes a setting to the partitions only
+while ctl_busy is low at all four.
 
 3.3 Product
 -----------
@@ -165,8 +249,8 @@ first (3 x 512 cycles and their pipeline) end 516 cycles before h + 1's
 first accumulator write. With K > 1 each block brings a
 new spectrum, so a hypothesis is sent to the partitions only after its
 block's forward transform. A capture starts only while no hypothesis is
-running or queued at the partitions, because stages 0 to 7 leave no bank
-port free. A block takes 512 subband samples, one in 12 cycles, and the
+running or queued at the partitions, because its writes would meet those
+of stages 0 to 7. A block takes 512 subband samples, one in 12 cycles, and the
 forward transform stores the spectrum 2,569 cycles after the last sample.
 
 3.6 Held peak reports
