@@ -1,5 +1,5 @@
 // ===========================================================================
-// sb_butterfly.sv : full-rate radix-2 engine over two split banks
+// sb_butterfly.sv : radix-2 engine in fused stage pairs, two banks
 // ===========================================================================
 
 module sb_butterfly #(
@@ -49,7 +49,13 @@ module sb_butterfly #(
     // words of a butterfly differ in one address bit, so each bank gives
     // one of them. Port a of each bank only writes and port b only reads.
 
-    // Cycles from a read request to its write request
+    // Stages 2p and 2p + 1 run as pair p on groups of four words, which
+    // differ in the bits of spans 256 >> 2p and 128 >> 2p. Each 8-cycle
+    // slot takes groups 2d and 2d + 1 of the pair: first-stage butterflies
+    // of both groups in cycles 0 to 3, which read the banks, then their
+    // second-stage butterflies in cycles 4 to 7, which write them.
+
+    // Cycles from a butterfly's issue to its write request
     localparam int WRITE_DELAY = 7;
 
     // Cycles from a stage 8 read request to the second of its results
@@ -101,30 +107,62 @@ module sb_butterfly #(
         end
     end
 
-    // Upper word a = 2 h g + t with span h = 256 / 2^q, which is the count
-    // with a zero inserted at the span bit
-    function automatic logic [8:0] upper_address(input logic [3:0] stage,
-                                                 input logic [7:0] count);
-        logic [7:0] low_mask;
-        low_mask = 8'hff >> stage;
-        return {count & ~low_mask, 1'b0} | {1'b0, count & low_mask};
-    endfunction
-
     function automatic logic [8:0] span(input logic [3:0] stage);
         return 9'd256 >> stage;
     endfunction
 
+    // Group bits below the pair's span bits
+    function automatic logic [6:0] low_mask(input logic [1:0] pair);
+        return 7'h7f >> {pair, 1'b0};
+    endfunction
+
+    // Lowest word of a group, the group index with zeros inserted at the
+    // span bits 8 - 2p and 7 - 2p
+    function automatic logic [8:0] group_base(input logic [1:0] pair,
+                                              input logic [6:0] group);
+        return {group & ~low_mask(pair), 2'b00} | {2'b00, group & low_mask(pair)};
+    endfunction
+
+    // Issue count n = {stage, count} of stages 0 to 7 names pair n[10:9],
+    // group {n[8:3], n[1]}, second stage n[2] and butterfly n[0]
+    logic [1:0] issue_pair;
+    logic [6:0] issue_group;
+    logic       issue_second;
+    logic       issue_inner;
+    logic [3:0] slot_stage;
+    logic [8:0] outer_span;
+    logic [8:0] inner_span;
+
+    assign issue_pair   = issue_stage[2:1];
+    assign issue_group  = {issue_stage[0], issue_count[7:3], issue_count[1]};
+    assign issue_second = ~issue_final & issue_count[2];
+    assign issue_inner  = issue_count[0];
+    assign slot_stage   = issue_final ? issue_stage : {1'b0, issue_pair, issue_count[2]};
+    assign outer_span   = span({1'b0, issue_pair, 1'b0});
+    assign inner_span   = span({1'b0, issue_pair, 1'b1});
+
+    // First-stage reads of words a and a + 256 >> 2p, or stage 8's 2g and
+    // 2g + 1
+    logic [8:0] issue_base;
+    logic       bank_read;
     logic [8:0] read_word_a;
     logic [8:0] read_word_b;
     logic       read_parity;
-    logic [7:0] twiddle_step;
 
-    assign read_word_a = upper_address(issue_stage, issue_count);
-    assign read_word_b = read_word_a | span(issue_stage);
+    assign issue_base  = group_base(issue_pair, issue_group);
+    assign bank_read   = issue & ~issue_second;
+    assign read_word_a = issue_final ? {issue_count, 1'b0} : (issue_base | (issue_inner ? inner_span : 9'd0));
+    assign read_word_b = read_word_a | (issue_final ? 9'd1 : outer_span);
     assign read_parity = ^read_word_a;
 
-    // Twiddle index 4 t 2^q, carried without its constant bits
-    assign twiddle_step = 8'(issue_count << issue_stage);
+    // Twiddle index 4 t 2^q, carried without its constant bits. The first
+    // stage has t = base + n[0] 128 >> 2p and the second t = base, both
+    // modulo their span.
+    logic [7:0] twiddle_base;
+    logic [7:0] twiddle_step;
+
+    assign twiddle_base = 8'({1'b0, issue_group & low_mask(issue_pair)}) << {issue_pair, 1'b0};
+    assign twiddle_step = issue_second ? {twiddle_base[6:0], 1'b0} : {issue_inner, twiddle_base[6:0]};
 
     // =======================================================================
     // Pipeline timing
@@ -132,6 +170,8 @@ module sb_butterfly #(
 
     logic [WRITE_DELAY:1] main_flight;
     logic [FINAL_DELAY:1] final_flight;
+    logic [WRITE_DELAY:1] second_flight;
+    logic [WRITE_DELAY:1] inner_flight;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -148,16 +188,19 @@ module sb_butterfly #(
 
     assign busy = issuing | (|main_flight) | (|final_flight);
 
-    // Bank of the upper word and the stage's scale bit, along the pipeline
+    // Bank of the upper word, the butterfly's stage and its scale bit,
+    // along the pipeline
     logic       issue_halve;
     logic [3:1] parity_flight;
     logic [6:1] halve_flight;
 
-    assign issue_halve = |(scale & (9'd1 << issue_stage));
+    assign issue_halve = |(scale & (9'd1 << slot_stage));
 
     always_ff @(posedge clk) begin
         parity_flight <= {parity_flight[2:1], read_parity};
         halve_flight  <= {halve_flight[5:1], issue_halve};
+        second_flight <= {second_flight[WRITE_DELAY-1:1], issue & issue_second};
+        inner_flight  <= {inner_flight[WRITE_DELAY-1:1], issue_inner};
     end
 
     // Twiddle lookup, timed to reach the multiplier with the difference
@@ -165,7 +208,7 @@ module sb_butterfly #(
     logic [7:0] twiddle_delayed;
 
     always_ff @(posedge clk) begin
-        if (issue) begin
+        if (issue & ~issue_final) begin
             twiddle_issued <= twiddle_step;
         end
         if (main_flight[1]) begin
@@ -197,14 +240,18 @@ module sb_butterfly #(
         .sine      (twiddle_sine)
     );
 
+    // Operands from the banks, or a second-stage butterfly's from the
+    // first stage's results (defined under Group results)
     logic [31:0]        bank_read_data [2];
+    logic [31:0]        group_a;
+    logic [31:0]        group_b;
     logic [31:0]        word_a;
     logic [31:0]        word_b;
     logic signed [16:0] difference_re;
     logic signed [16:0] difference_im;
 
-    assign word_a        = parity_flight[3] ? bank_read_data[1] : bank_read_data[0];
-    assign word_b        = parity_flight[3] ? bank_read_data[0] : bank_read_data[1];
+    assign word_a        = second_flight[3] ? group_a : (parity_flight[3] ? bank_read_data[1] : bank_read_data[0]);
+    assign word_b        = second_flight[3] ? group_b : (parity_flight[3] ? bank_read_data[0] : bank_read_data[1]);
     assign difference_re = 17'(signed'(word_a[31:16])) - 17'(signed'(word_b[31:16]));
     assign difference_im = 17'(signed'(word_a[15:0]))  - 17'(signed'(word_b[15:0]));
 
@@ -227,7 +274,11 @@ module sb_butterfly #(
     logic signed [15:0] lower_re;
     logic signed [15:0] lower_im;
 
-    assign lower_halve = main_flight[6] & halve_flight[6];
+    // Taken from a register, because the shift sets the depth of the
+    // multiplier's rounding
+    always_ff @(posedge clk) begin
+        lower_halve <= main_flight[5] & halve_flight[5];
+    end
 
     sb_complex_multiply #(
         .X_WIDTH   (17),
@@ -307,6 +358,30 @@ module sb_butterfly #(
         end
     end
 
+    // =======================================================================
+    // Group results
+    // =======================================================================
+
+    // A first-stage butterfly issued in cycle c leaves A' in upper_result at
+    // c + 5 and B' in the multiplier's output at c + 7. Butterfly 0 of a
+    // group is issued 4 cycles before the group's second stage, so its A'
+    // is in upper_aligned and its B' in lower_held, while butterfly 1's A'
+    // is in upper_delayed and its B' still at the multiplier's output.
+    logic [31:0] lower_held;
+
+    always_ff @(posedge clk) begin
+        if (main_flight[WRITE_DELAY] & ~second_flight[WRITE_DELAY] & ~inner_flight[WRITE_DELAY]) begin
+            lower_held <= {lower_re, lower_im};
+        end
+    end
+
+    assign group_a = inner_flight[3] ? lower_held : upper_aligned;
+    assign group_b = inner_flight[3] ? {lower_re, lower_im} : upper_delayed;
+
+    // =======================================================================
+    // Stream read-out
+    // =======================================================================
+
     // Word 2g of stage 8 is bin bitrev8(g) and word 2g + 1 is bin
     // 256 + bitrev8(g)
     logic [8:0] stream_index;
@@ -336,31 +411,30 @@ module sb_butterfly #(
     // Write-back of stages 0 to 7
     // =======================================================================
 
-    // Writes leave in issue order, so a count of them names their words
+    // Only second-stage butterflies write. They leave in issue order, so
+    // write count {pair, group, butterfly} names their words: A' to word
+    // base + n[0] 256 >> 2p and B' to that word + 128 >> 2p.
     logic       engine_write;
-    logic [2:0] write_stage;
-    logic [7:0] write_count;
+    logic [9:0] write_index;
+    logic [1:0] write_pair;
     logic [8:0] write_word_a;
     logic [8:0] write_word_b;
     logic       write_parity;
 
-    assign engine_write = main_flight[WRITE_DELAY];
-    assign write_word_a = upper_address({1'b0, write_stage}, write_count);
-    assign write_word_b = write_word_a | span({1'b0, write_stage});
+    assign engine_write = main_flight[WRITE_DELAY] & second_flight[WRITE_DELAY];
+    assign write_pair   = write_index[9:8];
+    assign write_word_a = group_base(write_pair, write_index[7:1]) |
+                          (write_index[0] ? span({1'b0, write_pair, 1'b0}) : 9'd0);
+    assign write_word_b = write_word_a | span({1'b0, write_pair, 1'b1});
     assign write_parity = ^write_word_a;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_stage <= 3'd0;
-            write_count <= 8'd0;
+            write_index <= 10'd0;
         end else if (clear | start) begin
-            write_stage <= 3'd0;
-            write_count <= 8'd0;
+            write_index <= 10'd0;
         end else if (engine_write) begin
-            write_count <= write_count + 8'd1;
-            if (write_count == 8'd255) begin
-                write_stage <= write_stage + 3'd1;
-            end
+            write_index <= write_index + 10'd1;
         end
     end
 
@@ -401,7 +475,7 @@ module sb_butterfly #(
                 read_enable  <= 1'b0;
             end else begin
                 write_enable <= engine_write | (service_write & (service_parity == 1'(bank)));
-                read_enable  <= issue;
+                read_enable  <= bank_read;
             end
         end
 
@@ -413,7 +487,7 @@ module sb_butterfly #(
                 write_address <= {service_region, service_word[8:1]};
                 write_data    <= service_data;
             end
-            if (issue) begin
+            if (bank_read) begin
                 read_address <= {region, (read_parity == 1'(bank)) ? read_word_a[8:1] : read_word_b[8:1]};
             end
         end
@@ -437,8 +511,33 @@ module sb_butterfly #(
     // Schedule checks
     // =======================================================================
 
+    // Write count of word w in pair p, {p, group, w[8 - 2p]}
+    function automatic logic [9:0] write_position(input logic [1:0] pair,
+                                                  input logic [8:0] word);
+        logic [8:0] below;
+        logic [6:0] group;
+        below = {2'b00, low_mask(pair)};
+        group = 7'(((word >> 2) & ~below) | (word & below));
+        return {pair, group, |(word & span({1'b0, pair, 1'b0}))};
+    endfunction
+
+    // A read of pair p + 1 or of stage 8 needs the word's write in pair p
+    // issued in an earlier cycle, so that the bank takes it first. During
+    // stage 8 a write count back at pair 0 has passed all 1,024 writes.
+    logic [1:0] source_pair;
+    logic       checked_read;
+    logic       writes_passed;
+
+    assign source_pair   = issue_final ? 2'd3 : issue_pair - 2'd1;
+    assign checked_read  = bank_read & (issue_final | (issue_pair != 2'd0));
+    assign writes_passed = issue_final & (write_pair == 2'd0);
+
     always_ff @(posedge clk) begin
         if (rst_n) begin
+            assert (!checked_read || writes_passed || (write_index > write_position(source_pair, read_word_a)))
+                else $error("read of word %0d before the pair before wrote it", read_word_a);
+            assert (!checked_read || writes_passed || (write_index > write_position(source_pair, read_word_b)))
+                else $error("read of word %0d before the pair before wrote it", read_word_b);
             assert (!(twiddle_request && main_stages))
                 else $error("product twiddle lookup while stages 0 to 7 issue");
             assert (!(multiply_request && main_stages))

@@ -10,8 +10,18 @@ import sys
 
 WORDS = 512
 HALF = 256
-STAGES = 9
-REGION_READS = STAGES * WORDS
+PAIRS = 4
+PAIR_CYCLES = 512
+MAIN_CYCLES = PAIRS * PAIR_CYCLES
+FINAL = PAIRS
+REGION_READS = PAIRS * WORDS + WORDS
+
+# Cycles from a second-stage butterfly's slot cycle to its bank writes
+WRITE_DELAY = 7
+
+# Least cycles from a word's write in pair q to its read in pair q + 1,
+# the last to stage 8
+LEAST_DISTANCE = (118, 406, 478, 499)
 
 # ===========================================================================
 # Schedule
@@ -25,17 +35,37 @@ def bitrev8(value):
     return int(format(value, "08b")[::-1], 2)
 
 
-def upper(stage, count):
-    """Word a of butterfly count in stages 0 to 7: a 0 inserted at bit 8 - stage."""
-    position = 8 - stage
-    high = count >> position
-    low = count & ((1 << position) - 1)
-    return (high << (position + 1)) | low
+def group_base(pair, group):
+    """Lowest word of a group, zeros inserted at span bits 8 - 2 pair and 7 - 2 pair."""
+    low = group & (0x7F >> (2 * pair))
+    return ((group & ~low) << 2) | low
 
 
-def butterfly(stage, count):
-    a = upper(stage, count)
-    return a, a + (HALF >> stage)
+def pair_reads(pair):
+    """(cycle in the pair, words) of each first-stage butterfly."""
+    outer, inner = HALF >> (2 * pair), HALF >> (2 * pair + 1)
+    reads = []
+    for slot in range(PAIR_CYCLES // 8):
+        for cycle in range(4):
+            word = group_base(pair, 2 * slot + (cycle >> 1)) + (cycle & 1) * inner
+            reads.append((8 * slot + cycle, {word, word + outer}))
+    return reads
+
+
+def pair_writes(pair):
+    """(cycle in the pair, word) of each second-stage result."""
+    outer, inner = HALF >> (2 * pair), HALF >> (2 * pair + 1)
+    writes = []
+    for slot in range(PAIR_CYCLES // 8):
+        for cycle in range(4, 8):
+            word = group_base(pair, 2 * slot + ((cycle >> 1) & 1)) + (cycle & 1) * outer
+            writes.append((8 * slot + cycle + WRITE_DELAY, word))
+            writes.append((8 * slot + cycle + WRITE_DELAY, word + inner))
+    return writes
+
+
+def step_name(step):
+    return "stage 8" if step == FINAL else "pair %d" % step
 
 
 def chain_order(doppler):
@@ -194,16 +224,15 @@ class Checker:
     # -----------------------------------------------------------------------
 
     def expected_reads(self):
-        groups = []
-        for stage in range(STAGES - 1):
-            for count in range(HALF):
-                groups.append((stage, count, set(butterfly(stage, count))))
-        for g in range(HALF):
-            groups.append((STAGES - 1, g, {2 * g, 2 * g + 1}))
-        return groups
+        """(cycle from the first read, step, words) of each read cycle."""
+        reads = []
+        for pair in range(PAIRS):
+            reads += [(PAIR_CYCLES * pair + cycle, pair, words) for cycle, words in pair_reads(pair)]
+        reads += [(MAIN_CYCLES + 2 * g, FINAL, {2 * g, 2 * g + 1}) for g in range(HALF)]
+        return reads
 
     def split_transforms(self):
-        """Reads of each region in blocks of 4,608, checked in butterfly order."""
+        """Reads of each region in blocks of 2,560, checked in schedule order."""
         self.transforms = []
         for region in (0, 1):
             reads = [(cycle, word) for cycle, bank, port, operation, r, word in self.accesses
@@ -234,42 +263,33 @@ class Checker:
             previous_inverse = index
 
     def check_read_order(self, region, reads):
-        groups = self.expected_reads()
+        """Each read cycle at its place in the slots, with the words given."""
         by_cycle = {}
         for cycle, word in reads:
             by_cycle.setdefault(cycle, []).append(word)
+        first = reads[0][0]
         read_cycle = {}
-        position = 0
-        remaining = set(groups[0][2])
+        step_cycles = [[None, None] for _ in range(FINAL + 1)]
         failed = False
-        stage_cycles = [[None, None] for _ in range(STAGES)]
-        for cycle in sorted(by_cycle):
-            words = by_cycle[cycle]
-            stage, count, group = groups[position]
-            if stage < STAGES - 1 and set(words) != group:
+        for offset, step, words in self.expected_reads():
+            seen = by_cycle.pop(first + offset, [])
+            if len(seen) != len(words) or set(seen) != words:
+                self.error("region %d cycle %d: %s cycle %d reads words %s, expected %s"
+                           % (region, first + offset, step_name(step), offset % PAIR_CYCLES,
+                              sorted(seen), sorted(words)))
                 failed = True
-            elif stage == STAGES - 1 and not set(words) <= remaining:
-                failed = True
-            if failed:
-                self.error("region %d cycle %d: stage %d butterfly %d reads words %s, expected %s"
-                           % (region, cycle, stage, count, sorted(words), sorted(remaining)))
                 break
             for word in words:
-                read_cycle[(stage, word)] = cycle
-            if stage_cycles[stage][0] is None:
-                stage_cycles[stage][0] = cycle
-            stage_cycles[stage][1] = cycle
-            remaining -= set(words)
-            if not remaining:
-                position += 1
-                if position < len(groups):
-                    remaining = set(groups[position][2])
+                read_cycle[(step, word)] = first + offset
+            if step_cycles[step][0] is None:
+                step_cycles[step][0] = first + offset
+            step_cycles[step][1] = first + offset
         self.transforms.append({
             "region": region,
-            "first": reads[0][0],
+            "first": first,
             "last": reads[-1][0],
             "reads": read_cycle,
-            "stages": stage_cycles,
+            "steps": step_cycles,
             "valid": not failed,
         })
 
@@ -283,7 +303,7 @@ class Checker:
         for cycle, bank, port, operation, region, word in self.accesses:
             if operation == "W":
                 writes.setdefault((region, word), []).append(cycle)
-        self.stage_writes = {}
+        self.pair_writes = {}
         self.fills = {}
         for region in (0, 1):
             ordered = [t for t in self.transforms if t["region"] == region and t["valid"]]
@@ -291,40 +311,68 @@ class Checker:
                 pending = writes.get((region, word), [])
                 before = -1
                 for transform in ordered:
-                    marks = [before] + [transform["reads"][(stage, word)] for stage in range(STAGES)]
-                    for step in range(STAGES):
+                    marks = [before] + [transform["reads"][(step, word)] for step in range(FINAL + 1)]
+                    for step in range(FINAL + 1):
                         inside = [cycle for cycle in pending if marks[step] < cycle < marks[step + 1]]
                         if len(inside) != 1:
-                            what = "fill" if step == 0 else "stage %d" % (step - 1)
+                            what = "fill" if step == 0 else step_name(step - 1)
                             self.error("region %d word %d: %d writes for the %s of the transform at cycle %d"
                                        % (region, word, len(inside), what, transform["first"]))
                             continue
                         if step == 0:
                             self.fills.setdefault(id(transform), []).append((inside[0], word))
                         else:
-                            self.stage_writes.setdefault((id(transform), step - 1), []).append((inside[0], word))
+                            self.pair_writes.setdefault((id(transform), step - 1), []).append((inside[0], word))
                     before = marks[-1]
                 late = [cycle for cycle in pending if cycle > before]
                 if late:
                     self.error("region %d word %d: %d writes after its last read" % (region, word, len(late)))
 
-    def check_stage_writes(self):
+    def check_pair_writes(self):
+        """Writes at their place in the slots, and each word's distances."""
         for index, transform in enumerate(self.transforms):
             if not transform["valid"]:
                 continue
+            first = transform["first"]
             latency = []
-            for stage in range(STAGES - 1):
-                written = sorted(self.stage_writes.get((id(transform), stage), []))
-                span = HALF >> stage
-                top = [word for cycle, word in written if not word & span]
-                bottom = [word for cycle, word in written if word & span]
-                expected = [upper(stage, count) for count in range(HALF)]
-                if top != expected or bottom != [word + span for word in expected]:
-                    self.error("transform %d stage %d: writes out of butterfly order" % (index, stage))
+            distances = []
+            for pair in range(PAIRS):
+                written = sorted(self.pair_writes.get((id(transform), pair), []))
+                expected = sorted((first + PAIR_CYCLES * pair + cycle, word) for cycle, word in pair_writes(pair))
+                if written != expected:
+                    where = next((i for i, item in enumerate(zip(written, expected)) if item[0] != item[1]),
+                                 min(len(written), len(expected)))
+                    self.error("transform %d pair %d: %d writes, out of the slot schedule from write %d"
+                               % (index, pair, len(written), where))
+                least = None
                 for cycle, word in written:
-                    latency.append(cycle - transform["reads"][(stage, word)])
+                    latency.append(cycle - transform["reads"][(pair, word)])
+                    distance = transform["reads"][(pair + 1, word)] - cycle
+                    if distance < LEAST_DISTANCE[pair]:
+                        self.error("transform %d: word %d read by %s %d cycles after pair %d wrote it, least %d"
+                                   % (index, word, step_name(pair + 1), distance, pair, LEAST_DISTANCE[pair]))
+                    least = distance if least is None else min(least, distance)
+                distances.append(least)
             if latency:
                 transform["latency"] = (min(latency), max(latency))
+            transform["distances"] = distances
+
+    def check_counts(self):
+        """2,048 reads and 2,048 writes of the region in stages 0 to 7."""
+        for index, transform in enumerate(self.transforms):
+            if not transform["valid"]:
+                continue
+            region = transform["region"]
+            begin = transform["first"]
+            end = begin + PAIR_CYCLES * (PAIRS - 1) + max(cycle for cycle, word in pair_writes(PAIRS - 1)) + 1
+            reads = sum(1 for cycle, bank, port, operation, r, word in self.accesses
+                        if operation == "R" and r == region and begin <= cycle < transform["steps"][FINAL][0])
+            writes = sum(1 for cycle, bank, port, operation, r, word in self.accesses
+                         if operation == "W" and r == region and begin <= cycle < end)
+            transform["counts"] = (reads, writes)
+            if (reads, writes) != (PAIRS * WORDS, PAIRS * WORDS):
+                self.error("transform %d: %d reads and %d writes in stages 0 to 7, %d each expected"
+                           % (index, reads, writes, PAIRS * WORDS))
 
     def check_fills(self):
         for index, transform in enumerate(self.transforms):
@@ -361,7 +409,7 @@ class Checker:
                 if operations != {"WS"} or addresses != spectrum_order():
                     self.error("transform %d: stage 8 spectrum writes not in bin order of the butterflies" % index)
                 first, last = chunk[0][0], chunk[-1][0]
-                stage = transform["stages"][8]
+                stage = transform["steps"][FINAL]
                 if transform["valid"] and not (stage[0] <= first and last <= stage[1] + 64):
                     self.error("transform %d: spectrum writes outside its stage 8" % index)
             else:
@@ -395,20 +443,23 @@ class Checker:
         self.check_ports()
         self.split_transforms()
         self.check_words()
-        self.check_stage_writes()
+        self.check_pair_writes()
+        self.check_counts()
         self.check_fills()
         self.check_spectrum()
 
     def table(self):
-        lines = ["%-3s  %-8s  %4s  %6s  %6s  %6s  %-9s  %-14s" % (
-            "#", "kind", "d", "region", "first", "last", "latency", "spectrum")]
+        lines = ["%-3s  %-8s  %4s  %6s  %6s  %6s  %-12s  %-7s  %-15s  %-14s" % (
+            "#", "kind", "d", "region", "first", "last", "reads/writes", "latency", "least distance", "spectrum")]
         for index, transform in enumerate(self.transforms):
             argument = transform["argument"] if transform["kind"] == "inverse" else ""
+            counts = "%d/%d" % transform["counts"] if "counts" in transform else ".."
             latency = "%d..%d" % transform["latency"] if "latency" in transform else ".."
+            distances = "/".join(str(value) for value in transform.get("distances", [])) or ".."
             spectrum = "%d..%d" % transform["spectrum"] if "spectrum" in transform else ".."
-            lines.append("%-3d  %-8s  %4s  %6d  %6d  %6d  %-9s  %-14s" % (
+            lines.append("%-3d  %-8s  %4s  %6d  %6d  %6d  %-12s  %-7s  %-15s  %-14s" % (
                 index, transform["kind"], argument, transform["region"], transform["first"], transform["last"],
-                latency, spectrum))
+                counts, latency, distances, spectrum))
         return lines
 
 
