@@ -109,6 +109,7 @@ include tests/sim/checks.mk
 include tests/diff/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk
+include scripts/power.mk
 
 # layout names, unless flow/layout.mk gives its own
 PLACE_SUBBAND       ?= place-subband
