@@ -10,10 +10,11 @@ power_baseline
 =============
 
 Release 2.1's power was broken down from the release build of commit
-bd24610 (``build``), whose sign-off runs
+bd24610, whose sign-off runs
 acq_subband_fr and acq_top_fr give 20.600 mW a partition and 100.409 mW
 for the block on the locked workload at the typical corner. The RTL of
-this worktree equals that build's. The tables were made by
+main before release 2.2's changes equals that build's. The tables were made
+in that build's clone by
 
 ::
 
