@@ -142,6 +142,7 @@ module acq_subband #(
     logic [8:0]  forward_scale;
     logic [8:0]  inverse_scale;
     logic [4:0]  product_shift;
+    logic        setting_write;
     logic        code_grant;
     logic        code_write;
     logic [8:0]  code_address;
@@ -162,6 +163,7 @@ module acq_subband #(
         .code_write      (code_write),
         .code_address    (code_address),
         .code_data       (code_data),
+        .setting_write   (setting_write),
         .forward_scale   (forward_scale),
         .inverse_scale   (inverse_scale),
         .product_shift   (product_shift)
@@ -279,10 +281,12 @@ module acq_subband #(
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .clear            (clear),
+        .scan_en          (scan_en),
         .start            (product_start),
         .phase            (product_phase),
         .doppler          (product_doppler),
         .product_shift    (product_shift),
+        .shift_write      (setting_write),
         .busy             (product_busy),
         .done             (product_done),
         .twiddle_request  (twiddle_request),

@@ -23,6 +23,7 @@ module sb_config (
     output logic [31:0] code_data,
 
     // Settings
+    output logic        setting_write,
     output logic [8:0]  forward_scale,
     output logic [8:0]  inverse_scale,
     output logic [4:0]  product_shift
@@ -105,7 +106,6 @@ module sb_config (
     // Settings
     // =======================================================================
 
-    logic setting_write;
     logic settings_clk;
 
     assign setting_write = head_done & (head_kind == KIND_SETTING);

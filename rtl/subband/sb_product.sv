@@ -6,12 +6,14 @@ module sb_product (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clear,
+    input  logic        scan_en,
 
     // Product control
     input  logic        start,
     input  logic [1:0]  phase,
     input  logic [6:0]  doppler,
     input  logic [4:0]  product_shift,
+    input  logic        shift_write,
     output logic        busy,
     output logic        done,
 
@@ -108,7 +110,39 @@ module sb_product (
     logic [WRITE_DELAY:1]  in_flight;
     logic [READ_LATENCY:1] chain_flight;
 
+    // =======================================================================
+    // Clock gate of the product datapath
+    // =======================================================================
+
+    // The reads, the chain counters and the spectrum memory's port stay on
+    // the free clock, because they act in the start cycle itself and serve
+    // the capture's spectrum and the code loads. The pipeline behind them
+    // first loads in the cycle after a start. An abort empties in_flight
+    // while the multiplier's last two stages still settle, so the gate
+    // stays open two cycles longer. A new PROD_SHIFT reaches the
+    // multiplier's last stage in the cycle after its write.
+    logic       product_open;
+    logic [1:0] product_drain;
+    logic       product_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_open  <= 1'b1;
+            product_drain <= 2'b11;
+        end else begin
+            product_open  <= start | issuing | (|in_flight) | (|product_drain) | shift_write;
+            product_drain <= {product_drain[0], |in_flight};
+        end
+    end
+
+    clock_gate u_datapath_gate (
+        .clk         (clk),
+        .enable      (product_open),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_flight <= '0;
         end else if (clear) begin
@@ -192,7 +226,7 @@ module sb_product (
     assign form       = in_flight[READ_LATENCY+1];
     assign take_held  = ~data_valid | chain_flight[READ_LATENCY];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
         if (data_valid) begin
             previous_code <= memory_read_data[63:32];
         end
@@ -212,7 +246,7 @@ module sb_product (
         .X_WIDTH   (16),
         .CONJUGATE (1'b1)
     ) u_code_multiply (
-        .clk   (clk),
+        .clk   (product_clk),
         .x_re  (spectrum_operand[31:16]),
         .x_im  (spectrum_operand[15:0]),
         .y_re  (code_operand[31:16]),
@@ -260,7 +294,7 @@ module sb_product (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
         if (in_flight[TWIDDLE_DELAY-1]) begin
             twiddle_index <= phase_index;
         end

@@ -20,6 +20,7 @@ module accumulator (
     input  logic signed [17:0]  in_imag,
 
     output logic                block_written,
+    output logic                final_ahead,
     output logic                final_valid,
     output logic [31:0]         final_value,
     output logic [10:0]         final_lag,
@@ -236,6 +237,7 @@ module accumulator (
     end
 
     assign block_written = valid5 & last5;
+    assign final_ahead   = valid4 & final4;
     assign final_valid   = valid5 & final5;
     assign final_value   = value5;
     assign final_lag     = {bank5, address5};

@@ -146,6 +146,7 @@ module acq_top (
     logic [31:0]        capture_index;
     logic [31:0]        sample_count;
     logic               capture_busy;
+    logic               sb_load;
     logic               sb_valid;
     logic               sb_first;
     logic [3:0][23:0]   sb_data;
@@ -196,6 +197,7 @@ module acq_top (
         .capture_index   (capture_index),
         .sample_count    (sample_count),
         .capture_busy    (capture_busy),
+        .sb_load         (sb_load),
         .sb_valid        (sb_valid),
         .sb_first        (sb_first),
         .sb_data0        (sb_data[0]),
@@ -215,6 +217,7 @@ module acq_top (
     logic [7:0]  hyp_count;
     logic [9:0]  peak_window;
     logic [4:0]  mag_shift;
+    logic        cfg_load;
     logic [3:0]  cfg_valid;
     logic        cfg_kind;
     logic [8:0]  cfg_addr;
@@ -254,6 +257,7 @@ module acq_top (
         .hyp_count         (hyp_count),
         .peak_window       (peak_window),
         .mag_shift         (mag_shift),
+        .cfg_load          (cfg_load),
         .cfg_valid         (cfg_valid),
         .cfg_kind          (cfg_kind),
         .cfg_addr          (cfg_addr),
@@ -297,11 +301,13 @@ module acq_top (
     logic        ctl_valid;
     logic [1:0]  ctl_op;
     logic [6:0]  ctl_doppler;
+    logic        ctl_load;
     logic        lag_enable;
     logic        accumulate_add;
     logic        accumulate_final;
     logic        block_written;
     logic        scan_start;
+    logic        scan_ahead;
     logic [7:0]  scan_hypothesis;
     logic [6:0]  scan_doppler;
     logic        peak_busy;
@@ -316,6 +322,7 @@ module acq_top (
     sequencer u_sequencer (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (scan_en),
         .dwell_k           (dwell_k),
         .spacing           (spacing),
         .hyp_first         (hyp_first),
@@ -336,6 +343,7 @@ module acq_top (
         .ctl_valid         (ctl_valid),
         .ctl_op            (ctl_op),
         .ctl_doppler       (ctl_doppler),
+        .ctl_load          (ctl_load),
         .ctl_ready         (relay_ctl_ready),
         .ctl_busy          (relay_ctl_busy),
         .ctl_block_ready   (relay_ctl_block_ready),
@@ -344,6 +352,7 @@ module acq_top (
         .accumulate_final  (accumulate_final),
         .block_written     (block_written),
         .scan_start        (scan_start),
+        .scan_ahead        (scan_ahead),
         .scan_hypothesis   (scan_hypothesis),
         .scan_doppler      (scan_doppler),
         .peak_busy         (peak_busy),
@@ -371,6 +380,7 @@ module acq_top (
     logic               peak_read_enable;
     logic [8:0]         peak_read_address;
     logic [3:0][31:0]   peak_read_data;
+    logic               final_ahead;
     logic               final_valid;
     logic [31:0]        final_value;
     logic [10:0]        final_lag;
@@ -414,6 +424,7 @@ module acq_top (
         .in_real       (stitch_real),
         .in_imag       (stitch_imag),
         .block_written (block_written),
+        .final_ahead   (final_ahead),
         .final_valid   (final_valid),
         .final_value   (final_value),
         .final_lag     (final_lag),
@@ -425,11 +436,14 @@ module acq_top (
     peak_finder u_peak_finder (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (scan_en),
         .start             (scan_start),
         .cancel            (dwell_abort),
         .window            (peak_window),
         .start_hypothesis  (scan_hypothesis),
         .start_doppler     (scan_doppler),
+        .start_ahead       (scan_ahead),
+        .track_ahead       (final_ahead),
         .track_valid       (final_valid),
         .track_value       (final_value),
         .track_lag         (final_lag),
@@ -501,6 +515,7 @@ module acq_top (
         partition_relay u_relay (
             .clk                (clk),
             .rst_n              (rst_n),
+            .test_enable        (scan_en),
             .sb_valid_in        (sb_valid),
             .sb_first_in        (sb_first),
             .sb_data_in         (sb_data[s]),
@@ -511,6 +526,9 @@ module acq_top (
             .ctl_valid_in       (ctl_valid),
             .ctl_op_in          (ctl_op),
             .ctl_doppler_in     (ctl_doppler),
+            .sb_load_in         (sb_load),
+            .cfg_load_in        (cfg_load),
+            .ctl_load_in        (ctl_load),
             .sb_valid           (part_sb_valid[s]),
             .sb_first           (part_sb_first[s]),
             .sb_data            (part_sb_data[s]),

@@ -15,6 +15,7 @@ module analysis_bank (
     input  logic [31:0]        capture_index,
     output logic [31:0]        sample_count,
     output logic               capture_busy,
+    output logic               sb_load,
     output logic               sb_valid,
     output logic               sb_first,
     output logic [23:0]        sb_data0,
@@ -477,6 +478,8 @@ module analysis_bank (
         .test_enable (test_enable),
         .gated_clk   (output_clk)
     );
+
+    assign sb_load = dft_valid;
 
     // subband s takes branch r with the factor (-j)^(s r)
     always_ff @(posedge output_clk) begin

@@ -21,6 +21,7 @@ module cmd_decoder (
     output logic [9:0]  peak_window,
     output logic [4:0]  mag_shift,
 
+    output logic        cfg_load,
     output logic [3:0]  cfg_valid,
     output logic        cfg_kind,
     output logic [8:0]  cfg_addr,
@@ -385,9 +386,11 @@ module cmd_decoder (
 
     logic cfg_clk;
 
+    assign cfg_load = code_write | scale_write;
+
     clock_gate u_cfg_gate (
         .clk         (clk),
-        .enable      (code_write | scale_write),
+        .enable      (cfg_load),
         .test_enable (test_enable),
         .gated_clk   (cfg_clk)
     );

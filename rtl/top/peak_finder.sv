@@ -5,13 +5,16 @@
 module peak_finder (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             test_enable,
 
     input  logic             start,
     input  logic             cancel,
     input  logic [9:0]       window,
     input  logic [7:0]       start_hypothesis,
     input  logic [6:0]       start_doppler,
+    input  logic             start_ahead,
 
+    input  logic             track_ahead,
     input  logic             track_valid,
     input  logic [31:0]      track_value,
     input  logic [10:0]      track_lag,
@@ -30,6 +33,43 @@ module peak_finder (
     output logic [3:0][10:0] result_lag,
     output logic [3:0][31:0] result_magnitude
 );
+
+    // =======================================================================
+    // Clock gates
+    // =======================================================================
+
+    // The tracker loads only on a final lag, which the accumulator
+    // announces a cycle ahead. The scan side runs from the cycle after a
+    // start is due until its report has been taken. A cancel changes
+    // nothing outside a scan, because every flag that it clears is low.
+    logic track_open;
+    logic scan_open;
+    logic track_clk;
+    logic scan_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            track_open <= 1'b1;
+            scan_open  <= 1'b1;
+        end else begin
+            track_open <= track_ahead;
+            scan_open  <= start_ahead | busy | result_valid;
+        end
+    end
+
+    clock_gate u_track_gate (
+        .clk         (clk),
+        .enable      (track_open),
+        .test_enable (test_enable),
+        .gated_clk   (track_clk)
+    );
+
+    clock_gate u_scan_gate (
+        .clk         (clk),
+        .enable      (scan_open),
+        .test_enable (test_enable),
+        .gated_clk   (scan_clk)
+    );
 
     // =======================================================================
     // First peak
@@ -59,7 +99,7 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge track_clk) begin
         if (track_update) begin
             track_best_value <= track_value;
             track_best_lag   <= track_lag;
@@ -80,7 +120,7 @@ module peak_finder (
 
     assign least_distance = (window == 10'd0) ? 10'd1 : window;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             busy     <= 1'b0;
             issuing  <= 1'b0;
@@ -109,7 +149,7 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (start) begin
             exclusion_length  <= {least_distance, 1'b0} - 11'd1;
             result_hypothesis <= start_hypothesis;
@@ -133,7 +173,7 @@ module peak_finder (
     logic       read_last1;
     logic       read_last2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid1 <= 1'b0;
             read_valid2 <= 1'b0;
@@ -164,12 +204,18 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        read_row1  <= row;
-        read_row2  <= read_row1;
-        read_last1 <= row == 9'd511;
-        read_last2 <= read_last1;
-        candidate2 <= candidate;
+    // The stages load only behind a valid, so that they stand still between
+    // scans while the accumulator moves the bank outputs.
+    always_ff @(posedge scan_clk) begin
+        if (issuing) begin
+            read_row1  <= row;
+            read_last1 <= row == 9'd511;
+        end
+        if (read_valid1) begin
+            read_row2  <= read_row1;
+            read_last2 <= read_last1;
+            candidate2 <= candidate;
+        end
     end
 
     // =======================================================================
@@ -194,7 +240,7 @@ module peak_finder (
     assign pair_high_pick = candidate2[3]
                           & (~candidate2[2] | (read_data[3] > read_data[2]));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid2 <= 1'b0;
         end else begin
@@ -202,15 +248,17 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        stage_last2     <= read_last2;
-        low_candidate2  <= candidate2[0] | candidate2[1];
-        high_candidate2 <= candidate2[2] | candidate2[3];
-        low_value2      <= pair_low_pick ? read_data[1] : read_data[0];
-        high_value2     <= pair_high_pick ? read_data[3] : read_data[2];
-        low_bank2       <= pair_low_pick;
-        high_bank2      <= pair_high_pick;
-        stage_row2      <= read_row2;
+    always_ff @(posedge scan_clk) begin
+        if (read_valid2) begin
+            stage_last2     <= read_last2;
+            low_candidate2  <= candidate2[0] | candidate2[1];
+            high_candidate2 <= candidate2[2] | candidate2[3];
+            low_value2      <= pair_low_pick ? read_data[1] : read_data[0];
+            high_value2     <= pair_high_pick ? read_data[3] : read_data[2];
+            low_bank2       <= pair_low_pick;
+            high_bank2      <= pair_high_pick;
+            stage_row2      <= read_row2;
+        end
     end
 
     // =======================================================================
@@ -227,7 +275,7 @@ module peak_finder (
     assign row_high_pick = high_candidate2
                          & (~low_candidate2 | (high_value2 > low_value2));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_valid3 <= 1'b0;
         end else begin
@@ -235,14 +283,16 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
-        stage_last3    <= stage_last2;
-        row_candidate3 <= low_candidate2 | high_candidate2;
-        row_value3     <= row_high_pick ? high_value2 : low_value2;
-        if (row_high_pick) begin
-            row_lag3 <= {1'b1, high_bank2, stage_row2};
-        end else begin
-            row_lag3 <= {1'b0, low_bank2, stage_row2};
+    always_ff @(posedge scan_clk) begin
+        if (stage_valid2) begin
+            stage_last3    <= stage_last2;
+            row_candidate3 <= low_candidate2 | high_candidate2;
+            row_value3     <= row_high_pick ? high_value2 : low_value2;
+            if (row_high_pick) begin
+                row_lag3 <= {1'b1, high_bank2, stage_row2};
+            end else begin
+                row_lag3 <= {1'b0, low_bank2, stage_row2};
+            end
         end
     end
 
@@ -260,7 +310,7 @@ module peak_finder (
                           | (row_value3 > best_value)
                           | ((row_value3 == best_value) & (row_lag3 < best_lag)));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             best_found <= 1'b0;
             commit     <= 1'b0;
@@ -274,7 +324,7 @@ module peak_finder (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (best_update) begin
             best_value <= row_value3;
             best_lag   <= row_lag3;
@@ -285,7 +335,7 @@ module peak_finder (
     // Results
     // =======================================================================
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_found   <= 4'd0;
             result_valid <= 1'b0;
@@ -306,7 +356,7 @@ module peak_finder (
     end
 
     // A pass that finds no lag reports lag 0 and magnitude 0.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (start) begin
             result_lag[0]       <= track_found ? track_best_lag : 11'd0;
             result_magnitude[0] <= track_found ? track_best_value : 32'd0;

@@ -5,6 +5,7 @@
 module sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
 
     input  logic [7:0]  dwell_k,
     input  logic [23:0] spacing,
@@ -29,6 +30,7 @@ module sequencer (
     output logic        ctl_valid,
     output logic [1:0]  ctl_op,
     output logic [6:0]  ctl_doppler,
+    output logic        ctl_load,
     input  logic [3:0]  ctl_ready,
     input  logic [3:0]  ctl_busy,
     input  logic [3:0]  ctl_block_ready,
@@ -39,6 +41,7 @@ module sequencer (
     input  logic        block_written,
 
     output logic        scan_start,
+    output logic        scan_ahead,
     output logic [7:0]  scan_hypothesis,
     output logic [6:0]  scan_doppler,
     input  logic        peak_busy,
@@ -231,10 +234,35 @@ module sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign ctl_load = issue_command | dwell_abort;
+
+    // A capture is issued only in STATE_BLOCK_SEEK, which is entered only
+    // from STATE_BLOCK_WAIT.
+    logic capture_open;
+    logic capture_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_open <= 1'b1;
+        end else begin
+            capture_open <= (state == STATE_BLOCK_WAIT) | (state == STATE_BLOCK_SEEK);
+        end
+    end
+
+    clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (capture_open),
+        .test_enable (test_enable),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
         if (issue_capture) begin
             capture_index <= next_index;
         end
+    end
+
+    always_ff @(posedge clk) begin
         if (issue_command) begin
             ctl_doppler <= issue_doppler;
         end
@@ -269,6 +297,7 @@ module sequencer (
     assign accumulate_add     = lag_block != 8'd0;
     assign accumulate_final   = lag_block == blocks_per_hypothesis - 8'd1;
     assign scan_start         = scan_pending & ~peak_busy & ~peak_valid;
+    assign scan_ahead         = scan_pending | hypothesis_written;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -339,7 +368,17 @@ module sequencer (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // A dwell is accepted as finished only while finish_request is high
+    logic end_clk;
+
+    clock_gate u_end_gate (
+        .clk         (clk),
+        .enable      (finish_request),
+        .test_enable (test_enable),
+        .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge end_clk) begin
         if (finish_accept) begin
             end_count  <= hypotheses_done;
             end_status <= status_word & ~32'd2;

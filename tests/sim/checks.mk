@@ -181,3 +181,34 @@ capture-queue: $(SCHEDULE_WORK)/queue_k2.log
 	$(call schedule_verdict,capture-queue,CAPTURE_QUEUE,queue_k2)
 
 schedule-checks: bank-map scan-margin capture-queue
+
+# ---------------------------------------------------------------------------
+# Clock gate enables
+# ---------------------------------------------------------------------------
+
+GATE_WORK      = $(CHECKS_BUILD)/gates
+GATE_LATE_WORK = $(CHECKS_BUILD)/gates_late
+GATE_LATE_RTL  = $(GATE_LATE_WORK)/rtl
+
+# The locked bench's runs and the partition's own runs with the enable
+# checkers bound, and a shift run through every gate.
+.PHONY: gate-check gate-check-late
+gate-check:
+	@mkdir -p $(CHECKS_REPORTS)
+	bash tests/sim/gate_check.sh rtl $(GATE_WORK) | tee $(CHECKS_REPORTS)/gate_check.txt
+
+# The same check on a copy of the RTL whose peak-finder scan gate opens one
+# cycle late passes only when the checker reports the lost loads.
+gate-check-late:
+	@rm -rf $(GATE_LATE_WORK)
+	@mkdir -p $(GATE_LATE_WORK) $(CHECKS_REPORTS)
+	@cp -r rtl $(GATE_LATE_RTL)
+	@python3 tests/sim/gate_late.py $(GATE_LATE_RTL)/top/peak_finder.sv u_scan_gate
+	@RUNS=1 bash tests/sim/gate_check.sh $(GATE_LATE_RTL) $(GATE_LATE_WORK) top \
+	    > $(GATE_LATE_WORK)/run.txt 2>&1 || true
+	@cat $(GATE_LATE_WORK)/run.txt | tee $(CHECKS_REPORTS)/gate_check_late.txt
+	@if [ "$$(cat $(GATE_LATE_WORK)/late_runs 2>/dev/null || echo 0)" -gt 0 ]; then \
+	    echo "gate-check-late PASS: the late enable was caught"; \
+	else \
+	    echo "gate-check-late FAIL: the late enable went unseen"; exit 1; \
+	fi
