@@ -266,7 +266,7 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken \
+CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken gate-check gate-check-late \
            eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci eq-top mutant-proof $(CHECK_FLOORPLAN)
 
