@@ -145,8 +145,10 @@ def write_probes(tree, folder):
     folder.mkdir(parents=True, exist_ok=True)
     counts = {}
     for level in LEVEL_FOLDERS:
-        ports = port_probe.read_ports(rtl_sources(tree, level), level)
-        (folder / f"{level}_port_trace.sv").write_text(port_probe.probe_text(level, ports))
+        sources = rtl_sources(tree, level)
+        ports = port_probe.read_ports(sources, level)
+        context = port_probe.read_context(sources, level)
+        (folder / f"{level}_port_trace.sv").write_text(port_probe.probe_text(level, ports, context))
         counts[level] = len(ports)
     return counts
 
@@ -238,6 +240,9 @@ class Outcome:
     steps: int = 0
     end: int = -1
     seconds: float = 0.0
+    touched: int = 0
+    excluded: int = 0
+    differing: int = 0
     note: str = ""
 
 
@@ -275,6 +280,10 @@ def judge(arguments, run, reference, design):
             outcome.steps = result.reference.steps
             outcome.end = result.reference.end
         outcome.traces += 1
+        for transform in result.touched:
+            outcome.touched += 1
+            outcome.excluded += transform.words
+            outcome.differing += transform.differing > 0
         if result.status == "error":
             problems.append(f"{scope}: {result.text}")
         elif result.status == "different":
@@ -297,8 +306,14 @@ def judge(arguments, run, reference, design):
     notes = problems + [f"{scope}: {result.text}" for scope, result in differences[:1]]
     if len(differences) > 1:
         notes.append(f"{len(differences) - 1} more traces differ")
+    if outcome.touched:
+        notes.append(f"lag_data excluded in {outcome.touched} transforms whose scale setting changed while "
+                     f"stages 0 to 7 ran ({outcome.excluded} changes, {outcome.differing} transforms differ there)")
     outcome.note = "; ".join(notes)
-    details = [f"{scope}: {result.status}, {result.reference.steps} steps, {result.text}" for scope, result in traced]
+    details = []
+    for scope, result in traced:
+        details.append(f"{scope}: {result.status}, {result.reference.steps} steps, {result.text}")
+        details += [f"{scope}: touched {trace_compare.touched_text(transform)}" for transform in result.touched]
     (design.folder / "compare.txt").write_text("\n".join(problems + details) + "\n")
     if outcome.passed:
         for name in design_traces:
@@ -328,6 +343,8 @@ def write_report(arguments, runs, outcomes, counts, wall):
                ("steps", lambda o: str(o.steps)),
                ("end ns", lambda o: f"{o.end / 1e6:.3f}" if o.end >= 0 else "-"),
                ("sim s", lambda o: f"{o.seconds:.1f}"),
+               ("touched", lambda o: str(o.touched)),
+               ("excluded", lambda o: str(o.excluded)),
                ("result", lambda o: "pass" if o.passed else "FAIL"),
                ("note", lambda o: o.note)]
     cells = [[value(outcome) for _, value in columns] for outcome in outcomes]
@@ -351,6 +368,11 @@ def write_report(arguments, runs, outcomes, counts, wall):
     lines.append("")
     passed = sum(outcome.passed for outcome in outcomes)
     verdict = "PASS" if runs and passed == len(runs) else "FAIL"
+    touched = sum(outcome.touched for outcome in outcomes)
+    lines.append(f"lag_data excluded in {touched} transforms whose scale setting changed while stages 0 to 7 ran, "
+                 f"{sum(outcome.excluded for outcome in outcomes)} changes in "
+                 f"{sum(bool(outcome.touched) for outcome in outcomes)} runs, "
+                 f"{sum(outcome.differing for outcome in outcomes)} transforms differ there")
     if broken:
         lines.append(f"DIFF SIM BROKEN {verdict}: {passed} of {len(runs)} runs show the delayed port")
     else:
