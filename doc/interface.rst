@@ -400,16 +400,29 @@ offered, whatever ctl_ready shows. It ends the running work and the
 queued commands, and within 4 cycles clears ctl_block_ready and
 ctl_busy and stops lag_valid.
 
+Because every pin is registered, the partition acts on a command one
+cycle after it is at the pins and shows the outcome one cycle later. A
+hypothesis offered in cycle c therefore runs if ctl_block_ready is high in
+cycle c + 2, unless an abort is offered in cycle c + 1, and ctl_ready can
+rise one cycle ahead of ctl_block_ready when a block is stored. Counting a
+hypothesis from the second cycle after it is taken to the cycle before
+its last lag word, or to the cycle after an abort that ends it, ctl_ready
+is high in every cycle in which at most one is held and ctl_block_ready is
+high in that cycle and the next. Counting each hypothesis from the cycle
+in which it is offered to its last lag word, at most four are held. An
+abort raises ctl_ready in the second cycle after it, with or without a
+stored block.
+
 A configuration word is taken in a cycle in which cfg_valid and cfg_ready
 are both high, and cfg_kind, cfg_addr and cfg_data are ignored while
 cfg_valid is low. Settings and code words take effect in the order in
 which they are taken, so a setting behind a waiting code word waits for
 it. While core_rst_n is low, from its asynchronous fall, cfg_ready,
 ctl_ready, ctl_busy, ctl_block_ready and lag_valid are low and lag_data
-is 0. After the release cfg_ready is high from the first cycle, and
-ctl_ready stays low until a block is stored. The reset restores the
-settings to 0x0AA, 0x0FF and 12, keeps the code spectrum in the memory,
-and discards configuration words not yet written.
+is 0. Counting the cycle in which core_rst_n rises as cycle 0, cfg_ready
+is high in cycle 1, and ctl_ready stays low until a block is stored. The
+reset restores the settings to 0x0AA, 0x0FF and 12, keeps the code
+spectrum in the memory, and discards configuration words not yet written.
 
 A block starts only while ctl_busy is low. Once started, its remaining
 samples are taken and ctl_busy stays high until the spectrum is stored.
