@@ -21,7 +21,7 @@ power_table = python3 scripts/power_table.py $(POWER_RUN_SUBBAND) $(POWER_RUN_TO
 
 .PHONY: power-table
 power-table:
-	@mkdir -p $(POWER_REPORTS)
+	@mkdir -p $(POWER_REPORTS) $(POWER_WORK)
 	$(power_table) --out $(POWER_REPORTS)/power_table.rst --json $(POWER_WORK)/power_table.json
 	@echo "power-table: see $(POWER_REPORTS)/power_table.rst"
 
@@ -85,7 +85,7 @@ $(POWER_WORK)/%/acq_top.tsv: $(POWER_WORK)/%/activity.saif
 
 .PHONY: power-phases
 power-phases: $(foreach phase,$(POWER_PHASES),$(POWER_WORK)/$(phase)/acq_subband.tsv $(POWER_WORK)/$(phase)/acq_top.tsv)
-	@mkdir -p $(POWER_REPORTS)
+	@mkdir -p $(POWER_REPORTS) $(POWER_WORK)
 	$(power_table) --windows $(POWER_WORK)/windows.json --window-dir $(POWER_WORK) \
 	    $(foreach scope,$(POWER_SCOPE_SUBBAND),--scope acq_subband=$(scope)) --scope acq_top=$(POWER_SCOPE_TOP) \
 	    --out $(POWER_REPORTS)/power_phases.rst --json $(POWER_WORK)/power_phases.json
