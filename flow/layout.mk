@@ -49,7 +49,7 @@ layout_hooks_acq_subband = \
     2_4_floorplan_pdn:subband_pdn.tcl,subband_corridor.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     3_5_place_dp:spare_cells.tcl \
-    4_1_cts:clock_input.tcl,gate_centroids.tcl,cts_repair.tcl \
+    4_1_cts:clock_input.tcl,gate_centroids.tcl,cts_repair.tcl,clock_slew_repair.tcl \
     5_1_grt:subband_port_diodes.tcl,route_antennas.tcl \
     6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 layout_hooks_acq_top = \
@@ -60,7 +60,7 @@ layout_hooks_acq_top = \
     3_1_place_gp_skip_io:top_lane_clocks.tcl \
     3_3_place_gp:sram_capture.tcl,scan_stitch.tcl \
     3_5_place_dp:spare_cells.tcl \
-    4_1_cts:gate_centroids.tcl,top_cts.tcl,cts_repair.tcl \
+    4_1_cts:gate_centroids.tcl,top_cts.tcl,cts_repair.tcl,clock_slew_repair.tcl \
     5_1_grt:top_antennas.tcl \
     6_1_fill:eco.tcl,eco_extract.tcl,eco_timing.tcl,corner_rules.py
 

@@ -72,6 +72,15 @@ if {[dict size $registers] == 0} {
     exit 1
 }
 
+# Each register's arrival, for reading where the spread comes from
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+    set listing [open $::env(CLOCK_ARRIVALS)_$corner.txt w]
+    dict for {name times} $registers {
+        puts $listing [format "%-70s %8.3f %8.3f" $name {*}$times]
+    }
+    close $listing
+}
+
 set groups {}
 dict for {name times} $registers {
     dict lappend groups [level $name] $times

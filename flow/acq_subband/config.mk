@@ -90,6 +90,7 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/clock_input.tcl
 export CLOCK_INPUT_PORT       = core_clk
 export CLOCK_INPUT_BUFFER     = sg13g2_buf_16
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
+export CLOCK_SLEW_REPAIR      = 0.20
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ---------------------------------------------------------------------------
@@ -128,7 +129,10 @@ export ECO_SETUP_MARGIN       = 0.10
 # setup margin that also holds the rise of the capture clock which the
 # coupling check takes off (0.22 ns on the release 1.1 layout, 0.31 ns
 # on the full-rate grade's, whose multipliers run under the corridor).
-export ECO_CORRIDOR_MARGIN    = 0.50
+# Fill then took another 0.32 ns from the longest multiply of release
+# 2.2's first layout (bound +0.277 ns unfilled, -0.039 ns with fill), so
+# the margin holds that too.
+export ECO_CORRIDOR_MARGIN    = 0.70
 export ECO_CORRIDOR_SCRIPT    = $(PROJECT_ROOT)/scripts/corridor_coupling.tcl
 export ECO_CORRIDOR_FIELD     = $(PROJECT_ROOT)/scripts/corridor_field.table
 # Hold keeps room for the coupling under the corridor too, which delays

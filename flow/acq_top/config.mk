@@ -98,6 +98,7 @@ export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/gate_centroids.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts.tcl
+export CLOCK_SLEW_REPAIR      = 0.20
 export CLOCK_ESTIMATE_LAYER   = Metal4
 # An SRAM clock pin leads the flops that capture its read data by 0.1 ns
 # on the estimates, which left 0.03 ns at the fast corner after routing

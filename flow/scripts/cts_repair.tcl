@@ -11,6 +11,9 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock buffers
+source [file join [file dirname [info script]] clock_slew_repair.tcl]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
