@@ -284,10 +284,11 @@ ci:
 # ahead of the top, because the top's check of its levels reads that run.
 # The hand-off views are written from the fill's extraction, the timing
 # with fill then reads their constraints, and the read-back holds the
-# views to its port slacks.
+# views to its port slacks. The power tables by unit, class and workload
+# phase come last.
 SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
                 views-top fill-timing handoff-check handoff-check-broken merged-drc fill-gds fill-density \
-                $(SIGNOFF_SCRIPTS)
+                $(SIGNOFF_SCRIPTS) power-measure
 
 .PHONY: signoff
 signoff:

@@ -90,3 +90,10 @@ power-phases: $(foreach phase,$(POWER_PHASES),$(POWER_WORK)/$(phase)/acq_subband
 	    $(foreach scope,$(POWER_SCOPE_SUBBAND),--scope acq_subband=$(scope)) --scope acq_top=$(POWER_SCOPE_TOP) \
 	    --out $(POWER_REPORTS)/power_phases.rst --json $(POWER_WORK)/power_phases.json
 	@echo "power-phases: see $(POWER_REPORTS)/power_phases.rst"
+
+# Both tables of a build, the phases' netlist runs side by side
+POWER_JOBS ?= 4
+
+.PHONY: power-measure
+power-measure: power-table
+	$(MAKE) --no-print-directory -j $(POWER_JOBS) power-phases
