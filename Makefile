@@ -107,6 +107,7 @@ include $(sort $(wildcard tools/*.mk))
 -include flow/fill.mk
 include tests/sim/checks.mk
 include tests/top/checks.mk
+include tests/proof/checks.mk
 include tests/diff/checks.mk
 include tests/handoff/checks.mk
 include scripts/timing.mk
@@ -270,7 +271,7 @@ endef
 CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken gate-check gate-check-late \
            partition-checker partition-checker-mutants \
            eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
-           views-subband-placed early-top-ci eq-top mutant-proof $(CHECK_FLOORPLAN)
+           views-subband-placed early-top-ci eq-top mutant-proof ready-proof ready-proof-broken $(CHECK_FLOORPLAN)
 
 .PHONY: ci
 ci:
@@ -286,7 +287,7 @@ ci:
 # with fill then reads their constraints, and the read-back holds the
 # views to its port slacks. The power tables by unit, class and workload
 # phase come last.
-SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
+SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof ready-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
                 views-top fill-timing handoff-check handoff-check-broken merged-drc fill-gds fill-density \
                 $(SIGNOFF_SCRIPTS) power-measure
 
