@@ -6,7 +6,10 @@
 # a large load. One such sg13g2_buf_1 drove the buffer of the partition's
 # three SRAM clock pins, whose input then slewed 0.305 ns once routed,
 # over the 0.30 ns limit. Each tree buffer whose load pins slew over the
-# bound at the slow corner is sized up until they don't.
+# bound at the slow corner is sized up until they don't, where its branch
+# ends at macros alone. Sizing up a buffer that leads to registers took
+# its delay off their branch, and the partition's registers then spread
+# over 0.360 ns against 0.195 ns, so those branches are left as built.
 set clock_slew_bound $::env(CLOCK_SLEW_REPAIR)
 set clock_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -31,6 +34,31 @@ proc clock_sink_slew {net} {
     return $worst
 }
 
+# whether a clock net leads to a register or a clock gate, through the
+# tree's buffers and inverters
+proc clock_net_reaches_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+            return 1
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" &&
+                [clock_net_reaches_register [$output getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set block [ord::get_db_block]
 set resized {}
 foreach net [$block getNets] {
@@ -53,6 +81,9 @@ foreach net [$block getNets] {
     }
     set before [clock_sink_slew $net]
     set slew $before
+    if {$before <= $clock_slew_bound || [clock_net_reaches_register $net]} {
+        continue
+    }
     while {$slew > $clock_slew_bound && $size < [llength $clock_buffer_sizes] - 1} {
         incr size
         replace_cell [get_cells [$inst getName]] [lindex $clock_buffer_sizes $size]
@@ -67,7 +98,7 @@ foreach net [$block getNets] {
 if {[llength $resized] > 0} {
     detailed_placement
 }
-puts "clock slew repair: [llength $resized] tree buffers sized up for sink slews over $clock_slew_bound ns"
+puts "clock slew repair: [llength $resized] tree buffers of branches to macros alone sized up for sink slews over $clock_slew_bound ns"
 foreach line $resized {
     puts "  $line"
 }
