@@ -20,7 +20,8 @@ and the change in metal only of releases 1.3 and 1.3.1. Rows FG-1 to FG-5
 come from the review of the full-rate grade (release 2.0), in which cases
 were worked through the schedule, the memories' ports, the accumulator and
 the budgets. Rows TO-1 to TO-5 come from the review of the plan for the
-hand-off ready for the chip's tape-out (release 2.1). Test names are runs of the testbench (``+test=NAME``) and
+hand-off ready for the chip's tape-out (release 2.1). Rows PW-1 to PW-5
+come from the review of the power recovery (release 2.2). Test names are runs of the testbench (``+test=NAME``) and
 cases of the reference model (``tests/cases/NAME``).
 
 1 Findings
@@ -479,3 +480,66 @@ The findings are listed in the following table.
        timing with fill, sign-off's unfilled slacks shown beside); the
        read-back's hold rule seen failing on release 2.0's model (case
        model_hold). Release 2.1: the release build's ``make signoff``
+   * - PW-1
+     - The plan stopped the butterfly engine and the product between
+       transforms. Block capture writes 512 words into the banks over
+       6,144 cycles with no transform running, code loads write the
+       512x64 before START, and the first product of a hypothesis runs
+       524 cycles after the forward transform, all through the bank and
+       512x64 port registers. With those registers gated no sample is
+       written, C is not written, and phase 0 transforms stale words.
+     - high
+     - The memories' port registers and clock pins stay on the free
+       clock. The partition's one new gate covers the product's datapath
+       only, and its enable takes a start, an issue, anything in flight,
+       a drain after an abort and a settings write, a cycle ahead.
+     - The locked bench's runs with captures, code loads and K = 1 and
+       K > 1 dwells; ``make diff-sim`` against release 2.1's RTL; ``make
+       gate-check`` (no register behind a closed gate loads) and ``make
+       gate-check-late``
+   * - PW-2
+     - A top gate open only while lags arrive stops the peak finder in
+       passes 2 to 4 of a K = 1 hypothesis, so the report leaves about
+       2,060 cycles late, a held report is offered twice, an abort's
+       cancel is lost and the last lags in the accumulator's stages never
+       reach the banks.
+     - high
+     - The peak finder's scan-side enable covers a scan start that is
+       due, a pass in progress and a held report, and its tracker's
+       enable a final lag announced a cycle early. Each relay's gates
+       cover every sample, setting, command and result in flight. The
+       stitch and the accumulator keep their own gates.
+     - The locked bench's K = 1, back-pressure and abort runs; ``make
+       diff-sim``; ``make gate-check``, and ``make gate-check-late`` on a
+       copy whose peak finder enable comes a cycle late
+   * - PW-3
+     - The fused pairs need about 128 flops and 64 operand multiplexers
+       (about 9,300 um2), which fill 53.5% of the partition's core
+       against 52%, and the floorplan's rule would add three rows that
+       the plan did not allow for.
+     - medium
+     - The partition keeps its rule of 52% in whole rows. The engine
+       needed 32 result flops and 64 multiplexers, the partition grew by
+       one row and the top's die with it, within the die-area goals, and
+       the fill, density, corridor and hand-off were redone.
+     - The floorplan check's utilization and the die-area goals at both
+       levels; the README's targets table
+   * - PW-4
+     - 4 x 17.1 + 18.0 = 86.4 mW misses the block's 85.0 mW, the memory
+       enables recover nothing, and the fusion saves 44% of the banks'
+       energy, not 40%.
+     - medium
+     - The plan counts the memory enables as zero and asks for at least
+       1.0 mW from the top's own power, from gates in the RTL on the peak
+       finder, the relays and the sequencer.
+     - Sign-off's power_mw goals of acq_subband_lp and acq_top_lp; the
+       power table before (run record power_baseline) and after (run
+       record power_recovery), by unit, class and workload phase
+   * - PW-5
+     - The plan put an assertion on each gate's enable in the bench,
+       which is locked.
+     - low
+     - The assertions stand in a checker bound from ``tests/sim``.
+     - ``make gate-check-late``: the checker fails on an enable one cycle
+       late
+
