@@ -29,6 +29,21 @@ acq_subband_fr,setup_slack_ns,1.05752
 acq_subband_fr,synth_cells,15244
 acq_subband_fr,timed_endpoints,7406
 acq_subband_fr,wire_length_um,819656
+acq_subband_lp,bench_block_cycles,10910
+acq_subband_lp,bench_hyp_cycles,10296
+acq_subband_lp,bench_hyp_interval_cycles,73728
+acq_subband_lp,cell_area_um2,266864
+acq_subband_lp,core_area_um2,902265
+acq_subband_lp,die_area_um2,916703
+acq_subband_lp,excepted_endpoints,0
+acq_subband_lp,exceptions,4
+acq_subband_lp,hold_slack_ns,0.154333
+acq_subband_lp,period_ns,8.5747
+acq_subband_lp,power_mw,15.5144
+acq_subband_lp,setup_slack_ns,1.31905
+acq_subband_lp,synth_cells,15247
+acq_subband_lp,timed_endpoints,7616
+acq_subband_lp,wire_length_um,830462
 acq_top,bench_block_cycles,14580
 acq_top,bench_hyp_cycles,18724
 acq_top,bench_hyp_interval_cycles,73728
@@ -77,3 +92,19 @@ acq_top_fr,setup_slack_ns,0.344924
 acq_top_fr,synth_cells,17649
 acq_top_fr,timed_endpoints,14159
 acq_top_fr,wire_length_um,1.91604e+06
+acq_top_lp,bench_block_cycles,10910
+acq_top_lp,bench_hyp_cycles,10296
+acq_top_lp,bench_hyp_interval_cycles,73728
+acq_top_lp,cell_area_um2,453145
+acq_top_lp,core_area_um2,1.01071e+06
+acq_top_lp,die_area_um2,4.78865e+06
+acq_top_lp,excepted_endpoints,12418
+acq_top_lp,exceptions,13
+acq_top_lp,hold_slack_ns,0.091011
+acq_top_lp,max_delays_ns,8.5
+acq_top_lp,period_ns,8.5747
+acq_top_lp,power_mw,74.6288
+acq_top_lp,setup_slack_ns,0.340544
+acq_top_lp,synth_cells,18168
+acq_top_lp,timed_endpoints,14275
+acq_top_lp,wire_length_um,1.88098e+06
