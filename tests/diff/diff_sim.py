@@ -173,8 +173,10 @@ def own_verdict(run, status, log):
         if not match:
             return "no result line"
         return "pass" if match.group("failures") == "0" else f"{match.group('failures')} failures"
-    lines = [line for line in text.splitlines() if line.strip() and not line.startswith(("- ", "FIGURE "))]
-    if re.search(r"BENCH FAIL|Assertion failed", text) or not lines or lines[-1] != "BENCH PASS":
+    # The partition checker's summary lines follow the bench's verdict.
+    lines = [line for line in text.splitlines()
+             if line.strip() and not line.startswith(("- ", "FIGURE ", "partition checker "))]
+    if re.search(r"BENCH FAIL|Assertion failed|%Error", text) or not lines or lines[-1] != "BENCH PASS":
         return "bench failed"
     return "pass"
 
