@@ -14,40 +14,72 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-These notes describe the full-rate grade, release 2.1, whose sign-off
-configurations are acq_subband_fr and acq_top_fr. Release 2.1 is release
-2.0 with its hand-off made ready for the chip's tape-out, with the same
-RTL, configurations and targets: every drawn shape lies inside the
-outline, the block carries its own fill, its density is measured with
-windows slid over it, and the figures given to the chip come from timing
-with the fill (sections 10.3 to 10.6). Its partitions run one
-butterfly a cycle and take 10,296 core cycles a Doppler hypothesis
-(specification, section 3). Ports, pins by interface, clocks, SRAMs and
-the arrangement of the floorplan are those of the half-rate releases,
-whose notes are kept in section 14.
+These notes describe release 2.2 of the full-rate grade, whose sign-off
+configurations are acq_subband_lp and acq_top_lp. Release 2.2 is release
+2.1 with its power recovered, with the function and the cycle of every
+value at the pins unchanged. Its partitions still run one butterfly a
+cycle and take 10,296 core cycles a Doppler hypothesis (specification,
+section 3). The changes against release 2.1 are the following:
 
-The figures come from the release build of release 2.1, one ``make
-signoff`` of commit bd24610 from a fresh clone with an empty build
-folder. Each section names the step of that build that its figures come
-from.
+* Stages 0 to 7 of each transform run in fused pairs, which halves the
+  transform banks' accesses in those stages (specification, section 3.2).
+* Clock gates stop idle register groups: 20 new gates at the top and 1 in
+  the partition, beside the gates of release 2.1 (section 2.5).
+* The partition is one row taller, 1,497.00 x 612.36 um, the block is
+  3,009.12 x 1,591.38 um, and the west and east pins lie 2.10 um higher
+  (section 1).
+* The clock trees start each gated subtree at the centroid of its sinks,
+  the top's tree is built to a skew bound of 0.2 ns, and tree buffers on
+  branches that end at macros are sized up for slew (section 2).
+* Each level alone is timed with its fill in OpenSTA, which follows the
+  constraints' definition of the port delays (sections 10.6 and 11.2).
+
+Sign-off holds the partition to 17.0 mW and the block to 85.0 mW on the
+bench's workload (section 8.4). Ports, clocks, modes, resets, scan
+settings, SRAMs, the strap grid, the corridor and the arrangement of the
+floorplan are those of release 2.1. The half-rate releases' notes are
+kept in section 14.
+
+The figures come from the release build of release 2.2, one ``make
+signoff`` of commit afa68bd from a fresh clone with an empty build
+folder. Each section
+names the step of that build that its figures come from. Figures of
+release 2.1 are given only beside those of release 2.2, and they come
+from the release build of release 2.1.
 
 1 Block and floorplan
 =====================
 
-The block is a rectangle of 3,009.12 x 1,580.04 um (ratio 1.90). The
+The block is a rectangle of 3,009.12 x 1,591.38 um (ratio 1.89). The
 figures of this section take the block at R0, with its origin at the
-lower left corner. No drawn shape of either level lies outside its
-outline (``make fill-check``). The top's rows end five sites (2.40 um)
+lower left corner. The partition's outline is derived from its cells at
+the starting utilization of 52% in whole rows, and the fused transform
+stages and the new clock gates added one row of 3.78 um to it. The band
+of the top grew by one row as well, so the block is three rows taller
+than in release 2.1. The outlines are given beside those of release 2.1
+in the following table.
+
+===========  =====================  =====================  ==================
+Level        Release 2.1 (um)       Release 2.2 (um)       Release 2.2 (um2)
+===========  =====================  =====================  ==================
+acq_top      3,009.12 x 1,580.04    3,009.12 x 1,591.38    4,788,653
+acq_subband  1,497.00 x 608.58      1,497.00 x 612.36      916,703
+===========  =====================  =====================  ==================
+
+The width, the strap grid, the corridor and the ports are unchanged.
+
+No drawn shape of either level lies outside its outline (``make
+fill-check``). The top's rows end five sites (2.40 um)
 inside its west and east edges, so that the row-end cells' NWell stands
 2.13 um inside the west edge and 2.16 um inside the east edge, over the
 kit's 1.8 um to a well of another net that a neighbour draws up to its
 own edge. The partition's rows end at the same distance inside its own
-outline. The four partitions, 1,497.00 x 608.58 um each, stand
+outline. The four partitions, 1,497.00 x 612.36 um each, stand
 at R0 in two rows of two, in columns at x = 0 and 1,512 um. P0 and P1
-(``u_subband0`` and ``u_subband1``) form the south row at y = 347.76 um,
-and P2 and P3 stand north of them at y = 971.46 um. The channels are
+(``u_subband0`` and ``u_subband1``) form the south row at y = 351.54 um,
+and P2 and P3 stand north of them at y = 979.02 um. The channels are
 15.00 um between the columns and 15.12 um between the rows. A band
-343.98 um tall along the south edge holds the top's logic and its four
+347.76 um tall along the south edge holds the top's logic and its four
 SRAMs, at MX in two pairs from x = 151.2 and 2,004.48 um, with their
 pins facing north. These figures are read by ``make
 check-floorplan-top`` in the release build. The use of each layer is
@@ -87,32 +119,32 @@ Interface         Port                Side   Layer   Position (um)
 Clocks and reset  core_clk            south  Metal2  x = 1,475.04
                   core_rst_n          south  Metal2  x = 1,480.32
                   scan_clk            south  Metal2  x = 1,485.12
-L1 lane           l1_data[3:0]        west   Metal3  y = 159.18 to 166.74
-                  l1_fclk             west   Metal3  y = 169.26
-                  l1_rst_n            west   Metal3  y = 171.78
-L5 lane           l5_data[3:0]        west   Metal3  y = 176.82 to 184.38
-                  l5_fclk             west   Metal3  y = 186.90
-                  l5_rst_n            west   Metal3  y = 189.42
-Tracking          trk_l1_sample[7:0]  east   Metal3  y = 85.68 to 97.44
-                  trk_l1_valid        east   Metal3  y = 99.12
-                  trk_l5_sample[7:0]  east   Metal3  y = 100.80 to 112.56
-                  trk_l5_valid        east   Metal3  y = 114.24
-                  trk_stamp[15:0]     east   Metal3  y = 115.92 to 141.12
-Command link      cmd_data[31:0]      east   Metal3  y = 146.16 to 198.24
-                  cmd_ready           east   Metal3  y = 199.92
-                  cmd_valid           east   Metal3  y = 201.60
-Report link       rpt_data[31:0]      east   Metal3  y = 206.64 to 258.72
-                  rpt_ready           east   Metal3  y = 260.40
-                  rpt_valid           east   Metal3  y = 262.08
+L1 lane           l1_data[3:0]        west   Metal3  y = 161.28 to 168.84
+                  l1_fclk             west   Metal3  y = 171.36
+                  l1_rst_n            west   Metal3  y = 173.88
+L5 lane           l5_data[3:0]        west   Metal3  y = 178.92 to 186.48
+                  l5_fclk             west   Metal3  y = 189.00
+                  l5_rst_n            west   Metal3  y = 191.52
+Tracking          trk_l1_sample[7:0]  east   Metal3  y = 87.78 to 99.54
+                  trk_l1_valid        east   Metal3  y = 101.22
+                  trk_l5_sample[7:0]  east   Metal3  y = 102.90 to 114.66
+                  trk_l5_valid        east   Metal3  y = 116.34
+                  trk_stamp[15:0]     east   Metal3  y = 118.02 to 143.22
+Command link      cmd_data[31:0]      east   Metal3  y = 148.26 to 200.34
+                  cmd_ready           east   Metal3  y = 202.02
+                  cmd_valid           east   Metal3  y = 203.70
+Report link       rpt_data[31:0]      east   Metal3  y = 208.74 to 260.82
+                  rpt_ready           east   Metal3  y = 262.50
+                  rpt_valid           east   Metal3  y = 264.18
 Test              scan_mode           south  Metal2  x = 1,490.40
                   scan_en             south  Metal2  x = 1,495.20
                   scan_in[7:0]        south  Metal2  x = 1,500.48 to 1,510.56
                   scan_out[7:0]       south  Metal2  x = 1,515.36 to 1,525.44
 ================  ==================  =====  ======  ========================
 
-The west and east pins lie 2.10 um lower than in release 1.3, and the
-south pins at the same x. The pins keep the order, sides and layers of
-release 1.3.
+The west and east pins lie 2.10 um higher than in release 2.1, at their
+positions of release 1.3, and the south pins at the same x as in both.
+The pins keep the order, sides and layers of release 1.3.
 
 2 Clocks
 ========
@@ -138,22 +170,24 @@ partition ends at that buffer's input. The top's tree aims each
 partition's clock pin at the top's latest register less the latest
 register insertion of the partition's timing view, read at the slew that
 the pin has. Where a pin is still early, chains of ``sg13g2_buf_16``
-stand on it. The insertion and skew of core_clk over the registers of the
-top and all four partitions are given in the following table, from the
+stand on it. The top's tree is built to a skew bound of 0.2 ns, with
+every clock gate moved to the centroid of its sinks first (section
+2.5). The insertion and skew of core_clk over the registers of the top
+and all four partitions are given in the following table, from the
 clock-skew check of the timing with fill of the release build (section
 10.6), with late arrivals and the 5% derate. On sign-off's unfilled
-parasitics the skew is 0.310 ns at the slow corner and 0.201 ns at the
-fast corner, and the insertion 2.195 and 0.996 ns.
+parasitics the skew is 0.439 ns at the slow corner and 0.201 ns at the
+fast corner, and the insertion 2.589 and 1.103 ns.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    10,048     2.076      2.211           0.271      0.6
-fast    10,048     0.899      1.002           0.194      0.6
+slow    10,259     2.407      2.610           0.391      0.6
+fast    10,259     1.013      1.112           0.195      0.6
 ======  =========  =========  ==============  =========  ===============
 
-The insertion limit is 5.1 ns. The registers are 3,932 at the top and
-1,529 in each partition; lockup latches, lane flops and clock gates are
+The insertion limit is 5.1 ns. The registers are 3,951 at the top and
+1,577 in each partition; lockup latches, lane flops and clock gates are
 not sinks, and the 24 SRAM clock pins count toward insertion only. The
 late arrivals of each group at the slow corner are given in the
 following table (same run).
@@ -161,26 +195,27 @@ following table (same run).
 ===========  =====  =============  ===========
 Sinks        Count  Earliest (ns)  Latest (ns)
 ===========  =====  =============  ===========
-acq_top      3,932  1.940          2.203
-u_subband0   1,529  2.035          2.211
-u_subband1   1,529  2.032          2.207
-u_subband2   1,529  1.964          2.139
-u_subband3   1,529  1.961          2.136
-SRAM clocks  24     1.702          1.833
+acq_top      3,951  2.219          2.610
+u_subband0   1,577  2.315          2.527
+u_subband1   1,577  2.292          2.504
+u_subband2   1,577  2.262          2.473
+u_subband3   1,577  2.268          2.479
+SRAM clocks  24     1.960          2.143
 ===========  =====  =============  ===========
 
-The north row's registers end before the top's latest, as the table
-shows.
+Every partition's registers lie inside the spread of the top's own, so
+the skew is that spread. Each partition spreads over 0.212 ns at the
+slow corner and 0.106 ns at the fast corner.
 
 Every SRAM clock pin leads the flops that capture its read data. The
 tree aims that lead at 0.10 ns on the placement's estimates. The least
-lead is 0.220 ns at the slow corner and 0.088 ns at the fast corner,
-both at the accumulator's bank 1 (timing with fill). The transform
+lead is 0.182 ns at the slow corner and 0.064 ns at the fast corner,
+both at the accumulator's bank 0 (timing with fill). The transform
 banks' write-only ports (A_CLK) have no read data to capture and are
 listed without a margin.
 
-The sign-off report's clock skew, over 1 ns in the release run of
-acq_top_fr, is not a core_clk figure. Sign-off times the top alone with
+The sign-off report's clock skew, 1.387 ns in the release run of
+acq_top_lp, is not a core_clk figure. Sign-off times the top alone with
 the partitions as their timing views and takes the widest spread of one
 clock in one mode, which is scan_clk in shift, where the lane flops hang
 on the short forwarded-clock trees (section 2.4). It holds that figure
@@ -194,20 +229,31 @@ Every pin of the clock trees, from the clock port through buffers,
 inverters, clock gates and muxes to the register and SRAM clock pins, is
 held to 0.30 ns at every corner in both modes. The layout repairs the
 top's trees to 0.20 ns on the placement's estimates, because routed
-slews came out up to 0.03 ns above them. The worst transition of each
-tree is given in the following table, from the clock-slew check of the
-timing with fill of the release build.
+slews came out up to 0.03 ns above them. Once the tree is built, each
+tree buffer of a branch that ends at macros alone is sized up until its
+sinks slew under 0.20 ns at the slow corner, at both levels, because a
+small buffer ahead of the partition's SRAM clock buffer slewed over the
+limit once routed. Buffers on branches that lead to registers keep their
+size, since sizing them up takes delay off their branch and spreads the
+registers. The release build sized up one buffer in the partition and
+none at the top. The worst transition of each tree is given in the
+following table, from the clock-slew check of the timing with fill of
+the release build.
 
 ========  =====  ===========  =========  =========  =====
 Clock     Mode   Level        Slow (ns)  Fast (ns)  Limit
 ========  =====  ===========  =========  =========  =====
-core_clk  func   acq_top      0.234      0.141      0.30
-core_clk  func   acq_subband  0.214      0.134      0.30
-l1_fclk   func   acq_top      0.152      0.063      0.30
-l5_fclk   func   acq_top      0.169      0.073      0.30
-scan_clk  shift  acq_top      0.234      0.141      0.30
-scan_clk  shift  acq_subband  0.214      0.134      0.30
+core_clk  func   acq_top      0.236      0.119      0.30
+core_clk  func   acq_subband  0.257      0.105      0.30
+l1_fclk   func   acq_top      0.115      0.049      0.30
+l5_fclk   func   acq_top      0.165      0.068      0.30
+scan_clk  shift  acq_top      0.236      0.119      0.30
+scan_clk  shift  acq_subband  0.257      0.105      0.30
 ========  =====  ===========  =========  =========  =====
+
+The worst pin of the partition is the input of a tree buffer below its
+clock input buffer (``clkbuf_3_0_0_core_clk_input4145``), and that of
+the top the input of a leaf buffer.
 
 2.3 Forwarded clocks
 --------------------
@@ -224,8 +270,8 @@ release build.
 ========  =========  =========  ==========
 Clock     Slow (ns)  Fast (ns)  Limit (ns)
 ========  =========  =========  ==========
-l1_fclk   0.753      0.313      1.5
-l5_fclk   0.929      0.386      1.5
+l1_fclk   0.823      0.345      1.5
+l5_fclk   0.773      0.320      1.5
 ========  =========  =========  ==========
 
 2.4 scan_clk in shift
@@ -234,11 +280,116 @@ l5_fclk   0.929      0.386      1.5
 In mode shift scan_clk reaches every flop through the three roots'
 muxes, so the lane flops hang on the short forwarded-clock trees while
 the rest hang on the core tree. The mean arrival of scan_clk at the
-top's 4,100 registers is 2.202 ns at the slow corner and 0.906 ns at the
-fast corner (release run of acq_top_fr). Sign-off lists 18 registers,
+top's 4,119 registers is 2.426 ns at the slow corner and 1.002 ns at the
+fast corner (release run of acq_top_lp). Sign-off lists 18 registers,
 the 16 lane flops and the 2 lockup latches, as clocked apart for pin
 timing, and the lockup latches of section 7 carry the chains across from
 their trees.
+
+2.5 Clock gates
+---------------
+
+Register groups that stand idle for long stretches of the workload sit
+behind clock gates, so that the tree behind a closed gate stops as well.
+Every gate is the kit's integrated gate ``sg13g2_slgcp_1``, whose latch
+holds the enable while the clock is high, and the RTL instantiates it
+through the ``clock_gate`` wrapper. scan_en drives the test enable of every gate at both levels, 53 at
+the top and 136 in the partition, so every gate passes every edge of
+scan_clk in mode shift (final netlists of the release build). Every top
+clock passes a clock mux, so synthesis infers no gate at the top, and
+its registers are gated only where the RTL instantiates a gate. The
+top's gates are given in the following table, with the registers behind
+each from synthesis of the release build.
+
+=====================================  =========  ============================  ==================================================
+Gate                                   Registers  Content                       Enable
+=====================================  =========  ============================  ==================================================
+u_peak_finder.u_track_gate             43         best value and lag of the     a final lag, announced by the accumulator a cycle
+                                                  first pass                    ahead
+u_peak_finder.u_scan_gate              445        pass control, exclusions,     a start that is due, a pass in progress and a
+                                                  bank reads, held report       report not yet taken
+g_relay[0..3].u_relay.u_sample_gate    26 each    subband samples to the        a sample loaded by the analysis bank, and the
+                                                  partition                     cycle after a valid
+g_relay[0..3].u_relay.u_config_gate    43 each    configuration words to the    a word loaded by the command decoder, and the
+                                                  partition                     cycle after a valid
+g_relay[0..3].u_relay.u_command_gate   10 each    commands to the partition     a command or abort issued by the sequencer, and
+                                                                                the cycle after a valid
+g_relay[0..3].u_relay.u_result_gate    33 each    lag words from the partition  the partition's lag_valid and the cycle after it
+u_sequencer.u_capture_gate             32         capture index                 the states that wait for and seek a block
+u_sequencer.u_end_gate                 40         dwell-end count and status    a finished dwell that waits to be accepted
+u_stitch (2 gates)                     138        pair and output registers     a pair taken, a pair valid
+u_accumulator.g_stage_gate[0..4]       349        the five pipeline stages      a valid word at the stage
+u_analysis_bank (14 gates)             1,239      history, block start,         a sample taken, a capture request, a valid word
+                                                  operands, products, partial   at the stage, a partial sum of the branch
+                                                  sums, branches, outputs
+u_cmd_decoder (12 gates)               345        command word, settings,       a word taken, a setting write of the register, a
+                                                  configuration word, report    code or scale write, a report pushed into the
+                                                  queue slots                   slot
+=====================================  =========  ============================  ==================================================
+
+The first eight rows, 20 gates, are new in release 2.2. The peak finder,
+the relays and the sequencer ran on the free clock in release 2.1. The
+stitch, the accumulator, the analysis bank and the command decoder keep
+the 33 gates of release 2.1. The enable of each new gate is a register,
+or for the relays' result gates the OR of two registers, and it is set
+in the cycle before the first edge that its registers need, from a
+signal that announces the load. The peak finder's tracker loads only on
+a final lag, while its scan side covers a start that is due, the three
+passes after the first and the report held until it is taken. A cancel
+changes nothing outside a scan, because every flag that it clears is
+already low there. Each enable register is set while its reset is
+asserted, so the gate is open through reset and the data registers
+without reset behind it follow their sources as they did on the free
+clock. 872 core_clk registers of the top stay on the free clock, and so
+do the clock pins of the four accumulator SRAMs.
+
+The partition's gates are given in the following table.
+
+=================================  =========  =========================  =================================================
+Gate                               Registers  Content                    Enable
+=================================  =========  =========================  =================================================
+u_product.u_datapath_gate          377        the product's multiplier,  a start, an issue in progress, a word in flight,
+                                              operands and pipeline      two cycles of drain, a PROD_SHIFT write
+u_lag_gate                         32         lag_data                   a result that leaves
+u_config.u_settings_gate           23         FWD_SCALE, INV_SCALE,      a setting written
+                                              PROD_SHIFT
+inferred by synthesis (133)        691        enabled registers of the   the register's own load enable
+                                              butterfly, product,
+                                              configuration, control
+                                              and capture
+=================================  =========  =========================  =================================================
+
+The product's datapath gate is new in release 2.2. It stands ahead of 25
+of the inferred gates, whose 139 registers are counted in its row and
+among the 691, and the settings gate ahead of 5 of them. The product's
+reads, its chain counters and the 512x64's port stay on the free clock,
+because they act in the cycle of the start itself and serve the block
+capture and the code loads as well. The clock pins of the two transform
+banks and the 512x64 hang on ungated branches, and no gate of the RTL
+stands ahead of the memories' port registers, though synthesis gates
+some of them by their own load enable as in release 2.1. 616 registers
+of the partition stay ungated. The 21 new gates are checked against the
+registers behind them by the gate checker of the simulation checks
+(section 7 of their notes). A register behind a closed gate must never
+load, and a copy whose enable comes a cycle late is seen to fail.
+
+The layout moves every gate to the centroid of the clock pins that it
+drives before the tree is built, so that each gated subtree starts at
+its middle. In the release build this moved 52 of the top's 53 gates,
+from a median distance of 217.3 um (largest 620.7 um) to 4.9 um (largest
+40.0 um), and 115 of the partition's 136 gates, from 21.1 um (508.8 um)
+to 4.6 um (10.7 um), as the layout's clock stage reports.
+
+The gates change what the chip sees of the block's clock only in its
+load and current. The block still presents one core_clk pin, whose net
+ends at the clock mux ``u_clock_reset.u_core_clock_mux``, and the
+insertion of section 2.1 against the same limit of 5.1 ns. No gate
+stands between core_clk and the roots of the trees. The four partitions'
+clock pins and the SRAM clock pins hang on ungated branches of the top's
+tree, and the top's gates sit five to eight buffers below the mux. The
+power of the clock trees and of the workload's phases, from which the
+chip sizes its supply, and the load of the core_clk pin, from which it
+sizes its clock driver, are given in section 8.4.
 
 3 Lane interface
 ================
@@ -262,14 +413,14 @@ following table, with the skew as data delay less clock delay.
 ======  ====  =====  ===============  ================
 Corner  Lane  Flops  Worst late (ns)  Worst early (ns)
 ======  ====  =====  ===============  ================
-slow    L1    8      -0.421           -0.365
-slow    L5    8      -0.533           -0.458
-fast    L1    8      -0.171           -0.146
-fast    L5    8      -0.213           -0.180
+slow    L1    8      -0.409           -0.349
+slow    L5    8      -0.440           -0.375
+fast    L1    8      -0.169           -0.142
+fast    L5    8      -0.178           -0.150
 ======  ====  =====  ===============  ================
 
-The data thus meets its clock 0.267 ns inside the 0.8 ns window at the
-slow corner and 0.587 ns at the fast corner. The clock latency includes
+The data thus meets its clock 0.360 ns inside the 0.8 ns window at the
+slow corner and 0.622 ns at the fast corner. The clock latency includes
 the driver model at the clock pin, about 0.02 ns, which the data delay
 leaves out. Because the skew inside the block is fixed, the skew between
 a lane's data and its clock at the pins is set outside the block, and
@@ -318,9 +469,9 @@ Both links are 32-bit valid/ready links on core_clk at the east edge.
 Their inputs and outputs are registered at the pins, and the SDC gives
 each an input and output delay of 4.1 ns outside the block, counted from
 the mean clock arrival at the registers. The port registers of the links
-and the tracking port, 118 in func, lie within 0.082 ns of that mean at
-the slow corner and 0.029 ns at the fast corner, against sign-off's
-limit of 0.5 ns (release run of acq_top_fr). cmd_ready is low during the
+and the tracking port, 118 in func, lie within 0.088 ns of that mean at
+the slow corner and 0.043 ns at the fast corner, against sign-off's
+limit of 0.5 ns (release run of acq_top_lp). cmd_ready is low during the
 core reset and for 5 cycles after its release (interface, section 3.3).
 The worst port slacks are given with the timing model in section 11.
 
@@ -367,12 +518,13 @@ following table, their segments from ``make check-floorplan-top`` and
 ===========  ======  ============================  ==============  =====================
 Level        Chains  Flops of the level per chain  Lockup latches  Length (shift cycles)
 ===========  ======  ============================  ==============  =====================
-acq_top      8       512 to 513                    2               1,275 to 1,278
-acq_subband  4       381 to 384                    0               381 to 384
+acq_top      8       514 to 515                    2               1,301 to 1,304
+acq_subband  4       393 to 396                    0               393 to 396
 ===========  ======  ============================  ==============  =====================
 
 The flush passed on every chain of both levels, with no error in 1,024
-pattern bits a chain. The shift and function settings are given in the
+pattern bits a chain. scan_en also opens every clock gate of both levels
+(section 2.5). The shift and function settings are given in the
 following table.
 
 =========  =========  =======  ==================================================
@@ -386,8 +538,8 @@ scan_mode must be static in each mode. In shift, scan_clk must be high
 at the start of each shift cycle, so that the falling-edge lane flops at
 the head of chains 0 and 1 shift before the rising-edge flops behind
 them. The scan inputs and outputs are timed at 10 ns of the 40 ns period
-against the mean scan_clk arrival. Hold in shift is +0.097 ns at the
-fast corner (release run of acq_top_fr).
+against the mean scan_clk arrival. Hold in shift is +0.091 ns at the
+fast corner (release run of acq_top_lp).
 
 8 Power and IR drop
 ===================
@@ -423,10 +575,10 @@ VSS   (k + 1) x 75.6 um    160 at the top, 160 in each partition
 
 Of the top's VDD points, those on the band's top strap row are each
 listed twice, so 200 are distinct. The top's feed points all lie in the
-band. The south row's origin lies at y = 347.76 um and the north row's
-at y = 971.46 um, off the top's grid, so the straps assumed for the
-south row run 45.36 um above a top strap of the same rail and those for
-the north row 64.26 um above one. A chip grid with a coarser pitch, or
+band. The south row's origin lies at y = 351.54 um and the north row's
+at y = 979.02 um, off the top's grid, so the straps assumed for the
+south row run 49.14 um above a top strap of the same rail and those for
+the north row 71.82 um above one. A chip grid with a coarser pitch, or
 one that misses the straps of a partition, must be checked by the chip's
 own IR analysis.
 
@@ -440,13 +592,136 @@ activity of the bench's workload, are given in the following table.
 ===========  ======  ================  ===============  =============
 Level        Budget  Measured          Power            Run
 ===========  ======  ================  ===============  =============
-acq_subband  2.0%    0.068% (0.81 mV)  20.6 mW each     release build
-acq_top      1.0%    0.153% (1.83 mV)  100.4 mW, block  release build
+acq_subband  2.0%    0.051% (0.62 mV)  15.5 mW each     release build
+acq_top      1.0%    0.144% (1.72 mV)  74.6 mW, block   release build
 ===========  ======  ================  ===============  =============
 
-The measured drop is that of the worse rail, VDD at both levels. The
-block's power includes the four partitions, each counted with the power
-of its own run, so the top's own cells and its four SRAMs take 18.0 mW.
+The measured drop is that of the worse rail, VDD in the partition and
+VSS at the top. The block's power includes the four partitions, each
+counted with the power of its own run, so the top's own cells and its
+four SRAMs take 12.6 mW. Both drops fell with the power from release
+2.1's 0.068% and 0.153%. The analysis takes the mean activity of the
+whole workload, and section 8.4 gives the power of its busiest phase.
+
+8.4 Power
+---------
+
+Sign-off measures power on the locked bench's sustained workload
+(``+test=workload``, 1,720,232 ns or about 200,600 core_clk cycles) at
+the typical corner (1.20 V, 25 C), in mode func. The block's figure
+counts each of the four partitions with the figure of the partition's
+own run. Glitch power is not counted, because sign-off's activity comes
+from a simulation without delays. The power of each level by class is
+given in the following table, from the power table of the release build
+(``make power-table``), with release 2.1's figures beside.
+
+===========  ==========  ==========  ==========  ==========
+Class        Partition   Partition   Top's own   Top's own
+             2.2 (mW)    2.1 (mW)    2.2 (mW)    2.1 (mW)
+===========  ==========  ==========  ==========  ==========
+SRAM         6.036       9.818       1.525       1.525
+registers    5.190       6.008       7.051       11.234
+clock tree   1.608       1.983       2.777       4.056
+clock gates  0.390       0.415       0.105       0.067
+other logic  2.291       2.377       1.114       1.126
+total        15.514      20.600      12.571      18.008
+===========  ==========  ==========  ==========  ==========
+
+The block takes 74.629 mW, the four partitions 62.058 mW of it, against
+100.409 mW in release 2.1, and the locked goals are 17.0 mW a partition
+and 85.0 mW for the block. Leakage is 0.004 mW in the partition and
+0.006 mW at the top. The classes follow from the cells: the kit's SRAM
+macros, cells with a flip-flop or latch, integrated clock gates,
+combinational cells on a clock net from a clock port to the clock pins,
+and all else. The partition's power by unit is given in the following
+table (mW).
+
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.1
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+u_butterfly          5.103  3.585      0.587       0.215        1.955        11.444  15.093
+u_product            0.933  0.884      0.147       0.086        0.319        2.369   3.410
+clock tree (shared)  ..     ..         0.806       ..           ..           0.806   1.215
+acq_subband (pins)   ..     0.463      0.060       0.002        0.014        0.540   0.531
+u_config             ..     0.223      0.007       0.064        0.002        0.296   0.293
+u_control            ..     0.034      ..          0.019        0.001        0.054   0.053
+u_capture            ..     0.001      ..          0.004        ..           0.005   0.005
+total                6.036  5.190      1.608       0.390        2.291        15.514  20.600
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+
+The fused transform stages take the transform banks from 8.885 to 5.103
+mW, and the product's datapath gate takes the code multiplier's
+registers from 1.015 to 0.212 mW. The top's own power by unit is given
+in the following table (mW).
+
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.1
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+u_analysis_bank      ..     2.484      0.429       0.032        0.299        3.244   3.151
+u_accumulator        1.525  0.836      0.098       0.010        0.150        2.619   2.614
+clock tree (shared)  ..     ..         1.521       ..           ..           1.521   1.958
+lane FIFOs (2)       ..     0.622      0.151       ..           0.150        0.923   0.951
+u_carrier_nco        ..     0.606      0.063       ..           0.100        0.769   0.810
+u_track_path         ..     0.477      0.049       ..           0.151        0.677   0.704
+u_sequencer          ..     0.554      0.044       0.004        0.006        0.608   0.931
+u_cmd_decoder        ..     0.376      0.013       0.021        0.086        0.495   0.481
+g_relay (4 relays)   ..     0.339      0.039       0.030        0.022        0.431   2.671
+u_stitch             ..     0.210      0.024       0.004        0.051        0.289   0.290
+u_report_link        ..     0.224      0.040       ..           ..           0.264   0.266
+u_peak_finder        ..     0.156      0.042       0.004        0.035        0.237   2.580
+clock to partitions  ..     ..         0.220       ..           ..           0.220   0.310
+other units          ..     0.167      0.045       ..           0.062        0.275   0.289
+total                1.525  7.051      2.777       0.105        1.114        12.571  18.008
+===================  =====  =========  ==========  ===========  ===========  ======  ======
+
+"Other units" are the dwell status, the lane capture, the clock and reset
+unit and the top's own cells. "Clock to partitions" is the 10 buffers
+whose only sinks are the partitions' clock pins. The gates of the peak
+finder, the relays and the sequencer take those units from 6.182 to
+1.276 mW together.
+
+The clock trees and gates take 1.998 mW in each partition (186 tree cells
+on 323 clock nets, 136 gates) and 2.882 mW at the top (796 tree cells on
+852 clock nets, 53 gates), 10.874 mW for the block against 13.715 mW in
+release 2.1. The core_clk pin presents only the input of the clock mux,
+6.9 fF at the typical corner in the timing model (7.2 fF at the slow
+corner and 6.7 fF at the fast one), so the load on the chip's clock
+driver does not change with activity. The current that the block's
+trees and registers draw from the supply does.
+
+The power of each phase of the workload is given in the following table
+(mW), from the power tables of the release build (``make
+power-measure``). Each phase was simulated again on the final netlists
+of both levels, without delays, from its start to its end, and its
+activity timed with sign-off's typical libraries and parasitics. The
+K = 1 dwell runs from its START to its dwell-end report (62,402 cycles),
+and the K = 2 dwell likewise (131,812 cycles). The wait is the first one
+between blocks of the K = 2 dwell, from the last lag word of its first
+block to the capture of the second (17,344 cycles). A partition's figure
+is the mean of the four instances, and the block counts each instance
+with its own activity. Release 2.1's figures come from the run record
+power_baseline.
+
+==================================  ======  ===========  ===========  ======
+Figure                              Whole   K = 1 dwell  K = 2 dwell  Wait
+==================================  ======  ===========  ===========  ======
+partition, release 2.2              15.410  22.021       12.743       5.463
+partition, release 2.1              20.487  29.508       16.902       7.030
+top's own, release 2.2              12.572  14.464       11.895       9.688
+top's own, release 2.1              18.008  19.751       17.589       15.923
+block, release 2.2                  74.212  102.549      62.865       31.538
+block, release 2.1                  99.958  137.784      85.197       44.042
+clock trees and gates of the block  10.874  11.522       10.617       9.865
+==================================  ======  ===========  ===========  ======
+
+The whole run agrees with sign-off's 74.629 mW within 0.6%. Sign-off
+counts every partition with the 15.514 mW of the partition's own run,
+where the four instances average 15.410 mW. The K = 1 dwell is the
+busiest phase. The block draws 102.5 mW there, about 85 mA at 1.20 V and
+1.38 times its mean over the workload, for the whole dwell (535 us on the
+bench). In the wait it draws 31.5 mW, of which the clock trees and gates
+take 9.9 mW, so the block's current changes by about a factor of three
+between a wait and a K = 1 dwell.
 
 9 Spare cells
 =============
@@ -464,8 +739,8 @@ check-floorplan-top`` on the release build.
 ===========  ========  ===========  ==========================  ====================
 Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
 ===========  ========  ===========  ==========================  ====================
-acq_subband  30        540          98.1                        56.1%, 54.6%
-acq_top      55        990          96.4                        54.4%, 52.9%
+acq_subband  30        540          99.8                        56.1%, 54.7%
+acq_top      52        936          99.7                        54.3%, 52.9%
 ===========  ========  ===========  ==========================  ====================
 
 Each cluster holds the cells of the following table at drive 1 or 2. Four
@@ -534,9 +809,11 @@ and the top without the partition's wires below. Flat timing reads the
 same two extractions, so it does not cover this coupling. The partition's
 timing covers it instead, with a bound on the added capacitance from a
 field solution of the kit's layer stack. The partition's ECO stage sizes
-cells against that bound to a setup margin of 0.50 ns and keeps 0.15 ns
+cells against that bound to a setup margin of 0.70 ns and keeps 0.15 ns
 of hold, and ``make corridor-coupling`` times the routed partition with it
-in both modes at both corners.
+in both modes at both corners. The margin was 0.50 ns in release 2.1.
+Fill took a further 0.32 ns of the bound from the longest multiply of a
+first layout of release 2.2, so the margin holds that too.
 
 The bound rests on three properties of the electrostatic field, which
 follow from the maximum principle. The coupling between two conductors
@@ -599,22 +876,22 @@ lies under the corridor, when the table has no figure for a layer or
 width that the layout holds, or when an input cannot be read.
 
 The figures of the release build are given in the following table, for
-the 12,748 nets under the corridor, with the capacitance at the corner
+the 12,911 nets under the corridor, with the capacitance at the corner
 of each row.
 
 =====  ======  ==================  ===============  ================  =================  ===============
 Mode   Corner  Largest added (fF)  Setup with (ns)  Setup bound (ns)  Hold without (ns)  Hold bound (ns)
 =====  ======  ==================  ===============  ================  =================  ===============
-func   slow    101.1               +0.495           +0.300            +0.481             +0.270
-func   fast    79.4                +2.882           +2.827            +0.142             +0.093
-shift  slow    101.1               +26.780          +26.626           +0.481             +0.270
-shift  fast    79.4                +28.608          +28.552           +0.142             +0.093
+func   slow    81.8                +0.667           +0.411            +0.478             +0.234
+func   fast    64.3                +2.918           +2.832            +0.146             +0.074
+shift  slow    81.8                +27.064          +26.827           +0.478             +0.234
+shift  fast    64.3                +28.643          +28.557           +0.146             +0.074
 =====  ======  ==================  ===============  ================  =================  ===============
 
 Both bounds are met in both modes at both corners. The least margins are
-the setup bound in func at the slow corner, at the butterfly's twiddle
-register, and the hold bound at the fast corner, at the scan input of a
-lag port register. The largest addition falls on the partition's clock
+the setup bound in func at the slow corner, at a product register of the
+butterfly's multiplier, and the hold bound at the fast corner, at the
+lag_data[24] port. The largest addition falls on the partition's clock
 net behind its input buffer, whose pin lies under the corridor. The
 wire under the corridor and the bound it takes at the slow corner, with
 the Miller factor, are given by layer in the following table (same run).
@@ -622,9 +899,9 @@ the Miller factor, are given by layer in the following table (same run).
 ======  ===========  ======  ==========
 Layer   Length (um)  Pieces  Bound (fF)
 ======  ===========  ======  ==========
-Metal4  122,379.6    6,231   17,410.6
-Metal3  252,032.0    28,403  30,151.6
-Metal2  157,153.5    57,066  21,666.5
+Metal4  125,264.5    6,273   17,780.3
+Metal3  259,490.1    28,626  30,871.5
+Metal2  157,823.9    57,999  21,899.2
 ======  ===========  ======  ==========
 
 The bound rests on three assumptions: the Miller factor of 2 for every
@@ -650,7 +927,7 @@ the following table.
 =====================  ==========================  ============================================
 Item                   Metal1 to Metal5            TopMetal1
 =====================  ==========================  ============================================
-Shapes                 squares of 5, 3, 2 and 1 um squares of 8 and 5 um
+Shapes                 squares of 5, 3, 2, 1 um    squares of 8 and 5 um
 Space to metal         0.42 um                     3.0 um
 Space between fill     0.42 um                     3.0 um
 Space to the outline   0.42 um                     3.0 um
@@ -673,10 +950,11 @@ that much metal gets none. The fill keeps a wider space from every clock
 net, because fill on a clock tree moves the capture edges late, which
 costs hold, and moves the reference of the port budgets with them. In
 the first filled layout the flat hold margin fell to -0.018 ns (run
-record fill_closure_1). It also keeps that space from the nets of the
-one path that missed the corridor bound with fill (``command_valid`` to
-a transform bank's write enable in the partition), which are listed with
-the partition's settings. No layer is thinned as a whole. The
+record fill_closure_1). A path that misses the corridor bound with fill
+can have its nets listed with the partition's settings, and the fill
+then keeps the same space from them. Release 2.1 listed the 20 nets of
+one such path, which the fused transform stages rebuilt, and release 2.2
+lists none. No layer is thinned as a whole. The
 partition's fill under the corridor is held at the same tile targets as
 elsewhere, which the windows over the corridor need (section 10.4).
 
@@ -696,31 +974,33 @@ window slid over the merged block in steps of 50 um, and every window
 that lies inside the block is judged. A window on the chip that lies
 between two of these steps shares all but two strips of 800 x 50 um or
 less with its nearest measured window, one added and one removed, each
-6.25% of its area. The same merged layout measured at 10 um steps (17,760
-windows a layer, on the same layout in an earlier build of the release
-commit) gave each layer's
-least window within 0.34 points of its figure at 50 um steps. A layer at
-the aim of 27% on Metal1 to Metal5 therefore stays over the deck's 25%
-at any phase with more than a point to spare. Metal2, under the aim,
-keeps 25.42% at 10 um steps. The least window of each layer on the
-release build is given in the following table, with its lower left
-corner in the block.
+6.25% of its area. Release 2.1's merged layout measured at 10 um steps
+(17,760 windows a layer) gave each layer's least window within 0.34
+points of its figure at 50 um steps, so a layer at the aim of 27% on
+Metal1 to Metal5 stays over the deck's 25% at any phase with more than
+a point to spare. Release 2.2 was not measured at 10 um steps. The least
+window of each layer on the release build is given in the following
+table, with its lower left corner in the block.
 
 =========  ========  ===============  =========  ===============  ==========
 Layer      Windows   Least (%)        At (um)    Greatest (%)     Bound (%)
 =========  ========  ===============  =========  ===============  ==========
-Activ      782       32.97            750, 300   36.66            25 to 65
-Metal1     782       34.77            0, 200     38.96            25 to 75
-Metal2     782       25.45            1200, 0    37.45            25 to 75
-Metal3     782       29.35            1200, 0    41.84            25 to 75
-Metal4     782       33.79            1450, 0    45.60            25 to 75
-Metal5     782       35.10            700, 50    43.71            25 to 75
+Activ      782       32.96            750, 300   36.44            25 to 65
+Metal1     782       34.39            0, 150     38.69            25 to 75
+Metal2     782       25.22            1200, 0    37.33            25 to 75
+Metal3     782       28.71            1400, 0    41.67            25 to 75
+Metal4     782       33.60            1450, 0    45.35            25 to 75
+Metal5     782       35.18            700, 50    43.97            25 to 75
 =========  ========  ===============  =========  ===============  ==========
 
-Every window lies within its bounds. Metal2 misses the aim of 27% in 23
-windows over the band's middle, between the two pairs of SRAMs, where
-the top's logic and its clock trees crowd Metal2 and the SRAMs' own
-Metal2 fills only part of their area. The deck has no window rule on
+Every window lies within its bounds. Metal2 misses the aim of 27% in 25
+windows, the least over the band's middle, between the two pairs of
+SRAMs, where the top's logic and its clock trees crowd Metal2 and the
+SRAMs' own Metal2 fills only part of their area. Its least window keeps
+0.22 points over the bound at 50 um steps, less than the 0.34 points by
+which release 2.1's least windows fell between the 50 um steps, so a
+window of the chip at another phase may come close to 25% on Metal2 or
+under it there. The deck has no window rule on
 GatPoly. At the deck's own phase the measurement agrees with the deck's
 markers. The partition is shorter than a window, so it has no window of
 its own, and its windows are judged in the merged block, which holds
@@ -732,19 +1012,19 @@ block and the partition alone.
 =======  =========  ======  =========  =============
 Rule     Layer      Bound   Block (%)  Partition (%)
 =======  =========  ======  =========  =============
-M1.j     Metal1     >= 35   36.47      36.15
-M2.j     Metal2     >= 35   31.61      31.30
-M3.j     Metal3     >= 35   35.52      36.09
-M4.j     Metal4     >= 35   39.78      40.24
-M5.j     Metal5     >= 35   38.85      40.07
-TM1.c    TopMetal1  >= 25   27.09      19.64
+M1.j     Metal1     >= 35   36.25      35.97
+M2.j     Metal2     >= 35   31.60      31.46
+M3.j     Metal3     >= 35   35.30      35.80
+M4.j     Metal4     >= 35   39.81      40.37
+M5.j     Metal5     >= 35   38.89      40.26
+TM1.c    TopMetal1  >= 25   27.01      19.55
 TM2.c    TopMetal2  >= 25   0.00       0.00
 =======  =========  ======  =========  =============
 
 The global density is a rule of the whole chip. The block's figures are
 its share of the chip's average, and the chip's own area decides the
 rule. Metal1, Metal3, Metal4, Metal5 and TopMetal1 pass on the block.
-Metal2 stays at 31.61%, because the block's fill reaches no further on
+Metal2 stays at 31.60%, because the block's fill reaches no further on
 it: its tiles already hold routing and clock keep-outs where free, and
 the SRAMs obstruct it. The partition's TopMetal1 holds no fill over its
 corridor, which the merged block makes up. TopMetal2 belongs to the chip.
@@ -882,7 +1162,11 @@ early paths on the unfilled extraction, at the three corners and in both
 modes, for each level alone, flat over both levels, for the corridor
 bound of section 10.2, which adds its bound to the partition's parasitics
 with fill, and for clock skew, insertion, clock-path transition and lane
-skew. The least margins are given in the following table, in ns, for the
+skew. Each level alone is timed in OpenSTA, the timer of sign-off and of
+the hand-off read-back, in one session for each level, mode and corner.
+The checks across the final layouts (flat timing, the corridor bound,
+clock skew, transition and lane skew) are timed in the router's timer.
+The least margins are given in the following table, in ns, for the
 unfilled layouts and with fill. Each least setup margin lies in func at
 the slow corner and each least hold margin at the fast corner.
 
@@ -890,27 +1174,52 @@ the slow corner and each least hold margin at the fast corner.
 Check                            Setup     Setup     Hold      Hold
                                  unfilled  fill      unfilled  fill
 ===============================  ========  ========  ========  ========
-acq_subband alone                +1.057    +0.773    +0.142    +0.137
-acq_top alone                    +0.345    +0.169    +0.094    +0.090
-Flat timing                      +0.345    +0.169    +0.094    +0.090
-Flat, across partition edges     +1.235    +0.413    +0.248    +0.243
-Corridor bound of the partition  +0.320    +0.054    +0.093    +0.093
+acq_subband alone                +1.319    +1.220    +0.154    +0.148
+acq_top alone                    +0.341    +0.267    +0.091    +0.089
+Flat timing                      +0.307    +0.260    +0.091    +0.090
+Flat, across partition edges     +1.693    +1.021    +0.188    +0.185
+Corridor bound of the partition  +0.455    +0.139    +0.074    +0.075
 ===============================  ========  ========  ========  ========
 
 Every margin stays positive with fill, with the constraints'
 uncertainties in, and the corridor bound keeps more than its 0.05 ns of
-hold. The least is the corridor bound's setup, +0.054 ns, at the
-butterfly's twiddle register, after the 20 nets of the path that missed
-it first (section 10.3) were kept clear. Flat timing reads the hand-off
-constraints, which are themselves measured with fill. Clock skew with
-fill is 0.271 ns at the slow corner against 0.310 ns unfilled, because
-fill lies further from the clock nets than from the rest, and the worst
-clock pin's transition is 0.234 ns, as unfilled (section 2).
+hold. The least setup margin is the corridor bound's, +0.139 ns, at a
+result register of the product's code multiplier, and the least hold
+margin the corridor bound's, +0.075 ns, at the scan input of a control
+register. No net is kept clear of the fill beyond the clock nets in this
+release (section 10.3). Flat timing reads the hand-off constraints, which
+are themselves measured with fill. Clock skew with fill is 0.391 ns at
+the slow corner against 0.439 ns unfilled, because fill lies further
+from the clock nets than from the rest, and the worst clock pin's
+transition is 0.257 ns against 0.250 ns unfilled (section 2).
 
 The top's corridor wires over the partitions see the grounded sheet. The
 sheet lies closer under them than the partition's fill does, so their
 capacitance is a bound, and the top alone and flat timing carry it, the
 clock net to the north row's partitions among them.
+
+Each level alone is timed in OpenSTA because the router's timer reads
+the top's output ports low (run record timer_compare). The constraints
+set every core_clk port against the register whose clock arrives nearest
+the mean (``-reference_pin``) and define an output's -max delay from
+that register's late arrival and its -min delay from its early one.
+OpenSTA follows that definition at inputs and outputs alike. The
+router's timer does so at inputs, but at an output it takes the
+register as a capture clock, with its early arrival for setup, its late
+one for hold, and credit for the clock path that it shares with the
+launching register. It thus read release 2.1's output ports 0.09 ns
+lower in func at the slow corner, and the scan outputs, whose partitions
+share less of the tree, 0.15 to 0.19 ns lower. The reference register
+stands for the chip's clock at the receiving end, which shares no cell
+with the block's launching path, so that credit has no physical basis.
+At the inputs OpenSTA is 20 ps pessimistic, because it counts the slew
+of the core_clk mux's select arcs, which scan_mode holds constant, into
+the late slew at the mux output. The netlist of the timing with fill
+keeps the antenna diodes, whose capacitance OpenSTA would otherwise
+drop. With the port delays written as numbers, as in the hand-off
+constraints that flat timing reads, the two timers agree within the
+mux's 17 to 21 ps.
+
 10.7 The next change in metal only
 ----------------------------------
 
@@ -1070,7 +1379,7 @@ acq_subband_CORNER.lib          the partition's timing views, which time the top
 ==============================  ==================================================
 
 The abstract holds 135 signal pins against the 135 ports, VDD and VSS on
-Metal1 and TopMetal1, and one blockage on each layer from Metal1 to
+TopMetal1, and one blockage on each layer from Metal1 to
 TopMetal1 over the whole block. Only the pins, the supplies and the size
 shape it, so a later change in metal only leaves it unchanged. The
 read-back fails on an abstract with one of those layers open (``make
@@ -1085,17 +1394,17 @@ a -max input delay and the budget less it for a -max output delay, with
 the early arrival for -min. The mean arrivals used are given in the
 following table, measured on the routed top of the release build with
 the timing with fill (late arrivals on the bound, early ones unfilled),
-over the top's 3,932 core_clk registers in func and its 4,100 registers
+over the top's 3,951 core_clk registers in func and its 4,119 registers
 in shift, with the 5% derates.
 
 =====  ======  ========  =========  ==========
 Mode   Corner  Clock     Late (ns)  Early (ns)
 =====  ======  ========  =========  ==========
-func   slow    core_clk  2.0566     1.7755
-func   typ     core_clk  1.2956     1.1157
-func   fast    core_clk  0.8667     0.7447
-shift  slow    scan_clk  2.2983     1.9702
-shift  fast    scan_clk  0.9660     0.8268
+func   slow    core_clk  2.4017     2.0773
+func   typ     core_clk  1.5050     1.2981
+func   fast    core_clk  0.9938     0.8531
+shift  slow    scan_clk  2.6377     2.2680
+shift  fast    scan_clk  1.0890     0.9323
 =====  ======  ========  =========  ==========
 
 The read-back times
@@ -1113,20 +1422,22 @@ release build are given in the following table.
 Mode   Corner  Views less timing with fill  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
                (ps)
 =====  ======  ===========================  =======================  =====================  ====================
-func   slow    +11.1                        -3.8                     +0.232                 +0.373
-func   typ     +8.0                         -2.4                     +1.881                 +0.193
-func   fast    +3.7                         -1.7                     +2.413                 +0.091
-shift  slow    +9.6                         -4.0                     +7.361                 +0.518
-shift  fast    +5.1                         -3.8                     +8.735                 +0.151
+func   slow    +7.3                         -4.0                     +0.260                 +0.451
+func   typ     +4.9                         -3.6                     +1.728                 +0.253
+func   fast    -4.2                         -2.4                     +2.431                 +0.127
+shift  slow    -8.6                         -4.2                     +6.910                 +0.457
+shift  fast    -1.8                         -4.2                     +8.575                 +0.151
 =====  ======  ===========================  =======================  =====================  ====================
 
-The timing with fill of the layouts is taken in the layout tool's timer,
-which with the two sets of parasitics reads the top's port slacks up to
-0.09 ns lower than OpenSTA does (rpt_data[0] in func at the slow corner,
-3.245 against 3.333 ns), on the same netlist, parasitics and constraints.
-The port slacks that the read-back holds the views to are therefore taken
-in OpenSTA, the read-back's and sign-off's own timer. The margins of
-section 10.6 are the layout tool's, the lower of the two.
+The timing with fill of each level alone, and with it the port slacks
+that the read-back holds the views to, is taken in OpenSTA, the timer of
+sign-off and of the read-back. The router's timer read release 2.1's
+output ports 0.09 to 0.19 ns lower on the same netlist, parasitics and
+constraints, because it takes an output delay's reference register as a
+capture clock and credits the clock path that it shares with the
+launching register. The constraints define the delay from that
+register's late arrival for -max and its early arrival for -min, as
+OpenSTA takes it (section 10.6, run record timer_compare).
 
 The router's model writer leaves part of the 5% derates out of the hold
 tables at the input ports, and it has no setting for it. With the two sets
@@ -1158,7 +1469,12 @@ tables after writing it, as follows:
 
 A comment line ahead of the library group names the generator and the
 largest raise. The ports under path exceptions below are left out of the
-raise and of the read-back's hold rule.
+raise and of the read-back's hold rule. In the release build every input
+port outside them was raised, by at most 23 ps in func at the slow corner
+(cmd_data[0]) and 21 ps in shift at the slow corner (scan_in[2]). The
+read-back then found the model's hold slack at no input arc above the
+netlist's (at most +0.0 ps, against the 0.5 ps that it allows for
+rounding).
 
 Sign-off times each port against the one register whose clock arrives
 nearest the mean, and the hand-off SDC against the mean itself, so the
@@ -1179,9 +1495,9 @@ shift  core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data* cmd_valid rpt_re
 The top's RTL is proved equal to its synthesized netlist, with the
 partitions as black boxes, by ``make eq-top``, a step of ``make
 signoff``, which found them equivalent in the release build. In the
-release run of acq_top_fr, sign-off's RTL check leaves 40 of its 13,334
+release run of acq_top_lp, sign-off's RTL check leaves 41 of its 13,391
 compare points to random cycles, and that proof closes them. The
-partition's check leaves 212 of its 5,532 compare points to random
+partition's check leaves 229 of its 5,676 compare points to random
 cycles, which ``make eq-subband``, also a step of ``make signoff``,
 closes in the same way. The kit's Metal2 to TopMetal1 rules and its
 filler tables, run on the merged hand-off layout of the release build by
@@ -1202,6 +1518,10 @@ The chip must provide the following:
 * Horizontal TopMetal2 straps over the block at the pitch and offsets of
   section 8.2, or an IR analysis of its own grid, and a static drop of at
   most 3% per rail less the block's share.
+* A supply sized for the power of the workload's phases (section 8.4),
+  whose current follows the block's activity because of the clock gates,
+  and a core_clk driver for the pin's load of section 8.4, which does
+  not change with activity.
 * Constraints that bound the resets, and the ports of section 11 that
   the timing model leaves unbounded, as the block's SDC does.
 * scan_mode static in each mode, scan_clk at up to 25 MHz and high at the
@@ -1238,14 +1558,21 @@ The following figures rest on estimates or leave something out:
 * The timing with fill (section 10.6) rests on the bound of floating fill
   of section 10.5, which falls short where the fill screens a net from
   the substrate, and on a grounded sheet for the top's wires over the
-  partitions. It is taken in the layout tool's timer, which with the two
-  sets of parasitics reads port slacks up to 0.09 ns lower than OpenSTA
-  (section 11.2).
+  partitions. Each level alone is timed in OpenSTA. The checks across
+  the layouts run in the router's timer, whose readings at the
+  partition's output ports under the corridor bound were not compared
+  with OpenSTA's (run record timer_compare).
 * The density of the chip's own windows over the block between the
   measured 50 um steps is covered by the aim of 27%, not measured.
 * Sign-off's DRC at the top treats the partitions as black boxes, and
   LVS treats the SRAMs and, at the top, the partitions as black boxes.
   DRC does not look inside the kit's SRAMs.
+* The power of section 8.4 counts no glitches, because its activity
+  comes from simulations without delays, and it rests on the workload of
+  the bench at the typical corner. The SRAMs' power comes from the kit's
+  Liberty views.
+* The gate checker of section 2.5 covers the 21 new gates only, with
+  register lists written by hand.
 
 14 Releases 1.3 and 1.3.1 (half-rate grade)
 ===========================================
@@ -1286,8 +1613,7 @@ which 0.9% lie on the straps (the top's via landings), so the top adds
 27.4%. The top's TopMetal1 wires over the corridor belong to 126 nets,
 with 76,263.8 um of wire over P0 and 76,211.4 um over P1.
 
-The pins have the order, sides and layers of section 1.1. The south pins
-stand at the same x, and the west and east pins 2.10 um higher
+The pins have the order, sides, layers and positions of section 1.1
 (l1_data at y = 161.28 to 168.84 um, trk_l1_sample from 87.78 um,
 rpt_valid at 264.18 um), from ``make pin-table`` on the hand-off abstract
 of the release build.
