@@ -140,6 +140,17 @@ fill_top1              sign-off    +0.345  0       +0.094  ..          0     452
 fill_top1              fill        +0.169  0       +0.090  ..          0     ..
 release_2_1 subband    sign-off    +1.058  0       +0.142  ..          0     264,137
 release_2_1 top        sign-off    +0.345  0       +0.094  ..          0     452,907
+lp_sub1                sign-off    +1.173  0       +0.162  ..          0     266,470
+lp_top1                sign-off    +0.220  0       +0.088  ..          0     448,790
+lp_sub2                sign-off    +1.197  0       +0.146  ..          0     268,740
+lp_top2                sign-off    +0.246  0       +0.096  ..          0     448,930
+lp_top2                fill        +0.144  0       +0.091  ..          0     ..
+lp_sub3                sign-off    +1.319  0       +0.154  ..          0     266,864
+lp_top3                sign-off    +0.341  0       +0.091  ..          0     453,145
+lp_top3                fill        +0.260  0       +0.089  ..          0     ..
+release_2_2 subband    sign-off    +1.319  0       +0.154  ..          0     266,864
+release_2_2 top        sign-off    +0.343  0       +0.069  ..          0     456,327
+release_2_2 top        fill        +0.235  0       +0.067  ..          0     ..
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -220,3 +231,9 @@ timing with fill (late paths on the bound of floating fill), whose
 figures are the least of both levels and flat timing. The partition's
 layout is that of cl_sub1. The release_2_1 rows are the release runs on
 the release build of commit bd24610 (record release_2_1).
+The lp rows are release 2.2's three layouts (lp_closure_1.rst), in full
+sign-off runs and, for the second and third, the timing with fill
+(least of both levels and flat). The release_2_2 rows are the release runs on the release build of commit
+afa68bd (record release_2_2), whose partition is that of lp_sub3; its
+top was synthesized against that partition's view and differs from
+lp_top3.

@@ -78,8 +78,8 @@ the partition's SRAM clock buffer (``sg13g2_buf_1`` to ``sg13g2_buf_2``,
 ==============
 
 The third layout passed every check of the timing with fill, with the
-corridor bound at +0.139 ns of setup and +0.074 ns of hold, and was
-recorded (``--record``) and released. Two aims stay missed. The partition
+corridor bound at +0.139 ns of setup and +0.075 ns of hold, and was
+recorded (``--record``). Two aims were missed on it. The partition
 kept its registers within 0.217 ns, but the top's own registers spread
 over 0.400 ns, with the relays' and part of the analysis bank's registers
 latest (up to 2.589 ns against a median of 2.330 ns at the slow corner),
@@ -94,11 +94,25 @@ limit::
     fill      slow       10259    2.407    0.391    0.600    2.610      5.100      met
     fill      func   slow  core_clk  acq_subband    8908    0.257    0.300      0  u_subband0/clkbuf_3_0_0_core_clk_input4145/A
 
-A fourth layout was not tried within the session. A tree for the top
-that balances the gated branches (for example its own trunk to the gates
-and the relays) is the next step.
+5 Release build
+===============
 
-5 Not checked
+The release build (record release_2_2) remade the partition exactly,
+but not the top. In the working build the top had been synthesized
+against the partition's timing view of release 2.1's layout, while the
+release build synthesizes it against the view of the partition that it
+has just routed, as ``make signoff`` orders it. The top then held
+18,218 cells against 18,168, and its layout came out with sign-off setup
++0.343 ns and hold +0.069 ns, within 2% of the recorded figures. Its
+registers spread less: the skew over all levels is 0.317 ns with fill
+and 0.364 ns unfilled, against 0.391 and 0.439 ns on the third layout,
+which puts the skew with fill under the 0.35 ns aim. The partition's
+clock-path transition of 0.257 ns stays over its aim. The top's tree
+thus varies by about 0.1 ns between layouts of the same settings; a tree
+that balances the gated branches (for example an own trunk to the gates
+and the relays) was not tried.
+
+6 Not checked
 =============
 
 The second layout's fill flow and own checks ran to the end as a trial
