@@ -14,25 +14,235 @@ reports the four strongest peaks. The block holds 16 SRAMs.
 
 Main holds the full-rate grade, whose partitions run one radix-2
 butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296 core cycles a
-Doppler hypothesis against the requirements' 11,000. Release 2.1 is
-commit bd24610, the grade's hand-off made ready for the chip's tape-out.
-Release 2.0 is commit 99267ae (section "Building release 2.0").
+Doppler hypothesis against the requirements' 11,000. Release 2.2 is
+commit afa68bd, the grade with its power recovered, signed off in the
+configurations acq_subband_lp and acq_top_lp. Release 2.1 is commit
+bd24610, the grade's hand-off made ready for the chip's tape-out
+(section "Building release 2.1"), and release 2.0 is commit 99267ae
+(section "Building release 2.0").
 Releases 1.0 to 1.3.1 are the half-rate grade, built at their own commits
 (section "Building the half-rate releases").
 
-![Routed acq_top of release 2.1: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+![Routed acq_top of release 2.2: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The pictures are the routed top and partition of release 2.1's release
+The pictures are the routed top and partition of release 2.2's release
 build, drawn there by `make pictures LAYOUT_PICTURE_STAGE=6_final`. They
 show the routed databases, which hold no fill; the fill is drawn into the
 GDS (integration notes, section 10.3). `make spare-picture` draws the
 spare cell clusters of both levels (`doc/images/acq_top_spares.svg`,
 unchanged by the release build).
 
-![Routed acq_subband of release 2.1: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+![Routed acq_subband of release 2.2: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+
+## Release 2.2
+
+Release 2.2 is commit afa68bd, the full-rate grade with its power
+recovered: fused transform stages in the partitions and clock gates on
+idle register groups at both levels, with every value at every port of
+the bench and its cycle unchanged from release 2.1. It is signed off in
+the configurations acq_subband_lp and acq_top_lp, whose locked limits are
+those of release 2.1 with a goal on power_mw (17.0 mW a partition, 85.0
+mW for the block). Its release build is one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
+build folder: 32 steps passed and 0 failed in
+3,822 s, and both release runs end in SIGNOFF PASS
+(acq_subband_lp with 30 checks passed, acq_top_lp with
+31) on the filled GDS. Every figure of this section comes from
+that build, unless it names another run. Later commits fix the
+differential simulation's reading of a bench verdict that the partition
+checker's lines follow (212df7f, which CI needed) and add documents,
+records, excerpts and pictures; none changes what the release build
+makes (run record release_2_2).
+
+### Release notes
+
+- Power on the locked workload at the typical corner: 15.514 mW a
+  partition (release 2.1: 20.60 mW) and 74.606 mW for the block
+  (100.41 mW), of which 12.548 mW is the top's own (18.0 mW). Run
+  records power_baseline (before) and power_recovery (after) give the
+  tables by unit, class and workload phase.
+- Transform banks: stages 0 to 7 run in fused pairs (0 and 1, 2 and 3, 4
+  and 5, 6 and 7). Each group of four words is read once, gets two
+  butterflies of each stage and is written once, so a phase makes 2,048
+  reads and 2,048 writes in stages 0 to 7 instead of 4,096 each, at one
+  butterfly a cycle and with the schedule unchanged (specification,
+  section 3.2). The banks' power fell from 8.89 to 5.103 mW a
+  partition. The engine needed 32 result flops and 64 operand
+  multiplexers, not the plan's 128 flops.
+- Clock gates: 20 new gates in the top's RTL (the peak finder's tracker
+  and scan side, each relay's samples, settings, commands and results,
+  the sequencer's capture index and end report) and one in the partition
+  (the product's datapath). Each enable is registered a cycle ahead of
+  the first edge that it serves, and scan_en opens every gate. The
+  memories' port registers and clock pins stay on the free clock (review
+  row PW-1). The layout moves each clock gate to the centroid of its
+  sinks before the tree is built.
+- A scale setting written while stages 0 to 7 of a transform run leaves
+  that transform's results undefined (specification, section 3.2). The
+  fused order must run some butterflies of a stage before release 2.1
+  issued them, so no order can reproduce release 2.1 there. The top
+  writes settings only outside a dwell, so no run of the bench shows it.
+  The partition's own configuration run does, and the differential
+  simulation excludes those lag words and counts them (below).
+- The partition grew by one row, to 1,497.00 x 612.36 um (release 2.1:
+  608.58 um), since its cells passed 52% of the former core, and the die
+  to 3,009.12 x 1,591.38 um (1,580.04 um). Width, straps, corridor and
+  ports are unchanged (integration notes, section 1).
+- Function: `make diff-sim` runs release 2.1's RTL, taken from the
+  history at bd24610, and the new RTL on the bench's 12 runs, the
+  schedule bench, the partition's six runs and the 16 tracking-latency
+  runs, and compares every port of the top and of each partition at each
+  change. All 36 runs are equal, with the lag words of 10 transforms of
+  the partition's configuration run excluded (4,710 changes). `make
+  diff-sim-broken` fails it on a copy with one port of each level a cycle
+  late.
+- The timing with fill now times each level alone in OpenSTA, sign-off's
+  timer. The router's timer takes an output's reference register as a
+  capture clock and read the output ports 0.09 to 0.19 ns low; OpenSTA
+  follows the constraints' definition (run record timer_compare,
+  integration notes, section 11.2).
+- The two surviving top mutants now have a test and a proof: `make
+  partition-checker-mutants` fails on the read-out count mutant through
+  the bound checker of the partition interface, and `make ready-proof`
+  proves that the command-ready mutant can't show at the top's pins.
+  Sign-off's mutant runs flatten the top and can't bind the checker, so
+  both still count as survivors there.
+- Report excerpts give paths relative to the project or the build folder.
+
+### Status
+
+Closed in this release:
+
+- Both configurations end in SIGNOFF PASS with `--release` on the filled
+  GDS of the release build, with nothing pending, and both power goals
+  are met below their aims: 15.514 mW a partition and 74.606 mW for
+  the block.
+- The power table by unit, class and workload phase stands at both
+  levels before (run record power_baseline, release 2.1's release build)
+  and after (run record power_recovery, this build).
+- Every value at every port and its cycle equals release 2.1's on the
+  bench's 12 runs, the schedule bench, the partition's six runs and the
+  16 tracking-latency runs (`make diff-sim`), except the lag words
+  excluded below; the comparison fails on a copy with one port of each
+  level a cycle late (`make diff-sim-broken`).
+- The clock gates' enables cover every requester: no register behind a
+  closed gate loads in any of the 19 runs of `make gate-check`, scan_en
+  opens every gate, and a copy whose peak finder enable comes a cycle
+  late fails it (`make gate-check-late`). Review rows PW-1 to PW-5 name
+  their checks.
+- Every check of release 2.1 holds on the filled GDS: margins with fill
+  at both levels and flat, the corridor bound with +0.075 ns of
+  hold, insertion, lane skew, tracking latency (16 of 16), scan flush at
+  both levels, the fill check, the merged DRC with the filler tables, the
+  slid density windows (at least 25%) and the hand-off read-back, with
+  the model's hold nowhere optimistic.
+- The two timers' difference at the top's ports is settled (run record
+  timer_compare): the router's timer takes an output delay's reference
+  register as a capture clock; the margins with fill and the read-back
+  now use OpenSTA, which follows the constraints' definition.
+- The two surviving top mutants have a test and a proof: `make
+  partition-checker-mutants` catches the read-out count mutant at the
+  top, and `make ready-proof` proves the command-ready mutant can't show
+  at the top's pins (both seen failing on bad inputs).
+
+Open, and stated as such:
+
+- core_clk skew over all levels is 0.317 ns with fill, under the 0.35
+  ns aimed, but 0.364 ns on sign-off's unfilled parasitics (release
+  2.1: 0.271 and 0.310 ns). The top's tree, with 20 more gated branches,
+  varies by about 0.1 ns between layouts of the same settings: its own
+  registers spread over 0.291 to 0.400 ns in the working layouts (run
+  record lp_closure_1). A tree that balances the gated branches was not
+  built.
+- The partition's clock-path transition with fill is 0.257 ns at
+  its tree's third level against the 0.25 ns aimed, within the 0.30 ns
+  limit (release 2.1: 0.214 ns).
+- The partition's configuration run writes a scale setting while stages
+  0 to 7 run, which the fused pairs can't reproduce (proven in the
+  specification's terms, section 3.2). The differential simulation
+  excludes the lag words of those 10 transforms (4,710 changes) and
+  compares every other port; those words are checked by nothing, as the
+  bench sends those hypotheses without an expected result. The
+  requirement of equality on every partition run is therefore met only
+  with this exclusion.
+- Sign-off's mutant runs flatten the top, so the bound partition checker
+  is never built into them, and the read-out count and command-ready
+  mutants still count as survivors there (93.3% / 95.0%, over the bars).
+  The proof of the command-ready mutant holds under stated abstractions
+  (a latch model of the clock gate cell, function mode, cut units whose
+  guarantees are proved on their own RTL); its failing case with a late
+  relay ends unproved, not refuted by a trace.
+- The gate checker's register lists are written by hand and cover only
+  the new gates; the gates that synthesis infers and the older RTL gates
+  are covered by the scan check and the bench alone, and the late-enable
+  case exercises one gate.
+- Metal2's least slid window is 25.49% at (1,200, 0) um, under the 27%
+  aim in 23 windows (carried from release 2.1), and the deck's global rules on Metal2, TopMetal1 and
+  TopMetal2 belong to the chip's average.
+- The bound of floating fill is not strict where fill screens a wire from
+  the substrate (0.03 fF short in the hand-worked case), carried.
+- Sign-off's power of the partition is u_subband0's run; the four copies
+  differ by up to 1.2% (run record power_baseline). Only the first wait
+  between K = 2 blocks is measured as a phase.
+- Carried: the top's equivalence proof with the control rule off, hold
+  cells in each partition's ECO stage, the top at 1.30 times its cell
+  estimate (18,218 against 14,000), LVS with the SRAMs as black boxes.
+
+### Targets and results
+
+The targets are given against release 2.2's release build in the
+following table. Figures with fill come from `make fill-timing` on that
+build, the power from the release runs and `make power-measure`, the
+rest from the release runs and the project's checks.
+
+| Target | Required | Release 2.2 | Source in the release build | Status |
+|---|---|---|---|---|
+| Power, locked workload, typical corner | <= 17.0 mW a partition (16.5 aimed), <= 85.0 mW the block (82 aimed) | 15.514 mW a partition, 74.606 mW the block, 12.548 mW the top's own (release 2.1: 20.60, 100.41 and 18.0 mW) | release runs, goals; make power-measure | met, under the aims |
+| Port values and cycles | equal to release 2.1's on every run | 36 of 36 runs equal; lag words of 10 transforms of the partition's configuration run excluded | make diff-sim | met, with the exclusion |
+| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | release runs, bench and goal | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.319 ns partition, +0.343 ns top; with fill +1.220 and +0.236 ns | release runs; make fill-timing | met |
+| Hold, every corner | >= 0, 50 ps | +0.154 ns partition, +0.069 ns top; with fill +0.148 and +0.067 ns | release runs; make fill-timing | met |
+| Flat timing over both levels | >= 0 | with fill: setup +0.235 ns, hold +0.067 ns | make fill-timing | met |
+| Corridor coupling bound | >= 0, hold >= 0.05 ns | with fill: setup +0.139 ns, hold +0.075 ns | make fill-timing | met |
+| core_clk skew over all levels | <= 0.6 ns (0.35 ns aimed) | with fill 0.317 ns (slow), 0.200 ns (fast); unfilled 0.364 ns | make fill-timing | met with fill; unfilled over the aim |
+| core_clk insertion over all levels | <= 5.1 ns | with fill 2.524 ns (slow) | make fill-timing | met |
+| Clock-path transition | <= 0.30 ns (0.25 ns aimed) | with fill 0.224 ns top, 0.257 ns partition (slow) | make fill-timing | limit met, partition over the aim |
+| Lane data to clock at the capture flops | within 0.8 ns | with fill at most 0.433 ns (slow), 0.177 ns (fast) | make fill-timing | met |
+| Forwarded-clock insertion | at most 1.5 ns | with fill 0.861 ns at most (slow) | make fill-timing | met |
+| Outline | every shape inside, about 2 : 1 | 3,009.12 x 1,591.38 um, 1.89 : 1 (release 2.1: 1,580.04 um tall); partition 1,497.00 x 612.36 um (608.58 um) | make fill-check | met |
+| Die-area goals | 935,000 and 4,880,000 um2 | 916,703 and 4,788,653 um2 | release runs, goals | met |
+| Density windows, Metal1 to Metal5 | >= 25% in every window (27% aimed), <= 75% | least Metal1 34.46%, Metal2 25.49%, Metal3 29.40%, Metal4 33.88%, Metal5 35.85%; greatest 45.12% | make fill-density | met, Metal2 under the aim |
+| Density windows, Activ | 25% to 65% | 32.97% to 36.47% | make fill-density | met |
+| Hand-off views read back | within 15 ps of the timing with fill, 20 ps of the model, model not optimistic for hold | 8.9 ps and 4.2 ps at the most, hold nowhere optimistic | make handoff-check | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.051% and 0.165% | release runs | met |
+| Mutants (own bench alone) | 85% all, 70% control | 86.7% / 75.0% partition, 93.3% / 95.0% top | release runs | met |
+| Coverage | 90% lines and branches | 98.1% / 98.9% partition, 98.8% / 98.5% top | release runs | met |
+| Cells | about 15,000 and 14,000 | 15,247 and 18,218 (sign-off count) | release runs | see specification, section 7.5 |
+
+### Sign-off runs
+
+The release runs are given in the following table. Their console output
+and excerpts of the release build's own-check reports are in
+`runs/reports/rel22/`.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| acq_subband_lp | `signoff run --release`, release build of afa68bd | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top_lp | `signoff run --release`, release build of afa68bd | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+
+The layouts before the release are recorded in run record lp_closure_1:
+the first missed the clock-path transition limit at the partition's SRAM
+clock buffer (0.305 ns) and the corridor bound with fill (-0.039 ns);
+the second sized up clock buffers toward registers and spread the
+partition's registers over 0.360 ns; the third is the release's
+partition. The release build's top differs from the third working
+layout, since its synthesis read the routed partition's timing view
+(18,218 cells against 18,168); its figures are the ones given here.
 
 ## Release 2.1
 
+This section describes release 2.1 as it was released; release 2.2
+settles its open items on the two timers and the two mutant survivors.
 Release 2.1 is commit bd24610. Its release build is one `make signoff
 SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
 build folder: 30 steps passed and 0 failed in 2,779 s, and both release runs end in SIGNOFF PASS
@@ -360,16 +570,22 @@ The test command, which CI runs, is
 
 It runs the testbench with coverage and the mutants through the sign-off
 command (the top's configuration, with its extra bench), the partition's
-bank-order check and the top's schedule checks, the partition from
+bank-order check and the top's schedule checks, the differential
+simulation against release 2.1's RTL and its one-cycle-late case, the
+clock gates' checker and its late-enable case, the partition interface
+checker and its faulty copies, the partition from
 synthesis through placement with its equivalence proofs, the early
-sign-off checks of both levels, the top's equivalence proof and the
-mutant proof, and the floorplan check, and ends with a line `ci: N
-passed, N failed`. In a clean clone of bd24610 (release 2.1) with an
-empty HOME, `.ci/run` ended with 12 passed and 0 failed in 11 minutes.
+sign-off checks of both levels, the top's equivalence proof, the mutant
+proofs (`make mutant-proof`, and `make ready-proof` with its failing
+cases) and the floorplan check, and ends with a line `ci: N passed, N
+failed`. `.ci/run` first makes sure that the clone holds release 2.1's
+commit, which the differential simulation reads. In a clean clone of
+212df7f with an empty HOME, `.ci/run` ended with 20 passed and 0 failed
+in 1,193 s, run beside the release build.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 the ECO stage after routing and the fill stage after it, proves both levels' RTL against their
-synthesized netlists and the relay mutant harmless (the partition's
+synthesized netlists and the relay and command-ready mutants harmless (the partition's
 proof joined the steps after release 2.0, whose build ran it beside
 them), runs the sign-off command on the partition
 and then the top, checks the fill and the outline, extracts both levels
@@ -383,7 +599,9 @@ density check at sign-off), and runs the project's own checks (floorplan at
 both levels, four-state reset check, tracking latency, scan flush, flat
 timing, clock skew over all levels, clock slew, the lane skew report, the
 proof behind the scan-pin false paths, the corridor coupling bound, the
-bank order and the schedule checks). With `SIGNOFF_FLAGS=--release` both
+bank order and the schedule checks), and ends with the power tables by
+unit, class and workload phase (`make power-measure`, scripts' notes,
+section 9). With `SIGNOFF_FLAGS=--release` both
 sign-off runs are release runs. The fill, density and timing with fill
 are described in Timing checks of the hierarchy, section 8, and `make
 fill-measure FILL_SOURCE=build FILL_WORK=DIR` measures them again into a
