@@ -176,14 +176,14 @@ every clock gate moved to the centroid of its sinks first (section
 and all four partitions are given in the following table, from the
 clock-skew check of the timing with fill of the release build (section
 10.6), with late arrivals and the 5% derate. On sign-off's unfilled
-parasitics the skew is 0.439 ns at the slow corner and 0.201 ns at the
-fast corner, and the insertion 2.589 and 1.103 ns.
+parasitics the skew is 0.364 ns at the slow corner and 0.197 ns at the
+fast corner, and the insertion 2.493 and 1.071 ns.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    10,259     2.407      2.610           0.391      0.6
-fast    10,259     1.013      1.112           0.195      0.6
+slow    10,259     2.402      2.524           0.317      0.6
+fast    10,259     1.002      1.087           0.200      0.6
 ======  =========  =========  ==============  =========  ===============
 
 The insertion limit is 5.1 ns. The registers are 3,951 at the top and
@@ -195,26 +195,29 @@ following table (same run).
 ===========  =====  =============  ===========
 Sinks        Count  Earliest (ns)  Latest (ns)
 ===========  =====  =============  ===========
-acq_top      3,951  2.219          2.610
-u_subband0   1,577  2.315          2.527
-u_subband1   1,577  2.292          2.504
-u_subband2   1,577  2.262          2.473
-u_subband3   1,577  2.268          2.479
-SRAM clocks  24     1.960          2.143
+acq_top      3,951  2.206          2.524
+u_subband0   1,577  2.293          2.504
+u_subband1   1,577  2.297          2.508
+u_subband2   1,577  2.259          2.470
+u_subband3   1,577  2.253          2.465
+SRAM clocks  24     1.951          2.097
 ===========  =====  =============  ===========
 
-Every partition's registers lie inside the spread of the top's own, so
-the skew is that spread. Each partition spreads over 0.212 ns at the
-slow corner and 0.106 ns at the fast corner.
+At the slow corner every partition's registers lie inside the spread of
+the top's own, so the skew is that spread. At the fast corner the top's
+registers arrive from 0.887 to 1.023 ns and the partitions' latest at
+1.087 ns (u_subband1), so the skew of 0.200 ns runs from the top's
+earliest register to a partition register. Each partition spreads over
+0.212 ns at the slow corner and 0.106 ns at the fast corner.
 
 Every SRAM clock pin leads the flops that capture its read data. The
 tree aims that lead at 0.10 ns on the placement's estimates. The least
-lead is 0.182 ns at the slow corner and 0.064 ns at the fast corner,
-both at the accumulator's bank 0 (timing with fill). The transform
+lead is 0.190 ns at the slow corner and 0.072 ns at the fast corner,
+both at the accumulator's bank 1 (timing with fill). The transform
 banks' write-only ports (A_CLK) have no read data to capture and are
 listed without a margin.
 
-The sign-off report's clock skew, 1.387 ns in the release run of
+The sign-off report's clock skew, 1.258 ns in the release run of
 acq_top_lp, is not a core_clk figure. Sign-off times the top alone with
 the partitions as their timing views and takes the widest spread of one
 clock in one mode, which is scan_clk in shift, where the lane flops hang
@@ -243,11 +246,11 @@ the release build.
 ========  =====  ===========  =========  =========  =====
 Clock     Mode   Level        Slow (ns)  Fast (ns)  Limit
 ========  =====  ===========  =========  =========  =====
-core_clk  func   acq_top      0.236      0.119      0.30
+core_clk  func   acq_top      0.224      0.118      0.30
 core_clk  func   acq_subband  0.257      0.105      0.30
-l1_fclk   func   acq_top      0.115      0.049      0.30
-l5_fclk   func   acq_top      0.165      0.068      0.30
-scan_clk  shift  acq_top      0.236      0.119      0.30
+l1_fclk   func   acq_top      0.133      0.056      0.30
+l5_fclk   func   acq_top      0.116      0.050      0.30
+scan_clk  shift  acq_top      0.224      0.118      0.30
 scan_clk  shift  acq_subband  0.257      0.105      0.30
 ========  =====  ===========  =========  =========  =====
 
@@ -270,8 +273,8 @@ release build.
 ========  =========  =========  ==========
 Clock     Slow (ns)  Fast (ns)  Limit (ns)
 ========  =========  =========  ==========
-l1_fclk   0.823      0.345      1.5
-l5_fclk   0.773      0.320      1.5
+l1_fclk   0.861      0.360      1.5
+l5_fclk   0.739      0.308      1.5
 ========  =========  =========  ==========
 
 2.4 scan_clk in shift
@@ -280,7 +283,7 @@ l5_fclk   0.773      0.320      1.5
 In mode shift scan_clk reaches every flop through the three roots'
 muxes, so the lane flops hang on the short forwarded-clock trees while
 the rest hang on the core tree. The mean arrival of scan_clk at the
-top's 4,119 registers is 2.426 ns at the slow corner and 1.002 ns at the
+top's 4,119 registers is 2.421 ns at the slow corner and 0.982 ns at the
 fast corner (release run of acq_top_lp). Sign-off lists 18 registers,
 the 16 lane flops and the 2 lockup latches, as clocked apart for pin
 timing, and the lockup latches of section 7 carry the chains across from
@@ -375,9 +378,9 @@ load, and a copy whose enable comes a cycle late is seen to fail.
 
 The layout moves every gate to the centroid of the clock pins that it
 drives before the tree is built, so that each gated subtree starts at
-its middle. In the release build this moved 52 of the top's 53 gates,
-from a median distance of 217.3 um (largest 620.7 um) to 4.9 um (largest
-40.0 um), and 115 of the partition's 136 gates, from 21.1 um (508.8 um)
+its middle. In the release build this moved all 53 of the top's gates,
+from a median distance of 179.8 um (largest 840.7 um) to 5.2 um (largest
+23.9 um), and 115 of the partition's 136 gates, from 21.1 um (508.8 um)
 to 4.6 um (10.7 um), as the layout's clock stage reports.
 
 The gates change what the chip sees of the block's clock only in its
@@ -413,14 +416,14 @@ following table, with the skew as data delay less clock delay.
 ======  ====  =====  ===============  ================
 Corner  Lane  Flops  Worst late (ns)  Worst early (ns)
 ======  ====  =====  ===============  ================
-slow    L1    8      -0.409           -0.349
-slow    L5    8      -0.440           -0.375
-fast    L1    8      -0.169           -0.142
-fast    L5    8      -0.178           -0.150
+slow    L1    8      -0.433           -0.361
+slow    L5    8      -0.389           -0.336
+fast    L1    8      -0.177           -0.147
+fast    L5    8      -0.162           -0.138
 ======  ====  =====  ===============  ================
 
-The data thus meets its clock 0.360 ns inside the 0.8 ns window at the
-slow corner and 0.622 ns at the fast corner. The clock latency includes
+The data thus meets its clock 0.367 ns inside the 0.8 ns window at the
+slow corner and 0.623 ns at the fast corner. The clock latency includes
 the driver model at the clock pin, about 0.02 ns, which the data delay
 leaves out. Because the skew inside the block is fixed, the skew between
 a lane's data and its clock at the pins is set outside the block, and
@@ -469,8 +472,8 @@ Both links are 32-bit valid/ready links on core_clk at the east edge.
 Their inputs and outputs are registered at the pins, and the SDC gives
 each an input and output delay of 4.1 ns outside the block, counted from
 the mean clock arrival at the registers. The port registers of the links
-and the tracking port, 118 in func, lie within 0.088 ns of that mean at
-the slow corner and 0.043 ns at the fast corner, against sign-off's
+and the tracking port, 118 in func, lie within 0.058 ns of that mean at
+the slow corner and 0.033 ns at the fast corner, against sign-off's
 limit of 0.5 ns (release run of acq_top_lp). cmd_ready is low during the
 core reset and for 5 cycles after its release (interface, section 3.3).
 The worst port slacks are given with the timing model in section 11.
@@ -538,7 +541,7 @@ scan_mode must be static in each mode. In shift, scan_clk must be high
 at the start of each shift cycle, so that the falling-edge lane flops at
 the head of chains 0 and 1 shift before the rising-edge flops behind
 them. The scan inputs and outputs are timed at 10 ns of the 40 ns period
-against the mean scan_clk arrival. Hold in shift is +0.091 ns at the
+against the mean scan_clk arrival. Hold in shift is +0.069 ns at the
 fast corner (release run of acq_top_lp).
 
 8 Power and IR drop
@@ -593,15 +596,17 @@ activity of the bench's workload, are given in the following table.
 Level        Budget  Measured          Power            Run
 ===========  ======  ================  ===============  =============
 acq_subband  2.0%    0.051% (0.62 mV)  15.5 mW each     release build
-acq_top      1.0%    0.144% (1.72 mV)  74.6 mW, block   release build
+acq_top      1.0%    0.165% (1.98 mV)  74.6 mW, block   release build
 ===========  ======  ================  ===============  =============
 
 The measured drop is that of the worse rail, VDD in the partition and
 VSS at the top. The block's power includes the four partitions, each
 counted with the power of its own run, so the top's own cells and its
-four SRAMs take 12.6 mW. Both drops fell with the power from release
-2.1's 0.068% and 0.153%. The analysis takes the mean activity of the
-whole workload, and section 8.4 gives the power of its busiest phase.
+four SRAMs take 12.5 mW. The partition's drop fell with its power from
+release 2.1's 0.068%. The top's rose from release 2.1's 0.153%, though
+its own power fell, and its worst point is a leaf buffer of the core
+tree in the band. The analysis takes the mean activity of the whole
+workload, and section 8.4 gives the power of its busiest phase.
 
 8.4 Power
 ---------
@@ -619,15 +624,15 @@ given in the following table, from the power table of the release build
 Class        Partition   Partition   Top's own   Top's own
              2.2 (mW)    2.1 (mW)    2.2 (mW)    2.1 (mW)
 ===========  ==========  ==========  ==========  ==========
-SRAM         6.036       9.818       1.525       1.525
-registers    5.190       6.008       7.051       11.234
-clock tree   1.608       1.983       2.777       4.056
-clock gates  0.390       0.415       0.105       0.067
-other logic  2.291       2.377       1.114       1.126
-total        15.514      20.600      12.571      18.008
+SRAM         6.036       9.818       1.524       1.525
+registers    5.190       6.008       7.057       11.234
+clock tree   1.608       1.983       2.790       4.056
+clock gates  0.390       0.415       0.106       0.067
+other logic  2.291       2.377       1.072       1.126
+total        15.514      20.600      12.548      18.008
 ===========  ==========  ==========  ==========  ==========
 
-The block takes 74.629 mW, the four partitions 62.058 mW of it, against
+The block takes 74.606 mW, the four partitions 62.058 mW of it, against
 100.409 mW in release 2.1, and the locked goals are 17.0 mW a partition
 and 85.0 mW for the block. Leakage is 0.004 mW in the partition and
 0.006 mW at the top. The classes follow from the cells: the kit's SRAM
@@ -657,35 +662,35 @@ in the following table (mW).
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
 Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.1
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
-u_analysis_bank      ..     2.484      0.429       0.032        0.299        3.244   3.151
-u_accumulator        1.525  0.836      0.098       0.010        0.150        2.619   2.614
-clock tree (shared)  ..     ..         1.521       ..           ..           1.521   1.958
-lane FIFOs (2)       ..     0.622      0.151       ..           0.150        0.923   0.951
-u_carrier_nco        ..     0.606      0.063       ..           0.100        0.769   0.810
-u_track_path         ..     0.477      0.049       ..           0.151        0.677   0.704
-u_sequencer          ..     0.554      0.044       0.004        0.006        0.608   0.931
-u_cmd_decoder        ..     0.376      0.013       0.021        0.086        0.495   0.481
-g_relay (4 relays)   ..     0.339      0.039       0.030        0.022        0.431   2.671
-u_stitch             ..     0.210      0.024       0.004        0.051        0.289   0.290
-u_report_link        ..     0.224      0.040       ..           ..           0.264   0.266
-u_peak_finder        ..     0.156      0.042       0.004        0.035        0.237   2.580
-clock to partitions  ..     ..         0.220       ..           ..           0.220   0.310
-other units          ..     0.167      0.045       ..           0.062        0.275   0.289
-total                1.525  7.051      2.777       0.105        1.114        12.571  18.008
+u_analysis_bank      ..     2.484      0.406       0.032        0.243        3.166   3.151
+u_accumulator        1.524  0.834      0.098       0.010        0.153        2.620   2.614
+clock tree (shared)  ..     ..         1.550       ..           ..           1.550   1.958
+lane FIFOs (2)       ..     0.620      0.120       ..           0.161        0.902   0.951
+u_carrier_nco        ..     0.607      0.094       ..           0.095        0.796   0.810
+u_track_path         ..     0.486      0.062       ..           0.164        0.712   0.704
+u_sequencer          ..     0.554      0.047       0.004        0.007        0.612   0.931
+u_cmd_decoder        ..     0.376      0.013       0.021        0.083        0.493   0.481
+g_relay (4 relays)   ..     0.341      0.045       0.030        0.024        0.441   2.671
+u_stitch             ..     0.211      0.021       0.004        0.050        0.286   0.290
+u_report_link        ..     0.222      0.039       ..           ..           0.262   0.266
+u_peak_finder        ..     0.156      0.038       0.004        0.036        0.234   2.580
+clock to partitions  ..     ..         0.215       ..           ..           0.215   0.310
+other units          ..     0.165      0.041       ..           0.055        0.260   0.289
+total                1.524  7.057      2.790       0.106        1.072        12.548  18.008
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
 
 "Other units" are the dwell status, the lane capture, the clock and reset
 unit and the top's own cells. "Clock to partitions" is the 10 buffers
 whose only sinks are the partitions' clock pins. The gates of the peak
 finder, the relays and the sequencer take those units from 6.182 to
-1.276 mW together.
+1.287 mW together.
 
 The clock trees and gates take 1.998 mW in each partition (186 tree cells
-on 323 clock nets, 136 gates) and 2.882 mW at the top (796 tree cells on
-852 clock nets, 53 gates), 10.874 mW for the block against 13.715 mW in
+on 323 clock nets, 136 gates) and 2.896 mW at the top (816 tree cells on
+872 clock nets, 53 gates), 10.888 mW for the block against 13.715 mW in
 release 2.1. The core_clk pin presents only the input of the clock mux,
-6.9 fF at the typical corner in the timing model (7.2 fF at the slow
-corner and 6.7 fF at the fast one), so the load on the chip's clock
+6.2 fF at the typical corner in the timing model (6.3 fF at the slow
+corner and 6.1 fF at the fast one), so the load on the chip's clock
 driver does not change with activity. The current that the block's
 trees and registers draw from the supply does.
 
@@ -705,16 +710,16 @@ power_baseline.
 ==================================  ======  ===========  ===========  ======
 Figure                              Whole   K = 1 dwell  K = 2 dwell  Wait
 ==================================  ======  ===========  ===========  ======
-partition, release 2.2              15.410  22.021       12.743       5.463
+partition, release 2.2              15.410  22.021       12.742       5.463
 partition, release 2.1              20.487  29.508       16.902       7.030
-top's own, release 2.2              12.572  14.464       11.895       9.688
+top's own, release 2.2              12.549  14.448       11.866       9.670
 top's own, release 2.1              18.008  19.751       17.589       15.923
-block, release 2.2                  74.212  102.549      62.865       31.538
+block, release 2.2                  74.189  102.533      62.836       31.520
 block, release 2.1                  99.958  137.784      85.197       44.042
-clock trees and gates of the block  10.874  11.522       10.617       9.865
+clock trees and gates of the block  10.888  11.533       10.631       9.878
 ==================================  ======  ===========  ===========  ======
 
-The whole run agrees with sign-off's 74.629 mW within 0.6%. Sign-off
+The whole run agrees with sign-off's 74.606 mW within 0.6%. Sign-off
 counts every partition with the 15.514 mW of the partition's own run,
 where the four instances average 15.410 mW. The K = 1 dwell is the
 busiest phase. The block draws 102.5 mW there, about 85 mA at 1.20 V and
@@ -740,7 +745,7 @@ check-floorplan-top`` on the release build.
 Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
 ===========  ========  ===========  ==========================  ====================
 acq_subband  30        540          99.8                        56.1%, 54.7%
-acq_top      52        936          99.7                        54.3%, 52.9%
+acq_top      52        936          99.7                        54.2%, 52.8%
 ===========  ========  ===========  ==========================  ====================
 
 Each cluster holds the cells of the following table at drive 1 or 2. Four
@@ -985,26 +990,26 @@ table, with its lower left corner in the block.
 =========  ========  ===============  =========  ===============  ==========
 Layer      Windows   Least (%)        At (um)    Greatest (%)     Bound (%)
 =========  ========  ===============  =========  ===============  ==========
-Activ      782       32.96            750, 300   36.44            25 to 65
-Metal1     782       34.39            0, 150     38.69            25 to 75
-Metal2     782       25.22            1200, 0    37.33            25 to 75
-Metal3     782       28.71            1400, 0    41.67            25 to 75
-Metal4     782       33.60            1450, 0    45.35            25 to 75
-Metal5     782       35.18            700, 50    43.97            25 to 75
+Activ      782       32.97            750, 300   36.47            25 to 65
+Metal1     782       34.46            0, 150     38.69            25 to 75
+Metal2     782       25.49            1200, 0    37.51            25 to 75
+Metal3     782       29.40            1400, 0    41.90            25 to 75
+Metal4     782       33.88            1450, 0    45.12            25 to 75
+Metal5     782       35.85            700, 50    43.95            25 to 75
 =========  ========  ===============  =========  ===============  ==========
 
-Every window lies within its bounds. Metal2 misses the aim of 27% in 25
+Every window lies within its bounds. Metal2 misses the aim of 27% in 23
 windows, the least over the band's middle, between the two pairs of
 SRAMs, where the top's logic and its clock trees crowd Metal2 and the
 SRAMs' own Metal2 fills only part of their area. Its least window keeps
-0.22 points over the bound at 50 um steps, less than the 0.34 points by
-which release 2.1's least windows fell between the 50 um steps, so a
-window of the chip at another phase may come close to 25% on Metal2 or
-under it there. The deck has no window rule on
-GatPoly. At the deck's own phase the measurement agrees with the deck's
-markers. The partition is shorter than a window, so it has no window of
-its own, and its windows are judged in the merged block, which holds
-four copies.
+0.49 points over the bound at 50 um steps, more than the 0.34 points by
+which release 2.1's least windows fell between the 50 um steps. If
+release 2.2 varies between the steps as release 2.1 did, a window of the
+chip at another phase stays over 25% on Metal2 there, though with little
+to spare. The deck has no window rule on GatPoly. At the deck's own
+phase the measurement agrees with the deck's markers. The partition is
+shorter than a window, so it has no window of its own, and its windows
+are judged in the merged block, which holds four copies.
 
 The deck's global rules are given in the following table for the merged
 block and the partition alone.
@@ -1012,19 +1017,19 @@ block and the partition alone.
 =======  =========  ======  =========  =============
 Rule     Layer      Bound   Block (%)  Partition (%)
 =======  =========  ======  =========  =============
-M1.j     Metal1     >= 35   36.25      35.97
-M2.j     Metal2     >= 35   31.60      31.46
-M3.j     Metal3     >= 35   35.30      35.80
-M4.j     Metal4     >= 35   39.81      40.37
-M5.j     Metal5     >= 35   38.89      40.26
-TM1.c    TopMetal1  >= 25   27.01      19.55
+M1.j     Metal1     >= 35   36.26      35.97
+M2.j     Metal2     >= 35   31.69      31.46
+M3.j     Metal3     >= 35   35.49      35.80
+M4.j     Metal4     >= 35   39.93      40.37
+M5.j     Metal5     >= 35   39.17      40.26
+TM1.c    TopMetal1  >= 25   27.09      19.55
 TM2.c    TopMetal2  >= 25   0.00       0.00
 =======  =========  ======  =========  =============
 
 The global density is a rule of the whole chip. The block's figures are
 its share of the chip's average, and the chip's own area decides the
 rule. Metal1, Metal3, Metal4, Metal5 and TopMetal1 pass on the block.
-Metal2 stays at 31.60%, because the block's fill reaches no further on
+Metal2 stays at 31.69%, because the block's fill reaches no further on
 it: its tiles already hold routing and clock keep-outs where free, and
 the SRAMs obstruct it. The partition's TopMetal1 holds no fill over its
 corridor, which the merged block makes up. TopMetal2 belongs to the chip.
@@ -1175,21 +1180,22 @@ Check                            Setup     Setup     Hold      Hold
                                  unfilled  fill      unfilled  fill
 ===============================  ========  ========  ========  ========
 acq_subband alone                +1.319    +1.220    +0.154    +0.148
-acq_top alone                    +0.341    +0.267    +0.091    +0.089
-Flat timing                      +0.307    +0.260    +0.091    +0.090
-Flat, across partition edges     +1.693    +1.021    +0.188    +0.185
+acq_top alone                    +0.354    +0.236    +0.069    +0.067
+Flat timing                      +0.311    +0.235    +0.069    +0.067
+Flat, across partition edges     +1.712    +1.084    +0.250    +0.240
 Corridor bound of the partition  +0.455    +0.139    +0.074    +0.075
 ===============================  ========  ========  ========  ========
 
 Every margin stays positive with fill, with the constraints'
 uncertainties in, and the corridor bound keeps more than its 0.05 ns of
-hold. The least setup margin is the corridor bound's, +0.139 ns, at a
-result register of the product's code multiplier, and the least hold
-margin the corridor bound's, +0.075 ns, at the scan input of a control
-register. No net is kept clear of the fill beyond the clock nets in this
+hold (+0.075 ns). The least setup margin is the corridor bound's, at
++0.139 ns, at a result register of the product's code multiplier. The
+least hold margin is the top's, at +0.067 ns alone and in flat timing,
+in func at the fast corner at a data input of the accumulator's SRAM
+bank 3. No net is kept clear of the fill beyond the clock nets in this
 release (section 10.3). Flat timing reads the hand-off constraints, which
-are themselves measured with fill. Clock skew with fill is 0.391 ns at
-the slow corner against 0.439 ns unfilled, because fill lies further
+are themselves measured with fill. Clock skew with fill is 0.317 ns at
+the slow corner against 0.364 ns unfilled, because fill lies further
 from the clock nets than from the rest, and the worst clock pin's
 transition is 0.257 ns against 0.250 ns unfilled (section 2).
 
@@ -1383,7 +1389,7 @@ TopMetal1, and one blockage on each layer from Metal1 to
 TopMetal1 over the whole block. Only the pins, the supplies and the size
 shape it, so a later change in metal only leaves it unchanged. The
 read-back fails on an abstract with one of those layers open (``make
-handoff-check-broken``). The GDS holds 349 cells under the top cell
+handoff-check-broken``). The GDS holds 350 cells under the top cell
 acq_top, none empty and none undefined.
 
 Every timing view reads the kit's own cell library, revision 0.1.4, and
@@ -1400,11 +1406,11 @@ in shift, with the 5% derates.
 =====  ======  ========  =========  ==========
 Mode   Corner  Clock     Late (ns)  Early (ns)
 =====  ======  ========  =========  ==========
-func   slow    core_clk  2.4017     2.0773
-func   typ     core_clk  1.5050     1.2981
-func   fast    core_clk  0.9938     0.8531
-shift  slow    scan_clk  2.6377     2.2680
-shift  fast    scan_clk  1.0890     0.9323
+func   slow    core_clk  2.4016     2.0721
+func   typ     core_clk  1.4938     1.2846
+func   fast    core_clk  0.9732     0.8332
+shift  slow    scan_clk  2.6411     2.2645
+shift  fast    scan_clk  1.0716     0.9147
 =====  ======  ========  =========  ==========
 
 The read-back times
@@ -1422,11 +1428,11 @@ release build are given in the following table.
 Mode   Corner  Views less timing with fill  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
                (ps)
 =====  ======  ===========================  =======================  =====================  ====================
-func   slow    +7.3                         -4.0                     +0.260                 +0.451
-func   typ     +4.9                         -3.6                     +1.728                 +0.253
-func   fast    -4.2                         -2.4                     +2.431                 +0.127
-shift  slow    -8.6                         -4.2                     +6.910                 +0.457
-shift  fast    -1.8                         -4.2                     +8.575                 +0.151
+func   slow    -2.4                         -6.8                     +0.236                 +0.400
+func   typ     -0.9                         -5.2                     +1.732                 +0.222
+func   fast    -1.3                         -4.2                     +2.444                 +0.114
+shift  slow    -8.9                         -4.1                     +6.902                 +0.429
+shift  fast    -3.9                         -4.2                     +8.609                 +0.145
 =====  ======  ===========================  =======================  =====================  ====================
 
 The timing with fill of each level alone, and with it the port slacks
@@ -1441,8 +1447,9 @@ OpenSTA takes it (section 10.6, run record timer_compare).
 
 The router's model writer leaves part of the 5% derates out of the hold
 tables at the input ports, and it has no setting for it. With the two sets
-of parasitics it also writes the early clock-to-output arcs up to 62 ps
-early and the late ones up to 21 ps early. In release 2.0
+of parasitics it also writes the early clock-to-output arcs up to 67 ps
+early and the late ones up to 18 ps early in the release build. In
+release 2.0
 the model was up to 17.0 ps optimistic for hold (cmd_data[13]
 in func at the slow corner, whose table carried 0.124 ns of the 0.141 ns
 that the derates take from that path in the netlist). The left-out part
@@ -1471,7 +1478,7 @@ A comment line ahead of the library group names the generator and the
 largest raise. The ports under path exceptions below are left out of the
 raise and of the read-back's hold rule. In the release build every input
 port outside them was raised, by at most 23 ps in func at the slow corner
-(cmd_data[0]) and 21 ps in shift at the slow corner (scan_in[2]). The
+(cmd_data[11]) and 18 ps in shift at the slow corner (scan_in[2]). The
 read-back then found the model's hold slack at no input arc above the
 netlist's (at most +0.0 ps, against the 0.5 ps that it allows for
 rounding).
@@ -1495,7 +1502,7 @@ shift  core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data* cmd_valid rpt_re
 The top's RTL is proved equal to its synthesized netlist, with the
 partitions as black boxes, by ``make eq-top``, a step of ``make
 signoff``, which found them equivalent in the release build. In the
-release run of acq_top_lp, sign-off's RTL check leaves 41 of its 13,391
+release run of acq_top_lp, sign-off's RTL check leaves 38 of its 13,391
 compare points to random cycles, and that proof closes them. The
 partition's check leaves 229 of its 5,676 compare points to random
 cycles, which ``make eq-subband``, also a step of ``make signoff``,
@@ -1566,7 +1573,9 @@ The following figures rest on estimates or leave something out:
   measured 50 um steps is covered by the aim of 27%, not measured.
 * Sign-off's DRC at the top treats the partitions as black boxes, and
   LVS treats the SRAMs and, at the top, the partitions as black boxes.
-  DRC does not look inside the kit's SRAMs.
+  DRC does not look inside the kit's SRAMs. In the release runs
+  sign-off's DRC left out the kit's extra rules, as it does for a
+  release of over 10,000 cells, and ran 590 rules at each level.
 * The power of section 8.4 counts no glitches, because its activity
   comes from simulations without delays, and it rests on the workload of
   the bench at the typical corner. The SRAMs' power comes from the kit's
