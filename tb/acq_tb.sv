@@ -1132,7 +1132,10 @@ module acq_tb;
                 fork
                     pulse_reset(1'b0, 1'b1, 1'b0, 12, cycle_offset(0.05 + 0.3 * position));
                     begin
+                        // samples read before the reset may leave up to the fourth edge after it
                         @(negedge l1_rst_n);
+                        repeat (5) @(posedge core_clk);
+                        @(negedge core_clk);
                         count = u_l1.valid_total;
                         @(posedge l1_rst_n);
                         if (u_l1.valid_total != count) begin

@@ -250,10 +250,48 @@ module lane_agent #(
         end
     end
 
-    // valid falls with the reset, not at the next edge
+    // A lane reset alone reaches the tracking port through a synchronizer on
+    // core_clk, so a sample read before it may still leave up to the fourth
+    // rising edge after its fall, and the valid is low from the fifth on.
+    localparam int LANE_RESET_EDGES = 5;
+
+    int unsigned lane_reset_edges = 0;
+
+    function automatic bit port_in_reset();
+        return core_rst_n !== 1'b1 || (lane_rst_n !== 1'b1 && lane_reset_edges > LANE_RESET_EDGES);
+    endfunction
+
+    // valid falls with the core reset, not at the next edge
     always @(negedge core_clk) begin
-        if (checking && (core_rst_n !== 1'b1 || lane_rst_n !== 1'b1) && trk_valid !== 1'b0) begin
+        if (checking && (core_rst_n !== 1'b1 || (lane_rst_n !== 1'b1 && lane_reset_edges >= LANE_RESET_EDGES)) && trk_valid !== 1'b0) begin
             fail($sformatf("trk_l%0d_valid is %b at a falling clock edge during reset", LANE, trk_valid));
+        end
+    end
+
+    // trk_valid is a core_clk output: while core_rst_n is high it changes
+    // only at a rising edge, also when lane_rst_n falls between edges
+    logic valid_after_edge = 1'b0;
+    bit   core_reset_fell  = 1'b1;
+
+    always @(negedge core_rst_n) begin
+        core_reset_fell = 1'b1;
+    end
+
+    always @(posedge core_clk) begin
+        #1ps;
+        valid_after_edge = trk_valid;
+        core_reset_fell  = 1'b0;
+    end
+
+    always @(negedge core_clk) begin
+        if (checking && core_rst_n === 1'b1 && !core_reset_fell && trk_valid !== valid_after_edge) begin
+            fail($sformatf("trk_l%0d_valid changed from %b to %b between rising core_clk edges", LANE, valid_after_edge, trk_valid));
+        end
+    end
+
+    always @(trk_valid) begin
+        if (checking && core_rst_n === 1'b1 && !core_reset_fell && core_clk === 1'b0) begin
+            fail($sformatf("trk_l%0d_valid changed to %b while core_clk is low", LANE, trk_valid));
         end
     end
 
@@ -298,7 +336,12 @@ module lane_agent #(
 
     always @(posedge core_clk) begin
         longint latency;
-        if (core_rst_n !== 1'b1 || lane_rst_n !== 1'b1) begin
+        if (lane_rst_n !== 1'b1) begin
+            lane_reset_edges = lane_reset_edges + 1;
+        end else begin
+            lane_reset_edges = 0;
+        end
+        if (port_in_reset()) begin
             if (checking && trk_valid !== 1'b0) begin
                 fail($sformatf("trk_l%0d_valid is %b during reset", LANE, trk_valid));
             end
@@ -362,7 +405,7 @@ module lane_agent #(
                         search_window();
                     end
                 end
-            end else if (checking && locked && have_valid && cadence_on && cycle - last_valid > 3) begin
+            end else if (checking && locked && have_valid && cadence_on && lane_rst_n === 1'b1 && cycle - last_valid > 3) begin
                 fail($sformatf("trk_l%0d_valid missing %0d cycles after the last", LANE, cycle - last_valid));
                 have_valid = 1'b0;
             end

@@ -154,9 +154,8 @@ module acq_top (
     track_path u_track_path (
         .clk            (clk),
         .rst_n          (rst_n),
-        .scan_mode      (scan_mode),
-        .l1_rst_n       (l1_rst_n),
-        .l5_rst_n       (l5_rst_n),
+        .l1_run         (lane_l1_active),
+        .l5_run         (lane_l5_active),
         .band_select    (band_select),
         .l1_read_valid  (l1_read_valid),
         .l1_read_sample (l1_read_sample),

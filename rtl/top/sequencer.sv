@@ -17,7 +17,7 @@ module sequencer (
     input  logic        dwell_abort,
     input  logic        finish_accept,
     output logic        finish_request,
-    output logic [7:0]  hypotheses_done,
+    output logic [7:0]  hypotheses_done,   // scans completed, counted from their result's first valid cycle
     input  logic [31:0] status_word,
     input  logic        queue_end_waiting,
 
@@ -118,6 +118,9 @@ module sequencer (
     logic        capture_in_time;
     logic        last_block;
     logic        last_hypothesis;
+    logic [7:0]  scans_done;
+    logic        index_behind;
+    logic        start_seen;
 
     // The partition shows ready in alternate cycles while it has room for one
     // command only. A command reaches its pins three cycles after the ready
@@ -145,13 +148,32 @@ module sequencer (
     // hypothesis of a dwell waits until the previous dwell-end report left.
     assign start_allowed = (ahead <= 2'd1)
                          & ((issue_hypothesis != 8'd0) | ~(end_valid | queue_end_waiting))
-                         & (single_block | (hypotheses_done == issue_hypothesis));
+                         & (single_block | (scans_done == issue_hypothesis));
 
     assign command_allowed = guard_clear
                            & partitions_ready
                            & blocks_stored
                            & (~after_capture | partitions_idle)
                            & ((issue_block != 8'd0) | start_allowed);
+
+    // With several blocks, the next block's start is kept ahead of the
+    // samples from the previous capture on: while it lies 8 samples or less
+    // ahead, it moves on by a period each cycle, faster than samples arrive.
+    // When the partitions are ready, the first period tried is then the
+    // least one that the placement rule allows at that cycle's count. The
+    // analysis bank clears its count a cycle after the start, so the
+    // previous dwell's count is not compared in that cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_seen <= 1'b0;
+        end else begin
+            start_seen <= dwell_start;
+        end
+    end
+
+    assign index_behind = ~single_block & ~capture_in_time & ~start_seen
+                        & ((state == STATE_BLOCK_WAIT) | (state == STATE_CAPTURE_WAIT)
+                           | (state == STATE_COMMAND_WAIT));
 
     assign issue_command = (state == STATE_COMMAND_WAIT) & command_allowed & ~dwell_abort;
     assign issue_capture = (state == STATE_BLOCK_SEEK) & capture_in_time & ~dwell_abort;
@@ -174,6 +196,9 @@ module sequencer (
             issue_doppler    <= hyp_first;
             next_index       <= 32'd32;
         end else begin
+            if (index_behind) begin
+                next_index <= next_index + {8'd0, spacing};
+            end
             case (state)
                 STATE_BLOCK_WAIT: begin
                     if (guard_clear & ~capture_busy & partitions_idle) begin
@@ -319,13 +344,13 @@ module sequencer (
             scan_pending    <= 1'b0;
             scan_hypothesis <= 8'd0;
             scan_doppler    <= 7'd0;
-            hypotheses_done <= 8'd0;
+            scans_done      <= 8'd0;
         end else if (dwell_start | dwell_abort) begin
             lag_block       <= 8'd0;
             scan_pending    <= 1'b0;
             scan_hypothesis <= 8'd0;
             scan_doppler    <= hyp_first;
-            hypotheses_done <= 8'd0;
+            scans_done      <= 8'd0;
         end else begin
             if (block_written) begin
                 lag_block <= hypothesis_written ? 8'd0 : lag_block + 8'd1;
@@ -340,10 +365,17 @@ module sequencer (
                 scan_doppler    <= scan_doppler + hyp_step;
             end
             if (peak_done) begin
-                hypotheses_done <= hypotheses_done + 8'd1;
+                scans_done <= scans_done + 8'd1;
             end
         end
     end
+
+    // The peak finder's done pulse is high in the first cycle in which the
+    // scan's result is valid, and a STOP in that cycle keeps the result,
+    // which is then reported. The count that leaves the sequencer, for the
+    // STOP's dwell-end report and for the normal one, therefore includes
+    // the pulse. The issue side reads the register, a cycle later.
+    assign hypotheses_done = scans_done + {7'd0, peak_done};
 
     // =======================================================================
     // Dwell end
@@ -357,7 +389,7 @@ module sequencer (
             if (dwell_abort | finish_accept) begin
                 finish_request <= 1'b0;
             end else if ((state == STATE_ISSUE_DONE) & ~end_valid
-                         & (hypotheses_done == hypothesis_total)) begin
+                         & (scans_done == hypothesis_total)) begin
                 finish_request <= 1'b1;
             end
             if (finish_accept) begin

@@ -5,9 +5,8 @@
 module track_path (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        scan_mode,
-    input  logic        l1_rst_n,
-    input  logic        l5_rst_n,
+    input  logic        l1_run,
+    input  logic        l5_run,
     input  logic        band_select,
     input  logic        l1_read_valid,
     input  logic [7:0]  l1_read_sample,
@@ -26,33 +25,15 @@ module track_path (
     localparam logic [2:0] STAMP_LAG = 3'd4;
 
     // -----------------------------------------------------------------------
-    // Lane strobe resets
+    // Lane strobe clears
     // -----------------------------------------------------------------------
 
-    logic l1_clear_n;
-    logic l5_clear_n;
-    logic l1_track_rst_n;
-    logic l5_track_rst_n;
-
-    // A lane reset clears the strobes on the way to the port at once, so no
-    // sample read near the reset reaches trk_lN_valid. The strobes feed only
-    // the next stage and the port.
-    assign l1_clear_n = l1_rst_n & rst_n;
-    assign l5_clear_n = l5_rst_n & rst_n;
-
-    reset_sync u_l1_track_reset_sync (
-        .clk         (clk),
-        .async_rst_n (l1_clear_n),
-        .scan_mode   (scan_mode),
-        .rst_n       (l1_track_rst_n)
-    );
-
-    reset_sync u_l5_track_reset_sync (
-        .clk         (clk),
-        .async_rst_n (l5_clear_n),
-        .scan_mode   (scan_mode),
-        .rst_n       (l5_track_rst_n)
-    );
+    // l1_run and l5_run are the lanes' run flags from the FIFOs' read
+    // sides, the lane resets synchronized to clk. A lane reset therefore
+    // clears the three strobe stages at the same clk edge as the read side
+    // stops, so the port's valid changes only at clk edges. The reads of
+    // the last three cycles before that edge, still in the stages, are
+    // dropped; every earlier read leaves whole.
 
     // -----------------------------------------------------------------------
     // Pipeline to the east port
@@ -70,8 +51,9 @@ module track_path (
     // one third of the die
     track_relay u_relay_west (
         .clk          (clk),
-        .l1_rst_n     (l1_track_rst_n),
-        .l5_rst_n     (l5_track_rst_n),
+        .rst_n        (rst_n),
+        .l1_run       (l1_run),
+        .l5_run       (l5_run),
         .l1_valid_in  (l1_read_valid),
         .l1_sample_in (l1_read_sample),
         .l5_valid_in  (l5_read_valid),
@@ -85,8 +67,9 @@ module track_path (
     // two thirds of the die
     track_relay u_relay_east (
         .clk          (clk),
-        .l1_rst_n     (l1_track_rst_n),
-        .l5_rst_n     (l5_track_rst_n),
+        .rst_n        (rst_n),
+        .l1_run       (l1_run),
+        .l5_run       (l5_run),
         .l1_valid_in  (west_l1_valid),
         .l1_sample_in (west_l1_sample),
         .l5_valid_in  (west_l5_valid),
@@ -100,8 +83,9 @@ module track_path (
     // east edge
     track_relay u_port (
         .clk          (clk),
-        .l1_rst_n     (l1_track_rst_n),
-        .l5_rst_n     (l5_track_rst_n),
+        .rst_n        (rst_n),
+        .l1_run       (l1_run),
+        .l5_run       (l5_run),
         .l1_valid_in  (east_l1_valid),
         .l1_sample_in (east_l1_sample),
         .l5_valid_in  (east_l5_valid),
