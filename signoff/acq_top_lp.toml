@@ -102,13 +102,14 @@ report = "build/signoff/acq_subband_lp/report.json"
 # ---------------------------------------------------------------------------
 
 # Back-to-back hypotheses at K = 1 and a queue of them at K = 2, at the
-# top's pins, against the model's reports. The partition checker is bound
-# to every acq_subband instance that the build keeps as a module.
+# top's pins, against the model's reports, a STOP against the end of a
+# peak scan, and block placement at small spacings. The partition checker
+# is bound to every acq_subband instance that the build keeps as a module.
 [[extra_bench]]
 top      = "schedule_tb"
 files    = ["tb/acq_tb_pkg.sv", "tb/lane_agent.sv", "tb/report_sink.sv", "tests/top/partition_checker.sv",
             "tests/top/schedule_tb.sv"]
-plusargs = ["+test=queue_k1", "+test=queue_k2"]
+plusargs = ["+test=queue_k1", "+test=queue_k2", "+test=stop_race", "+test=k2_spacing"]
 
 # ---------------------------------------------------------------------------
 # Scan

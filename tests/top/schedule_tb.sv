@@ -1,5 +1,5 @@
 // ===========================================================================
-// schedule_tb.sv : back-to-back and queued hypotheses at acq_top pins
+// schedule_tb.sv : schedule, STOP and block placement runs at acq_top pins
 // ===========================================================================
 
 `timescale 1ns / 1ps
@@ -242,6 +242,13 @@ module schedule_tb;
     // lane at least 8 cycles later carries pattern index A, so that dwell
     // sample j is pattern index (A + j) mod P.
     task automatic start_aligned();
+        int align;
+        start_dwell(1'b1, align);
+    endtask
+
+    // Without alignment START is taken soon after the commands, and align
+    // returns the pattern index of dwell sample 0.
+    task automatic start_dwell(input bit aligned, output int align);
         int          band;
         int          period;
         longint      index;
@@ -263,15 +270,18 @@ module schedule_tb;
         if (index < (band == 0 ? u_l1.pattern_start : u_l5.pattern_start)) begin
             index = band == 0 ? u_l1.pattern_start : u_l5.pattern_start;
         end
-        index = index + (int'(params[1]) - (band == 0 ? u_l1.pattern_index(index) : u_l5.pattern_index(index)) + period) % period;
+        if (aligned) begin
+            index = index + (int'(params[1]) - (band == 0 ? u_l1.pattern_index(index) : u_l5.pattern_index(index)) + period) % period;
+        end
         forever begin
             valid_at = band == 0 ? u_l1.predict_valid(index) : u_l5.predict_valid(index);
             take_at  = valid_at - 4 - 8;
             if (take_at > cycle + 8) begin
                 break;
             end
-            index = index + period;
+            index = index + (aligned ? period : 1);
         end
+        align = band == 0 ? u_l1.pattern_index(index) : u_l5.pattern_index(index);
         commands.push_back('{word: header(TYPE_START, 8'h00, 16'd0), at: take_at});
         wait_commands();
         while (cycle <= valid_at) begin
@@ -374,6 +384,299 @@ module schedule_tb;
     endtask
 
     // ========================================================================
+    // Lags of the stimulus
+    // ========================================================================
+
+    localparam int LAGS = 2048;
+
+    function automatic int wrap_lag(longint value);
+        longint folded;
+        folded = ((value % LAGS) + LAGS) % LAGS;
+        return folded >= LAGS / 2 ? int'(folded - LAGS) : int'(folded);
+    endfunction
+
+    // Lag of the case's strongest peak for a block that starts at dwell
+    // sample start, when dwell sample 0 is pattern index align. The case
+    // places the peak for A and a block at sample 32.
+    function automatic int block_lag(int align, longint start);
+        return wrap_lag(longint'($signed(expected[2])) + longint'(params[1]) + 32 - align - start);
+    endfunction
+
+    function automatic logic [31:0] case_doppler(int hypothesis);
+        logic [6:0] offset;
+        offset = 7'(case_setting(ADDR_HYP_FIRST, 32'd0) + hypothesis * case_setting(ADDR_HYP_STEP, 32'd1));
+        return {{25{offset[6]}}, offset};
+    endfunction
+
+    // The runs below take the code and lane of a case with one K = 1
+    // hypothesis and a code of period 2,048, and change its settings.
+    task automatic load_code_case(string name);
+        load_case(name);
+        configure_case();
+        if (params[0] != LAGS || params[6] != 1 || (case_setting(ADDR_DWELL_K, 32'd1) & 32'hff) != 1) begin
+            fail({"case ", name, " is not one K = 1 hypothesis with a code of period 2048"});
+        end
+    endtask
+
+    // ========================================================================
+    // STOP against the first peak report
+    // ========================================================================
+
+    // Reports of a dwell that a STOP meets, up to the STOP's own dwell-end
+    // report. A dwell that ends before the STOP gives its own report first.
+    task automatic read_stopped_dwell(string where, int hypotheses, int align, output int peaks, output bit ended);
+        packet_t     packet;
+        int unsigned count;
+        bit          done;
+        peaks = 0;
+        ended = 1'b0;
+        done  = 1'b0;
+        while (!done && errors == 0) begin
+            u_report.get_packet(packet, 40000);
+            if (packet.word[0] === 32'h0) begin
+                return;
+            end
+            count = packet.word[0][23:16];
+            case (packet.word[0][31:24])
+                REPORT_PEAK: begin
+                    if (ended) begin
+                        fail({where, ": peak report after the dwell-end report"});
+                    end
+                    if (packet.word[0] !== header(REPORT_PEAK, 8'(peaks), 16'd9) || packet.word[1] !== case_doppler(peaks)) begin
+                        fail($sformatf("%s: peak report %0d starts %h %h", where, peaks, packet.word[0], packet.word[1]));
+                    end
+                    if (peaks == 0 && $signed(packet.word[2]) != block_lag(align, 32)) begin
+                        fail($sformatf("%s: peak report 0 has lag %0d, not %0d", where, $signed(packet.word[2]), block_lag(align, 32)));
+                    end
+                    peaks = peaks + 1;
+                end
+                REPORT_DWELL_END: begin
+                    if (packet.word[1][STATUS_RUNNING] !== 1'b0) begin
+                        fail($sformatf("%s: dwell-end status %h shows a running dwell", where, packet.word[1]));
+                    end
+                    if (!ended && packet.word[1][STATUS_STOPPED] === 1'b1) begin
+                        if (count != peaks) begin
+                            fail($sformatf("%s: dwell ended by STOP counts %0d hypotheses, peak reports sent: %0d", where, count, peaks));
+                        end
+                        done = 1'b1;
+                    end else if (!ended) begin
+                        if (count != hypotheses || peaks != hypotheses) begin
+                            fail($sformatf("%s: dwell ended without STOP counts %0d hypotheses, peak reports sent: %0d, HYP_COUNT %0d",
+                                           where, count, peaks, hypotheses));
+                        end
+                        ended = 1'b1;
+                    end else begin
+                        if (count != 0 || packet.word[1][STATUS_STOPPED] !== 1'b0) begin
+                            fail($sformatf("%s: STOP after the dwell's end gives %0d hypotheses and status %h", where, count, packet.word[1]));
+                        end
+                        done = 1'b1;
+                    end
+                end
+                default: begin
+                    fail($sformatf("%s: unexpected report %h", where, packet.word[0]));
+                end
+            endcase
+        end
+    endtask
+
+    // The STOP is taken in every cycle of a window around the one in which
+    // hypothesis 0's peak scan ends, located from an undisturbed dwell. In
+    // each dwell hypothesis 0 is reported and counted, or neither.
+    task automatic test_stop_race();
+        int          early;
+        int          late;
+        int          align;
+        int          peaks;
+        bit          ended;
+        int unsigned header_offset;
+        int unsigned stop_offset;
+        int          hypotheses;
+        int          reported;
+        int          dropped;
+        int          normal;
+        int          first_reported;
+        string       where;
+        int          counts [$];
+        int          single;
+        load_code_case("dr1_delay_0");
+        counts = '{2, 1};
+        if ($value$plusargs("stop_count=%d", single)) begin
+            counts = '{single};
+        end
+        if (!$value$plusargs("stop_early=%d", early)) begin
+            early = 5;
+        end
+        if (!$value$plusargs("stop_late=%d", late)) begin
+            late = 3;
+        end
+
+        // undisturbed dwell
+        start_aligned();
+        check_dwell("dr1_delay_0", 60000, 30000);
+        header_offset = report_cycle[0] - taken_cycle;
+        note($sformatf("peak report header %0d cycles after START, STOPs from %0d to %0d cycles after START",
+                       header_offset, header_offset - 3 - early, header_offset - 3 + late));
+
+        foreach (counts[pass]) begin
+            if (errors != 0) begin
+                break;
+            end
+            hypotheses     = counts[pass];
+            reported       = 0;
+            dropped        = 0;
+            normal         = 0;
+            first_reported = late + 1;
+            send_set(ADDR_HYP_COUNT, 32'(hypotheses));
+            for (int shift = -early; shift <= late && errors == 0; shift++) begin
+                start_dwell(1'b0, align);
+                stop_offset = header_offset - 3 + shift;
+                where       = $sformatf("HYP_COUNT %0d, STOP %0d cycles after START", hypotheses, stop_offset);
+                commands.push_back('{word: header(TYPE_STOP, 8'h00, 16'd0), at: taken_cycle + stop_offset});
+                read_stopped_dwell(where, hypotheses, align, peaks, ended);
+                if (peaks > 1) begin
+                    fail($sformatf("%s: %0d peak reports", where, peaks));
+                end
+                note($sformatf("%s: %s%s", where, peaks == 0 ? "no peak report, 0 counted" : "peak report sent, 1 counted",
+                               ended ? ", the dwell ended first" : ""));
+                if (peaks == 1) begin
+                    reported = reported + 1;
+                    if (first_reported > late) begin
+                        first_reported = shift;
+                    end
+                end else begin
+                    dropped = dropped + 1;
+                    if (first_reported <= late) begin
+                        fail({where, ": the peak report is lost, which an earlier STOP kept"});
+                    end
+                end
+                normal = normal + int'(ended);
+            end
+            note($sformatf("HYP_COUNT %0d: %0d STOP cycles without the peak report, %0d with it counted, %0d after the dwell's end",
+                           hypotheses, dropped, reported, normal));
+            if (errors == 0 && (dropped == 0 || reported == 0)) begin
+                fail($sformatf("HYP_COUNT %0d: the STOP window does not reach both sides", hypotheses));
+            end else if (errors == 0) begin
+                note($sformatf("HYP_COUNT %0d: first STOP that keeps the report %0d cycles after START, %0d before its header",
+                               hypotheses, header_offset - 3 + first_reported, 3 - first_reported));
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Block placement with several blocks
+    // ========================================================================
+
+    // Samples from block 0's last sample to the count at which the
+    // partitions are ready for block 1 (HYP_COUNT 1, DWELL_K 2). The pins do
+    // not show it. The RTL gives 4,465 at every lane phase and spacing, and
+    // the bench accepts the block starts of one sample either side.
+    localparam int READY_LEAST = 4464;
+    localparam int READY_MOST  = 4466;
+
+    localparam int BLOCK_ZERO_LAST = 32 + LAGS - 1;
+    localparam int SPACING_WINDOW  = 64;
+
+    // least start 32 + q N that lies more than 8 samples ahead of the count
+    function automatic longint rule_start(int spacing, int ready);
+        longint count;
+        count = BLOCK_ZERO_LAST + ready;
+        return 32 + longint'(spacing) * ((count + 8 - 32) / spacing + 1);
+    endfunction
+
+    // block start modulo 2,048 from a peak's lag, against block 0's lag
+    function automatic int start_modulo(int first_lag, int lag);
+        return (32 + (first_lag - lag) % LAGS + LAGS) % LAGS;
+    endfunction
+
+    // With a code of period 2,048 each block's correlation peak shows its
+    // start modulo 2,048. Block 0 is at sample 32, so the peak that is not
+    // block 0's belongs to block 1.
+    task automatic test_k2_spacing();
+        int          spacings [$];
+        int          spacing;
+        int          align;
+        int          first_lag;
+        int          other_lag;
+        logic [31:0] other_magnitude;
+        longint      least;
+        longint      most;
+        longint      start;
+        longint      found;
+        packet_t     packet;
+        int          single;
+        spacings = '{1, 2, 3, 5, 7, 100, 1000, 4000, 9000};
+        if ($value$plusargs("spacing=%d", single)) begin
+            spacings = '{single};
+        end
+        load_code_case("dr1_delay_0");
+        send_set(ADDR_DWELL_K, 32'd2);
+        send_set(ADDR_PEAK_WINDOW, 32'(SPACING_WINDOW));
+        foreach (spacings[n]) begin
+            if (errors != 0) begin
+                break;
+            end
+            spacing = spacings[n];
+            least   = rule_start(spacing, READY_LEAST);
+            most    = rule_start(spacing, READY_MOST);
+            send_set(ADDR_SPACING, 32'(spacing));
+            start_dwell(1'b0, align);
+            first_lag = block_lag(align, 32);
+
+            // peak report and dwell-end report
+            u_report.get_packet(packet, 3 * (int'(most) + LAGS + 4000) + 30000);
+            if (packet.word[0] !== header(REPORT_PEAK, 8'h00, 16'd9) || packet.word[1] !== case_doppler(0)) begin
+                fail($sformatf("N %0d: peak report starts %h %h", spacing, packet.word[0], packet.word[1]));
+                break;
+            end
+            note($sformatf("N %0d: peak report %0d cycles after START, lags %0d %0d %0d %0d, magnitudes %0d %0d %0d %0d",
+                           spacing, packet.cycle - taken_cycle,
+                           $signed(packet.word[2]), $signed(packet.word[4]), $signed(packet.word[6]), $signed(packet.word[8]),
+                           packet.word[3], packet.word[5], packet.word[7], packet.word[9]));
+            if ($signed(packet.word[2]) == first_lag) begin
+                other_lag       = $signed(packet.word[4]);
+                other_magnitude = packet.word[5];
+            end else if ($signed(packet.word[4]) == first_lag) begin
+                other_lag       = $signed(packet.word[2]);
+                other_magnitude = packet.word[3];
+            end else begin
+                fail($sformatf("N %0d: the two strongest peaks give block starts j = %0d and %0d modulo %0d, and block 0 starts at j = 32",
+                               spacing, start_modulo(first_lag, $signed(packet.word[2])),
+                               start_modulo(first_lag, $signed(packet.word[4])), LAGS));
+                break;
+            end
+            if (other_magnitude < packet.word[3] / 4) begin
+                fail($sformatf("N %0d: second peak %0d at lag %0d is too weak for a block", spacing, other_magnitude, other_lag));
+                break;
+            end
+
+            // starts that the rule gives, against the peak
+            found = -1;
+            start = least;
+            while (start <= most) begin
+                if (wrap_lag(block_lag(align, start) - first_lag) inside {[-2 * SPACING_WINDOW : 2 * SPACING_WINDOW]}) begin
+                    fail($sformatf("N %0d: a block at %0d would peak beside block 0", spacing, start));
+                end
+                if (block_lag(align, start) == other_lag) begin
+                    found = start;
+                end
+                start = start + spacing;
+            end
+            if (found < 0) begin
+                fail($sformatf("N %0d: block 1 peaks at lag %0d, so it starts at j = %0d modulo %0d, and the rule gives j = %0d to %0d (%0d to %0d modulo %0d)",
+                               spacing, other_lag, start_modulo(first_lag, other_lag), LAGS,
+                               least, most, least % LAGS, most % LAGS, LAGS));
+                break;
+            end
+            note($sformatf("N %0d: block 1 at j = %0d, the rule gives j = %0d to %0d", spacing, found, least, most));
+
+            u_report.get_packet(packet, 1000);
+            if (packet.word[0] !== header(REPORT_DWELL_END, 8'h01, 16'd1) || packet.word[1][STATUS_STOPPED] !== 1'b0) begin
+                fail($sformatf("N %0d: dwell-end report %h %h", spacing, packet.word[0], packet.word[1]));
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Main sequence
     // ========================================================================
 
@@ -432,9 +735,11 @@ module schedule_tb;
 
         note($sformatf("test %s, seed %0d", test_name, seed));
         case (test_name)
-            "queue_k1": test_queue_k1();
-            "queue_k2": test_queue_k2();
-            default:    fail({"unknown test ", test_name});
+            "queue_k1":    test_queue_k1();
+            "queue_k2":    test_queue_k2();
+            "stop_race":   test_stop_race();
+            "k2_spacing":  test_k2_spacing();
+            default:       fail({"unknown test ", test_name});
         endcase
 
         repeat (200) @(posedge core_clk);
