@@ -1,38 +1,41 @@
 # ===========================================================================
-# checks.mk : differential simulation against release 2.1
+# checks.mk : differential simulation against release 2.2
 # ===========================================================================
 
-DIFF_RELEASE   := bd24610964d4949a9d6163bbd55bc9244fd31773
+DIFF_RELEASE   := afa68bd13f9596cb6376049e0b6021c49497be67
 DIFF_JOBS      ?= 4
 DIFF_ARGS      ?=
 DIFF_WORK      := $(BUILD)/diff
 DIFF_REFERENCE := $(DIFF_WORK)/reference/tree
 DIFF_BROKEN    := $(DIFF_WORK)/broken/tree
+DIFF_SKIPPED   := tests/diff/skipped_runs.toml
 
 # diff_sim TREE,NAME,REPORT,OPTIONS: every run on the release's RTL and
 # on TREE's, compared port by port
 diff_sim = python3 tests/diff/diff_sim.py \
     --reference $(DIFF_REFERENCE) --release $(DIFF_RELEASE) \
     --design $(1) --name $(2) --work $(DIFF_WORK) --report $(CHECKS_REPORTS)/$(3) \
-    --config signoff/acq_top_lp.toml --config signoff/acq_subband_lp.toml \
+    --config signoff/acq_top_lp.toml --config signoff/acq_subband_lp.toml --skip-list $(DIFF_SKIPPED) \
     --models "$(SIM_MODELS)" --jobs $(DIFF_JOBS) --tool-version "$(SIM_VERSION)" \
     --command "$(call sim_four_state,{files},{top},1)" $(4) $(DIFF_ARGS)
 
 # ---------------------------------------------------------------------------
-# Release 2.1's RTL
+# Release 2.2's RTL and benches
 # ---------------------------------------------------------------------------
 
 # Taken from the history on every call, so that no copy is kept in the
-# tree. A shallow clone lacks the commit, and CI fetches it first.
+# tree. A shallow clone lacks the commit, and CI fetches it first. The
+# release runs its own benches, because the checkout's lane agent checks
+# the tracking valid's new lane reset timing.
 .PHONY: diff-reference
 diff-reference:
 	@git cat-file -e '$(DIFF_RELEASE)^{commit}' 2> /dev/null || { \
-	    echo "diff-reference: release 2.1 ($(DIFF_RELEASE)) is not in this clone's history;" \
+	    echo "diff-reference: release 2.2 ($(DIFF_RELEASE)) is not in this clone's history;" \
 	         "fetch it with git fetch --unshallow"; \
 	    exit 1; }
 	@rm -rf $(DIFF_REFERENCE)
 	@mkdir -p $(DIFF_REFERENCE)
-	git archive $(DIFF_RELEASE) rtl | tar -x -C $(DIFF_REFERENCE)
+	git archive $(DIFF_RELEASE) rtl tb tests/top tests/subband tests/sim | tar -x -C $(DIFF_REFERENCE)
 
 # ---------------------------------------------------------------------------
 # Comparison

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ===========================================================================
-# diff_sim.py : release 2.1's RTL against this one, port by port
+# diff_sim.py : release 2.2's RTL against this one, port by port
 # ===========================================================================
 
 import argparse
@@ -35,6 +35,10 @@ TRACK_BENCH = "tests/sim/track_latency_tb.sv"
 SIM_TIMEOUT = 900
 
 
+class BenchError(Exception):
+    pass
+
+
 @dataclasses.dataclass
 class Run:
     name: str
@@ -56,7 +60,8 @@ class Simulation:
 
 def parse_arguments():
     parser = argparse.ArgumentParser(description="differential simulation of two RTL trees")
-    parser.add_argument("--reference", required=True, type=pathlib.Path, help="tree that holds release 2.1's rtl/")
+    parser.add_argument("--reference", required=True, type=pathlib.Path,
+                        help="tree that holds the release's rtl/ and benches")
     parser.add_argument("--design", required=True, type=pathlib.Path, help="tree that holds the RTL under test")
     parser.add_argument("--name", default="design", help="folder of the design's runs under --work")
     parser.add_argument("--release", required=True, help="commit of the reference")
@@ -68,6 +73,9 @@ def parse_arguments():
     parser.add_argument("--tool-version", default="")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", help="runs whose name contains this text")
+    parser.add_argument("--skip-list", type=pathlib.Path, help="runs not compared, with their reasons")
+    parser.add_argument("--lane-reset-edges", type=int, default=trace_compare.LANE_RESET_EDGES, metavar="N",
+                        help="rising core_clk edges after a lane reset up to which its valid may differ")
     parser.add_argument("--expect-difference", action="append", default=[], metavar="MODULE:PORT",
                         help="pass only if every run of MODULE first differs at PORT")
     return parser.parse_args()
@@ -127,6 +135,31 @@ def plan_runs(configs):
     return runs
 
 
+class SkipError(Exception):
+    pass
+
+
+def read_skips(path, runs):
+    """Names and reasons of the skipped runs; each must name a planned run."""
+    if path is None:
+        return {}
+    with open(path, "rb") as handle:
+        entries = tomllib.load(handle).get("skip", [])
+    skipped = {}
+    names = {run.name for run in runs}
+    for entry in entries:
+        name = entry.get("run")
+        reason = " ".join(str(entry.get("reason", "")).split())
+        if not name or not reason:
+            raise SkipError(f"{path}: a skipped run needs a run name and a reason")
+        if name not in names:
+            raise SkipError(f"{path}: skipped run {name} matches no run of the plan")
+        if name in skipped:
+            raise SkipError(f"{path}: run {name} is skipped twice")
+        skipped[name] = reason
+    return skipped
+
+
 # ---------------------------------------------------------------------------
 # Sources and probes
 # ---------------------------------------------------------------------------
@@ -145,18 +178,20 @@ def write_probes(tree, folder):
     folder.mkdir(parents=True, exist_ok=True)
     counts = {}
     for level in LEVEL_FOLDERS:
-        sources = rtl_sources(tree, level)
-        ports = port_probe.read_ports(sources, level)
-        context = port_probe.read_context(sources, level)
-        (folder / f"{level}_port_trace.sv").write_text(port_probe.probe_text(level, ports, context))
+        ports = port_probe.read_ports(rtl_sources(tree, level), level)
+        (folder / f"{level}_port_trace.sv").write_text(port_probe.probe_text(level, ports))
         counts[level] = len(ports)
     return counts
 
 
-def run_files(arguments, tree, probes, run):
+def run_files(arguments, tree, probes, run, benches):
     sources = rtl_sources(tree, run.level)
     levels = [level for level in LEVEL_FOLDERS if set(LEVEL_FOLDERS[level]) <= set(LEVEL_FOLDERS[run.level])]
-    return (arguments.models.split() + sources + run.files
+    bench = [str(benches / name) for name in run.files]
+    missing = [name for name in bench if not pathlib.Path(name).is_file()]
+    if missing:
+        raise BenchError(f"no bench file {' '.join(missing)}")
+    return (arguments.models.split() + sources + bench
             + [str(probes / f"{level}_port_trace.sv") for level in levels])
 
 
@@ -203,8 +238,14 @@ def complete_traces(folder):
     return True
 
 
-def simulate(arguments, tree, probes, folder, run, reusable):
-    files = run_files(arguments, tree, probes, run)
+def simulate(arguments, tree, probes, folder, run, reusable, benches):
+    try:
+        files = run_files(arguments, tree, probes, run, benches)
+    except BenchError as error:
+        shutil.rmtree(folder, ignore_errors=True)
+        folder.mkdir(parents=True)
+        (folder / "sim.log").write_text(f"diff_sim: {error}\n")
+        return Simulation(folder, -1, 0.0, str(error))
     command = (shlex.split(arguments.command.replace("{files}", str(folder / "files.f")).replace("{top}", run.top))
                + run.plusargs + [f"+port_trace={folder}/"])
     log = folder / "sim.log"
@@ -242,9 +283,9 @@ class Outcome:
     steps: int = 0
     end: int = -1
     seconds: float = 0.0
-    touched: int = 0
-    excluded: int = 0
-    differing: int = 0
+    windows: int = 0
+    unseen: int = 0
+    differing_edge: int = -1
     note: str = ""
 
 
@@ -274,7 +315,8 @@ def judge(arguments, run, reference, design):
     level_found = False
     traced = []
     for name in reference_traces if reference_traces == design_traces else []:
-        result = trace_compare.compare(str(reference.folder / name), str(design.folder / name))
+        result = trace_compare.compare(str(reference.folder / name), str(design.folder / name),
+                                       arguments.lane_reset_edges)
         scope = result.reference.scope.rsplit(".", 1)[0] or name
         traced.append((scope, result))
         if result.reference.module == run.level and scope.count(".") == 1:
@@ -282,10 +324,10 @@ def judge(arguments, run, reference, design):
             outcome.steps = result.reference.steps
             outcome.end = result.reference.end
         outcome.traces += 1
-        for transform in result.touched:
-            outcome.touched += 1
-            outcome.excluded += transform.words
-            outcome.differing += transform.differing > 0
+        outcome.windows += len(result.windows)
+        outcome.unseen += sum(not window.seen for window in result.windows)
+        for window in result.windows:
+            outcome.differing_edge = max(outcome.differing_edge, window.differing)
         if result.status == "error":
             problems.append(f"{scope}: {result.text}")
         elif result.status == "different":
@@ -308,14 +350,14 @@ def judge(arguments, run, reference, design):
     notes = problems + [f"{scope}: {result.text}" for scope, result in differences[:1]]
     if len(differences) > 1:
         notes.append(f"{len(differences) - 1} more traces differ")
-    if outcome.touched:
-        notes.append(f"lag_data excluded in {outcome.touched} transforms whose scale setting changed while "
-                     f"stages 0 to 7 ran ({outcome.excluded} changes, {outcome.differing} transforms differ there)")
+    if outcome.windows:
+        notes.append(f"lane valid excluded in {plural(outcome.windows, 'lane reset window')} of "
+                     f"{plural(arguments.lane_reset_edges, 'edge')}, {window_summary(outcome)}")
     outcome.note = "; ".join(notes)
     details = []
     for scope, result in traced:
         details.append(f"{scope}: {result.status}, {result.reference.steps} steps, {result.text}")
-        details += [f"{scope}: touched {trace_compare.touched_text(transform)}" for transform in result.touched]
+        details += [f"{scope}: lane reset {trace_compare.window_text(window)}" for window in result.windows]
     (design.folder / "compare.txt").write_text("\n".join(problems + details) + "\n")
     if outcome.passed:
         for name in design_traces:
@@ -323,13 +365,36 @@ def judge(arguments, run, reference, design):
     return outcome
 
 
+def plural(count, noun):
+    return f"{count} {noun}" + ("" if count == 1 else "s")
+
+
+def window_summary(outcome):
+    if not outcome.windows:
+        return "no lane reset alone"
+    if outcome.unseen == outcome.windows:
+        return "all after the first difference"
+    if outcome.differing_edge < 0:
+        text = "equal in every window compared"
+    elif outcome.differing_edge == 0:
+        text = "different before the first edge only"
+    else:
+        text = f"different up to edge {outcome.differing_edge}"
+    if outcome.unseen:
+        text += f", {outcome.unseen} after the first difference"
+    return text
+
+
 def process(arguments, probes, run):
     folder = pathlib.Path(run.name.replace("/", "__"))
     folder = pathlib.Path(re.sub(r"[^A-Za-z0-9_,=.+-]", "_", str(folder)))
+    # The release runs with its own benches, because the checkout's may
+    # check behaviour that the release lacks. Both must drive the same
+    # inputs, which are compared as ports.
     reference = simulate(arguments, arguments.reference, probes["reference"],
-                         arguments.work / "reference" / folder, run, reusable=True)
+                         arguments.work / "reference" / folder, run, True, arguments.reference)
     design = simulate(arguments, arguments.design, probes["design"],
-                      arguments.work / arguments.name / folder, run, reusable=False)
+                      arguments.work / arguments.name / folder, run, False, pathlib.Path("."))
     return judge(arguments, run, reference, design)
 
 
@@ -337,7 +402,7 @@ def process(arguments, probes, run):
 # Report
 # ---------------------------------------------------------------------------
 
-def write_report(arguments, runs, outcomes, counts, wall):
+def write_report(arguments, runs, skipped, outcomes, counts, wall):
     broken = bool(arguments.expect_difference)
     columns = [("run", lambda o: o.run.name),
                ("level", lambda o: o.run.level),
@@ -345,8 +410,7 @@ def write_report(arguments, runs, outcomes, counts, wall):
                ("steps", lambda o: str(o.steps)),
                ("end ns", lambda o: f"{o.end / 1e6:.3f}" if o.end >= 0 else "-"),
                ("sim s", lambda o: f"{o.seconds:.1f}"),
-               ("touched", lambda o: str(o.touched)),
-               ("excluded", lambda o: str(o.excluded)),
+               ("windows", lambda o: str(o.windows)),
                ("result", lambda o: "pass" if o.passed else "FAIL"),
                ("note", lambda o: o.note)]
     cells = [[value(outcome) for _, value in columns] for outcome in outcomes]
@@ -354,14 +418,18 @@ def write_report(arguments, runs, outcomes, counts, wall):
     widths[-1] = 0
     ports = ", ".join(f"{level} {count}" for level, count in counts["design"].items())
     lines = [
-        f"Differential simulation of release 2.1 ({arguments.release[:7]}) against {arguments.design / 'rtl'}",
+        f"Differential simulation of release 2.2 ({arguments.release[:7]}) against {arguments.design / 'rtl'}",
         "",
-        f"reference  {arguments.reference / 'rtl'}, written from commit {arguments.release[:7]}",
+        f"reference  {arguments.reference / 'rtl'} and the release's benches, written from commit "
+        f"{arguments.release[:7]}",
         f"design     {arguments.design / 'rtl'}",
         f"ports      {ports}",
     ]
     if broken:
         lines.append("expected   a first difference at " + ", ".join(arguments.expect_difference))
+    lines.append(f"windows    lane valid up to rising core_clk edge {arguments.lane_reset_edges} "
+                 "after a lane reset alone")
+    lines += [f"skipped    {name}: {reason}" for name, reason in skipped.items()]
     lines += [f"wall time  {wall:.0f} s with {arguments.jobs} jobs", ""]
     lines.append("  ".join(title.ljust(width) for (title, _), width in zip(columns, widths)).rstrip())
     lines.append("  ".join("-" * max(width, len(title)) for (title, _), width in zip(columns, widths)))
@@ -370,15 +438,18 @@ def write_report(arguments, runs, outcomes, counts, wall):
     lines.append("")
     passed = sum(outcome.passed for outcome in outcomes)
     verdict = "PASS" if runs and passed == len(runs) else "FAIL"
-    touched = sum(outcome.touched for outcome in outcomes)
-    lines.append(f"lag_data excluded in {touched} transforms whose scale setting changed while stages 0 to 7 ran, "
-                 f"{sum(outcome.excluded for outcome in outcomes)} changes in "
-                 f"{sum(bool(outcome.touched) for outcome in outcomes)} runs, "
-                 f"{sum(outcome.differing for outcome in outcomes)} transforms differ there")
+    total = Outcome(None, False)
+    for outcome in outcomes:
+        total.windows += outcome.windows
+        total.unseen += outcome.unseen
+        total.differing_edge = max(total.differing_edge, outcome.differing_edge)
+    lines.append(f"lane valid excluded in {plural(total.windows, 'lane reset window')} in "
+                 f"{plural(sum(bool(outcome.windows) for outcome in outcomes), 'run')}, {window_summary(total)}")
     if broken:
-        lines.append(f"DIFF SIM BROKEN {verdict}: {passed} of {len(runs)} runs show the delayed port")
+        lines.append(f"DIFF SIM BROKEN {verdict}: {passed} of {len(runs)} runs show the delayed port, "
+                     f"{len(skipped)} skipped")
     else:
-        lines.append(f"DIFF SIM {verdict}: {passed} of {len(runs)} runs equal")
+        lines.append(f"DIFF SIM {verdict}: {passed} of {len(runs)} runs equal, {len(skipped)} skipped")
     arguments.report.parent.mkdir(parents=True, exist_ok=True)
     arguments.report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -389,6 +460,12 @@ def main():
     arguments = parse_arguments()
     start = time.monotonic()
     runs = plan_runs(arguments.config)
+    try:
+        skipped = read_skips(arguments.skip_list, runs)
+    except SkipError as error:
+        print(f"diff_sim: {error}", file=sys.stderr)
+        return 1
+    runs = [run for run in runs if run.name not in skipped]
     if arguments.only:
         runs = [run for run in runs if arguments.only in run.name]
     probes = {"reference": arguments.work / "reference" / "probes",
@@ -404,7 +481,7 @@ def main():
         print(f"diff_sim: port counts differ, reference {counts['reference']}, design {counts['design']}")
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         outcomes = list(pool.map(lambda run: process(arguments, probes, run), runs))
-    return 0 if write_report(arguments, runs, outcomes, counts, time.monotonic() - start) else 1
+    return 0 if write_report(arguments, runs, skipped, outcomes, counts, time.monotonic() - start) else 1
 
 
 if __name__ == "__main__":

@@ -16,13 +16,6 @@ DECLARATION = re.compile(
     r"([A-Za-z_]\w*)")
 
 
-# Signals inside a level that are traced beside its ports: the instance,
-# its module and the instance's ports
-CONTEXT = {
-    "acq_subband": ("u_butterfly", "sb_butterfly", ("scale", "inverse", "main_stages")),
-}
-
-
 class PortError(Exception):
     pass
 
@@ -101,31 +94,7 @@ def read_ports(files, module):
     raise PortError(f"module {module} is in none of the files")
 
 
-def read_context(files, module):
-    """MODULE's context signals as (name, "context"), checked in the RTL.
-
-    The instance must exist in MODULE and every signal must be a port of
-    the instance's module, so that a renamed one fails here.
-    """
-    if module not in CONTEXT:
-        return []
-    instance, child, names = CONTEXT[module]
-    instantiated = False
-    for path in files:
-        text = strip_comments(pathlib.Path(path).read_text(errors="replace"))
-        match = re.search(r"\bmodule\s+" + re.escape(module) + r"\b(.*?)\bendmodule\b", text, flags=re.S)
-        if match and re.search(r"\b" + child + r"\b[^;]*?\b" + instance + r"\s*\(", match.group(1)):
-            instantiated = True
-    if not instantiated:
-        raise PortError(f"{module} has no instance {instance} of {child}")
-    child_ports = dict(read_ports(files, child))
-    missing = [name for name in names if name not in child_ports]
-    if missing:
-        raise PortError(f"{child} has no port {', '.join(missing)}")
-    return [(f"{instance}.{name}", "context") for name in names]
-
-
-def probe_text(module, ports, context=()):
+def probe_text(module, ports):
     """A module bound into MODULE that writes every change of every port.
 
     Widths come from $bits in the bind, so the simulator's own elaboration
@@ -133,14 +102,9 @@ def probe_text(module, ports, context=()):
     femtoseconds, and each change gives the port's index and new value.
     The full state is written once more at the end of time 0, because a
     change at time 0 can come before the process that watches it starts.
-    The CONTEXT signals follow the ports, reached by hierarchical names.
     """
     probe = f"{module}_port_trace"
-    traced = list(ports) + list(context)
-    names = [name.replace(".", "_") for name, _ in traced]
-    if len(set(names)) != len(names):
-        raise PortError(f"{module}: a context signal takes the name of a port")
-    sources = [name for name, _ in traced]
+    names = [name for name, _ in ports]
     lines = [
         "`timescale 1fs / 1fs",
         "",
@@ -176,8 +140,8 @@ def probe_text(module, ports, context=()):
         f'        $fdisplay(file, "module {module}");',
         '        $fdisplay(file, "scope %m");',
     ]
-    for (name, direction), local in zip(traced, names):
-        lines.append(f'        $fdisplay(file, "port {name} {direction} %0d", WIDTH_{local});')
+    for name, direction in ports:
+        lines.append(f'        $fdisplay(file, "port {name} {direction} %0d", WIDTH_{name});')
     lines += [
         "        void'(open_step());",
         f'        $fstrobe(file, "={" %h" * len(names)}", {", ".join(names)});',
@@ -204,11 +168,8 @@ def probe_text(module, ports, context=()):
         "endmodule",
         "",
         f"bind {module} {probe} #(",
-        ",\n".join(f"    .WIDTH_{name}($bits({source}))" for name, source in zip(names, sources)),
-        ") u_port_trace (",
-        "".join(f"    .{name}({source}),\n" for name, source in zip(names, sources) if name != source)
-        + "    .*",
-        ");",
+        ",\n".join(f"    .WIDTH_{name}($bits({name}))" for name in names),
+        ") u_port_trace (.*);",
         "",
     ]
     return "\n".join(lines)
@@ -222,13 +183,11 @@ def main():
     arguments = parser.parse_args()
     try:
         ports = read_ports(arguments.files, arguments.module)
-        context = read_context(arguments.files, arguments.module)
-        text = probe_text(arguments.module, ports, context)
     except PortError as error:
         print(f"port_probe: {error}", file=sys.stderr)
         return 1
-    arguments.output.write_text(text)
-    print(f"{arguments.module}: {len(ports)} ports, {len(context)} context signals")
+    arguments.output.write_text(probe_text(arguments.module, ports))
+    print(f"{arguments.module}: {len(ports)} ports")
     return 0
 
 

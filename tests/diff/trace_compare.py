@@ -25,15 +25,14 @@ class Trace:
 
 
 @dataclass
-class Touched:
-    """A transform whose scale setting changed while stages 0 to 7 ran."""
+class Window:
+    """A lane reset alone, during which its lane's valid is not compared."""
+    port: str
     start: int
-    end: int
+    edges: list
     until: int
-    inverse: bool
-    changes: int
-    words: int = 0
-    differing: int = 0
+    differing: int = -1
+    seen: bool = False
 
 
 @dataclass
@@ -42,7 +41,7 @@ class Result:
     text: str
     reference: Trace
     design: Trace
-    touched: list = field(default_factory=list)
+    windows: list = field(default_factory=list)
 
 
 def read_header(handle, trace):
@@ -142,52 +141,59 @@ def core_cycles(path, time):
 
 
 # ---------------------------------------------------------------------------
-# Transforms whose scale setting changed while stages 0 to 7 ran
+# Lane resets alone
 # ---------------------------------------------------------------------------
 
-# Release 2.1 and the fused stage pairs read a stage's scale bit at each
-# butterfly's issue but issue stage q + 1 butterflies at other times, so
-# such a transform's results are not defined. Its lag_data is excluded
-# from the cycle main_stages falls until main_stages next rises, and a
-# word still held then stays excluded until lag_data next changes.
-EXCLUDING_MODULE = "acq_subband"
-EXCLUDED_PORT = "lag_data"
-SCALE = "u_butterfly.scale"
-INVERSE = "u_butterfly.inverse"
-MAIN_STAGES = "u_butterfly.main_stages"
+# A lane reset alone clears its valid at a core_clk edge through the read
+# side's synchronizer, where release 2.2 cleared it at once. The lane's
+# valid at the top is therefore not compared from the time step of the
+# reset's fall up to the step of rising edge EDGES + 1 after it, so a
+# value launched at one of the first EDGES edges may differ.
+LANE_RESET_EDGES = 4
+WINDOW_MODULE = "acq_top"
+LANE_VALID = {"l1_rst_n": "trk_l1_valid", "l5_rst_n": "trk_l5_valid"}
+CORE_CLOCK = "core_clk"
+CORE_RESET = "core_rst_n"
 
 
-def touched_transforms(path, trace):
-    """Touched transforms of an acq_subband trace, from its context signals.
+def step_time(data, position):
+    """Time of the step that holds the line at POSITION."""
+    step = data.rfind(b"\n@", 0, position)
+    if step < 0:
+        raise TraceError("a value before the first time step")
+    return int(data[step + 2:data.index(b"\n", step + 1)])
 
-    A transform is touched when scale changes in a time step at whose
-    start and end main_stages is high. A change in the step in which
-    main_stages rises or falls is seen by every butterfly of stages 0 to 7
-    or by none. The count of lag_data changes in each window is kept.
+
+def lane_reset_windows(path, trace, edges):
+    """Windows of every lane reset that falls while core_rst_n is high.
+
+    The trace is searched for changes of the resets, and core_clk is read
+    only after each fall. The time step of a fall is the one in which the
+    lane reset ends low after being high, with core_rst_n high at the end
+    of that step. Edges are counted in the steps after it.
     """
-    if trace.module != EXCLUDING_MODULE:
+    if trace.module != WINDOW_MODULE:
         return []
     names = [name for name, _, _ in trace.ports]
-    missing = [name for name in (SCALE, INVERSE, MAIN_STAGES, EXCLUDED_PORT) if name not in names]
+    needed = [CORE_CLOCK, CORE_RESET, *LANE_VALID, *LANE_VALID.values()]
+    missing = [name for name in needed if name not in names]
     if missing:
-        raise TraceError(f"{path}: no {', '.join(missing)} in the trace, so no transform can be checked")
-    watched = {str(names.index(name)).encode(): name for name in (SCALE, INVERSE, MAIN_STAGES)}
+        raise TraceError(f"{path}: no {', '.join(missing)} in the trace, so no lane reset can be found")
     with open(path, "rb") as handle:
         data = handle.read()
     finish = data.rfind(b"\nend ")
     if finish < 0:
         raise TraceError(f"{path}: no end line, the run stopped early")
+    end = int(data[finish + 5:].split()[0])
 
-    # context changes grouped by time step, with the step's file position
-    steps = []
+    # resets at the end of every step that changes one
+    watched = {str(names.index(name)).encode(): name for name in (CORE_RESET, *LANE_VALID)}
     pattern = re.compile(rb"\n(?:(" + b"|".join(watched) + rb") (\S+)|=([^\n]*))")
+    steps = []
     for match in pattern.finditer(data, 0, finish):
-        position = data.rfind(b"\n@", 0, match.start())
-        if position < 0:
-            raise TraceError(f"{path}: a value before the first time step")
-        time = int(data[position + 2:data.index(b"\n", position + 1)])
+        time = step_time(data, match.start())
         if not steps or steps[-1][0] != time:
-            steps.append((time, position, {}))
+            steps.append((time, match.start(), {}))
         if match.group(1):
             steps[-1][2][watched[match.group(1)]] = match.group(2).decode()
         else:
@@ -196,54 +202,53 @@ def touched_transforms(path, trace):
                 raise TraceError(f"{path}: bad state line at {time}")
             for name in watched.values():
                 steps[-1][2][name] = state[names.index(name)]
-
-    # transforms, and the windows of the touched ones
-    end = int(data[finish + 5:].split()[0])
-    touched = []
+    falls = []
     state = {name: None for name in watched.values()}
-    start = None
-    changes = 0
-    for time, _, update in steps:
+    for time, position, update in steps:
         before = dict(state)
         state.update(update)
-        was = before[MAIN_STAGES] == "1"
-        now = state[MAIN_STAGES] == "1"
-        if was and now and before[SCALE] != state[SCALE]:
-            changes += 1
-        if not was and now:
-            for transform in touched:
-                if transform.until is None:
-                    transform.until = time
-            start = (time, state[INVERSE] == "1")
-            changes = 0
-        elif was and not now and changes:
-            touched.append(Touched(start[0], time, None, start[1], changes))
+        for reset in LANE_VALID:
+            if before[reset] == "1" and state[reset] == "0" and state[CORE_RESET] == "1":
+                falls.append((time, position, reset))
 
-    # lag_data changes in each window
-    lag = b"\n" + str(names.index(EXCLUDED_PORT)).encode() + b" "
-    position_of = {time: position for time, position, _ in steps}
-    for transform in touched:
-        if transform.until is None:
-            transform.until = end
-        transform.words = data.count(lag, position_of[transform.end], position_of.get(transform.until, finish))
-    return touched
+    # rising core_clk edges in the steps after each fall
+    change = b"\n" + str(names.index(CORE_CLOCK)).encode() + b" "
+    clock = re.compile(re.escape(change) + rb"(\S+)")
+    windows = []
+    for time, position, reset in falls:
+        next_step = data.find(b"\n@", position, finish)
+        next_step = finish if next_step < 0 else next_step
+        last = data.rfind(change, 0, next_step)
+        level = clock.match(data, last).group(1) if last >= 0 else None
+        rising = []
+        for match in clock.finditer(data, next_step, finish):
+            if level == b"0" and match.group(1) == b"1":
+                rising.append(step_time(data, match.start()))
+                if len(rising) > edges:
+                    break
+            level = match.group(1)
+        windows.append(Window(LANE_VALID[reset], time, rising[:edges], rising[edges] if len(rising) > edges else end))
+    return sorted(windows, key=lambda window: window.start)
 
 
-def touched_text(transform):
-    kind = "inverse" if transform.inverse else "forward"
-    text = (f"{kind} transform {format_time(transform.start)} to {format_time(transform.end)}, "
-            f"{transform.changes} scale changes")
-    if transform.inverse:
-        text += (f", lag_data excluded to {format_time(transform.until)}: {transform.words} changes, "
-                 f"{transform.differing} differ")
-    return text
+def window_text(window):
+    if not window.seen:
+        last = "unknown, an earlier difference ends the comparison"
+    elif window.differing < 0:
+        last = "nowhere"
+    elif window.differing == 0:
+        last = "before the first edge only"
+    else:
+        last = f"up to edge {window.differing}"
+    return (f"{window.port} from {format_time(window.start)} to {format_time(window.until)} "
+            f"({len(window.edges)} edge{'' if len(window.edges) == 1 else 's'}), differs {last}")
 
 
 def format_time(femtoseconds):
     return f"{femtoseconds / 1e6:.6f}".rstrip("0").rstrip(".") + " ns"
 
 
-def describe(reference, design, time, reference_state, design_state, excluded=None):
+def describe(reference, design, time, reference_state, design_state, excluded=()):
     ports = reference.ports
     differences = []
     if reference_state is None or design_state is None:
@@ -251,7 +256,7 @@ def describe(reference, design, time, reference_state, design_state, excluded=No
         differences.append(first)
     else:
         for (name, direction, _), old, new in zip(ports, reference_state.split(), design_state.split()):
-            if old != new and name != excluded:
+            if old != new and name not in excluded:
                 differences.append(f"{direction} {name} reference {old} design {new}")
     cycle = core_cycles(reference.path, time)
     at = format_time(time) + (f" (core_clk cycle {cycle})" if cycle is not None else "")
@@ -270,33 +275,23 @@ def port_changes(reference, design):
     return "ports differ: " + (", ".join(changes) or "same ports in another order")
 
 
-def forward_touched(touched):
-    forward = [transform for transform in touched if not transform.inverse]
-    if not forward:
-        return None
-    return (f"{len(forward)} forward transforms whose scale setting changed while stages 0 to 7 ran, the first "
-            f"{format_time(forward[0].start)} to {format_time(forward[0].end)}; their spectrum feeds the "
-            "products that follow, which are not excluded")
-
-
-def compare(reference_path, design_path):
+def compare(reference_path, design_path, edges=LANE_RESET_EDGES):
     reference = Trace(reference_path)
     design = Trace(design_path)
-    touched = []
+    windows = []
     try:
         for path, trace in ((reference_path, reference), (design_path, design)):
             with open(path) as handle:
                 read_header(handle, trace)
         if reference.ports != design.ports or reference.module != design.module:
             return Result("different", port_changes(reference, design), reference, design)
-        touched = touched_transforms(reference_path, reference)
-        forward = forward_touched(touched)
-        if forward:
-            summary(reference_path, reference)
-            return Result("error", forward, reference, design, touched)
+        windows = lane_reset_windows(reference_path, reference, edges)
         if filecmp.cmp(reference_path, design_path, shallow=False):
             summary(reference_path, reference)
-            return Result("equal", "identical", reference, design, touched)
+            for window in windows:
+                window.seen = True
+            return Result("equal", "identical", reference, design, windows)
+        names = [name for name, _, _ in reference.ports]
         reference = Trace(reference_path)
         design = Trace(design_path)
         reference_values = values(reference_path, reference)
@@ -306,13 +301,9 @@ def compare(reference_path, design_path):
         reference_state = None
         design_state = None
 
-        # lag_data of both traces is compared outside the touched windows
-        # only, see touched_transforms
-        lag = [name for name, _, _ in reference.ports].index(EXCLUDED_PORT) if touched else -1
-        pending = list(touched)
-        window = None
-        held = None
-        last = None
+        # a lane's valid is compared outside its windows only
+        pending = list(windows)
+        active = []
         while reference_next or design_next:
             time = min(step[0] for step in (reference_next, design_next) if step)
             if reference_next and reference_next[0] == time:
@@ -321,49 +312,48 @@ def compare(reference_path, design_path):
             if design_next and design_next[0] == time:
                 design_state = design_next[1]
                 design_next = next(design_values, None)
-            if window and time >= window.until:
-                window, held = None, last
-            if pending and time >= pending[0].end:
-                window, held, last = pending.pop(0), None, held
-            excluded = None
+            while pending and pending[0].start <= time:
+                pending[0].seen = True
+                active.append(pending.pop(0))
+            active = [window for window in active if time < window.until]
+            excluded = set()
             differs = reference_state != design_state
-            if (window or held) and reference_state and design_state:
+            if differs and active and reference_state and design_state:
                 reference_words = reference_state.split()
                 design_words = design_state.split()
-                words = (reference_words[lag], design_words[lag])
-                if held and words != held:
-                    held = None
-                if window:
-                    if words[0] != words[1] and words != last:
-                        window.differing += 1
-                    last = words
-                if window or held:
-                    excluded = EXCLUDED_PORT
-                    reference_words[lag] = design_words[lag]
-                    differs = reference_words != design_words
+                for window in active:
+                    index = names.index(window.port)
+                    if reference_words[index] != design_words[index]:
+                        edge = sum(at <= time for at in window.edges)
+                        window.differing = max(window.differing, edge)
+                        reference_words[index] = design_words[index]
+                        excluded.add(window.port)
+                differs = reference_words != design_words
             if differs:
                 text = describe(reference, design, time, reference_state, design_state, excluded)
                 summary(reference_path, reference)
                 summary(design_path, design)
-                return Result("different", text, reference, design, touched)
+                return Result("different", text, reference, design, windows)
         if reference.end != design.end:
             return Result("different", f"the reference ends at {format_time(reference.end)}, "
-                          f"the design at {format_time(design.end)}", reference, design, touched)
-        return Result("equal", "equal", reference, design, touched)
+                          f"the design at {format_time(design.end)}", reference, design, windows)
+        return Result("equal", "equal", reference, design, windows)
     except (TraceError, OSError, ValueError, IndexError) as error:
-        return Result("error", str(error), reference, design, touched)
+        return Result("error", str(error), reference, design, windows)
 
 
 def main():
     parser = argparse.ArgumentParser(description="compare two port traces")
     parser.add_argument("reference")
     parser.add_argument("design")
+    parser.add_argument("--lane-reset-edges", type=int, default=LANE_RESET_EDGES, metavar="N",
+                        help="rising core_clk edges after a lane reset up to which its valid may differ")
     arguments = parser.parse_args()
-    result = compare(arguments.reference, arguments.design)
+    result = compare(arguments.reference, arguments.design, arguments.lane_reset_edges)
     print(f"{result.status}: {result.reference.scope or arguments.reference}, "
           f"{result.reference.steps} steps: {result.text}")
-    for transform in result.touched:
-        print(f"touched: {touched_text(transform)}")
+    for window in result.windows:
+        print(f"lane reset: {window_text(window)}")
     return {"equal": 0, "different": 1}.get(result.status, 2)
 
 
