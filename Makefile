@@ -207,8 +207,11 @@ eq-subband: $(EQUIV_SUBBAND)/synth/passed
 eq-subband-placed: $(EQUIV_SUBBAND)/place/passed
 eq-top: $(EQUIV_TOP)/synth/passed
 
-# The top's mutant that leaves the east relay's L1 strobe without reset is
-# proved harmless at track_path. MUTANT_RELAY takes another relay instead.
+# Release 2.2's surviving top mutant, the east relay's L1 strobe without
+# reset, proved harmless at track_path. MUTANT_RELAY takes another relay
+# instead. The relays now clear their strobes from the lane's run flag and
+# the mutant is no longer drawn, so the proof runs at release 2.2's commit
+# (afa68bd) only and is no step of CI or the sign-off.
 .PHONY: mutant-proof
 mutant-proof:
 	$(call prove_relay_mutant,$(BUILD)/eq/mutants,$(or $(MUTANT_RELAY),u_relay_east),u_relay_west u_port)
@@ -271,7 +274,7 @@ endef
 CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken gate-check gate-check-late \
            partition-checker partition-checker-mutants \
            eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
-           views-subband-placed early-top-ci eq-top mutant-proof ready-proof ready-proof-broken $(CHECK_FLOORPLAN)
+           views-subband-placed early-top-ci eq-top ready-proof ready-proof-broken $(CHECK_FLOORPLAN)
 
 .PHONY: ci
 ci:
@@ -287,7 +290,7 @@ ci:
 # with fill then reads their constraints, and the read-back holds the
 # views to its port slacks. The power tables by unit, class and workload
 # phase come last.
-SIGNOFF_STEPS = power-sources eq-subband eq-top mutant-proof ready-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
+SIGNOFF_STEPS = power-sources eq-subband eq-top ready-proof signoff-subband signoff-top fill-check fill-tests fill-extract \
                 views-top fill-timing handoff-check handoff-check-broken merged-drc fill-gds fill-density \
                 $(SIGNOFF_SCRIPTS) power-measure
 
