@@ -131,10 +131,11 @@ The findings are listed in the following table.
      - A lane reset cleared the FIFO read side asynchronously while
        core_clk logic sampled it.
      - high
-     - A lane reset reaches the read side only through a core-domain
-       synchronizer; the write pointer's synchronizer has one more stage
-       (interface 7).
-     - run ``lane_reset``
+     - A lane reset reaches the read side and the tracking port's strobes
+       only through a core-domain synchronizer; the write pointer's
+       synchronizer has one more stage (interface 2.2 and 7).
+     - runs ``lane_reset`` and ``tracking``, lane reset cases of
+       ``make track-latency``
    * - PR-5
      - Reading whenever the FIFO is not empty lets jitter move single
        samples by a core cycle, 8.57 ns of inter-band bias.

@@ -74,7 +74,9 @@ cadence stops only when
 
 With core_clk locked to three times the lane rate, the fill stays within
 4 +/- 1 and neither case occurs. An underflow or overflow increments the
-lane's slip count (section 5, register STATUS).
+lane's slip count (section 5, register STATUS). A sample is written at
+the lane edge after its Q, so a lane clock that stops keeps its last
+sample until it runs again, and the scheduled reads meanwhile underflow.
 
 2.2 Latency and stamp
 ---------------------
@@ -85,13 +87,19 @@ count of core_clk cycles that wraps and increments in every cycle.
 Counting the cycle in which core_rst_n rises as cycle 0, the counter is 0
 in cycle 2. In every cycle, trk_stamp shows the counter
 value of four cycles earlier, so a valid sample's stamp is the counter in
-its read cycle. Both lanes share trk_stamp. Both lanes may be read in the
+its read cycle. trk_stamp is 0 from the fall of core_rst_n to cycle 6. Both lanes share trk_stamp. Both lanes may be read in the
 same cycle, and then both valids are high together with one stamp.
 
 Samples that the overflow drain discards never appear on the port.
-trk_lN_valid is low while the lane or the core is in reset. Reads made in
-the last 3 cycles before a lane reset reaches the read side do not appear
-on the tracking port, although they may reach the acquisition path.
+trk_lN_valid changes only at rising core_clk edges, except that it falls
+with core_rst_n and stays low while the core is in reset. After a fall of
+l_N_rst_n it is low from the third rising core_clk edge (the fourth where
+the fall lies within the synchronizer's setup window of the first edge)
+until the first sample after the lane reset. A read made before then
+appears in full and in order in cycle t + 4 or not at all: the reads whose
+samples would appear from that edge on, those of the three cycles before
+it, do not appear on the tracking port, although they may reach the
+acquisition path.
 
 3 Command link
 ==============
@@ -181,13 +189,21 @@ error report while a report is sent  reports are whole packets and never interle
 error reports with the queue full    cmd_ready stays low until the queue has room
 ===================================  ========================================================
 
-cmd_ready is low during every reset and, counting the cycle in which
+cmd_ready is low during the core reset and, counting the cycle in which
 core_rst_n rises as cycle 0, in cycles 0 to 4. A word offered in cycle 5
 is taken at the rising edge that ends it. cmd_ready may also be low for a
 cycle when a word with 0x10 or 0x20 in bits 31:24 arrives while the
 partitions are busy, because the decoder decides one word ahead whether a
-code or setting word may follow, and while the error queue (4 reports) is
-full or about to fill.
+code or setting word may follow, and, after a STOP that ends a dwell, for
+up to 6 cycles, ending by the seventh cycle after the STOP is taken, while
+such a word waits for the partitions to finish the abort. It is also low
+while 2 or more error, status or STOP reports are owed, each counted from
+the cycle in which its header is taken to the cycle in which its last
+word is taken.
+
+Error, status and STOP reports leave in the order of their headers. A
+CODE_LOAD, SET or START whose header is taken once the dwell-end report's
+header has been offered is not rejected with BUSY.
 
 4 Report link
 =============
@@ -211,8 +227,8 @@ Word   Contents
 =====  ======================================================================
 
 The argument field of the header is the hypothesis number modulo 256.
-Bit 15 of the header's length field is never set. Bit 23 of word 1 is
-never used by d, whose range is -64 to 63.
+Bit 15 of the header's length field is never set. d (-64 to 63) is
+sign-extended to 32 bits.
 
 4.2 Dwell-end report
 --------------------
@@ -220,7 +236,8 @@ never used by d, whose range is -64 to 63.
 When a dwell ends, the block sends the header 0x8D in bits 31:24, the
 number of hypotheses whose peak scan completed (modulo 256; a hypothesis
 cut short by STOP is not counted) in 23:16, and length 1, followed by
-one status word (section 5, register STATUS) sampled at the end. A dwell
+one status word (section 5, register STATUS) sampled at the end, with
+bit 1 clear. A dwell
 ended by STOP has bit 0 of that word set. Its slip counts are those of
 the dwell (section 5).
 
@@ -233,8 +250,9 @@ and length 1, followed by the offending header word.
 4.4 Status report
 -----------------
 
-A status report is the header 0x85 with length 1, followed by the STATUS
-word.
+A status report is the header 0x85 with 0 in bits 23:16 and length 1,
+followed by the STATUS word as it stands in the cycle before that word is
+offered.
 
 5 Settings
 ==========
@@ -265,16 +283,19 @@ A hypothesis's offset is d = HYP_FIRST + h HYP_STEP, wrapped into -64 to
 
 The STATUS word holds the fields in the next table.
 
-======  ==============================================================
+======  ========================================================================
 Bits    Field
-======  ==============================================================
+======  ========================================================================
 0       the last dwell was ended by STOP
 1       a dwell runs
-2       the selected lane slipped (underflow or overflow) in the dwell
+2       the selected lane slipped (underflow or overflow) in the dwell, also set
+        when the dwell's lane is in reset in any cycle of the dwell, a lane reset
+        begun before its START included
+3       0
 11:4    L1 slip count, saturating at 255
 19:12   L5 slip count, saturating at 255
 31:20   0
-======  ==============================================================
+======  ========================================================================
 
 The slip counts are cleared by the core reset, by the lane's own reset and
 by each START that starts a dwell. START clears both counts in the cycle
@@ -282,9 +303,8 @@ in which it clears bits 0 and 2, and a slip in that cycle is not counted.
 A START rejected with BUSY clears nothing. The dwell-end report then
 gives each lane's slips in the dwell, and a status report outside a dwell
 gives each lane's slips since the last START that started a dwell, or
-since the lane's or the core's last reset if that came later. Release
-1.3 cleared the counts by the resets alone, so that they ran on across
-dwells.
+since the lane's or the core's last reset if that came later. A lane's
+slip count is held at 0 while its read side is in reset.
 
 6 Dwell timing
 ==============
@@ -297,8 +317,13 @@ block serves every hypothesis. With DWELL_K = K > 1 every block b of the
 dwell (b = hK + i for block i of hypothesis h) starts at
 j = 32 + q_b N, where q_0 = 0 and q_b is the least integer above q_(b-1)
 for which the block start lies more than 8 samples ahead when the
-partitions are ready to capture. With N of at least 12,288 no period is
-skipped and q_b = b. With K > 1, N must not be 0, since no later block
+partitions are ready to capture. The partitions are ready 4,465 samples
+after the last sample of the block before, inside a hypothesis and at
+its first block alike, when the lane delivers one sample in every three
+core_clk cycles and no report is held back. A block then starts the
+least multiple of N above 6,520 samples after the start of the block
+before it, so that q_b - q_(b-1) is the integer part of 6,520 / N, plus
+1. With N of at least 12,288 no period is skipped and q_b = b. With K > 1, N must not be 0, since no later block
 could then be placed and the dwell would wait for a STOP.
 
 The throughput figures of the specification (section 3) hold for a dwell
@@ -311,18 +336,19 @@ The block has three resets, one for each clock domain. Each is asserted
 asynchronously and released through a synchronizer on its own clock. What
 each does alone is given in the following table.
 
-==========  ===========  ====================================================================
-Reset       Least length What it clears
-==========  ===========  ====================================================================
-core_rst_n  12 core_clk  every core_clk register of the top and the partitions, settings to
-            cycles       their reset values, both crossing FIFOs on both sides, and the lane
-                         slip counts. Code spectra in the partitions' SRAMs are kept.
-l1_rst_n    12 core_clk  the L1 capture flops and the write side of the L1 FIFO at once,
-            cycles       and the FIFO's read side within 4 core_clk cycles, synchronously.
-                         The dwell, the L5 lane and all other core state go on. A dwell on
-                         L1 waits for samples and marks the slip.
-l5_rst_n    as l1_rst_n  as l1_rst_n, for L5
-==========  ===========  ====================================================================
+==========  ============  ====================================================================
+Reset       Least length  What it clears
+==========  ============  ====================================================================
+core_rst_n  12 core_clk   every core_clk register of the top and the partitions, settings to
+            cycles        their reset values, both crossing FIFOs on both sides, and the lane
+                          slip counts. Code spectra in the partitions' SRAMs are kept.
+l1_rst_n    12 core_clk   the L1 capture flops and the write side of the L1 FIFO at once,
+            cycles        and the FIFO's read side and the tracking strobes within 4
+                          core_clk cycles, synchronously (section 2.2).
+                          The dwell, the L5 lane and all other core state go on. A dwell on
+                          L1 waits for samples and marks the slip.
+l5_rst_n    as l1_rst_n   as l1_rst_n, for L5
+==========  ============  ====================================================================
 
 The least length covers 4 cycles of a running lane clock, which 12
 core_clk cycles exceed. A lane clock that is stopped keeps its FIFO's
@@ -330,9 +356,12 @@ write side in reset, and the FIFO empty, until it runs again.
 
 The first cycle in which a command word can be taken after the core
 reset is given in section 3.3. The first sample after a lane or core reset
-is read once the fill reaches 4 again; it is the third sample driven after
-the lane's write side is released. No port accepts a transfer while the logic
-behind it is in reset.
+is read once the fill reaches 4 again. It is the sample whose I is on the
+pins at the third rising edge of the lane clock after the later of
+l_N_rst_n and core_rst_n rises (the fourth where that release falls within
+the synchronizer's setup window of the first edge). No port accepts a
+transfer while the logic behind it is in reset. rpt_valid is low, and
+rpt_data 0, from the fall of core_rst_n until the reset ends.
 
 In mode shift (scan_mode = 1) every reset is held inactive.
 
@@ -346,14 +375,16 @@ synchronous to core_clk and registered at the partition's pins.
 Port              Dir  Width  Function
 ================  ===  =====  ===========================================================
 core_clk          in   1      core clock, scan_clk in mode shift
-core_rst_n        in   1      reset, active low, released synchronously by the top
+core_rst_n        in   1      reset, active low, at least 12 core_clk cycles, released
+                                  synchronously by the top
 sb_valid          in   1      sb_data holds a subband sample of the present block
 sb_first          in   1      with sb_valid, the block's first sample (m = 0)
 sb_data           in   24     subband sample, I in 23:12 and Q in 11:0
 cfg_valid         in   1      a configuration write
 cfg_kind          in   1      0: code word, 1: setting
 cfg_addr          in   9      bin (code word) or setting address
-cfg_data          in   32     code word C[k] or setting value
+cfg_data          in   32     code word C[k], real part in 31:16 and imaginary part in
+                                  15:0, or setting value
 cfg_ready         out  1      the partition takes the write
 ctl_valid         in   1      a command
 ctl_op            in   2      0: hypothesis, 1: abort
@@ -395,7 +426,8 @@ m = bitrev8(g) and word 2g + 1 is m = bitrev8(g) + 256, for g = 0 to 255
 in the same cycles and send their results in the same cycles.
 
 ctl_busy is high from the second cycle after a hypothesis is taken until
-its last result has left. An abort acts in every cycle in which it is
+its last result has left. ctl_busy is low by the cycle after the last lag
+word, and a dropped hypothesis holds it high for at most 2 cycles. An abort acts in every cycle in which it is
 offered, whatever ctl_ready shows. It ends the running work and the
 queued commands, and within 4 cycles clears ctl_block_ready and
 ctl_busy and stops lag_valid.
@@ -424,8 +456,12 @@ is high in cycle 1, and ctl_ready stays low until a block is stored. The
 reset restores the settings to 0x0AA, 0x0FF and 12, keeps the code
 spectrum in the memory, and discards configuration words not yet written.
 
-A block starts only while ctl_busy is low. Once started, its remaining
-samples are taken and ctl_busy stays high until the spectrum is stored.
+A block whose first sample is offered in cycle c starts if ctl_busy is
+low in cycle c + 2, and ctl_busy is then high from cycle c + 3. ctl_ready
+and ctl_block_ready are low from the start of a block until its spectrum
+is stored, so a block and a hypothesis never both go ahead. Once started,
+the block's remaining samples are taken and ctl_busy stays high until the
+spectrum is stored.
 Samples that arrive while work runs are ignored. Code words that arrive
 while a product or the forward transform's last stage uses the spectrum
 memory wait, with cfg_ready low, and are not lost. Settings at partition addresses other
