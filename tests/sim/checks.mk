@@ -86,6 +86,7 @@ scan-flush:
 	    --command "$(call sim_four_state,$(SCAN_WORK)/files.f,scan_flush_tb,1)" \
 	    --level $(LEVEL) \
 	    --netlist $(SCAN_NETLIST) \
+	    --library $(SIM_MODELS) \
 	    --wrapper $(SCAN_WORK)/scan_dut.sv \
 	    --report $(CHECKS_REPORTS)/scan_flush_$(LEVEL).txt \
 	    $(SCAN_ARGS)

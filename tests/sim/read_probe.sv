@@ -11,6 +11,7 @@ module read_probe;
     int latency  = 4;
     int checked  = 0;
     int failures = 0;
+    int dropped  = 0;
 
     logic       l1_read  [DEPTH];
     logic       l5_read  [DEPTH];
@@ -37,14 +38,32 @@ module read_probe;
 
         if (track_latency_tb.released_cycles() >= track_latency_tb.SETTLE + DEPTH) begin
             compare(1, l1_read[latency], l1_value[latency],
-                    track_latency_tb.trk_l1_valid, track_latency_tb.trk_l1_sample);
+                    track_latency_tb.trk_l1_valid, track_latency_tb.trk_l1_sample,
+                    track_latency_tb.l1_state.cut);
             compare(5, l5_read[latency], l5_value[latency],
-                    track_latency_tb.trk_l5_valid, track_latency_tb.trk_l5_sample);
+                    track_latency_tb.trk_l5_valid, track_latency_tb.trk_l5_sample,
+                    track_latency_tb.l5_state.cut);
         end
     end
 
+    // A read whose sample would reach the port at E3 of a lane reset or
+    // later is dropped. The read cycle is given against E1.
     task automatic compare(input int lane, input logic read, input logic [7:0] value,
-                           input logic valid, input logic [7:0] sample);
+                           input logic valid, input logic [7:0] sample, input longint cut);
+        longint cycle = track_latency_tb.released_cycles();
+        if (cut >= 0 && cycle >= cut && cycle < cut + latency) begin
+            if (read === 1'b1) begin
+                dropped++;
+                $display("PROBE_CUT lane=%0d read=%0d", lane, cycle - latency - (cut - 2));
+            end
+            if (valid !== 1'b0) begin
+                failures++;
+                if (failures <= 10) begin
+                    $display("FAIL probe L%0d: port valid %b in cycle %0d of the cut", lane, valid, cycle - cut);
+                end
+            end
+            return;
+        end
         if (read !== valid || (read === 1'b1 && value !== sample)) begin
             failures++;
             if (failures <= 10) begin
@@ -57,7 +76,7 @@ module read_probe;
     endtask
 
     final begin
-        $display("PROBE read_latency=%0d checked=%0d failures=%0d", latency, checked, failures);
+        $display("PROBE read_latency=%0d checked=%0d failures=%0d dropped=%0d", latency, checked, failures, dropped);
         if (failures != 0 || checked == 0) begin
             $error("PROBE FAIL: read to port latency is not %0d cycles", latency);
         end

@@ -6,52 +6,61 @@
 
 module scan_flush_tb;
 
-    localparam int CHAINS = `SCAN_CHAINS;
+    localparam int CHAINS             = `SCAN_CHAINS;
+    localparam int CELLS              = `SCAN_CELLS;
+    localparam int CELL_COUNT [CHAINS] = `SCAN_CELL_COUNTS;
+    localparam int SAMPLES            = 64;
 
-    logic              clock = 1'b1;
+    logic              clock = 1'b0;
     logic              enable = 1'b1;
-    logic [CHAINS-1:0] chain_in = '0;
+    logic [CHAINS-1:0] chain_in = 'x;
     logic [CHAINS-1:0] chain_out;
+    logic [CELLS-1:0]  cell_state;
 
     scan_dut u_dut (
         .shift_clock  (clock),
         .shift_enable (enable),
         .chain_in     (chain_in),
-        .chain_out    (chain_out)
+        .chain_out    (chain_out),
+        .cell_state   (cell_state)
     );
-
-    // scan_clk at 25 MHz, first rising edge at 40 ns
-    // The clock starts high and falls at 20 ns, so that the first shift
-    // cycle holds a falling edge too. Otherwise a chain that opens with
-    // falling-edge flops fills one cycle later than it shifts.
-    initial begin
-        #20.0;
-        clock = 1'b0;
-        #20.0;
-        forever begin
-            clock = 1'b1;
-            #20.0;
-            clock = 1'b0;
-            #20.0;
-        end
-    end
 
     // =======================================================================
     // Shift cycles
     // =======================================================================
 
-    int max_length     = 20000;
-    int pattern_cycles = 1024;
-    int step_count     = 0;
+    int               max_length     = 20000;
+    int               pattern_cycles = 1024;
+    bit               falling_first  = 1'b0;
+    int               step_count     = 0;
+    logic [CELLS-1:0] boundary;
 
-    // One shift cycle. The chain inputs change 5 ns after a rising edge and
-    // the outputs are read 5 ns before the next, away from both edges,
-    // because falling-edge flops can sit in a chain.
+    // One shift cycle of scan_clk at 25 MHz, low at the start: the rising
+    // edge, the chain inputs 5 ns later, the falling edge at 20 ns, the
+    // outputs read at 35 ns, and the cells read at 38 ns, at the boundary
+    // to the next cycle. +falling_first starts each cycle high instead, so
+    // that the falling edge comes first.
     task automatic step(input logic [CHAINS-1:0] value, output logic [CHAINS-1:0] seen);
-        chain_in = value;
-        #30.0;
-        seen = chain_out;
-        #10.0;
+        if (falling_first) begin
+            chain_in = value;
+            #15.0;
+            clock = 1'b0;
+            #15.0;
+            seen = chain_out;
+            #5.0;
+            clock = 1'b1;
+        end else begin
+            clock = 1'b1;
+            #5.0;
+            chain_in = value;
+            #15.0;
+            clock = 1'b0;
+            #15.0;
+            seen = chain_out;
+        end
+        #3.0;
+        boundary = cell_state;
+        #2.0;
         step_count++;
     endtask
 
@@ -66,6 +75,7 @@ module scan_flush_tb;
     int                errors       [CHAINS];
     logic [31:0]       lfsr         [CHAINS];
     logic [CHAINS-1:0] sent         [];
+    logic [SAMPLES-1:0] history     [CELLS];
 
     function automatic logic [31:0] lfsr_next(input logic [31:0] state);
         return {1'b0, state[31:1]} ^ (state[0] ? 32'hA300_0001 : 32'h0);
@@ -76,11 +86,16 @@ module scan_flush_tb;
         int                longest;
         int                start;
         int                cycle;
+        int                first_sample;
+        int                offset;
         bit                waiting;
         bit                passed;
+        string             bits;
 
         void'($value$plusargs("max_length=%d", max_length));
         void'($value$plusargs("pattern_cycles=%d", pattern_cycles));
+        falling_first = $test$plusargs("falling_first");
+        clock         = falling_first;
         foreach (fill_length[chain]) begin
             fill_length[chain]  = -1;
             flush_length[chain] = -1;
@@ -136,16 +151,20 @@ module scan_flush_tb;
             end
         end
 
-        // pseudo-random pattern, checked after each chain's length
+        // Pseudo-random bits, each checked at the output after the chain's
+        // length. Once every chain is full of them, every cell is read at
+        // 64 cycle boundaries, so that the bit each cell holds can be
+        // matched to the cycle in which it was sent.
         longest = 0;
         foreach (flush_length[chain]) begin
             longest = (flush_length[chain] > longest) ? flush_length[chain] : longest;
         end
-        sent  = new[longest + pattern_cycles];
-        start = step_count;
+        first_sample = longest + 4;
+        sent         = new[longest + pattern_cycles];
+        start        = step_count;
         for (cycle = 0; cycle < longest + pattern_cycles; cycle++) begin
             for (int chain = 0; chain < CHAINS; chain++) begin
-                sent[cycle][chain] = (cycle < pattern_cycles) ? lfsr[chain][0] : 1'b0;
+                sent[cycle][chain] = lfsr[chain][0];
                 lfsr[chain]        = lfsr_next(lfsr[chain]);
             end
             step(sent[cycle], seen);
@@ -156,6 +175,11 @@ module scan_flush_tb;
                     if (seen[chain] !== (sent[cycle - flush_length[chain]][chain] ^ inverted[chain])) begin
                         errors[chain]++;
                     end
+                end
+            end
+            if (cycle >= first_sample && cycle < first_sample + SAMPLES) begin
+                for (int position = 0; position < CELLS; position++) begin
+                    history[position][cycle - first_sample] = boundary[position];
                 end
             end
         end
@@ -171,6 +195,35 @@ module scan_flush_tb;
                 passed = 1'b0;
             end
         end
+
+        // cells at the boundaries, first sample first
+        if (pattern_cycles >= first_sample + SAMPLES - longest) begin
+            $display("BOUNDARY first_cycle=%0d samples=%0d clock=%s", first_sample, SAMPLES,
+                     falling_first ? "high" : "low");
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                bits = "";
+                for (cycle = 0; cycle < first_sample + SAMPLES; cycle++) begin
+                    bits = {bits, sent[cycle][chain] ? "1" : "0"};
+                end
+                $display("SENT %0d %s", chain, bits);
+            end
+            offset = 0;
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                for (int index = 0; index < CELL_COUNT[chain]; index++) begin
+                    bits = "";
+                    for (int sample = 0; sample < SAMPLES; sample++) begin
+                        case (history[offset + index][sample])
+                            1'b0:    bits = {bits, "0"};
+                            1'b1:    bits = {bits, "1"};
+                            default: bits = {bits, "x"};
+                        endcase
+                    end
+                    $display("CELL %0d %0d %s", chain, index, bits);
+                end
+                offset += CELL_COUNT[chain];
+            end
+        end
+
         $display("shift cycles %0d", step_count);
         if (passed) begin
             $display("SCAN PASS");
