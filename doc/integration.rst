@@ -446,24 +446,33 @@ edge, with an output delay of 3.7 ns outside the block.
 ``make track-latency-final`` simulates the final netlists of the top and
 the partition of the release build without delays. core_clk runs at
 8.5747 ns and each lane clock at exactly three core periods. In each of
-16 runs of 3,000 core cycles the lanes start at different phases, in
-steps of 1/8 of the lane period, and in the last 8 runs every lane clock
-edge moves by up to 0.2 ns either way. The bench checks that every sample
-appears on the port once, in order and unchanged, that the valids come
-exactly 3 cycles apart, and that every stamp lies 6 cycles behind the
-port cycle of its sample, which is the latency of 4 cycles and the stamp
-counter's start 2 cycles after the reset. The results are given in the
+21 runs of 3,000 core cycles the lanes start at different phases, in
+steps of 1/8 of the lane period. In 8 of them every lane clock edge moves
+by up to 0.2 ns either way, and in 5 each lane is reset nine times for
+12 core cycles, alone and with the other, the reset falling 1 ps, 1.7 ns,
+4.3 ns, 6.8 ns or 8.5737 ns after a rising core_clk edge. The bench
+checks that every sample appears on the port once, in order and
+unchanged, that the valids come exactly 3 cycles apart, that every stamp
+lies 6 cycles behind the port cycle of its sample, which is the latency
+of 4 cycles and the stamp counter's start 2 cycles after the reset, and
+that trk_lN_valid changes only at rising core_clk edges and is low from
+the third after a lane reset's fall. The results are given in the
 following table.
 
-====  ======  ================  ===========  =========================
-Runs  Jitter  Samples per lane  Stamp check  Pin to port (core cycles)
-====  ======  ================  ===========  =========================
-8     none    992 to 993        pass         19
-8     0.2 ns  992 to 993        pass         18 or 19
-====  ======  ================  ===========  =========================
+====  ============  ================  ===========  =========================
+Runs  Jitter        Samples per lane  Stamp check  Pin to port (core cycles)
+====  ============  ================  ===========  =========================
+8     none          992 to 993        pass         19
+8     0.2 ns        992 to 993        pass         18 or 19
+5     none, resets  922 to 924        pass         19
+====  ============  ================  ===========  =========================
 
-All 16 runs passed, and the pin to port delay was constant within each
-run. It is counted in core_clk edges from a sample's rising lane edge.
+All 21 runs passed, and the pin to port delay was constant within each
+run and between resets. It is counted in core_clk edges from a sample's
+rising lane edge. After each lane reset the last valid came at the edge
+before, at or after the first rising edge after the fall, and the first
+sample after the release, the third driven after l_N_rst_n rose, left 36
+to 39 cycles after that first edge.
 
 5 Command and report links
 ==========================
@@ -504,7 +513,8 @@ reset pins high.
 7 Scan chains and test modes
 ============================
 
-Every flop of both levels is a scan flop. Chain i of the top runs from
+Every flop of both levels is a scan flop, apart from the spare cells
+(section 9). Chain i of the top runs from
 scan_in[i] to scan_out[i] through one segment of top flops and two
 partition chains. Chains 0 and 1 begin with the flops of the L1 and L5
 lanes, falling-edge flops ahead of rising-edge ones, and pass into the
@@ -521,12 +531,13 @@ following table, their segments from ``make check-floorplan-top`` and
 ===========  ======  ============================  ==============  =====================
 Level        Chains  Flops of the level per chain  Lockup latches  Length (shift cycles)
 ===========  ======  ============================  ==============  =====================
-acq_top      8       514 to 515                    2               1,301 to 1,304
+acq_top      8       514 to 515                    2               1,302 to 1,304
 acq_subband  4       393 to 396                    0               393 to 396
 ===========  ======  ============================  ==============  =====================
 
 The flush passed on every chain of both levels, with no error in 1,024
-pattern bits a chain. scan_en also opens every clock gate of both levels
+pattern bits a chain, and each chain's length in shift cycles equals its
+count of flops, the lockup latches adding none. scan_en also opens every clock gate of both levels
 (section 2.5). The shift and function settings are given in the
 following table.
 
@@ -537,10 +548,13 @@ func       0          0        core_clk, l1_fclk and l5_fclk, scan_out without u
 shift      1          1        scan_clk at up to 25 MHz on every flop
 =========  =========  =======  ==================================================
 
-scan_mode must be static in each mode. In shift, scan_clk must be high
-at the start of each shift cycle, so that the falling-edge lane flops at
-the head of chains 0 and 1 shift before the rising-edge flops behind
-them. The scan inputs and outputs are timed at 10 ns of the 40 ns period
+scan_mode must be static in each mode. In shift, scan_clk must be low
+at the start of each shift cycle, so that its rising edge comes first, as
+the shift constraints define the clock. Chains 0 and 1 hold each lane's
+falling-edge flops ahead of its rising-edge flops with no latch between
+them, and a cycle that began with the falling edge would let the first
+rising-edge flop copy the bit that the last falling-edge flop had just
+taken, so that flop's own bit would never be shifted out. The scan inputs and outputs are timed at 10 ns of the 40 ns period
 against the mean scan_clk arrival. Hold in shift is +0.069 ns at the
 fast corner (release run of acq_top_lp).
 
@@ -1531,7 +1545,7 @@ The chip must provide the following:
   not change with activity.
 * Constraints that bound the resets, and the ports of section 11 that
   the timing model leaves unbounded, as the block's SDC does.
-* scan_mode static in each mode, scan_clk at up to 25 MHz and high at the
+* scan_mode static in each mode, scan_clk at up to 25 MHz and low at the
   start of each shift cycle, and the reset pins high in shift.
 * Reset pulses of at least the lengths of section 6.
 * No shape of its own on Metal1 to TopMetal1 over the block, and no fill
