@@ -96,10 +96,10 @@ with core_rst_n and stays low while the core is in reset. After a fall of
 l_N_rst_n it is low from the third rising core_clk edge (the fourth where
 the fall lies within the synchronizer's setup window of the first edge)
 until the first sample after the lane reset. A read made before then
-appears in full and in order in cycle t + 4 or not at all: the reads whose
-samples would appear from that edge on, those of the three cycles before
-it, do not appear on the tracking port, although they may reach the
-acquisition path.
+appears in full and in order in cycle t + 4 or not at all. The reads of
+the last 3 cycles before the lane reset reaches the read side, whose
+samples would appear from that edge on, do not appear on the tracking
+port, although they may reach the acquisition path.
 
 3 Command link
 ==============
