@@ -366,9 +366,13 @@ for {set round 0} {$round < 6} {incr round} {
         } elseif {![string match *_slew_buffer* [$net getName]]} {
             set box [$inst getBBox]
             set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+            # The name drops the escapes and brackets of a generated
+            # instance, which would otherwise reach the SPEF as an escaped
+            # underscore that the timer can't read.
+            set name [string map [list "\\" "" "\[" _ "\]" _] [$inst getName]]
             set buffer [insert_buffer -buffer_cell [lindex $sizes end] -load_pins $loads \
                 -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-                -buffer_name [$inst getName]_slew_buffer -net_name [$inst getName]_slew_buffer]
+                -buffer_name ${name}_slew_buffer -net_name ${name}_slew_buffer]
             [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
             incr slew_buffers
         } else {
