@@ -95,16 +95,16 @@ acq_top_fr,wire_length_um,1.91604e+06
 acq_top_lp,bench_block_cycles,10910
 acq_top_lp,bench_hyp_cycles,10296
 acq_top_lp,bench_hyp_interval_cycles,73728
-acq_top_lp,cell_area_um2,453145
+acq_top_lp,cell_area_um2,454549
 acq_top_lp,core_area_um2,1.01071e+06
 acq_top_lp,die_area_um2,4.78865e+06
-acq_top_lp,excepted_endpoints,12418
+acq_top_lp,excepted_endpoints,12403
 acq_top_lp,exceptions,13
-acq_top_lp,hold_slack_ns,0.091011
+acq_top_lp,hold_slack_ns,0.076905
 acq_top_lp,max_delays_ns,8.5
 acq_top_lp,period_ns,8.5747
-acq_top_lp,power_mw,74.6288
-acq_top_lp,setup_slack_ns,0.340544
-acq_top_lp,synth_cells,18168
-acq_top_lp,timed_endpoints,14275
-acq_top_lp,wire_length_um,1.88098e+06
+acq_top_lp,power_mw,74.78
+acq_top_lp,setup_slack_ns,0.474857
+acq_top_lp,synth_cells,18204
+acq_top_lp,timed_endpoints,14265
+acq_top_lp,wire_length_um,1.8632e+06
