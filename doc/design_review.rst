@@ -120,8 +120,10 @@ The findings are listed in the following table.
        so later hypotheses searched other code delays.
      - high
      - Every block of the dwell starts at a whole multiple of N after the
-       first; late blocks skip whole periods (interface 6).
-     - case cross_hyp in run ``cases``
+       first; late blocks skip whole periods, and a block starts at the
+       least period that the readiness allows (interface 6).
+     - case cross_hyp in run ``cases``; run ``k2_spacing`` of the
+       schedule bench
    * - PR-3
      - S[(k - d)] searches the opposite Doppler sign.
      - high

@@ -122,13 +122,15 @@ def plan_runs(configs):
         for bench in config.get("extra_bench", []):
             add(bench["top"], bench["files"], bench["plusargs"], period_ns)
 
-    # tracking latency runs at the script's own phases
+    # Tracking latency runs at the script's own phases. Its lane reset runs
+    # are left out, because release 2.2's bench has no lane resets and
+    # would run them without.
     parser = track_latency.make_parser()
     phases = parser.get_default("phases")
     jitter_ps = parser.get_default("jitter_ps")
     cycles = parser.get_default("cycles")
     latency = parser.get_default("latency")
-    for run in track_latency.plan_runs(phases, jitter_ps):
+    for run in track_latency.plan_runs(phases, jitter_ps, []):
         runs.append(Run(f"track_latency_tb/{track_latency.run_name(run)}", bench_level([TRACK_BENCH]),
                         "track_latency_tb", [TRACK_BENCH], track_latency.run_plusargs(run, cycles, latency),
                         "track"))
@@ -199,12 +201,17 @@ def run_files(arguments, tree, probes, run, benches):
 # Simulation
 # ---------------------------------------------------------------------------
 
+# The tracking bench's result line, in release 2.2's form and in the
+# present one, which adds the count of lane resets before the failures.
+TRACK_RESULT = re.compile(r"^RESULT l1_phase=\d+ l5_phase=\d+ jitter_ps=\d+ .* failures=(?P<failures>\d+)$", re.M)
+
+
 def own_verdict(run, status, log):
     text = log.read_text(errors="replace") if log.exists() else ""
     if status != 0:
         return f"exit status {status}"
     if run.kind == "track":
-        match = track_latency.RESULT.search(text)
+        match = TRACK_RESULT.search(text)
         if not match:
             return "no result line"
         return "pass" if match.group("failures") == "0" else f"{match.group('failures')} failures"
