@@ -151,6 +151,12 @@ lp_top3                fill        +0.260  0       +0.089  ..          0     ..
 release_2_2 subband    sign-off    +1.319  0       +0.154  ..          0     266,864
 release_2_2 top        sign-off    +0.343  0       +0.069  ..          0     456,327
 release_2_2 top        fill        +0.235  0       +0.067  ..          0     ..
+mend_top1              routed      ..      ..      ..      ..          467   ..
+mend_top3              routed      +0.491  0       +0.077  329 / 200   0     ..
+mend_top3              sign-off    +0.475  0       +0.077  ..          0     454,549
+release_2_3 subband    sign-off    +1.319  0       +0.154  ..          0     266,864
+release_2_3 top        sign-off    +0.475  0       +0.077  ..          0     454,549
+release_2_3 top        fill        +0.374  0       +0.075  ..          0     ..
 =====================  ==========  ======  ======  ======  ==========  ====  ==========
 
 From subband_place_5 on, every run reads the kit's cell library release
@@ -237,3 +243,10 @@ sign-off runs and, for the second and third, the timing with fill
 afa68bd (record release_2_2), whose partition is that of lp_sub3; its
 top was synthesized against that partition's view and differs from
 lp_top3.
+The mend_top rows are the top of the mended RTL (mend_top_1.rst) beside
+release 2.2's partition: the first layout's router left 467 violations
+on TopMetal1, and the third is the one recorded, whose routed row is the
+ECO stage against sign-off's constraints and whose overflow is the last
+incremental global route's. The release_2_3 rows are the release runs on the
+release build of commit 3dee898 (record release_2_3), whose layouts equal
+release 2.2's partition and mend_top3.
