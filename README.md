@@ -14,28 +14,220 @@ reports the four strongest peaks. The block holds 16 SRAMs.
 
 Main holds the full-rate grade, whose partitions run one radix-2
 butterfly a cycle (`BFLY_CYCLES = 1`) and take 10,296 core cycles a
-Doppler hypothesis against the requirements' 11,000. Release 2.2 is
-commit afa68bd, the grade with its power recovered, signed off in the
-configurations acq_subband_lp and acq_top_lp. Release 2.1 is commit
+Doppler hypothesis against the requirements' 11,000. Release 2.3 is
+commit 3dee898, release 2.2 with three faults of the top's RTL mended,
+signed off in the configurations acq_subband_lp and acq_top_lp. Release
+2.2 is commit afa68bd, the grade with its power recovered (section
+"Building release 2.2"). Release 2.1 is commit
 bd24610, the grade's hand-off made ready for the chip's tape-out
 (section "Building release 2.1"), and release 2.0 is commit 99267ae
 (section "Building release 2.0").
 Releases 1.0 to 1.3.1 are the half-rate grade, built at their own commits
 (section "Building the half-rate releases").
 
-![Routed acq_top of release 2.2: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
+![Routed acq_top of release 2.3: four partitions in two rows of two above the top's band, which holds the four accumulator SRAMs along the south edge](doc/images/acq_top_routed.png)
 
-The pictures are the routed top and partition of release 2.2's release
+The pictures are the routed top and partition of release 2.3's release
 build, drawn there by `make pictures LAYOUT_PICTURE_STAGE=6_final`. They
 show the routed databases, which hold no fill; the fill is drawn into the
 GDS (integration notes, section 10.3). `make spare-picture` draws the
 spare cell clusters of both levels (`doc/images/acq_top_spares.svg`,
-unchanged by the release build).
+drawn in the same build).
 
-![Routed acq_subband of release 2.2: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+![Routed acq_subband of release 2.3, equal to release 2.2's: the two transform banks on the north edge, the 512x64 at the south-east, the ports' region and the top's corridor in the west half](doc/images/acq_subband_routed.png)
+
+## Release 2.3
+
+Release 2.3 is commit 3dee898, release 2.2 with three faults of the
+top's RTL mended, each found at the block's pins, and the top laid out
+again. The partition's RTL and layout are release 2.2's. It is signed off
+in the configurations acq_subband_lp and acq_top_lp, with the locked
+bench's new lane agent. Its release build is one `make signoff
+SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty
+build folder: 31 steps passed and 0 failed in 5,247 s, and both
+release runs end in SIGNOFF PASS (acq_subband_lp with 30 checks passed,
+acq_top_lp with 31) on the filled GDS. Every figure of this section
+comes from that build, unless it names another run. Later commits add
+documents, records, excerpts and pictures only (run record release_2_3).
+
+### Release notes
+
+- Tracking port at a lane reset: a lane reset alone cleared the three
+  relay stages of trk_lN_valid asynchronously, so the valid fell between
+  core_clk edges and samples read up to six cycles before the reset were
+  lost. The strobes are now cleared at a core_clk edge from the lane's
+  run flag, the lane reset through the FIFO read side's synchronizer.
+  trk_lN_valid changes only at rising core_clk edges, is low from the
+  third edge after the fall, and every read before the last 3 cycles
+  ahead of the read side's stop leaves whole (interface, section 2.2).
+  No other path takes a lane reset into core_clk logic without a
+  synchronizer.
+- Dwell-end count at a STOP: a STOP taken in the cycle in which a peak
+  scan's result became valid sent that peak report and counted 0
+  hypotheses. The count now includes the scan from its result's first
+  valid cycle, so a hypothesis is reported and counted, or neither.
+- Block placement with DWELL_K above 1: the next block's start was
+  searched one period a cycle only once the partitions were ready, so
+  with SPACING 1 block 1 started at j = 9,813 instead of about 6,552.
+  The start is now kept ahead of the samples from the previous capture
+  on. The partitions are ready 4,465 samples after a block's last sample
+  at a 3:1 lane, so a block starts the least multiple of N above 6,520
+  samples after the one before (interface, section 6). With N above that
+  gap nothing changes.
+- Tests: the locked bench's lane agent fails a tracking valid that
+  changes between edges. The schedule bench has two new runs in the
+  top's sign-off, stop_race (a STOP in each of nine cycles around the
+  end of a scan, with HYP_COUNT 2 and 1) and k2_spacing (block 1's start
+  from its peak lag at nine spacings from 1 to 9,000), and the tracking
+  latency bench five runs with lane resets at five offsets in the cycle.
+  Each fails on release 2.2's RTL.
+- Differential simulation against release 2.2 (`make diff-sim`): 36 of
+  36 runs equal, with trk_lN_valid not compared up to the fourth edge
+  after a lane reset alone (the traces differ up to the second) and the
+  two new schedule runs skipped by name.
+- Scan: the integration notes asked for scan_clk high at the start of a
+  shift cycle, which loses the bit of the last falling-edge lane flop of
+  chains 0 and 1. They now ask for it low, as the shift constraints
+  define the clock, and the scan flush runs that waveform, reads every
+  chain cell at the cycle boundary and requires each chain's length in
+  shift cycles to equal its flops: the top's chains hold 1,302 to 1,304,
+  the partition's 393 to 396.
+- Interface and integration notes: the corrections and missing rules of
+  the command and report links, settings, tracking port, dwell timing,
+  resets and partition ports.
+- Layout: the top's clock tree script names its slew buffers without a
+  generated instance's escapes, which the sign-off timer could not read
+  in the SPEF (run record mend_top_1). The top has 18,204 cells
+  (release 2.2: 18,218).
+- Release 2.2's relay mutant proof (`make mutant-proof`) runs at
+  afa68bd only: the mended relays have no such mutant, and the sign-off's
+  draw no longer makes it.
+
+### Status
+
+Closed in this release:
+
+- Both configurations end in SIGNOFF PASS with `--release` on the filled
+  GDS of the release build, with nothing pending.
+- The three faults are mended at their causes, each with a test that
+  fails on release 2.2's RTL and passes on this one: the locked bench's
+  lane_reset, tracking and core_reset runs and the lane reset runs of
+  `make track-latency` (fault 1), stop_race (fault 2), k2_spacing
+  (fault 3).
+- Every other port value and its cycle equals release 2.2's on the 36
+  runs of `make diff-sim`.
+- Every check of release 2.2 holds on the filled GDS of the new top
+  (figures below): margins with fill, the corridor bound, insertion,
+  lane skew, tracking latency (21 of 21, the 5 lane reset runs
+  included), scan flush at both levels, the fill check, the merged DRC
+  with the filler tables, the slid density windows (at least 25%) and
+  the hand-off read-back, with the model's hold nowhere optimistic.
+- The partition's timing views are written in a run of their own for
+  each corner, so its fast view carries the fast clock-to-output (0.808
+  ns at lag_valid, 1.849 ns in the slow view).
+
+Open, and stated as such:
+
+- core_clk skew over all levels is 0.430 ns unfilled and 0.421 ns with
+  fill, within the 0.6 ns limit and over the 0.35 ns aim (release 2.2:
+  0.364 and 0.317 ns). It is the spread of the top's own registers
+  (2.076 to 2.506 ns at the slow corner), whose tree with its gated
+  branches varies by about 0.1 ns between layouts. The new top was not
+  worked on for it (run record release_2_3).
+- The clock-path transition with fill is 0.260 ns at the top and 0.257 ns
+  in the partition, within the 0.30 ns limit and over the 0.25 ns aim
+  (release 2.2: 0.224 ns at the top).
+- The first layout of the mended RTL left 467 router violations on
+  TopMetal1 over u_subband0, on the buses that climb to the north-west
+  partition; the next synthesis routed clean, and the cause was not
+  found (run record mend_top_1). A small change of the top's netlist can
+  therefore cost a layout.
+- The readiness of 4,465 samples was measured by a probe that the
+  project does not keep, at a 3:1 lane without held-back reports, and
+  the interface states it for that case only. k2_spacing judges block 1
+  of one hypothesis, its start modulo 2,048. stop_race meets hypothesis 0
+  of a K = 1 dwell only.
+- A lane reset whose fall lies in the synchronizer's setup window, which
+  moves the tracking valid's last edge from the second to the third, is
+  not simulated (no run has delays). The differential simulation leaves
+  trk_lN_valid uncompared up to the fourth edge, two more than the traces
+  need, skips stop_race and k2_spacing by name, and leaves out the
+  tracking bench's lane reset runs, which release 2.2's bench can't run.
+- The partition's configuration run writes a scale setting while stages
+  0 to 7 run, which release 2.2's fused pairs can't reproduce from
+  release 2.1 (carried deviation, specification section 3.2). Against
+  release 2.2 those words are equal.
+- Sign-off's mutant runs flatten the top, so the partition checker is
+  never bound there, and the read-out count and command-ready mutants
+  still count as survivors (96.7% / 95.0%, over the bars). Release 2.2's
+  relay mutant proof runs at afa68bd only.
+- The gate checker's register lists are written by hand and cover only
+  the gates of release 2.2.
+- Metal2's least slid window is 25.18% at (1,200, 0) um, under the 27%
+  aim in 25 windows, and the deck's global rules on Metal2, TopMetal1
+  and TopMetal2 belong to the chip's average.
+- Carried: the bound of floating fill where fill screens a wire from the
+  substrate, sign-off's power of the partition from u_subband0's run
+  alone, the top's equivalence proof with the control rule off, hold
+  cells in each partition's ECO stage, the top at 1.30 times its cell
+  estimate (18,204 against 14,000), LVS with the SRAMs as black boxes.
+
+### Targets and results
+
+The targets are given against release 2.3's release build in the
+following table. Figures with fill come from `make fill-timing` on that
+build, the power from the release runs and `make power-measure`, the
+rest from the release runs and the project's checks.
+
+| Target | Required | Release 2.3 | Source in the release build | Status |
+|---|---|---|---|---|
+| Tracking valid at a lane reset | changes only at core_clk edges, low from the fifth edge at the latest | low from the third edge, every earlier read whole | locked bench; make track-latency-final (21 of 21) | met |
+| Dwell-end count at a STOP | a hypothesis reported and counted, or neither | 18 of 18 STOPs around a scan's end | schedule bench, stop_race | met |
+| Block placement, K > 1 | the least period the rule gives | block 1 at 6,553 for N = 1 (release 2.2: 9,813), nine spacings | schedule bench, k2_spacing | met |
+| Port values and cycles | equal to release 2.2's outside the mends | 36 of 36 runs equal, lane reset windows excluded, 2 runs skipped | make diff-sim | met |
+| Power, locked workload, typical corner | <= 17.0 mW a partition (16.5 aimed), <= 85.0 mW the block (82 aimed) | 15.514 mW a partition, 74.780 mW the block, 12.722 mW the top's own | release runs, goals; make power-measure | met, under the aims |
+| Hypothesis interval (hyp_cycles) | <= 11,000 cycles | 10,296 at every d | release runs, bench and goal | met |
+| core_clk setup, slow corner | 8.5747 ns, 5% OCV, 250 ps | +1.319 ns partition, +0.475 ns top; with fill +1.220 and +0.375 ns | release runs; make fill-timing | met |
+| Hold, every corner | >= 0, 50 ps | +0.154 ns partition, +0.077 ns top; with fill +0.148 and +0.075 ns | release runs; make fill-timing | met |
+| Flat timing over both levels | >= 0 | with fill: setup +0.374 ns, hold +0.076 ns | make fill-timing | met |
+| Corridor coupling bound | >= 0, hold >= 0.05 ns | with fill: setup +0.139 ns, hold +0.075 ns | make fill-timing | met |
+| core_clk skew over all levels | <= 0.6 ns (0.35 ns aimed) | with fill 0.421 ns (slow), 0.223 ns (fast); unfilled 0.430 ns | make fill-timing | limit met, over the aim |
+| core_clk insertion over all levels | <= 5.1 ns | with fill 2.534 ns (slow) | make fill-timing | met |
+| Clock-path transition | <= 0.30 ns (0.25 ns aimed) | with fill 0.260 ns top, 0.257 ns partition (slow) | make fill-timing | limit met, over the aim |
+| Lane data to clock at the capture flops | within 0.8 ns | with fill at most 0.477 ns (slow), 0.190 ns (fast) | make fill-timing | met |
+| Forwarded-clock insertion | at most 1.5 ns | with fill 0.825 ns at most (slow) | make fill-timing | met |
+| Scan chains | every flop on a chain, length equal to its flops | top 1,302 to 1,304, partition 393 to 396, spares outside | make scan-flush-top, scan-flush-subband | met |
+| Outline | every shape inside, about 2 : 1 | 3,009.12 x 1,591.38 um, 1.89 : 1; partition 1,497.00 x 612.36 um | make fill-check | met |
+| Die-area goals | 935,000 and 4,880,000 um2 | 916,703 and 4,788,653 um2 | release runs, goals | met |
+| Density windows, Metal1 to Metal5 | >= 25% in every window (27% aimed), <= 75% | least Metal1 34.43%, Metal2 25.18%, Metal3 28.69%, Metal4 33.70%, Metal5 35.03%; greatest 45.12% | make fill-density | met, Metal2 under the aim |
+| Density windows, Activ | 25% to 65% | 32.95% to 36.47% | make fill-density | met |
+| Hand-off views read back | within 15 ps of the timing with fill, 20 ps of the model, model not optimistic for hold | 2.4 ps and 4.9 ps at the most, hold nowhere optimistic | make handoff-check | met |
+| Static IR drop | 2.0% partition, 1.0% top | 0.051% and 0.174% | release runs | met |
+| Mutants (own bench alone) | 85% all, 70% control | 86.7% / 75.0% partition, 96.7% / 95.0% top | release runs | met |
+| Coverage | 90% lines and branches | 98.1% / 98.9% partition, 98.7% / 98.4% top | release runs | met |
+| Cells | about 15,000 and 14,000 | 15,247 and 18,204 (sign-off count) | release runs | see specification, section 7.5 |
+
+### Sign-off runs
+
+The release runs are given in the following table. Their console output
+and excerpts of the release build's own-check reports are in
+`runs/reports/rel23/`.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| acq_subband_lp | `signoff run --release`, release build of 3dee898 | SIGNOFF PASS: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| acq_top_lp | `signoff run --release`, release build of 3dee898 | SIGNOFF PASS: 31 passed; not applicable: frozen, rebuilt, faults |
+
+The top's layouts before the release are recorded in run record
+mend_top_1: the first, of the RTL without the guard of the cycle after
+START, did not route; the second could not be timed, since two slew
+buffers' names reached the SPEF as escaped underscores; the third is the
+release's top, whose figures were recorded.
 
 ## Release 2.2
 
+This section describes release 2.2 as it was released; release 2.3
+mends three faults of its top's RTL and lays the top out again.
 Release 2.2 is commit afa68bd, the full-rate grade with its power
 recovered: fused transform stages in the partitions and clock gates on
 idle register groups at both levels, with every value at every port of
@@ -571,23 +763,22 @@ The test command, which CI runs, is
 It runs the testbench with coverage and the mutants through the sign-off
 command (the top's configuration, with its extra bench), the partition's
 bank-order check and the top's schedule checks, the differential
-simulation against release 2.1's RTL and its one-cycle-late case, the
+simulation against release 2.2's RTL and its one-cycle-late case, the
 clock gates' checker and its late-enable case, the partition interface
 checker and its faulty copies, the partition from
 synthesis through placement with its equivalence proofs, the early
-sign-off checks of both levels, the top's equivalence proof, the mutant
-proofs (`make mutant-proof`, and `make ready-proof` with its failing
-cases) and the floorplan check, and ends with a line `ci: N passed, N
-failed`. `.ci/run` first makes sure that the clone holds release 2.1's
-commit, which the differential simulation reads. In a clean clone of
-212df7f with an empty HOME, `.ci/run` ended with 20 passed and 0 failed
-in 1,193 s, run beside the release build.
+sign-off checks of both levels, the top's equivalence proof, the proof
+of the command-ready mutant (`make ready-proof`, with its failing cases)
+and the floorplan check, and ends with a line `ci: N passed, N failed`.
+`.ci/run` first makes sure that the clone holds release 2.2's commit,
+which the differential simulation reads. In a clean clone of
+3dee898 with an empty HOME, `.ci/run` ended with 19 passed and 0 failed
+in 1,662 s, run beside the release build.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 the ECO stage after routing and the fill stage after it, proves both levels' RTL against their
-synthesized netlists and the relay and command-ready mutants harmless (the partition's
-proof joined the steps after release 2.0, whose build ran it beside
-them), runs the sign-off command on the partition
+synthesized netlists and the command-ready mutant harmless, runs the
+sign-off command on the partition
 and then the top, checks the fill and the outline, extracts both levels
 with their fill, writes the hand-off views from that extraction
 (`build/handoff`, described in the integration notes), times both levels
@@ -622,6 +813,20 @@ Verilator, KLayout and Python 3 with NumPy. The synthesis,
 place-and-route, simulation and equivalence tools, their versions and
 which step each runs, are described in `tools/README.rst`. Every step
 reads the kit's own cell library release 0.1.4.
+
+## Building release 2.2
+
+Release 2.2 stays buildable at its commit, in a clone of its own with an
+empty build folder:
+
+    git clone REPOSITORY acq-2.2 && cd acq-2.2 && git checkout afa68bd
+    mkdir -p /var/cache/acq-2.2 && ln -s /var/cache/acq-2.2 build
+    make signoff SIGNOFF_FLAGS=--release
+
+It signs off acq_subband_lp and acq_top_lp with the bench of that commit,
+whose lane agent is older than the one locked now. Its relay mutant
+proof runs there (`make mutant-proof`). Its figures are those of the
+section "Release 2.2".
 
 ## Building release 2.1
 
