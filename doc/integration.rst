@@ -14,38 +14,50 @@ own, 16 SRAMs in all. The ports and their behaviour are specified in the
 interface document, the budgets behind the constraints in the
 specification, section 9.
 
-These notes describe release 2.2 of the full-rate grade, whose sign-off
-configurations are acq_subband_lp and acq_top_lp. Release 2.2 is release
-2.1 with its power recovered, with the function and the cycle of every
-value at the pins unchanged. Its partitions still run one butterfly a
-cycle and take 10,296 core cycles a Doppler hypothesis (specification,
-section 3). The changes against release 2.1 are the following:
+These notes describe release 2.3 of the full-rate grade, whose sign-off
+configurations are acq_subband_lp and acq_top_lp. Release 2.3 is release
+2.2 with three faults of the top's RTL mended and the top laid out again.
+The partition's RTL, flow and layout are those of release 2.2, and its
+figures in the release build are equal to release 2.2's. The partitions
+run one butterfly a cycle and take 10,296 core cycles a Doppler
+hypothesis (specification, section 3). The changes against release 2.2
+are the following:
 
-* Stages 0 to 7 of each transform run in fused pairs, which halves the
-  transform banks' accesses in those stages (specification, section 3.2).
-* Clock gates stop idle register groups: 20 new gates at the top and 1 in
-  the partition, beside the gates of release 2.1 (section 2.5).
-* The partition is one row taller, 1,497.00 x 612.36 um, the block is
-  3,009.12 x 1,591.38 um, and the west and east pins lie 2.10 um higher
-  (section 1).
-* The clock trees start each gated subtree at the centroid of its sinks,
-  the top's tree is built to a skew bound of 0.2 ns, and tree buffers on
-  branches that end at macros are sized up for slew (section 2).
-* Each level alone is timed with its fill in OpenSTA, which follows the
-  constraints' definition of the port delays (sections 10.6 and 11.2).
+* A lane reset clears the lane's tracking strobes at a core_clk edge
+  through the FIFO read side's synchronizer, so trk_lN_valid changes only
+  at rising core_clk edges and only the reads of the last 3 cycles before
+  the reset reaches the read side are missing from the port (section 4).
+* A STOP taken in the cycle in which a peak scan's result becomes valid
+  sends that peak report and counts its hypothesis in the dwell-end
+  report (interface, section 4.2).
+* With DWELL_K > 1, each block after the first starts at the first period
+  that the placement rule allows once the partitions are ready, where it
+  could start thousands of samples late for a small SPACING (interface,
+  section 6).
+* Each shift cycle begins with scan_clk low, so that the rising edge
+  comes first as the shift constraints define it, where the notes of
+  release 2.2 asked for scan_clk high. Each chain's length in shift
+  cycles equals its count of flops, 1,302 to 1,304 at the top (section 7).
+* The tracking latency runs include five runs with lane resets, which
+  also check that trk_lN_valid changes only at rising core_clk edges
+  (section 4).
+* The interface document corrects and completes the rules of the command
+  and report links, the settings, the tracking port, the resets and the
+  partition's ports.
+* The top is laid out again from the mended RTL, with the floorplan, pins
+  and flow settings of release 2.2.
 
 Sign-off holds the partition to 17.0 mW and the block to 85.0 mW on the
-bench's workload (section 8.4). Ports, clocks, modes, resets, scan
+bench's workload (section 8.4). Ports, clocks, modes, reset lengths, scan
 settings, SRAMs, the strap grid, the corridor and the arrangement of the
-floorplan are those of release 2.1. The half-rate releases' notes are
+floorplan are those of release 2.2. The half-rate releases' notes are
 kept in section 14.
 
-The figures come from the release build of release 2.2, one ``make
-signoff`` of commit afa68bd from a fresh clone with an empty build
-folder. Each section
-names the step of that build that its figures come from. Figures of
-release 2.1 are given only beside those of release 2.2, and they come
-from the release build of release 2.1.
+The figures come from the release build of release 2.3, one ``make
+signoff`` of commit 3dee898 from a fresh clone with an empty build
+folder. Each section names the step of that build that its figures come
+from. Figures of release 2.2 are given only beside those of release 2.3,
+and they come from the release build of release 2.2 (commit afa68bd).
 
 1 Block and floorplan
 =====================
@@ -53,20 +65,15 @@ from the release build of release 2.1.
 The block is a rectangle of 3,009.12 x 1,591.38 um (ratio 1.89). The
 figures of this section take the block at R0, with its origin at the
 lower left corner. The partition's outline is derived from its cells at
-the starting utilization of 52% in whole rows, and the fused transform
-stages and the new clock gates added one row of 3.78 um to it. The band
-of the top grew by one row as well, so the block is three rows taller
-than in release 2.1. The outlines are given beside those of release 2.1
-in the following table.
+the starting utilization of 52% in whole rows. The outlines are those of
+release 2.2 and are given in the following table.
 
-===========  =====================  =====================  ==================
-Level        Release 2.1 (um)       Release 2.2 (um)       Release 2.2 (um2)
-===========  =====================  =====================  ==================
-acq_top      3,009.12 x 1,580.04    3,009.12 x 1,591.38    4,788,653
-acq_subband  1,497.00 x 608.58      1,497.00 x 612.36      916,703
-===========  =====================  =====================  ==================
-
-The width, the strap grid, the corridor and the ports are unchanged.
+===========  =====================  ==================
+Level        Outline (um)           Area (um2)
+===========  =====================  ==================
+acq_top      3,009.12 x 1,591.38    4,788,653
+acq_subband  1,497.00 x 612.36      916,703
+===========  =====================  ==================
 
 No drawn shape of either level lies outside its outline (``make
 fill-check``). The top's rows end five sites (2.40 um)
@@ -142,9 +149,8 @@ Test              scan_mode           south  Metal2  x = 1,490.40
                   scan_out[7:0]       south  Metal2  x = 1,515.36 to 1,525.44
 ================  ==================  =====  ======  ========================
 
-The west and east pins lie 2.10 um higher than in release 2.1, at their
-positions of release 1.3, and the south pins at the same x as in both.
-The pins keep the order, sides and layers of release 1.3.
+Every pin lies where it lay in release 2.2, at its position of release
+1.3, and the pins keep the order, sides and layers of release 1.3.
 
 2 Clocks
 ========
@@ -176,17 +182,17 @@ every clock gate moved to the centroid of its sinks first (section
 and all four partitions are given in the following table, from the
 clock-skew check of the timing with fill of the release build (section
 10.6), with late arrivals and the 5% derate. On sign-off's unfilled
-parasitics the skew is 0.364 ns at the slow corner and 0.197 ns at the
-fast corner, and the insertion 2.493 and 1.071 ns.
+parasitics the skew is 0.430 ns at the slow corner and 0.223 ns at the
+fast corner, and the insertion 2.506 and 1.069 ns.
 
 ======  =========  =========  ==============  =========  ===============
 Corner  Registers  Mean (ns)  Insertion (ns)  Skew (ns)  Skew limit (ns)
 ======  =========  =========  ==============  =========  ===============
-slow    10,259     2.402      2.524           0.317      0.6
-fast    10,259     1.002      1.087           0.200      0.6
+slow    10,256     2.362      2.534           0.421      0.6
+fast    10,256     0.988      1.083           0.223      0.6
 ======  =========  =========  ==============  =========  ===============
 
-The insertion limit is 5.1 ns. The registers are 3,951 at the top and
+The insertion limit is 5.1 ns. The registers are 3,948 at the top and
 1,577 in each partition; lockup latches, lane flops and clock gates are
 not sinks, and the 24 SRAM clock pins count toward insertion only. The
 late arrivals of each group at the slow corner are given in the
@@ -195,29 +201,29 @@ following table (same run).
 ===========  =====  =============  ===========
 Sinks        Count  Earliest (ns)  Latest (ns)
 ===========  =====  =============  ===========
-acq_top      3,951  2.206          2.524
-u_subband0   1,577  2.293          2.504
-u_subband1   1,577  2.297          2.508
+acq_top      3,948  2.113          2.534
+u_subband0   1,577  2.313          2.525
+u_subband1   1,577  2.304          2.515
 u_subband2   1,577  2.259          2.470
-u_subband3   1,577  2.253          2.465
-SRAM clocks  24     1.951          2.097
+u_subband3   1,577  2.268          2.479
+SRAM clocks  24     1.957          2.086
 ===========  =====  =============  ===========
 
 At the slow corner every partition's registers lie inside the spread of
 the top's own, so the skew is that spread. At the fast corner the top's
-registers arrive from 0.887 to 1.023 ns and the partitions' latest at
-1.087 ns (u_subband1), so the skew of 0.200 ns runs from the top's
+registers arrive from 0.860 to 1.056 ns and the partitions' latest at
+1.083 ns (u_subband0), so the skew of 0.223 ns runs from the top's
 earliest register to a partition register. Each partition spreads over
 0.212 ns at the slow corner and 0.106 ns at the fast corner.
 
 Every SRAM clock pin leads the flops that capture its read data. The
 tree aims that lead at 0.10 ns on the placement's estimates. The least
-lead is 0.190 ns at the slow corner and 0.072 ns at the fast corner,
+lead is 0.142 ns at the slow corner and 0.045 ns at the fast corner,
 both at the accumulator's bank 1 (timing with fill). The transform
 banks' write-only ports (A_CLK) have no read data to capture and are
 listed without a margin.
 
-The sign-off report's clock skew, 1.258 ns in the release run of
+The sign-off report's clock skew, 1.336 ns in the release run of
 acq_top_lp, is not a core_clk figure. Sign-off times the top alone with
 the partitions as their timing views and takes the widest spread of one
 clock in one mode, which is scan_clk in shift, where the lane flops hang
@@ -246,11 +252,11 @@ the release build.
 ========  =====  ===========  =========  =========  =====
 Clock     Mode   Level        Slow (ns)  Fast (ns)  Limit
 ========  =====  ===========  =========  =========  =====
-core_clk  func   acq_top      0.224      0.118      0.30
+core_clk  func   acq_top      0.260      0.112      0.30
 core_clk  func   acq_subband  0.257      0.105      0.30
-l1_fclk   func   acq_top      0.133      0.056      0.30
-l5_fclk   func   acq_top      0.116      0.050      0.30
-scan_clk  shift  acq_top      0.224      0.118      0.30
+l1_fclk   func   acq_top      0.112      0.049      0.30
+l5_fclk   func   acq_top      0.150      0.064      0.30
+scan_clk  shift  acq_top      0.260      0.112      0.30
 scan_clk  shift  acq_subband  0.257      0.105      0.30
 ========  =====  ===========  =========  =========  =====
 
@@ -273,8 +279,8 @@ release build.
 ========  =========  =========  ==========
 Clock     Slow (ns)  Fast (ns)  Limit (ns)
 ========  =========  =========  ==========
-l1_fclk   0.861      0.360      1.5
-l5_fclk   0.739      0.308      1.5
+l1_fclk   0.722      0.301      1.5
+l5_fclk   0.825      0.340      1.5
 ========  =========  =========  ==========
 
 2.4 scan_clk in shift
@@ -283,7 +289,7 @@ l5_fclk   0.739      0.308      1.5
 In mode shift scan_clk reaches every flop through the three roots'
 muxes, so the lane flops hang on the short forwarded-clock trees while
 the rest hang on the core tree. The mean arrival of scan_clk at the
-top's 4,119 registers is 2.421 ns at the slow corner and 0.982 ns at the
+top's 4,116 registers is 2.299 ns at the slow corner and 0.951 ns at the
 fast corner (release run of acq_top_lp). Sign-off lists 18 registers,
 the 16 lane flops and the 2 lockup latches, as clocked apart for pin
 timing, and the lockup latches of section 7 carry the chains across from
@@ -330,11 +336,10 @@ u_cmd_decoder (12 gates)               345        command word, settings,       
                                                   queue slots                   slot
 =====================================  =========  ============================  ==================================================
 
-The first eight rows, 20 gates, are new in release 2.2. The peak finder,
-the relays and the sequencer ran on the free clock in release 2.1. The
-stitch, the accumulator, the analysis bank and the command decoder keep
-the 33 gates of release 2.1. The enable of each new gate is a register,
-or for the relays' result gates the OR of two registers, and it is set
+The first eight rows, 20 gates, were added in release 2.2. The stitch,
+the accumulator, the analysis bank and the command decoder hold the 33
+gates of earlier releases. The enable of each of the 20 gates is a
+register, or for the relays' result gates the OR of two registers, and it is set
 in the cycle before the first edge that its registers need, from a
 signal that announces the load. The peak finder's tracker loads only on
 a final lag, while its scan side covers a start that is due, the three
@@ -343,7 +348,7 @@ changes nothing outside a scan, because every flag that it clears is
 already low there. Each enable register is set while its reset is
 asserted, so the gate is open through reset and the data registers
 without reset behind it follow their sources as they did on the free
-clock. 872 core_clk registers of the top stay on the free clock, and so
+clock. 869 core_clk registers of the top stay on the free clock, and so
 do the clock pins of the four accumulator SRAMs.
 
 The partition's gates are given in the following table.
@@ -362,7 +367,7 @@ inferred by synthesis (133)        691        enabled registers of the   the reg
                                               and capture
 =================================  =========  =========================  =================================================
 
-The product's datapath gate is new in release 2.2. It stands ahead of 25
+The product's datapath gate was added in release 2.2. It stands ahead of 25
 of the inferred gates, whose 139 registers are counted in its row and
 among the 691, and the settings gate ahead of 5 of them. The product's
 reads, its chain counters and the 512x64's port stay on the free clock,
@@ -370,8 +375,8 @@ because they act in the cycle of the start itself and serve the block
 capture and the code loads as well. The clock pins of the two transform
 banks and the 512x64 hang on ungated branches, and no gate of the RTL
 stands ahead of the memories' port registers, though synthesis gates
-some of them by their own load enable as in release 2.1. 616 registers
-of the partition stay ungated. The 21 new gates are checked against the
+some of them by their own load enable. 616 registers of the partition
+stay ungated. The 21 gates added in release 2.2 are checked against the
 registers behind them by the gate checker of the simulation checks
 (section 7 of their notes). A register behind a closed gate must never
 load, and a copy whose enable comes a cycle late is seen to fail.
@@ -379,8 +384,8 @@ load, and a copy whose enable comes a cycle late is seen to fail.
 The layout moves every gate to the centroid of the clock pins that it
 drives before the tree is built, so that each gated subtree starts at
 its middle. In the release build this moved all 53 of the top's gates,
-from a median distance of 179.8 um (largest 840.7 um) to 5.2 um (largest
-23.9 um), and 115 of the partition's 136 gates, from 21.1 um (508.8 um)
+from a median distance of 199.1 um (largest 581.9 um) to 4.1 um (largest
+16.8 um), and 115 of the partition's 136 gates, from 21.1 um (508.8 um)
 to 4.6 um (10.7 um), as the layout's clock stage reports.
 
 The gates change what the chip sees of the block's clock only in its
@@ -389,7 +394,7 @@ ends at the clock mux ``u_clock_reset.u_core_clock_mux``, and the
 insertion of section 2.1 against the same limit of 5.1 ns. No gate
 stands between core_clk and the roots of the trees. The four partitions'
 clock pins and the SRAM clock pins hang on ungated branches of the top's
-tree, and the top's gates sit five to eight buffers below the mux. The
+tree, and the top's gates sit four to seven buffers below the mux. The
 power of the clock trees and of the workload's phases, from which the
 chip sizes its supply, and the load of the core_clk pin, from which it
 sizes its clock driver, are given in section 8.4.
@@ -416,14 +421,14 @@ following table, with the skew as data delay less clock delay.
 ======  ====  =====  ===============  ================
 Corner  Lane  Flops  Worst late (ns)  Worst early (ns)
 ======  ====  =====  ===============  ================
-slow    L1    8      -0.433           -0.361
-slow    L5    8      -0.389           -0.336
-fast    L1    8      -0.177           -0.147
-fast    L5    8      -0.162           -0.138
+slow    L1    8      -0.395           -0.342
+slow    L5    8      -0.477           -0.405
+fast    L1    8      -0.162           -0.139
+fast    L5    8      -0.190           -0.160
 ======  ====  =====  ===============  ================
 
-The data thus meets its clock 0.367 ns inside the 0.8 ns window at the
-slow corner and 0.623 ns at the fast corner. The clock latency includes
+The data thus meets its clock 0.323 ns inside the 0.8 ns window at the
+slow corner and 0.610 ns at the fast corner. The clock latency includes
 the driver model at the clock pin, about 0.02 ns, which the data delay
 leaves out. Because the skew inside the block is fixed, the skew between
 a lane's data and its clock at the pins is set outside the block, and
@@ -481,8 +486,8 @@ Both links are 32-bit valid/ready links on core_clk at the east edge.
 Their inputs and outputs are registered at the pins, and the SDC gives
 each an input and output delay of 4.1 ns outside the block, counted from
 the mean clock arrival at the registers. The port registers of the links
-and the tracking port, 118 in func, lie within 0.058 ns of that mean at
-the slow corner and 0.033 ns at the fast corner, against sign-off's
+and the tracking port, 118 in func, lie within 0.068 ns of that mean at
+the slow corner and 0.034 ns at the fast corner, against sign-off's
 limit of 0.5 ns (release run of acq_top_lp). cmd_ready is low during the
 core reset and for 5 cycles after its release (interface, section 3.3).
 The worst port slacks are given with the timing model in section 11.
@@ -497,13 +502,13 @@ pins. The SDC bounds each reset by a maximum delay of 8.5 ns to its
 synchronizers, with no hold check. The least lengths are given in the
 following table.
 
-==========  ===================  ============================================
+==========  ===================  ===============================================
 Reset       Least length         Clears
-==========  ===================  ============================================
+==========  ===================  ===============================================
 core_rst_n  12 core_clk cycles   all core_clk logic of both levels, both FIFOs
-l1_rst_n    12 core_clk cycles   the L1 capture flops and FIFO
-l5_rst_n    12 core_clk cycles   the L5 capture flops and FIFO
-==========  ===================  ============================================
+l1_rst_n    12 core_clk cycles   the L1 capture flops, FIFO and tracking strobes
+l5_rst_n    12 core_clk cycles   the L5 capture flops, FIFO and tracking strobes
+==========  ===================  ===============================================
 
 The least length covers 4 cycles of a running lane clock. A lane clock
 that is stopped holds its FIFO in reset until it runs again. In mode
@@ -537,9 +542,12 @@ acq_subband  4       393 to 396                    0               393 to 396
 
 The flush passed on every chain of both levels, with no error in 1,024
 pattern bits a chain, and each chain's length in shift cycles equals its
-count of flops, the lockup latches adding none. scan_en also opens every clock gate of both levels
-(section 2.5). The shift and function settings are given in the
-following table.
+count of flops, the lockup latches adding none. A bit offered at
+scan_in[0] or scan_in[1] reaches scan_out one cycle sooner, after 1,301
+and 1,302 cycles, because the falling-edge flop at the head of chains 0
+and 1 takes it in the cycle in which it is offered. scan_en also opens
+every clock gate of both levels (section 2.5). The shift and function
+settings are given in the following table.
 
 =========  =========  =======  ==================================================
 Mode       scan_mode  scan_en  Clocks
@@ -554,9 +562,10 @@ the shift constraints define the clock. Chains 0 and 1 hold each lane's
 falling-edge flops ahead of its rising-edge flops with no latch between
 them, and a cycle that began with the falling edge would let the first
 rising-edge flop copy the bit that the last falling-edge flop had just
-taken, so that flop's own bit would never be shifted out. The scan inputs and outputs are timed at 10 ns of the 40 ns period
-against the mean scan_clk arrival. Hold in shift is +0.069 ns at the
-fast corner (release run of acq_top_lp).
+taken, so that flop's own bit would never be shifted out. The scan
+inputs and outputs are timed at 10 ns of the 40 ns period against the
+mean scan_clk arrival. Hold in shift is +0.077 ns at the fast corner
+(release run of acq_top_lp).
 
 8 Power and IR drop
 ===================
@@ -610,17 +619,17 @@ activity of the bench's workload, are given in the following table.
 Level        Budget  Measured          Power            Run
 ===========  ======  ================  ===============  =============
 acq_subband  2.0%    0.051% (0.62 mV)  15.5 mW each     release build
-acq_top      1.0%    0.165% (1.98 mV)  74.6 mW, block   release build
+acq_top      1.0%    0.174% (2.08 mV)  74.8 mW, block   release build
 ===========  ======  ================  ===============  =============
 
 The measured drop is that of the worse rail, VDD in the partition and
 VSS at the top. The block's power includes the four partitions, each
 counted with the power of its own run, so the top's own cells and its
-four SRAMs take 12.5 mW. The partition's drop fell with its power from
-release 2.1's 0.068%. The top's rose from release 2.1's 0.153%, though
-its own power fell, and its worst point is a leaf buffer of the core
-tree in the band. The analysis takes the mean activity of the whole
-workload, and section 8.4 gives the power of its busiest phase.
+four SRAMs take 12.7 mW. The partition's drop is that of release 2.2.
+The top's rose from release 2.2's 0.165%, and its worst point is an
+inverter in the band, 140 um from the west edge. The analysis takes the
+mean activity of the whole workload, and section 8.4 gives the power of
+its busiest phase.
 
 8.4 Power
 ---------
@@ -632,22 +641,23 @@ counts each of the four partitions with the figure of the partition's
 own run. Glitch power is not counted, because sign-off's activity comes
 from a simulation without delays. The power of each level by class is
 given in the following table, from the power table of the release build
-(``make power-table``), with release 2.1's figures beside.
+(``make power-table``), with the top's figures of release 2.2 beside. The
+partition's figures are those of release 2.2.
 
-===========  ==========  ==========  ==========  ==========
-Class        Partition   Partition   Top's own   Top's own
-             2.2 (mW)    2.1 (mW)    2.2 (mW)    2.1 (mW)
-===========  ==========  ==========  ==========  ==========
-SRAM         6.036       9.818       1.524       1.525
-registers    5.190       6.008       7.057       11.234
-clock tree   1.608       1.983       2.790       4.056
-clock gates  0.390       0.415       0.106       0.067
-other logic  2.291       2.377       1.072       1.126
-total        15.514      20.600      12.548      18.008
-===========  ==========  ==========  ==========  ==========
+===========  ==========  ==========  ==========
+Class        Partition   Top's own   Top's own
+             (mW)        2.3 (mW)    2.2 (mW)
+===========  ==========  ==========  ==========
+SRAM         6.036       1.525       1.524
+registers    5.190       7.036       7.057
+clock tree   1.608       2.977       2.790
+clock gates  0.390       0.106       0.106
+other logic  2.291       1.080       1.072
+total        15.514      12.722      12.548
+===========  ==========  ==========  ==========
 
-The block takes 74.606 mW, the four partitions 62.058 mW of it, against
-100.409 mW in release 2.1, and the locked goals are 17.0 mW a partition
+The block takes 74.780 mW, the four partitions 62.058 mW of it, against
+74.606 mW in release 2.2, and the locked goals are 17.0 mW a partition
 and 85.0 mW for the block. Leakage is 0.004 mW in the partition and
 0.006 mW at the top. The classes follow from the cells: the kit's SRAM
 macros, cells with a flip-flop or latch, integrated clock gates,
@@ -655,58 +665,57 @@ combinational cells on a clock net from a clock port to the clock pins,
 and all else. The partition's power by unit is given in the following
 table (mW).
 
-===================  =====  =========  ==========  ===========  ===========  ======  ======
-Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.1
-===================  =====  =========  ==========  ===========  ===========  ======  ======
-u_butterfly          5.103  3.585      0.587       0.215        1.955        11.444  15.093
-u_product            0.933  0.884      0.147       0.086        0.319        2.369   3.410
-clock tree (shared)  ..     ..         0.806       ..           ..           0.806   1.215
-acq_subband (pins)   ..     0.463      0.060       0.002        0.014        0.540   0.531
-u_config             ..     0.223      0.007       0.064        0.002        0.296   0.293
-u_control            ..     0.034      ..          0.019        0.001        0.054   0.053
-u_capture            ..     0.001      ..          0.004        ..           0.005   0.005
-total                6.036  5.190      1.608       0.390        2.291        15.514  20.600
-===================  =====  =========  ==========  ===========  ===========  ======  ======
+===================  =====  =========  ==========  ===========  ===========  ======
+Unit                 SRAM   registers  clock tree  clock gates  other logic  Total
+===================  =====  =========  ==========  ===========  ===========  ======
+u_butterfly          5.103  3.585      0.587       0.215        1.955        11.444
+u_product            0.933  0.884      0.147       0.086        0.319        2.369
+clock tree (shared)  ..     ..         0.806       ..           ..           0.806
+acq_subband (pins)   ..     0.463      0.060       0.002        0.014        0.540
+u_config             ..     0.223      0.007       0.064        0.002        0.296
+u_control            ..     0.034      ..          0.019        0.001        0.054
+u_capture            ..     0.001      ..          0.004        ..           0.005
+total                6.036  5.190      1.608       0.390        2.291        15.514
+===================  =====  =========  ==========  ===========  ===========  ======
 
-The fused transform stages take the transform banks from 8.885 to 5.103
-mW, and the product's datapath gate takes the code multiplier's
-registers from 1.015 to 0.212 mW. The top's own power by unit is given
-in the following table (mW).
+The top's own power by unit is given in the following table (mW), with
+each unit's total of release 2.2 beside.
 
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
-Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.1
+Unit                 SRAM   registers  clock tree  clock gates  other logic  Total   2.2
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
-u_analysis_bank      ..     2.484      0.406       0.032        0.243        3.166   3.151
-u_accumulator        1.524  0.834      0.098       0.010        0.153        2.620   2.614
-clock tree (shared)  ..     ..         1.550       ..           ..           1.550   1.958
-lane FIFOs (2)       ..     0.620      0.120       ..           0.161        0.902   0.951
-u_carrier_nco        ..     0.607      0.094       ..           0.095        0.796   0.810
-u_track_path         ..     0.486      0.062       ..           0.164        0.712   0.704
-u_sequencer          ..     0.554      0.047       0.004        0.007        0.612   0.931
-u_cmd_decoder        ..     0.376      0.013       0.021        0.083        0.493   0.481
-g_relay (4 relays)   ..     0.341      0.045       0.030        0.024        0.441   2.671
-u_stitch             ..     0.211      0.021       0.004        0.050        0.286   0.290
-u_report_link        ..     0.222      0.039       ..           ..           0.262   0.266
-u_peak_finder        ..     0.156      0.038       0.004        0.036        0.234   2.580
-clock to partitions  ..     ..         0.215       ..           ..           0.215   0.310
-other units          ..     0.165      0.041       ..           0.055        0.260   0.289
-total                1.524  7.057      2.790       0.106        1.072        12.548  18.008
+u_analysis_bank      ..     2.486      0.437       0.032        0.240        3.195   3.166
+u_accumulator        1.525  0.835      0.145       0.010        0.157        2.672   2.620
+clock tree (shared)  ..     ..         1.522       ..           ..           1.522   1.550
+lane FIFOs (2)       ..     0.626      0.172       ..           0.146        0.944   0.902
+u_carrier_nco        ..     0.603      0.080       ..           0.094        0.777   0.796
+u_track_path         ..     0.455      0.052       ..           0.175        0.682   0.712
+u_sequencer          ..     0.560      0.054       0.004        0.009        0.627   0.612
+u_cmd_decoder        ..     0.375      0.026       0.021        0.091        0.513   0.493
+g_relay (4 relays)   ..     0.339      0.054       0.031        0.027        0.450   0.441
+u_stitch             ..     0.212      0.027       0.004        0.049        0.293   0.286
+u_report_link        ..     0.222      0.039       ..           ..           0.262   0.262
+u_peak_finder        ..     0.158      0.035       0.004        0.033        0.230   0.234
+clock to partitions  ..     ..         0.291       ..           ..           0.291   0.215
+other units          ..     0.166      0.042       ..           0.058        0.266   0.260
+total                1.525  7.036      2.977       0.106        1.080        12.722  12.548
 ===================  =====  =========  ==========  ===========  ===========  ======  ======
 
 "Other units" are the dwell status, the lane capture, the clock and reset
-unit and the top's own cells. "Clock to partitions" is the 10 buffers
-whose only sinks are the partitions' clock pins. The gates of the peak
-finder, the relays and the sequencer take those units from 6.182 to
-1.287 mW together.
+unit and the top's own cells. "Clock to partitions" is the 14 buffers
+whose only sinks are the partitions' clock pins. The top's own power is
+0.174 mW above release 2.2's, mostly in its clock trees, which take
+2.977 mW against 2.790 mW.
 
 The clock trees and gates take 1.998 mW in each partition (186 tree cells
-on 323 clock nets, 136 gates) and 2.896 mW at the top (816 tree cells on
-872 clock nets, 53 gates), 10.888 mW for the block against 13.715 mW in
-release 2.1. The core_clk pin presents only the input of the clock mux,
-6.2 fF at the typical corner in the timing model (6.3 fF at the slow
-corner and 6.1 fF at the fast one), so the load on the chip's clock
-driver does not change with activity. The current that the block's
-trees and registers draw from the supply does.
+on 323 clock nets, 136 gates) and 3.082 mW at the top (854 tree cells on
+910 clock nets, 53 gates), 11.073 mW for the block against 10.888 mW in
+release 2.2. The core_clk pin presents the input of the clock mux,
+which stands 170 um north of the pin, and the wire to it, 23.6 fF at the
+typical corner in the timing model (25.9 fF at the slow corner and
+21.4 fF at the fast one) against 6.2 fF in release 2.2. That load does
+not change with activity, but the current that the block's trees and
+registers draw from the supply does.
 
 The power of each phase of the workload is given in the following table
 (mW), from the power tables of the release build (``make
@@ -718,28 +727,28 @@ and the K = 2 dwell likewise (131,812 cycles). The wait is the first one
 between blocks of the K = 2 dwell, from the last lag word of its first
 block to the capture of the second (17,344 cycles). A partition's figure
 is the mean of the four instances, and the block counts each instance
-with its own activity. Release 2.1's figures come from the run record
-power_baseline.
+with its own activity. Release 2.2's figures come from its release
+build (run record release_2_2).
 
 ==================================  ======  ===========  ===========  ======
 Figure                              Whole   K = 1 dwell  K = 2 dwell  Wait
 ==================================  ======  ===========  ===========  ======
+partition, release 2.3              15.410  22.021       12.743       5.463
 partition, release 2.2              15.410  22.021       12.742       5.463
-partition, release 2.1              20.487  29.508       16.902       7.030
+top's own, release 2.3              12.723  14.618       12.041       9.859
 top's own, release 2.2              12.549  14.448       11.866       9.670
-top's own, release 2.1              18.008  19.751       17.589       15.923
+block, release 2.3                  74.363  102.703      63.011       31.710
 block, release 2.2                  74.189  102.533      62.836       31.520
-block, release 2.1                  99.958  137.784      85.197       44.042
-clock trees and gates of the block  10.888  11.533       10.631       9.878
+clock trees and gates, release 2.3  11.073  11.707       10.824       10.083
 ==================================  ======  ===========  ===========  ======
 
-The whole run agrees with sign-off's 74.606 mW within 0.6%. Sign-off
+The whole run agrees with sign-off's 74.780 mW within 0.6%. Sign-off
 counts every partition with the 15.514 mW of the partition's own run,
 where the four instances average 15.410 mW. The K = 1 dwell is the
-busiest phase. The block draws 102.5 mW there, about 85 mA at 1.20 V and
+busiest phase. The block draws 102.7 mW there, about 86 mA at 1.20 V and
 1.38 times its mean over the workload, for the whole dwell (535 us on the
-bench). In the wait it draws 31.5 mW, of which the clock trees and gates
-take 9.9 mW, so the block's current changes by about a factor of three
+bench). In the wait it draws 31.7 mW, of which the clock trees and gates
+take 10.1 mW, so the block's current changes by about a factor of three
 between a wait and a K = 1 dwell.
 
 9 Spare cells
@@ -759,7 +768,7 @@ check-floorplan-top`` on the release build.
 Level        Clusters  Spare cells  Farthest row location (um)  Utilization, without
 ===========  ========  ===========  ==========================  ====================
 acq_subband  30        540          99.8                        56.1%, 54.7%
-acq_top      52        936          99.7                        54.2%, 52.8%
+acq_top      52        936          99.7                        54.1%, 52.7%
 ===========  ========  ===========  ==========================  ====================
 
 Each cluster holds the cells of the following table at drive 1 or 2. Four
@@ -811,12 +820,13 @@ the corridor. The top's hand-off abstract, by contrast, is blocked whole
 on every layer from Metal1 to TopMetal1 (section 11), so the chip sees no
 corridor and places nothing of its own over the block below TopMetal2.
 
-In the hand-off GDS of the release build, TopMetal1 covers 33.2% of the
+In the hand-off GDS of release 2.2, TopMetal1 covers 33.2% of the
 corridor over P0 and 33.2% over P1, measured by ``make
 corridor-density`` over x = 0 to 756.0 um of each south-row instance and
 its full height. The partition's straps take 5.8% of it and the top's
 shapes 28.2%, of which 0.9% lie on the straps (the top's via landings),
-so the top adds 27.4%.
+so the top adds 27.4%. ``make corridor-density`` is no step of ``make
+signoff`` and was not run on the release build of release 2.3.
 
 10.2 Coupling bound
 -------------------
@@ -830,9 +840,9 @@ timing covers it instead, with a bound on the added capacitance from a
 field solution of the kit's layer stack. The partition's ECO stage sizes
 cells against that bound to a setup margin of 0.70 ns and keeps 0.15 ns
 of hold, and ``make corridor-coupling`` times the routed partition with it
-in both modes at both corners. The margin was 0.50 ns in release 2.1.
-Fill took a further 0.32 ns of the bound from the longest multiply of a
-first layout of release 2.2, so the margin holds that too.
+in both modes at both corners. The margin of 0.70 ns also holds the
+further 0.32 ns of the bound that fill took from the longest multiply
+of a first layout of release 2.2.
 
 The bound rests on three properties of the electrostatic field, which
 follow from the maximum principle. The coupling between two conductors
@@ -971,11 +981,10 @@ costs hold, and moves the reference of the port budgets with them. In
 the first filled layout the flat hold margin fell to -0.018 ns (run
 record fill_closure_1). A path that misses the corridor bound with fill
 can have its nets listed with the partition's settings, and the fill
-then keeps the same space from them. Release 2.1 listed the 20 nets of
-one such path, which the fused transform stages rebuilt, and release 2.2
-lists none. No layer is thinned as a whole. The
-partition's fill under the corridor is held at the same tile targets as
-elsewhere, which the windows over the corridor need (section 10.4).
+then keeps the same space from them. Release 2.3 lists none. No layer
+is thinned as a whole. The partition's fill under the corridor is held
+at the same tile targets as elsewhere, which the windows over the
+corridor need (section 10.4).
 
 Sign-off's extraction reads the database, and it gives the same
 parasitics with the partition's fill (132,285 shapes of a working run)
@@ -997,33 +1006,34 @@ less with its nearest measured window, one added and one removed, each
 (17,760 windows a layer) gave each layer's least window within 0.34
 points of its figure at 50 um steps, so a layer at the aim of 27% on
 Metal1 to Metal5 stays over the deck's 25% at any phase with more than
-a point to spare. Release 2.2 was not measured at 10 um steps. The least
+a point to spare. Release 2.3 was not measured at 10 um steps. The least
 window of each layer on the release build is given in the following
 table, with its lower left corner in the block.
 
 =========  ========  ===============  =========  ===============  ==========
 Layer      Windows   Least (%)        At (um)    Greatest (%)     Bound (%)
 =========  ========  ===============  =========  ===============  ==========
-Activ      782       32.97            750, 300   36.47            25 to 65
-Metal1     782       34.46            0, 150     38.69            25 to 75
-Metal2     782       25.49            1200, 0    37.51            25 to 75
-Metal3     782       29.40            1400, 0    41.90            25 to 75
-Metal4     782       33.88            1450, 0    45.12            25 to 75
-Metal5     782       35.85            700, 50    43.95            25 to 75
+Activ      782       32.95            750, 300   36.47            25 to 65
+Metal1     782       34.43            0, 150     38.69            25 to 75
+Metal2     782       25.18            1200, 0    37.41            25 to 75
+Metal3     782       28.69            1400, 0    41.79            25 to 75
+Metal4     782       33.70            1450, 0    45.12            25 to 75
+Metal5     782       35.03            700, 50    43.83            25 to 75
 =========  ========  ===============  =========  ===============  ==========
 
-Every window lies within its bounds. Metal2 misses the aim of 27% in 23
+Every window lies within its bounds. Metal2 misses the aim of 27% in 25
 windows, the least over the band's middle, between the two pairs of
 SRAMs, where the top's logic and its clock trees crowd Metal2 and the
 SRAMs' own Metal2 fills only part of their area. Its least window keeps
-0.49 points over the bound at 50 um steps, more than the 0.34 points by
-which release 2.1's least windows fell between the 50 um steps. If
-release 2.2 varies between the steps as release 2.1 did, a window of the
-chip at another phase stays over 25% on Metal2 there, though with little
-to spare. The deck has no window rule on GatPoly. At the deck's own
-phase the measurement agrees with the deck's markers. The partition is
-shorter than a window, so it has no window of its own, and its windows
-are judged in the merged block, which holds four copies.
+only 0.18 points over the bound at 50 um steps, less than the 0.34
+points by which release 2.1's least windows fell between the 50 um
+steps. A window of the chip at another phase can therefore fall under
+25% on Metal2 over the band's middle, and the chip must check the
+block's Metal2 windows at its own phase. The deck has no window rule on
+GatPoly. At the deck's own phase the measurement agrees with the deck's
+markers. The partition is shorter than a window, so it has no window of
+its own, and its windows are judged in the merged block, which holds
+four copies.
 
 The deck's global rules are given in the following table for the merged
 block and the partition alone.
@@ -1032,18 +1042,18 @@ block and the partition alone.
 Rule     Layer      Bound   Block (%)  Partition (%)
 =======  =========  ======  =========  =============
 M1.j     Metal1     >= 35   36.26      35.97
-M2.j     Metal2     >= 35   31.69      31.46
-M3.j     Metal3     >= 35   35.49      35.80
-M4.j     Metal4     >= 35   39.93      40.37
-M5.j     Metal5     >= 35   39.17      40.26
-TM1.c    TopMetal1  >= 25   27.09      19.55
+M2.j     Metal2     >= 35   31.67      31.46
+M3.j     Metal3     >= 35   35.29      35.80
+M4.j     Metal4     >= 35   39.86      40.37
+M5.j     Metal5     >= 35   38.91      40.26
+TM1.c    TopMetal1  >= 25   27.08      19.55
 TM2.c    TopMetal2  >= 25   0.00       0.00
 =======  =========  ======  =========  =============
 
 The global density is a rule of the whole chip. The block's figures are
 its share of the chip's average, and the chip's own area decides the
 rule. Metal1, Metal3, Metal4, Metal5 and TopMetal1 pass on the block.
-Metal2 stays at 31.69%, because the block's fill reaches no further on
+Metal2 stays at 31.67%, because the block's fill reaches no further on
 it: its tiles already hold routing and clock keep-outs where free, and
 the SRAMs obstruct it. The partition's TopMetal1 holds no fill over its
 corridor, which the merged block makes up. TopMetal2 belongs to the chip.
@@ -1194,9 +1204,9 @@ Check                            Setup     Setup     Hold      Hold
                                  unfilled  fill      unfilled  fill
 ===============================  ========  ========  ========  ========
 acq_subband alone                +1.319    +1.220    +0.154    +0.148
-acq_top alone                    +0.354    +0.236    +0.069    +0.067
-Flat timing                      +0.311    +0.235    +0.069    +0.067
-Flat, across partition edges     +1.712    +1.084    +0.250    +0.240
+acq_top alone                    +0.462    +0.375    +0.077    +0.075
+Flat timing                      +0.432    +0.374    +0.077    +0.076
+Flat, across partition edges     +1.689    +0.987    +0.246    +0.236
 Corridor bound of the partition  +0.455    +0.139    +0.074    +0.075
 ===============================  ========  ========  ========  ========
 
@@ -1204,14 +1214,15 @@ Every margin stays positive with fill, with the constraints'
 uncertainties in, and the corridor bound keeps more than its 0.05 ns of
 hold (+0.075 ns). The least setup margin is the corridor bound's, at
 +0.139 ns, at a result register of the product's code multiplier. The
-least hold margin is the top's, at +0.067 ns alone and in flat timing,
-in func at the fast corner at a data input of the accumulator's SRAM
-bank 3. No net is kept clear of the fill beyond the clock nets in this
-release (section 10.3). Flat timing reads the hand-off constraints, which
-are themselves measured with fill. Clock skew with fill is 0.317 ns at
-the slow corner against 0.364 ns unfilled, because fill lies further
-from the clock nets than from the rest, and the worst clock pin's
-transition is 0.257 ns against 0.250 ns unfilled (section 2).
+least hold margins are +0.075 ns, the top's alone at the fast corner at
+a data input of the accumulator's SRAM bank 3 and the corridor bound's
+at the fast corner. Flat timing keeps +0.076 ns. No net is kept clear of
+the fill beyond the clock nets in this release (section 10.3). Flat
+timing reads the hand-off constraints, which are themselves measured
+with fill. Clock skew with fill is 0.421 ns at the slow corner against
+0.430 ns unfilled, because fill lies further from the clock nets than
+from the rest, and the worst clock pin's transition is 0.260 ns against
+0.253 ns unfilled (section 2).
 
 The top's corridor wires over the partitions see the grounded sheet. The
 sheet lies closer under them than the partition's fill does, so their
@@ -1403,7 +1414,7 @@ TopMetal1, and one blockage on each layer from Metal1 to
 TopMetal1 over the whole block. Only the pins, the supplies and the size
 shape it, so a later change in metal only leaves it unchanged. The
 read-back fails on an abstract with one of those layers open (``make
-handoff-check-broken``). The GDS holds 350 cells under the top cell
+handoff-check-broken``). The GDS holds 349 cells under the top cell
 acq_top, none empty and none undefined.
 
 Every timing view reads the kit's own cell library, revision 0.1.4, and
@@ -1414,17 +1425,17 @@ a -max input delay and the budget less it for a -max output delay, with
 the early arrival for -min. The mean arrivals used are given in the
 following table, measured on the routed top of the release build with
 the timing with fill (late arrivals on the bound, early ones unfilled),
-over the top's 3,951 core_clk registers in func and its 4,119 registers
+over the top's 3,948 core_clk registers in func and its 4,116 registers
 in shift, with the 5% derates.
 
 =====  ======  ========  =========  ==========
 Mode   Corner  Clock     Late (ns)  Early (ns)
 =====  ======  ========  =========  ==========
-func   slow    core_clk  2.4016     2.0721
-func   typ     core_clk  1.4938     1.2846
-func   fast    core_clk  0.9732     0.8332
-shift  slow    scan_clk  2.6411     2.2645
-shift  fast    scan_clk  1.0716     0.9147
+func   slow    core_clk  2.2829     1.9655
+func   typ     core_clk  1.4307     1.2289
+func   fast    core_clk  0.9429     0.8063
+shift  slow    scan_clk  2.5158     2.1458
+shift  fast    scan_clk  1.0389     0.8835
 =====  ======  ========  =========  ==========
 
 The read-back times
@@ -1442,11 +1453,11 @@ release build are given in the following table.
 Mode   Corner  Views less timing with fill  Model less netlist (ps)  Worst port setup (ns)  Worst port hold (ns)
                (ps)
 =====  ======  ===========================  =======================  =====================  ====================
-func   slow    -2.4                         -6.8                     +0.236                 +0.400
-func   typ     -0.9                         -5.2                     +1.732                 +0.222
-func   fast    -1.3                         -4.2                     +2.444                 +0.114
-shift  slow    -8.9                         -4.1                     +6.902                 +0.429
-shift  fast    -3.9                         -4.2                     +8.609                 +0.145
+func   slow    +1.9                         -4.2                     +0.374                 +0.495
+func   typ     +1.8                         -2.5                     +1.801                 +0.282
+func   fast    -2.4                         -2.0                     +2.452                 +0.162
+shift  slow    +1.4                         +4.9                     +6.975                 +0.506
+shift  fast    +0.8                         -2.9                     +8.598                 +0.187
 =====  ======  ===========================  =======================  =====================  ====================
 
 The timing with fill of each level alone, and with it the port slacks
@@ -1461,8 +1472,8 @@ OpenSTA takes it (section 10.6, run record timer_compare).
 
 The router's model writer leaves part of the 5% derates out of the hold
 tables at the input ports, and it has no setting for it. With the two sets
-of parasitics it also writes the early clock-to-output arcs up to 67 ps
-early and the late ones up to 18 ps early in the release build. In
+of parasitics it also writes the early clock-to-output arcs up to 66 ps
+early and the late ones up to 20 ps early in the release build. In
 release 2.0
 the model was up to 17.0 ps optimistic for hold (cmd_data[13]
 in func at the slow corner, whose table carried 0.124 ns of the 0.141 ns
@@ -1491,10 +1502,10 @@ tables after writing it, as follows:
 A comment line ahead of the library group names the generator and the
 largest raise. The ports under path exceptions below are left out of the
 raise and of the read-back's hold rule. In the release build every input
-port outside them was raised, by at most 23 ps in func at the slow corner
-(cmd_data[11]) and 18 ps in shift at the slow corner (scan_in[2]). The
+port outside them was raised, by at most 22 ps in func at the slow corner
+(cmd_data[13]) and 21 ps in shift at the slow corner (scan_in[5]). The
 read-back then found the model's hold slack at no input arc above the
-netlist's (at most +0.0 ps, against the 0.5 ps that it allows for
+netlist's (at most 0.0 ps, against the 0.5 ps that it allows for
 rounding).
 
 Sign-off times each port against the one register whose clock arrives
@@ -1516,7 +1527,7 @@ shift  core_rst_n l1_rst_n l5_rst_n l1_data* l5_data* cmd_data* cmd_valid rpt_re
 The top's RTL is proved equal to its synthesized netlist, with the
 partitions as black boxes, by ``make eq-top``, a step of ``make
 signoff``, which found them equivalent in the release build. In the
-release run of acq_top_lp, sign-off's RTL check leaves 38 of its 13,391
+release run of acq_top_lp, sign-off's RTL check leaves 39 of its 13,382
 compare points to random cycles, and that proof closes them. The
 partition's check leaves 229 of its 5,676 compare points to random
 cycles, which ``make eq-subband``, also a step of ``make signoff``,
@@ -1553,6 +1564,9 @@ The chip must provide the following:
 * Its own TopMetal2 fill and the chip's global density, of which the
   block's figures in section 10.4 are a share, and DRC inside the kit's
   SRAMs, which the block's checks leave out.
+* A check of the block's Metal2 windows at the chip's own phase, because
+  the least window measured at 50 um steps keeps only 0.18 points over
+  the bound (section 10.4).
 * The kit's 1.8 um between a well of the chip and the block's outline is
   not needed. No shape of the block leaves its outline, and the row-end
   cells' NWell stands at least 2.13 um inside it (section 1).
@@ -1584,7 +1598,12 @@ The following figures rest on estimates or leave something out:
   partition's output ports under the corridor bound were not compared
   with OpenSTA's (run record timer_compare).
 * The density of the chip's own windows over the block between the
-  measured 50 um steps is covered by the aim of 27%, not measured.
+  measured 50 um steps is not measured. It is covered by the aim of 27%
+  on every layer but Metal2, whose least windows lie under the aim
+  (section 10.4).
+* ``make corridor-density`` was not run on the release build, so the
+  TopMetal1 cover of the corridor in section 10.1 is that of release
+  2.2.
 * Sign-off's DRC at the top treats the partitions as black boxes, and
   LVS treats the SRAMs and, at the top, the partitions as black boxes.
   DRC does not look inside the kit's SRAMs. In the release runs
@@ -1594,8 +1613,8 @@ The following figures rest on estimates or leave something out:
   comes from simulations without delays, and it rests on the workload of
   the bench at the typical corner. The SRAMs' power comes from the kit's
   Liberty views.
-* The gate checker of section 2.5 covers the 21 new gates only, with
-  register lists written by hand.
+* The gate checker of section 2.5 covers the 21 gates added in release
+  2.2 only, with register lists written by hand.
 
 14 Releases 1.3 and 1.3.1 (half-rate grade)
 ===========================================
