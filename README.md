@@ -48,7 +48,9 @@ build folder: 31 steps passed and 0 failed in 5,247 s, and both
 release runs end in SIGNOFF PASS (acq_subband_lp with 30 checks passed,
 acq_top_lp with 31) on the filled GDS. Every figure of this section
 comes from that build, unless it names another run. Later commits add
-documents, records, excerpts and pictures only (run record release_2_3).
+documents, records, excerpts and pictures, and mend the wording of the
+hand-off folder's generated README (b9938d8), which the next build
+writes (run record release_2_3).
 
 ### Release notes
 
@@ -164,8 +166,17 @@ Open, and stated as such:
 - The gate checker's register lists are written by hand and cover only
   the gates of release 2.2.
 - Metal2's least slid window is 25.18% at (1,200, 0) um, under the 27%
-  aim in 25 windows, and the deck's global rules on Metal2, TopMetal1
-  and TopMetal2 belong to the chip's average.
+  aim in 25 windows and only 0.18 points over the 25% bound, less than
+  windows varied between steps in release 2.1, so the chip must check the
+  block's Metal2 windows at its own phase. The deck's global rules on
+  Metal2, TopMetal1 and TopMetal2 belong to the chip's average.
+- The core_clk pin now loads 23.6 fF at the typical corner (release 2.2:
+  6.2 fF), since the new layout put the core clock mux about 170 um from
+  the pin, and the least lead of an SRAM clock pin over its capturing
+  flops is 0.045 ns at the fast corner, under the tree's 0.10 ns aim
+  (integration notes, sections 2.1 and 8.4). Both meet every limit.
+- The corridor's TopMetal1 cover in the integration notes is release
+  2.2's, since no step of the build measures it.
 - Carried: the bound of floating fill where fill screens a wire from the
   substrate, sign-off's power of the partition from u_subband0's run
   alone, the top's equivalence proof with the control rule off, hold
