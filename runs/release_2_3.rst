@@ -76,7 +76,9 @@ a rule of the chip's average, as before.
 
 CI (``.ci/run``, a fresh clone of 3dee898, empty HOME) ended with 19
 passed and 0 failed in 1,662 s, beside this build. On 379913a it had
-failed diff-sim and diff-sim-broken, which 3dee898 mends.
+failed diff-sim and diff-sim-broken, which 3dee898 mends. On 8af7c62, whose
+later commits add documents only, it ended with 19 passed and 0 failed
+in 1,689 s, of which the bench step took 934 s.
 
 5 Excerpts
 ==========
