@@ -120,7 +120,7 @@ CHECK_FLOORPLAN     ?= check-floorplan
 LAYOUT_SUBBAND      ?= layout-subband views-subband
 LAYOUT_TOP          ?= layout-top
 SIGNOFF_SCRIPTS     ?= check-floorplan-subband check-floorplan-top xcheck-final \
-                       track-latency-final scan-flush-subband scan-flush-top \
+                       ready-queue-final track-latency-final scan-flush-subband scan-flush-top \
                        flat-timing clock-skew lane-skew clock-slew scan-enable-proof \
                        corridor-coupling bank-order schedule-checks
 SUBBAND_PLACED_ODB  ?= $(BUILD)/flow/acq_subband/placed.odb
@@ -271,7 +271,7 @@ define run_steps
 endef
 
 # The top is timed against the views of the placed partition.
-CI_STEPS = bench bank-order schedule-checks diff-sim diff-sim-broken gate-check gate-check-late \
+CI_STEPS = bench bank-order schedule-checks ready-queue diff-sim diff-sim-broken gate-check gate-check-late \
            partition-checker partition-checker-mutants \
            eq-subband $(PLACE_SUBBAND) eq-subband-placed early-subband \
            views-subband-placed early-top-ci eq-top ready-proof ready-proof-broken $(CHECK_FLOORPLAN)

@@ -47,6 +47,24 @@ xcheck:
 	test $$status -eq 0 && grep -q '^XCHECK PASS' $(CHECKS_REPORTS)/xcheck.txt
 
 # ---------------------------------------------------------------------------
+# Command ready against owed reports
+# ---------------------------------------------------------------------------
+
+READY_ARGS ?=
+
+.PHONY: ready-queue
+ready-queue:
+	$(call write_list,$(CHECKS_BUILD)/ready/files.f,$(DESIGN_FILES) tests/sim/ready_queue_tb.sv)
+	@mkdir -p $(CHECKS_REPORTS)
+	@echo "command ready check of $(if $(strip $(NETLIST)),$(NETLIST),the RTL)"
+	@$(call sim_four_state,$(CHECKS_BUILD)/ready/files.f,ready_queue_tb,1) $(READY_ARGS) \
+	    > $(CHECKS_BUILD)/ready/run.log 2>&1; \
+	status=$$?; \
+	sed -n '/^held: /,/^READY QUEUE/p' $(CHECKS_BUILD)/ready/run.log | tee $(CHECKS_REPORTS)/ready_queue.txt; \
+	grep -E '^ERROR' $(CHECKS_BUILD)/ready/run.log || true; \
+	test $$status -eq 0 && grep -q '^READY QUEUE PASS' $(CHECKS_REPORTS)/ready_queue.txt
+
+# ---------------------------------------------------------------------------
 # Tracking latency at several lane clock phases
 # ---------------------------------------------------------------------------
 
@@ -117,9 +135,12 @@ bank-order:
 
 FINAL_NETLISTS = $(call level_netlist,acq_top) $(call level_netlist,acq_subband)
 
-.PHONY: xcheck-final track-latency-final scan-flush-subband scan-flush-top
+.PHONY: xcheck-final track-latency-final ready-queue-final scan-flush-subband scan-flush-top
 xcheck-final:
 	$(MAKE) xcheck NETLIST="$(FINAL_NETLISTS)"
+
+ready-queue-final:
+	$(MAKE) ready-queue NETLIST="$(FINAL_NETLISTS)"
 
 track-latency-final:
 	$(MAKE) track-latency NETLIST="$(FINAL_NETLISTS)"
