@@ -196,10 +196,10 @@ cycle when a word with 0x10 or 0x20 in bits 31:24 arrives while the
 partitions are busy, because the decoder decides one word ahead whether a
 code or setting word may follow, and, after a STOP that ends a dwell, for
 up to 6 cycles, ending by the seventh cycle after the STOP is taken, while
-such a word waits for the partitions to finish the abort. It is also low
-while 2 or more error, status or STOP reports are owed, each counted from
-the cycle in which its header is taken to the cycle in which its last
-word is taken.
+such a word waits for the partitions to finish the abort. It may also be
+low while 2 or more error, status or STOP reports are owed, and is low
+while 4 are owed, each counted from the cycle after its header is taken
+to the cycle in which its last word is taken.
 
 Error, status and STOP reports leave in the order of their headers. A
 CODE_LOAD, SET or START whose header is taken once the dwell-end report's
