@@ -48,9 +48,12 @@ build folder: 31 steps passed and 0 failed in 5,247 s, and both
 release runs end in SIGNOFF PASS (acq_subband_lp with 30 checks passed,
 acq_top_lp with 31) on the filled GDS. Every figure of this section
 comes from that build, unless it names another run. Later commits add
-documents, records, excerpts and pictures, and mend the wording of the
+documents, records, excerpts and pictures, mend the wording of the
 hand-off folder's generated README (b9938d8), which the next build
-writes (run record release_2_3).
+writes (run record release_2_3), and add the command ready check against
+owed reports (`make ready-queue` in CI, `make ready-queue-final` in
+`make signoff`), which passes on release 2.3's RTL and final netlists
+(run record ready_queue_1).
 
 ### Release notes
 
@@ -773,7 +776,8 @@ The test command, which CI runs, is
 
 It runs the testbench with coverage and the mutants through the sign-off
 command (the top's configuration, with its extra bench), the partition's
-bank-order check and the top's schedule checks, the differential
+bank-order check and the top's schedule checks, the command ready
+check against owed reports, the differential
 simulation against release 2.2's RTL and its one-cycle-late case, the
 clock gates' checker and its late-enable case, the partition interface
 checker and its faulty copies, the partition from
@@ -801,7 +805,8 @@ tables on the merged layout and its density deck with the slid windows
 (sign-off's own drc check treats the partitions as black boxes, and the
 partition is shorter than a window, so this measurement stands in for a
 density check at sign-off), and runs the project's own checks (floorplan at
-both levels, four-state reset check, tracking latency, scan flush, flat
+both levels, four-state reset check, command ready check, tracking
+latency, scan flush, flat
 timing, clock skew over all levels, clock slew, the lane skew report, the
 proof behind the scan-pin false paths, the corridor coupling bound, the
 bank order and the schedule checks), and ends with the power tables by
