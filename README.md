@@ -787,9 +787,10 @@ of the command-ready mutant (`make ready-proof`, with its failing cases)
 and the floorplan check, and ends with a line `ci: N passed, N failed`.
 `.ci/run` first makes sure that the clone holds release 2.2's commit,
 which the differential simulation reads. In a clean clone of
-8af7c62 with an empty HOME, `.ci/run` ended with 19 passed and 0 failed
-in 1,689 s, of which the bench with coverage and mutants took 934 s (on
-3dee898, beside the release build, 1,662 s). That is over the 20 minutes
+6f4ec27 with an empty HOME, `.ci/run` ended with 20 passed and 0 failed
+in 1,925 s, of which the bench with coverage and mutants took 1,019 s
+and the command ready check 3 s (on 8af7c62, before that check, 19
+passed in 1,689 s with the bench at 934 s). That is over the 20 minutes
 aimed for CI: the mutant runs now also run the schedule bench's two new
 runs.
 
