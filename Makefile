@@ -224,7 +224,7 @@ mutant-proof:
 # Coverage and mutants join the bench once it passes, so that CI fails on
 # either.
 bench:
-	signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j 4 \
+	signoff run signoff/acq_top_lp.toml --only lock,design,bench,coverage,mutants -j 8 \
 	    --out $(BUILD)/signoff/acq_top_lp.function
 
 early-subband:

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 DIFF_RELEASE   := afa68bd13f9596cb6376049e0b6021c49497be67
-DIFF_JOBS      ?= 4
+DIFF_JOBS      ?= 8
 DIFF_ARGS      ?=
 DIFF_WORK      := $(BUILD)/diff
 DIFF_REFERENCE := $(DIFF_WORK)/reference/tree

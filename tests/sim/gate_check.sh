@@ -18,7 +18,8 @@ if [ ${#suites[@]} -eq 0 ]; then
     suites=(top subband scan)
 fi
 limit=${RUNS:-0}
-jobs=${JOBS:-3}
+jobs=${JOBS:-8}
+run_jobs=${RUN_JOBS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 models=(
@@ -99,11 +100,21 @@ for suite in "${suites[@]}"; do
     if [ "$limit" -gt 0 ]; then
         runs=("${runs[@]:0:$limit}")
     fi
+    # runs side by side, judged in their order once all have ended
     for entry in "${runs[@]}"; do
         name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
         log="$build/${name//[^A-Za-z0-9_,=.-]/_}.log"
         # shellcheck disable=SC2086
-        "$build/obj/bench" +verilator+seed+1 $entry "+period_ns=$period" > "$log" 2>&1 || true
+        ("$build/obj/bench" +verilator+seed+1 $entry "+period_ns=$period" > "$log" 2>&1 || true) &
+        while [ "$(jobs -rp | wc -l)" -ge "$run_jobs" ]; do
+            wait -n || true
+        done
+    done
+    wait
+
+    for entry in "${runs[@]}"; do
+        name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+        log="$build/${name//[^A-Za-z0-9_,=.-]/_}.log"
         last=$(grep -v -E '^- |^FIGURE |^GATE ' "$log" | grep -v '^ *$' | tail -n 1)
         if [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|GATE LATE|GATE SCAN .*:' "$log"; then
             verdict=pass
