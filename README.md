@@ -786,13 +786,14 @@ sign-off checks of both levels, the top's equivalence proof, the proof
 of the command-ready mutant (`make ready-proof`, with its failing cases)
 and the floorplan check, and ends with a line `ci: N passed, N failed`.
 `.ci/run` first makes sure that the clone holds release 2.2's commit,
-which the differential simulation reads. In a clean clone of
-6f4ec27 with an empty HOME, `.ci/run` ended with 20 passed and 0 failed
-in 1,925 s, of which the bench with coverage and mutants took 1,019 s
-and the command ready check 3 s (on 8af7c62, before that check, 19
-passed in 1,689 s with the bench at 934 s). That is over the 20 minutes
-aimed for CI: the mutant runs now also run the schedule bench's two new
-runs.
+which the differential simulation reads. The bench's sign-off groups
+use 8 cores, the differential simulation runs 8 simulations at once, and
+the gate check builds on 8 cores and runs 4 simulations at once. In a
+clean clone of 9db9ca9 with an empty HOME, `.ci/run` ended with 20
+passed and 0 failed in 1,118 s, within the 20 minutes aimed for CI, of
+which the bench with coverage and mutants took 494 s and the command
+ready check 3 s (on 6f4ec27, with the bench on 4 cores and the gate
+check's runs one at a time, 1,925 s).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 the ECO stage after routing and the fill stage after it, proves both levels' RTL against their
